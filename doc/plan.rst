@@ -1,0 +1,352 @@
+Fakfak-STE design plan
+======================
+
+Fakfak-STE is the TLP statistics engine of a PCIe protocol analyzer chip. It is
+a flat block in IHP SG13G2 at 125 MHz. Two capture ports bring one summary
+record per TLP from the capture front end, each on its own forwarded clock. The
+block moves both streams into the core clock, merges them in arrival order,
+classifies each record against ``RULES`` value-and-mask rules, and adds it to
+one bin in each of three key profiles. The counters are held in twelve
+two-port SRAMs. A latency tracker with two more SRAMs gives each matching
+completion its latency. The host link writes rules and profiles and reads the
+counters back, with or without clearing them. The behaviour at the ports is
+specified in the interface document (``doc/interface.rst``), and this document
+gives the structure that implements it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - capture (2)
+     - ``ste_capture``
+     - fclk
+     - capture registers at the pins, beat assembly, overflow and malformed
+       counts in Gray code
+   * - CDC FIFO (2)
+     - ``ste_cdc_fifo``
+     - fclk, ``core_clk``
+     - 8 records of 128 bits in flops, Gray pointers, arrival stamps, output
+       register and transport register, credits from the merge
+   * - merge
+     - ``ste_merge``
+     - ``core_clk``
+     - a 4-entry queue for each port, oldest record first, a command slot when
+       no record waits
+   * - classifier
+     - ``ste_classifier``
+     - ``core_clk``
+     - field vector, ``RULES`` rules in two halves, hit vector, priority select
+   * - key profile (3)
+     - ``ste_profile_key``
+     - ``core_clk``
+     - profile register, bin and increments
+   * - latency tracker
+     - ``ste_latency_tracker``
+     - ``core_clk``
+     - request table in two SRAMs, 512 valid flags, latency
+   * - update pipeline (3)
+     - ``ste_update``
+     - ``core_clk``
+     - four SRAMs, read, add with forwarding, write back, counter reads, the
+       clearing walk
+   * - command unit
+     - ``ste_command``
+     - ``core_clk``
+     - host skid buffer, command decode, response reservation and FIFO, status
+       registers, host output registers
+   * - wrappers
+     - ``ste_sram_512x32``, ``ste_sram_512x16``, ``ste_clock_gate``,
+       ``ste_clock_mux``, ``ste_sync``, ``ste_reset_sync``
+     -
+     - kit macros and cells
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - registered
+   * - F1
+     - fclk
+     - beat at the capture registers
+   * - F2
+     - fclk
+     - record written into the FIFO, write pointer advanced
+   * - S1, S2
+     - ``core_clk``
+     - write pointer synchronized, arrival stamp taken
+   * - C1
+     - ``core_clk``
+     - FIFO output register near the port
+   * - C2
+     - ``core_clk``
+     - transport register in the south band
+   * - C3
+     - ``core_clk``
+     - merge register (loaded from the queue, or straight from C2 when the
+       queue is empty)
+   * - C4
+     - ``core_clk``
+     - field vector, request table read or write issued, rule writes applied
+   * - C5
+     - ``core_clk``
+     - hit vector, request table data at the macro
+   * - C6
+     - ``core_clk``
+     - hit index, latency
+   * - C7
+     - ``core_clk``
+     - bin and increments for each profile, profile writes applied
+   * - C8
+     - ``core_clk``
+     - transport to the profile, SRAM read issued
+   * - C9
+     - ``core_clk``
+     - SRAM read data at the macro
+   * - C10
+     - ``core_clk``
+     - add with forwarding
+   * - C11
+     - ``core_clk``
+     - counter word written through SRAM port B
+
+From the capture edge of the last beat the counter write comes after one fclk
+cycle, up to one cycle of phase, and 14 core edges, 16 core cycles at most
+against the limit of 18. Stages C8 to C11 never change, because the SRAM read
+to write distance must equal the forwarding depth of three.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+The SRAM read takes 6.56 ns at the slow corner, so the read data is registered
+at the macro with no logic in between. The add with its forwarding mux is the
+only one-cycle loop. A record at C10 can need the result of any of the three
+records ahead of it on the same bin: the one in the result register (written in
+this cycle), and the two before it, whose writes were issued after or in the
+same edge as this record's read. Their results are kept in two history
+registers, and the bin comparisons are made one stage early, at C9, so that
+only a one-hot select reaches the mux. The fourth record ahead wrote before the
+read and needs no forwarding.
+
+A counter read travels as a record of its profile. It reads the bin with
+forwarding, sends the word to the shared response bus, and writes back either
+the same word or the cleared word.
+
+The sums saturate. Count and bytes saturate with a carry-out test on their own
+adders. The latency sum, minimum and maximum take the latency clamped to 16
+bits for the comparisons, which is computed at C7, outside the loop.
+
+Clearing walk
+~~~~~~~~~~~~~
+
+After core reset each update pipeline writes the cleared word to bins 0 to 511
+through port B, one a cycle. The walk's busy flag holds the merge, keeps
+``host_in_ready`` low and is part of the reset that each FIFO write side sees.
+
+Latency tracker
+~~~~~~~~~~~~~~~
+
+The merge register feeds the tracker at C3. At C4 a request writes its
+timestamp and requester ID into the two SRAMs at ``{direction, tag}``, and a
+completion issues its read at ``{!direction, tag}``. The valid flags are updated
+at C5, when the requester ID comparison is known, and a completion reading at
+C4 sees the update of the record just ahead of it through a one-stage bypass.
+A completion in the cycle after its request reads the SRAM one edge after the
+write, so the SRAM needs no bypass.
+
+Unit interfaces
+---------------
+
+Signals keep these names at the unit boundaries. All are on ``core_clk`` unless
+noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+   * - FIFO to merge (C2)
+     - ``transport_valid``, ``transport_record[127:0]``,
+       ``transport_stamp[5:0]``; back from the merge ``credit_return``
+   * - command unit to merge
+     - ``command_request``, ``command_header[63:0]``, ``command_data[127:0]``;
+       back ``command_grant``
+   * - merge to classifier, tracker (C3)
+     - ``slot_valid``, ``slot_command``, ``slot_direction``,
+       ``slot_record[127:0]``, ``slot_header[63:0]``
+   * - classifier to key profiles (C6)
+     - ``c6_valid``, ``c6_command``, ``c6_header[63:0]``, ``c6_vector[63:0]``,
+       ``c6_direction``, ``c6_bytes[12:0]``, ``c6_hit``, ``c6_index[6:0]``
+   * - tracker to key profiles (C6)
+     - ``c6_latency_valid``, ``c6_latency[31:0]``
+   * - key profile to update (C7)
+     - ``c7_valid``, ``c7_read``, ``c7_clear``, ``c7_bin[8:0]``,
+       ``c7_bytes[12:0]``, ``c7_latency_valid``, ``c7_latency[31:0]``,
+       ``c7_latency_clamped[15:0]``
+   * - update to command unit
+     - ``response_valid``, ``response_word[127:0]`` (one shared bus),
+       ``walk_busy``
+   * - capture to command unit
+     - ``overflow_gray[31:0]``, ``malformed_gray[31:0]`` (fclk)
+
+A record slot carries DW0, DW1, DW2 and the timestamp in ``slot_record`` from
+bit 127 down. A command slot carries the host header beat in ``slot_header``
+and, for a rule write, the value and mask in ``slot_record[127:64]`` and
+``slot_record[63:0]``. Status reads are answered by the command unit and never
+enter the merge. The command unit issues one after every earlier counter read
+has returned, to keep responses in order.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+     - port A
+     - port B
+   * - 4 per profile, 12
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - counter word, SRAM *k* holding bits ``32k+31:32k``
+     - read
+     - write
+   * - 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - request timestamp
+     - read
+     - write
+   * - 1
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - requester ID
+     - read
+     - write
+
+Each macro sits behind a wrapper with BIST off, byte masks all ones and
+``A_DLY`` and ``B_DLY`` tied to 1. The 512x32 is 685.49 by 219.77 um
+(0.151 mm2) and the 512x16 402.61 by 219.77 um (0.088 mm2), 2.05 mm2 for the
+fourteen.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in the SDC
+     - mode
+     - reaches
+   * - ``core_clk``
+     - 8.0 ns
+     - func
+     - FIFO read sides and everything after them, host link
+   * - ``dn_fclk``
+     - 7.997 ns
+     - func
+     - downstream capture registers and FIFO write side
+   * - ``up_fclk``
+     - 7.997 ns
+     - func
+     - upstream capture registers and FIFO write side
+   * - ``scan_clk``
+     - 40 ns
+     - shift
+     - every register, through the clock muxes
+
+The forwarded clocks run up to 300 ppm fast, and their down-spread only makes
+them slower, so their shortest period is 7.997 ns. The three functional clocks
+are asynchronous to each other. In func ``scan_mode`` and ``scan_en`` are 0.
+In shift both are 1, and a clock mux in front of each functional tree passes
+``scan_clk``.
+
+.. list-table:: Reset domains
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - asserted by
+     - released
+   * - core
+     - ``core_clk``
+     - ``core_rst_n``
+     - two core edges after release
+   * - downstream write side
+     - ``dn_fclk``
+     - ``core_rst_n``, ``dn_rst_n``
+     - two fclk edges after the release and the end of the clearing walk
+   * - downstream read side
+     - ``core_clk``
+     - ``core_rst_n``, ``dn_rst_n``
+     - two core edges after release
+   * - upstream write and read sides
+     -
+     - ``core_rst_n``, ``up_rst_n``
+     - as for downstream
+
+Each FIFO is cleared as a whole when either of its domains is reset, because a
+pointer reset on one side alone corrupts the other. A forwarded clock can stop
+when the link goes down. The read side then still resets and releases on
+``core_clk``, and only the write side waits for the clock. In shift
+``scan_mode`` holds every asynchronous clear inactive, the synchronizers' own
+included.
+
+Recovery times
+~~~~~~~~~~~~~~
+
+From the release of ``core_rst_n`` the core reset ends after at most 3 core
+cycles, the walk takes 512, and the walk's end reaches each write side after
+at most 3 fclk cycles and releases it at the next edge. That is 520 cycles, and
+the interface document gives 540 to leave margin for the forwarded clock at
+0.5% slow. A port reset alone is over after at most 4 cycles of either clock,
+given as 64 ns.
+
+The minimum reset length of 48 ns covers six cycles of the slowest clock, so
+every synchronizer and flag sees the reset at an edge even when it is asserted
+just after one.
+
+FIFO depth
+~~~~~~~~~~
+
+A record written at F2 is seen by the read side two or three core edges later,
+and the read pointer takes two or three fclk edges back. The round trip is
+about 6 cycles, in which a port at full rate (one record every two fclk cycles)
+writes 3 records. The merge can hold a port back for one extra cycle when the
+other port and a command meet there. Eight entries cover the round trip twice
+over, and the merge queue adds 4 entries behind them.
+
+Floorplan
+---------
+
+The core is a 4.5 to 1 strip, sized from the synthesized netlist so that the
+standard cells fill 58% of the core area left after the macros and their
+halos. The SRAMs stand upright in columns against the north edge, each turned
+so that its pin edge faces a partner across a 90 um channel. Two facing pairs
+make a profile group. From west to east the core holds profile 0, profile 1,
+the center region, the tracker pair and profile 2. A south band runs under all
+the columns, with the downstream capture port and FIFO at its west end and the
+upstream port at its east end. The host link, ``core_clk`` and the scan ports
+are at mid-north above the center region.
+
+The rule store is split into two halves of ``RULES/2``, each with its own
+registered copy of the field vector, so that the classifier spreads from the
+center into the band on both sides. The three profiles share one read-response
+bus to the command unit.
+
+Test
+----
+
+Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk``, 14 in
+``dn_fclk`` and 15 in ``up_fclk``. Flops are swapped to scan flops after the
+floorplan and stitched by placement. No chain ends on the first stage of a
+synchronizer. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
