@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. A second pass over the plan, and
+the writing of the specification, found more cases. Every case below was
+accepted and the plan or the specification fixed. No requirement was eased.
+The last column names the testbench run (``+test=NAME``) or the flow report
+that covers the case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The host drops ``host_out_ready`` in the cycle a response beat is shown.
+       A ready registered at the pin still reads 1, so the next beat is loaded
+       and the shown one is lost after its bin was cleared.
+     - high
+     - ``host_out_ready`` is the unregistered load enable of the output
+       registers. ``host_in`` has a two-entry skid buffer, so
+       ``host_in_ready`` comes from a register.
+     - ``host``
+   * - R2
+     - Both ports run at line rate when ``core_rst_n`` is released. The merge
+       takes nothing during the 512-cycle walk and each FIFO overflows by
+       about 195 records.
+     - medium
+     - The walk is part of core reset and holds each FIFO write side in reset.
+       Records before the recovery time are not accepted. The interface
+       document gives the recovery time.
+     - ``reset_core``
+   * - R3
+     - A stage is added between the add and SRAM port B. A write then lands
+       on the edge of the read of the record four slots later, which three-deep
+       forwarding does not cover.
+     - medium
+     - SRAM read to write distance fixed at three, equal to the forwarding
+       depth. Spare cycles go only ahead of the SRAM read.
+     - ``commands``
+   * - R4
+     - A read with clear right after core reset reads power-up data before the
+       walk reaches its bin, and its write collides with a walk write.
+     - high
+     - No merge slot and ``host_in_ready`` low until the walk's last write has
+       been issued.
+     - ``reset_core``
+   * - R5
+     - scan_mode holds only the synchronizer outputs inactive. The
+       synchronizer flops are in the chains with the raw reset on their
+       clears, so with a reset pin low every shifted bit reads 0.
+     - high
+     - scan_mode forces every asynchronous clear inactive, the synchronizers'
+       own included.
+     - scan shift simulation with every reset pin low
+   * - R6
+     - ``dn_rst_n`` is released just before an fclk edge while the neighbor
+       sends. Beat 0 falls inside the reset and the last beat pairs with zeros.
+     - medium
+     - First-beat flag in the capture unit. A last beat without a first beat
+       is dropped and counted as malformed.
+     - ``reset_ports``
+   * - R7
+     - The host sends 16 reads with clear and holds ``host_out_ready`` low.
+       The pipeline cannot stall, so bins are cleared while their responses
+       have nowhere to go.
+     - high
+     - The command unit reserves room for the whole response before a read
+       enters the merge, and ``host_in_ready`` is low while no room is free.
+     - ``host``
+   * - R8
+     - The walk and the read with clear write all zeros, so the minimum
+       latency stays 0 for good.
+     - medium
+     - Cleared word with minimum 0xFFFF. Only records with a latency update
+       sum, minimum and maximum.
+     - ``commands``, ``tracker``
+   * - R9
+     - The classifier fills the center region to 71% at 64 rules and 78% at
+       72, while the band is near 25%.
+     - high
+     - Rule store in two halves, each with its own registered field vector,
+       spread into the band beside the center. Command unit, key profiles and
+       tracker logic in the band. Per-region area table.
+     - placement density map and region utilization report
+   * - R10
+     - An 80 um channel minus halos cannot hold two 32-bit slices, the tie
+       cells of the unused SRAM pins and the hold cells.
+     - high
+     - 90 um channels, halos of 5 um on the pin edge and 10 um elsewhere,
+       increment staging in the band.
+     - placement density map of the channels
+   * - R11
+     - SRAM input hold needs 0.34 to 0.40 ns at fast and 0.85 to 1.04 ns at
+       slow, against about 0.2 and 0.4 ns from a shared local tree.
+     - medium
+     - SRAM clock pins about 0.5 ns ahead of the registers around them, delay
+       cells on the macro's side of each input.
+     - hold slack on SRAM inputs at both corners, clock report with the SRAM
+       offset
+   * - R12
+     - During the walk each port delivers about 205 records into an 8-record
+       FIFO, and the plan states no behaviour for them.
+     - medium
+     - As R2. Traffic starts after the recovery time, and the reset runs check
+       that nothing arriving during reset or the walk is counted.
+     - ``offset_fast``, ``offset_slow``, ``reset_core``
+   * - R13
+     - About 530 nets cross the band west of the center against 510 to 583
+       usable Metal3 tracks.
+     - medium
+     - Metal5 counted in the band with its straps at a wide pitch, one
+       read-response bus shared by the three profiles.
+     - global-route congestion map of the band
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The front end sends beat 0 of record A, abandons it and then sends
+       record B whole. B's first beat is dropped as malformed, the flag stays
+       set, and B's last beat completes a record of A's dwords 0 and 1 and B's
+       dword 2.
+     - high
+     - A second beat without last counts one malformed record, replaces the
+       held beat and keeps the flag set.
+     - ``errors``
+   * - S2
+     - A 512-byte read is answered by two completions. Clearing the valid flag
+       on the first leaves the second without latency. Never clearing it lets
+       a completion of a lost request with the same tag match the old entry.
+     - high
+     - The flag is cleared by the final completion, found from byte count,
+       lower address and length, or by a completion without data.
+     - ``tracker``
+   * - S3
+     - A latency of 70,000 ticks truncates to 4,464 in a 16-bit minimum. The
+       24-bit count wraps after 0.17 s on one bin and the host cannot tell.
+     - medium
+     - Every sum saturates, and the latency is clamped to 16 bits ahead of the
+       minimum and maximum, computed before the add-and-forward loop.
+     - ``tracker`` (clamp and latency sum). Count and bytes saturation are out
+       of reach of a bench run.
+   * - S4
+     - A core reset arrives in the middle of a 3-beat rule write. After the
+       walk the held value beat is taken as a header.
+     - medium
+     - A core reset discards partial commands and responses. The first beat
+       after it is a header, and the integration notes tell the host to
+       restart its packet state with the reset.
+     - ``reset_core``
+   * - S5
+     - One FIFO holds a backlog while the other port is idle. Taking the merge
+       queues in queue order then puts later records from the other port ahead
+       of earlier ones.
+     - medium
+     - Each record carries an arrival stamp taken when the read side first
+       sees it, and the merge takes the smaller stamp.
+     - ``offset_fast``, ``offset_slow``
+   * - S6
+     - The merge sits 2.3 mm from each FIFO. A pop decided at the merge cannot
+       reach the FIFO read side and return data in one cycle.
+     - medium
+     - Credit flow. The read side pops into its output register while it holds
+       a credit, and the merge returns one as each record leaves its 4-entry
+       queue.
+     - ``workload``
+   * - S7
+     - Both ports at full rate fill every merge slot, so a command waits for
+       ever.
+     - low
+     - A command that has waited 32 cycles takes the next slot. At line rate
+       the FIFOs absorb the slot.
+     - ``host``
+   * - S8
+     - A status read answered at once overtakes the response of a counter read
+       that is still in the pipeline.
+     - low
+     - A status read is answered only after every earlier counter read has
+       returned.
+     - ``host``
+   * - S9
+     - Both forwarded clocks at 300 ppm fast with full-rate traffic bring
+       1.0003 records per core cycle, more than the merge can take, and the
+       FIFOs overflow after some 25,000 cycles.
+     - low
+     - None needed. Full rate is a stress case at nominal clocks. Line rate
+       for minimum-size TLPs is 0.8 records per core cycle, well below it.
+     - ``workload``, ``offset_fast``
