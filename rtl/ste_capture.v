@@ -1,0 +1,107 @@
+// Capture port
+
+module ste_capture (
+  input          clock,
+  input          reset_n,
+  input          scan_en,
+  input  [63:0]  data,
+  input          valid,
+  input          last,
+  input          full,
+  output         record_valid,
+  output [127:0] record,
+  output [31:0]  overflow_gray,
+  output [31:0]  malformed_gray
+);
+
+  // Step a Gray count by one
+  function [31:0] gray_increment;
+    input [31:0] gray;
+    reg   [31:0] binary;
+    begin
+      binary = gray;
+      binary = binary ^ (binary >> 1);
+      binary = binary ^ (binary >> 2);
+      binary = binary ^ (binary >> 4);
+      binary = binary ^ (binary >> 8);
+      binary = binary ^ (binary >> 16);
+      binary = binary + 32'd1;
+      gray_increment = binary ^ (binary >> 1);
+    end
+  endfunction
+
+  reg  [63:0] beat_data;
+  reg         beat_valid;
+  reg         beat_last;
+  reg         first_beat;
+  reg  [63:0] first_data;
+  reg  [31:0] overflow_count;
+  reg  [31:0] malformed_count;
+  wire        first_clock;
+
+  // Capture registers with nothing in front of them
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_data  <= 64'd0;
+      beat_valid <= 1'b0;
+      beat_last  <= 1'b0;
+    end else begin
+      beat_data  <= data;
+      beat_valid <= valid;
+      beat_last  <= last;
+    end
+  end
+
+  // Classify the captured beat
+  wire record_complete = beat_valid & beat_last & first_beat;
+  wire record_overflow = record_complete & full;
+  wire beat_malformed  = beat_valid & (beat_last ^ first_beat);
+  wire first_load      = beat_valid & !beat_last;
+
+  // Track the first-beat flag
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_beat <= 1'b0;
+    end else if (beat_valid) begin
+      first_beat <= !beat_last;
+    end
+  end
+
+  // Hold beat 0 of the record
+  ste_clock_gate u_first_gate (
+    .clock       (clock),
+    .enable      (first_load),
+    .scan_enable (scan_en),
+    .gated_clock (first_clock)
+  );
+
+  always @(posedge first_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_data <= 64'd0;
+    end else begin
+      first_data <= beat_data;
+    end
+  end
+
+  // Count dropped records in Gray code
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      overflow_count  <= 32'd0;
+      malformed_count <= 32'd0;
+    end else begin
+      if (record_overflow) begin
+        overflow_count <= gray_increment(overflow_count);
+      end
+      if (beat_malformed) begin
+        malformed_count <= gray_increment(malformed_count);
+      end
+    end
+  end
+
+  // Hand the complete record to the FIFO
+  assign record_valid   = record_complete & !full;
+  assign record         = {first_data, beat_data};
+  assign overflow_gray  = overflow_count;
+  assign malformed_gray = malformed_count;
+
+endmodule
