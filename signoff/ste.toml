@@ -1,0 +1,62 @@
+include = "signoff/ste.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ste/1_synth.v"
+def = "build/ste/6_final.def"
+gds = "build/ste/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after placement, and scan_en = 0 is functional operation"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dn_rst_n", "up_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_fifo.write_pointer", "u_up_fifo.write_pointer"]
+reason = "Gray write pointer of a record FIFO, one bit changing per write, into the read side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_fifo.read_pointer", "u_up_fifo.read_pointer"]
+reason = "Gray read pointer of a record FIFO, one bit changing per read, into the write side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_fifo.storage_entry*", "u_up_fifo.storage_entry*"]
+reason = "FIFO words, loaded into the output register only for entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_capture.overflow_count", "u_dn_capture.malformed_count", "u_up_capture.overflow_count", "u_up_capture.malformed_count"]
+reason = "Gray-coded port counters, one bit changing per count, into the command unit's two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_merge.hold"]
+reason = "the clearing walk's hold, a registered level that falls once after core reset, taken by the write sides' reset synchronizers"
