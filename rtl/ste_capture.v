@@ -34,6 +34,7 @@ module ste_capture (
   reg         beat_valid;
   reg         beat_last;
   reg         first_beat;
+  reg         beat_seen;
   reg  [63:0] first_data;
   reg  [31:0] overflow_count;
   reg  [31:0] malformed_count;
@@ -55,15 +56,19 @@ module ste_capture (
   // Classify the captured beat
   wire record_complete = beat_valid & beat_last & first_beat;
   wire record_overflow = record_complete & full;
-  wire beat_malformed  = beat_valid & (beat_last ^ first_beat);
+  wire beat_malformed  = beat_valid & (beat_last ? (!first_beat & beat_seen) : first_beat);
   wire first_load      = beat_valid & !beat_last;
 
-  // Track the first-beat flag
+  // Track the first-beat flag. A last beat that is the first beat after
+  // reset is the tail of a record cut by the reset, so it is dropped without
+  // a malformed count.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       first_beat <= 1'b0;
+      beat_seen  <= 1'b0;
     end else if (beat_valid) begin
       first_beat <= !beat_last;
+      beat_seen  <= 1'b1;
     end
   end
 
