@@ -16,7 +16,7 @@ module ste_classifier #(
     output [63:0] c6_header,
     output reg [63:0] c6_vector,
     output reg c6_direction,
-    output reg [12:0] c6_bytes,
+    output [12:0] c6_bytes,
     output reg c6_hit,
     output reg [6:0] c6_index
 );
@@ -47,7 +47,7 @@ module ste_classifier #(
     wire [7:0] tag = completion ? dw2_tag : dw1_tag;
     wire [3:0] low_address = (completion | (three_dwords & ~message)) ? dw2_address : 4'd0;
     wire [63:0] field_vector = {kind, traffic_class, length, requester_id, completer_id, tag, low_address};
-    wire [12:0] payload_bytes = has_data ? {length == 10'd0, length, 2'b00} : 13'd0;
+    wire [10:0] payload_dwords = has_data ? {length == 10'd0, length} : 11'd0;
 
     // Carry a command's header in the vector registers, which it leaves unused
     wire [63:0] vector_next = slot_command ? slot_header : field_vector;
@@ -105,11 +105,11 @@ module ste_classifier #(
     reg c4_valid;
     reg c4_command;
     reg c4_direction;
-    reg [12:0] c4_bytes;
+    reg [10:0] c4_dwords;
     reg c5_valid;
     reg c5_command;
     reg c5_direction;
-    reg [12:0] c5_bytes;
+    reg [10:0] c5_dwords;
     reg [63:0] c5_vector;
 
     // Pass the vector on, half from each copy to share the load
@@ -118,21 +118,21 @@ module ste_classifier #(
             c4_valid <= 1'b0;
             c4_command <= 1'b0;
             c4_direction <= 1'b0;
-            c4_bytes <= 13'd0;
+            c4_dwords <= 11'd0;
             c5_valid <= 1'b0;
             c5_command <= 1'b0;
             c5_direction <= 1'b0;
-            c5_bytes <= 13'd0;
+            c5_dwords <= 11'd0;
             c5_vector <= 64'd0;
         end else begin
             c4_valid <= slot_valid;
             c4_command <= slot_command;
             c4_direction <= slot_direction;
-            c4_bytes <= payload_bytes;
+            c4_dwords <= payload_dwords;
             c5_valid <= c4_valid;
             c5_command <= c4_command;
             c5_direction <= c4_direction;
-            c5_bytes <= c4_bytes;
+            c5_dwords <= c4_dwords;
             c5_vector <= {upper_vector_share, lower_vector_share};
         end
     end
@@ -140,6 +140,7 @@ module ste_classifier #(
     // Select the lowest-numbered hit
     wire [RULES-1:0] hits = {upper_hits, lower_hits};
     reg [6:0] first_hit;
+    reg [10:0] c6_dwords;
     integer r;
 
     always @* begin
@@ -156,7 +157,7 @@ module ste_classifier #(
             c6_valid <= 1'b0;
             c6_command <= 1'b0;
             c6_direction <= 1'b0;
-            c6_bytes <= 13'd0;
+            c6_dwords <= 11'd0;
             c6_vector <= 64'd0;
             c6_hit <= 1'b0;
             c6_index <= 7'd0;
@@ -164,7 +165,7 @@ module ste_classifier #(
             c6_valid <= c5_valid;
             c6_command <= c5_command;
             c6_direction <= c5_direction;
-            c6_bytes <= c5_bytes;
+            c6_dwords <= c5_dwords;
             c6_vector <= c5_vector;
             c6_hit <= |hits;
             c6_index <= first_hit;
@@ -172,5 +173,6 @@ module ste_classifier #(
     end
 
     assign c6_header = c6_vector;
+    assign c6_bytes = {c6_dwords, 2'b00};
 
 endmodule

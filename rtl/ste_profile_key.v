@@ -20,15 +20,16 @@ module ste_profile_key #(
     output reg c7_read,
     output reg c7_clear,
     output reg [8:0] c7_bin,
-    output reg [12:0] c7_bytes,
+    output [12:0] c7_bytes,
     output reg c7_latency_valid,
     output reg [31:0] c7_latency,
     output reg [15:0] c7_latency_clamped
 );
 
-    // Bits no profile command or field select reads
+    // Bits no profile command, field select or payload size reads
     wire [34:0] unused_header_bits = {c6_header[55:42], c6_header[39:33], c6_header[31:25], c6_header[15:9]};
     wire [14:0] unused_vector_bits = {c6_vector[53], c6_vector[43:37], c6_vector[27:21]};
+    wire [1:0] unused_byte_bits = c6_bytes[1:0];
 
     // Decode commands for this profile
     wire own_profile = c6_valid & c6_command & (c6_header[41:40] == PROFILE[1:0]);
@@ -87,6 +88,8 @@ module ste_profile_key #(
     wire [8:0] field_mask = 9'h1FF >> index_bits;
     wire [8:0] hit_bin = index_field | (field & field_mask);
 
+    reg [10:0] c7_dwords;
+
     // Count a hit, or a miss where the profile asks for it
     wire counted = c6_valid & ~c6_command & profile_enable & (c6_hit | count_miss);
 
@@ -96,7 +99,7 @@ module ste_profile_key #(
             c7_read <= 1'b0;
             c7_clear <= 1'b0;
             c7_bin <= 9'd0;
-            c7_bytes <= 13'd0;
+            c7_dwords <= 11'd0;
             c7_latency_valid <= 1'b0;
             c7_latency <= 32'd0;
             c7_latency_clamped <= 16'd0;
@@ -105,11 +108,13 @@ module ste_profile_key #(
             c7_read <= counter_read;
             c7_clear <= c6_header[32];
             c7_bin <= counter_read ? c6_header[8:0] : (c6_hit ? hit_bin : miss_bin);
-            c7_bytes <= c6_bytes;
+            c7_dwords <= c6_bytes[12:2];
             c7_latency_valid <= c6_latency_valid;
             c7_latency <= c6_latency;
             c7_latency_clamped <= (|c6_latency[31:16]) ? 16'hFFFF : c6_latency[15:0];
         end
     end
+
+    assign c7_bytes = {c7_dwords, 2'b00};
 
 endmodule

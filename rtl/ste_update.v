@@ -18,12 +18,15 @@ module ste_update (
 
     localparam [127:0] CLEARED_WORD = {24'd0, 40'd0, 32'd0, 16'hFFFF, 16'd0};
 
+    // Payloads are whole dwords, so the low two bits of the size are never carried
+    wire [1:0] unused_byte_bits = c7_bytes[1:0];
+
     // C8 transport register
     reg c8_valid;
     reg c8_read;
     reg c8_clear;
     reg [8:0] c8_bin;
-    reg [12:0] c8_bytes;
+    reg [10:0] c8_dwords;
     reg c8_latency_valid;
     reg [31:0] c8_latency;
     reg [15:0] c8_clamped;
@@ -34,7 +37,7 @@ module ste_update (
     reg c9_clear;
     reg [8:0] c9_bin;
     reg c9_count_step;
-    reg [12:0] c9_bytes_step;
+    reg [10:0] c9_dwords_step;
     reg c9_latency_take;
     reg [31:0] c9_latency_step;
     reg [15:0] c9_clamped;
@@ -45,7 +48,7 @@ module ste_update (
     reg c10_clear;
     reg [8:0] c10_bin;
     reg c10_count_step;
-    reg [12:0] c10_bytes_step;
+    reg [10:0] c10_dwords_step;
     reg c10_latency_take;
     reg [31:0] c10_latency_step;
     reg [15:0] c10_clamped;
@@ -122,7 +125,7 @@ module ste_update (
             c8_read <= 1'b0;
             c8_clear <= 1'b0;
             c8_bin <= 9'd0;
-            c8_bytes <= 13'd0;
+            c8_dwords <= 11'd0;
             c8_latency_valid <= 1'b0;
             c8_latency <= 32'd0;
             c8_clamped <= 16'd0;
@@ -131,7 +134,7 @@ module ste_update (
             c8_read <= c7_read;
             c8_clear <= c7_clear;
             c8_bin <= c7_bin;
-            c8_bytes <= c7_bytes;
+            c8_dwords <= c7_bytes[12:2];
             c8_latency_valid <= c7_latency_valid;
             c8_latency <= c7_latency;
             c8_clamped <= c7_latency_clamped;
@@ -146,7 +149,7 @@ module ste_update (
             c9_clear <= 1'b0;
             c9_bin <= 9'd0;
             c9_count_step <= 1'b0;
-            c9_bytes_step <= 13'd0;
+            c9_dwords_step <= 11'd0;
             c9_latency_take <= 1'b0;
             c9_latency_step <= 32'd0;
             c9_clamped <= 16'd0;
@@ -156,7 +159,7 @@ module ste_update (
             c9_clear <= c8_valid & c8_read & c8_clear;
             c9_bin <= c8_bin;
             c9_count_step <= ~c8_read;
-            c9_bytes_step <= c8_bytes & {13{~c8_read}};
+            c9_dwords_step <= c8_dwords & {11{~c8_read}};
             c9_latency_take <= c8_latency_valid & ~c8_read;
             c9_latency_step <= c8_latency & {32{c8_latency_valid & ~c8_read}};
             c9_clamped <= c8_clamped;
@@ -176,7 +179,7 @@ module ste_update (
             c10_clear <= 1'b0;
             c10_bin <= 9'd0;
             c10_count_step <= 1'b0;
-            c10_bytes_step <= 13'd0;
+            c10_dwords_step <= 11'd0;
             c10_latency_take <= 1'b0;
             c10_latency_step <= 32'd0;
             c10_clamped <= 16'd0;
@@ -192,7 +195,7 @@ module ste_update (
             c10_clear <= c9_clear;
             c10_bin <= c9_bin;
             c10_count_step <= c9_count_step;
-            c10_bytes_step <= c9_bytes_step;
+            c10_dwords_step <= c9_dwords_step;
             c10_latency_take <= c9_latency_take;
             c10_latency_step <= c9_latency_step;
             c10_clamped <= c9_clamped;
@@ -214,7 +217,7 @@ module ste_update (
 
     // Add count, bytes and latency, saturating on the carry out
     wire [24:0] count_total = {1'b0, forwarded_word[127:104]} + {24'd0, c10_count_step};
-    wire [40:0] bytes_total = {1'b0, forwarded_word[103:64]} + {28'd0, c10_bytes_step};
+    wire [40:0] bytes_total = {1'b0, forwarded_word[103:64]} + {28'd0, c10_dwords_step, 2'b00};
     wire [32:0] sum_total = {1'b0, forwarded_word[63:32]} + {1'b0, c10_latency_step};
     wire [23:0] count_next = count_total[23:0] | {24{count_total[24]}};
     wire [39:0] bytes_next = bytes_total[39:0] | {40{bytes_total[40]}};
