@@ -166,7 +166,8 @@ module ste_update (
         end
     end
 
-    // Compare bins with the three slots ahead
+    // Compare bins with the three slots ahead. Their writes reach the SRAM at or after this
+    // slot's read, so a match must take their result instead of the SRAM data.
     wire near_match = c10_valid & (c9_bin == c10_bin);
     wire middle_match = result_valid & (c9_bin == result_bin);
     wire far_match = history1_valid & (c9_bin == history1_bin);
