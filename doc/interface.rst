@@ -265,10 +265,11 @@ Latency
 The latency tracker keeps one entry for each direction and tag, 512 in all.
 An entry holds the request's timestamp, its requester ID and a valid flag.
 
-A non-posted request is a TLP whose ``{Fmt[1], Type}`` is a memory read
-(``Fmt[1]`` = 0, Type 00000), a locked memory read (00001), an I/O request
-(00010), a configuration request (00100, 00101) or an atomic operation
-(``Fmt[1]`` = 1, Type 01100, 01101, 01110). A request from direction *d* writes
+A non-posted request is a memory read (``Fmt[1]`` = 0, Type 00000), a locked
+memory read (Type 00001), an I/O read or write (Type 00010), a configuration
+read or write (Type 00100, 00101) or an atomic operation (``Fmt[1]`` = 1, Type
+01100, 01101, 01110). For Types 00001 to 00101 ``Fmt[1]`` may take either
+value. A request from direction *d* writes
 entry ``{d, tag}`` with its timestamp and requester ID and sets the valid flag.
 A request on a valid entry replaces it.
 
