@@ -14,28 +14,16 @@ module ste_capture (
   output [31:0]  malformed_gray
 );
 
-  // Step a Gray count by one
-  function [31:0] gray_increment;
-    input [31:0] gray;
-    reg   [31:0] binary;
-    begin
-      binary = gray;
-      binary = binary ^ (binary >> 1);
-      binary = binary ^ (binary >> 2);
-      binary = binary ^ (binary >> 4);
-      binary = binary ^ (binary >> 8);
-      binary = binary ^ (binary >> 16);
-      binary = binary + 32'd1;
-      gray_increment = binary ^ (binary >> 1);
-    end
-  endfunction
-
   reg  [63:0] beat_data;
   reg         beat_valid;
   reg         beat_last;
   reg         first_beat;
   reg         beat_seen;
   reg  [63:0] first_data;
+  reg         overflow_event;
+  reg         malformed_event;
+  reg  [31:0] overflow_binary;
+  reg  [31:0] malformed_binary;
   reg  [31:0] overflow_count;
   reg  [31:0] malformed_count;
   wire        first_clock;
@@ -88,17 +76,35 @@ module ste_capture (
     end
   end
 
-  // Count dropped records in Gray code
+  // Register the drop events ahead of the counters
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      overflow_count  <= 32'd0;
-      malformed_count <= 32'd0;
+      overflow_event  <= 1'b0;
+      malformed_event <= 1'b0;
     end else begin
-      if (record_overflow) begin
-        overflow_count <= gray_increment(overflow_count);
+      overflow_event  <= record_overflow;
+      malformed_event <= beat_malformed;
+    end
+  end
+
+  // Count dropped records in binary and keep a Gray copy for core_clk
+  wire [31:0] overflow_next  = overflow_binary + 32'd1;
+  wire [31:0] malformed_next = malformed_binary + 32'd1;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      overflow_binary  <= 32'd0;
+      overflow_count   <= 32'd0;
+      malformed_binary <= 32'd0;
+      malformed_count  <= 32'd0;
+    end else begin
+      if (overflow_event) begin
+        overflow_binary <= overflow_next;
+        overflow_count  <= overflow_next ^ (overflow_next >> 1);
       end
-      if (beat_malformed) begin
-        malformed_count <= gray_increment(malformed_count);
+      if (malformed_event) begin
+        malformed_binary <= malformed_next;
+        malformed_count  <= malformed_next ^ (malformed_next >> 1);
       end
     end
   end

@@ -130,7 +130,7 @@ module ste_cdc_fifo (
       stamp_pointer <= 4'd0;
       stamps        <= 48'd0;
     end else if (stamp_pointer != write_visible) begin
-      stamp_pointer                   <= stamp_pointer + 4'd1;
+      stamp_pointer                     <= stamp_pointer + 4'd1;
       stamps[stamp_pointer[2:0]*6 +: 6] <= arrival_time;
     end
   end
@@ -148,8 +148,6 @@ module ste_cdc_fifo (
       if (output_load) begin
         read_pointer <= binary_to_gray(read_next);
         output_stamp <= head_stamp;
-      end
-      if (output_load) begin
         output_valid <= 1'b1;
       end else if (transport_load) begin
         output_valid <= 1'b0;

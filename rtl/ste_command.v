@@ -71,6 +71,10 @@ module ste_command #(
   wire [31:0]  up_overflow_synced;
   wire [31:0]  dn_malformed_synced;
   wire [31:0]  up_malformed_synced;
+  reg  [31:0]  dn_overflow;
+  reg  [31:0]  up_overflow;
+  reg  [31:0]  dn_malformed;
+  reg  [31:0]  up_malformed;
   reg  [31:0]  status_value;
   reg  [3:0]   allocate_pointer;
   reg  [3:0]   fill_pointer;
@@ -292,15 +296,36 @@ module ste_command #(
     .data_out  (up_malformed_synced)
   );
 
+  // Convert the port counts to binary, a cycle apart from the status select
+  always @(posedge clock or negedge dn_reset_n) begin
+    if (!dn_reset_n) begin
+      dn_overflow  <= 32'd0;
+      dn_malformed <= 32'd0;
+    end else begin
+      dn_overflow  <= gray_to_binary(dn_overflow_synced);
+      dn_malformed <= gray_to_binary(dn_malformed_synced);
+    end
+  end
+
+  always @(posedge clock or negedge up_reset_n) begin
+    if (!up_reset_n) begin
+      up_overflow  <= 32'd0;
+      up_malformed <= 32'd0;
+    end else begin
+      up_overflow  <= gray_to_binary(up_overflow_synced);
+      up_malformed <= gray_to_binary(up_malformed_synced);
+    end
+  end
+
   // Select the register named by the status read
   always @(*) begin
     case (beat_data[3:0])
       4'd0:    status_value = dn_records;
       4'd1:    status_value = up_records;
-      4'd2:    status_value = gray_to_binary(dn_overflow_synced);
-      4'd3:    status_value = gray_to_binary(up_overflow_synced);
-      4'd4:    status_value = gray_to_binary(dn_malformed_synced);
-      4'd5:    status_value = gray_to_binary(up_malformed_synced);
+      4'd2:    status_value = dn_overflow;
+      4'd3:    status_value = up_overflow;
+      4'd4:    status_value = dn_malformed;
+      4'd5:    status_value = up_malformed;
       4'd6:    status_value = bad_commands;
       4'd7:    status_value = {16'd0, REVISION, RULE_LIMIT};
       default: status_value = 32'd0;

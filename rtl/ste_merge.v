@@ -124,14 +124,15 @@ module ste_merge (
         end
       end
 
-      // Return a credit and count each record that leaves
+      // Return a credit for each record that leaves, and count it a cycle
+      // later from the credit flop
       always @(posedge clock or negedge queue_reset_n) begin
         if (!queue_reset_n) begin
           credit <= 1'b0;
           count  <= 32'd0;
         end else begin
           credit <= take[port];
-          if (take[port]) begin
+          if (credit) begin
             count <= count + 32'd1;
           end
         end
