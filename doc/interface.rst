@@ -515,11 +515,14 @@ slowest clock.
      - the same for the upstream port
      - 64 ns
 
-During a reset and its recovery time, a port takes no record, and records that
-arrive are neither counted in a bin nor as overflow or malformed. During the
-core reset and the clearing walk ``host_in_ready`` is 0 and ``host_out_valid``
-is 0. A record whose first beat reaches its pins at the recovery time or later
-is accepted. A port whose forwarded clock has stopped can still be reset, and
+During a reset a port takes no record, and records that arrive are neither
+counted in a bin nor as overflow or malformed. A port starts to take records
+again within the recovery time. A record whose first beat reaches its pins at
+the recovery time or later is accepted, and one that arrives earlier may be
+accepted or ignored. A last beat that is the first beat a port takes after its
+reset ends belongs to a record cut by the reset, so it is dropped without a
+malformed count. During the core reset and the clearing walk ``host_in_ready``
+is 0 and ``host_out_valid`` is 0. A port whose forwarded clock has stopped can still be reset, and
 its release then waits for the clock, while the rest of the block runs on.
 Records that the merge took before a port reset are counted normally.
 
