@@ -204,3 +204,13 @@ Specification review
      - None needed. Full rate is a stress case at nominal clocks. Line rate
        for minimum-size TLPs is 0.8 records per core cycle, well below it.
      - ``workload``, ``offset_fast``
+   * - S10
+     - A port reset is asserted asynchronously in the cycle in which a record
+       of that port moves from the merge queue into the merge register, which
+       is on the core reset. The register can capture a half-cleared record.
+     - low
+     - None in the RTL. The read side must clear with the write side to keep
+       the FIFO pointers consistent, so its assertion stays asynchronous. At
+       most the one record in flight is affected, and the integration notes
+       ask for port resets while the port is idle where possible.
+     - open, not simulated
