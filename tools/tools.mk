@@ -10,3 +10,8 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 # Layout
 PNR_EXE ?= laypnr
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# Layout checks
+# The checks run beside the flow, so they keep to two threads.
+CHECK_THREADS ?= 2
+CHECK_RUN = $(PNR_EXE) -exit -no_splash -threads $(CHECK_THREADS)
