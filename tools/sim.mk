@@ -1,0 +1,15 @@
+# Simulator command lines
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 2
+
+# Kit models, read where the PDK keeps them
+SIM_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = -v $(SIM_CELL_DIR)/sg13g2_stdcell.v -v $(SIM_CELL_DIR)/sg13g2_udp.v \
+    -v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v -v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+    -v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# RTL runs, and netlist runs in four states without the cells' timing
+SIM_RTL_RUN = $(SIM_EXE) sim --threads $(SIM_THREADS) -timescale 1ns/1ps +define+FUNCTIONAL $(SIM_MODELS)
+SIM_NETLIST_RUN = $(SIM_RTL_RUN) +define+NETLIST -nospecify
