@@ -1,0 +1,1 @@
++limit_cycles=15

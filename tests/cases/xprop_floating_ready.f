@@ -1,0 +1,1 @@
++float_host_out_ready

@@ -1,0 +1,155 @@
+# Simulation checks of the project
+
+include tools/sim.mk
+
+SIMS ?= build/sims
+SYNTHESIZED_NETLIST ?= $(BUILD)/1_synth.v
+STITCHED_NETLIST ?= $(BUILD)/4_place.v
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
+PYTHON ?= python3
+
+LATENCY_BENCH = --top ste_latency_tb tests/ste_latency_tb.sv
+XPROP_BENCH = --top ste_xprop_tb tests/ste_xprop_tb.sv
+SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
+
+.PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
+.PHONY: check-latency-rtl check-latency-synth check-latency-final
+.PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
+.NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
+
+# Run one bench and judge its exit, its pass line and its report
+# $(1) check, $(2) design, $(3) simulator command, $(4) word of the pass line
+define sim_check
+	@mkdir -p $(SIMS)/$(1) $(REPORTS)
+	@rm -f $(REPORTS)/$(1)_$(2).rpt $(SIMS)/$(1)/$(2).status
+	@echo "check-$(1): $(2), log in $(SIMS)/$(1)/$(2).log"
+	@{ $(3) +report=$(REPORTS)/$(1)_$(2).rpt; echo $$? > $(SIMS)/$(1)/$(2).status; } 2>&1 \
+	    | tee $(SIMS)/$(1)/$(2).log | grep --line-buffered '^$(1): '; true
+	@test "$$(cat $(SIMS)/$(1)/$(2).status)" = 0 \
+	    || { echo "check-$(1): $(2) FAILED, the simulator ended with $$(cat $(SIMS)/$(1)/$(2).status)"; exit 1; }
+	@grep -q '^$(4) PASS' $(SIMS)/$(1)/$(2).log || { echo "check-$(1): $(2) FAILED, no pass line in the log"; exit 1; }
+	@test -s $(REPORTS)/$(1)_$(2).rpt || { echo "check-$(1): $(2) FAILED, no report"; exit 1; }
+	@echo "check-$(1): $(2) passed, report $(REPORTS)/$(1)_$(2).rpt"
+endef
+
+# Run one bench on a bad input and require it to fail with a given message
+# $(1) check, $(2) case, $(3) simulator command, $(4) word of the pass line, $(5) text of the failure
+define sim_bad
+	@mkdir -p $(SIMS)/bad
+	@rm -f $(SIMS)/bad/$(2).status
+	@echo "check-$(1)-bad: $(2), log in $(SIMS)/bad/$(2).log"
+	@{ $(3) +report=$(SIMS)/bad/$(2).rpt; echo $$? > $(SIMS)/bad/$(2).status; } 2>&1 \
+	    | tee $(SIMS)/bad/$(2).log | grep --line-buffered '^$(1): .*\(FAIL\|unknown\|fails\)'; true
+	@if test "$$(cat $(SIMS)/bad/$(2).status)" = 0 && grep -q '^$(4) PASS' $(SIMS)/bad/$(2).log; then \
+	    echo "check-$(1)-bad: $(2) PASSED, so the check misses this fault"; exit 1; fi
+	@grep -q '$(5)' $(SIMS)/bad/$(2).log || { echo "check-$(1)-bad: $(2) failed without '$(5)'"; exit 1; }
+	@echo "check-$(1)-bad: $(2) failed as it must"
+endef
+
+# Trace the chains of a netlist, shift through them and write the scan report
+# $(1) run name, $(2) netlist, $(3) report
+define scan_run
+	@mkdir -p $(SIMS)/scan/$(1) $(dir $(3))
+	@rm -f $(3) $(SIMS)/scan/$(1)/chains.svh $(SIMS)/scan/$(1)/trace.md $(SIMS)/scan/$(1)/shift.md \
+	    $(SIMS)/scan/$(1)/trace.status $(SIMS)/scan/$(1)/shift.status
+	@test -f $(2) || { echo "check-scan: $(1) FAILED, no netlist $(2)"; exit 1; }
+	@echo "check-scan: $(1), tracing the chains of $(2)"
+	@{ $(PYTHON) tests/scan_chains.py $(2) --flow-report $(SCAN_CHAIN_REPORT) --include $(SIMS)/scan/$(1)/chains.svh \
+	    --table $(SIMS)/scan/$(1)/trace.md; echo $$? > $(SIMS)/scan/$(1)/trace.status; } 2>&1 \
+	    | tee $(SIMS)/scan/$(1)/trace.log | grep --line-buffered '^scan: .*\(fault\|trace \)'; true
+	@echo "check-scan: $(1), shifting, log in $(SIMS)/scan/$(1)/shift.log"
+	@{ $(SIM_NETLIST_RUN) $(SCAN_BENCH) +incdir+$(SIMS)/scan/$(1) $(2) +netlist=$(2) \
+	    +report=$(SIMS)/scan/$(1)/shift.md; echo $$? > $(SIMS)/scan/$(1)/shift.status; } 2>&1 \
+	    | tee $(SIMS)/scan/$(1)/shift.log | grep --line-buffered '^scan: '; true
+	@{ echo "Scan chains of $(2)"; echo; \
+	    echo "Chains traced in the netlist and compared with $(SCAN_CHAIN_REPORT):"; echo; \
+	    cat $(SIMS)/scan/$(1)/trace.md; echo; \
+	    echo "Shift at 25 MHz with scan_mode = scan_en = 1 and core_rst_n, dn_rst_n and up_rst_n held low:"; echo; \
+	    cat $(SIMS)/scan/$(1)/shift.md; echo; } > $(3) 2>&1; true
+	@if test "$$(cat $(SIMS)/scan/$(1)/trace.status)" = 0 && test "$$(cat $(SIMS)/scan/$(1)/shift.status)" = 0 \
+	    && grep -q '^SCAN PASS' $(SIMS)/scan/$(1)/shift.log; then echo "result: PASS" >> $(3); \
+	    else echo "result: FAIL" >> $(3); fi
+endef
+
+# Record latency
+
+check-latency: $(SYNTHESIZED_NETLIST) check-latency-rtl check-latency-synth $(if $(wildcard $(FINAL_NETLIST)),check-latency-final)
+	@echo "check-latency: passed on rtl synth$(if $(wildcard $(FINAL_NETLIST)), final,, the final netlist is not built yet)"
+
+check-latency-rtl:
+	$(call sim_check,latency,rtl,$(SIM_RTL_RUN) $(LATENCY_BENCH) $(RTL_FILES) +netlist=rtl,LATENCY)
+
+check-latency-synth:
+	@test -f $(SYNTHESIZED_NETLIST) || { echo "check-latency: FAILED, no netlist $(SYNTHESIZED_NETLIST)"; exit 1; }
+	$(call sim_check,latency,synth,$(SIM_NETLIST_RUN) $(LATENCY_BENCH) $(SYNTHESIZED_NETLIST) +netlist=$(SYNTHESIZED_NETLIST),LATENCY)
+
+check-latency-final:
+	@test -f $(FINAL_NETLIST) || { echo "check-latency: FAILED, no netlist $(FINAL_NETLIST)"; exit 1; }
+	$(call sim_check,latency,final,$(SIM_NETLIST_RUN) $(LATENCY_BENCH) $(FINAL_NETLIST) +netlist=$(FINAL_NETLIST),LATENCY)
+
+# Unknown states after reset
+
+check-xprop: $(SYNTHESIZED_NETLIST) check-xprop-synth $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched) \
+    $(if $(wildcard $(FINAL_NETLIST)),check-xprop-final)
+	@echo "check-xprop: passed on synth$(if $(wildcard $(STITCHED_NETLIST)), stitched)$(if $(wildcard $(FINAL_NETLIST)), final,, the final netlist is not built yet)"
+
+check-xprop-synth:
+	@test -f $(SYNTHESIZED_NETLIST) || { echo "check-xprop: FAILED, no netlist $(SYNTHESIZED_NETLIST)"; exit 1; }
+	$(call sim_check,xprop,synth,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(SYNTHESIZED_NETLIST) +netlist=$(SYNTHESIZED_NETLIST),XPROP)
+
+check-xprop-stitched:
+	@test -f $(STITCHED_NETLIST) || { echo "check-xprop: FAILED, no netlist $(STITCHED_NETLIST)"; exit 1; }
+	$(call sim_check,xprop,stitched,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(STITCHED_NETLIST) +netlist=$(STITCHED_NETLIST),XPROP)
+
+check-xprop-final:
+	@test -f $(FINAL_NETLIST) || { echo "check-xprop: FAILED, no netlist $(FINAL_NETLIST)"; exit 1; }
+	$(call sim_check,xprop,final,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(FINAL_NETLIST) +netlist=$(FINAL_NETLIST),XPROP)
+
+# Scan shift
+
+check-scan: check-scan-stitched $(if $(wildcard $(FINAL_NETLIST)),check-scan-final)
+	@echo "check-scan: passed on stitched$(if $(wildcard $(FINAL_NETLIST)), final,, the final netlist is not built yet)"
+
+check-scan-stitched:
+	$(call scan_run,stitched,$(STITCHED_NETLIST),$(REPORTS)/scan_stitched.rpt)
+	@grep -q '^result: PASS' $(REPORTS)/scan_stitched.rpt || { echo "check-scan: stitched FAILED, report $(REPORTS)/scan_stitched.rpt"; exit 1; }
+	@echo "check-scan: stitched passed, report $(REPORTS)/scan_stitched.rpt"
+
+check-scan-final:
+	$(call scan_run,final,$(FINAL_NETLIST),$(REPORTS)/scan_final.rpt)
+	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
+	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
+
+# Every check whose inputs exist
+
+sims: check-latency-rtl \
+    $(if $(wildcard $(SYNTHESIZED_NETLIST)),check-latency-synth check-xprop-synth) \
+    $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched check-scan-stitched) \
+    $(if $(wildcard $(FINAL_NETLIST)),check-latency-final check-xprop-final check-scan-final)
+	@echo "sims: done$(if $(wildcard $(SYNTHESIZED_NETLIST)),, without $(SYNTHESIZED_NETLIST))$(if $(wildcard $(STITCHED_NETLIST)),, without $(STITCHED_NETLIST))$(if $(wildcard $(FINAL_NETLIST)),, without $(FINAL_NETLIST))"
+
+# Bad inputs, each of which its check must fail
+
+check-latency-bad:
+	$(call sim_bad,latency,latency_limit_15,$(SIM_RTL_RUN) $(LATENCY_BENCH) $(RTL_FILES) +netlist=rtl -f tests/cases/latency_limit_15.f,LATENCY,over 15.0 core cycles)
+
+check-xprop-bad: $(SYNTHESIZED_NETLIST)
+	@$(PYTHON) tests/cases/netlist_faults.py no-reset --instances 'u_update*.walk_busy*' $(SYNTHESIZED_NETLIST) $(SIMS)/bad/walk_without_reset.v
+	$(call sim_bad,xprop,walk_without_reset,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(SIMS)/bad/walk_without_reset.v +netlist=$(SIMS)/bad/walk_without_reset.v,XPROP,control output unknown)
+	$(call sim_bad,xprop,floating_ready,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(SYNTHESIZED_NETLIST) +netlist=$(SYNTHESIZED_NETLIST) -f tests/cases/xprop_floating_ready.f,XPROP,input unknown)
+
+check-scan-bad:
+	@test -f $(STITCHED_NETLIST) || { echo "check-scan-bad: FAILED, no netlist $(STITCHED_NETLIST)"; exit 1; }
+	@echo "check-scan-bad: cutting chain 5 in a copy of $(STITCHED_NETLIST)"
+	@$(PYTHON) tests/cases/netlist_faults.py cut-chain --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/chain_cut.v | grep '^faults:'
+	$(call scan_run,chain_cut,$(SIMS)/bad/chain_cut.v,$(SIMS)/bad/scan_chain_cut.rpt)
+	@grep -q '^result: FAIL' $(SIMS)/bad/scan_chain_cut.rpt || { echo "check-scan-bad: the cut chain PASSED"; exit 1; }
+	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_chain_cut.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
+	@echo "check-scan-bad: the cut chain failed as it must, report $(SIMS)/bad/scan_chain_cut.rpt"
+	@echo "check-scan-bad: clearing one flop of chain 5 from core_rst_n in a copy of $(STITCHED_NETLIST)"
+	@$(PYTHON) tests/cases/netlist_faults.py reset-in-shift --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/reset_in_shift.v | grep '^faults:'
+	$(call scan_run,reset_in_shift,$(SIMS)/bad/reset_in_shift.v,$(SIMS)/bad/scan_reset_in_shift.rpt)
+	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
+	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
+	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
