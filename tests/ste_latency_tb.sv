@@ -67,24 +67,44 @@ module ste_latency_tb;
     .scan_out       (scan_out)
   );
 
-  // Probe port B of the SRAM that holds the count field of profile 0
-  wire write_clock;
-  wire write_select;
-  wire write_strobe;
-  wire [8:0] write_address;
-  wire [31:0] write_data;
+  // Probe port B of the SRAM that holds the count field of each profile
+  wire [2:0] write_clock;
+  wire [2:0] write_select;
+  wire [2:0] write_strobe;
+  wire [8:0] write_address [0:2];
+  wire [31:0] write_data [0:2];
 `ifdef NETLIST
-  assign write_clock   = dut.\u_update0.u_sram3.u_macro .B_CLK;
-  assign write_select  = dut.\u_update0.u_sram3.u_macro .B_MEN;
-  assign write_strobe  = dut.\u_update0.u_sram3.u_macro .B_WEN;
-  assign write_address = dut.\u_update0.u_sram3.u_macro .B_ADDR;
-  assign write_data    = dut.\u_update0.u_sram3.u_macro .B_DIN;
+  assign write_clock[0]   = dut.\u_update0.u_sram3.u_macro .B_CLK;
+  assign write_select[0]  = dut.\u_update0.u_sram3.u_macro .B_MEN;
+  assign write_strobe[0]  = dut.\u_update0.u_sram3.u_macro .B_WEN;
+  assign write_address[0] = dut.\u_update0.u_sram3.u_macro .B_ADDR;
+  assign write_data[0]    = dut.\u_update0.u_sram3.u_macro .B_DIN;
+  assign write_clock[1]   = dut.\u_update1.u_sram3.u_macro .B_CLK;
+  assign write_select[1]  = dut.\u_update1.u_sram3.u_macro .B_MEN;
+  assign write_strobe[1]  = dut.\u_update1.u_sram3.u_macro .B_WEN;
+  assign write_address[1] = dut.\u_update1.u_sram3.u_macro .B_ADDR;
+  assign write_data[1]    = dut.\u_update1.u_sram3.u_macro .B_DIN;
+  assign write_clock[2]   = dut.\u_update2.u_sram3.u_macro .B_CLK;
+  assign write_select[2]  = dut.\u_update2.u_sram3.u_macro .B_MEN;
+  assign write_strobe[2]  = dut.\u_update2.u_sram3.u_macro .B_WEN;
+  assign write_address[2] = dut.\u_update2.u_sram3.u_macro .B_ADDR;
+  assign write_data[2]    = dut.\u_update2.u_sram3.u_macro .B_DIN;
 `else
-  assign write_clock   = dut.u_update0.u_sram3.u_macro.B_CLK;
-  assign write_select  = dut.u_update0.u_sram3.u_macro.B_MEN;
-  assign write_strobe  = dut.u_update0.u_sram3.u_macro.B_WEN;
-  assign write_address = dut.u_update0.u_sram3.u_macro.B_ADDR;
-  assign write_data    = dut.u_update0.u_sram3.u_macro.B_DIN;
+  assign write_clock[0]   = dut.u_update0.u_sram3.u_macro.B_CLK;
+  assign write_select[0]  = dut.u_update0.u_sram3.u_macro.B_MEN;
+  assign write_strobe[0]  = dut.u_update0.u_sram3.u_macro.B_WEN;
+  assign write_address[0] = dut.u_update0.u_sram3.u_macro.B_ADDR;
+  assign write_data[0]    = dut.u_update0.u_sram3.u_macro.B_DIN;
+  assign write_clock[1]   = dut.u_update1.u_sram3.u_macro.B_CLK;
+  assign write_select[1]  = dut.u_update1.u_sram3.u_macro.B_MEN;
+  assign write_strobe[1]  = dut.u_update1.u_sram3.u_macro.B_WEN;
+  assign write_address[1] = dut.u_update1.u_sram3.u_macro.B_ADDR;
+  assign write_data[1]    = dut.u_update1.u_sram3.u_macro.B_DIN;
+  assign write_clock[2]   = dut.u_update2.u_sram3.u_macro.B_CLK;
+  assign write_select[2]  = dut.u_update2.u_sram3.u_macro.B_MEN;
+  assign write_strobe[2]  = dut.u_update2.u_sram3.u_macro.B_WEN;
+  assign write_address[2] = dut.u_update2.u_sram3.u_macro.B_ADDR;
+  assign write_data[2]    = dut.u_update2.u_sram3.u_macro.B_DIN;
 `endif
 
   // Run the clocks
@@ -128,31 +148,39 @@ module ste_latency_tb;
 
   // Collect counter writes after the walk
   reg armed = 1'b0;
-  real write_time [0:511];
-  integer write_count [0:511];
-  reg [23:0] write_value [0:511];
+  real write_time [0:2][0:511];
+  integer write_count [0:2][0:511];
+  reg [23:0] write_value [0:2][0:511];
   integer stray_writes = 0;
+  integer profile;
   integer bin;
 
   initial begin
-    for (bin = 0; bin < 512; bin = bin + 1) begin
-      write_count[bin] = 0;
-    end
-  end
-
-  always @(posedge write_clock) begin
-    if (armed && write_select === 1'b1 && write_strobe === 1'b1) begin
-      if (^write_address === 1'bx) begin
-        stray_writes = stray_writes + 1;
-      end else begin
-        if (write_count[write_address] == 0) begin
-          write_time[write_address] = $realtime;
-          write_value[write_address] = write_data[31:8];
-        end
-        write_count[write_address] = write_count[write_address] + 1;
+    for (profile = 0; profile < 3; profile = profile + 1) begin
+      for (bin = 0; bin < 512; bin = bin + 1) begin
+        write_count[profile][bin] = 0;
       end
     end
   end
+
+  genvar probe;
+  generate
+    for (probe = 0; probe < 3; probe = probe + 1) begin : write_probe
+      always @(posedge write_clock[probe]) begin
+        if (armed && write_select[probe] === 1'b1 && write_strobe[probe] === 1'b1) begin
+          if (^write_address[probe] === 1'bx) begin
+            stray_writes = stray_writes + 1;
+          end else begin
+            if (write_count[probe][write_address[probe]] == 0) begin
+              write_time[probe][write_address[probe]] = $realtime;
+              write_value[probe][write_address[probe]] = write_data[probe][31:8];
+            end
+            write_count[probe][write_address[probe]] = write_count[probe][write_address[probe]] + 1;
+          end
+        end
+      end
+    end
+  endgenerate
 
   // Take every response beat, since host_out_ready stays high
   reg [63:0] response_beats [0:15];
@@ -169,6 +197,7 @@ module ste_latency_tb;
 
   // Measurements
   real pins_time;
+  real write_last;
   real phase_seen;
   real latency;
   real latency_cycles;
@@ -295,28 +324,37 @@ module ste_latency_tb;
       drive_beat(port, 64'd0, 1'b0, 1'b0);
 
       cycles = 0;
-      while (write_count[tag] == 0 && cycles < WRITE_TIMEOUT_CYCLES) begin
+      while ((write_count[0][tag] == 0 || write_count[1][tag] == 0 || write_count[2][tag] == 0)
+             && cycles < WRITE_TIMEOUT_CYCLES) begin
         @(posedge core_clk);
         cycles = cycles + 1;
       end
-      if (write_count[tag] == 0) begin
-        fail_run($sformatf("no counter write for bin %0d within %0d cycles", tag, WRITE_TIMEOUT_CYCLES));
-      end
-      if (write_value[tag] !== 24'd1) begin
-        fail_run($sformatf("bin %0d written with count %0h, 1 expected", tag, write_value[tag]));
+
+      // Take the latest of the three profiles' writes
+      write_last = 0.0;
+      for (profile = 0; profile < 3; profile = profile + 1) begin
+        if (write_count[profile][tag] == 0) begin
+          fail_run($sformatf("no counter write for bin %0d of profile %0d within %0d cycles", tag, profile,
+                   WRITE_TIMEOUT_CYCLES));
+        end
+        if (write_value[profile][tag] !== 24'd1) begin
+          fail_run($sformatf("bin %0d of profile %0d written with count %0h, 1 expected", tag, profile,
+                   write_value[profile][tag]));
+        end
+        if (write_time[profile][tag] > write_last) write_last = write_time[profile][tag];
       end
 
-      latency = write_time[tag] - pins_time;
+      latency = write_last - pins_time;
       latency_cycles = latency / CORE_PERIOD;
       if (latency_cycles > worst[port]) worst[port] = latency_cycles;
       if (latency_cycles < best[port]) best[port] = latency_cycles;
       if (latency_cycles > limit_cycles) misses = misses + 1;
       records = records + 1;
       $display("latency: %s phase %5.2f ns, last beat %9.2f ns, write %9.2f ns, %6.2f ns, %5.2f cycles%s",
-               port == 0 ? "dn" : "up", phase_seen, pins_time, write_time[tag], latency, latency_cycles,
+               port == 0 ? "dn" : "up", phase_seen, pins_time, write_last, latency, latency_cycles,
                latency_cycles > limit_cycles ? "  over the limit" : "");
       $fdisplay(report, "| %s | %5.2f | %9.2f | %9.2f | %6.2f | %5.2f |", port == 0 ? "dn" : "up",
-                phase_seen, pins_time, write_time[tag], latency, latency_cycles);
+                phase_seen, pins_time, write_last, latency, latency_cycles);
       repeat (8) @(posedge core_clk);
     end
   endtask
@@ -355,6 +393,7 @@ module ste_latency_tb;
     $fdisplay(report, "");
     $fdisplay(report, "design: %0s", netlist_name);
     $fdisplay(report, "beat data at the pins %0.2f ns after the forwarded-clock edge, clocks at 8.0 ns", data_delay);
+    $fdisplay(report, "counter write: the latest port B write of the bin among the three profiles, one record at a time");
     $fdisplay(report, "limit: %0.1f core cycles", limit_cycles);
     $fdisplay(report, "");
     $fdisplay(report, "| port | fclk phase ns | last beat ns | counter write ns | latency ns | core cycles |");
@@ -376,12 +415,14 @@ module ste_latency_tb;
     end
     armed = 1'b1;
 
-    // Configure rule 0 for memory writes and profile 0 for bin = tag
-    $display("latency: writing rule 0 and profile 0");
+    // Configure rule 0 for memory writes and every profile for bin = tag
+    $display("latency: writing rule 0 and the three profiles");
     host_send({8'h01, 9'd0, 7'd0, 7'd0, 1'b1, 32'd0});
     host_send(64'h8000_0000_0000_0000);
     host_send(64'hFE00_0000_0000_0000);
     host_send({8'h02, 14'd0, 2'd0, 15'd0, 25'h000_0029});
+    host_send({8'h02, 14'd0, 2'd1, 15'd0, 25'h000_0029});
+    host_send({8'h02, 14'd0, 2'd2, 15'd0, 25'h000_0029});
 
     // Check the link with the identity register
     host_send({8'h04, 52'd0, 4'd7});
@@ -402,22 +443,28 @@ module ste_latency_tb;
     end
 
     // Every record gives exactly one write on its own bin
-    for (bin = 0; bin < 512; bin = bin + 1) begin
-      if (write_count[bin] != (bin < 2 * phase_steps ? 1 : 0)) begin
-        fail_run($sformatf("bin %0d written %0d times", bin, write_count[bin]));
+    for (profile = 0; profile < 3; profile = profile + 1) begin
+      for (bin = 0; bin < 512; bin = bin + 1) begin
+        if (write_count[profile][bin] != (bin < 2 * phase_steps ? 1 : 0)) begin
+          fail_run($sformatf("bin %0d of profile %0d written %0d times", bin, profile, write_count[profile][bin]));
+        end
       end
     end
     if (stray_writes != 0) begin
       fail_run($sformatf("%0d writes with an unknown address", stray_writes));
     end
 
-    // Read one bin back over the host link
-    host_send({8'h03, 14'd0, 2'd0, 7'd0, 1'b0, 23'd0, 9'd5});
-    wait_responses(5);
-    if (response_beats[2] !== {8'h83, 47'd0, 9'd5} || response_beats[3] !== {24'd1, 40'd4}) begin
-      fail_run($sformatf("counter read of bin 5 gave %h %h %h", response_beats[2], response_beats[3], response_beats[4]));
+    // Read bin 5 of each profile back over the host link
+    for (profile = 0; profile < 3; profile = profile + 1) begin
+      host_send({8'h03, 14'd0, profile[1:0], 7'd0, 1'b0, 23'd0, 9'd5});
+      wait_responses(5 + 3 * profile);
+      if (response_beats[2 + 3 * profile] !== {8'h83, 14'd0, profile[1:0], 31'd0, 9'd5}
+          || response_beats[3 + 3 * profile] !== {24'd1, 40'd4}) begin
+        fail_run($sformatf("counter read of bin 5 of profile %0d gave %h %h %h", profile,
+                 response_beats[2 + 3 * profile], response_beats[3 + 3 * profile], response_beats[4 + 3 * profile]));
+      end
     end
-    $display("latency: bin 5 reads count 1, 4 bytes");
+    $display("latency: bin 5 of every profile reads count 1, 4 bytes");
 
     overall_best = best[0] < best[1] ? best[0] : best[1];
     overall_worst = worst[0] > worst[1] ? worst[0] : worst[1];

@@ -7,7 +7,7 @@ SYNTHESIZED_NETLIST ?= $(BUILD)/1_synth.v
 STITCHED_NETLIST ?= $(BUILD)/4_place.v
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
-PYTHON ?= python3
+TEST_PYTHON ?= python3 -B
 
 LATENCY_BENCH = --top ste_latency_tb tests/ste_latency_tb.sv
 XPROP_BENCH = --top ste_xprop_tb tests/ste_xprop_tb.sv
@@ -55,7 +55,7 @@ define scan_run
 	    $(SIMS)/scan/$(1)/trace.status $(SIMS)/scan/$(1)/shift.status
 	@test -f $(2) || { echo "check-scan: $(1) FAILED, no netlist $(2)"; exit 1; }
 	@echo "check-scan: $(1), tracing the chains of $(2)"
-	@{ $(PYTHON) tests/scan_chains.py $(2) --flow-report $(SCAN_CHAIN_REPORT) --include $(SIMS)/scan/$(1)/chains.svh \
+	@{ $(TEST_PYTHON) tests/scan_chains.py $(2) --flow-report $(SCAN_CHAIN_REPORT) --include $(SIMS)/scan/$(1)/chains.svh \
 	    --table $(SIMS)/scan/$(1)/trace.md; echo $$? > $(SIMS)/scan/$(1)/trace.status; } 2>&1 \
 	    | tee $(SIMS)/scan/$(1)/trace.log | grep --line-buffered '^scan: .*\(fault\|trace \)'; true
 	@echo "check-scan: $(1), shifting, log in $(SIMS)/scan/$(1)/shift.log"
@@ -135,20 +135,20 @@ check-latency-bad:
 	$(call sim_bad,latency,latency_limit_15,$(SIM_RTL_RUN) $(LATENCY_BENCH) $(RTL_FILES) +netlist=rtl -f tests/cases/latency_limit_15.f,LATENCY,over 15.0 core cycles)
 
 check-xprop-bad: $(SYNTHESIZED_NETLIST)
-	@$(PYTHON) tests/cases/netlist_faults.py no-reset --instances 'u_update*.walk_busy*' $(SYNTHESIZED_NETLIST) $(SIMS)/bad/walk_without_reset.v
+	@$(TEST_PYTHON) tests/cases/netlist_faults.py no-reset --instances 'u_update*.walk_busy*' $(SYNTHESIZED_NETLIST) $(SIMS)/bad/walk_without_reset.v
 	$(call sim_bad,xprop,walk_without_reset,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(SIMS)/bad/walk_without_reset.v +netlist=$(SIMS)/bad/walk_without_reset.v,XPROP,control output unknown)
 	$(call sim_bad,xprop,floating_ready,$(SIM_NETLIST_RUN) $(XPROP_BENCH) $(SYNTHESIZED_NETLIST) +netlist=$(SYNTHESIZED_NETLIST) -f tests/cases/xprop_floating_ready.f,XPROP,input unknown)
 
 check-scan-bad:
 	@test -f $(STITCHED_NETLIST) || { echo "check-scan-bad: FAILED, no netlist $(STITCHED_NETLIST)"; exit 1; }
 	@echo "check-scan-bad: cutting chain 5 in a copy of $(STITCHED_NETLIST)"
-	@$(PYTHON) tests/cases/netlist_faults.py cut-chain --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/chain_cut.v | grep '^faults:'
+	@$(TEST_PYTHON) tests/cases/netlist_faults.py cut-chain --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/chain_cut.v | grep '^faults:'
 	$(call scan_run,chain_cut,$(SIMS)/bad/chain_cut.v,$(SIMS)/bad/scan_chain_cut.rpt)
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_chain_cut.rpt || { echo "check-scan-bad: the cut chain PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_chain_cut.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the cut chain failed as it must, report $(SIMS)/bad/scan_chain_cut.rpt"
 	@echo "check-scan-bad: clearing one flop of chain 5 from core_rst_n in a copy of $(STITCHED_NETLIST)"
-	@$(PYTHON) tests/cases/netlist_faults.py reset-in-shift --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/reset_in_shift.v | grep '^faults:'
+	@$(TEST_PYTHON) tests/cases/netlist_faults.py reset-in-shift --chain 5 $(STITCHED_NETLIST) $(SIMS)/bad/reset_in_shift.v | grep '^faults:'
 	$(call scan_run,reset_in_shift,$(SIMS)/bad/reset_in_shift.v,$(SIMS)/bad/scan_reset_in_shift.rpt)
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
