@@ -1,0 +1,142 @@
+# Layout checks
+
+PYTHON_EXE ?= python3
+CHECK_SETTINGS ?= flow/settings.tcl
+CHECK_SHIFT_SDC ?= constraints/shift.sdc
+CHECK_CORNERS ?= slow fast
+CHECK_MODES ?= func shift
+
+# Stages that the checks read
+# The timing checks take the latest stage after placement unless CHECK_STAGE names one, and the GDS check the
+# latest GDS unless CHECK_GDS names one.
+CHECK_PLACED ?= $(BUILD)/4_place.odb
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
+CHECK_STAGE ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/[5-9]_*.odb)))))
+CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
+CHECK_GDS ?= $(lastword $(sort $(wildcard $(BUILD)/[6-9]_*.gds)))
+CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+# Test cases
+# A case in tests/cases spoils one input of a check: a Tcl file edits the database in memory, an SDC file
+# stands in for the functional constraints, and a Python file writes a GDS. Its reports go apart.
+CHECK_CASE ?=
+CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
+CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
+CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
+CHECK_FUNC_SDC = $(or $(filter %.sdc,$(CHECK_CASE)),constraints/func.sdc)
+CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal))))
+
+# Checks whose inputs exist
+CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
+    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal)
+CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal
+
+.PHONY: checks check-cases $(CHECK_ALL)
+
+# Pick the SPEF of the checked stage at $$corner
+# A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
+# the database, since sign-off extracts the layout that it was last run on.
+define check_find_spef
+spef="$(CHECK_SPEF)"; \
+if [ -z "$$spef" ]; then \
+    for candidate in $(BUILD)/$(CHECK_STAGE)_$$corner.spef $(BUILD)/$(CHECK_STAGE).spef; do \
+        if [ -f "$$candidate" ]; then spef=$$candidate; break; fi; \
+    done; \
+fi; \
+if [ -z "$$spef" ] && [ -n "$(findstring final,$(CHECK_STAGE))" ]; then \
+    for candidate in $(CHECK_SIGNOFF_SPEF_DIR)/$$corner*.spef; do \
+        if [ -f "$$candidate" ] && [ "$$candidate" -nt $(CHECK_TIMED) ]; then spef=$$candidate; fi; \
+    done; \
+fi
+endef
+
+# Floorplan, pins, layers and scan chains of the placed design
+check-floorplan:
+	@echo "check-floorplan: $(CHECK_PLACED)"
+	@CHECK_DB=$(CHECK_PLACED) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	    CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CASE=$(CHECK_CASE_TCL) CHECK_REPORT=$(CHECK_REPORTS)/check_floorplan.rpt \
+	    $(CHECK_RUN) checks/floorplan.tcl
+
+# Cell area of each region at placement
+check-regions:
+	@echo "check-regions: $(CHECK_PLACED)"
+	@CHECK_DB=$(CHECK_PLACED) CHECK_CASE=$(CHECK_CASE_TCL) CHECK_REPORT=$(CHECK_REPORTS)/check_regions.rpt \
+	    $(CHECK_RUN) checks/regions.tcl
+
+# Capture port slack, skew and insertion delay, one corner in each session
+check-ports:
+	@test -n "$(CHECK_STAGE)" || { echo "check-ports: no stage after placement in $(BUILD)"; exit 1; }
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(check_find_spef); \
+	    echo "check-ports: $(CHECK_STAGE) at $$corner"; \
+	    CHECK_DB=$(CHECK_TIMED) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(CHECK_FUNC_SDC) \
+	        CHECK_CASE=$(CHECK_CASE_TCL) CHECK_REPORT=$(CHECK_REPORTS)/check_ports_$(CHECK_STAGE)_$$corner.rpt \
+	        $(CHECK_RUN) checks/ports.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Clock skew, insertion delay and clock slew, one corner and mode in each session
+check-clocks:
+	@test -n "$(CHECK_STAGE)" || { echo "check-clocks: no stage after placement in $(BUILD)"; exit 1; }
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    sdc=$(CHECK_FUNC_SDC); \
+	    if [ $$mode = shift ]; then sdc=$(CHECK_SHIFT_SDC); fi; \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(check_find_spef); \
+	        echo "check-clocks: $(CHECK_STAGE) in $$mode at $$corner"; \
+	        CHECK_DB=$(CHECK_TIMED) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	            CHECK_CASE=$(CHECK_CASE_TCL) \
+	            CHECK_REPORT=$(CHECK_REPORTS)/check_clocks_$(CHECK_STAGE)_$${mode}_$$corner.rpt \
+	            $(CHECK_RUN) checks/clocks.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# TopMetal2 and the TopMetal1 straps of the final GDS
+check-topmetal:
+	@gds=$(CHECK_GDS); \
+	if [ "$(suffix $(CHECK_CASE))" = .py ]; then \
+	    gds=$(BUILD)/cases/$(CHECK_CASE_NAME).gds; \
+	    $(PYTHON_EXE) $(CHECK_CASE) $$gds || exit 1; \
+	fi; \
+	test -n "$$gds" || { echo "check-topmetal: no GDS in $(BUILD)"; exit 1; }; \
+	echo "check-topmetal: $$gds"; \
+	$(PYTHON_EXE) checks/topmetal.py $$gds $(CHECK_REPORTS)/check_topmetal.rpt
+
+# Run every check whose inputs exist
+checks:
+	@test -n "$(strip $(CHECK_READY))" || { echo "checks: no stage to check in $(BUILD)"; exit 1; }
+	@echo "checks: running $(strip $(CHECK_READY))"
+	@echo "checks: not run, since their inputs are missing: $(or $(filter-out $(CHECK_READY),$(CHECK_ALL)),none)"
+	@failed=""; \
+	for target in $(CHECK_READY); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# Run each check on its bad inputs
+# A case passes only when its check ends with a FAIL verdict, so that a check that cannot run does not count.
+check-cases:
+	@mkdir -p $(REPORTS)/cases
+	@status=0; \
+	for case in $(CHECK_CASE_FILES); do \
+	    name=$$(basename $$case); \
+	    target=check-$${name%%_*}; \
+	    log=$(REPORTS)/cases/$${name%.*}.log; \
+	    if [ "$${name##*.}" != py ] && [ -z "$$(echo ' $(strip $(CHECK_READY)) ' | grep -- " $$target ")" ]; then \
+	        echo "check-cases: $$case not run, since $$target has no input"; \
+	        continue; \
+	    fi; \
+	    if $(MAKE) --no-print-directory $$target CHECK_CASE=$$case > $$log 2>&1; then \
+	        echo "check-cases: $$target passed on $$case"; status=1; \
+	    elif grep -q "^$$target: FAIL" $$log; then \
+	        echo "check-cases: $$target failed on $$case, as it must"; \
+	        grep "^MISS" $$log | sed 's/^/    /'; \
+	    else \
+	        echo "check-cases: $$target could not run on $$case, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
