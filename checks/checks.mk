@@ -11,9 +11,9 @@ CHECK_MODES ?= func shift
 # latest GDS unless CHECK_GDS names one.
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
-CHECK_STAGE ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/[5-9]_*.odb)))))
+CHECK_STAGE ?= $(basename $(notdir $(lastword $(sort $(filter-out %.tmp.odb,$(wildcard $(BUILD)/[5-9]_*.odb))))))
 CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
-CHECK_GDS ?= $(lastword $(sort $(wildcard $(BUILD)/[6-9]_*.gds)))
+CHECK_GDS ?= $(lastword $(sort $(filter-out %.tmp.gds,$(wildcard $(BUILD)/[6-9]_*.gds))))
 CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 # Test cases

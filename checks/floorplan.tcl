@@ -60,9 +60,9 @@ foreach {name value target} [list \
     sram_halo_pin $sram_halo_pin $halo_pin \
     sram_halo_other $sram_halo_other $halo_other] {
     set verdict [expr {abs($value - $target) < 1e-6 ? "met" : "missed"}]
-    lappend rows [list $name $value $target $verdict]
+    lappend rows [list $name [format %g $value] $target $verdict]
     if {$verdict == "missed"} {
-        report_miss "setting $name is $value, target $target"
+        report_miss "setting $name is [format %g $value], target $target"
     }
 }
 foreach name [concat $pin_layers_vertical $pin_layers_horizontal] {
@@ -313,9 +313,10 @@ lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 set profile0_east [tcl::mathfunc::max {*}[lmap sram $srams {expr {[dict get $sram unit] == "u_update0" ? [lindex [dict get $sram box] 2] : -1e9}}]]
 set profile2_west [tcl::mathfunc::min {*}[lmap sram $srams {expr {[dict get $sram unit] == "u_update2" ? [lindex [dict get $sram box] 0] : 1e9}}]]
 set places [list \
-    {^dn_} south $die_x1 $profile0_east "west end of the south edge" \
-    {^up_} south $profile2_west $die_x2 "east end of the south edge" \
-    {^(host_|core_clk$|core_rst_n$|scan_)} north $center_west $center_east "middle of the north edge"]
+    {^dn_} "dn_*" south $die_x1 $profile0_east "west end of the south edge" \
+    {^up_} "up_*" south $profile2_west $die_x2 "east end of the south edge" \
+    {^(host_|core_clk$|core_rst_n$|scan_)} "host_*, core_clk, core_rst_n, scan_*" north $center_west $center_east \
+    "middle of the north edge"]
 set pin_min_level [layer_level [lindex $pin_layers 0]]
 set pin_max_level [layer_level [lindex $pin_layers 1]]
 set rows {}
@@ -332,7 +333,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set group ""
-    foreach {pattern side west east where} $places {
+    foreach {pattern label side west east where} $places {
         if {[regexp $pattern $name]} {
             set group $pattern
             break
@@ -371,12 +372,12 @@ foreach bterm [$block getBTerms] {
         lappend group_span($group) $x1 $x2
     }
 }
-foreach {pattern side west east where} $places {
+foreach {pattern label side west east where} $places {
     if {![info exists group_count($pattern)]} {
-        report_miss "no port matches $pattern"
+        report_miss "no port matches $label"
         continue
     }
-    lappend rows [list $pattern $group_count($pattern) $where "[fixed $west] to [fixed $east]" \
+    lappend rows [list $label $group_count($pattern) $where "[fixed $west] to [fixed $east]" \
         "[fixed [tcl::mathfunc::min {*}$group_span($pattern)]] to [fixed [tcl::mathfunc::max {*}$group_span($pattern)]]" \
         [join [lsort -unique $group_layers($pattern)] " "]]
 }
