@@ -76,9 +76,12 @@ set_max_delay -ignore_clock_latency 6.0 -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks up_fclk]
 
 # Scan ports
-# The scan outputs carry no meaning in this mode and have no budget. A bound of one core period from the chain's
-# last register keeps their wiring as short as shift needs it.
-set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
+# The scan outputs carry no meaning in this mode and have no budget. Once the chains are stitched, a bound of one
+# core period from each chain's last register keeps its wiring as short as shift needs it. Before the scan swap
+# they are tied low and need none.
+if {[llength [get_pins -quiet */SCD]]} {
+    set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
+}
 
 # In the flow the chain inputs are timed against the clock of their own chain (0 to 13 on core_clk, 14 on dn_fclk
 # and 15 on up_fclk) with the shift budget's 0 ns hold, and scan_en against all three clocks, so that its tree settles
