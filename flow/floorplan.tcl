@@ -1,0 +1,271 @@
+# Floorplan of the strip
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+# Find one macro by master and instance name
+# The hierarchy separator of the netlist is left open, so any run of non-word characters stands between levels.
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] == $master && [regexp "^${pattern}$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+# Find the SRAMs
+set sram_wide RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_narrow RM_IHPSG13_2P_512x16_c2_bm_bist
+foreach profile {0 1 2} {
+    foreach slice {0 1 2 3} {
+        dict set profile_srams $profile $slice [find_macro $sram_wide "u_update${profile}\\W+u_sram${slice}\\W+u_macro"]
+    }
+}
+set tracker_time [find_macro $sram_wide {u_tracker\W+u_sram_time\W+u_macro}]
+set tracker_id [find_macro $sram_narrow {u_tracker\W+u_sram_id\W+u_macro}]
+
+# Measure the standard-cell area
+# The core is sized from the cells as synthesized. The area with each flop at the size of its scan twin is
+# reported beside it, since placement starts from the scan netlist.
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set scan_area [expr {$scan_area + $area}]
+}
+
+# Measure the upright macros
+# Upright, a macro's height is its LEF width.
+set wide_master [[ord::get_db] findMaster $sram_wide]
+set narrow_master [[ord::get_db] findMaster $sram_narrow]
+set macro_width [expr {[$wide_master getHeight] / double($dbu)}]
+set wide_height [expr {[$wide_master getWidth] / double($dbu)}]
+set narrow_height [expr {[$narrow_master getWidth] / double($dbu)}]
+set halo_width [expr {$macro_width + $sram_halo_pin + $sram_halo_other}]
+
+# Sum the area that macros and halos take
+# Macros stand against the north edge, and the outer ones of the strip against the west and east edges, so
+# those halos lie outside the core.
+set blocked_area [expr {13 * $halo_width * ($wide_height + $sram_halo_other) \
+    + $halo_width * ($narrow_height + $sram_halo_other) \
+    - 2 * $sram_halo_other * ($wide_height + $sram_halo_other)}]
+
+# Size the core
+# The height is rounded to whole rows and the width then set to the track pitch nearest the wanted area, so the
+# utilization stays on target and the aspect moves by less than a row's share.
+set row_height [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+set core_target [expr {$cell_area / $core_utilization + $blocked_area}]
+set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_target / $core_height / $track_pitch_x) * $track_pitch_x}]
+initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" \
+    -site CoreSite
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers {*}$routing_layers
+
+# Set the columns from west to east
+# A pair is a macro turned R90, pins east, facing a macro turned MXR90, pins west, across the channel. Pairs in
+# a group stand back to back with their halos touching. Profiles 0 and 1 are set from the west edge, profile 2
+# and the tracker pair from the east edge, and the center region takes what is left.
+set back_gap [expr {2 * $sram_halo_other}]
+set columns {}
+set x 0.0
+foreach profile {0 1} {
+    foreach slice {0 1 2 3} {
+        set inst [dict get $profile_srams $profile $slice]
+        set orient [expr {$slice % 2 ? "MXR90" : "R90"}]
+        lappend columns [list $inst $x $orient]
+        set gap [expr {$slice % 2 ? $back_gap : $sram_channel}]
+        set x [snap_up [expr {$x + $macro_width + $gap}] $track_pitch_x]
+    }
+}
+set center_west [expr {[lindex $columns end 1] + $macro_width}]
+set x [snap_down [expr {$core_width - $macro_width}] $track_pitch_x]
+set east_columns {}
+foreach {inst orient gap} [list \
+    [dict get $profile_srams 2 3] MXR90 $sram_channel \
+    [dict get $profile_srams 2 2] R90 $back_gap \
+    [dict get $profile_srams 2 1] MXR90 $sram_channel \
+    [dict get $profile_srams 2 0] R90 $back_gap \
+    $tracker_id MXR90 $sram_channel \
+    $tracker_time R90 0.0] {
+    set east_columns [linsert $east_columns 0 [list $inst $x $orient]]
+    set x [snap_down [expr {$x - $gap - $macro_width}] $track_pitch_x]
+}
+set center_east [lindex $east_columns 0 1]
+set columns [concat $columns $east_columns]
+set center_width [expr {$center_east - $center_west}]
+if {$center_width < 2 * $sram_halo_other + 100.0} {
+    error "floorplan: center region is only $center_width um wide"
+}
+
+# Place the macros against the north edge
+foreach column $columns {
+    lassign $column inst x orient
+    set height [expr {[[$inst getMaster] getName] == $sram_wide ? $wide_height : $narrow_height}]
+    set y [snap_down [expr {$core_height - $height}] $track_pitch_y]
+    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Keep cells out of the halos
+# Rows are cut at the pin-edge halo, and blockages cover the wider halo on the other three sides.
+cut_rows -halo_width_x $sram_halo_pin -halo_width_y $sram_halo_other -row_min_width [expr {2 * $sram_halo_other}]
+foreach column $columns {
+    lassign $column inst x orient
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set west [expr {$orient == "MXR90" ? $sram_halo_pin : $sram_halo_other}]
+    set east [expr {$orient == "R90" ? $sram_halo_pin : $sram_halo_other}]
+    create_blockage -region [list [expr {max(0.0, $x1 - $west)}] [expr {$y1 - $sram_halo_other}] \
+        [expr {min($core_width, $x2 + $east)}] $core_height]
+}
+
+# Measure the regions
+set band_height [expr {$core_height}]
+foreach column $columns {
+    set band_height [expr {min($band_height, [[[lindex $column 0] getBBox] yMin] / double($dbu) - $sram_halo_other)}]
+}
+set channels {}
+for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+    lassign [lindex $columns $index] inst x orient
+    if {$orient == "R90"} {
+        lappend channels [format %.2f [expr {[lindex $columns [expr {$index + 1}] 1] - $x - $macro_width}]]
+    }
+}
+set group_width [expr {[lindex $columns 3 1] + $macro_width - [lindex $columns 0 1]}]
+set tracker_width [expr {[lindex $east_columns 1 1] + $macro_width - [lindex $east_columns 0 1]}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {$cell_area / ($core_area - $blocked_area)}]
+set scan_utilization [expr {$scan_area / ($core_area - $blocked_area)}]
+
+# Place the pins
+# The capture ports sit at the two ends of the south edge with their clocks in the middle of each group. The
+# host link, core clock and reset sit above the middle of the center region, with the scan ports beside them.
+set dn_pins [get_ports {dn_data[*] dn_valid dn_last dn_rst_n}]
+set up_pins [get_ports {up_data[*] up_valid up_last up_rst_n}]
+set host_pins [get_ports {host_in_data[*] host_in_valid host_in_ready host_out_data[*] host_out_valid host_out_ready core_rst_n}]
+set scan_pins [get_ports {scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
+set dn_west $capture_pin_inset
+set dn_east [expr {$capture_pin_inset + $capture_pin_span}]
+set up_west [expr {$core_width - $capture_pin_inset - $capture_pin_span}]
+set up_east [expr {$core_width - $capture_pin_inset}]
+set host_middle [snap_down [expr {($center_west + $center_east) / 2}] $track_pitch_x]
+set host_span [expr {min($host_pin_span, $center_width - 2 * $sram_halo_other - 2 * $scan_pin_span - 10.0)}]
+set host_west [expr {$host_middle - $host_span / 2}]
+set host_east [expr {$host_middle + $host_span / 2}]
+set scan_east [expr {$host_east + $scan_pin_span}]
+if {$host_west < $center_west + $sram_halo_other || $scan_east > $center_east - $sram_halo_other} {
+    error "floorplan: north pins do not fit above the center region"
+}
+set_io_pin_constraint -pin_names $dn_pins -region bottom:$dn_west-$dn_east
+set_io_pin_constraint -pin_names [get_ports dn_fclk] \
+    -region bottom:[expr {($dn_west + $dn_east) / 2 - 2}]-[expr {($dn_west + $dn_east) / 2 + 2}]
+set_io_pin_constraint -pin_names $up_pins -region bottom:$up_west-$up_east
+set_io_pin_constraint -pin_names [get_ports up_fclk] \
+    -region bottom:[expr {($up_west + $up_east) / 2 - 2}]-[expr {($up_west + $up_east) / 2 + 2}]
+set_io_pin_constraint -pin_names $host_pins -region top:$host_west-$host_east
+set_io_pin_constraint -pin_names [get_ports core_clk] -region top:[expr {$host_middle - 2}]-[expr {$host_middle + 2}]
+set_io_pin_constraint -pin_names $scan_pins -region top:[expr {$host_east + 4}]-$scan_east
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Swap the flops for scan flops
+scan_swap
+
+# Keep each SRAM unit beside its macros
+# An update pipeline or the tracker places its cells only in the channels of its own pairs, from the core's
+# south edge up, and the tracker also under its shorter macro. The read data registers and the add with
+# forwarding then sit beside their SRAMs and are not drawn toward the center by the shared response bus.
+# Other cells may share these areas.
+proc unit_region {unit boxes} {
+    set region [odb::dbRegion_create $::block $unit]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] && [regexp "^${unit}\\W" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: $count cells of $unit kept in [llength $boxes] boxes"
+}
+set unit_boxes [dict create]
+for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+    lassign [lindex $columns $index] inst x orient
+    if {$orient != "R90"} {
+        continue
+    }
+    regexp {^(u_[a-z0-9]+)} [$inst getName] -> unit
+    set east_x [lindex $columns [expr {$index + 1}] 1]
+    dict lappend unit_boxes $unit [list [expr {$x + $macro_width + $sram_halo_pin}] 0.0 \
+        [expr {$east_x - $sram_halo_pin}] $core_height]
+}
+set id_box [$tracker_id getBBox]
+dict lappend unit_boxes u_tracker [list [expr {[$id_box xMin] / double($dbu) - $sram_halo_pin}] 0.0 \
+    [expr {[$id_box xMax] / double($dbu) + $sram_halo_other}] [expr {[$id_box yMin] / double($dbu) - $sram_halo_other}]]
+dict for {unit boxes} $unit_boxes {
+    unit_region $unit $boxes
+}
+
+# Write the floorplan report
+set report [open $reports/floorplan.rpt w]
+puts $report "| size | um |"
+puts $report "| --- | --- |"
+puts $report [format "| core width | %.2f |" $core_width]
+puts $report [format "| core height | %.2f |" $core_height]
+puts $report [format "| aspect | %.3f |" [expr {$core_width / $core_height}]]
+puts $report [format "| south band height | %.2f |" $band_height]
+puts $report [format "| profile group width | %.2f |" $group_width]
+puts $report [format "| tracker pair width | %.2f |" $tracker_width]
+puts $report [format "| center region width | %.2f |" $center_width]
+puts $report "| channel widths | [join [lsort -unique $channels] {, }] |"
+puts $report [format "| pin halo, other halo | %.1f, %.1f |" $sram_halo_pin $sram_halo_other]
+puts $report ""
+puts $report "| area | um2 |"
+puts $report "| --- | --- |"
+puts $report [format "| core | %.0f |" $core_area]
+puts $report [format "| macros and halos | %.0f |" $blocked_area]
+puts $report [format "| standard cells, synthesized | %.0f |" $cell_area]
+puts $report [format "| standard cells, scan flops | %.0f |" $scan_area]
+puts $report [format "| utilization, synthesized | %.1f%% |" [expr {100 * $utilization}]]
+puts $report [format "| utilization, scan flops | %.1f%% |" [expr {100 * $scan_utilization}]]
+close $report
+set report [open $reports/floorplan.rpt]
+puts [read $report]
+close $report
+
+# Write the floorplan
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

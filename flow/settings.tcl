@@ -1,0 +1,41 @@
+# Flow settings
+
+# Floorplan
+set core_aspect 4.5
+set core_utilization 0.58
+set sram_channel 90.0
+set sram_halo_pin 5.0
+set sram_halo_other 10.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set capture_pin_span 200.0
+set capture_pin_inset 40.0
+set host_pin_span 520.0
+set scan_pin_span 120.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 40.0
+set top_strap_offset 10.0
+set metal5_strap_width 1.2
+set metal5_strap_rows 40
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_core_chains 14
+set scan_domains {core_clk {0 13} dn_fclk {14 14} up_fclk {15 15}}
+set scan_test_clock scan_clk
+set scan_sync_first {stage1}
+set scan_snake_band 20.0
+
+# Placement
+set place_density 0.65
+set place_timing_driven 1
