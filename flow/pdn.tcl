@@ -36,8 +36,14 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 pdngen
 
 # Check the grid
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
+# Every check runs before the stage fails, so that one report shows all faults.
+set grid_faults 0
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
+        puts "pdn: $net_name grid is not connected: $message"
+        incr grid_faults
+    }
+}
 
 # Check that every SRAM supply pin is joined
 # Each pin's bars must carry at least one via from Metal4 up to the grid.
@@ -86,9 +92,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "pdn: $sram_pins SRAM supply pins checked, $unjoined without a via"
-if {$unjoined} {
-    error "pdn: SRAM supply pins are not joined to the grid"
-}
 
 # Check the TopMetal1 straps against the kit's rules
 # TM1.a and TM1.b give 1.64 um of width and space, Slt.c asks for slits above 30 um of width, and lines wider
@@ -129,9 +132,10 @@ foreach strap $straps {
     set previous $strap
 }
 puts "pdn: [llength $straps] TopMetal1 straps checked, $faults faults"
-if {$faults} {
-    error "pdn: TopMetal1 straps break the kit's rules"
+if {$grid_faults || $unjoined || $faults} {
+    error "pdn: FAIL, $grid_faults unconnected nets, $unjoined SRAM supply pins without a via, $faults TopMetal1 rule faults"
 }
+puts "pdn: PASS"
 
 # Write the grid
 write_db $::env(FLOW_OUTPUT).odb
