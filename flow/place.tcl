@@ -46,6 +46,9 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Join the supply pins of the added cells
+global_connect
+
 # Write the placement
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
