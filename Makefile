@@ -80,6 +80,7 @@ $(STAMPS)/2_floorplan: $(BUILD)/1_synth.v $(SDC_FILE) FORCE
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_floorplan)
+	@cat $(REPORTS)/floorplan.rpt
 
 # Power grid
 $(STAMPS)/3_pdn: $(BUILD)/2_floorplan.odb $(SDC_FILE) FORCE
@@ -94,6 +95,7 @@ $(STAMPS)/4_place: $(BUILD)/3_pdn.odb $(SDC_FILE) FORCE
 
 $(BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_pdn.odb,$(BUILD)/4_place)
+	@cat $(REPORTS)/place_slack.rpt $(REPORTS)/place_path_summary.rpt
 
 # Layout picture
 doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl
