@@ -312,13 +312,15 @@ proc scan_stitch {report_file} {
             if {[regexp $first_pattern [$last getName]]} {
                 error "scan: chain $chain_number ends on first stage [$last getName]"
             }
-            puts $report "| $chain_number | $domain | [llength $chain_flops] | [[lindex $chain_flops 0] getName] | [$last getName] |"
+            set first_name [string map {\\ {}} [[lindex $chain_flops 0] getName]]
+            set last_name [string map {\\ {}} [$last getName]]
+            puts $report "| $chain_number | $domain | [llength $chain_flops] | $first_name | $last_name |"
             incr stitched [llength $chain_flops]
             incr chain_number
         }
     }
     close $report
-    puts "scan: $stitched flops in 16 chains, $firsts first synchronizer stages kept off the chain ends"
+    puts "scan: $stitched flops in [dict size $::scan_domains] domains, $firsts first synchronizer stages kept off the chain ends"
     set report [open $report_file]
     puts [read $report]
     close $report
