@@ -1,7 +1,7 @@
 // TLP statistics engine
 
 module ste #(
-  parameter RULES = 64
+  parameter RULES = 72
 ) (
   input         core_clk,
   input         core_rst_n,

@@ -1,7 +1,7 @@
 // Record classifier
 
 module ste_classifier #(
-    parameter RULES = 64
+    parameter RULES = 72
 ) (
     input clock,
     input reset_n,

@@ -1,7 +1,7 @@
 // Host command unit
 
 module ste_command #(
-  parameter RULES = 64
+  parameter RULES = 72
 ) (
   input          clock,
   input          reset_n,
