@@ -1,7 +1,7 @@
 # Fakfak-STE build
 
 DESIGN := ste
-RULES ?= 64
+RULES ?= 72
 RTL_DIR ?= rtl
 BUILD ?= build/$(DESIGN)
 LOGS := $(BUILD)/logs
