@@ -350,3 +350,36 @@ Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk``, 14 in
 ``dn_fclk`` and 15 in ``up_fclk``. Flops are swapped to scan flops after the
 floorplan and stitched by placement. No chain ends on the first stage of a
 synchronizer. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
+
+Sizing
+------
+
+The rule store sets the size, and the first synthesis at the slow corner gave
+these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RULES``
+     - cells
+     - cells without buffers
+     - flops
+     - clock gates
+     - cell area
+   * - 64
+     - 40,836
+     - 38,397
+     - 18,477
+     - 108
+     - 1.127 mm2
+   * - 72
+     - 42,919
+     - 40,286
+     - 19,517
+     - 116
+     - 1.189 mm2
+
+Both are far below the 110,000 cells that the requirements plan for, so
+``RULES`` is set to 72, the top of its accepted range, and the planned size is
+corrected to about 43,000 synthesized cells. Nothing is added to reach the
+original figure. The locked cell ceiling of 220,000 still applies.
