@@ -61,7 +61,7 @@ def metal(layout, top, numbers):
             continue
         index = layout.find_layer(layer, datatype)
         if index is not None:
-            region.insert(top.begin_shapes_rec(index))
+            region += kdb.Region(top.begin_shapes_rec(index))
     return region.merged()
 
 
