@@ -6,6 +6,10 @@ synth = "build/ste/1_synth.v"
 def = "build/ste/6_final.def"
 gds = "build/ste/6_final.gds"
 
+# The flow reads the kit's own technology LEF, whose via rules its DEF names, so sign-off reads the same
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # Modes
 [[mode]]
 name = "func"
