@@ -84,16 +84,12 @@ if {[llength [get_pins -quiet */SCD]]} {
 }
 
 # In the flow the chain inputs are timed against the clock of their own chain (0 to 13 on core_clk, 14 on dn_fclk
-# and 15 on up_fclk) with the shift budget's 0 ns hold, and scan_en against all three clocks, so that its tree settles
-# within one cycle at every scan flop and clock gate.
+# and 15 on up_fclk) with the shift budget's 0 ns hold. scan_en is timed against core_clk, so that its tree settles
+# within a core cycle, and within the crossing bound at the scan flops and clock gates of the forwarded clocks.
 if {!$signoff_view} {
-    set dn_clock [at_mean_arrival dn_fclk]
-    set up_clock [at_mean_arrival up_fclk]
     set core_chains [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} { format {scan_in[%d]} $chain }]]
     set_input_delay {*}$host_clock 0.0 $core_chains
-    set_input_delay {*}$dn_clock 0.0 [get_ports {scan_in[14]}]
-    set_input_delay {*}$up_clock 0.0 [get_ports {scan_in[15]}]
+    set_input_delay {*}[at_mean_arrival dn_fclk] 0.0 [get_ports {scan_in[14]}]
+    set_input_delay {*}[at_mean_arrival up_fclk] 0.0 [get_ports {scan_in[15]}]
     set_input_delay {*}$host_clock 0.0 [get_ports scan_en]
-    set_input_delay {*}$dn_clock 0.0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$up_clock 0.0 -add_delay [get_ports scan_en]
 }
