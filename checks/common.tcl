@@ -223,6 +223,9 @@ proc read_timing {} {
     read_sdc [check_file CHECK_SDC]
     set_propagated_clock [all_clocks]
     load_parasitics
+    if {[string match "read from*" $source]} {
+        append source ", [unannotated_nets] driven nets left out"
+    }
     report_line "corner: $corner, constraints: $::env(CHECK_SDC)"
     report_line "parasitics: $source"
     report_line
@@ -245,6 +248,34 @@ proc load_parasitics {} {
     }
     estimate_parasitics -placement
     return "estimated from the placement"
+}
+
+# Count the driven nets that the SPEF leaves without parasitics
+# Drivers with no load, such as the unused SRAM outputs, are not in a SPEF and do not count. Any other one
+# means that the SPEF is not of this layout.
+proc unannotated_nets {} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found ([0-9]+) unannotated drivers} $text -> count]} {
+        error "cannot run: the annotation report has no count of unannotated drivers"
+    }
+    set driven 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+        if {$pin == ""} {
+            error "cannot run: no pin $name, which the annotation report names"
+        }
+        set net [get_property $pin net]
+        if {$net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr driven
+        }
+    }
+    if {$driven} {
+        report_miss "$driven driven nets have no parasitics in the SPEF"
+    }
+    return $driven
 }
 
 # Give the late and early rising arrival at a pin
