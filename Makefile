@@ -104,3 +104,6 @@ doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/picture.log; exit 1; }
 	@ls -l $@
+
+# Layout checks
+include checks/checks.mk
