@@ -244,7 +244,7 @@ proc load_parasitics {} {
     if {[design_is_routed]} {
         set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
         extract_parasitics -for_timing -ext_model_file $rules
-        return "extracted in this session with $rules, since no SPEF was named"
+        return "extracted in this session with the nominal rules $rules, since the stage wrote no SPEF"
     }
     estimate_parasitics -placement
     return "estimated from the placement"
