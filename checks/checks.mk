@@ -18,7 +18,7 @@ CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 # Test cases
 # A case in tests/cases spoils one input of a check: a Tcl file edits the database in memory, an SDC file
-# stands in for the functional constraints, and a Python file writes a GDS. Its reports go apart.
+# stands in for the functional constraints, and a Python file writes a GDS. Its reports and GDS go apart.
 CHECK_CASE ?=
 CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
 CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
@@ -98,7 +98,7 @@ check-clocks:
 check-topmetal:
 	@gds=$(CHECK_GDS); \
 	if [ "$(suffix $(CHECK_CASE))" = .py ]; then \
-	    gds=$(BUILD)/cases/$(CHECK_CASE_NAME).gds; \
+	    gds=$(CHECK_REPORTS)/$(CHECK_CASE_NAME).gds; \
 	    $(PYTHON_EXE) $(CHECK_CASE) $$gds || exit 1; \
 	fi; \
 	test -n "$$gds" || { echo "check-topmetal: no GDS in $(BUILD)"; exit 1; }; \
