@@ -200,6 +200,22 @@ proc union_area {boxes clip} {
     return $area
 }
 
+# Tell whether a master passes data straight through
+proc passes_data {master} {
+    set name [$master getName]
+    if {![info exists ::passes($name)]} {
+        set cell [lindex [get_lib_cells */$name] 0]
+        set ::passes($name) [expr {$cell != "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return $::passes($name)
+}
+
+# Convert a database name to the timer's
+# Names in the database escape brackets, and names in the timer do not.
+proc timer_name {name} {
+    return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+}
+
 # Name a number with fixed digits
 proc fixed {value {digits 2}} {
     return [format "%.${digits}f" $value]

@@ -431,7 +431,6 @@ if {$top_shapes} {
 report_line
 
 # Tell which clocks reach each register
-# Names in the database escape brackets, and names in the timer do not.
 report_line "## Scan chains"
 set register_clocks [dict create]
 foreach clock [all_clocks] {
@@ -440,21 +439,11 @@ foreach clock [all_clocks] {
     }
 }
 proc clocks_of {inst} {
-    set name [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+    set name [timer_name [$inst getName]]
     if {![dict exists $::register_clocks $name]} {
         return {}
     }
     return [lsort -unique [dict get $::register_clocks $name]]
-}
-
-# Tell whether a master passes data straight through
-proc passes_data {master} {
-    set name [$master getName]
-    if {![info exists ::passes($name)]} {
-        set cell [lindex [get_lib_cells */$name] 0]
-        set ::passes($name) [expr {$cell != "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-    }
-    return $::passes($name)
 }
 
 # Find the scan inputs and output ports that a net reaches through buffers and inverters

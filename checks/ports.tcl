@@ -13,16 +13,6 @@ set capture_ports {
 # Time the design
 read_timing
 
-# Tell whether a master passes data straight through
-proc passes_data {master} {
-    set name [$master getName]
-    if {![info exists ::passes($name)]} {
-        set cell [lindex [get_lib_cells */$name] 0]
-        set ::passes($name) [expr {$cell != "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-    }
-    return $::passes($name)
-}
-
 # Find the registers that a port feeds through buffers alone
 # The result holds the register instances and, apart, the cells that are neither buffer nor register.
 proc capture_registers {net} {
@@ -52,11 +42,6 @@ proc capture_registers {net} {
         }
     }
     return [list $registers $logic]
-}
-
-# Convert a database name to the timer's
-proc timer_name {name} {
-    return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
 }
 
 # Report each capture register and each port against its budget
