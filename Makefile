@@ -67,9 +67,11 @@ $(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILE) FORCE
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(LOGS) $(REPORTS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	@rm -rf $(BUILD)/1_synth_stages
 	@echo "1_synth: RULES=$(RULES), running, log in $(LOGS)/1_synth.log"
 	@SYNTH_TOP=$(DESIGN) SYNTH_RULES=$(RULES) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
-	    SYNTH_NETLIST=$@.tmp SYNTH_REPORT=$(REPORTS)/synth_cells.rpt $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 \
+	    SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(BUILD)/1_synth_stages SYNTH_REPORT=$(REPORTS)/synth_cells.rpt \
+	    $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }
 	@mv $@.tmp $@
 	@cat $(REPORTS)/synth_cells.rpt
