@@ -31,7 +31,8 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build and write the netlist
-synthesize
+# The inner stages guide the equivalence check, and they fit only the netlists made from this run.
+synthesize -stages $::env(SYNTH_STAGES)
 write_netlist $::env(SYNTH_NETLIST)
 report_design_area
 report_wns
