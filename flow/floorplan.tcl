@@ -30,8 +30,8 @@ set tracker_time [find_macro $sram_wide {u_tracker\W+u_sram_time\W+u_macro}]
 set tracker_id [find_macro $sram_narrow {u_tracker\W+u_sram_id\W+u_macro}]
 
 # Measure the standard-cell area
-# The core is sized from the cells as synthesized. The area with each flop at the size of its scan twin is
-# reported beside it, since placement starts from the scan netlist.
+# The core is sized from the cells that placement receives, so each flop counts at the area of its scan twin.
+# The area as synthesized is reported beside it.
 set cell_area 0.0
 set scan_area 0.0
 foreach inst [$block getInsts] {
@@ -74,9 +74,13 @@ proc snap_up {value grid} {
 proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
-set core_target [expr {$cell_area / $core_utilization + $blocked_area}]
+set free_target [expr {$scan_area / $core_utilization}]
+set core_target [expr {$free_target + $blocked_area}]
 set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $track_pitch_x) * $track_pitch_x}]
+puts [format "floorplan: cells %.0f um2 as synthesized, %.0f um2 with scan flops" $cell_area $scan_area]
+puts [format "floorplan: %.0f um2 / %.2f + %.0f um2 of macros and halos = %.0f um2, %.2f x %.2f um at %.1f:1" \
+    $scan_area $core_utilization $blocked_area $core_target $core_width $core_height $core_aspect]
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" \
     -site CoreSite
 
@@ -257,10 +261,12 @@ puts $report "| area | um2 |"
 puts $report "| --- | --- |"
 puts $report [format "| core | %.0f |" $core_area]
 puts $report [format "| macros and halos | %.0f |" $blocked_area]
+puts $report [format "| core less macros and halos | %.0f |" [expr {$core_area - $blocked_area}]]
 puts $report [format "| standard cells, synthesized | %.0f |" $cell_area]
 puts $report [format "| standard cells, scan flops | %.0f |" $scan_area]
 puts $report [format "| utilization, synthesized | %.1f%% |" [expr {100 * $utilization}]]
 puts $report [format "| utilization, scan flops | %.1f%% |" [expr {100 * $scan_utilization}]]
+puts $report [format "| utilization target, scan flops | %.1f%% |" [expr {100 * $core_utilization}]]
 close $report
 set report [open $reports/floorplan.rpt]
 puts [read $report]
