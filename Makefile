@@ -45,6 +45,7 @@ define layout_stage
 	    || { tail -n 30 $(LOGS)/$(notdir $(3)).log; exit 1; }
 	@mv $(3).tmp.odb $(3).odb
 	@mv $(3).tmp.def $(3).def
+	@if [ -f $(3).tmp.v ]; then mv $(3).tmp.v $(3).v; fi
 	@echo "$(notdir $(3)): done"
 endef
 
@@ -98,6 +99,8 @@ $(STAMPS)/4_place: $(BUILD)/3_pdn.odb $(SDC_FILE) FORCE
 $(BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_pdn.odb,$(BUILD)/4_place)
 	@cat $(REPORTS)/place_slack.rpt $(REPORTS)/place_path_summary.rpt
+
+$(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb
 
 # Layout picture
 doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl

@@ -49,9 +49,10 @@ check_placement -verbose
 # Join the supply pins of the added cells
 global_connect
 
-# Write the placement
+# Write the placement and its stitched netlist
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v
 
 # Report timing at the slow corner
 estimate_parasitics -placement
