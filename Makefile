@@ -98,7 +98,7 @@ $(STAMPS)/4_place: $(BUILD)/3_pdn.odb $(SDC_FILE) FORCE
 
 $(BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_pdn.odb,$(BUILD)/4_place)
-	@cat $(REPORTS)/place_slack.rpt $(REPORTS)/place_path_summary.rpt
+	@cat $(REPORTS)/place_slack.rpt $(REPORTS)/place_hold.rpt $(REPORTS)/place_path_summary.rpt
 
 $(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb
 

@@ -2,6 +2,7 @@
 
 set timing_clocks {core_clk dn_fclk up_fclk}
 set report_corner slow
+set hold_corner fast
 
 # Print a report file
 proc print_report {file_name} {
@@ -10,23 +11,37 @@ proc print_report {file_name} {
     close $file
 }
 
-# Report slack per clock
-set report [open $reports/place_slack.rpt w]
-puts $report "| clock | WNS ns | TNS ns | failing endpoints |"
-puts $report "| --- | --- | --- | --- |"
-foreach clock $timing_clocks {
-    set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1 -corner $report_corner]
-    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-    set failing [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0 -corner $report_corner]
-    set tns 0.0
-    foreach path $failing {
-        set tns [expr {$tns + [get_property $path slack]}]
+# Write the worst and total slack of each path group
+# The asynchronous group holds the recovery checks in a setup table and the removal checks in a hold table.
+proc slack_table {file_name groups delay corner} {
+    set report [open $file_name w]
+    puts $report "| path group | worst ns | total ns | failing endpoints |"
+    puts $report "| --- | --- | --- | --- |"
+    foreach group $groups {
+        set worst [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1 -corner $corner]
+        if {![llength $worst]} {
+            puts $report "| $group | none | none | 0 |"
+            continue
+        }
+        set failing [find_timing_paths -path_group $group -path_delay $delay -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0.0 -corner $corner]
+        set total 0.0
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        puts $report [format "| %s | %.3f | %.3f | %d |" $group [get_property [lindex $worst 0] slack] $total \
+            [llength $failing]]
     }
-    puts $report [format "| %s | %.3f | %.3f | %d |" $clock $wns $tns [llength $failing]]
+    close $report
+    print_report $file_name
 }
-close $report
-print_report $reports/place_slack.rpt
+
+# Report setup at the slow corner and hold at the fast corner
+# Clocks are still ideal here, so hold leaves out the skew that the trees will add.
+slack_table $reports/place_slack.rpt [concat $timing_clocks asynchronous] max $report_corner
+slack_table $reports/place_hold.rpt [concat $timing_clocks asynchronous] min $hold_corner
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -corner $hold_corner \
+    -fields {input_pins fanout cap slew} -digits 3 > $reports/place_hold_paths.rpt
 
 # Report the worst paths in full
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -corner $report_corner \
