@@ -112,3 +112,6 @@ doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl
 
 # Layout checks
 include checks/checks.mk
+
+# Simulation checks
+include tests/tests.mk
