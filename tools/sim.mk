@@ -13,3 +13,6 @@ SIM_MODELS = -v $(SIM_CELL_DIR)/sg13g2_stdcell.v -v $(SIM_CELL_DIR)/sg13g2_udp.v
 # RTL runs, and netlist runs in four states without the cells' timing
 SIM_RTL_RUN = $(SIM_EXE) sim --threads $(SIM_THREADS) -timescale 1ns/1ps +define+FUNCTIONAL $(SIM_MODELS)
 SIM_NETLIST_RUN = $(SIM_RTL_RUN) +define+NETLIST -nospecify
+
+# Rule count of the benches that take it, for the RTL and to compare with a netlist's identity register
+SIM_RULES = -G RULES=$(RULES)
