@@ -1,7 +1,9 @@
 // Record latency bench
 `timescale 1ns/1ps
 
-module ste_latency_tb;
+module ste_latency_tb #(
+  parameter RULES = 64
+);
 
   localparam real CORE_HALF = 4.0;
   localparam real FCLK_HALF = 4.0;
@@ -41,7 +43,13 @@ module ste_latency_tb;
   reg [15:0] scan_in = 16'd0;
   wire [15:0] scan_out;
 
+`ifdef NETLIST
   ste dut (
+`else
+  ste #(
+    .RULES (RULES)
+  ) dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .dn_fclk        (dn_fclk),
@@ -427,7 +435,7 @@ module ste_latency_tb;
     // Check the link with the identity register
     host_send({8'h04, 52'd0, 4'd7});
     wait_responses(2);
-    if (response_beats[0] !== {8'h84, 52'd0, 4'd7} || response_beats[1][15:8] !== 8'h01) begin
+    if (response_beats[0] !== {8'h84, 52'd0, 4'd7} || response_beats[1][15:0] !== {8'h01, RULES[7:0]}) begin
       fail_run($sformatf("identity read gave %h %h", response_beats[0], response_beats[1]));
     end
     $display("latency: identity register %h, RULES %0d", response_beats[1][31:0], response_beats[1][7:0]);

@@ -1,7 +1,9 @@
 // Unknown-state bench of the netlist
 `timescale 1ns/1ps
 
-module ste_xprop_tb;
+module ste_xprop_tb #(
+  parameter RULES = 64
+);
 
   localparam integer RECOVERY_CYCLES = 540;
   localparam real MINIMUM_RESET = 48.0;
@@ -41,7 +43,13 @@ module ste_xprop_tb;
   reg float_ready = 1'b0;
   wire host_out_ready_pin = float_ready ? 1'bz : host_out_ready;
 
+`ifdef NETLIST
   ste dut (
+`else
+  ste #(
+    .RULES (RULES)
+  ) dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .dn_fclk        (dn_fclk),
@@ -381,7 +389,7 @@ module ste_xprop_tb;
     end
 
     // The status reads return zero counts and the identity
-    if (response_beats[14] !== {8'h84, 52'd0, 4'd7} || response_beats[15][15:8] !== 8'h01) begin
+    if (response_beats[14] !== {8'h84, 52'd0, 4'd7} || response_beats[15][15:0] !== {8'h01, RULES[7:0]}) begin
       fail_run($sformatf("identity read gave %h %h", response_beats[14], response_beats[15]));
     end
     if (response_beats[17] !== 64'd0 || response_beats[18] !== 64'h0000_0000_FFFF_0000) begin

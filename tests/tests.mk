@@ -5,12 +5,12 @@ include tools/sim.mk
 SIMS ?= build/sims
 SYNTHESIZED_NETLIST ?= $(BUILD)/1_synth.v
 STITCHED_NETLIST ?= $(BUILD)/4_place.v
-FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_NETLIST ?= $(BUILD)/7_final.v
 SCAN_CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 TEST_PYTHON ?= python3 -B
 
-LATENCY_BENCH = --top ste_latency_tb tests/ste_latency_tb.sv
-XPROP_BENCH = --top ste_xprop_tb tests/ste_xprop_tb.sv
+LATENCY_BENCH = $(SIM_RULES) --top ste_latency_tb tests/ste_latency_tb.sv
+XPROP_BENCH = $(SIM_RULES) --top ste_xprop_tb tests/ste_xprop_tb.sv
 SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
 
 .PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
