@@ -1,0 +1,826 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Find the clock mux behind a clock port
+# Buffers between the port and the mux are followed, so the mux is found however placement left the port net.
+proc clock_mux {port} {
+    set net [[$::block findBTerm $port] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst findITerm A0] ne "NULL" && [$inst findITerm A1] ne "NULL"} {
+                return $inst
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    error "cts: no clock mux behind $port"
+}
+
+# List the input pins on a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Give the center of an instance or a pin in microns
+proc center_of {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Give the mean center of the cells of some pins
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [center_of [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Sort pins from west to east
+proc sort_by_x {iterms} {
+    set keyed [lmap iterm $iterms {list [lindex [center_of $iterm] 0] $iterm}]
+    lmap item [lsort -real -index 0 $keyed] {lindex $item 1}
+}
+
+# Insert one clock buffer in front of some pins and return it
+proc clock_buffer {master name iterms location} {
+    set pins [lmap iterm $iterms {get_pins [$iterm getName]}]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $pins -load_pins_on_diff_nets \
+        -location $location -buffer_name $name -net_name ${name}_clock]
+    set inst [$::block findInst [get_full_name $buffer]]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    return $inst
+}
+
+# Name the unit of an instance
+# The unit is the first level of the hierarchy, whatever separator the netlist uses.
+proc unit_of {inst} {
+    regexp {^\\?([A-Za-z0-9_]+)} [$inst getName] -> unit
+    return $unit
+}
+
+# Drive some pins through a chain of buffers from a start point
+# The buffers are spread evenly from the start towards the pins, the first one at the start, so each drives
+# an equal share of the run. The chain's first input is returned.
+proc buffer_chain {master name iterms start stages} {
+    lassign [centroid $iterms] x y
+    lassign $start start_x start_y
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {($stage - 1.0) / $stages}]
+        set location [list [expr {$start_x + $share * ($x - $start_x)}] [expr {$start_y + $share * ($y - $start_y)}]]
+        set buffer [clock_buffer $master ${name}_$stage $iterms $location]
+        set iterms [list [$buffer findITerm A]]
+    }
+    return [lindex $iterms 0]
+}
+
+set trunk_buffer sg13g2_buf_16
+set branch_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_16
+set branch_step 800.0
+
+# Find the three roots
+set core_mux [clock_mux core_clk]
+set dn_mux [clock_mux dn_fclk]
+set up_mux [clock_mux up_fclk]
+foreach mux [list $core_mux $dn_mux $up_mux] {
+    set root [[$mux findITerm X] getNet]
+    $root setSigType CLOCK
+    foreach iterm [net_loads $root] {
+        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            error "cts: [$root getName] is buffered already"
+        }
+    }
+    puts "cts: [$mux getName] drives [llength [net_loads $root]] clock pins"
+}
+
+# Place each clock mux beside its port
+# A mux that placement pulled away from its port would add the way back to the insertion delay of its tree.
+set core_box [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+foreach {port mux} [list core_clk $core_mux dn_fclk $dn_mux up_fclk $up_mux] {
+    lassign [center_of [$block findBTerm $port]] pin_x pin_y
+    lassign [center_of $mux] mux_x mux_y
+    if {abs($pin_x - $mux_x) + abs($pin_y - $mux_y) > 10 * $row_height} {
+        set y [expr {$pin_y > [$core_box yMax] / 2 / $dbu ? [$core_box yMax] / $dbu - 2 * $row_height : $row_height}]
+        $mux setLocation [expr {round($pin_x * $dbu)}] [expr {round($y * $dbu)}]
+        $mux setPlacementStatus PLACED
+        puts [format "cts: %s moved from (%.0f, %.0f) to its port at (%.0f, %.0f)" [$mux getName] $mux_x $mux_y $pin_x $y]
+    }
+}
+
+# Find the south band
+# The band ends where the lowest SRAM halo begins. The spine of the core tree runs along its middle.
+set sram_halo 10.0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set band_top [expr {[tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] / double($dbu)}}]] - $sram_halo}]
+set spine_y [expr {$band_top / 2}]
+puts [format "cts: south band up to %.0f um, spine at %.0f um" $band_top $spine_y]
+
+# Split each forwarded clock into capture registers and the rest
+# A capture register takes its data from an input port, through buffers at most. Its subtree is kept apart,
+# so that skew among the capture registers stays small whatever the FIFO's spread.
+proc fed_by_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set port_nets {}
+set port_units {}
+foreach {name mux} [list dn $dn_mux up $up_mux] {
+    set capture {}
+    set storage {}
+    foreach iterm [net_loads [[$mux findITerm X] getNet]] {
+        dict incr port_units [unit_of [$iterm getInst]]
+        set data [[$iterm getInst] findITerm D]
+        if {$data ne "NULL" && [fed_by_port $data]} {
+            lappend capture $iterm
+        } else {
+            lappend storage $iterm
+        }
+    }
+    if {![llength $capture]} {
+        error "cts: no capture register found on the $name clock"
+    }
+    set capture_root [clock_buffer $tap_buffer ${name}_capture_root $capture [centroid $capture]]
+    set storage_root [clock_buffer $tap_buffer ${name}_storage_root $storage [centroid $storage]]
+    set roots [list [$capture_root findITerm A] [$storage_root findITerm A]]
+    lassign [center_of $mux] mux_x mux_y
+    set run [tcl::mathfunc::max {*}[lmap iterm $roots {
+        lassign [center_of [$iterm getInst]] x y
+        expr {abs($x - $mux_x) + abs($y - $mux_y)}
+    }]]
+    set stages [expr {int($run / $branch_step)}]
+    if {$stages} {
+        foreach iterm $roots kind {capture storage} {
+            buffer_chain $branch_buffer ${name}_${kind}_branch [list $iterm] [list $mux_x $mux_y] $stages
+        }
+    }
+    dict set port_nets $name capture [[$capture_root findITerm X] getNet]
+    dict set port_nets $name storage [[$storage_root findITerm X] getNet]
+    puts "cts: $name clock, [llength $capture] capture registers and [llength $storage] other sinks"
+}
+
+# Group the SRAMs by unit
+# Each group's columns bound a region of the strip, and the widest gap between two groups is the center region.
+set sram_groups {}
+foreach inst $macros {
+    dict lappend sram_groups [unit_of $inst] $inst
+}
+set regions {}
+dict for {unit insts} $sram_groups {
+    set x1 [tcl::mathfunc::min {*}[lmap inst $insts {expr {[[$inst getBBox] xMin] / double($dbu)}}]]
+    set x2 [tcl::mathfunc::max {*}[lmap inst $insts {expr {[[$inst getBBox] xMax] / double($dbu)}}]]
+    lappend regions [list $unit $x1 $x2]
+}
+set regions [lsort -real -index 1 $regions]
+set widest 0.0
+for {set index 0} {$index < [llength $regions] - 1} {incr index} {
+    set gap [expr {[lindex $regions $index+1 1] - [lindex $regions $index 2]}]
+    if {$gap > $widest} {
+        set widest $gap
+        set center_index [expr {$index + 1}]
+    }
+}
+set regions [linsert $regions $center_index \
+    [list center [lindex $regions $center_index-1 2] [lindex $regions $center_index 1]]]
+lset regions 0 1 [expr {[$core_box xMin] / double($dbu)}]
+lset regions end 2 [expr {[$core_box xMax] / double($dbu)}]
+set bounds {}
+for {set index 0} {$index < [llength $regions] - 1} {incr index} {
+    lappend bounds [expr {([lindex $regions $index 2] + [lindex $regions $index+1 1]) / 2}]
+}
+puts "cts: regions [join [lmap region $regions {format {%s %.0f-%.0f} {*}$region}] {, }]"
+
+# Sort the core clock pins into taps
+# The FIFO read sides are found as the units that a forwarded clock reaches too, and get taps of their own.
+# SRAM clock pins go to their channels, and every other pin to the region that holds it.
+set core_root [[$core_mux findITerm X] getNet]
+set core_units {}
+foreach iterm [net_loads $core_root] {
+    dict incr core_units [unit_of [$iterm getInst]]
+}
+set fifo_units {}
+dict for {unit count} $port_units {
+    if {[dict exists $core_units $unit] && [dict get $core_units $unit] >= 16} {
+        lappend fifo_units $unit
+    }
+}
+set tap_pins {}
+set sram_pins {}
+foreach iterm [net_loads $core_root] {
+    set inst [$iterm getInst]
+    set unit [unit_of $inst]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend sram_pins $unit $iterm
+    } elseif {$unit in $fifo_units} {
+        dict lappend tap_pins $unit $iterm
+    } else {
+        lassign [center_of $inst] x y
+        set index 0
+        while {$index < [llength $bounds] && $x >= [lindex $bounds $index]} {
+            incr index
+        }
+        dict lappend tap_pins [lindex $regions $index 0] $iterm
+    }
+}
+
+# Build the SRAM channel buffers
+# The clock pins of each channel (both macros of a facing pair) share one buffer at their middle.
+set sram_channel_inputs {}
+dict for {unit pins} $sram_pins {
+    set pins [sort_by_x $pins]
+    set channels {}
+    set channel {}
+    set last_x ""
+    foreach iterm $pins {
+        set x [lindex [center_of $iterm] 0]
+        if {$last_x ne "" && $x - $last_x > 200.0} {
+            lappend channels $channel
+            set channel {}
+        }
+        lappend channel $iterm
+        set last_x $x
+    }
+    lappend channels $channel
+    set channel_inputs {}
+    set index 0
+    foreach channel $channels {
+        if {[llength $channel] > 8} {
+            error "cts: [llength $channel] SRAM clock pins in one channel of $unit"
+        }
+        lassign [centroid $channel] x y
+        set buffer [clock_buffer $branch_buffer ${unit}_sram_channel$index $channel [list $x $y]]
+        lappend channel_inputs [$buffer findITerm A]
+        incr index
+    }
+    dict set sram_channel_inputs $unit $channel_inputs
+    puts "cts: $unit SRAM clock, [llength $pins] pins in [llength $channels] channels"
+}
+
+# Build the taps
+# Each region gets up to two taps in the band under the middle of its pins, one for the clock gates and one
+# for the registers that no gate drives, so that either side can be delayed to meet the other.
+set taps {}
+set tap_gates {}
+dict for {name pins} $tap_pins {
+    set groups {}
+    foreach iterm $pins {
+        dict lappend groups [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? "gates" : "registers"}] $iterm
+    }
+    if {[dict exists $groups gates]} {
+        dict set tap_gates $name [lmap iterm [dict get $groups gates] {$iterm getInst}]
+    }
+    dict for {kind members} $groups {
+        lassign [centroid $members] x y
+        set y [expr {min($y, $spine_y)}]
+        dict set taps $name $kind [clock_buffer $tap_buffer core_tap_${name}_$kind $members [list $x $y]]
+        puts [format "cts: tap %s %s at (%.0f, %.0f), %d clock pins" $name $kind $x $y [llength $members]]
+    }
+}
+
+# Build the branches
+# Every region and every SRAM group hangs from a chain of its own that starts at the foot of the trunk.
+# All chains have the same number of buffers, spread evenly along their run, so that the regions are
+# balanced by construction and only their local trees differ. The SRAM chains end at the channel buffers
+# and skip the tap and the local tree, which gives the SRAM clock its lead. A buffer at the foot feeds the
+# chains that run west and another those that run east.
+lassign [center_of $core_mux] root_x root_y
+set branch_inputs {}
+dict for {name kinds} $taps {
+    dict set branch_inputs $name [lmap buffer [dict values $kinds] {$buffer findITerm A}]
+}
+dict for {unit inputs} $sram_channel_inputs {
+    dict set branch_inputs ${unit}_sram $inputs
+}
+set longest 0.0
+dict for {name inputs} $branch_inputs {
+    set longest [expr {max($longest, abs([lindex [centroid $inputs] 0] - $root_x))}]
+}
+set branch_stages [expr {max(1, int(ceil($longest / $branch_step)))}]
+puts "cts: $branch_stages buffers in each branch, longest run [format %.0f $longest] um"
+set branch_heads {}
+set side_heads {}
+dict for {name inputs} $branch_inputs {
+    set head [buffer_chain $branch_buffer core_branch_$name $inputs [list $root_x $spine_y] $branch_stages]
+    dict set branch_heads $name $head
+    dict lappend side_heads [expr {[lindex [centroid $inputs] 0] < $root_x ? "west" : "east"}] $head
+}
+set side_inputs {}
+dict for {side heads} $side_heads {
+    if {[llength $heads] > 8} {
+        error "cts: [llength $heads] branches run $side from the foot of the trunk, 8 allowed"
+    }
+    set offset [expr {$side eq "west" ? -5.0 : 5.0}]
+    lappend side_inputs [[clock_buffer $trunk_buffer core_foot_$side $heads [list [expr {$root_x + $offset}] $spine_y]] findITerm A]
+}
+
+# Build the trunk
+# The chain starts beside the mux and runs straight down to the spine, one buffer a step.
+set trunk_stages [expr {max(1, int(ceil(($root_y - $spine_y) / $branch_step)))}]
+buffer_chain $trunk_buffer core_trunk $side_inputs [list $root_x $root_y] $trunk_stages
+puts "cts: trunk of $trunk_stages buffers from [format {(%.0f, %.0f)} $root_x $root_y] to the spine"
+
+# Legalize the designed buffers
+detailed_placement
+
+# Find the nets of a clock network
+# The walk goes through buffers, inverters and clock gates from a root net, and returns each net with its
+# leaf pins (register, clock gate and macro clock pins).
+proc clock_network {root} {
+    set nets {}
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend queue [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                continue
+            }
+            lappend leaves $iterm
+            set gated [$inst findITerm GCLK]
+            if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+                lappend queue [$gated getNet]
+            }
+        }
+    }
+    list $nets $leaves
+}
+
+# List the register and macro clock pins below a net
+proc register_pins {root} {
+    lassign [clock_network $root] nets leaves
+    lmap iterm $leaves {
+        if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        set iterm
+    }
+}
+
+# Build the local trees
+# The tree builder takes the tap nets, the two halves of each forwarded clock and the nets behind the clock
+# gates, in that order, and the balancing below evens out what lies between them. Leaves hold 8 pins at
+# most, the fanout limit of every cell in the kit, and the slew aim at the slow corner keeps the clock pins
+# near 0.13 ns at the typical one.
+set tree_nets {}
+dict for {name kinds} $taps {
+    dict for {kind buffer} $kinds {
+        lappend tree_nets [[$buffer findITerm X] getNet]
+    }
+}
+foreach name {dn up} {
+    lappend tree_nets [dict get $port_nets $name capture] [dict get $port_nets $name storage]
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend gated_nets [$gated getNet]
+    }
+}
+clock_tree_synthesis -clk_nets [lmap net [concat $tree_nets $gated_nets] {$net getName}] \
+    -sink_clustering_size 8 -max_slew 0.2 -max_skew 0.12 -apply_ndr none \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Split clock nets over the fanout limit
+# The tree builder leaves the clock gates of a tap on one net, and a tree's root may drive more than 8
+# subtrees. Such a net's pins are shared out by x among as few buffers as the limit allows, in groups of
+# equal size, so that every pin gets the same delay.
+set split 0
+foreach mux [list $core_mux $dn_mux $up_mux] {
+    lassign [clock_network [[$mux findITerm X] getNet]] nets leaves
+    foreach net $nets {
+        set loads [sort_by_x [net_loads $net]]
+        set count [llength $loads]
+        if {$count <= 8} {
+            continue
+        }
+        set groups [expr {($count + 7) / 8}]
+        if {$groups > 8} {
+            error "cts: [$net getName] has $count loads after the tree"
+        }
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+            clock_buffer sg13g2_buf_8 clock_split $members [centroid $members]
+        }
+        incr split
+    }
+}
+puts "cts: $split clock nets split for fanout"
+
+# Measure the mean clock arrival at some pins
+# Each pin counts midway between its early and late rise at the slow corner. Large groups are sampled.
+proc mean_arrival {iterms} {
+    set step [expr {max(1, [llength $iterms] / 200)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+        set pin [get_pins [[lindex $iterms $index] getName]]
+        with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+        if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: no clock arrival at [[lindex $iterms 0] getName]"
+    }
+    expr {$sum / $count}
+}
+
+# Add delay in front of some pins
+# Delay cells and buffers are chained, largest first, while the time at the slow corner is not yet made up.
+# Each cell counts with about the most that it gives in a tree, so the chain falls short rather than over,
+# and a later call adds to it. The chain stands beside the driver.
+proc add_delay {loads time name} {
+    set added 0.0
+    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_2 0.16} {
+        while {$time - $added >= $delay} {
+            set net [[lindex $loads 0] getNet]
+            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            clock_buffer $cell $name $loads [center_of $driver]
+            set added [expr {$added + $delay}]
+        }
+    }
+    return $added
+}
+
+# Balance the taps and the regions
+# Every gated tree is delayed to the latest one of its tap, right behind its gate, and then whichever of the
+# two taps of a region is earlier is delayed to meet the other. The branch heads of early regions are then
+# delayed to the latest region, at the foot of the trunk. A second round takes up what the cells' real
+# delays left over.
+set balance_tolerance 0.07
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set padded 0
+    dict for {name gates} $tap_gates {
+        set gated_means {}
+        foreach gate $gates {
+            set net [[$gate findITerm GCLK] getNet]
+            dict set gated_means $net [mean_arrival [register_pins $net]]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $gated_means]]
+        dict for {net mean} $gated_means {
+            if {$latest - $mean > $balance_tolerance} {
+                add_delay [net_loads $net] [expr {$latest - $mean}] clock_pad_gate
+                incr padded
+            }
+        }
+        set kinds [dict get $taps $name]
+        if {[dict exists $kinds registers]} {
+            set registers [dict get $kinds registers]
+            set difference [expr {$latest - [mean_arrival [register_pins [[$registers findITerm X] getNet]]]}]
+            if {$difference > $balance_tolerance} {
+                add_delay [list [$registers findITerm A]] $difference clock_pad_registers
+                incr padded
+            } elseif {$difference < -$balance_tolerance} {
+                add_delay [list [[dict get $kinds gates] findITerm A]] [expr {-$difference}] clock_pad_gates
+                incr padded
+            }
+        }
+    }
+    puts "cts: round $round, $padded gated trees and taps delayed within their regions"
+
+    estimate_parasitics -placement
+    set region_means {}
+    dict for {name kinds} $taps {
+        set pins {}
+        dict for {kind buffer} $kinds {
+            lappend pins {*}[register_pins [[$buffer findITerm X] getNet]]
+        }
+        dict set region_means $name [mean_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $region_means]]
+    dict for {name mean} $region_means {
+        if {$latest - $mean > $balance_tolerance} {
+            add_delay [list [dict get $branch_heads $name]] [expr {$latest - $mean}] clock_pad_branch
+            puts [format "cts: round %d, region %s delayed by %.2f ns" $round $name [expr {$latest - $mean}]]
+        }
+    }
+}
+
+# Find the registers around an SRAM
+# They share a net with one of its signal pins, through buffers and delay cells.
+proc sram_neighbors {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        set queue [list $net]
+        for {set hop 0} {$hop < 4 && [llength $queue]} {incr hop} {
+            set next {}
+            foreach net $queue {
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {$inst eq $macro} {
+                        continue
+                    }
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                        set pin [expr {[$other isInputSignal] ? "X" : "A"}]
+                        lappend next [[$inst findITerm $pin] getNet]
+                    } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                        dict set found [$inst findITerm CLK] 1
+                    }
+                }
+            }
+            set queue $next
+        }
+    }
+    dict keys $found
+}
+
+# Set the SRAM clock lead
+# The SRAM clock pins should lead the registers around them by about 0.5 ns. A group whose lead is larger
+# gets delay at the head of its SRAM chain, and a smaller lead is reported, since the chain sets its bound.
+set sram_lead 0.5
+dict for {unit inputs} $sram_channel_inputs {
+    set neighbors {}
+    foreach macro [dict get $sram_groups $unit] {
+        lappend neighbors {*}[sram_neighbors $macro]
+    }
+    set lead [expr {[mean_arrival $neighbors] - [mean_arrival [dict get $sram_pins $unit]]}]
+    if {$lead - $sram_lead > $balance_tolerance} {
+        add_delay [list [dict get $branch_heads ${unit}_sram]] [expr {$lead - $sram_lead}] clock_pad_sram
+    }
+    puts [format "cts: %s SRAM clock led its %d registers by %.2f ns before balancing" $unit [llength $neighbors] $lead]
+}
+
+# Balance each forwarded clock
+# The capture registers meet the rest of their port's tree, so that every register of the port lies near
+# the mean arrival that the port budget counts from.
+foreach name {dn up} {
+    set capture_net [dict get $port_nets $name capture]
+    set storage_net [dict get $port_nets $name storage]
+    set difference [expr {[mean_arrival [register_pins $storage_net]] - [mean_arrival [register_pins $capture_net]]}]
+    if {abs($difference) > $balance_tolerance} {
+        set late_side [expr {$difference > 0 ? $capture_net : $storage_net}]
+        set root_buffer [lindex [lmap iterm [$late_side getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        add_delay [list [$root_buffer findITerm A]] [expr {abs($difference)}] clock_pad_${name}
+        puts [format "cts: %s clock, %s delayed by %.2f ns" $name [expr {$difference > 0 ? "capture registers" : "the rest"}] [expr {abs($difference)}]]
+    }
+}
+
+# Keep the trees as balanced and legalize them
+# Timing repair would otherwise resize the tree's cells, remove the delay that balances the branches, or
+# spend skew on setup.
+foreach mux [list $core_mux $dn_mux $up_mux] {
+    lassign [clock_network [[$mux findITerm X] getNet]] nets leaves
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+}
+detailed_placement
+
+# Time the clocks as built
+# The functional constraints replace those that setup read, since their port delays now count from the mean
+# arrival at the registers. They are read as a mode of their own, so that scan shift can join them later.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew, load and setup
+repair_design
+repair_timing -setup -setup_margin 0.05
+
+# Delay the SRAM inputs that miss hold
+# A delay cell goes right at the SRAM pin, on the macro's side of the net, so that none stands in the update
+# pipeline's add-and-forward loop, whose result register also drives the write data. Cells are sized by
+# their delay at the fast corner, and later rounds take what the first left.
+set sram_hold_margin 0.1
+for {set round 1} {$round <= 3} {incr round} {
+    set delayed 0
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set slack [get_property [get_pins [$iterm getName]] slack_min]
+            if {![string is double -strict $slack] || $slack >= $sram_hold_margin} {
+                continue
+            }
+            set deficit [expr {$sram_hold_margin - $slack}]
+            set cell sg13g2_dlygate4sd1_1
+            foreach {candidate delay} {sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd3_1 0.27} {
+                if {$deficit > 0.7 * $delay} {
+                    set cell $candidate
+                }
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location [center_of $iterm] \
+                -buffer_name sram_hold -net_name sram_hold
+            incr delayed
+        }
+    }
+    puts "cts: round $round, $delayed SRAM inputs delayed for hold"
+    if {!$delayed} {
+        break
+    }
+}
+
+# Repair hold elsewhere
+repair_timing -hold -hold_margin 0.05
+
+# Legalize the repairs around the clock trees
+# The cells of the three clock networks are locked while the repairs are legalized, so that the balance
+# measured above holds.
+set locked {}
+foreach mux [list $core_mux $dn_mux $up_mux] {
+    lassign [clock_network [[$mux findITerm X] getNet]] nets leaves
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Write the tree
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+
+# Print a report file
+proc print_report {file_name} {
+    set file [open $file_name]
+    puts [read $file]
+    close $file
+}
+
+# Report slack per mode, corner and path group
+# A path group that a mode lacks draws a warning and gets no row.
+proc report_slack {file_name} {
+    set report [open $file_name w]
+    puts $report "| mode | corner | path group | setup WNS ns | setup TNS ns | hold WNS ns | hold TNS ns |"
+    puts $report "| --- | --- | --- | --- | --- | --- | --- |"
+    foreach scene {slow fast shift_slow shift_fast} {
+        set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+        foreach group {core_clk dn_fclk up_fclk scan_clk asynchronous {path delay}} {
+            set row [list $mode [string map {shift_ {}} $scene] $group]
+            foreach side {max min} {
+                with_output_to_variable warning {
+                    set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 \
+                        -corner $scene]
+                }
+                if {[string match "*unknown path group*" $warning] || ![llength $worst]} {
+                    break
+                }
+                set failing [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0.0 -corner $scene]
+                set total 0.0
+                foreach path $failing {
+                    set total [expr {$total + [get_property $path slack]}]
+                }
+                lappend row [format %.3f [get_property [lindex $worst 0] slack]] [format %.3f $total]
+            }
+            if {[llength $row] == 7} {
+                puts $report "| [join $row { | }] |"
+            }
+        }
+    }
+    close $report
+    print_report $file_name
+}
+# Add scan shift
+# Shift joins only for the reports: repairs made against it would pad the capture and host paths for
+# scan_clk, which meets their registers late.
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+foreach corner {slow fast} {
+    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
+}
+set_mode func
+estimate_parasitics -placement
+report_slack $reports/cts_slack.rpt
+
+# Read the clock arrival and slew at one pin
+# The arrival is midway between the early and the late rise, as the port budgets count it.
+proc pin_clock {iterm corner} {
+    set pin [get_pins [$iterm getName]]
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at [$iterm getName]"
+    }
+    with_output_to_variable text {report_slews -scenes $corner -digits 4 $pin}
+    set slew [tcl::mathfunc::max {*}[regexp -all -inline {[0-9]+\.[0-9]+} $text]]
+    list [expr {($early + $late) / 2}] $slew
+}
+
+# Sum up the arrivals at some pins
+proc arrival_range {iterms corner} {
+    set arrivals {}
+    set slews {}
+    foreach iterm $iterms {
+        lassign [pin_clock $iterm $corner] arrival slew
+        lappend arrivals $arrival
+        lappend slews $slew
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    list $low [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $high [tcl::mathfunc::max {*}$slews]
+}
+
+# Write the clock report
+# Insertion is the latest register arrival and skew the spread of arrivals among registers, each midway
+# between early and late. The SRAM lead is the mean arrival of the registers around a group's SRAMs less
+# that of their clock pins.
+set core_registers [lmap iterm [register_pins [[$core_mux findITerm X] getNet]] {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+}]
+set rows {}
+foreach corner {slow fast} {
+    lassign [arrival_range $core_registers $corner] low mean high slew
+    dict set rows "core_clk insertion ns" $corner $high
+    dict set rows "core_clk mean arrival ns" $corner $mean
+    dict set rows "core_clk skew among registers ns" $corner [expr {$high - $low}]
+    set worst_slew $slew
+    dict for {unit pins} $sram_pins {
+        set neighbors {}
+        foreach macro [dict get $sram_groups $unit] {
+            lappend neighbors {*}[sram_neighbors $macro]
+        }
+        lassign [arrival_range $pins $corner] sram_low sram_mean sram_high slew
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        dict set rows "$unit SRAM lead ns" $corner [expr {[lindex [arrival_range $neighbors $corner] 1] - $sram_mean}]
+    }
+    foreach name {dn up} {
+        set capture [register_pins [dict get $port_nets $name capture]]
+        set all [concat $capture [register_pins [dict get $port_nets $name storage]]]
+        lassign [arrival_range $capture $corner] low mean high slew
+        dict set rows "${name}_fclk capture insertion ns" $corner $high
+        dict set rows "${name}_fclk capture skew ns" $corner [expr {$high - $low}]
+        lassign [arrival_range $all $corner] low mean high slew
+        dict set rows "${name}_fclk insertion ns" $corner $high
+        dict set rows "${name}_fclk skew among registers ns" $corner [expr {$high - $low}]
+        set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+    dict set rows "worst clock pin slew ns" $corner $worst_slew
+}
+set report [open $reports/cts_clocks.rpt w]
+puts $report "| figure | slow | fast |"
+puts $report "| --- | --- | --- |"
+dict for {figure values} $rows {
+    puts $report [format "| %s | %.3f | %.3f |" $figure [dict get $values slow] [dict get $values fast]]
+}
+close $report
+print_report $reports/cts_clocks.rpt
