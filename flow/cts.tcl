@@ -611,20 +611,23 @@ foreach name {dn up} {
     }
 }
 
-# Keep the trees as balanced and legalize them
-# Timing repair would otherwise resize the tree's cells, remove the delay that balances the branches, or
-# spend skew on setup.
+# Keep the trees as balanced
+# The trees are legalized once, and their cells are then held in place and kept from timing repair, which
+# would otherwise resize them, remove the delay that balances the branches, spend skew on setup, or move
+# them in a later legalization.
+detailed_placement
 foreach mux [list $core_mux $dn_mux $up_mux] {
     lassign [clock_network [[$mux findITerm X] getNet]] nets leaves
     foreach net $nets {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set_dont_touch [get_cells [[$iterm getInst] getName]]
+                set inst [$iterm getInst]
+                set_dont_touch [get_cells [$inst getName]]
+                $inst setPlacementStatus FIRM
             }
         }
     }
 }
-detailed_placement
 
 # Time the clocks as built
 # The functional constraints replace those that setup read, since their port delays now count from the mean
@@ -675,26 +678,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # Repair hold elsewhere
 repair_timing -hold -hold_margin 0.05
 
-# Legalize the repairs around the clock trees
-# The cells of the three clock networks are locked while the repairs are legalized, so that the balance
-# measured above holds.
-set locked {}
-foreach mux [list $core_mux $dn_mux $up_mux] {
-    lassign [clock_network [[$mux findITerm X] getNet]] nets leaves
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-    }
-}
+# Legalize the repairs
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Write the tree
