@@ -110,6 +110,19 @@ doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl
 	    || { tail -n 30 $(LOGS)/picture.log; exit 1; }
 	@ls -l $@
 
+# Early sign-off of the placed design
+# Constraints and taps are judged before routing, with ideal clocks. The run's verdict is its exit status.
+SIGNOFF_CORES ?= $(THREADS)
+EARLY_OUT ?= build/signoff/early
+
+.PHONY: early
+early: $(BUILD)/4_place.def
+	@mkdir -p $(dir $(EARLY_OUT))
+	@echo "early: sign-off of $<, log in $(EARLY_OUT).log"
+	@{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --early $< --out $(EARLY_OUT); \
+	    echo $$? > $(EARLY_OUT).status; } 2>&1 | tee $(EARLY_OUT).log
+	@test "$$(cat $(EARLY_OUT).status)" = 0 || { echo "early: FAILED, see $(EARLY_OUT)/report.json"; exit 1; }
+
 # Layout checks
 include checks/checks.mk
 
