@@ -1,0 +1,112 @@
+# Repairs on the routed design
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Time the clocks as built
+# The functional constraints replace those that setup read, since their port delays now count from the mean
+# arrival at the registers. They are read as a mode of their own, so that scan shift can join them later.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the parasitics of each corner
+set routed [file rootname $::env(FLOW_INPUT)]
+foreach corner {slow fast} {
+    read_spef -corner $corner ${routed}_$corner.spef
+}
+
+# Count the ends that miss setup or hold at either corner
+proc missed_ends {} {
+    set count 0
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            incr count [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0.0 -corner $corner]]
+        }
+    }
+    return $count
+}
+
+# Describe the pins of every net
+# A net whose pins change cells, masters or places in the repair has its wires taken out and routed anew.
+proc net_shapes {} {
+    set shapes {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+set missed [missed_ends]
+puts "eco: $missed ends miss setup or hold on the routed design"
+if {$missed} {
+
+    # Open the routes for edits
+    remove_fillers
+    set before [net_shapes]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+
+    # Repair
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05
+
+    # Legalize new and resized cells alone
+    # Unchanged cells are locked for the legalizer and set free again after it.
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Take the wires off the changed nets
+    set after [net_shapes]
+    set touched 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "eco: $changed cells new or resized, $touched nets changed"
+
+    # Route the changes
+    global_route -end_incremental
+    unset_dont_use sg13g2_antennanp
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+    # Fill the rows again
+    unset_dont_use {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    global_connect
+}
+
+# Write the repaired design
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
