@@ -1,0 +1,152 @@
+# Clock tree, routing, final database, views and sign-off
+
+SHIFT_SDC = constraints/shift.sdc
+PENDING ?= signoff/pending
+VIEWS := $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+.PHONY: cts route eco final gds layout-picture views signoff ci-flow
+
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/7_final.odb
+gds: $(BUILD)/7_final.gds
+layout-picture: doc/images/layout.png
+
+# Layout stage with every file that it writes
+# As layout_stage, but the files that a script writes beside its database (netlist, parasitics) are kept
+# too, and the stage's run time is printed.
+define route_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(3).tmp.* $(3).tmp_*
+	@echo "$(notdir $(3)): running, log in $(LOGS)/$(notdir $(3)).log"
+	@start=$$(date +%s); \
+	FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3).tmp FLOW_SDC=$(SDC_FILE) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	    FLOW_REPORTS=$(REPORTS) $(PNR_RUN) $(1) > $(LOGS)/$(notdir $(3)).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/$(notdir $(3)).log; exit 1; }; \
+	for file in $(3).tmp.* $(3).tmp_*; do \
+	    if [ -e "$$file" ]; then mv $$file $(3)$${file#$(3).tmp}; fi; \
+	done; \
+	echo "$(notdir $(3)): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Clock trees and timing repair
+$(STAMPS)/5_cts: $(BUILD)/4_place.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/cts.tcl,$(PNR_RUN))
+
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts
+	$(call route_stage,flow/cts.tcl,$(BUILD)/4_place.odb,$(BUILD)/5_cts)
+
+# Global and detailed routing
+$(STAMPS)/6_route: $(BUILD)/5_cts.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/route.tcl,$(PNR_RUN))
+
+$(BUILD)/6_route.odb: $(STAMPS)/6_route
+	$(call route_stage,flow/route.tcl,$(BUILD)/5_cts.odb,$(BUILD)/6_route)
+
+# Repairs on the routed design
+$(STAMPS)/6_eco: $(BUILD)/6_route.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/eco.tcl,$(PNR_RUN))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco
+	$(call route_stage,flow/eco.tcl,$(BUILD)/6_route.odb,$(BUILD)/6_eco)
+
+# Final database, netlist and parasitics
+$(STAMPS)/7_final: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/final.tcl,$(PNR_RUN))
+
+$(BUILD)/7_final.odb: $(STAMPS)/7_final
+	$(call route_stage,flow/final.tcl,$(BUILD)/6_eco.odb,$(BUILD)/7_final)
+
+$(BUILD)/7_final.def $(BUILD)/7_final.v: $(BUILD)/7_final.odb
+
+# Technology file for the merge
+# KLayout finds the LEF files relative to the folder of the DEF that it reads, so their paths are written
+# relative to the real build folder, and the DEF is given by its real path.
+GDS_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	@mkdir -p $(BUILD)
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(realpath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
+
+# GDS merge
+# The SRAM views hold a few empty cells of the bit cell kit, which the merge may leave empty.
+$(BUILD)/7_final.gds: $(BUILD)/7_final.def $(BUILD)/klayout.lyt
+	@echo "7_final.gds: merging, log in $(LOGS)/7_final_gds.log"
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $<) \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(realpath $(BUILD))/7_final.tmp.gds \
+	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(LOGS)/7_final_gds.log 2>&1 || { tail -n 30 $(LOGS)/7_final_gds.log; exit 1; }
+	@mv $(BUILD)/7_final.tmp.gds $@
+	@ls -l $@
+
+# Layout picture
+doc/images/layout.png: $(BUILD)/7_final.def flow/picture.tcl
+	@mkdir -p $(dir $@) $(LOGS)
+	@PICTURE_DEF=$(BUILD)/7_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/layout_picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+	@ls -l $@
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, and the typical session also writes the
+# abstract, the netlist and the integrator's constraints.
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
+    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).gds \
+    $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
+	@VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) VIEW_SPEF=$(BUILD)/7_final$(if $(filter typ,$*),,_$*).spef \
+	    FLOW_INPUT=$(BUILD)/7_final.odb FLOW_SDC=$(SDC_FILE) FLOW_REPORTS=$(REPORTS) \
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_typ.lib
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/7_final.gds
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/7_final.odb
+	@mkdir -p $(VIEWS)
+	@cp $(BUILD)/7_final_$*.spef $@
+
+# Sign-off
+signoff: $(BUILD)/7_final.gds views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+# Flow check
+# The flow runs at full size through detailed routing. Each line of the route stage's checks gives a
+# sign-off key and a count of faults. A fault fails the target unless the pending list names its key, or
+# its check as a whole, with * standing for any text as sign-off reads it.
+ci-flow: $(BUILD)/6_route.odb
+	@test -s $(REPORTS)/route_checks.rpt -a $(REPORTS)/route_checks.rpt -nt $(STAMPS)/6_route \
+	    || { echo "ci-flow: no checks from the route stage"; exit 1; }
+	@status=0; \
+	while read -r key count words; do \
+	    case "$$count" in ''|*[!0-9]*) echo "ci-flow: unreadable line for $$key"; status=1; continue;; esac; \
+	    if [ "$$count" -eq 0 ]; then echo "ci-flow: $$key clean"; continue; fi; \
+	    listed=no; \
+	    while read -r row reason; do \
+	        case "$$row" in ''|\#*) continue;; esac; \
+	        case "$$key" in $$row|$$row:*) listed=yes;; esac; \
+	    done < $(PENDING); \
+	    if [ $$listed = yes ]; then echo "ci-flow: $$key $$count $$words, listed in $(PENDING)"; \
+	    else echo "ci-flow: $$key $$count $$words"; status=1; fi; \
+	done < $(REPORTS)/route_checks.rpt; \
+	if [ $$status = 0 ]; then echo "ci-flow: pass"; else echo "ci-flow: FAIL"; fi; \
+	exit $$status
