@@ -128,3 +128,4 @@ include checks/checks.mk
 
 # Simulation checks
 include tests/tests.mk
+include flow/route.mk
