@@ -8,12 +8,13 @@ CHECK_MODES ?= func shift
 
 # Stages that the checks read
 # The timing checks take the latest stage after placement unless CHECK_STAGE names one, and the GDS check the
-# latest GDS unless CHECK_GDS names one.
+# final GDS unless CHECK_GDS names one.
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
-CHECK_STAGE ?= $(basename $(notdir $(lastword $(sort $(filter-out %.tmp.odb,$(wildcard $(BUILD)/[5-9]_*.odb))))))
+CHECK_TIMED_STAGES ?= 5_cts 6_route 6_eco 7_final
+CHECK_STAGE ?= $(lastword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
-CHECK_GDS ?= $(lastword $(sort $(filter-out %.tmp.gds,$(wildcard $(BUILD)/[6-9]_*.gds))))
+CHECK_GDS ?= $(wildcard $(BUILD)/7_final.gds)
 CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 # Test cases

@@ -15,6 +15,7 @@ read_timing
 
 # Find the registers that a port feeds through buffers alone
 # The result holds the register instances and, apart, the cells that are neither buffer nor register.
+# Antenna diodes on the way are passed over.
 proc capture_registers {net} {
     set registers {}
     set logic {}
@@ -27,6 +28,9 @@ proc capture_registers {net} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] == "CORE_ANTENNACELL"} {
+                continue
+            }
             set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
             if {$cell != "" && [get_property $cell is_sequential]} {
                 lappend registers [list $inst [[$iterm getMTerm] getName]]
