@@ -15,3 +15,6 @@ PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 # The checks run beside the flow, so they keep to two threads.
 CHECK_THREADS ?= 2
 CHECK_RUN = $(PNR_EXE) -exit -no_splash -threads $(CHECK_THREADS)
+
+# Equivalence check
+include tools/eqcheck.mk
