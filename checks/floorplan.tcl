@@ -144,8 +144,8 @@ if {$section != "after" || $found != $expected} {
 }
 
 # Sum the cell area as synthesized and with scan flops
-# The floorplan swaps every flop for its scan twin, and the core is sized from the netlist before the swap,
-# so a twin counts at the area of its plain flop for the starting utilization.
+# The core is sized from the cells that the placer receives, every flop already counted as its scan twin,
+# so the starting utilization takes the scan area. The area as synthesized is printed beside it.
 set plain_of [dict create]
 dict for {plain scan} $scan_twins {
     dict set plain_of $scan $plain
@@ -181,7 +181,7 @@ foreach inst [$block getInsts] {
 # Hold the starting utilization to the target
 # Rounding the core up by a row and a track lowers the utilization by at most the share of that strip.
 report_line "## Utilization"
-set utilization [expr {100.0 * $synthesized_area / $free_area}]
+set utilization [expr {100.0 * $scan_area / $free_area}]
 set utilization_tolerance [expr {$utilization_target * ($row_height * $core_width + $pitch_x * $core_height) / $free_area}]
 report_table {figure value} [list \
     [list "core area um2" [fixed [expr {$core_width * $core_height}] 0]] \
