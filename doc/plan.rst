@@ -329,8 +329,11 @@ Floorplan
 ---------
 
 The core is a 4.5 to 1 strip, sized from the synthesized netlist so that the
-standard cells fill 58% of the core area left after the macros and their
-halos. The SRAMs stand upright in columns against the north edge, each turned
+standard cells, every flop counted as its scan twin, fill 58% of the core area
+left after the macros and their halos. Sized on the cells as synthesized, the
+scan swap lifted a trial at 64 rules to 71.8% and every region to 76 to 82% at
+placement, above the 65% that the area table allows. At 72 rules the core is
+4612.32 by 1028.16 um, with 1.471 mm2 of cells over 2.537 mm2. The SRAMs stand upright in columns against the north edge, each turned
 so that its pin edge faces a partner across a 90 um channel. Two facing pairs
 make a profile group. From west to east the core holds profile 0, profile 1,
 the center region, the tracker pair and profile 2. A south band runs under all
@@ -373,8 +376,8 @@ these counts.
      - 108
      - 1.127 mm2
    * - 72
-     - 42,919
-     - 40,286
+     - 42,884
+     - 40,316
      - 19,517
      - 116
      - 1.189 mm2
