@@ -59,9 +59,11 @@ if {$missed} {
     global_route -start_incremental
 
     # Repair
+    # The hold margin is smaller than before routing, since the parasitics are extracted now and each hold
+    # cell costs a reroute.
     repair_design
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.03
 
     # Legalize new and resized cells alone
     # Unchanged cells are locked for the legalizer and set free again after it.
