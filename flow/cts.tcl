@@ -143,9 +143,10 @@ set band_top [expr {[tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst get
 set spine_y [expr {$band_top / 2}]
 puts [format "cts: south band up to %.0f um, spine at %.0f um" $band_top $spine_y]
 
-# Split each forwarded clock into capture registers and the rest
+# Split each forwarded clock into capture registers, clock gates and other registers
 # A capture register takes its data from an input port, through buffers at most. Its subtree is kept apart,
-# so that skew among the capture registers stays small whatever the FIFO's spread.
+# so that skew among the capture registers stays small whatever the spread of the rest. The gates and the
+# other registers get roots of their own, as the taps of the core tree do.
 proc fed_by_port {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
@@ -167,39 +168,53 @@ proc fed_by_port {iterm} {
 }
 
 set port_nets {}
+set port_taps {}
+set port_gates {}
 set port_units {}
 foreach {name mux} [list dn $dn_mux up $up_mux] {
-    set capture {}
-    set storage {}
+    set groups {}
     foreach iterm [net_loads [[$mux findITerm X] getNet]] {
-        dict incr port_units [unit_of [$iterm getInst]]
-        set data [[$iterm getInst] findITerm D]
+        set inst [$iterm getInst]
+        dict incr port_units [unit_of $inst]
+        set data [$inst findITerm D]
         if {$data ne "NULL" && [fed_by_port $data]} {
-            lappend capture $iterm
+            dict lappend groups capture $iterm
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            dict lappend groups gates $iterm
         } else {
-            lappend storage $iterm
+            dict lappend groups registers $iterm
         }
     }
-    if {![llength $capture]} {
+    if {![dict exists $groups capture]} {
         error "cts: no capture register found on the $name clock"
     }
-    set capture_root [clock_buffer $tap_buffer ${name}_capture_root $capture [centroid $capture]]
-    set storage_root [clock_buffer $tap_buffer ${name}_storage_root $storage [centroid $storage]]
-    set roots [list [$capture_root findITerm A] [$storage_root findITerm A]]
+    set roots {}
+    dict for {kind members} $groups {
+        set root [clock_buffer $tap_buffer ${name}_${kind}_root $members [centroid $members]]
+        dict set roots $kind $root
+        if {$kind eq "capture"} {
+            dict set port_nets $name [[$root findITerm X] getNet]
+        } else {
+            dict set port_taps $name $kind $root
+        }
+        puts "cts: $name clock, [llength $members] clock pins of $kind"
+    }
+    if {[dict exists $groups gates]} {
+        dict set port_gates $name [lmap iterm [dict get $groups gates] {$iterm getInst}]
+    }
+
+    # Reach far roots through chains of equal length
     lassign [center_of $mux] mux_x mux_y
-    set run [tcl::mathfunc::max {*}[lmap iterm $roots {
-        lassign [center_of [$iterm getInst]] x y
+    set run [tcl::mathfunc::max {*}[lmap root [dict values $roots] {
+        lassign [center_of $root] x y
         expr {abs($x - $mux_x) + abs($y - $mux_y)}
     }]]
     set stages [expr {int($run / $branch_step)}]
     if {$stages} {
-        foreach iterm $roots kind {capture storage} {
-            buffer_chain $branch_buffer ${name}_${kind}_branch [list $iterm] [list $mux_x $mux_y] $stages
+        dict for {kind root} $roots {
+            buffer_chain $branch_buffer ${name}_${kind}_branch [list [$root findITerm A]] [list $mux_x $mux_y] $stages
         }
     }
-    dict set port_nets $name capture [[$capture_root findITerm X] getNet]
-    dict set port_nets $name storage [[$storage_root findITerm X] getNet]
-    puts "cts: $name clock, [llength $capture] capture registers and [llength $storage] other sinks"
 }
 
 # Group the SRAMs by unit
@@ -415,8 +430,13 @@ dict for {name kinds} $taps {
         lappend tree_nets [[$buffer findITerm X] getNet]
     }
 }
-foreach name {dn up} {
-    lappend tree_nets [dict get $port_nets $name capture] [dict get $port_nets $name storage]
+dict for {name net} $port_nets {
+    lappend tree_nets $net
+}
+dict for {name kinds} $port_taps {
+    dict for {kind buffer} $kinds {
+        lappend tree_nets [[$buffer findITerm X] getNet]
+    }
 }
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -492,42 +512,52 @@ proc add_delay {loads time name} {
     return $added
 }
 
-# Balance the taps and the regions
-# Every gated tree is delayed to the latest one of its tap, right behind its gate, and then whichever of the
-# two taps of a region is earlier is delayed to meet the other. The branch heads of early regions are then
-# delayed to the latest region, at the foot of the trunk. A second round takes up what the cells' real
-# delays left over.
+# Balance the gated trees of a tap and its two halves
+# Every gated tree is delayed to the latest one, right behind its gate, and then whichever of the two
+# halves of the tap is earlier is delayed to meet the other. The count of delays added is returned.
 set balance_tolerance 0.07
+proc balance_tap {gates kinds} {
+    set padded 0
+    set gated_means {}
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        dict set gated_means $net [mean_arrival [register_pins $net]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $gated_means]]
+    dict for {net mean} $gated_means {
+        if {$latest - $mean > $::balance_tolerance} {
+            add_delay [net_loads $net] [expr {$latest - $mean}] clock_pad_gate
+            incr padded
+        }
+    }
+    if {[dict exists $kinds registers]} {
+        set registers [dict get $kinds registers]
+        set difference [expr {$latest - [mean_arrival [register_pins [[$registers findITerm X] getNet]]]}]
+        if {$difference > $::balance_tolerance} {
+            add_delay [list [$registers findITerm A]] $difference clock_pad_registers
+            incr padded
+        } elseif {$difference < -$::balance_tolerance} {
+            add_delay [list [[dict get $kinds gates] findITerm A]] [expr {-$difference}] clock_pad_gates
+            incr padded
+        }
+    }
+    return $padded
+}
+
+# Balance the taps and the regions
+# The taps of the core tree and of the two port trees are balanced within themselves, and the branch
+# heads of early regions are then delayed to the latest region, at the foot of the trunk. A second round
+# takes up what the cells' real delays left over.
 foreach round {1 2} {
     estimate_parasitics -placement
     set padded 0
     dict for {name gates} $tap_gates {
-        set gated_means {}
-        foreach gate $gates {
-            set net [[$gate findITerm GCLK] getNet]
-            dict set gated_means $net [mean_arrival [register_pins $net]]
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $gated_means]]
-        dict for {net mean} $gated_means {
-            if {$latest - $mean > $balance_tolerance} {
-                add_delay [net_loads $net] [expr {$latest - $mean}] clock_pad_gate
-                incr padded
-            }
-        }
-        set kinds [dict get $taps $name]
-        if {[dict exists $kinds registers]} {
-            set registers [dict get $kinds registers]
-            set difference [expr {$latest - [mean_arrival [register_pins [[$registers findITerm X] getNet]]]}]
-            if {$difference > $balance_tolerance} {
-                add_delay [list [$registers findITerm A]] $difference clock_pad_registers
-                incr padded
-            } elseif {$difference < -$balance_tolerance} {
-                add_delay [list [[dict get $kinds gates] findITerm A]] [expr {-$difference}] clock_pad_gates
-                incr padded
-            }
-        }
+        incr padded [balance_tap $gates [dict get $taps $name]]
     }
-    puts "cts: round $round, $padded gated trees and taps delayed within their regions"
+    dict for {name gates} $port_gates {
+        incr padded [balance_tap $gates [dict get $port_taps $name]]
+    }
+    puts "cts: round $round, $padded gated trees and taps delayed"
 
     estimate_parasitics -placement
     set region_means {}
@@ -596,18 +626,35 @@ dict for {unit inputs} $sram_channel_inputs {
     puts [format "cts: %s SRAM clock led its %d registers by %.2f ns before balancing" $unit [llength $neighbors] $lead]
 }
 
-# Balance each forwarded clock
-# The capture registers meet the rest of their port's tree, so that every register of the port lies near
-# the mean arrival that the port budget counts from.
+# Bring each port's capture registers near its mean arrival
+# The port budgets count from the mean arrival of all registers of the forwarded clock, and each capture
+# register should lie within 0.3 ns of it. Their own subtree is short, so it is delayed only as far as that
+# bound needs, since every bit of insertion delay there is taken from hold at the pins. The shift of the
+# mean that the delay itself causes is counted in.
+set port_offset 0.3
 foreach name {dn up} {
-    set capture_net [dict get $port_nets $name capture]
-    set storage_net [dict get $port_nets $name storage]
-    set difference [expr {[mean_arrival [register_pins $storage_net]] - [mean_arrival [register_pins $capture_net]]}]
-    if {abs($difference) > $balance_tolerance} {
-        set late_side [expr {$difference > 0 ? $capture_net : $storage_net}]
-        set root_buffer [lindex [lmap iterm [$late_side getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-        add_delay [list [$root_buffer findITerm A]] [expr {abs($difference)}] clock_pad_${name}
-        puts [format "cts: %s clock, %s delayed by %.2f ns" $name [expr {$difference > 0 ? "capture registers" : "the rest"}] [expr {abs($difference)}]]
+    set capture_net [dict get $port_nets $name]
+    set capture_pins [register_pins $capture_net]
+    set other_pins {}
+    dict for {kind buffer} [dict get $port_taps $name] {
+        lappend other_pins {*}[register_pins [[$buffer findITerm X] getNet]]
+    }
+    set share [expr {[llength $capture_pins] / double([llength $capture_pins] + [llength $other_pins])}]
+    set offset [expr {(1 - $share) * ([mean_arrival $other_pins] - [mean_arrival $capture_pins])}]
+    puts [format "cts: %s clock, capture registers %.2f ns from the mean before balancing" $name $offset]
+    if {abs($offset) <= $port_offset} {
+        continue
+    }
+    set time [expr {(abs($offset) - $port_offset) / (1 - $share)}]
+    if {$offset > 0} {
+        set capture_root [lindex [lmap iterm [$capture_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        add_delay [list [$capture_root findITerm A]] $time clock_pad_$name
+        puts [format "cts: %s clock, capture registers delayed by %.2f ns" $name $time]
+    } else {
+        foreach buffer [dict values [dict get $port_taps $name]] {
+            add_delay [list [$buffer findITerm A]] $time clock_pad_$name
+        }
+        puts [format "cts: %s clock, the other registers delayed by %.2f ns" $name $time]
     }
 }
 
@@ -789,8 +836,11 @@ foreach corner {slow fast} {
         dict set rows "$unit SRAM lead ns" $corner [expr {[lindex [arrival_range $neighbors $corner] 1] - $sram_mean}]
     }
     foreach name {dn up} {
-        set capture [register_pins [dict get $port_nets $name capture]]
-        set all [concat $capture [register_pins [dict get $port_nets $name storage]]]
+        set capture [register_pins [dict get $port_nets $name]]
+        set all $capture
+        dict for {kind buffer} [dict get $port_taps $name] {
+            lappend all {*}[register_pins [[$buffer findITerm X] getNet]]
+        }
         lassign [arrival_range $capture $corner] low mean high slew
         dict set rows "${name}_fclk capture insertion ns" $corner $high
         dict set rows "${name}_fclk capture skew ns" $corner [expr {$high - $low}]
