@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is at the slow
+corner for setup and the fast corner for hold, in ns, with the clocks ideal
+before the clock-tree stage. Area is the standard-cell area in mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - ``RULES``
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - 5205e3a
+     - synthesis
+     - 64
+     -
+     -
+     -
+     -
+     -
+     - 1.127
+     - :doc:`01-rule-count`
+   * - 2
+     - 5205e3a
+     - synthesis
+     - 72
+     -
+     -
+     -
+     -
+     -
+     - 1.189
+     - :doc:`01-rule-count`
+   * - 3
+     - e6e0588
+     - placement
+     - 64
+     - +0.291
+     - 0
+     -
+     -
+     -
+     - 1.127
+     - :doc:`02-core-sizing`
+   * - 4
+     - 2870fea
+     - placement
+     - 72
+     - +0.346
+     - 0
+     - -0.187
+     -
+     -
+     - 1.471
+     - :doc:`02-core-sizing`
