@@ -189,9 +189,9 @@ report_table {figure value} [list \
     [list "cells as synthesized um2" [fixed $synthesized_area 0]] \
     [list "cells with scan flops um2" [fixed $scan_area 0]] \
     [list "cells placed um2" [fixed $placed_area 0]] \
-    [list "starting utilization" "[fixed $utilization 1]%"] \
+    [list "starting utilization, scan flops" "[fixed $utilization 1]%"] \
     [list "starting utilization target" "$utilization_target +- [fixed $utilization_tolerance 2]%"] \
-    [list "utilization with scan flops" "[fixed [expr {100.0 * $scan_area / $free_area}] 1]%"] \
+    [list "utilization as synthesized" "[fixed [expr {100.0 * $synthesized_area / $free_area}] 1]%"] \
     [list "utilization placed" "[fixed [expr {100.0 * $placed_area / $free_area}] 1]%"]]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     report_miss "starting utilization [fixed $utilization 1]%, target $utilization_target +- [fixed $utilization_tolerance 2]%"
