@@ -54,7 +54,8 @@ proc report_slack {file_name} {
 
 # Write the congestion map
 # Each 50 um bin shows the largest overflow, in tracks, of the gcell edges that the global router left
-# congested in it ('.' for none, '*' for 10 or more), north at the top.
+# congested in it ('.' for none, '*' for 10 or more), north at the top. An edge counts as congested when it
+# uses more than the room left by the layer adjustments; a route that overflows the tracks themselves fails.
 proc congestion_map {marker_file map_file} {
     set bin_size 50.0
     set core [$::block getCoreArea]
@@ -76,7 +77,7 @@ proc congestion_map {marker_file map_file} {
         close $file
     }
     set map [open $map_file w]
-    puts $map "global-route overflow, $markers congested gcell edges, 50 um bins, north at the top"
+    puts $map "global-route congestion, $markers gcell edges over the adjusted room, 50 um bins, north at the top"
     for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
         set line ""
         for {set column 0} {$column < $columns} {incr column} {
@@ -247,7 +248,7 @@ report_slack $reports/route_slack.rpt
 set report [open $reports/route_summary.rpt w]
 puts $report "| figure | value |"
 puts $report "| --- | --- |"
-puts $report "| global-route overflow, congested gcell edges | $overflow |"
+puts $report "| global-route gcell edges over the adjusted room | $overflow |"
 puts $report "| detailed-route violations | $violations |"
 puts $report "| antenna violations | $antennas |"
 puts $report "| unrouted nets | [llength $unrouted] |"
