@@ -451,7 +451,7 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tree_nets $gated_nets] {$net g
 
 # Split clock nets over the fanout limit
 # The tree builder leaves the clock gates of a tap on one net, and a tree's root may drive more than 8
-# subtrees. Such a net's pins are shared out by x among as few buffers as the limit allows, in groups of
+# subtrees. Such a net's pins are divided by x among as few buffers as the limit allows, in groups of
 # equal size, so that every pin gets the same delay.
 set split 0
 foreach mux [list $core_mux $dn_mux $up_mux] {
