@@ -77,7 +77,7 @@ GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(BUILD)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
 	@mkdir -p $(BUILD)
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(GDS_LEFS) --reference-dir $(realpath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
+	    --lef-files $(GDS_LEFS) --reference-dir $$(realpath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
 
 # GDS merge
 # The SRAM views hold a few empty cells of the bit cell kit, which the merge may leave empty.
