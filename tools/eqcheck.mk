@@ -74,3 +74,8 @@ eqcheck-bad:
 	elif [ "$$status" = 2 ] && [ -n "$$gate" ] && grep -qF "suspect: $$gate " $$folder/run.log; then \
 	    echo "eqcheck-bad: no answer (exit 2), so the check fails, and the diagnosis names the changed gate $$gate"; \
 	else echo "eqcheck-bad: exit $$status without naming the changed gate $$gate, log $$folder/run.log"; exit 1; fi
+
+# Prove the final netlist of the flow
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/7_final.odb
+	@$(MAKE) --no-print-directory eqcheck NETLIST=$(BUILD)/7_final.v
