@@ -1,10 +1,14 @@
 include = "signoff/ste.limits.toml"
 design = "design.json"
 
+# Stage folder, moved by -D stage=FOLDER to judge a kept copy of a run
+[vars]
+stage = "build/ste"
+
 [files]
-synth = "build/ste/1_synth.v"
-def = "build/ste/6_final.def"
-gds = "build/ste/6_final.gds"
+synth = "$stage/1_synth.v"
+def = "$stage/7_final.def"
+gds = "$stage/7_final.gds"
 
 # The flow reads the kit's own technology LEF, whose via rules its DEF names, so sign-off reads the same
 [platform]
