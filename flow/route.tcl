@@ -4,11 +4,18 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Time the clocks as built
 # The functional constraints replace those that setup read, since their port delays now count from the mean
-# arrival at the registers. They are read as a mode of their own, so that scan shift can join them later.
+# arrival at the registers. They are read as a mode of their own, so that scan shift can join them.
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages {read_sdc -mode func $::env(FLOW_SDC)}
 puts $sdc_messages
 set_propagated_clock [all_clocks]
+
+# Add the scenes of scan shift
+set_mode shift
+foreach corner {slow fast} {
+    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
+}
+set_mode func
 
 # Print a report file
 proc print_report {file_name} {
@@ -113,12 +120,47 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
     error "route: global routing did not converge: $message"
 }
 
-# Repair timing on the global routes
+# Read the shift constraints
+# They are read once the shift scenes have parasitics, because the tester's port delays count from the mean
+# arrival of scan_clk at the registers, as sign-off reads them. Read earlier, they would count from the
+# scan_clk pin, about 3 ns ahead of the registers, and show hold misses at every port that sign-off doesn't.
 estimate_parasitics -global_routing
+with_output_to_variable shift_messages {read_sdc -mode shift $::env(FLOW_SHIFT_SDC)}
+puts $shift_messages
+append sdc_messages $shift_messages
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Find the nets of the update loop
+# These are the nets from the result, history and SRAM read-data registers to the result and history D pins,
+# and the nets from the SRAMs to the read-data registers. They are kept from hold repair, so that no delay
+# cell enters the one-cycle add and forward or the SRAM read path.
+set loop_ahead {}
+foreach pin [get_fanout -flat -from [get_pins {u_update*.result_word*/Q u_update*.history*_word*/Q u_update*.memory_word*/Q}]] {
+    dict set loop_ahead [get_full_name $pin] 1
+}
+set loop_nets {}
+foreach pin [get_fanin -flat -to [get_pins {u_update*.result_word*/D u_update*.history*_word*/D}]] {
+    if {[dict exists $loop_ahead [get_full_name $pin]]} {
+        dict set loop_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+}
+foreach pin [get_pins {u_update*.memory_word*/D}] {
+    dict set loop_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set loop_nets [get_nets [dict keys $loop_nets]]
+puts "route: [llength $loop_nets] nets of the update loop kept from hold repair"
+
+# Repair timing on the global routes
+# Hold is repaired in both modes at once. In shift the crossings between the three trees are timed as one
+# clock, and the forwarded trees meet scan_clk later than the core tree does.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
+set_dont_touch $loop_nets
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch $loop_nets
 detailed_placement
 global_route -end_incremental
 set overflow [congestion_map $congestion_file $reports/route_congestion_map.rpt]
@@ -213,17 +255,6 @@ foreach net_name {VDD VSS} {
 # The database and DEF are written ahead of extraction, which would drop the router's patches.
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
-
-# Add scan shift
-# Shift joins only for the reports: repairs made against it would pad the capture and host paths for
-# scan_clk, which meets their registers late.
-with_output_to_variable shift_messages {read_sdc -mode shift $::env(FLOW_SHIFT_SDC)}
-puts $shift_messages
-append sdc_messages $shift_messages
-foreach corner {slow fast} {
-    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
-}
-set_mode func
 
 # Extract the parasitics of each corner
 # The kit's extraction rules are nominal. Capacitance is scaled up 12% for the slow corner and down 12% for
