@@ -26,6 +26,7 @@ CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS
 CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
 CHECK_FUNC_SDC = $(or $(filter %.sdc,$(CHECK_CASE)),constraints/func.sdc)
 CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal))))
+CHECK_CASE_STAGE = $(firstword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
@@ -120,6 +121,8 @@ checks:
 
 # Run each check on its bad inputs
 # A case passes only when its check ends with a FAIL verdict, so that a check that cannot run does not count.
+# The timing cases run on the clock-tree stage, whose parasitics are estimated from the placement, because a
+# SPEF of a later stage would not follow a moved cell.
 check-cases:
 	@mkdir -p $(REPORTS)/cases
 	@status=0; \
@@ -131,7 +134,9 @@ check-cases:
 	        echo "check-cases: $$case not run, since $$target has no input"; \
 	        continue; \
 	    fi; \
-	    if $(MAKE) --no-print-directory $$target CHECK_CASE=$$case > $$log 2>&1; then \
+	    stage=; \
+	    case $$target in check-ports|check-clocks) stage=CHECK_STAGE=$(CHECK_CASE_STAGE);; esac; \
+	    if $(MAKE) --no-print-directory $$target CHECK_CASE=$$case $$stage > $$log 2>&1; then \
 	        echo "check-cases: $$target passed on $$case"; status=1; \
 	    elif grep -q "^$$target: FAIL" $$log; then \
 	        echo "check-cases: $$target failed on $$case, as it must"; \
