@@ -40,17 +40,3 @@ set_input_delay {*}$tester_clock -min 0.0 $functional_inputs
 set functional_outputs [get_ports {host_in_ready host_out_data[*] host_out_valid}]
 set_output_delay {*}$tester_clock -max 10.0 $functional_outputs
 set_output_delay {*}$tester_clock -min 0.0 $functional_outputs
-
-# Domain crossings
-# In shift every scan flop loads its scan input, so the D pins that receive the functional crossings take nothing.
-# Their hold is not checked here, because the core tree is built about 2 ns longer than the forwarded clocks' trees,
-# and scan_clk reaches all three through the clock muxes. Their setup stays timed.
-set crossing_receivers [get_pins {
-    u_dn_fifo.u_write_pointer_sync.stage1*/D u_up_fifo.u_write_pointer_sync.stage1*/D
-    u_dn_fifo.u_read_pointer_sync.stage1*/D u_up_fifo.u_read_pointer_sync.stage1*/D
-    u_command.u_dn_overflow_sync.stage1*/D u_command.u_up_overflow_sync.stage1*/D
-    u_command.u_dn_malformed_sync.stage1*/D u_command.u_up_malformed_sync.stage1*/D
-    u_dn_write_reset_sync.stage1*/D u_up_write_reset_sync.stage1*/D
-}]
-set_false_path -hold -to $crossing_receivers
-set_false_path -hold -from [get_cells {u_dn_fifo.storage_entry* u_up_fifo.storage_entry*}] -to [get_pins {u_dn_fifo.output_record*/D u_up_fifo.output_record*/D}]
