@@ -42,6 +42,7 @@ if {$place_timing_driven} {
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 improve_placement
 check_placement -verbose
