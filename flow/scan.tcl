@@ -327,7 +327,7 @@ proc scan_stitch {report_file} {
 }
 
 # Give the centre of a pin in microns
-proc scan_pin_point {iterm} {
+proc pin_point {iterm} {
     set box [$iterm getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -335,7 +335,7 @@ proc scan_pin_point {iterm} {
 
 # Split pins into a number of compact groups
 # Each cut parts a group across its longer side in proportion to the groups wanted on either side.
-proc scan_split {items count} {
+proc split_groups {items count} {
     if {$count <= 1 || [llength $items] < 2} {
         return [list $items]
     }
@@ -346,8 +346,15 @@ proc scan_split {items count} {
     set sorted [lsort -real -index $index $items]
     set first_count [expr {$count / 2}]
     set cut [expr {[llength $sorted] * $first_count / $count}]
-    return [concat [scan_split [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-        [scan_split [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+# Give the centre of a group of items in microns
+proc group_centre {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Build one level of the scan enable tree
@@ -357,14 +364,13 @@ proc scan_tree_level {items} {
     set db [ord::get_db]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set parents {}
-    foreach group [scan_split $items [expr {([llength $items] + 7) / 8}]] {
+    foreach group [split_groups $items [expr {([llength $items] + 7) / 8}]] {
         set xs [lmap item $group {lindex $item 1}]
         set ys [lmap item $group {lindex $item 2}]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set cell [expr {$span < 150.0 ? "sg13g2_buf_4" : ($span < 800.0 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
-        set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [group_centre $group] x y
         set name "scan_enable_[incr ::scan_tree_count]"
         set buffer [odb::dbInst_create $::block [$db findMaster $cell] "${name}_buffer"]
         $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -392,7 +398,7 @@ proc scan_enable_tree {} {
     set ::scan_tree_nets [list [$enable getName]]
     set items {}
     foreach iterm [$enable getITerms] {
-        lappend items [list $iterm {*}[scan_pin_point $iterm]]
+        lappend items [list $iterm {*}[pin_point $iterm]]
     }
     set top $items
     while {[llength $top] > 8} {
