@@ -7,6 +7,36 @@ source $flow_dir/scan.tcl
 # No clock tree exists yet, so this takes only the buffers that synthesis chose before cells had places.
 remove_buffers
 
+# Find the reset nets
+# A reset net clears more than eight registers and is named after the synchronizer that releases it.
+set reset_nets {}
+foreach net [$block getNets] {
+    set clears 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] == "RESET_B"} {
+            incr clears
+        }
+    }
+    if {$clears <= 8 || $driver == "NULL"} {
+        continue
+    }
+    set name "reset_[llength $reset_nets]"
+    foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] == "NULL"} {
+            continue
+        }
+        foreach source [[$input getNet] getITerms] {
+            if {[$source isOutputSignal] && [regexp {^u_(\w+)_reset_sync\W} [[$source getInst] getName] -> domain]} {
+                set name "${domain}_reset"
+            }
+        }
+    }
+    lappend reset_nets [list $net $name [$driver getName]]
+}
+
 # Find the tie nets
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -20,9 +50,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep scan_en and the ties unbuffered until the tree is built and the ties are shared
+# Find the links between synchronizer stages
+set sync_links {}
+foreach inst [$block getInsts] {
+    if {[regexp [join $scan_sync_first |] [$inst getName]] && [$inst findITerm Q] != "NULL"} {
+        lappend sync_links [[[$inst findITerm Q] getNet] getName]
+    }
+}
+
+# Keep scan_en, the resets, the ties and the synchronizer links unbuffered until the trees are built
+# An unbuffered reset net pulls its synchronizer's second stage toward the middle of its loads, and the first
+# placement's repair would then put buffers between the two stages.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+foreach reset $reset_nets {
+    set_dont_touch [get_nets [[lindex $reset 0] getName]]
+}
 set_dont_touch [get_nets $tie_nets]
+set_dont_touch [get_nets $sync_links]
+
+# Leave the resets untimed until their trees are built
+# Through an unbuffered reset net every recovery check fails by hundreds of nanoseconds, which would steer the
+# timing-driven placement away from the real paths.
+set reset_drivers [get_cells [lmap reset $reset_nets {lindex $reset 2}]]
+set_disable_timing $reset_drivers
 
 # Place for the stitch
 if {$place_timing_driven} {
@@ -31,17 +81,41 @@ if {$place_timing_driven} {
     global_placement -density $place_density
 }
 
-# Stitch the chains and build the scan enable tree by location
+# Build the scan_en and reset trees by location
+# Any trees built before are taken down first. Placement's repair would string a reset net into chains of 30
+# buffers and more, which spend the recovery budget, so each reset net gets a tree like scan_en's.
+proc build_trees {} {
+    remove_tree [scan_port_net scan_en] scan_enable
+    set rows [list [list scan_en port {} {*}[scan_enable_tree]]]
+    foreach reset $::reset_nets {
+        lassign $reset net name driver
+        remove_tree $net $name
+        set tree [buffer_tree $net $name]
+        lassign $tree loads buffers depth
+        puts "place: $name tree of $buffers buffers over $loads pins, $depth deep"
+        lappend rows [list $name [string map {\\ {}} $driver] [$net getName] {*}$tree]
+    }
+    return $rows
+}
+
+# Stitch the chains and build the trees
 # Stitching removes the scan outputs' ties, so the tie nets are released first.
 unset_dont_touch [get_nets $tie_nets]
+unset_dont_touch [get_nets $sync_links]
 scan_stitch $reports/scan_chains.rpt
-scan_enable_tree
+build_trees
+unset_disable_timing $reset_drivers
+
+# Keep the synchronizer links unbuffered for good
+# A buffer between the two stages would eat into the time that the first stage has to settle.
+set_dont_touch [get_nets $sync_links]
 
 # Share the tie cells by location
 # Synthesis gives each constant one tie cell, and placement's repair would then give every load a cell of its own,
 # about 3,500 beside the SRAM pins. Each group of eight loads or fewer gets one tie cell at its centre instead, kept
 # from repairs.
 set tie_groups {}
+set tie_rows {}
 foreach tie_net $tie_nets {
     set net [$block findNet $tie_net]
     if {$net == "NULL"} {
@@ -76,13 +150,13 @@ foreach tie_net $tie_nets {
         lappend tie_groups $name
     }
     puts "place: [llength $items] pins tied $level by [llength $groups] tie cells"
+    lappend tie_rows [list "tie $level" [string map {\\ {}} [$inst getName]] {} [llength $items] [llength $groups] 1]
     if {![llength [$net getBTerms]]} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
 }
 set_dont_touch [get_nets $tie_groups]
-
 
 # Release the unit regions
 # Global placement treats a region as a fence that keeps every other cell out, which the rest of the design
@@ -101,6 +175,18 @@ if {$place_timing_driven} {
 } else {
     global_placement -density $place_density -incremental
 }
+
+# Build the trees again from where the loads now stand
+# The incremental placement moves loads away from the buffers that were chosen for them, and its repair resizes
+# them. The final buffers keep their sizes.
+set tree_rows [concat [build_trees] $tie_rows]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(scan_enable|\w+_reset)_\d+_buffer$} [$inst getName]]} {
+        lappend tree_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $tree_buffers]
 
 # Repair and legalize
 estimate_parasitics -placement

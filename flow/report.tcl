@@ -43,6 +43,31 @@ slack_table $reports/place_hold.rpt [concat $timing_clocks asynchronous] min $ho
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -corner $hold_corner \
     -fields {input_pins fanout cap slew} -digits 3 > $reports/place_hold_paths.rpt
 
+# Write the tree report
+# Recovery is read at the slow corner and removal at the fast corner, on the paths through the net that each
+# reset tree hangs from.
+set report [open $reports/place_trees.rpt w]
+puts $report "| net | driver | loads | cells | depth | recovery ns | removal ns |"
+puts $report "| --- | --- | --- | --- | --- | --- | --- |"
+foreach row $tree_rows {
+    lassign $row name driver net loads cells depth
+    set slacks {- -}
+    if {$net != ""} {
+        set slacks {}
+        foreach {delay corner} [list max $report_corner min $hold_corner] {
+            set path [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1 -corner $corner]
+            if {[llength $path]} {
+                lappend slacks [format %.3f [get_property [lindex $path 0] slack]]
+            } else {
+                lappend slacks none
+            }
+        }
+    }
+    puts $report "| $name | $driver | $loads | $cells | $depth | [join $slacks { | }] |"
+}
+close $report
+print_report $reports/place_trees.rpt
+
 # Report the worst paths in full
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -corner $report_corner \
     -fields {input_pins fanout cap slew} -digits 3 > $reports/place_paths.rpt

@@ -334,20 +334,28 @@ proc pin_point {iterm} {
 }
 
 # Split pins into a number of compact groups
-# Each cut parts a group across its longer side in proportion to the groups wanted on either side.
-proc split_groups {items count} {
-    if {$count <= 1 || [llength $items] < 2} {
+# Each cut parts a group across its longer side in proportion to the groups wanted on either side. A group that
+# still spreads wider than the given span is cut in two again.
+proc split_groups {items count {max_span 1e9}} {
+    if {[llength $items] < 2} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1} {
+        if {max($width, $height) <= $max_span} {
+            return [list $items]
+        }
+        set count 2
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $items]
     set first_count [expr {$count / 2}]
     set cut [expr {[llength $sorted] * $first_count / $count}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-        [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count $max_span] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}] $max_span]]
 }
 
 # Give the centre of a group of items in microns
@@ -357,74 +365,134 @@ proc group_centre {items} {
     return [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Build one level of the scan enable tree
-# Items are {iterm x y}. They are cut into groups of eight at most, and each group gets a buffer at its centre,
-# whose input is returned as an item for the level above.
-proc scan_tree_level {items} {
-    set db [ord::get_db]
+# Make a placed buffer that drives a new net
+proc tree_buffer {cell name x y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] "${name}_buffer"]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $name]
+    [$buffer findITerm X] connect $net
+    lappend ::tree_nets $name
+    return [list $buffer $net]
+}
+
+# Build one level of a buffer tree
+# Items are {iterm x y}. They are cut into groups of eight at most, and into more groups where the items spread
+# wider than the longest span that one buffer drives. Each group gets a buffer at its centre, whose input is
+# returned as an item for the level above.
+proc tree_level {items name} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set count [expr {max(([llength $items] + 7) / 8, int(ceil($spread / $::tree_max_span)))}]
+    set count [expr {min($count, max(1, [llength $items] - 1))}]
+    set groups [split_groups $items $count $::tree_max_span]
+    if {[llength $groups] >= [llength $items]} {
+        set groups [split_groups $items $count]
+    }
     set parents {}
-    foreach group [split_groups $items [expr {([llength $items] + 7) / 8}]] {
+    foreach group $groups {
         set xs [lmap item $group {lindex $item 1}]
         set ys [lmap item $group {lindex $item 2}]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set cell [expr {$span < 150.0 ? "sg13g2_buf_4" : ($span < 800.0 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
+        set cell [expr {$span < 150.0 ? "sg13g2_buf_2" : ($span < 800.0 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
         lassign [group_centre $group] x y
-        set name "scan_enable_[incr ::scan_tree_count]"
-        set buffer [odb::dbInst_create $::block [$db findMaster $cell] "${name}_buffer"]
-        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $::block $name]
-        [$buffer findITerm X] connect $net
+        lassign [tree_buffer $cell "${name}_[incr ::tree_count]" $x $y] buffer net
         foreach item $group {
             set iterm [lindex $item 0]
             $iterm disconnect
             $iterm connect $net
         }
-        lappend ::scan_tree_nets $name
         lappend parents [list [$buffer findITerm A] $x $y]
     }
     return $parents
 }
 
-# Build the scan enable tree by location
-# Every SCE pin sits at most five buffers from the port, with eight loads or fewer on each net, and the tree is
-# kept from repairs so that timing-driven buffering does not string it into long chains.
-proc scan_enable_tree {} {
-    set enable [scan_port_net scan_en]
-    unset_dont_touch [get_nets [$enable getName]]
-    set ::scan_tree_count 0
-    set ::scan_tree_nets [list [$enable getName]]
+# Build a buffer tree by location on a net
+# Levels are added until one buffer at the top drives the whole tree, so every load sits a few buffers from the
+# driver with eight loads or fewer on each net. The tree is kept from repairs so that timing-driven buffering does
+# not string it into long chains. The result gives the loads, the buffers and the depth in buffers.
+proc buffer_tree {net name} {
+    unset_dont_touch [get_nets [$net getName]]
+    set ::tree_count 0
+    set ::tree_nets [list [$net getName]]
     set items {}
-    foreach iterm [$enable getITerms] {
-        lappend items [list $iterm {*}[pin_point $iterm]]
-    }
-    set top $items
-    while {[llength $top] > 8} {
-        set top [scan_tree_level $top]
-    }
-    if {[llength $top] > 1} {
-        set port [$::block findBTerm scan_en]
-        set box [$port getBBox]
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 20.0}]
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_root_buffer]
-        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $::block scan_enable_root]
-        [$buffer findITerm X] connect $net
-        foreach item $top {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [list $iterm {*}[pin_point $iterm]]
         }
-        [$buffer findITerm A] connect $enable
-        lappend ::scan_tree_nets scan_enable_root
-    } else {
-        [lindex $top 0 0] disconnect
-        [lindex $top 0 0] connect $enable
     }
-    set_dont_touch [get_nets $::scan_tree_nets]
-    puts "scan: scan_en tree of [expr {$::scan_tree_count + 1}] buffers over [llength $items] pins"
+    set depth 0
+    set top $items
+    while {[llength $top] > 1 || $depth == 0} {
+        set top [tree_level $top $name]
+        incr depth
+    }
+    [lindex $top 0 0] connect $net
+
+    # Move the top buffer beside the driver
+    # The net from the driver is then short, and the strong top buffer drives the long wires of the level below.
+    set driver_point {}
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set driver_point [list [$box xMin] [$box yMin]]
+        }
+    }
+    if {[llength $driver_point]} {
+        [[lindex $top 0 0] getInst] setLocation {*}$driver_point
+    }
+    set_dont_touch [get_nets $::tree_nets]
+    return [list [llength $items] $::tree_count $depth]
+}
+
+# Take a buffer tree down to its loads
+# The buffers and nets that buffer_tree made under the name are removed, and their loads return to the net.
+proc remove_tree {net name} {
+    set nets [list $net]
+    set buffers {}
+    set loads {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp "^${name}_\\d+_buffer\$" [$inst getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    if {![llength $buffers]} {
+        return
+    }
+    unset_dont_touch [get_nets [lmap tree_net $nets {$tree_net getName}]]
+    unset_dont_touch [get_cells [lmap buffer $buffers {$buffer getName}]]
+    foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Build the scan enable tree
+proc scan_enable_tree {} {
+    set tree [buffer_tree [scan_port_net scan_en] scan_enable]
+    lassign $tree pins buffers depth
+    puts "scan: scan_en tree of $buffers buffers over $pins pins, $depth deep"
+    return $tree
 }
