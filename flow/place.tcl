@@ -169,11 +169,41 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Cap the density of the SRAM channels
+# The placer fills every bin to the target density, repair and legalizing then push the narrow channels past it,
+# and the hold cells of the SRAM inputs still have to go there after the clock tree. A partial blockage holds each
+# channel lower while placing, and is removed again before legalizing. The placer scales the target density by
+# the blockage's share, so the share is the channel density over the target.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [expr {[[$inst getBBox] xMin] / double($dbu)}] $inst]
+    }
+}
+set macros [lmap macro [lsort -real -index 0 $macros] {lindex $macro 1}]
+set band_top [tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set channel_blockages {}
+for {set index 0} {$index < [llength $macros] - 1} {incr index} {
+    set west [lindex $macros $index]
+    set east [lindex $macros $index+1]
+    if {[$west getOrient] == "R90" && [$east getOrient] == "MXR90"} {
+        lappend channel_blockages [create_blockage -region [list [expr {[[$west getBBox] xMax] / double($dbu)}] \
+            $band_top [expr {[[$east getBBox] xMin] / double($dbu)}] $core_top] \
+            -max_density [expr {round(100.0 * $channel_density / $place_density)}]]
+    }
+}
+
 # Place the chains from where the cells stand
 if {$place_timing_driven} {
     global_placement -density $place_density -incremental -timing_driven
 } else {
     global_placement -density $place_density -incremental
+}
+
+# Remove the channel caps
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # Build the trees again from where the loads now stand
