@@ -132,11 +132,21 @@ signoff: $(BUILD)/7_final.gds views
 # Flow check
 # The flow runs at full size through detailed routing. Each line of the route stage's checks gives a
 # sign-off key and a count of faults. A fault fails the target unless the pending list names its key, or
-# its check as a whole, with * standing for any text as sign-off reads it.
+# its check as a whole, with * standing for any text as sign-off reads it. Every mode of the sign-off
+# configuration must have its setup and hold lines at both corners.
+CI_MODES = $(shell sed -n '/^\[\[mode\]\]/,/^name/s/^name = "\(.*\)"/\1/p' signoff/$(DESIGN).toml)
+
 ci-flow: $(BUILD)/6_route.odb
 	@test -s $(REPORTS)/route_checks.rpt -a $(REPORTS)/route_checks.rpt -nt $(STAMPS)/6_route \
 	    || { echo "ci-flow: no checks from the route stage"; exit 1; }
+	@test -n "$(CI_MODES)" || { echo "ci-flow: no mode found in signoff/$(DESIGN).toml"; exit 1; }
 	@status=0; \
+	for mode in $(CI_MODES); do \
+	    for kind in setup hold; do \
+	        lines=$$(grep -c "^$(DESIGN):slack:$$kind/$$mode/" $(REPORTS)/route_checks.rpt); \
+	        if [ "$$lines" -ne 2 ]; then echo "ci-flow: $$lines $$kind lines for $$mode, one for each corner expected"; status=1; fi; \
+	    done; \
+	done; \
 	while read -r key count words; do \
 	    case "$$count" in ''|*[!0-9]*) echo "ci-flow: unreadable line for $$key"; status=1; continue;; esac; \
 	    if [ "$$count" -eq 0 ]; then echo "ci-flow: $$key clean"; continue; fi; \
