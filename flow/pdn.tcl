@@ -35,8 +35,125 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 
+# Collect the supply shapes near the die edge by layer
+# A via counts on every layer from its bottom to its top, so a stack is seen on each pin layer that it crosses.
+set die [$block getDieArea]
+set edge_reach [expr {round(2.0 * $dbu)}]
+set supply_shapes [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            lassign $box x1 y1 x2 y2
+            if {$x1 > [$die xMin] + $edge_reach && $x2 < [$die xMax] - $edge_reach
+                && $y1 > [$die yMin] + $edge_reach && $y2 < [$die yMax] - $edge_reach} {
+                continue
+            }
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via == "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                set bottom [[$via getBottomLayer] getRoutingLevel]
+                set top [[$via getTopLayer] getRoutingLevel]
+                foreach layer [$tech getLayers] {
+                    if {[$layer getType] == "ROUTING" && [$layer getRoutingLevel] >= $bottom
+                        && [$layer getRoutingLevel] <= $top} {
+                        dict lappend supply_shapes [$layer getName] $box
+                    }
+                }
+            } else {
+                dict lappend supply_shapes [[$wire getTechLayer] getName] $box
+            }
+        }
+    }
+}
+
+# Test whether a box comes within some distance of any box in a list
+proc boxes_near {box boxes distance} {
+    lassign $box x1 y1 x2 y2
+    foreach other $boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$x1 - $distance < $ox2 && $x2 + $distance > $ox1 && $y1 - $distance < $oy2 && $y2 + $distance > $oy1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Collect the signal pins by edge and layer
+set pin_shapes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set edge [expr {[$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north"
+                : [$box xMin] == [$die xMin] ? "west" : "east"}]
+            lappend pin_shapes [list [$bterm getName] $layer $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+}
+
+# Move pins off the supply stacks
+# Under every TopMetal1 strap the grid drops a via stack through the pin layers to the rail at the core edge,
+# and a pin in its span would short to it. Such a pin moves along its edge to the nearest track of its layer
+# that is a track clear of every supply shape and two tracks from the next pin.
+set moved 0
+set clashes {}
+foreach shape $pin_shapes {
+    lassign $shape name layer edge box
+    set layer_object [$tech findLayer $layer]
+    set pitch [$layer_object getPitch]
+    set shapes [expr {[dict exists $supply_shapes $layer] ? [dict get $supply_shapes $layer] : {}}]
+    if {![boxes_near $box $shapes $pitch]} {
+        continue
+    }
+    set neighbors {}
+    foreach other $pin_shapes {
+        if {[lindex $other 0] ne $name && [lindex $other 1] eq $layer && [lindex $other 2] eq $edge} {
+            lappend neighbors [lindex $other 3]
+        }
+    }
+    lassign $box x1 y1 x2 y2
+    set along_x [expr {$edge in {south north}}]
+    set grid [$block findTrackGrid $layer_object]
+    set tracks [expr {$along_x ? [$grid getGridX] : [$grid getGridY]}]
+    set center [expr {$along_x ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+    set candidates [lsort -integer -index 0 [lmap track $tracks {list [expr {abs($track - $center)}] $track}]]
+    set placed 0
+    foreach candidate $candidates {
+        set shift [expr {[lindex $candidate 1] - $center}]
+        set moved_box [expr {$along_x ? [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+            : [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]}]
+        if {[boxes_near $moved_box $shapes $pitch] || [boxes_near $moved_box $neighbors [expr {$pitch + 1}]]} {
+            continue
+        }
+        lassign $moved_box mx1 my1 mx2 my2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($mx1 + $mx2) / 2.0 / $dbu}] \
+            [expr {($my1 + $my2) / 2.0 / $dbu}]] -pin_size [list [expr {($mx2 - $mx1) / double($dbu)}] \
+            [expr {($my2 - $my1) / double($dbu)}]]
+        set index [lsearch -exact -index 0 $pin_shapes $name]
+        lset pin_shapes $index 3 $moved_box
+        puts [format "pdn: %s moved %.2f um along the %s edge, off a supply stack on %s" $name \
+            [expr {$shift / double($dbu)}] $edge $layer]
+        incr moved
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        lappend clashes $name
+    }
+}
+puts "pdn: [llength $pin_shapes] pin shapes checked, $moved moved off supply stacks"
+
 # Check the grid
 # Every check runs before the stage fails, so that one report shows all faults.
+foreach name $clashes {
+    puts "pdn: $name found no free track clear of the supply shapes"
+}
 set grid_faults 0
 foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
@@ -132,8 +249,9 @@ foreach strap $straps {
     set previous $strap
 }
 puts "pdn: [llength $straps] TopMetal1 straps checked, $faults faults"
-if {$grid_faults || $unjoined || $faults} {
-    error "pdn: FAIL, $grid_faults unconnected nets, $unjoined SRAM supply pins without a via, $faults TopMetal1 rule faults"
+if {$grid_faults || $unjoined || $faults || [llength $clashes]} {
+    error "pdn: FAIL, $grid_faults unconnected nets, $unjoined SRAM supply pins without a via, $faults TopMetal1 rule\
+        faults, [llength $clashes] pins on supply stacks"
 }
 puts "pdn: PASS"
 
