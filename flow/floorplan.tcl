@@ -204,11 +204,167 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 # Swap the flops for scan flops
 scan_swap
 
+# Find the clock mux behind a clock pin
+# Buffers between the pin and the mux are followed.
+proc clock_mux {port} {
+    set net [[$::block findBTerm $port] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst findITerm A0] ne "NULL" && [$inst findITerm A1] ne "NULL"} {
+                return $inst
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    error "floorplan: no clock mux behind $port"
+}
+
+# Place each clock mux beside its clock pin
+# The mux goes into the row at the pin's edge, right under the pin, and is held there, so that no tree starts
+# with a run back from wherever placement would pull it.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set clock_muxes {}
+foreach port {core_clk dn_fclk up_fclk} {
+    set mux [clock_mux $port]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set mux_width [expr {[[$mux getMaster] getWidth] / double($dbu)}]
+    set x [snap_down [expr {$pin_x - $mux_width / 2}] $site_width]
+    set nearest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x * $dbu || [$box xMax] < ($x + $mux_width) * $dbu} {
+            continue
+        }
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $row]
+        }
+    }
+    set row [lindex $nearest 1]
+    $mux setOrient [$row getOrient]
+    $mux setLocation [expr {round($x * $dbu)}] [[$row getBBox] yMin]
+    $mux setPlacementStatus FIRM
+    dict set clock_muxes $port $mux
+    puts [format "floorplan: %s placed at (%.2f, %.2f) beside %s" [$mux getName] $x \
+        [expr {[[$row getBBox] yMin] / double($dbu)}] $port]
+}
+
+# Collect the cells of a forwarded clock domain
+# The walk starts at the mux output and passes buffers, inverters and clock gates, so the FIFO storage behind
+# its gates is taken with the capture registers. Logic whose outputs reach only cells of the domain is then
+# added, which brings the write-side decode and the beat assembly along and leaves out all that also feeds
+# the core.
+proc clock_domain {mux} {
+    set cells [dict create]
+    set queue [list [[$mux findITerm X] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells $inst]} {
+                continue
+            }
+            dict set cells $inst 1
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend queue [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    set queue [dict keys $cells]
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach source [[$iterm getNet] getITerms] {
+                set driver [$source getInst]
+                if {![$source isOutputSignal] || [dict exists $cells $driver] || [[$driver getMaster] isBlock]
+                    || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                    continue
+                }
+                set private 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [[$output getNet] getBTerms]]} {
+                        set private 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $cells [$load getInst]]} {
+                            set private 0
+                        }
+                    }
+                }
+                if {$private} {
+                    dict set cells $driver 1
+                    lappend queue $driver
+                }
+            }
+        }
+    }
+    dict keys $cells
+}
+
+# Fence each port's forwarded-clock logic into its corner of the band
+# The fence is sized from the domain's cell area at a density that leaves room for its clock tree and
+# repairs. It takes the band's height at most and is as wide as the area then needs, starting at the end
+# of the strip under the port's pins. It is inclusive, so that clock and repair buffers, which join no
+# group, may stand inside it.
+set port_density 0.6
+set port_fences {}
+foreach {name port side} {dn dn_fclk west up up_fclk east} {
+    set cells [clock_domain [dict get $clock_muxes $port]]
+    set area 0.0
+    set registers 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            incr registers
+        }
+    }
+    set fence_area [expr {$area / $port_density}]
+    set height [snap_down [expr {min($band_height, sqrt($fence_area))}] $row_height]
+    set width [snap_up [expr {$fence_area / $height}] $track_pitch_x]
+    set box [expr {$side eq "west" ? [list 0.0 0.0 $width $height] \
+        : [list [expr {$core_width - $width}] 0.0 $core_width $height]}]
+    set region [odb::dbRegion_create $block ${name}_port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region ${name}_port]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    dict set port_fences $name [list $box [llength $cells] $registers $area]
+    puts [format "floorplan: %s port fence %.2f x %.2f um at x %.2f, %d cells with %d registers, %.0f um2" \
+        $name $width $height [lindex $box 0] [llength $cells] $registers $area]
+}
+
 # Keep each SRAM unit beside its macros
 # An update pipeline or the tracker places its cells only in the channels of its own pairs, from the core's
-# south edge up, and the tracker also under its shorter macro. The read data registers and the add with
-# forwarding then sit beside their SRAMs and are not drawn toward the center by the shared response bus.
-# Other cells may share these areas.
+# south edge up, or from the top of a port fence where one lies below, and the tracker also under its
+# shorter macro. The read data registers and the add with forwarding then sit beside their SRAMs and are
+# not drawn toward the center by the shared response bus. Other cells may share these areas.
 proc unit_region {unit boxes} {
     set region [odb::dbRegion_create $::block $unit]
     $region setRegionType INCLUSIVE
@@ -232,9 +388,16 @@ for {set index 0} {$index < [llength $columns] - 1} {incr index} {
         continue
     }
     regexp {^(u_[a-z0-9]+)} [$inst getName] -> unit
-    set east_x [lindex $columns [expr {$index + 1}] 1]
-    dict lappend unit_boxes $unit [list [expr {$x + $macro_width + $sram_halo_pin}] 0.0 \
-        [expr {$east_x - $sram_halo_pin}] $core_height]
+    set west_x [expr {$x + $macro_width + $sram_halo_pin}]
+    set east_x [expr {[lindex $columns [expr {$index + 1}] 1] - $sram_halo_pin}]
+    set south 0.0
+    dict for {name fence} $port_fences {
+        lassign [lindex $fence 0] x1 y1 x2 y2
+        if {$west_x < $x2 && $east_x > $x1} {
+            set south [expr {max($south, $y2)}]
+        }
+    }
+    dict lappend unit_boxes $unit [list $west_x $south $east_x $core_height]
 }
 set id_box [$tracker_id getBBox]
 dict lappend unit_boxes u_tracker [list [expr {[$id_box xMin] / double($dbu) - $sram_halo_pin}] 0.0 \
@@ -267,6 +430,15 @@ puts $report [format "| standard cells, scan flops | %.0f |" $scan_area]
 puts $report [format "| utilization, synthesized | %.1f%% |" [expr {100 * $utilization}]]
 puts $report [format "| utilization, scan flops | %.1f%% |" [expr {100 * $scan_utilization}]]
 puts $report [format "| utilization target, scan flops | %.1f%% |" [expr {100 * $core_utilization}]]
+puts $report ""
+puts $report "| port fence | x um | y um | cells | registers | cell area um2 | density |"
+puts $report "| --- | --- | --- | --- | --- | --- | --- |"
+dict for {name fence} $port_fences {
+    lassign $fence box cells registers area
+    lassign $box x1 y1 x2 y2
+    puts $report [format "| %s | %.2f to %.2f | %.2f to %.2f | %d | %d | %.0f | %.1f%% |" $name $x1 $x2 $y1 $y2 \
+        $cells $registers $area [expr {100 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
 close $report
 set report [open $reports/floorplan.rpt]
 puts [read $report]
