@@ -115,6 +115,27 @@ foreach mux [list $core_mux $dn_mux $up_mux] {
     puts "cts: [$mux getName] drives [llength [net_loads $root]] clock pins"
 }
 
+# Move far clock gates to their registers
+# A gate that placement left far from the registers that it clocks would drive its whole tree over that
+# distance with its weak output, and every register behind it would arrive late. Such a gate moves to the
+# middle of its registers, and the enable wire takes the distance instead.
+set gate_reach 50.0
+set moved 0
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL" || ![llength [net_loads [$gated getNet]]]} {
+        continue
+    }
+    lassign [centroid [net_loads [$gated getNet]]] x y
+    lassign [center_of $inst] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "cts: $moved clock gates moved to their registers"
+
 # Place each clock mux beside its port
 # A mux that placement pulled away from its port would add the way back to the insertion delay of its tree.
 set core_box [$block getCoreArea]
@@ -144,12 +165,13 @@ set spine_y [expr {$band_top / 2}]
 puts [format "cts: south band up to %.0f um, spine at %.0f um" $band_top $spine_y]
 
 # Split each forwarded clock into capture registers, clock gates and other registers
-# A capture register takes its data from an input port, through buffers at most. Its subtree is kept apart,
-# so that skew among the capture registers stays small whatever the spread of the rest. The gates and the
-# other registers get roots of their own, as the taps of the core tree do.
+# A capture register takes its data from an input port, through buffers and inverters at most, which timing
+# repair may have put on the port net. Its subtree is kept apart, so that skew among the capture registers
+# stays small whatever the spread of the rest. The gates and the other registers get roots of their own, as
+# the taps of the core tree do.
 proc fed_by_port {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
             return 1
         }
@@ -159,7 +181,7 @@ proc fed_by_port {iterm} {
                 set driver [$other getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
@@ -167,8 +189,65 @@ proc fed_by_port {iterm} {
     return 0
 }
 
-set port_nets {}
-set port_taps {}
+# Split pins into compact groups
+# The pins are halved across their longer extent, with counts in proportion to the groups that each half
+# needs, until no group holds more than size pins. That gives the fewest groups that the limit allows.
+proc location_groups {iterms size} {
+    set count [llength $iterms]
+    if {$count <= $size} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {list $iterm {*}[center_of $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set groups [expr {($count + $size - 1) / $size}]
+    set half [expr {round($count * ($groups / 2) / double($groups))}]
+    concat [location_groups [lrange $sorted 0 $half-1] $size] [location_groups [lrange $sorted $half end] $size]
+}
+
+# Count the buffer levels that a tree of some pins needs
+proc tree_levels {count} {
+    set levels 0
+    while {$count > 8} {
+        set count [expr {($count + 7) / 8}]
+        incr levels
+    }
+    return $levels
+}
+
+# Build a clock tree by location
+# Each group of 8 pins or fewer gets a buffer at its centre, and the buffers are grouped again, level by level,
+# until no more than 8 remain on the driving net and the tree has the levels asked for. Every pin passes the
+# same number of levels. Leaves are sg13g2_buf_8, the top level is top_master and the levels between are
+# sg13g2_buf_16. The inputs of the top level are returned.
+proc location_tree {iterms name top_master {levels 0}} {
+    set level 0
+    while {[llength $iterms] > 8 || $level < $levels} {
+        set groups [location_groups $iterms 8]
+        set top [expr {[llength $groups] <= 8 && $level + 1 >= $levels}]
+        set master [expr {$top ? $top_master : $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        set iterms [lmap group $groups {
+            [clock_buffer $master ${name}_$level $group [centroid $group]] findITerm A
+        }]
+        incr level
+    }
+    return $iterms
+}
+
+# Build the port trees
+# Each port's cells stand in a compact fence beside its clock pin, so every group gets a tree of its own by
+# location, straight from the mux: the capture registers, the other registers, the clock gates, and the
+# registers behind each gate. The trees behind the gates all get the depth of the largest, so that they
+# match by build. The registers of one gate spread over the whole fence, since the placer keeps the bits of
+# all FIFO entries together, so each gate drives one strong buffer beside it, which its weak output could
+# not do across the fence. The FIFO storage behind the gates is
+# read only by the core clock, so its later arrival costs no more than a few hold delays on the record
+# bits, while the capture registers pass the fewest levels.
+set port_sinks {}
+set port_tops {}
 set port_gates {}
 set port_units {}
 foreach {name mux} [list dn $dn_mux up $up_mux] {
@@ -188,33 +267,31 @@ foreach {name mux} [list dn $dn_mux up $up_mux] {
     if {![dict exists $groups capture]} {
         error "cts: no capture register found on the $name clock"
     }
-    set roots {}
-    dict for {kind members} $groups {
-        set root [clock_buffer $tap_buffer ${name}_${kind}_root $members [centroid $members]]
-        dict set roots $kind $root
-        if {$kind eq "capture"} {
-            dict set port_nets $name [[$root findITerm X] getNet]
-        } else {
-            dict set port_taps $name $kind $root
+    set gated {}
+    if {[dict exists $groups gates]} {
+        set gates [lmap iterm [dict get $groups gates] {$iterm getInst}]
+        dict set port_gates $name $gates
+        set depth [tcl::mathfunc::max {*}[lmap gate $gates {tree_levels [llength [net_loads [[$gate findITerm GCLK] getNet]]]}]]
+        foreach gate $gates {
+            set pins [net_loads [[$gate findITerm GCLK] getNet]]
+            lappend gated {*}$pins
+            set tops [location_tree $pins ${name}_gated sg13g2_buf_16 $depth]
+            clock_buffer sg13g2_buf_16 ${name}_gate_drive $tops [center_of $gate]
         }
+    }
+    dict set port_sinks $name gated $gated
+    dict for {kind members} $groups {
+        if {$kind ne "gates"} {
+            dict set port_sinks $name $kind $members
+        }
+        dict set port_tops $name $kind [location_tree $members ${name}_$kind sg13g2_buf_8]
         puts "cts: $name clock, [llength $members] clock pins of $kind"
     }
-    if {[dict exists $groups gates]} {
-        dict set port_gates $name [lmap iterm [dict get $groups gates] {$iterm getInst}]
-    }
 
-    # Reach far roots through chains of equal length
-    lassign [center_of $mux] mux_x mux_y
-    set run [tcl::mathfunc::max {*}[lmap root [dict values $roots] {
-        lassign [center_of $root] x y
-        expr {abs($x - $mux_x) + abs($y - $mux_y)}
-    }]]
-    set stages [expr {int($run / $branch_step)}]
-    if {$stages} {
-        dict for {kind root} $roots {
-            buffer_chain $branch_buffer ${name}_${kind}_branch [list [$root findITerm A]] [list $mux_x $mux_y] $stages
-        }
-    }
+    # Drive the tops from a strong buffer beside the mux
+    # The mux cell is weak, and the tops of all groups with their wires across the fence would slow its edge.
+    clock_buffer sg13g2_buf_16 ${name}_root [net_loads [[$mux findITerm X] getNet]] [center_of $mux]
+    puts "cts: $name clock, [llength [dict get $port_sinks $name gated]] clock pins behind gates"
 }
 
 # Group the SRAMs by unit
@@ -420,28 +497,24 @@ proc register_pins {root} {
 }
 
 # Build the local trees
-# The tree builder takes the tap nets, the two halves of each forwarded clock and the nets behind the clock
-# gates, in that order, and the balancing below evens out what lies between them. Leaves hold 8 pins at
-# most, the fanout limit of every cell in the kit, and the slew aim at the slow corner keeps the clock pins
-# near 0.13 ns at the typical one.
+# The tree builder takes the tap nets of the core clock and the nets behind its clock gates, in that order,
+# and the balancing below evens out what lies between them. The port trees stand already. Leaves hold 8
+# pins at most, the fanout limit of every cell in the kit, and the slew aim at the slow corner keeps the
+# clock pins near 0.13 ns at the typical one.
 set tree_nets {}
 dict for {name kinds} $taps {
     dict for {kind buffer} $kinds {
         lappend tree_nets [[$buffer findITerm X] getNet]
     }
 }
-dict for {name net} $port_nets {
-    lappend tree_nets $net
-}
-dict for {name kinds} $port_taps {
-    dict for {kind buffer} $kinds {
-        lappend tree_nets [[$buffer findITerm X] getNet]
-    }
+set port_gate_names {}
+foreach gate [concat {*}[dict values $port_gates]] {
+    dict set port_gate_names [$gate getName] 1
 }
 set gated_nets {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
-    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL" && ![dict exists $port_gate_names [$inst getName]]} {
         lappend gated_nets [$gated getNet]
     }
 }
@@ -545,17 +618,14 @@ proc balance_tap {gates kinds} {
 }
 
 # Balance the taps and the regions
-# The taps of the core tree and of the two port trees are balanced within themselves, and the branch
-# heads of early regions are then delayed to the latest region, at the foot of the trunk. A second round
-# takes up what the cells' real delays left over.
+# The taps of the core tree are balanced within themselves, and the branch heads of early regions are then
+# delayed to the latest region, at the foot of the trunk. A second round takes up what the cells' real
+# delays left over.
 foreach round {1 2} {
     estimate_parasitics -placement
     set padded 0
     dict for {name gates} $tap_gates {
         incr padded [balance_tap $gates [dict get $taps $name]]
-    }
-    dict for {name gates} $port_gates {
-        incr padded [balance_tap $gates [dict get $port_taps $name]]
     }
     puts "cts: round $round, $padded gated trees and taps delayed"
 
@@ -626,34 +696,35 @@ dict for {unit inputs} $sram_channel_inputs {
     puts [format "cts: %s SRAM clock led its %d registers by %.2f ns before balancing" $unit [llength $neighbors] $lead]
 }
 
-# Bring each port's capture registers near its mean arrival
-# The port budgets count from the mean arrival of all registers of the forwarded clock, and each capture
-# register should lie within 0.3 ns of it. Their own subtree is short, so it is delayed only as far as that
-# bound needs, since every bit of insertion delay there is taken from hold at the pins. The shift of the
-# mean that the delay itself causes is counted in.
-set port_offset 0.3
+# Hold each port's capture registers near the clock's mean arrival
+# Sign-off holds every register on a port path within a window around the mean arrival of all registers of
+# its clock, 3% of the period or 0.5 ns, whichever is more, in a design with macros (2% or 0.3 ns without).
+# Every bit of delay in the capture subtree comes out of hold at the pins and adds to the insertion delay
+# there, so the subtree is delayed only when it falls outside the window less a margin for routing, and
+# then only to that edge, or by one sg13g2_buf_2 where less is needed, since no cell gives less. The shift
+# of the mean that the delay itself causes is counted in.
+set port_margin 0.1
+set port_offset_floor 0.16
 foreach name {dn up} {
-    set capture_net [dict get $port_nets $name]
-    set capture_pins [register_pins $capture_net]
+    set period [get_property [get_clocks ${name}_fclk] period]
+    set port_window [expr {([llength $macros] ? max(0.03 * $period, 0.5) : max(0.02 * $period, 0.3)) - $port_margin}]
+    set capture_pins [dict get $port_sinks $name capture]
     set other_pins {}
-    dict for {kind buffer} [dict get $port_taps $name] {
-        lappend other_pins {*}[register_pins [[$buffer findITerm X] getNet]]
+    dict for {kind pins} [dict remove [dict get $port_sinks $name] capture] {
+        lappend other_pins {*}$pins
     }
     set share [expr {[llength $capture_pins] / double([llength $capture_pins] + [llength $other_pins])}]
     set offset [expr {(1 - $share) * ([mean_arrival $other_pins] - [mean_arrival $capture_pins])}]
-    puts [format "cts: %s clock, capture registers %.2f ns from the mean before balancing" $name $offset]
-    if {abs($offset) <= $port_offset} {
+    puts [format "cts: %s clock, capture registers %.2f ns before the mean, window %.2f ns" $name $offset $port_window]
+    if {abs($offset) <= $port_window} {
         continue
     }
-    set time [expr {(abs($offset) - $port_offset) / (1 - $share)}]
+    set time [expr {max($port_offset_floor, (abs($offset) - $port_window) / (1 - $share))}]
     if {$offset > 0} {
-        set capture_root [lindex [lmap iterm [$capture_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-        add_delay [list [$capture_root findITerm A]] $time clock_pad_$name
+        add_delay [dict get $port_tops $name capture] $time clock_pad_$name
         puts [format "cts: %s clock, capture registers delayed by %.2f ns" $name $time]
     } else {
-        foreach buffer [dict values [dict get $port_taps $name]] {
-            add_delay [list [$buffer findITerm A]] $time clock_pad_$name
-        }
+        add_delay [concat {*}[dict values [dict remove [dict get $port_tops $name] capture]]] $time clock_pad_$name
         puts [format "cts: %s clock, the other registers delayed by %.2f ns" $name $time]
     }
 }
@@ -836,17 +907,17 @@ foreach corner {slow fast} {
         dict set rows "$unit SRAM lead ns" $corner [expr {[lindex [arrival_range $neighbors $corner] 1] - $sram_mean}]
     }
     foreach name {dn up} {
-        set capture [register_pins [dict get $port_nets $name]]
-        set all $capture
-        dict for {kind buffer} [dict get $port_taps $name] {
-            lappend all {*}[register_pins [[$buffer findITerm X] getNet]]
-        }
-        lassign [arrival_range $capture $corner] low mean high slew
-        dict set rows "${name}_fclk capture insertion ns" $corner $high
-        dict set rows "${name}_fclk capture skew ns" $corner [expr {$high - $low}]
+        set capture [dict get $port_sinks $name capture]
+        set all [concat {*}[dict values [dict get $port_sinks $name]]]
+        lassign [arrival_range $capture $corner] capture_low capture_mean capture_high slew
+        dict set rows "${name}_fclk capture insertion ns" $corner $capture_high
+        dict set rows "${name}_fclk capture skew ns" $corner [expr {$capture_high - $capture_low}]
         lassign [arrival_range $all $corner] low mean high slew
         dict set rows "${name}_fclk insertion ns" $corner $high
+        dict set rows "${name}_fclk mean arrival ns" $corner $mean
         dict set rows "${name}_fclk skew among registers ns" $corner [expr {$high - $low}]
+        dict set rows "${name}_fclk capture distance from the mean ns" $corner \
+            [expr {max($mean - $capture_low, $capture_high - $mean)}]
         set worst_slew [expr {max($worst_slew, $slew)}]
     }
     dict set rows "worst clock pin slew ns" $corner $worst_slew
