@@ -271,7 +271,9 @@ foreach {name mux} [list dn $dn_mux up $up_mux] {
     if {[dict exists $groups gates]} {
         set gates [lmap iterm [dict get $groups gates] {$iterm getInst}]
         dict set port_gates $name $gates
-        set depth [tcl::mathfunc::max {*}[lmap gate $gates {tree_levels [llength [net_loads [[$gate findITerm GCLK] getNet]]]}]]
+        set depth [tcl::mathfunc::max {*}[lmap gate $gates {
+            tree_levels [llength [net_loads [[$gate findITerm GCLK] getNet]]]
+        }]]
         foreach gate $gates {
             set pins [net_loads [[$gate findITerm GCLK] getNet]]
             lappend gated {*}$pins
@@ -413,15 +415,18 @@ dict for {name pins} $tap_pins {
 }
 
 # Build the branches
-# Every region and every SRAM group hangs from a chain of its own that starts at the foot of the trunk.
-# All chains have the same number of buffers, spread evenly along their run, so that the regions are
-# balanced by construction and only their local trees differ. The SRAM chains end at the channel buffers
-# and skip the tap and the local tree, which gives the SRAM clock its lead. A buffer at the foot feeds the
-# chains that run west and another those that run east.
+# Every tap and every SRAM group hangs from a chain of its own that starts at the foot of the trunk, so
+# that a chain ends at its tap even where the two taps of a region lie far apart. All chains have the same
+# number of buffers, spread evenly along their run, so that the taps are balanced by construction and only
+# their local trees differ. The SRAM chains end at the channel buffers and skip the tap and the local
+# tree, which gives the SRAM clock its lead. Buffers at the foot feed the chains that run west and others
+# those that run east, 8 chains at most each.
 lassign [center_of $core_mux] root_x root_y
 set branch_inputs {}
 dict for {name kinds} $taps {
-    dict set branch_inputs $name [lmap buffer [dict values $kinds] {$buffer findITerm A}]
+    dict for {kind buffer} $kinds {
+        dict set branch_inputs ${name}_$kind [list [$buffer findITerm A]]
+    }
 }
 dict for {unit inputs} $sram_channel_inputs {
     dict set branch_inputs ${unit}_sram $inputs
@@ -441,11 +446,17 @@ dict for {name inputs} $branch_inputs {
 }
 set side_inputs {}
 dict for {side heads} $side_heads {
-    if {[llength $heads] > 8} {
-        error "cts: [llength $heads] branches run $side from the foot of the trunk, 8 allowed"
-    }
     set offset [expr {$side eq "west" ? -5.0 : 5.0}]
-    lappend side_inputs [[clock_buffer $trunk_buffer core_foot_$side $heads [list [expr {$root_x + $offset}] $spine_y]] findITerm A]
+    set count [llength $heads]
+    set groups [expr {($count + 7) / 8}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $heads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        lappend side_inputs [[clock_buffer $trunk_buffer core_foot_$side $members \
+            [list [expr {$root_x + $offset}] $spine_y]] findITerm A]
+    }
+}
+if {[llength $side_inputs] > 8} {
+    error "cts: [llength $side_inputs] foot buffers on the trunk, 8 allowed"
 }
 
 # Build the trunk
@@ -574,7 +585,8 @@ proc mean_arrival {iterms} {
 # and a later call adds to it. The chain stands beside the driver.
 proc add_delay {loads time name} {
     set added 0.0
-    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_2 0.16} {
+    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33
+        sg13g2_buf_2 0.16 sg13g2_buf_8 0.1} {
         while {$time - $added >= $delay} {
             set net [[lindex $loads 0] getNet]
             set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
@@ -585,11 +597,11 @@ proc add_delay {loads time name} {
     return $added
 }
 
-# Balance the gated trees of a tap and its two halves
-# Every gated tree is delayed to the latest one, right behind its gate, and then whichever of the two
-# halves of the tap is earlier is delayed to meet the other. The count of delays added is returned.
+# Balance the gated trees of a tap
+# Every gated tree is delayed to the latest one, right behind its gate. The count of delays added is
+# returned.
 set balance_tolerance 0.07
-proc balance_tap {gates kinds} {
+proc balance_gates {gates} {
     set padded 0
     set gated_means {}
     foreach gate $gates {
@@ -603,46 +615,33 @@ proc balance_tap {gates kinds} {
             incr padded
         }
     }
-    if {[dict exists $kinds registers]} {
-        set registers [dict get $kinds registers]
-        set difference [expr {$latest - [mean_arrival [register_pins [[$registers findITerm X] getNet]]]}]
-        if {$difference > $::balance_tolerance} {
-            add_delay [list [$registers findITerm A]] $difference clock_pad_registers
-            incr padded
-        } elseif {$difference < -$::balance_tolerance} {
-            add_delay [list [[dict get $kinds gates] findITerm A]] [expr {-$difference}] clock_pad_gates
-            incr padded
-        }
-    }
     return $padded
 }
 
-# Balance the taps and the regions
-# The taps of the core tree are balanced within themselves, and the branch heads of early regions are then
-# delayed to the latest region, at the foot of the trunk. A second round takes up what the cells' real
-# delays left over.
+# Balance the taps
+# The gated trees of each tap are balanced among themselves, and the branch heads of early taps are then
+# delayed to the latest tap, at the foot of the trunk. A second round takes up what the cells' real delays
+# left over.
 foreach round {1 2} {
     estimate_parasitics -placement
     set padded 0
     dict for {name gates} $tap_gates {
-        incr padded [balance_tap $gates [dict get $taps $name]]
+        incr padded [balance_gates $gates]
     }
-    puts "cts: round $round, $padded gated trees and taps delayed"
+    puts "cts: round $round, $padded gated trees delayed"
 
     estimate_parasitics -placement
-    set region_means {}
+    set tap_means {}
     dict for {name kinds} $taps {
-        set pins {}
         dict for {kind buffer} $kinds {
-            lappend pins {*}[register_pins [[$buffer findITerm X] getNet]]
+            dict set tap_means ${name}_$kind [mean_arrival [register_pins [[$buffer findITerm X] getNet]]]
         }
-        dict set region_means $name [mean_arrival $pins]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $region_means]]
-    dict for {name mean} $region_means {
+    set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+    dict for {name mean} $tap_means {
         if {$latest - $mean > $balance_tolerance} {
             add_delay [list [dict get $branch_heads $name]] [expr {$latest - $mean}] clock_pad_branch
-            puts [format "cts: round %d, region %s delayed by %.2f ns" $round $name [expr {$latest - $mean}]]
+            puts [format "cts: round %d, tap %s delayed by %.2f ns" $round $name [expr {$latest - $mean}]]
         }
     }
 }
@@ -701,10 +700,10 @@ dict for {unit inputs} $sram_channel_inputs {
 # its clock, 3% of the period or 0.5 ns, whichever is more, in a design with macros (2% or 0.3 ns without).
 # Every bit of delay in the capture subtree comes out of hold at the pins and adds to the insertion delay
 # there, so the subtree is delayed only when it falls outside the window less a margin for routing, and
-# then only to that edge, or by one sg13g2_buf_2 where less is needed, since no cell gives less. The shift
+# then only to that edge, or by one sg13g2_buf_8 where less is needed, since no cell gives less. The shift
 # of the mean that the delay itself causes is counted in.
 set port_margin 0.1
-set port_offset_floor 0.16
+set port_offset_floor 0.1
 foreach name {dn up} {
     set period [get_property [get_clocks ${name}_fclk] period]
     set port_window [expr {([llength $macros] ? max(0.03 * $period, 0.5) : max(0.02 * $period, 0.3)) - $port_margin}]
