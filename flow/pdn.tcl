@@ -92,7 +92,8 @@ foreach bterm [$block getBTerms] {
             set layer [[$box getTechLayer] getName]
             set edge [expr {[$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north"
                 : [$box xMin] == [$die xMin] ? "west" : "east"}]
-            lappend pin_shapes [list [$bterm getName] $layer $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend pin_shapes [list [$bterm getName] $layer $edge $corners]
         }
     }
 }
