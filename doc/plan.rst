@@ -10,7 +10,7 @@ one bin in each of three key profiles. The counters are held in twelve
 two-port SRAMs. A latency tracker with two more SRAMs gives each matching
 completion its latency. The host link writes rules and profiles and reads the
 counters back, with or without clearing them. The behaviour at the ports is
-specified in the interface document (``doc/interface.rst``), and this document
+specified in the Fakfak-STE interface document, and this document
 gives the structure that implements it.
 
 Units
@@ -332,27 +332,120 @@ The core is a 4.5 to 1 strip, sized from the synthesized netlist so that the
 standard cells, every flop counted as its scan twin, fill 58% of the core area
 left after the macros and their halos. Sized on the cells as synthesized, the
 scan swap lifted a trial at 64 rules to 71.8% and every region to 76 to 82% at
-placement, above the 65% that the area table allows. At 72 rules the core is
-4612.32 by 1028.16 um, with 1.471 mm2 of cells over 2.537 mm2. The SRAMs stand upright in columns against the north edge, each turned
-so that its pin edge faces a partner across a 90 um channel. Two facing pairs
-make a profile group. From west to east the core holds profile 0, profile 1,
-the center region, the tracker pair and profile 2. A south band runs under all
-the columns, with the downstream capture port and FIFO at its west end and the
-upstream port at its east end. The host link, ``core_clk`` and the scan ports
-are at mid-north above the center region.
+placement, above the 65% that the area table allows.
+
+.. list-table:: Sizes at 72 rules
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 4612.32 x 1028.16 um
+   * - standard cells with scan flops
+     - 1.471 mm2
+   * - macros and halos
+     - 2.206 mm2
+   * - core less macros and halos
+     - 2.537 mm2
+   * - south band height
+     - 332.30 um
+   * - profile group width
+     - 1079.93 um
+   * - tracker pair width
+     - 529.85 um
+   * - center region width
+     - 802.15 um
+   * - SRAM channel width
+     - 90.31 um
+   * - halo on the pin edge, elsewhere
+     - 5 um, 10 um
+
+The SRAMs stand upright in columns against the north edge, each turned so that
+its pin edge faces a partner across a 90 um channel. Two facing pairs make a
+profile group. From west to east the core holds profile 0, profile 1, the
+center region, the tracker pair and profile 2. The south band runs under all
+the columns. The host link, ``core_clk`` and the scan ports are at mid-north
+above the center region, and pins are kept clear of the supply via stacks at
+the die edge.
+
+Each port's forwarded-clock logic (capture registers, beat assembly and the
+FIFO write side with its storage, 1,300 registers) is fenced into its corner of
+the south band, 445 by 329 um at 60% density, downstream in the west and
+upstream in the east. The three clock muxes stand beside their clock pins.
 
 The rule store is split into two halves of ``RULES/2``, each with its own
 registered copy of the field vector, so that the classifier spreads from the
 center into the band on both sides. The three profiles share one read-response
-bus to the command unit.
+bus to the command unit. Tie cells are shared by location, eight loads to a
+cell, because one tie cell for every constant SRAM pin filled the channels.
+
+.. list-table:: Region utilization at placement (limit 65%)
+   :header-rows: 1
+
+   * - region
+     - cells
+     - utilization
+   * - profile 0, 1, 2 (outside the macros)
+     - 0.064 mm2 each
+     - 57.0 to 57.9%
+   * - center
+     - 0.348 mm2
+     - 63.9%
+   * - tracker pair (outside the macros)
+     - 0.071 mm2
+     - 58.3%
+   * - south band
+     - 0.963 mm2
+     - 62.8%
+   * - SRAM channels (seven)
+     - 0.031 to 0.033 mm2 each
+     - 54.9 to 59.5%
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps of 1.2 um run east-west every 40
+rows (151.2 um), wide apart so that the band keeps Metal5 for signals.
+TopMetal1 straps of 4 um run north-south at a 40 um pitch for each net and are
+the block's power pins for the chip's TopMetal2 grid. Nothing is drawn on
+TopMetal2. A macro grid joins the SRAMs' Metal4 supply bars to the TopMetal1
+straps above them with stacked vias.
+
+Clock trees
+-----------
+
+``core_clk`` enters at mid-north through its clock mux and drives a designed
+trunk of two buffers down to the south band, where one foot buffer feeds the
+branches running west and another those running east. Each region (the three
+profile groups, the center, the tracker pair and each FIFO read side) gets a
+branch of its own, with separate taps for clock gates and for ungated
+registers, and every branch is padded to the same delay. The tool builds the
+local trees below the taps with leaves of 8 at most, because every IHP cell
+has a fanout limit of 8. The SRAM clock pins have their own branches, which
+lead the registers around them (about 0.65 to 0.73 ns at the slow corner) and
+help both the 6.89 ns read path and hold at the SRAM inputs. Delay cells for
+the remaining SRAM input hold are placed on the macro side, never inside the
+add-and-forward loop.
+
+Each forwarded clock drives only its fenced corner. The capture registers have
+a subtree of their own, close to the clock mux, so their insertion delay stays
+near 0.8 ns at the slow corner, within the 1.0 ns that keeps hold positive with
+data changing 1.4 ns after the edge at the pin. The rest of the port's tree is
+balanced around them so that the capture registers lie within 0.5 ns of the
+mean arrival of all the port's registers.
+
+The reset nets and ``scan_en`` get trees of their own, built by location with
+eight loads to a buffer and kept from timing repair (the core reset reaches
+14,703 pins through five levels).
 
 Test
 ----
 
-Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk``, 14 in
-``dn_fclk`` and 15 in ``up_fclk``. Flops are swapped to scan flops after the
-floorplan and stitched by placement. No chain ends on the first stage of a
-synchronizer. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
+Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk`` (1,208 or
+1,209 flops each), 14 in ``dn_fclk`` and 15 in ``up_fclk`` (1,300 each). Flops
+are swapped to scan flops after the floorplan and stitched by location after a
+first placement. No chain ends on the first stage of a synchronizer. Clock
+gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
 
 Sizing
 ------
