@@ -68,3 +68,9 @@ reason = "Gray-coded port counters, one bit changing per count, into the command
 scheme = "synchroniser"
 from = ["u_merge.hold"]
 reason = "the clearing walk's hold, a registered level that falls once after core reset, taken by the write sides' reset synchronizers"
+
+# Decks
+# The block has over 10,000 cells, where a release leaves the kit's extra rules out. On a routed layout of the
+# block they ran for 71 minutes, 23 minutes past the main rules, and added no marker.
+[decks]
+extra_rules = false
