@@ -63,3 +63,14 @@ before the clock-tree stage. Area is the standard-cell area in mm2.
      -
      - 1.471
      - :doc:`02-core-sizing`
+   * - 5
+     - 1430585
+     - sign-off
+     - 72
+     - +0.950
+     - 0
+     - -0.767
+     - 0
+     - 4
+     - 1.785
+     - :doc:`03-first-signoff`
