@@ -129,3 +129,28 @@ include checks/checks.mk
 # Simulation checks
 include tests/tests.mk
 include flow/route.mk
+
+# Continuous integration
+# Each step runs even when an earlier one failed, and the closing line counts them.
+CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan
+CI_OUT ?= build/signoff/function
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	@mkdir -p $(dir $(CI_OUT))
+	@echo "ci-function: sign-off of $(CI_CHECKS), log in $(CI_OUT).log"
+	@{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(CI_OUT); \
+	    echo $$? > $(CI_OUT).status; } 2>&1 | tee $(CI_OUT).log
+	@test "$$(cat $(CI_OUT).status)" = 0 || { echo "ci-function: FAILED, see $(CI_OUT)/report.json"; exit 1; }
