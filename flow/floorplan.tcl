@@ -265,8 +265,8 @@ foreach port {core_clk dn_fclk up_fclk} {
 # Collect the cells of a forwarded clock domain
 # The walk starts at the mux output and passes buffers, inverters and clock gates, so the FIFO storage behind
 # its gates is taken with the capture registers. Logic whose outputs reach only cells of the domain is then
-# added, which brings the write-side decode and the beat assembly along and leaves out all that also feeds
-# the core.
+# added, which brings the write-side decode and the beat assembly along, and last the gates that read mostly
+# from the domain.
 proc clock_domain {mux} {
     set cells [dict create]
     set queue [list [[$mux findITerm X] getNet]]
@@ -318,6 +318,45 @@ proc clock_domain {mux} {
                 if {$private} {
                     dict set cells $driver 1
                     lappend queue $driver
+                }
+            }
+        }
+    }
+
+    # Add the logic that reads the domain
+    # A gate with at least half of its inputs driven from the domain joins it. That brings the read multiplexer
+    # of the FIFO storage, whose gates each take two storage bits and two read selects, into the fence beside
+    # the storage. Left outside, it stands at the fence edge, where the 1,024 storage outputs crowd the routes.
+    set queue [dict keys $cells]
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                set reader [$load getInst]
+                if {![$load isInputSignal] || [dict exists $cells $reader] || [[$reader getMaster] isBlock]
+                    || [$reader findITerm CLK] ne "NULL"} {
+                    continue
+                }
+                set inputs 0
+                set inside 0
+                foreach input [$reader getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "SIGNAL"} {
+                        continue
+                    }
+                    incr inputs
+                    foreach source [[$input getNet] getITerms] {
+                        if {[$source isOutputSignal] && [dict exists $cells [$source getInst]]} {
+                            incr inside
+                        }
+                    }
+                }
+                if {$inputs && 2 * $inside >= $inputs} {
+                    dict set cells $reader 1
+                    lappend queue $reader
                 }
             }
         }

@@ -160,9 +160,13 @@ set_dont_touch [get_nets $tie_groups]
 
 # Release the unit regions
 # Global placement treats a region as a fence that keeps every other cell out, which the rest of the design
-# cannot afford. The regions therefore guide the first placement only, and the incremental placement then lets
-# other cells fill the channels around the units.
+# cannot afford. The unit regions therefore guide the first placement only, and the incremental placement then
+# lets other cells fill the channels around the units. The port fences stay, since the forwarded-clock logic
+# must keep to its corner for the port trees.
 foreach region [$block getRegions] {
+    if {[string match *_port [$region getName]]} {
+        continue
+    }
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }
@@ -225,6 +229,25 @@ repair_timing -setup -setup_margin 0.1
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Count the cells that left their fence
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        set outside 0
+        foreach inst [$group getInsts] {
+            set box [$inst getBBox]
+            set inside 0
+            foreach boundary [$region getBoundaries] {
+                if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+                    && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+                    set inside 1
+                }
+            }
+            incr outside [expr {!$inside}]
+        }
+        puts "place: $outside of [llength [$group getInsts]] cells of [$group getName] outside the fence"
+    }
+}
 
 # Join the supply pins of the added cells
 global_connect
