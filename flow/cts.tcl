@@ -1,6 +1,7 @@
 # Clock trees
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/steps.tcl
 
 # Find the clock mux behind a clock port
 # Buffers between the port and the mux are followed, so the mux is found however placement left the port net.
@@ -793,7 +794,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Repair hold elsewhere
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 
 # Legalize the repairs
 detailed_placement
@@ -803,56 +804,12 @@ check_placement -verbose
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 
-# Print a report file
-proc print_report {file_name} {
-    set file [open $file_name]
-    puts [read $file]
-    close $file
-}
-
-# Report slack per mode, corner and path group
-# A path group that a mode lacks draws a warning and gets no row.
-proc report_slack {file_name} {
-    set report [open $file_name w]
-    puts $report "| mode | corner | path group | setup WNS ns | setup TNS ns | hold WNS ns | hold TNS ns |"
-    puts $report "| --- | --- | --- | --- | --- | --- | --- |"
-    foreach scene {slow fast shift_slow shift_fast} {
-        set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
-        foreach group {core_clk dn_fclk up_fclk scan_clk asynchronous {path delay}} {
-            set row [list $mode [string map {shift_ {}} $scene] $group]
-            foreach side {max min} {
-                with_output_to_variable warning {
-                    set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 \
-                        -corner $scene]
-                }
-                if {[string match "*unknown path group*" $warning] || ![llength $worst]} {
-                    break
-                }
-                set failing [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0.0 -corner $scene]
-                set total 0.0
-                foreach path $failing {
-                    set total [expr {$total + [get_property $path slack]}]
-                }
-                lappend row [format %.3f [get_property [lindex $worst 0] slack]] [format %.3f $total]
-            }
-            if {[llength $row] == 7} {
-                puts $report "| [join $row { | }] |"
-            }
-        }
-    }
-    close $report
-    print_report $file_name
-}
 # Add scan shift
-# Shift joins only for the reports: repairs made against it would pad the capture and host paths for
-# scan_clk, which meets their registers late.
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-foreach corner {slow fast} {
-    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
-}
-set_mode func
+# Shift joins only for the reports, once its scenes have parasitics: repairs made against it here would pad the
+# capture and host paths for scan_clk, which meets their registers late.
+add_shift_scenes
 estimate_parasitics -placement
+read_shift_constraints
 report_slack $reports/cts_slack.rpt
 
 # Read the clock arrival and slew at one pin

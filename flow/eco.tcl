@@ -1,6 +1,7 @@
 # Repairs on the routed design
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/steps.tcl
 
 # Time the clocks as built
 # The functional constraints replace those that setup read, since their port delays now count from the mean
@@ -10,11 +11,7 @@ read_sdc -mode func $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Add the scenes of scan shift
-set_mode shift
-foreach corner {slow fast} {
-    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
-}
-set_mode func
+add_shift_scenes
 
 # Read the parasitics of each corner
 set routed [file rootname $::env(FLOW_INPUT)]
@@ -24,12 +21,7 @@ foreach corner {slow fast} {
 }
 
 # Read the shift constraints
-# They follow the parasitics, because the tester's port delays count from the mean arrival of scan_clk at
-# the registers.
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+read_shift_constraints
 
 # Count the ends that miss setup or hold in either mode at either corner
 proc missed_ends {} {
@@ -74,32 +66,12 @@ if {$missed} {
     }
     global_route -start_incremental
 
-    # Find the nets of the update loop
-    # The nets from the result, history and SRAM read-data registers to the result and history D pins, and
-    # those from the SRAMs to the read-data registers, are kept from hold repair, as before routing.
-    set loop_ahead {}
-    foreach pin [get_fanout -flat -from [get_pins {u_update*.result_word*/Q u_update*.history*_word*/Q u_update*.memory_word*/Q}]] {
-        dict set loop_ahead [get_full_name $pin] 1
-    }
-    set loop_nets {}
-    foreach pin [get_fanin -flat -to [get_pins {u_update*.result_word*/D u_update*.history*_word*/D}]] {
-        if {[dict exists $loop_ahead [get_full_name $pin]]} {
-            dict set loop_nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-    foreach pin [get_pins {u_update*.memory_word*/D}] {
-        dict set loop_nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-    set loop_nets [get_nets [dict keys $loop_nets]]
-
     # Repair
     # Hold is repaired in both modes at once. The hold margin is smaller than before routing, since the
     # parasitics are extracted now and each hold cell costs a reroute.
     repair_design
     repair_timing -setup -setup_margin 0.0
-    set_dont_touch $loop_nets
-    repair_timing -hold -hold_margin 0.03
-    unset_dont_touch $loop_nets
+    repair_hold 0.03
 
     # Legalize new and resized cells alone
     # Unchanged cells are locked for the legalizer and set free again after it.

@@ -38,28 +38,28 @@ endef
 
 # Clock trees and timing repair
 $(STAMPS)/5_cts: $(BUILD)/4_place.odb $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/cts.tcl,$(PNR_RUN))
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/cts.tcl,$(PNR_RUN))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/5_cts
 	$(call route_stage,flow/cts.tcl,$(BUILD)/4_place.odb,$(BUILD)/5_cts)
 
 # Global and detailed routing
 $(STAMPS)/6_route: $(BUILD)/5_cts.odb $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/route.tcl,$(PNR_RUN))
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/route.tcl,$(PNR_RUN))
 
 $(BUILD)/6_route.odb: $(STAMPS)/6_route
 	$(call route_stage,flow/route.tcl,$(BUILD)/5_cts.odb,$(BUILD)/6_route)
 
 # Repairs on the routed design
 $(STAMPS)/6_eco: $(BUILD)/6_route.odb $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/eco.tcl,$(PNR_RUN))
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/eco.tcl,$(PNR_RUN))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco
 	$(call route_stage,flow/eco.tcl,$(BUILD)/6_route.odb,$(BUILD)/6_eco)
 
 # Final database, netlist and parasitics
 $(STAMPS)/7_final: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/final.tcl,$(PNR_RUN))
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/final.tcl,$(PNR_RUN))
 
 $(BUILD)/7_final.odb: $(STAMPS)/7_final
 	$(call route_stage,flow/final.tcl,$(BUILD)/6_eco.odb,$(BUILD)/7_final)

@@ -1,0 +1,240 @@
+# Steps of the tree, routing and repair stages
+
+# Print a report file
+proc print_report {file_name} {
+    set file [open $file_name]
+    puts [read $file]
+    close $file
+}
+
+# Add the scenes of scan shift
+proc add_shift_scenes {} {
+    set_mode shift
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_full_name $library}]
+    }
+    set_mode func
+}
+
+# Read the shift constraints
+# The shift scenes must exist and have parasitics first, because the tester's port delays count from the mean
+# arrival of scan_clk at the registers, as sign-off reads them. Read earlier, they would count from the scan_clk
+# pin, about 3 ns ahead of the registers, and show hold misses at every port that sign-off doesn't. The
+# messages are returned for the constraint check.
+proc read_shift_constraints {} {
+    with_output_to_variable messages {read_sdc -mode shift $::env(FLOW_SHIFT_SDC)}
+    puts $messages
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+    return $messages
+}
+
+# Find the nets of the update loop
+# These are the nets from the result, history and SRAM read-data registers to the result and history D pins,
+# and the nets from the SRAMs to the read-data registers.
+proc update_loop_nets {} {
+    set ahead {}
+    foreach pin [get_fanout -flat -from [get_pins {u_update*.result_word*/Q u_update*.history*_word*/Q u_update*.memory_word*/Q}]] {
+        dict set ahead [get_full_name $pin] 1
+    }
+    set nets {}
+    foreach pin [get_fanin -flat -to [get_pins {u_update*.result_word*/D u_update*.history*_word*/D}]] {
+        if {[dict exists $ahead [get_full_name $pin]]} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    foreach pin [get_pins {u_update*.memory_word*/D}] {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    return [get_nets [dict keys $nets]]
+}
+
+# Repair hold outside the update loop
+# The loop's nets are kept from the repair, so that no delay cell enters the one-cycle add and forward or the
+# SRAM read path.
+proc repair_hold {margin} {
+    set loop_nets [update_loop_nets]
+    puts "[llength $loop_nets] nets of the update loop kept from hold repair"
+    set_dont_touch $loop_nets
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $loop_nets
+}
+
+# Report slack per mode, corner and path group
+# A path group that a mode lacks draws a warning and gets no row.
+proc report_slack {file_name} {
+    set report [open $file_name w]
+    puts $report "| mode | corner | path group | setup WNS ns | setup TNS ns | hold WNS ns | hold TNS ns |"
+    puts $report "| --- | --- | --- | --- | --- | --- | --- |"
+    foreach scene {slow fast shift_slow shift_fast} {
+        set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+        foreach group {core_clk dn_fclk up_fclk scan_clk asynchronous {path delay}} {
+            set row [list $mode [string map {shift_ {}} $scene] $group]
+            foreach side {max min} {
+                with_output_to_variable warning {
+                    set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 \
+                        -corner $scene]
+                }
+                if {[string match "*unknown path group*" $warning] || ![llength $worst]} {
+                    break
+                }
+                set failing [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0.0 -corner $scene]
+                set total 0.0
+                foreach path $failing {
+                    set total [expr {$total + [get_property $path slack]}]
+                }
+                lappend row [format %.3f [get_property [lindex $worst 0] slack]] [format %.3f $total]
+            }
+            if {[llength $row] == 7} {
+                puts $report "| [join $row { | }] |"
+            }
+        }
+    }
+    close $report
+    print_report $file_name
+}
+
+# Extract the parasitics of each corner
+# The kit's extraction rules are nominal. Capacitance is scaled up 12% for the slow corner and down 12% for
+# the fast one, the spread of the kit's other rule sets, as sign-off does. Each corner's SPEF is read into
+# both modes.
+proc extract_corners {output} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules -for_timing
+    write_spef $output.spef
+    set file [open $output.spef]
+    set nominal [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef_file ${output}_$corner.spef
+        set file [open $spef_file w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $spef_file
+        read_spef -corner shift_$corner $spef_file
+    }
+}
+
+# Count the violations in a router report
+proc router_violations {drc_file} {
+    set violations 0
+    if {[file exists $drc_file]} {
+        set file [open $drc_file]
+        set violations [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    return $violations
+}
+
+# List the nets left unrouted
+proc unrouted_nets {} {
+    set unrouted {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    foreach name [lrange $unrouted 0 19] {
+        puts "unrouted net $name"
+    }
+    return $unrouted
+}
+
+# Count the macro faults
+# Each macro must lie inside the core, on the manufacturing grid, and clear of every other macro.
+proc macro_faults {} {
+    set core [$::block getCoreArea]
+    set grid [expr {round([$::tech getManufacturingGrid])}]
+    set faults 0
+    set macros [lmap inst [$::block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "[$inst getName] reaches outside the core"
+            incr faults
+        }
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            puts "[$inst getName] is off the manufacturing grid"
+            incr faults
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "[$inst getName] overlaps [$other getName]"
+                incr faults
+            }
+        }
+    }
+    return $faults
+}
+
+# Count the supply faults
+# Every supply pin of every cell and macro must sit on a net of its kind, and both nets must pass the grid check.
+proc supply_faults {} {
+    set faults 0
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                puts "[$inst getName] [[$iterm getMTerm] getName] is not on a $type net"
+                incr faults
+            }
+        }
+    }
+    foreach net_name {VDD VSS} {
+        if {[catch {check_power_grid -net $net_name} message]} {
+            puts $message
+            incr faults
+        }
+    }
+    return $faults
+}
+
+# Write the flow checks
+# Each line gives a sign-off key, the count of faults found under it and what they are. The slack items
+# carry the kit's corner names, as sign-off's do.
+proc write_checks {file_name sdc_messages violations antennas unrouted} {
+    set checks [list \
+        [list constrained 0 "unconstrained endpoints"] \
+        [list sdc [regexp -all {STA-0(349|36[0-9]|47[0-9])} $sdc_messages] "constraints that match nothing"] \
+        [list macros [macro_faults] "macro faults"] \
+        [list grid [supply_faults] "supply faults"] \
+        [list routing:opens $unrouted "unrouted nets"] \
+        [list routing:rules $violations "router violations"] \
+        [list antenna $antennas "antenna violations"]]
+    foreach mode {func shift} {
+        set_mode $mode
+        with_output_to_variable text {check_setup -unconstrained_endpoints}
+        if {[regexp {([0-9]+) unconstrained endpoint} $text -> count]} {
+            lset checks 0 1 [expr {[lindex $checks 0 1] + $count}]
+        }
+    }
+    set_mode func
+    foreach scene {slow fast shift_slow shift_fast} {
+        set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+        set corner [string map {shift_ {}} $scene]
+        set kit_corner [string map {sg13g2_stdcell_ {}} [get_full_name [lindex [get_libs sg13g2_stdcell_$corner*] 0]]]
+        foreach side {max min} kind {setup hold} {
+            set failing [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max 0.0 -corner $scene]
+            lappend checks [list slack:$kind/$mode/$kit_corner [llength $failing] "endpoints with negative slack"]
+        }
+    }
+    set report [open $file_name w]
+    foreach check $checks {
+        lassign $check key count words
+        puts $report "$::design:$key $count $words"
+    }
+    close $report
+    print_report $file_name
+}
