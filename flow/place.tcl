@@ -106,6 +106,40 @@ scan_stitch $reports/scan_chains.rpt
 build_trees
 unset_disable_timing $reset_drivers
 
+# Buffer the ports
+# Every port that switches must meet a buffer before any logic, so each port gets one now that the chains are
+# stitched. Constant ports, clock inputs and scan_en, whose tree starts at its pin, get none, and a port that
+# placement has already given a buffer keeps that one.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# Keep each port buffer first on its port
+# The buffers and the nets from their pins are kept from repairs, which would otherwise take a buffer out
+# again, leave logic on the port net or put hold cells in front of the buffer. A capture port's buffer also
+# joins its fence, since global placement keeps every cell outside a group out of the fence.
+set port_nets {}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    set others [lmap cell $cells {expr {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]] ? [continue] : $cell}}]
+    if {![llength $cells] || [llength $others]} {
+        continue
+    }
+    lappend port_nets [$net getName]
+    foreach cell $cells {
+        lappend port_buffers [$cell getName]
+        if {[regexp {^(dn|up)_(data|valid|last)} [$bterm getName] -> side]} {
+            [$block findGroup ${side}_port] addInst $cell
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets $port_nets]
+puts "place: [llength $port_buffers] port buffers on [llength $port_nets] ports"
+
 # Keep the synchronizer links unbuffered for good
 # A buffer between the two stages would eat into the time that the first stage has to settle.
 set_dont_touch [get_nets $sync_links]
