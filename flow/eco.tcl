@@ -7,7 +7,8 @@ source $flow_dir/steps.tcl
 # The functional constraints replace those that setup read, since their port delays now count from the mean
 # arrival at the registers. They are read as a mode of their own, so that scan shift can join them.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
+with_output_to_variable sdc_messages {read_sdc -mode func $::env(FLOW_SDC)}
+puts $sdc_messages
 set_propagated_clock [all_clocks]
 
 # Add the scenes of scan shift
@@ -21,7 +22,7 @@ foreach corner {slow fast} {
 }
 
 # Read the shift constraints
-read_shift_constraints
+append sdc_messages [read_shift_constraints]
 
 # Count the ends that miss setup or hold in either mode at either corner
 proc missed_ends {} {
@@ -109,7 +110,7 @@ if {$missed} {
     global_route -end_incremental
     unset_dont_use sg13g2_antennanp
     repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
     # Fill the rows again
     unset_dont_use {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -117,6 +118,22 @@ if {$missed} {
     global_connect
 }
 
+# Count the router's violations and the antennas
+set drc_file $reports/eco_drc.rpt
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file
+set violations [router_violations $drc_file]
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+set unrouted [llength [unrouted_nets]]
+
 # Write the repaired design
+# The database and DEF are written ahead of extraction, which would drop the router's patches.
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
+
+# Extract and time each corner
+extract_corners $::env(FLOW_OUTPUT)
+report_slack $reports/eco_slack.rpt
+
+# Write the flow checks
+write_checks $reports/eco_checks.rpt $sdc_messages $violations $antennas $unrouted

@@ -130,20 +130,21 @@ signoff: $(BUILD)/7_final.gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 # Flow check
-# The flow runs at full size through detailed routing. Each line of the route stage's checks gives a
-# sign-off key and a count of faults. A fault fails the target unless the pending list names its key, or
-# its check as a whole, with * standing for any text as sign-off reads it. Every mode of the sign-off
+# The flow runs at full size through the repair stage and the final database. Each line of the repair stage's
+# checks gives a sign-off key and a count of faults. A fault fails the target unless the pending list names its
+# key, or its check as a whole, with * standing for any text as sign-off reads it. Every mode of the sign-off
 # configuration must have its setup and hold lines at both corners.
 CI_MODES = $(shell sed -n '/^\[\[mode\]\]/,/^name/s/^name = "\(.*\)"/\1/p' signoff/$(DESIGN).toml)
+CI_CHECKS_FILE = $(REPORTS)/eco_checks.rpt
 
-ci-flow: $(BUILD)/6_route.odb
-	@test -s $(REPORTS)/route_checks.rpt -a $(REPORTS)/route_checks.rpt -nt $(STAMPS)/6_route \
-	    || { echo "ci-flow: no checks from the route stage"; exit 1; }
+ci-flow: $(BUILD)/7_final.odb
+	@test -s $(CI_CHECKS_FILE) -a $(CI_CHECKS_FILE) -nt $(STAMPS)/6_eco \
+	    || { echo "ci-flow: no checks from the repair stage"; exit 1; }
 	@test -n "$(CI_MODES)" || { echo "ci-flow: no mode found in signoff/$(DESIGN).toml"; exit 1; }
 	@status=0; \
 	for mode in $(CI_MODES); do \
 	    for kind in setup hold; do \
-	        lines=$$(grep -c "^$(DESIGN):slack:$$kind/$$mode/" $(REPORTS)/route_checks.rpt); \
+	        lines=$$(grep -c "^$(DESIGN):slack:$$kind/$$mode/" $(CI_CHECKS_FILE)); \
 	        if [ "$$lines" -ne 2 ]; then echo "ci-flow: $$lines $$kind lines for $$mode, one for each corner expected"; status=1; fi; \
 	    done; \
 	done; \
@@ -157,6 +158,6 @@ ci-flow: $(BUILD)/6_route.odb
 	    done < $(PENDING); \
 	    if [ $$listed = yes ]; then echo "ci-flow: $$key $$count $$words, listed in $(PENDING)"; \
 	    else echo "ci-flow: $$key $$count $$words"; status=1; fi; \
-	done < $(REPORTS)/route_checks.rpt; \
+	done < $(CI_CHECKS_FILE); \
 	if [ $$status = 0 ]; then echo "ci-flow: pass"; else echo "ci-flow: FAIL"; fi; \
 	exit $$status
