@@ -64,7 +64,10 @@ $(STAMPS)/7_final: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
 $(BUILD)/7_final.odb: $(STAMPS)/7_final
 	$(call route_stage,flow/final.tcl,$(BUILD)/6_eco.odb,$(BUILD)/7_final)
 
+# The final stage writes these beside its database. The recipe has make look at them again once the stage has
+# run, so that the GDS and picture that follow them are made in the same call.
 $(BUILD)/7_final.def $(BUILD)/7_final.v: $(BUILD)/7_final.odb
+	@test -f $@
 
 # Technology file for the merge
 # KLayout finds the LEF files relative to the folder of the DEF that it reads, so their paths are written
