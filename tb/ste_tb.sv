@@ -125,19 +125,6 @@ module ste_tb;
     .scan_out(scan_out)
   );
 
-  // errors and the verdict
-  function automatic void fail(string message);
-    error_count++;
-    if (error_count <= 40)
-      $display("[%0.3f ns] ERROR %s", $realtime, message);
-    if (error_count == 40)
-      $display("[%0.3f ns] further errors are counted but not printed", $realtime);
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0.3f ns] %s", $realtime, message);
-  endfunction
-
   task automatic finish_run();
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
@@ -153,7 +140,7 @@ module ste_tb;
     forever begin
       #1000.0;
       if ($realtime > deadline_ns) begin
-        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        bench.fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
         finish_run();
       end
     end
@@ -276,6 +263,9 @@ module ste_tb;
     int episode;
   endclass
 
+  typedef class ste_bench;
+  ste_bench bench;
+
   sent_t sent [int];
   int next_record_id = 0;
   slot_t slots_dn[$];
@@ -322,557 +312,20 @@ module ste_tb;
   real commit_completion_time [ENTRIES];
   logic order_guard = 1'b1;
 
-  function automatic int slot_count(int direction);
-    return (direction == DN) ? slots_dn.size() : slots_up.size();
-  endfunction
-
-  function automatic void push_slot(int direction, slot_t slot);
-    if (direction == DN)
-      slots_dn.push_back(slot);
-    else
-      slots_up.push_back(slot);
-  endfunction
-
-  function automatic slot_t pop_slot(int direction);
-    if (direction == DN)
-      return slots_dn.pop_front();
-    return slots_up.pop_front();
-  endfunction
-
-  function automatic slot_t idle_slot();
-    slot_t slot;
-    slot.valid = 1'b0;
-    slot.last = 1'b0;
-    slot.data = 64'd0;
-    slot.record_id = -1;
-    slot.first = 1'b0;
-    slot.not_before = 0.0;
-    return slot;
-  endfunction
-
-  function automatic slot_t beat_slot(logic last, logic [63:0] data, int record_id, logic first);
-    slot_t slot;
-    slot.valid = 1'b1;
-    slot.last = last;
-    slot.data = data;
-    slot.record_id = record_id;
-    slot.first = first;
-    slot.not_before = 0.0;
-    return slot;
-  endfunction
-
-  function automatic int new_record(int direction, record_t record);
-    sent_t entry;
-    entry.record = record;
-    entry.direction = direction;
-    entry.first_pin = 0.0;
-    entry.first_time = 0.0;
-    entry.last_time = 0.0;
-    entry.first_state = LIVE;
-    entry.held = hold_all_records;
-    entry.group = -1;
-    entry.serial = records_generated[direction];
-    sent[next_record_id] = entry;
-    next_record_id++;
-    return next_record_id - 1;
-  endfunction
-
-  // queue a whole record, beats back to back unless a gap is asked for
-  function automatic int queue_record(int direction, record_t record, int gap = 0);
-    int id;
-    id = new_record(direction, record);
-    push_slot(direction, beat_slot(1'b0, {record.dw0, record.dw1}, id, 1'b1));
-    for (int i = 0; i < gap; i++)
-      push_slot(direction, idle_slot());
-    push_slot(direction, beat_slot(1'b1, {record.dw2, record.timestamp}, id, 1'b0));
-    return id;
-  endfunction
-
-  function automatic void queue_idle(int direction, int cycles);
-    for (int i = 0; i < cycles; i++)
-      push_slot(direction, idle_slot());
-  endfunction
-
   // --------------------------------------------------------------------------
   // reset episodes and beat states
-
-  function automatic void add_episode(int direction, episode_t episode);
-    if (direction == DN) begin
-      episodes_dn.push_back(episode);
-      if (episodes_dn.size() > 8)
-        void'(episodes_dn.pop_front());
-    end else begin
-      episodes_up.push_back(episode);
-      if (episodes_up.size() > 8)
-        void'(episodes_up.pop_front());
-    end
-  endfunction
-
-  function automatic void release_episodes(int direction, real release_time, real live_time, logic core);
-    if (direction == DN) begin
-      foreach (episodes_dn[i])
-        if (episodes_dn[i].core == core && episodes_dn[i].release_time == NEVER) begin
-          episodes_dn[i].release_time = release_time;
-          episodes_dn[i].live_time = live_time;
-        end
-    end else begin
-      foreach (episodes_up[i])
-        if (episodes_up[i].core == core && episodes_up[i].release_time == NEVER) begin
-          episodes_up[i].release_time = release_time;
-          episodes_up[i].live_time = live_time;
-        end
-    end
-  endfunction
-
-  // a beat is dead when taken during a reset, grey when taken after it but on the pins before recovery ended
-  function automatic int beat_state(int direction, real pin_time, real capture_time);
-    int state;
-    episode_t episode;
-    int size;
-    state = LIVE;
-    size = (direction == DN) ? episodes_dn.size() : episodes_up.size();
-    for (int i = 0; i < size; i++) begin
-      episode = (direction == DN) ? episodes_dn[i] : episodes_up[i];
-      if (capture_time >= episode.assert_time && capture_time < episode.release_time)
-        return DEAD;
-      if (capture_time >= episode.release_time && pin_time < episode.live_time)
-        state = GREY;
-    end
-    return state;
-  endfunction
-
-  function automatic int new_group(int kind, int direction);
-    ste_group group;
-    group = new();
-    group.kind = kind;
-    group.direction = direction;
-    group.walk_end = NEVER;
-    group.episode = 0;
-    groups.push_back(group);
-    return groups.size() - 1;
-  endfunction
-
-  function automatic void count_malformed_time(int direction, real time_ns);
-    if (direction == DN)
-      malformed_times_dn.push_back(time_ns);
-    else
-      malformed_times_up.push_back(time_ns);
-  endfunction
-
-  function automatic logic [31:0] malformed_before(int direction, real time_ns);
-    logic [31:0] count;
-    count = 0;
-    if (direction == DN) begin
-      foreach (malformed_times_dn[i])
-        if (malformed_times_dn[i] < time_ns)
-          count++;
-    end else begin
-      foreach (malformed_times_up[i])
-        if (malformed_times_up[i] < time_ns)
-          count++;
-    end
-    return count;
-  endfunction
 
   // --------------------------------------------------------------------------
   // capture monitor, called at each forwarded-clock edge for the beat on the pins
 
-  function automatic void record_complete(int direction, int id, real capture_time);
-    event_t entry;
-    sent[id].last_time = capture_time;
-    last_offer_time[direction] = capture_time;
-    if (sent[id].held) begin
-      if (open_group[direction] < 0)
-        fail("bench: held record without a group");
-      else begin
-        sent[id].group = open_group[direction];
-        groups[open_group[direction]].record_ids.push_back(id);
-      end
-      return;
-    end
-    entry = '{default: 0};
-    entry.kind = EVENT_RECORD;
-    entry.key = capture_time;
-    entry.direction = direction;
-    entry.record = sent[id].record;
-    entry.record_id = id;
-    events.push_back(entry);
-  endfunction
-
-  function automatic void beat_taken(int direction, slot_t slot, real pin_time, real capture_time);
-    int state;
-    int first_state;
-    logic complete;
-    record_t assembled;
-    logic [31:0] malformed_before_beat;
-    int group;
-
-    if (!slot.valid || model == null)
-      return;
-    if (slot.last && slot.record_id >= 0) begin
-      last_beat_id[direction] = slot.record_id;
-      last_beat_time[direction] = capture_time;
-    end
-    if (slot.last && slot.record_id < 0)
-      last_lone_time[direction] = capture_time;
-    if (slot.first && slot.record_id >= 0)
-      last_first_time[direction] = capture_time;
-    state = beat_state(direction, pin_time, capture_time);
-    if (slot.record_id >= 0 && slot.first) begin
-      sent[slot.record_id].first_pin = pin_time;
-      sent[slot.record_id].first_time = capture_time;
-      sent[slot.record_id].first_state = state;
-      if (first_offer_time[direction] == NEVER)
-        first_offer_time[direction] = capture_time;
-    end
-    first_state = (slot.record_id >= 0) ? sent[slot.record_id].first_state : state;
-
-    if (state == LIVE && first_state == LIVE) begin
-      malformed_before_beat = model.malformed[direction];
-      complete = model.beat(direction, slot.last, slot.data, assembled);
-      if (model.malformed[direction] != malformed_before_beat)
-        count_malformed_time(direction, capture_time);
-      if (complete) begin
-        if (slot.record_id < 0)
-          fail("bench: a record completed from a lone beat");
-        else if (assembled != sent[slot.record_id].record)
-          fail("bench: assembled record differs from the record sent");
-        else
-          record_complete(direction, slot.record_id, capture_time);
-      end
-      return;
-    end
-
-    // a record opened after a reset release and before recovery may or may not be taken
-    if (first_state == GREY && state != DEAD && slot.last && slot.record_id >= 0) begin
-      group = open_group[direction];
-      if (group < 0)
-        fail("bench: grey record without a reset group");
-      else begin
-        sent[slot.record_id].last_time = capture_time;
-        sent[slot.record_id].group = group;
-        groups[group].record_ids.push_back(slot.record_id);
-      end
-    end
-  endfunction
-
   // --------------------------------------------------------------------------
   // bins and read resolution
 
-  function automatic void bin_add(int profile, int bin, int direction, real time_ns, increment_t increment);
-    add_t entry;
-    int index;
-    index = profile * BINS + bin;
-    if (bin_outstanding[index] == 0) begin
-      model.add(profile, bin, increment);
-      return;
-    end
-    entry.time_ns = time_ns;
-    entry.direction = direction;
-    entry.increment = increment;
-    if (!pending_adds.exists(index))
-      pending_adds[index] = {};
-    pending_adds[index].push_back(entry);
-  endfunction
-
-  function automatic void fold_pending(int index);
-    add_t list[$];
-    if (!pending_adds.exists(index))
-      return;
-    list = pending_adds[index];
-    foreach (list[i])
-      model.add(index / BINS, index % BINS, list[i].increment);
-    pending_adds.delete(index);
-  endfunction
-
-  function automatic void take_into_model(int direction, record_t record, real capture_time, logic count_status);
-    outcome_t outcome;
-    outcome = model.take_record(record, direction, count_status);
-    records_committed++;
-    if (outcome.latency_valid)
-      latency_records++;
-
-    // cross-port order guard on tracker entries
-    if (order_guard && (outcome.request || outcome.completion)) begin
-      if (outcome.request) begin
-        if (capture_time - commit_completion_time[outcome.entry] < order_window_ns &&
-            commit_completion_time[outcome.entry] - capture_time < order_window_ns)
-          fail($sformatf("bench: request on entry %0d within the free merge window of a completion", outcome.entry));
-        commit_request_time[outcome.entry] = capture_time;
-      end else begin
-        if (capture_time - commit_request_time[outcome.entry] < order_window_ns &&
-            commit_request_time[outcome.entry] - capture_time < order_window_ns)
-          fail($sformatf("bench: completion on entry %0d within the free merge window of a request", outcome.entry));
-        commit_completion_time[outcome.entry] = capture_time;
-      end
-    end
-
-    for (int p = 0; p < PROFILES; p++)
-      if (outcome.counted[p])
-        bin_add(p, outcome.bin[p], direction, capture_time, model.increment_of(outcome));
-  endfunction
-
-  // The response holds some prefix of each port's pending records; count finds how many, and the
-  // whole word must then match exactly.
-  function automatic void resolve_read(event_t entry);
-    int index;
-    add_t list[$];
-    add_t down[$];
-    add_t upward[$];
-    logic [127:0] base;
-    logic [127:0] candidate;
-    int need;
-    logic found;
-    int taken_down;
-    int taken_up;
-    string text;
-
-    index = entry.profile * BINS + entry.bin;
-    base = model.counter[entry.profile][entry.bin];
-    if (pending_adds.exists(index))
-      list = pending_adds[index];
-    foreach (list[i])
-      if (list[i].direction == DN)
-        down.push_back(list[i]);
-      else
-        upward.push_back(list[i]);
-
-    need = int'(word_count(entry.word)) - int'(word_count(base));
-    found = 1'b0;
-    taken_down = 0;
-    taken_up = 0;
-    for (int i = 0; i <= down.size() && !found; i++) begin
-      int j;
-      logic consistent;
-      j = need - i;
-      if (j < 0 || j > upward.size())
-        continue;
-      consistent = 1'b1;
-
-      // records before the issue by more than the lag were merged before the read
-      if (i < down.size() && down[i].time_ns < entry.issue_time - lag_ns)
-        consistent = 1'b0;
-      if (j < upward.size() && upward[j].time_ns < entry.issue_time - lag_ns)
-        consistent = 1'b0;
-
-      // nothing after the response, and order across ports only inside the free window
-      if (i > 0 && down[i - 1].time_ns >= entry.key)
-        consistent = 1'b0;
-      if (j > 0 && upward[j - 1].time_ns >= entry.key)
-        consistent = 1'b0;
-      if (i > 0 && j < upward.size() && upward[j].time_ns + order_window_ns <= down[i - 1].time_ns)
-        consistent = 1'b0;
-      if (j > 0 && i < down.size() && down[i].time_ns + order_window_ns <= upward[j - 1].time_ns)
-        consistent = 1'b0;
-      if (!consistent)
-        continue;
-
-      candidate = base;
-      for (int k = 0; k < i; k++)
-        candidate = word_add(candidate, down[k].increment);
-      for (int k = 0; k < j; k++)
-        candidate = word_add(candidate, upward[k].increment);
-      if (candidate == entry.word) begin
-        found = 1'b1;
-        taken_down = i;
-        taken_up = j;
-      end
-    end
-
-    reads_resolved++;
-    if (down.size() + upward.size() > 0)
-      reads_split++;
-
-    if (!found) begin
-      text = $sformatf("counter read profile %0d bin %0d clear %0d issued at %0.1f ns: seen %s, held %s with %0d pending",
-                       entry.profile, entry.bin, entry.clear, entry.issue_time, word_text(entry.word),
-                       word_text(base), down.size() + upward.size());
-      if (down.size() + upward.size() == 0)
-        text = $sformatf("counter read profile %0d bin %0d clear %0d issued at %0.1f ns: seen %s, expected %s",
-                         entry.profile, entry.bin, entry.clear, entry.issue_time, word_text(entry.word),
-                         word_text(base));
-      fail(text);
-      // continue from what the block holds
-      taken_down = 0;
-      taken_up = 0;
-      model.counter[entry.profile][entry.bin] = entry.word;
-    end else begin
-      model.counter[entry.profile][entry.bin] = entry.word;
-    end
-
-    if (entry.profile < PROFILES)
-      readback_count[entry.profile] = readback_count[entry.profile] + {40'd0, word_count(entry.word)};
-
-    // keep the records after the read pending for any later read
-    list.delete();
-    for (int k = taken_down; k < down.size(); k++)
-      list.push_back(down[k]);
-    for (int k = taken_up; k < upward.size(); k++)
-      list.push_back(upward[k]);
-    pending_adds[index] = list;
-
-    if (entry.clear)
-      model.counter[entry.profile][entry.bin] = CLEARED_WORD;
-    if (bin_outstanding[index] > 0)
-      bin_outstanding[index]--;
-    if (bin_outstanding[index] == 0)
-      fold_pending(index);
-  endfunction
-
-  function automatic void resolve_status(event_t entry);
-    logic [63:0] value;
-    logic [31:0] high_records;
-    logic [31:0] low_malformed;
-    logic [31:0] high_malformed;
-    int direction;
-    int number;
-
-    value = entry.status_value;
-    number = entry.status_register;
-    raw_status[entry.tag] = value;
-    if (entry.check == CHECK_RAW)
-      return;
-
-    if (value[63:32] != 32'd0)
-      fail($sformatf("status register %0d: bits 63:32 are %08h", number, value[63:32]));
-    case (number)
-      STATUS_DN_RECORDS, STATUS_UP_RECORDS: begin
-        direction = number;
-        high_records = model.records[direction];
-        if (entry.reset_count != port_reset_count[direction]) begin
-        end else if (value[31:0] < entry.low_records || value[31:0] > high_records)
-          fail($sformatf("status register %0d: %0d records, expected %0d to %0d", number, value[31:0],
-                         entry.low_records, high_records));
-      end
-      STATUS_DN_OVERFLOW, STATUS_UP_OVERFLOW: begin
-        direction = number - STATUS_DN_OVERFLOW;
-        if (entry.reset_count == port_reset_count[direction] && value[31:0] != model.overflow[direction])
-          fail($sformatf("status register %0d: %0d overflows, expected %0d", number, value[31:0],
-                         model.overflow[direction]));
-      end
-      STATUS_DN_MALFORMED, STATUS_UP_MALFORMED: begin
-        direction = number - STATUS_DN_MALFORMED;
-        low_malformed = malformed_before(direction, entry.issue_time - 10.0 * core_period);
-        high_malformed = malformed_before(direction, entry.key);
-        if (entry.reset_count == port_reset_count[direction] &&
-            (value[31:0] < low_malformed || value[31:0] > high_malformed))
-          fail($sformatf("status register %0d: %0d malformed, expected %0d to %0d", number, value[31:0],
-                         low_malformed, high_malformed));
-      end
-      STATUS_BAD_COMMANDS: begin
-        if (value[31:0] != entry.bad_snapshot)
-          fail($sformatf("status register 6: %0d bad commands, expected %0d", value[31:0], entry.bad_snapshot));
-      end
-      default: begin
-        if (value != model.read_status(number))
-          fail($sformatf("status register %0d: %016h, expected %016h", number, value, model.read_status(number)));
-      end
-    endcase
-  endfunction
-
-  function automatic void process_event(event_t entry);
-    case (entry.kind)
-      EVENT_RECORD: begin
-        take_into_model(entry.direction, entry.record, entry.key, 1'b1);
-        sent.delete(entry.record_id);
-      end
-      EVENT_RULE: model.write_rule(entry.number, entry.enable, entry.value, entry.mask);
-      EVENT_PROFILE: model.write_profile(entry.profile, entry.profile_register);
-      EVENT_READ: begin
-        if (entry.check == CHECK_RAW) begin
-          raw_words[entry.tag] = entry.word;
-          if (bin_outstanding[entry.profile * BINS + entry.bin] > 0)
-            bin_outstanding[entry.profile * BINS + entry.bin]--;
-          if (bin_outstanding[entry.profile * BINS + entry.bin] == 0)
-            fold_pending(entry.profile * BINS + entry.bin);
-        end else
-          resolve_read(entry);
-      end
-      EVENT_STATUS: resolve_status(entry);
-      default: fail("bench: unknown event");
-    endcase
-  endfunction
-
-  function automatic void commit(real horizon);
-    if (model == null)
-      return;
-    while (events.size() > 0 && events[0].key <= horizon)
-      process_event(events.pop_front());
-  endfunction
-
   always @(posedge core_clk)
-    commit($realtime - lag_ns);
+    bench.commit($realtime - lag_ns);
 
   // --------------------------------------------------------------------------
   // reset actions as the scoreboard sees them
-
-  function automatic void on_port_reset_assert(int direction, real assert_time);
-    episode_t episode;
-    event_t kept[$];
-    int group;
-
-    commit(assert_time - lag_ns);
-    episode.assert_time = assert_time;
-    episode.release_time = NEVER;
-    episode.live_time = NEVER;
-    episode.core = 1'b0;
-    add_episode(direction, episode);
-
-    // records not yet surely merged may be lost with the reset
-    group = new_group(GROUP_PREFIX, direction);
-    foreach (events[i]) begin
-      if (events[i].kind == EVENT_RECORD && events[i].direction == direction) begin
-        groups[group].record_ids.push_back(events[i].record_id);
-        sent[events[i].record_id].group = group;
-      end else
-        kept.push_back(events[i]);
-    end
-    events = kept;
-    model.port_reset(direction);
-    if (direction == DN)
-      malformed_times_dn.delete();
-    else
-      malformed_times_up.delete();
-    port_reset_count[direction]++;
-    open_group[direction] = new_group(GROUP_SUFFIX, direction);
-  endfunction
-
-  function automatic void on_port_reset_release(int direction, real release_time);
-    release_episodes(direction, release_time, release_time + 64.0, 1'b0);
-  endfunction
-
-  function automatic void on_core_reset_assert(real assert_time);
-    episode_t episode;
-    commit(assert_time - lag_ns);
-    episode.assert_time = assert_time;
-    episode.release_time = NEVER;
-    episode.live_time = NEVER;
-    episode.core = 1'b1;
-    add_episode(DN, episode);
-    add_episode(UP, episode);
-    events.delete();
-    groups.delete();
-    foreach (bin_outstanding[i])
-      bin_outstanding[i] = 0;
-    pending_adds.delete();
-    if (model != null)
-      model.core_reset();
-    malformed_times_dn.delete();
-    malformed_times_up.delete();
-    port_reset_count[DN]++;
-    port_reset_count[UP]++;
-    open_group[DN] = new_group(GROUP_CORE, DN);
-    open_group[UP] = new_group(GROUP_CORE, UP);
-    foreach (commit_request_time[i]) begin
-      commit_request_time[i] = -NEVER;
-      commit_completion_time[i] = -NEVER;
-    end
-  endfunction
-
-  function automatic void on_core_reset_release(real release_time);
-    release_episodes(DN, release_time, release_time + 540.0 * core_period, 1'b1);
-    release_episodes(UP, release_time, release_time + 540.0 * core_period, 1'b1);
-  endfunction
 
   // --------------------------------------------------------------------------
   // record generators
@@ -909,346 +362,6 @@ module ste_tb;
   int dead_direction [$];
   int completion_percent = 30;
 
-  function automatic logic [31:0] timestamp_at(real time_ns);
-    longint ticks;
-    ticks = longint'(time_ns);
-    return timestamp_base + ticks[31:0];
-  endfunction
-
-  function automatic int open_count(int direction);
-    return (direction == DN) ? open_requests_dn.size() : open_requests_up.size();
-  endfunction
-
-  function automatic open_request_t open_at(int direction, int index);
-    return (direction == DN) ? open_requests_dn[index] : open_requests_up[index];
-  endfunction
-
-  function automatic void open_drop(int direction, int index);
-    if (direction == DN)
-      open_requests_dn.delete(index);
-    else
-      open_requests_up.delete(index);
-  endfunction
-
-  function automatic void open_set(int direction, int index, open_request_t value);
-    if (direction == DN)
-      open_requests_dn[index] = value;
-    else
-      open_requests_up[index] = value;
-  endfunction
-
-  function automatic logic [9:0] random_length();
-    int pick;
-    pick = random.range(0, 99);
-    if (pick < 60)
-      return 10'(random.range(1, 16));
-    if (pick < 85)
-      return 10'(random.range(17, 256));
-    if (pick < 95)
-      return 10'(random.range(257, 1023));
-    return 10'd0;
-  endfunction
-
-  function automatic logic [15:0] pool_requester();
-    return requester_pool[random.range(0, 7)];
-  endfunction
-
-  function automatic logic [2:0] random_class();
-    return (random.chance(60)) ? 3'd0 : 3'(random.range(1, 7));
-  endfunction
-
-  // a request tag whose entry sees no completion near this time
-  function automatic int free_request_tag(int direction, real last_time);
-    int tag;
-    int entry;
-    for (int tries = 0; tries < 12; tries++) begin
-      tag = random.range(0, tag_limit);
-      entry = direction * 256 + tag;
-      if (last_time - gen_completion_touch[entry] >= spacing_ns && gen_completion_touch[entry] - last_time < spacing_ns)
-        return tag;
-    end
-    return -1;
-  endfunction
-
-  function automatic record_t posted_record(int direction, logic [15:0] requester, logic [9:0] length);
-    int pick;
-    logic [31:0] filler;
-    filler = random.next();
-    pick = random.range(0, 99);
-    if (pick < 75)
-      return make_memory(1'b1, random.chance(30), 1'b0, random_class(), length, requester, 8'(random.next()),
-                         random.next(), filler);
-    if (pick < 88)
-      return make_message(1'b0, 3'(random.range(0, 5)), random_class(), 10'd0, requester, 8'(random.next()),
-                          8'(random.next()), random.next());
-    return make_message(1'b1, 3'(random.range(0, 5)), random_class(), length, requester, 8'(random.next()),
-                        8'(random.next()), random.next());
-  endfunction
-
-  function automatic logic request_record(int direction, real last_time, output record_t record);
-    int tag;
-    int pick;
-    logic [15:0] requester;
-    logic [31:0] filler;
-    tag = free_request_tag(direction, last_time);
-    if (tag < 0)
-      return 1'b0;
-    requester = pool_requester();
-    filler = random.next();
-    pick = random.range(0, 99);
-    if (pick < 60)
-      record = make_memory(1'b0, random.chance(30), random.chance(8), random_class(),
-                           random.chance(90) ? 10'(random.range(1, 64)) : 10'd0, requester, 8'(tag),
-                           random.next(), filler);
-    else if (pick < 72)
-      record = make_io(random.chance(50), requester, 8'(tag), random.next(), filler);
-    else if (pick < 88)
-      record = make_configuration(random.chance(50), random.chance(40), requester, 8'(tag), 16'(random.next()),
-                                  10'(random.next()), filler);
-    else
-      record = make_atomic(random.range(0, 2), random.chance(50), random_class(), 10'(random.range(1, 2)),
-                           requester, 8'(tag), random.next(), filler);
-    return 1'b1;
-  endfunction
-
-  // completion for an open request of the other direction, or one that matches nothing
-  function automatic logic completion_record(int direction, real last_time, output record_t record);
-    int other;
-    int index;
-    int candidates[$];
-    open_request_t request;
-    int lower;
-    int dwords;
-    int length;
-    logic [15:0] requester;
-    logic [31:0] filler;
-    int tag;
-    int entry;
-
-    other = 1 - direction;
-    filler = random.next();
-    for (int i = 0; i < open_count(other); i++) begin
-      request = open_at(other, i);
-      if (request.time_ns <= last_time - spacing_ns &&
-          (last_time - gen_request_touch[request.entry] >= spacing_ns))
-        candidates.push_back(i);
-    end
-
-    if (candidates.size() == 0) begin
-      for (int tries = 0; tries < 8; tries++) begin
-        tag = random.range(0, tag_limit);
-        entry = other * 256 + tag;
-        if (last_time - gen_request_touch[entry] >= spacing_ns && gen_request_touch[entry] - last_time < spacing_ns) begin
-          record = make_completion(random.chance(50), 1'b0, 3'd0, 10'(random.range(1, 8)), 16'(random.next()),
-                                   12'(random.next()), pool_requester(), 8'(tag), 7'(random.next()), filler);
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    end
-
-    index = candidates[random.range(0, candidates.size() - 1)];
-    request = open_at(other, index);
-    requester = random.chance(92) ? request.requester : pool_requester();
-    case (request.kind)
-      OPEN_READ: begin
-        lower = random.chance(70) ? 0 : random.range(0, 3);
-        dwords = (request.remaining + lower + 3) / 4;
-        if (random.chance(5)) begin
-          // unsupported request, no data
-          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'(request.remaining), requester,
-                                   request.tag, 7'(lower), filler);
-          request.remaining = 0;
-        end else begin
-          length = random.chance(60) ? dwords : random.range(1, dwords);
-          if (length > 1023)
-            length = 1023;
-          record = make_completion(1'b1, random.chance(5), 3'd0, 10'(length), 16'(random.next()),
-                                   12'(request.remaining), requester, request.tag, 7'(lower), filler);
-          if (request.remaining + lower <= 4 * length)
-            request.remaining = 0;
-          else
-            request.remaining = request.remaining - 4 * length;
-        end
-      end
-      OPEN_WRITE: begin
-        record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, requester, request.tag,
-                                 7'd0, filler);
-        request.remaining = 0;
-      end
-      default: begin
-        record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), 16'(random.next()),
-                                 12'(4 * request.read_dwords), requester, request.tag, 7'd0, filler);
-        request.remaining = 0;
-      end
-    endcase
-    if (requester != request.requester)
-      request.remaining = request.remaining;
-    else if (request.remaining <= 0)
-      open_drop(other, index);
-    else
-      open_set(other, index, request);
-    return 1'b1;
-  endfunction
-
-  // note what a generated record does to the tracker, for later spacing decisions
-  function automatic void note_generated(int direction, record_t record, real last_time);
-    open_request_t request;
-    int entry;
-    if (is_completion(record.dw0)) begin
-      entry = (1 - direction) * 256 + record.dw2[15:8];
-      gen_completion_touch[entry] = last_time;
-    end else if (is_nonposted(record.dw0)) begin
-      entry = direction * 256 + record.dw1[15:8];
-      gen_request_touch[entry] = last_time;
-      request.entry = entry;
-      request.requester = record.dw1[31:16];
-      request.tag = record.dw1[15:8];
-      request.time_ns = last_time;
-      request.read_dwords = 1;
-      if (record.dw0[28:24] == 5'b00000 || record.dw0[28:24] == 5'b00001) begin
-        request.kind = OPEN_READ;
-        request.remaining = (record.dw0[9:0] == 10'd0) ? 4096 : 4 * record.dw0[9:0];
-      end else if (record.dw0[28:24] == 5'b00010 || record.dw0[28:24] == 5'b00100 ||
-                   record.dw0[28:24] == 5'b00101) begin
-        request.kind = record.dw0[30] ? OPEN_WRITE : OPEN_ATOMIC;
-        request.remaining = 4;
-      end else begin
-        request.kind = OPEN_ATOMIC;
-        request.read_dwords = (record.dw0[9:0] == 10'd2) ? 2 : 1;
-        request.remaining = 4 * request.read_dwords;
-      end
-      if (direction == DN) begin
-        open_requests_dn.push_back(request);
-        if (open_requests_dn.size() > 64)
-          void'(open_requests_dn.pop_front());
-      end else begin
-        open_requests_up.push_back(request);
-        if (open_requests_up.size() > 64)
-          void'(open_requests_up.pop_front());
-      end
-    end
-  endfunction
-
-  function automatic logic candidate_record(int direction, real last_time, output record_t record);
-    int pick;
-    logic [15:0] requester;
-    case (traffic_style[direction])
-      STYLE_MIXED, STYLE_HOT: begin
-        pick = random.range(0, 99);
-        if (pick < completion_percent) begin
-          if (completion_record(direction, last_time, record))
-            return 1'b1;
-        end else if (pick < completion_percent + 30) begin
-          if (request_record(direction, last_time, record))
-            return 1'b1;
-        end
-        record = posted_record(direction, pool_requester(), random_length());
-        if (traffic_style[direction] == STYLE_HOT)
-          record.dw0[22:20] = {2'b00, record.dw0[20]};
-        return 1'b1;
-      end
-      STYLE_POSTED: begin
-        record = posted_record(direction, pool_requester(), random_length());
-        return 1'b1;
-      end
-      STYLE_RESET: begin
-        requester = {random.next()[6:0], direction[0], reset_id[direction]};
-        record = posted_record(direction, requester, random_length());
-        return 1'b1;
-      end
-      STYLE_MISS: begin
-        for (int tries = 0; tries < 64; tries++) begin
-          record = posted_record(direction, pool_requester(), random_length());
-          if (!miss_configuration.classify(record, direction).hit)
-            return 1'b1;
-        end
-        return 1'b0;
-      end
-      STYLE_REQUESTS: begin
-        requester = pool_requester();
-        record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'(random.next()), random.next(),
-                             random.next());
-        dead_requester.push_back(requester);
-        dead_tag.push_back(record.dw1[15:8]);
-        dead_direction.push_back(direction);
-        return 1'b1;
-      end
-      STYLE_FLOOD: begin
-        int sequence_number;
-        sequence_number = flood_sequence[direction];
-        if (sequence_number >= 2560)
-          return 1'b0;
-        requester = {direction[0], 7'(random.next()), 8'(sequence_number % 256)};
-        record = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'(1 << (sequence_number / 256)), requester,
-                             8'(sequence_number % 256), random.next(), random.next());
-        flood_sequence[direction] = sequence_number + 1;
-        return 1'b1;
-      end
-      default: return 1'b0;
-    endcase
-  endfunction
-
-  function automatic logic generate_record(int direction, real last_time, output record_t record);
-    for (int tries = 0; tries < (neutral_active ? 64 : 1); tries++) begin
-      if (!candidate_record(direction, last_time, record))
-        return 1'b0;
-      record.timestamp = timestamp_at(last_time);
-      if (!neutral_active || neutral_before.same_outcome(record, direction, neutral_after)) begin
-        note_generated(direction, record, last_time);
-        return 1'b1;
-      end
-    end
-    neutral_skipped++;
-    return 1'b0;
-  endfunction
-
-  function automatic void fill_slots(int direction, real edge_time);
-    real period;
-    record_t record;
-    int gap;
-    int mode;
-    period = fclk_period[direction];
-    mode = traffic_mode[direction];
-    if (mode == MODE_IDLE || records_left[direction] == 0)
-      return;
-    case (mode)
-      MODE_FULL, MODE_GAP: gap = 0;
-      MODE_LINE: begin
-        gap = line_phase[direction] ? 1 : 0;
-        line_phase[direction] = ~line_phase[direction];
-      end
-      default: begin
-        if (!random.chance(sparse_percent)) begin
-          queue_idle(direction, random.range(1, 4));
-          return;
-        end
-        gap = random.chance(20) ? random.range(1, 2) : 0;
-      end
-    endcase
-
-    // a line-rate gap goes between the beats or after the record
-    if (gap > 0 && mode == MODE_LINE && random.chance(50)) begin
-      if (!generate_record(direction, edge_time + 2.0 * period, record)) begin
-        queue_idle(direction, 1);
-        return;
-      end
-      void'(queue_record(direction, record));
-      queue_idle(direction, gap);
-    end else begin
-      if (!generate_record(direction, edge_time + (2.0 + gap) * period, record)) begin
-        queue_idle(direction, 1);
-        return;
-      end
-      void'(queue_record(direction, record, gap));
-    end
-    if (mode == MODE_GAP)
-      queue_idle(direction, fixed_gap);
-    records_generated[direction]++;
-    if (records_left[direction] > 0)
-      records_left[direction]--;
-  endfunction
-
   // --------------------------------------------------------------------------
   // capture port drivers: data changes 1.4 to 3.6 ns after the forwarded clock edge
 
@@ -1258,16 +371,16 @@ module ste_tb;
       real edge_time;
       real delay;
       wait (settings_ready);
-      driven[p] = idle_slot();
+      driven[p] = bench.idle_slot();
       forever begin
         @(posedge fclk[p]);
         edge_time = $realtime;
-        beat_taken(p, driven[p], driven_pin[p], edge_time);
-        next = idle_slot();
-        if (slot_count(p) == 0)
-          fill_slots(p, edge_time);
-        if (slot_count(p) > 0 && edge_time >= ((p == DN) ? slots_dn[0].not_before : slots_up[0].not_before))
-          next = pop_slot(p);
+        bench.beat_taken(p, driven[p], driven_pin[p], edge_time);
+        next = bench.idle_slot();
+        if (bench.slot_count(p) == 0)
+          bench.fill_slots(p, edge_time);
+        if (bench.slot_count(p) > 0 && edge_time >= ((p == DN) ? slots_dn[0].not_before : slots_up[0].not_before))
+          next = bench.pop_slot(p);
         delay = random.real_range(1.4, 3.6);
         #(delay);
         driven[p] = next;
@@ -1310,219 +423,6 @@ module ste_tb;
   longint host_commands = 0;
   longint host_responses = 0;
 
-  function automatic command_entry_t command_of(logic [63:0] header, int kind, int check, int tag);
-    command_entry_t command;
-    command.beats[0] = header;
-    command.beats[1] = 64'd0;
-    command.beats[2] = 64'd0;
-    command.count = 1;
-    command.kind = kind;
-    command.check = check;
-    command.tag = tag;
-    return command;
-  endfunction
-
-  function automatic void send_rule(int number, logic enable, logic [63:0] value, logic [63:0] mask);
-    command_entry_t command;
-    command = command_of(rule_header(number, enable), COMMAND_RULE, CHECK_MODEL, 0);
-    command.beats[1] = value;
-    command.beats[2] = mask;
-    command.count = 3;
-    host_queue.push_back(command);
-  endfunction
-
-  function automatic void send_profile(int profile, logic [24:0] value);
-    host_queue.push_back(command_of(profile_header(profile, value), COMMAND_PROFILE, CHECK_MODEL, 0));
-  endfunction
-
-  function automatic int send_read(int profile, int bin, logic clear, int check = CHECK_MODEL);
-    host_queue.push_back(command_of(read_header(profile, bin, clear), COMMAND_READ, check, next_raw_tag));
-    next_raw_tag++;
-    return next_raw_tag - 1;
-  endfunction
-
-  function automatic int send_status(int number, int check = CHECK_MODEL);
-    host_queue.push_back(command_of(status_header(number), COMMAND_STATUS, check, next_raw_tag));
-    next_raw_tag++;
-    return next_raw_tag - 1;
-  endfunction
-
-  function automatic void send_bad(logic [63:0] header);
-    host_queue.push_back(command_of(header, COMMAND_BAD, CHECK_MODEL, 0));
-  endfunction
-
-  function automatic void header_taken(command_entry_t command, real now);
-    command_t decoded;
-    expect_t entry;
-    decoded = decode_command(command.beats[0], rules);
-    host_commands++;
-    if (expect_take_at > 0.0) begin
-      if (now > expect_take_at + 0.01)
-        fail($sformatf("the command presented for the first cycle after recovery was taken %0.1f ns late",
-                       now - expect_take_at));
-      expect_take_at = 0.0;
-    end
-    if (decoded.bad != (command.kind == COMMAND_BAD))
-      fail($sformatf("bench: command %016h decodes against its kind", command.beats[0]));
-    if (decoded.bad) begin
-      model.count_bad_command();
-      return;
-    end
-    entry = '{default: 0};
-    entry.issue_time = now;
-    entry.check = command.check;
-    entry.tag = command.tag;
-    if (decoded.opcode == OP_COUNTER_READ) begin
-      entry.kind = COMMAND_READ;
-      entry.profile = decoded.profile;
-      entry.bin = decoded.bin;
-      entry.clear = decoded.clear;
-      bin_outstanding[decoded.profile * BINS + decoded.bin]++;
-      expected.push_back(entry);
-    end else if (decoded.opcode == OP_STATUS_READ) begin
-      entry.kind = COMMAND_STATUS;
-      entry.status_register = decoded.status_register;
-      if (decoded.status_register < 2) begin
-        entry.low_records = model.records[decoded.status_register];
-        entry.reset_count = port_reset_count[decoded.status_register];
-      end else if (decoded.status_register < 6)
-        entry.reset_count = port_reset_count[decoded.status_register % 2];
-      entry.bad_snapshot = model.bad_commands;
-      expected.push_back(entry);
-    end
-  endfunction
-
-  function automatic void command_done(command_entry_t command, real now);
-    event_t entry;
-    command_t decoded;
-    decoded = decode_command(command.beats[0], rules);
-    if (decoded.bad)
-      return;
-    entry = '{default: 0};
-    entry.key = now;
-    if (decoded.opcode == OP_RULE_WRITE) begin
-      entry.kind = EVENT_RULE;
-      entry.number = decoded.rule;
-      entry.enable = decoded.enable;
-      entry.value = command.beats[1];
-      entry.mask = command.beats[2];
-      events.push_back(entry);
-    end else if (decoded.opcode == OP_PROFILE_WRITE) begin
-      entry.kind = EVENT_PROFILE;
-      entry.profile = decoded.profile;
-      entry.profile_register = decoded.profile_register;
-      events.push_back(entry);
-    end
-  endfunction
-
-  function automatic void response_beat(logic [63:0] data, real now);
-    expect_t entry;
-    logic [63:0] header;
-    event_t done;
-    int beats;
-    if (expected.size() == 0) begin
-      fail($sformatf("unexpected response beat %016h", data));
-      return;
-    end
-    entry = expected[0];
-    beats = (entry.kind == COMMAND_READ) ? 3 : 2;
-    if (response_index == 0) begin
-      if (entry.kind == COMMAND_READ)
-        header = read_header(entry.profile, entry.bin, entry.clear) ^ {OP_COUNTER_READ ^ OP_COUNTER_DATA, 56'd0};
-      else
-        header = status_header(entry.status_register) ^ {OP_STATUS_READ ^ OP_STATUS_DATA, 56'd0};
-      if (data != header)
-        fail($sformatf("response header %016h, expected %016h", data, header));
-    end
-    response_beats[response_index] = data;
-    response_index++;
-    if (response_index < beats)
-      return;
-
-    response_index = 0;
-    response_valid_seen = 1'b0;
-    host_responses++;
-    void'(expected.pop_front());
-    done = '{default: 0};
-    done.key = response_valid_time;
-    done.issue_time = entry.issue_time;
-    done.check = entry.check;
-    done.tag = entry.tag;
-    if (entry.kind == COMMAND_READ) begin
-      done.kind = EVENT_READ;
-      done.profile = entry.profile;
-      done.bin = entry.bin;
-      done.clear = entry.clear;
-      done.word = {response_beats[1], response_beats[2]};
-    end else begin
-      done.kind = EVENT_STATUS;
-      done.status_register = entry.status_register;
-      done.status_value = response_beats[1];
-      done.low_records = entry.low_records;
-      done.reset_count = entry.reset_count;
-      done.bad_snapshot = entry.bad_snapshot;
-    end
-    events.push_back(done);
-  endfunction
-
-  function automatic void host_edge(real now, logic reset_between);
-    host_taken = 1'b0;
-
-    // nothing leaves or enters during core reset and the walk
-    if (host_quiet_check) begin
-      if (sample_out_valid)
-        fail("host_out_valid high during core reset or the clearing walk");
-      if (sample_in_ready) begin
-        if (!walk_pending || core_release_time == NEVER)
-          fail("host_in_ready high during core reset");
-        else begin
-          walk_end_time = now;
-          walk_cycles = int'((now - core_release_time) / core_period);
-          walk_pending = 1'b0;
-          host_quiet_check = 1'b0;
-          if (walk_cycles < 512 || walk_cycles > 541)
-            fail($sformatf("host_in_ready rose %0d core cycles after core reset release, expected 512 to 540",
-                           walk_cycles));
-        end
-      end
-    end
-
-    // a core reset since the sample leaves no handshake at this edge
-    if (reset_between || !core_rst_n) begin
-      out_held = 1'b0;
-      return;
-    end
-
-    if (host_in_valid && sample_in_ready) begin
-      if (host_queue.size() == 0)
-        fail("bench: host beat taken with no command queued");
-      else begin
-        if (host_beat == 0)
-          header_taken(host_queue[0], now);
-        host_beat++;
-        if (host_beat >= host_queue[0].count) begin
-          command_done(host_queue[0], now);
-          void'(host_queue.pop_front());
-          host_beat = 0;
-        end
-        host_taken = 1'b1;
-      end
-    end
-
-    if (sample_out_valid && !response_valid_seen) begin
-      response_valid_seen = 1'b1;
-      response_valid_time = now;
-    end
-    if (out_held && (!sample_out_valid || sample_out_data != out_held_data))
-      fail($sformatf("response beat changed while host_out_ready was low: %016h to %016h valid %0d",
-                     out_held_data, sample_out_data, sample_out_valid));
-    if (sample_out_valid && host_out_ready) begin
-      response_beat(sample_out_data, now);
-    end
-    out_held = sample_out_valid && !host_out_ready;
-    out_held_data = sample_out_data;
-  endfunction
-
   initial begin : host_driver
     wait (settings_ready);
     forever begin
@@ -1532,7 +432,7 @@ module ste_tb;
       sample_out_data = host_out_data;
       sample_epoch = reset_epoch;
       @(posedge core_clk);
-      host_edge($realtime, sample_epoch != reset_epoch);
+      bench.host_edge($realtime, sample_epoch != reset_epoch);
       #(host_delay);
       if (!(host_in_valid && !host_taken)) begin
         if (host_queue.size() > 0 && !(host_in_gaps && random.chance(host_gap_percent))) begin
@@ -1551,18 +451,6 @@ module ste_tb;
     end
   end
 
-  // the host restarts its packet state with a core reset
-  function automatic void host_core_reset();
-    if (host_beat > 0) begin
-      void'(host_queue.pop_front());
-      host_beat = 0;
-    end
-    expected.delete();
-    response_index = 0;
-    response_valid_seen = 1'b0;
-    out_held = 1'b0;
-  endfunction
-
   // --------------------------------------------------------------------------
   // waiting
 
@@ -1570,14 +458,14 @@ module ste_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_host_idle(int limit = 100000);
+  task automatic wait_host_idle(int limit = 20000);
     int waited;
     waited = 0;
     while (host_queue.size() > 0 || host_beat != 0 || expected.size() > 0) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("host link stuck: %0d commands and %0d responses outstanding", host_queue.size(),
+        bench.fail($sformatf("host link stuck: %0d commands and %0d responses outstanding", host_queue.size(),
                        expected.size()));
         finish_run();
       end
@@ -1589,11 +477,11 @@ module ste_tb;
     traffic_mode[DN] = MODE_IDLE;
     traffic_mode[UP] = MODE_IDLE;
     waited = 0;
-    while (slot_count(DN) > 0 || slot_count(UP) > 0) begin
+    while (bench.slot_count(DN) > 0 || bench.slot_count(UP) > 0) begin
       @(posedge core_clk);
       waited++;
       if (waited > 20000) begin
-        fail("bench: capture slots do not drain");
+        bench.fail("bench: capture slots do not drain");
         finish_run();
       end
     end
@@ -1618,7 +506,7 @@ module ste_tb;
       @(posedge core_clk);
       waited++;
       if (waited > 20000) begin
-        fail("no response to a counter read");
+        bench.fail("no response to a counter read");
         finish_run();
       end
     end
@@ -1633,7 +521,7 @@ module ste_tb;
       @(posedge core_clk);
       waited++;
       if (waited > 20000) begin
-        fail("no response to a status read");
+        bench.fail("no response to a status read");
         finish_run();
       end
     end
@@ -1642,11 +530,11 @@ module ste_tb;
   endtask
 
   task automatic read_raw(int profile, int bin, output logic [127:0] word);
-    wait_raw_word(send_read(profile, bin, 1'b0, CHECK_RAW), word);
+    wait_raw_word(bench.send_read(profile, bin, 1'b0, CHECK_RAW), word);
   endtask
 
   task automatic status_raw(int number, output logic [63:0] value);
-    wait_raw_status(send_status(number, CHECK_RAW), value);
+    wait_raw_status(bench.send_status(number, CHECK_RAW), value);
   endtask
 
   task automatic wait_record_taken(int direction, int id);
@@ -1656,7 +544,7 @@ module ste_tb;
       @(posedge core_clk);
       waited++;
       if (waited > 100000) begin
-        fail("bench: a queued record was never sent");
+        bench.fail("bench: a queued record was never sent");
         finish_run();
       end
     end
@@ -1667,78 +555,14 @@ module ste_tb;
 
   ste_model current_configuration;
 
-  function automatic void random_rule(output logic [63:0] value, output logic [63:0] mask);
-    logic [6:0] kinds [14];
-    int pick;
-    kinds = '{7'b00_00000, 7'b01_00000, 7'b10_00000, 7'b11_00000, 7'b00_00010, 7'b10_00010, 7'b00_00100,
-              7'b10_00101, 7'b00_01010, 7'b10_01010, 7'b01_10000, 7'b11_10011, 7'b10_01100, 7'b11_01110};
-    pick = random.range(0, 99);
-    value = '0;
-    mask = '0;
-    if (pick < 16) begin
-      mask[63:57] = 7'h7F;
-      value[63:57] = kinds[random.range(0, 13)];
-    end else if (pick < 26) begin
-      mask[61:58] = 4'hF;
-      value[63:57] = kinds[random.range(0, 13)];
-    end else if (pick < 40) begin
-      mask[43:28] = 16'hFFFF;
-      value[43:28] = pool_requester();
-    end else if (pick < 50) begin
-      mask[30:28] = 3'h7;
-      value[30:28] = 3'(random.next());
-    end else if (pick < 57) begin
-      mask[56:54] = 3'h7;
-      value[56:54] = random_class();
-    end else if (pick < 64) begin
-      mask[11:8] = 4'hF;
-      value[11:8] = 4'(random.next());
-    end else if (pick < 71) begin
-      mask[53:48] = 6'h3F;
-    end else if (pick < 77) begin
-      mask[27:12] = random.chance(50) ? 16'hFFFF : 16'h0000;
-      mask[3:0] = 4'(random.next());
-      value = random.next64() & mask;
-    end else if (pick < 86) begin
-      mask[63:57] = 7'h7F;
-      mask[56:54] = 3'h7;
-      value[63:57] = kinds[random.range(0, 13)];
-      value[56:54] = random_class();
-    end else if (pick < 96) begin
-      mask = random.next64() & random.next64() & random.next64() & random.next64();
-      value = random.next64() & mask;
-    end
-  endfunction
-
-  function automatic logic [24:0] random_profile();
-    return profile_value(random.chance(90), random.chance(50), random.range(0, 7), random.range(0, 7),
-                         random.range(0, 511));
-  endfunction
-
-  function automatic ste_model random_configuration(int catch_all);
-    ste_model target;
-    logic [63:0] value;
-    logic [63:0] mask;
-    target = new(rules);
-    for (int r = 0; r < rules; r++) begin
-      random_rule(value, mask);
-      target.write_rule(r, random.chance(75), value, mask);
-    end
-    if (catch_all)
-      target.write_rule(rules - 1, 1'b1, random.next64(), 64'd0);
-    for (int p = 0; p < PROFILES; p++)
-      target.write_profile(p, random_profile());
-    return target;
-  endfunction
-
   // send the rules that differ from the reset state, then the profiles, and fence with a read
   task automatic configure(ste_model target, logic all_rules = 1'b1);
     for (int r = 0; r < rules; r++)
       if (all_rules || target.rule_enable[r] || target.rule_value[r] != 0 || target.rule_mask[r] != 0)
-        send_rule(r, target.rule_enable[r], target.rule_value[r], target.rule_mask[r]);
+        bench.send_rule(r, target.rule_enable[r], target.rule_value[r], target.rule_mask[r]);
     for (int p = 0; p < PROFILES; p++)
-      send_profile(p, target.profile_register[p]);
-    void'(send_read(0, random.range(0, 511), 1'b0));
+      bench.send_profile(p, target.profile_register[p]);
+    void'(bench.send_read(0, random.range(0, 511), 1'b0));
     wait_host_idle();
     current_configuration = target.copy();
   endtask
@@ -1750,11 +574,11 @@ module ste_tb;
     neutral_active = 1'b1;
     #(lag_ns + 4.0 * fclk_period[0] + 4.0 * fclk_period[1]);
     if (rule_number >= 0)
-      send_rule(rule_number, after.rule_enable[rule_number], after.rule_value[rule_number],
+      bench.send_rule(rule_number, after.rule_enable[rule_number], after.rule_value[rule_number],
                 after.rule_mask[rule_number]);
     if (profile_number >= 0)
-      send_profile(profile_number, after.profile_register[profile_number]);
-    void'(send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      bench.send_profile(profile_number, after.profile_register[profile_number]);
+    void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
     wait_host_idle();
     neutral_active = 1'b0;
     current_configuration = after;
@@ -1768,12 +592,12 @@ module ste_tb;
 
   task automatic port_reset_assert(int direction);
     port_rst_n[direction] = 1'b0;
-    on_port_reset_assert(direction, $realtime);
+    bench.on_port_reset_assert(direction, $realtime);
   endtask
 
   task automatic port_reset_release(int direction);
     port_rst_n[direction] = 1'b1;
-    on_port_reset_release(direction, $realtime);
+    bench.on_port_reset_release(direction, $realtime);
   endtask
 
   task automatic core_reset_assert();
@@ -1781,8 +605,8 @@ module ste_tb;
     reset_epoch++;
     if (host_beat > 0)
       host_in_valid = 1'b0;
-    host_core_reset();
-    on_core_reset_assert($realtime);
+    bench.host_core_reset();
+    bench.on_core_reset_assert($realtime);
     core_release_time = NEVER;
     walk_pending = 1'b1;
   endtask
@@ -1790,7 +614,7 @@ module ste_tb;
   task automatic core_reset_release();
     core_rst_n = 1'b1;
     core_release_time = $realtime;
-    on_core_reset_release($realtime);
+    bench.on_core_reset_release($realtime);
   endtask
 
   // judge the host outputs only once the reset has acted
@@ -1809,11 +633,11 @@ module ste_tb;
       @(posedge core_clk);
       waited++;
       if (waited > 700) begin
-        fail("host_in_ready never rose after core reset");
+        bench.fail("host_in_ready never rose after core reset");
         finish_run();
       end
     end
-    note($sformatf("clearing walk over after %0d core cycles", walk_cycles));
+    bench.note($sformatf("clearing walk over after %0d core cycles", walk_cycles));
   endtask
 
   // the first core edge at or after the end of core recovery takes this command
@@ -1823,48 +647,8 @@ module ste_tb;
     while ($realtime + core_period < live)
       @(posedge core_clk);
     expect_take_at = $realtime + core_period;
-    tag = send_status(status_number, check);
+    tag = bench.send_status(status_number, check);
   endtask
-
-  // a record whose first beat reaches the pins right at the given time
-  // records not yet started are dropped so that this one goes first
-  function automatic int record_at(int direction, real live, record_t record);
-    int keep;
-    int id;
-    keep = slot_count(direction);
-    for (int i = 0; i < slot_count(direction); i++)
-      if (((direction == DN) ? slots_dn[i].first : slots_up[i].first) &&
-          ((direction == DN) ? slots_dn[i].valid : slots_up[i].valid)) begin
-        keep = i;
-        break;
-      end
-    while (slot_count(direction) > keep) begin
-      if (direction == DN)
-        void'(slots_dn.pop_back());
-      else
-        void'(slots_up.pop_back());
-    end
-    keep = slot_count(direction);
-    id = queue_record(direction, record);
-    if (direction == DN)
-      slots_dn[keep].not_before = live - 1.4;
-    else
-      slots_up[keep].not_before = live - 1.4;
-    return id;
-  endfunction
-
-  function automatic void resync_malformed(int direction, logic [31:0] value);
-    model.malformed[direction] = value;
-    if (direction == DN) begin
-      malformed_times_dn.delete();
-      for (int i = 0; i < int'(value); i++)
-        malformed_times_dn.push_back(0.0);
-    end else begin
-      malformed_times_up.delete();
-      for (int i = 0; i < int'(value); i++)
-        malformed_times_up.push_back(0.0);
-    end
-  endfunction
 
   // held groups are resolved from the bins of profile 2, which counts every record by requester ID
   task automatic resolve_groups(output int kept_total);
@@ -1892,7 +676,7 @@ module ste_tb;
         foreach (group.record_ids[i]) begin
           outcome = model.classify(sent[group.record_ids[i]].record, group.direction);
           if (!outcome.counted[2] || (bin >= 0 && bin != outcome.bin[2]))
-            fail("bench: a reset group does not share one bin of profile 2");
+            bench.fail("bench: a reset group does not share one bin of profile 2");
           bin = outcome.bin[2];
         end
         read_raw(2, bin, seen);
@@ -1912,16 +696,16 @@ module ste_tb;
           end
         end
         if (!found)
-          fail($sformatf("%s port %0d: %0d records around a reset, bin %0d of profile 2 holds %s, before them %s",
+          bench.fail($sformatf("%s port %0d: %0d records around a reset, bin %0d of profile 2 holds %s, before them %s",
                          (group.kind == GROUP_PREFIX) ? "before reset" : "after release", group.direction,
                          count, bin, word_text(seen), word_text(base)));
         else begin
           first = (group.kind == GROUP_PREFIX) ? 0 : count - kept;
           for (int i = first; i < first + kept; i++)
-            take_into_model(group.direction, sent[group.record_ids[i]].record, sent[group.record_ids[i]].last_time,
+            bench.take_into_model(group.direction, sent[group.record_ids[i]].record, sent[group.record_ids[i]].last_time,
                             group.kind == GROUP_SUFFIX);
         end
-        note($sformatf("port %0d %s reset: %0d of %0d records kept", group.direction,
+        bench.note($sformatf("port %0d %s reset: %0d of %0d records kept", group.direction,
                        (group.kind == GROUP_PREFIX) ? "before" : "after", kept, count));
         kept_total += kept;
       end else if (group.kind == GROUP_CORE) begin
@@ -1932,14 +716,14 @@ module ste_tb;
           if (sent[group.record_ids[i]].first_pin >= walk_end_time)
             eligible++;
         if (kept < 0 || kept > eligible)
-          fail($sformatf("port %0d after core reset: %0d records counted, expected %0d to %0d (%0d arrived during the walk)",
+          bench.fail($sformatf("port %0d after core reset: %0d records counted, expected %0d to %0d (%0d arrived during the walk)",
                          group.direction, status_value[31:0], model.records[group.direction],
                          model.records[group.direction] + eligible, count - eligible));
         else begin
           for (int i = count - kept; i < count; i++)
-            take_into_model(group.direction, sent[group.record_ids[i]].record, sent[group.record_ids[i]].last_time,
+            bench.take_into_model(group.direction, sent[group.record_ids[i]].record, sent[group.record_ids[i]].last_time,
                             1'b1);
-          note($sformatf("port %0d after core reset: %0d of %0d records after the walk kept, %0d during it dropped",
+          bench.note($sformatf("port %0d after core reset: %0d of %0d records after the walk kept, %0d during it dropped",
                          group.direction, kept, eligible, count - eligible));
         end
         kept_total += kept;
@@ -1953,9 +737,9 @@ module ste_tb;
     for (int p = 0; p < 2; p++) begin
       status_raw(STATUS_DN_MALFORMED + p, status_value);
       if (status_value[31:0] < model.malformed[p] || status_value[31:0] > model.malformed[p] + straddle_allowance[p])
-        fail($sformatf("port %0d: %0d malformed after reset, expected %0d to %0d", p, status_value[31:0],
+        bench.fail($sformatf("port %0d: %0d malformed after reset, expected %0d to %0d", p, status_value[31:0],
                        model.malformed[p], model.malformed[p] + straddle_allowance[p]));
-      resync_malformed(p, status_value[31:0]);
+      bench.resync_malformed(p, status_value[31:0]);
       straddle_allowance[p] = 0;
     end
   endtask
@@ -1963,24 +747,24 @@ module ste_tb;
   // status registers must all equal the model now
   task automatic check_status();
     for (int n = 0; n < 16; n++)
-      void'(send_status(n));
+      void'(bench.send_status(n));
     settle();
   endtask
 
   // read every bin of every profile and compare with the model
   task automatic readback(int stall);
-    note("final readback of all counters");
+    bench.note("final readback of all counters");
     readback_count[0] = 0;
     readback_count[1] = 0;
     readback_count[2] = 0;
     ready_mode = stall ? READY_RANDOM : READY_ALWAYS;
     for (int p = 0; p < PROFILES; p++)
       for (int b = 0; b < BINS; b++)
-        void'(send_read(p, b, 1'b0));
+        void'(bench.send_read(p, b, 1'b0));
     settle();
     ready_mode = READY_ALWAYS;
     check_status();
-    note($sformatf("readback done: %0d records committed, %0d carried a latency, %0d reads resolved, %0d with records pending",
+    bench.note($sformatf("readback done: %0d records committed, %0d carried a latency, %0d reads resolved, %0d with records pending",
                    records_committed, latency_records, reads_resolved, reads_split));
   endtask
 
@@ -2004,18 +788,18 @@ module ste_tb;
 
     // a read with clear waits through the walk and must see the cleared word
     if (early_reads) begin
-      void'(send_read(0, 300, 1'b1));
-      void'(send_read(1, 0, 1'b1));
-      void'(send_read(2, 511, 1'b0));
-      void'(send_read(2, 300, 1'b1));
+      void'(bench.send_read(0, 300, 1'b1));
+      void'(bench.send_read(1, 0, 1'b1));
+      void'(bench.send_read(2, 511, 1'b0));
+      void'(bench.send_read(2, 300, 1'b1));
     end
     wait_walk_end();
     host_access_after_recovery(STATUS_IDENTITY, CHECK_RAW, tag);
     wait_raw_status(tag, identity);
     rules = int'(identity[7:0]);
-    note($sformatf("identity %04h: RULES %0d, revision %0d", identity[15:0], rules, identity[15:8]));
+    bench.note($sformatf("identity %04h: RULES %0d, revision %0d", identity[15:0], rules, identity[15:8]));
     if (identity[15:8] != REVISION || rules < 16 || rules > 72 || identity[63:16] != 0)
-      fail($sformatf("identity register %016h", identity));
+      bench.fail($sformatf("identity register %016h", identity));
     if (rules < 1)
       finish_run();
     model = new(rules);
@@ -2041,7 +825,7 @@ module ste_tb;
       cycles(16);
       waited += 16;
       if (waited > limit_cycles) begin
-        fail($sformatf("bench: traffic not done after %0d cycles", waited));
+        bench.fail($sformatf("bench: traffic not done after %0d cycles", waited));
         finish_run();
       end
     end
@@ -2059,26 +843,19 @@ module ste_tb;
           profile = random.range(0, 1);
           bin = (profile == 0) ? random.range(0, 2) : random.range(0, 1);
         end
-        void'(send_read(profile, bin, random.chance(clear_percent)));
+        void'(bench.send_read(profile, bin, random.chance(clear_percent)));
       end else
-        void'(send_status(random.range(0, 15)));
+        void'(bench.send_status(random.range(0, 15)));
       cycles(random.range(gap_low, gap_high));
       while (host_queue.size() > 3)
         cycles(1);
     end
   endtask
 
-  function automatic record_t timed(record_t record, logic [31:0] timestamp);
-    record_t result;
-    result = record;
-    result.timestamp = timestamp;
-    return result;
-  endfunction
-
   // send one record and wait until its last beat is taken
   task automatic send_directed(int direction, record_t record, output real capture_time);
     int id;
-    id = queue_record(direction, record);
+    id = bench.queue_record(direction, record);
     wait_record_taken(direction, id);
     capture_time = last_beat_time[direction];
   endtask
@@ -2086,31 +863,13 @@ module ste_tb;
   // the same, returning just after the forwarded-clock edge that took the last beat
   task automatic send_directed_exact(int direction, record_t record, output real capture_time);
     int id;
-    id = queue_record(direction, record);
+    id = bench.queue_record(direction, record);
     while (last_beat_id[direction] < id) begin
       @(posedge fclk[0] or posedge fclk[1]);
       #(0.01);
     end
     capture_time = last_beat_time[direction];
   endtask
-
-  function automatic record_t reset_record(int direction);
-    return posted_record(direction, {7'(random.next()), direction[0], reset_id[direction]}, random_length());
-  endfunction
-
-  function automatic logic [7:0] fresh_reset_id(int direction);
-    reset_id[direction] = reset_id[direction] + 8'd1;
-    if (reset_id[direction] == 8'd0)
-      reset_id[direction] = 8'd1;
-    return reset_id[direction];
-  endfunction
-
-  function automatic void set_live_time(int direction, real live_time);
-    if (direction == DN)
-      episodes_dn[episodes_dn.size() - 1].live_time = live_time;
-    else
-      episodes_up[episodes_up.size() - 1].live_time = live_time;
-  endfunction
 
   // --------------------------------------------------------------------------
   // workload: both ports at full rate, nominal clocks
@@ -2123,11 +882,11 @@ module ste_tb;
     longint found;
 
     power_up(1'b0);
-    target = random_configuration(0);
+    target = bench.random_configuration(0);
     target.write_profile(0, profile_value(1'b1, 1'b1, random.range(0, 7), random.range(0, 7), random.range(0, 511)));
     configure(target);
 
-    note($sformatf("workload: %0d records on each port, one every two forwarded-clock cycles", per_port));
+    bench.note($sformatf("workload: %0d records on each port, one every two forwarded-clock cycles", per_port));
     first_offer_time[DN] = NEVER;
     first_offer_time[UP] = NEVER;
     @(posedge core_clk);
@@ -2144,10 +903,10 @@ module ste_tb;
     window = (span[DN] + span[UP]) / 2.0 / core_period;
     found = readback_count[0];
     rate = real'(found) / window;
-    note($sformatf("workload: %0d records offered over %0.1f core cycles, %0d found in the counters", 2 * per_port,
+    bench.note($sformatf("workload: %0d records offered over %0.1f core cycles, %0d found in the counters", 2 * per_port,
                    window, found));
     if (found != 2 * per_port)
-      fail($sformatf("workload: %0d records offered, %0d counted", 2 * per_port, found));
+      bench.fail($sformatf("workload: %0d records offered, %0d counted", 2 * per_port, found));
     $display("FIGURE records_per_cycle %0.4f", rate);
   endtask
 
@@ -2158,8 +917,8 @@ module ste_tb;
     int done_cycles;
     real step;
     power_up(1'b0);
-    configure(random_configuration(0));
-    note($sformatf("offset: forwarded clocks %0.4f and %0.4f ns against %0.4f ns, %0d records per port at line rate",
+    configure(bench.random_configuration(0));
+    bench.note($sformatf("offset: forwarded clocks %0.4f and %0.4f ns against %0.4f ns, %0d records per port at line rate",
                    fclk_period[DN], fclk_period[UP], core_period, per_port));
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
     step = 0.004;
@@ -2180,10 +939,10 @@ module ste_tb;
         end
       end
       if (done_cycles % 6000 < 300)
-        note($sformatf("offset: %0d and %0d records sent, %0d committed", records_generated[DN],
+        bench.note($sformatf("offset: %0d and %0d records sent, %0d committed", records_generated[DN],
                        records_generated[UP], records_committed));
       if (done_cycles > 10 * per_port + 5000) begin
-        fail("bench: offset traffic did not finish");
+        bench.fail("bench: offset traffic did not finish");
         finish_run();
       end
     end
@@ -2200,11 +959,11 @@ module ste_tb;
     real start;
     real live;
     int kept;
-    void'(fresh_reset_id(direction));
+    void'(bench.fresh_reset_id(direction));
     #(2.0 * lag_ns);
     port_reset_assert(direction);
     #(length_ns / 2.0);
-    void'(fresh_reset_id(direction));
+    void'(bench.fresh_reset_id(direction));
     #(length_ns / 2.0);
     if (phase >= 0) begin
       start = last_first_time[direction];
@@ -2216,9 +975,9 @@ module ste_tb;
     straddle_allowance[direction]++;
     live = $realtime + 64.0;
     if (first_access)
-      void'(record_at(direction, live, timed(reset_record(direction), timestamp_at(live))));
+      void'(bench.record_at(direction, live, bench.timed(bench.reset_record(direction), bench.timestamp_at(live))));
     #(64.0 + lag_ns);
-    void'(fresh_reset_id(direction));
+    void'(bench.fresh_reset_id(direction));
     #(lag_ns);
     quiesce();
     resolve_groups(kept);
@@ -2232,11 +991,11 @@ module ste_tb;
     int kept;
     traffic_mode[direction] = MODE_IDLE;
     wait_ports_idle();
-    void'(fresh_reset_id(direction));
+    void'(bench.fresh_reset_id(direction));
     settle();
-    send_directed_exact(direction, timed(reset_record(direction), timestamp_at($realtime)), taken);
+    send_directed_exact(direction, bench.timed(bench.reset_record(direction), bench.timestamp_at($realtime)), taken);
     if (lone_last) begin
-      push_slot(direction, beat_slot(1'b1, random.next64(), -1, 1'b1));
+      bench.push_slot(direction, bench.beat_slot(1'b1, random.next64(), -1, 1'b1));
       while (last_lone_time[direction] < taken) begin
         @(posedge fclk[0] or posedge fclk[1]);
         #(0.01);
@@ -2248,12 +1007,14 @@ module ste_tb;
     #(48.0);
     port_reset_release(direction);
     live = $realtime + 64.0;
-    void'(record_at(direction, live, timed(reset_record(direction), timestamp_at(live))));
+    void'(bench.record_at(direction, live, bench.timed(bench.reset_record(direction), bench.timestamp_at(live))));
     #(64.0 + lag_ns);
     settle();
     resolve_groups(kept);
-    note($sformatf("port %0d reset %0d core cycles after the %s: %0d kept", direction, cycle,
+    bench.note($sformatf("port %0d reset %0d core cycles after the %s: %0d kept", direction, cycle,
                    lone_last ? "malformed beat" : "last beat", kept));
+    if (cycle == 0 && !lone_last && kept != 0)
+      bench.fail("a record whose port was reset 0.3 ns after its last beat was still merged");
     check_status();
   endtask
 
@@ -2263,7 +1024,7 @@ module ste_tb;
     real live;
     real restart;
     power_up(1'b0);
-    target = random_configuration(1);
+    target = bench.random_configuration(1);
     target.write_profile(2, profile_value(1'b1, 1'b0, 4, 0, 0));
     configure(target);
     start_traffic(MODE_LINE, STYLE_RESET, -1);
@@ -2271,7 +1032,7 @@ module ste_tb;
 
     // release at each phase of a record, minimum length, mid-traffic
     for (int p = 0; p < 2; p++) begin
-      note($sformatf("port %0d reset released at each phase of a record", p));
+      bench.note($sformatf("port %0d reset released at each phase of a record", p));
       start_traffic(MODE_LINE, STYLE_RESET, -1);
       traffic_mode[p] = MODE_FULL;
       for (int phase = 0; phase < 16; phase++) begin
@@ -2283,7 +1044,7 @@ module ste_tb;
 
     // asserted in each core cycle of a record's and a malformed count's way into the core
     for (int p = 0; p < 2; p++) begin
-      note($sformatf("port %0d reset asserted in each cycle of a transfer", p));
+      bench.note($sformatf("port %0d reset asserted in each cycle of a transfer", p));
       for (int cycle = 0; cycle < 10; cycle++) begin
         start_traffic(MODE_LINE, STYLE_RESET, -1);
         transfer_episode(p, cycle, cycle >= 5);
@@ -2291,39 +1052,39 @@ module ste_tb;
     end
 
     // both port resets together, then overlapping, then a long one
-    note("both port resets together");
+    bench.note("both port resets together");
     start_traffic(MODE_LINE, STYLE_RESET, -1);
-    void'(fresh_reset_id(DN));
-    void'(fresh_reset_id(UP));
+    void'(bench.fresh_reset_id(DN));
+    void'(bench.fresh_reset_id(UP));
     #(2.0 * lag_ns);
     port_reset_assert(DN);
     port_reset_assert(UP);
     #(24.0);
-    void'(fresh_reset_id(DN));
-    void'(fresh_reset_id(UP));
+    void'(bench.fresh_reset_id(DN));
+    void'(bench.fresh_reset_id(UP));
     #(24.0);
     port_reset_release(DN);
     port_reset_release(UP);
     straddle_allowance[DN]++;
     straddle_allowance[UP]++;
     live = $realtime + 64.0;
-    void'(record_at(DN, live, timed(reset_record(DN), timestamp_at(live))));
-    void'(record_at(UP, live, timed(reset_record(UP), timestamp_at(live))));
+    void'(bench.record_at(DN, live, bench.timed(bench.reset_record(DN), bench.timestamp_at(live))));
+    void'(bench.record_at(UP, live, bench.timed(bench.reset_record(UP), bench.timestamp_at(live))));
     #(64.0 + 2.0 * lag_ns);
     quiesce();
     resolve_groups(kept);
     check_status();
 
-    note("overlapping port resets");
+    bench.note("overlapping port resets");
     start_traffic(MODE_LINE, STYLE_RESET, -1);
-    void'(fresh_reset_id(DN));
-    void'(fresh_reset_id(UP));
+    void'(bench.fresh_reset_id(DN));
+    void'(bench.fresh_reset_id(UP));
     #(2.0 * lag_ns);
     port_reset_assert(DN);
     #(20.0);
     port_reset_assert(UP);
-    void'(fresh_reset_id(DN));
-    void'(fresh_reset_id(UP));
+    void'(bench.fresh_reset_id(DN));
+    void'(bench.fresh_reset_id(UP));
     #(28.0);
     port_reset_release(DN);
     #(20.0);
@@ -2335,19 +1096,19 @@ module ste_tb;
     resolve_groups(kept);
     check_status();
 
-    note("long port reset");
+    bench.note("long port reset");
     start_traffic(MODE_LINE, STYLE_RESET, -1);
     port_episode(UP, 400.0, -1, 1'b1);
 
     // a stopped forwarded clock: the reset still works, and the rest of the block runs on
     for (int p = 0; p < 2; p++) begin
-      note($sformatf("port %0d reset with its forwarded clock stopped", p));
+      bench.note($sformatf("port %0d reset with its forwarded clock stopped", p));
       start_traffic(MODE_LINE, STYLE_RESET, -1);
       traffic_mode[p] = MODE_IDLE;
-      while (slot_count(p) > 0)
+      while (bench.slot_count(p) > 0)
         cycles(1);
       cycles(8);
-      void'(fresh_reset_id(p));
+      void'(bench.fresh_reset_id(p));
       settle();
       fclk_running[p] = 1'b0;
       #(3.0 * fclk_period[p]);
@@ -2359,8 +1120,8 @@ module ste_tb;
       fclk_running[p] = 1'b1;
       restart = $realtime;
       live = restart + 64.0 + 4.0 * fclk_period[p];
-      set_live_time(p, live);
-      void'(record_at(p, live, timed(reset_record(p), timestamp_at(live))));
+      bench.set_live_time(p, live);
+      void'(bench.record_at(p, live, bench.timed(bench.reset_record(p), bench.timestamp_at(live))));
       traffic_mode[p] = MODE_LINE;
       #(64.0 + 2.0 * lag_ns);
       quiesce();
@@ -2375,27 +1136,6 @@ module ste_tb;
   // --------------------------------------------------------------------------
   // core reset
 
-  function automatic ste_model miss_free_configuration(int count_miss);
-    ste_model target;
-    target = random_configuration(0);
-    for (int p = 0; p < PROFILES; p++) begin
-      target.profile_register[p][1] = count_miss[0];
-      target.profile_register[p][0] = 1'b1;
-    end
-    return target;
-  endfunction
-
-  function automatic record_t miss_record(int direction, real live);
-    record_t record;
-    int saved;
-    saved = traffic_style[direction];
-    traffic_style[direction] = STYLE_MISS;
-    if (!candidate_record(direction, live, record))
-      record = posted_record(direction, pool_requester(), 10'd1);
-    traffic_style[direction] = saved;
-    return timed(record, timestamp_at(live));
-  endfunction
-
   // mid-traffic core reset: requests during the reset and walk must leave no trace, reads wait through it
   task automatic core_episode(real length_ns, logic port_resets, logic port_inside);
     ste_model next;
@@ -2405,7 +1145,7 @@ module ste_tb;
     record_t probe;
     int probes;
 
-    next = miss_free_configuration(0);
+    next = bench.miss_free_configuration(0);
     miss_configuration = next;
     start_traffic(MODE_LINE, STYLE_MIXED, -1);
     cycles(random.range(100, 300));
@@ -2428,10 +1168,10 @@ module ste_tb;
       port_reset_release(DN);
       port_reset_release(UP);
     end
-    void'(send_read(0, 300, 1'b1));
-    void'(send_read(1, 300, 1'b1));
-    void'(send_read(2, 300, 1'b0));
-    void'(send_read(0, 299, 1'b1));
+    void'(bench.send_read(0, 300, 1'b1));
+    void'(bench.send_read(1, 300, 1'b1));
+    void'(bench.send_read(2, 300, 1'b0));
+    void'(bench.send_read(0, 299, 1'b1));
     if (port_inside) begin
       #(200.0);
       port_reset_release(DN);
@@ -2450,8 +1190,8 @@ module ste_tb;
 
     // a command and a record on each port right when recovery ends
     live = core_release_time + 540.0 * core_period;
-    void'(record_at(DN, live, miss_record(DN, live)));
-    void'(record_at(UP, live, miss_record(UP, live)));
+    void'(bench.record_at(DN, live, bench.miss_record(DN, live)));
+    void'(bench.record_at(UP, live, bench.miss_record(UP, live)));
     host_access_after_recovery(STATUS_IDENTITY, CHECK_MODEL, tag);
     configure(next, 1'b0);
 
@@ -2464,10 +1204,10 @@ module ste_tb;
         break;
       probe = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, dead_requester[i], dead_tag[i],
                               7'd0, random.next());
-      void'(queue_record(1 - dead_direction[i], timed(probe, timestamp_at($realtime + 100.0))));
+      void'(bench.queue_record(1 - dead_direction[i], bench.timed(probe, bench.timestamp_at($realtime + 100.0))));
       probes++;
     end
-    note($sformatf("core reset: %0d requests arrived during reset and walk, %0d probed", dead_tag.size(), probes));
+    bench.note($sformatf("core reset: %0d requests arrived during reset and walk, %0d probed", dead_tag.size(), probes));
     cycles(100);
     start_traffic(MODE_LINE, STYLE_MIXED, -1);
     cycles(600);
@@ -2483,23 +1223,23 @@ module ste_tb;
     real live;
     int kept;
     int tag;
-    next = miss_free_configuration(1);
+    next = bench.miss_free_configuration(1);
     wait_ports_idle();
     settle();
-    send_directed_exact(DN, timed(posted_record(DN, pool_requester(), random_length()), timestamp_at($realtime)),
+    send_directed_exact(DN, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at($realtime)),
                         taken);
     #(taken + cycle * core_period + 0.3 - $realtime);
     core_reset_pulse(48.0);
     wait_walk_end();
     live = core_release_time + 540.0 * core_period;
-    void'(record_at(DN, live, timed(posted_record(DN, pool_requester(), random_length()), timestamp_at(live))));
+    void'(bench.record_at(DN, live, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at(live))));
     host_access_after_recovery(STATUS_DN_RECORDS, CHECK_MODEL, tag);
     configure(next, 1'b0);
     start_traffic(MODE_LINE, STYLE_POSTED, 60);
     wait_traffic_done(2000);
     quiesce();
     resolve_groups(kept);
-    note($sformatf("core reset %0d core cycles after a last beat: recovered", cycle));
+    bench.note($sformatf("core reset %0d core cycles after a last beat: recovered", cycle));
     check_status();
   endtask
 
@@ -2508,12 +1248,12 @@ module ste_tb;
     ste_model next;
     int tag;
     logic [63:0] value;
-    next = miss_free_configuration(1);
+    next = bench.miss_free_configuration(1);
 
-    note("core reset in the middle of a rule write");
+    bench.note("core reset in the middle of a rule write");
     wait_ports_idle();
     settle();
-    send_rule(0, 1'b1, random.next64(), random.next64());
+    bench.send_rule(0, 1'b1, random.next64(), random.next64());
     while (host_beat < 2)
       cycles(1);
     core_reset_pulse(48.0);
@@ -2521,13 +1261,13 @@ module ste_tb;
     wait_host_idle();
     status_raw(STATUS_BAD_COMMANDS, value);
     if (value != 64'd0)
-      fail($sformatf("after a core reset in a rule write, bad_commands reads %0d", value));
+      bench.fail($sformatf("after a core reset in a rule write, bad_commands reads %0d", value));
     configure(next, 1'b0);
 
-    note("core reset while a response waits for host_out_ready");
+    bench.note("core reset while a response waits for host_out_ready");
     ready_mode = READY_LOW;
-    void'(send_read(1, 17, 1'b1));
-    void'(send_status(STATUS_IDENTITY));
+    void'(bench.send_read(1, 17, 1'b1));
+    void'(bench.send_status(STATUS_IDENTITY));
     while (!sample_out_valid)
       cycles(1);
     cycles(5);
@@ -2544,15 +1284,15 @@ module ste_tb;
 
   task automatic test_reset_core();
     power_up(1'b1);
-    configure(miss_free_configuration(0));
+    configure(bench.miss_free_configuration(0));
 
-    note("core reset alone in mid-traffic, minimum length");
+    bench.note("core reset alone in mid-traffic, minimum length");
     core_episode(48.0, 1'b0, 1'b0);
-    note("core reset alone, longer");
+    bench.note("core reset alone, longer");
     core_episode(200.0, 1'b0, 1'b0);
-    note("all three resets together, minimum length");
+    bench.note("all three resets together, minimum length");
     core_episode(48.0, 1'b1, 1'b0);
-    note("core reset inside a downstream port reset");
+    bench.note("core reset inside a downstream port reset");
     core_episode(48.0, 1'b0, 1'b1);
     for (int cycle = 0; cycle < 8; cycle++)
       core_transfer_episode(cycle);
@@ -2571,16 +1311,24 @@ module ste_tb;
     int order [16];
     int swap;
     int other;
-    bad = '{{8'h00, 56'd0}, {8'h05, 56'd0}, {8'h7F, 56'd0}, {8'h83, 56'd0}, {8'h84, 56'd0}, {8'hFF, 56'd0},
-            rule_header(rules, 1'b1), rule_header(127, 1'b0), profile_header(3, 25'd1), read_header(3, 5, 1'b1)};
+    bad[0] = {8'h00, 56'd0};
+    bad[1] = {8'h05, 56'd0};
+    bad[2] = {8'h7F, 56'd0};
+    bad[3] = {8'h83, 56'd0};
+    bad[4] = {8'h84, 56'd0};
+    bad[5] = {8'hFF, 56'd0};
+    bad[6] = rule_header(rules, 1'b1);
+    bad[7] = rule_header(127, 1'b0);
+    bad[8] = profile_header(3, 25'd1);
+    bad[9] = read_header(3, 5, 1'b1);
     for (int i = 0; i < 10; i++) begin
-      send_bad(bad[i]);
+      bench.send_bad(bad[i]);
       if (random.chance(50))
-        void'(send_status(STATUS_BAD_COMMANDS));
+        void'(bench.send_status(STATUS_BAD_COMMANDS));
       if (random.chance(50))
-        void'(send_read(random.range(0, 2), random.range(0, 511), random.chance(30)));
+        void'(bench.send_read(random.range(0, 2), random.range(0, 511), random.chance(30)));
     end
-    void'(send_status(STATUS_BAD_COMMANDS));
+    void'(bench.send_status(STATUS_BAD_COMMANDS));
 
     // every status register, in a shuffled order among counter reads
     for (int i = 0; i < 16; i++)
@@ -2592,9 +1340,9 @@ module ste_tb;
       order[other] = swap;
     end
     for (int i = 0; i < 16; i++) begin
-      void'(send_status(order[i]));
+      void'(bench.send_status(order[i]));
       if (random.chance(40))
-        void'(send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+        void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
     end
     wait_host_idle();
   endtask
@@ -2608,13 +1356,13 @@ module ste_tb;
     int ready_low_cycles;
 
     power_up(1'b1);
-    target = random_configuration(0);
+    target = bench.random_configuration(0);
     target.write_profile(0, profile_value(1'b1, 1'b1, 0, 0, 2));
     target.write_profile(1, profile_value(1'b1, 1'b1, 1, 0, 9));
     configure(target);
     start_traffic(MODE_LINE, STYLE_HOT, -1);
 
-    note("host: reads with clear among records, with stalls on both host directions");
+    bench.note("host: reads with clear among records, with stalls on both host directions");
     ready_mode = READY_RANDOM;
     host_in_gaps = 1'b1;
     host_activity(150, 60, 1, 2, 30);
@@ -2622,7 +1370,7 @@ module ste_tb;
     ready_mode = READY_ALWAYS;
     host_in_gaps = 1'b0;
 
-    note("host: records on one bin 1 to 5 merge slots apart");
+    bench.note("host: records on one bin 1 to 5 merge slots apart");
     for (int gap = 0; gap < 4; gap++) begin
       fixed_gap = gap;
       start_traffic(MODE_GAP, STYLE_HOT, 100);
@@ -2631,39 +1379,61 @@ module ste_tb;
     end
     start_traffic(MODE_LINE, STYLE_HOT, -1);
 
-    note("host: rule and profile writes among records");
+    bench.note("host: rule and profile writes among records");
     for (int i = 0; i < 12; i++) begin
       after = current_configuration.copy();
       if (i % 4 == 3) begin
         number = random.range(0, 2);
-        after.write_profile(number, random_profile());
+        after.write_profile(number, bench.random_profile());
         change_setting(after, -1, number);
       end else begin
         number = random.range(0, rules - 1);
-        random_rule(value, mask);
+        bench.random_rule(value, mask);
         after.write_rule(number, random.chance(80), value, mask);
         change_setting(after, number, -1);
       end
       host_activity(3, 50, 1, 5, 30);
     end
-    note($sformatf("host: %0d record slots left idle to keep records near a setting change neutral",
+    bench.note($sformatf("host: %0d record slots left idle to keep records near a setting change neutral",
                    neutral_skipped));
 
-    note("host: back-to-back reads with clear while host_out_ready is held low");
+    // with the ports idle, the first record after a change must see it
+    bench.note("host: rule and profile writes between records on idle ports");
+    for (int i = 0; i < 8; i++) begin
+      after = current_configuration.copy();
+      wait_ports_idle();
+      settle();
+      if (i % 4 == 3) begin
+        number = random.range(0, 2);
+        after.write_profile(number, bench.random_profile());
+        bench.send_profile(number, after.profile_register[number]);
+      end else begin
+        number = random.range(0, rules - 1);
+        bench.random_rule(value, mask);
+        after.write_rule(number, 1'b1, value, mask);
+        bench.send_rule(number, 1'b1, value, mask);
+      end
+      current_configuration = after;
+      start_traffic(MODE_LINE, STYLE_HOT, 40);
+      wait_traffic_done(1000);
+    end
+    start_traffic(MODE_LINE, STYLE_HOT, -1);
+
+    bench.note("host: back-to-back reads with clear while host_out_ready is held low");
     ready_mode = READY_LOW;
     for (int i = 0; i < 24; i++)
-      void'(send_read(random.range(0, 2), random.range(0, 8), 1'b1));
+      void'(bench.send_read(random.range(0, 2), random.range(0, 8), 1'b1));
     ready_low_cycles = 0;
     for (int i = 0; i < 400; i++) begin
       cycles(1);
       if (!sample_in_ready)
         ready_low_cycles++;
     end
-    note($sformatf("host: host_in_ready low for %0d of 400 cycles with responses blocked", ready_low_cycles));
+    bench.note($sformatf("host: host_in_ready low for %0d of 400 cycles with responses blocked", ready_low_cycles));
     ready_mode = READY_ALWAYS;
     wait_host_idle();
 
-    note("host: bad commands and status reads in order");
+    bench.note("host: bad commands and status reads in order");
     bad_commands_and_status();
     traffic_mode[DN] = MODE_IDLE;
     traffic_mode[UP] = MODE_IDLE;
@@ -2680,25 +1450,10 @@ module ste_tb;
   localparam logic [15:0] REQUESTER_B = 16'h0A21;
   localparam logic [15:0] REQUESTER_C = 16'h3F07;
 
-  function automatic record_t read_request(logic [15:0] requester, int tag, int length);
-    return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), random.next() & 32'hFFFF_FFF0,
-                       random.next());
-  endfunction
-
-  function automatic record_t data_completion(logic [15:0] requester, int tag, int length, int byte_count,
-                                              int lower);
-    return make_completion(1'b1, 1'b0, 3'd0, 10'(length), 16'hC0DE, 12'(byte_count), requester, 8'(tag), 7'(lower),
-                           random.next());
-  endfunction
-
-  function automatic record_t plain_completion(logic [15:0] requester, int tag);
-    return make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'hC0DE, 12'd4, requester, 8'(tag), 7'd0, random.next());
-  endfunction
-
   // one record, then room for the other port
   task automatic step(int direction, record_t record, logic [31:0] timestamp);
     real taken;
-    send_directed(direction, timed(record, timestamp), taken);
+    send_directed(direction, bench.timed(record, timestamp), taken);
     #(spacing_ns);
   endtask
 
@@ -2709,7 +1464,7 @@ module ste_tb;
     word = model.counter[0][tag];
     if (word_count(word) != 24'(count) || word_sum(word) != sum || word_min(word) != minimum ||
         word_max(word) != maximum)
-      fail($sformatf("bench model: tag %0d bin holds %s, worked out count %0d sum %0d min %0d max %0d", tag,
+      bench.fail($sformatf("bench model: tag %0d bin holds %s, worked out count %0d sum %0d min %0d max %0d", tag,
                      word_text(word), count, sum, minimum, maximum));
   endtask
 
@@ -2786,15 +1541,15 @@ module ste_tb;
       if (allowed) begin
         if (match_count == 0) begin
           chosen = trial;
-          note($sformatf("free-order records merged as %0d %0d %0d %0d", order[0], order[1], order[2], order[3]));
+          bench.note($sformatf("free-order records merged as %0d %0d %0d %0d", order[0], order[1], order[2], order[3]));
         end
         match_count++;
       end
     end
     if (match_count == 0) begin
-      fail($sformatf("%0d records of free order match no allowed merge order", count));
+      bench.fail($sformatf("%0d records of free order match no allowed merge order", count));
       foreach (touched[i])
-        note($sformatf("  profile %0d bin %0d holds %s, model before them %s", touched[i] / BINS, touched[i] % BINS,
+        bench.note($sformatf("  profile %0d bin %0d holds %s, model before them %s", touched[i] / BINS, touched[i] % BINS,
                        word_text(seen[i]), word_text(model.counter[touched[i] / BINS][touched[i] % BINS])));
     end else
       model = chosen;
@@ -2817,64 +1572,64 @@ module ste_tb;
 
     // back to back at the merge: the order is free, so either the first completion or the probe matches
     for (int offset = 0; offset < 3; offset++) begin
-      note($sformatf("tracker: request and completion arriving %0d cycles apart", offset));
+      bench.note($sformatf("tracker: request and completion arriving %0d cycles apart", offset));
       settle();
-      group = new_group(GROUP_CUSTOM, DN);
+      group = bench.new_group(GROUP_CUSTOM, DN);
       open_group[DN] = group;
       open_group[UP] = group;
       hold_all_records = 1'b1;
-      void'(queue_record(DN, timed(read_request(REQUESTER_A, 200 + offset, 1), base)));
-      queue_idle(UP, offset);
-      id = queue_record(UP, timed(plain_completion(REQUESTER_A, 200 + offset), base + 32'd100));
+      void'(bench.queue_record(DN, bench.timed(bench.read_request(REQUESTER_A, 200 + offset, 1), base)));
+      bench.queue_idle(UP, offset);
+      id = bench.queue_record(UP, bench.timed(bench.plain_completion(REQUESTER_A, 200 + offset), base + 32'd100));
       wait_record_taken(UP, id);
       #(spacing_ns);
-      send_directed(UP, timed(plain_completion(REQUESTER_A, 200 + offset), base + 32'd300), taken);
+      send_directed(UP, bench.timed(bench.plain_completion(REQUESTER_A, 200 + offset), base + 32'd300), taken);
       hold_all_records = 1'b0;
       settle();
       resolve_custom(group);
     end
 
     // pairs far enough apart to be merged in order
-    note("tracker: request then completion, 32 to 64 ns apart, both directions");
+    bench.note("tracker: request then completion, 32 to 64 ns apart, both directions");
     for (int i = 0; i < 6; i++) begin
       gap = (i % 3 == 0) ? 32.0 : (i % 3 == 1) ? 40.0 : 64.0;
-      send_directed(i % 2, timed(read_request(REQUESTER_B, 128 + i, 2), base + 32'(i)), taken);
+      send_directed(i % 2, bench.timed(bench.read_request(REQUESTER_B, 128 + i, 2), base + 32'(i)), taken);
       #(taken + gap - 2.0 * fclk_period[1 - i % 2] - $realtime);
-      send_directed(1 - i % 2, timed(data_completion(REQUESTER_B, 128 + i, 2, 8, 0), base + 32'(1000 * i + 77)), taken);
+      send_directed(1 - i % 2, bench.timed(bench.data_completion(REQUESTER_B, 128 + i, 2, 8, 0), base + 32'(1000 * i + 77)), taken);
       #(spacing_ns);
       expect_bin(128 + i, 2, 32'(1000 * i + 77 - i), 16'(1000 * i + 77 - i), 16'(1000 * i + 77 - i));
     end
 
     // split completions, each with its latency, the final one clearing the entry
-    note("tracker: split completions");
-    step(DN, read_request(REQUESTER_B, 140, 16), base);
-    step(UP, data_completion(REQUESTER_B, 140, 4, 64, 0), base + 32'd1000);
-    step(UP, data_completion(REQUESTER_B, 140, 4, 48, 0), base + 32'd2000);
-    step(UP, data_completion(REQUESTER_B, 140, 4, 32, 0), base + 32'd3000);
-    step(UP, data_completion(REQUESTER_B, 140, 4, 16, 0), base + 32'd4000);
-    step(UP, data_completion(REQUESTER_B, 140, 4, 16, 0), base + 32'd5000);
+    bench.note("tracker: split completions");
+    step(DN, bench.read_request(REQUESTER_B, 140, 16), base);
+    step(UP, bench.data_completion(REQUESTER_B, 140, 4, 64, 0), base + 32'd1000);
+    step(UP, bench.data_completion(REQUESTER_B, 140, 4, 48, 0), base + 32'd2000);
+    step(UP, bench.data_completion(REQUESTER_B, 140, 4, 32, 0), base + 32'd3000);
+    step(UP, bench.data_completion(REQUESTER_B, 140, 4, 16, 0), base + 32'd4000);
+    step(UP, bench.data_completion(REQUESTER_B, 140, 4, 16, 0), base + 32'd5000);
     expect_bin(140, 6, 32'd10000, 16'd1000, 16'd4000);
-    step(DN, read_request(REQUESTER_B, 141, 1), base);
-    step(UP, data_completion(REQUESTER_B, 141, 1, 3, 2), base + 32'd10);
-    step(UP, data_completion(REQUESTER_B, 141, 1, 2, 2), base + 32'd20);
-    step(UP, data_completion(REQUESTER_B, 141, 1, 2, 2), base + 32'd30);
+    step(DN, bench.read_request(REQUESTER_B, 141, 1), base);
+    step(UP, bench.data_completion(REQUESTER_B, 141, 1, 3, 2), base + 32'd10);
+    step(UP, bench.data_completion(REQUESTER_B, 141, 1, 2, 2), base + 32'd20);
+    step(UP, bench.data_completion(REQUESTER_B, 141, 1, 2, 2), base + 32'd30);
     expect_bin(141, 4, 32'd30, 16'd10, 16'd20);
-    step(UP, read_request(REQUESTER_C, 142, 0), base);
-    step(DN, data_completion(REQUESTER_C, 142, 0, 0, 1), base + 32'd40);
-    step(DN, data_completion(REQUESTER_C, 142, 0, 0, 0), base + 32'd50);
-    step(DN, data_completion(REQUESTER_C, 142, 0, 0, 0), base + 32'd60);
+    step(UP, bench.read_request(REQUESTER_C, 142, 0), base);
+    step(DN, bench.data_completion(REQUESTER_C, 142, 0, 0, 1), base + 32'd40);
+    step(DN, bench.data_completion(REQUESTER_C, 142, 0, 0, 0), base + 32'd50);
+    step(DN, bench.data_completion(REQUESTER_C, 142, 0, 0, 0), base + 32'd60);
     expect_bin(142, 4, 32'd90, 16'd40, 16'd50);
-    step(DN, read_request(REQUESTER_C, 143, 8), base);
-    step(UP, plain_completion(REQUESTER_C, 143), base + 32'd7);
-    step(UP, data_completion(REQUESTER_C, 143, 8, 32, 0), base + 32'd9);
+    step(DN, bench.read_request(REQUESTER_C, 143, 8), base);
+    step(UP, bench.plain_completion(REQUESTER_C, 143), base + 32'd7);
+    step(UP, bench.data_completion(REQUESTER_C, 143, 8, 32, 0), base + 32'd9);
     expect_bin(143, 3, 32'd7, 16'd7, 16'd7);
 
     // a request lost to a port reset: the completion for it must find the entry already cleared
-    note("tracker: a request lost to a port reset, its tag reused");
-    step(DN, read_request(REQUESTER_A, 150, 1), base);
-    step(UP, data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd111);
+    bench.note("tracker: a request lost to a port reset, its tag reused");
+    step(DN, bench.read_request(REQUESTER_A, 150, 1), base);
+    step(UP, bench.data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd111);
     settle();
-    send_directed_exact(DN, timed(read_request(REQUESTER_A, 150, 1), base + 32'd500), taken);
+    send_directed_exact(DN, bench.timed(bench.read_request(REQUESTER_A, 150, 1), base + 32'd500), taken);
     #(0.5);
     port_reset_assert(DN);
     #(48.0);
@@ -2883,65 +1638,65 @@ module ste_tb;
     settle();
     resolve_groups(kept);
     if (kept != 0)
-      fail("a request whose port was reset 0.5 ns after its last beat was still merged");
-    step(UP, data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd900);
-    step(DN, read_request(REQUESTER_A, 150, 1), base + 32'd1000);
-    step(UP, data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd1333);
+      bench.fail("a request whose port was reset 0.5 ns after its last beat was still merged");
+    step(UP, bench.data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd900);
+    step(DN, bench.read_request(REQUESTER_A, 150, 1), base + 32'd1000);
+    step(UP, bench.data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd1333);
     expect_bin(150, 5, 32'd444, 16'd111, 16'd333);
 
     // tag reuse replaces the entry
-    note("tracker: tag reuse and requester mismatch");
-    step(DN, read_request(REQUESTER_A, 151, 1), base);
-    step(DN, read_request(REQUESTER_B, 151, 1), base + 32'd50);
-    step(UP, data_completion(REQUESTER_A, 151, 1, 4, 0), base + 32'd90);
-    step(UP, data_completion(REQUESTER_B, 151, 1, 4, 0), base + 32'd100);
+    bench.note("tracker: tag reuse and requester mismatch");
+    step(DN, bench.read_request(REQUESTER_A, 151, 1), base);
+    step(DN, bench.read_request(REQUESTER_B, 151, 1), base + 32'd50);
+    step(UP, bench.data_completion(REQUESTER_A, 151, 1, 4, 0), base + 32'd90);
+    step(UP, bench.data_completion(REQUESTER_B, 151, 1, 4, 0), base + 32'd100);
     expect_bin(151, 4, 32'd50, 16'd50, 16'd50);
-    step(UP, read_request(REQUESTER_C, 152, 1), base);
-    step(DN, data_completion(REQUESTER_B, 152, 1, 4, 0), base + 32'd10);
-    step(UP, data_completion(REQUESTER_C, 152, 1, 4, 0), base + 32'd20);
-    step(DN, data_completion(REQUESTER_C, 152, 1, 4, 0), base + 32'd30);
+    step(UP, bench.read_request(REQUESTER_C, 152, 1), base);
+    step(DN, bench.data_completion(REQUESTER_B, 152, 1, 4, 0), base + 32'd10);
+    step(UP, bench.data_completion(REQUESTER_C, 152, 1, 4, 0), base + 32'd20);
+    step(DN, bench.data_completion(REQUESTER_C, 152, 1, 4, 0), base + 32'd30);
     expect_bin(152, 4, 32'd30, 16'd30, 16'd30);
 
     // latency clamped for min and max, sum saturated at full scale
-    note("tracker: latency above 65535 and latency sum saturation");
-    step(DN, read_request(REQUESTER_B, 160, 1), base);
-    step(UP, data_completion(REQUESTER_B, 160, 1, 4, 0), base + 32'd100000);
+    bench.note("tracker: latency above 65535 and latency sum saturation");
+    step(DN, bench.read_request(REQUESTER_B, 160, 1), base);
+    step(UP, bench.data_completion(REQUESTER_B, 160, 1, 4, 0), base + 32'd100000);
     expect_bin(160, 2, 32'd100000, 16'hFFFF, 16'hFFFF);
-    step(DN, read_request(REQUESTER_B, 161, 1), base);
-    step(UP, data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65535);
-    step(DN, read_request(REQUESTER_B, 161, 1), base);
-    step(UP, data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65536);
-    step(DN, read_request(REQUESTER_B, 161, 1), base);
-    step(UP, data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65534);
+    step(DN, bench.read_request(REQUESTER_B, 161, 1), base);
+    step(UP, bench.data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65535);
+    step(DN, bench.read_request(REQUESTER_B, 161, 1), base);
+    step(UP, bench.data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65536);
+    step(DN, bench.read_request(REQUESTER_B, 161, 1), base);
+    step(UP, bench.data_completion(REQUESTER_B, 161, 1, 4, 0), base + 32'd65534);
     expect_bin(161, 6, 32'd196605, 16'd65534, 16'd65535);
-    step(DN, read_request(REQUESTER_C, 170, 2), base);
-    step(UP, data_completion(REQUESTER_C, 170, 1, 8, 0), base + 32'h8000_0005);
-    step(UP, data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'h8000_0009);
+    step(DN, bench.read_request(REQUESTER_C, 170, 2), base);
+    step(UP, bench.data_completion(REQUESTER_C, 170, 1, 8, 0), base + 32'h8000_0005);
+    step(UP, bench.data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'h8000_0009);
     expect_bin(170, 3, 32'hFFFF_FFFF, 16'hFFFF, 16'hFFFF);
-    step(DN, read_request(REQUESTER_C, 170, 1), base);
-    step(UP, data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd3);
+    step(DN, bench.read_request(REQUESTER_C, 170, 1), base);
+    step(UP, bench.data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd3);
     expect_bin(170, 5, 32'hFFFF_FFFF, 16'd3, 16'hFFFF);
 
     // minimum and maximum start again after a read with clear
-    void'(send_read(0, 170, 1'b1));
+    void'(bench.send_read(0, 170, 1'b1));
     wait_host_idle();
-    step(DN, read_request(REQUESTER_C, 170, 1), base);
-    step(UP, data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd1200);
+    step(DN, bench.read_request(REQUESTER_C, 170, 1), base);
+    step(UP, bench.data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd1200);
     expect_bin(170, 2, 32'd1200, 16'd1200, 16'd1200);
 
     // timestamps wrap
-    step(DN, read_request(REQUESTER_A, 171, 1), 32'hFFFF_FF00);
-    step(UP, data_completion(REQUESTER_A, 171, 1, 4, 0), 32'h0000_0100);
+    step(DN, bench.read_request(REQUESTER_A, 171, 1), 32'hFFFF_FF00);
+    step(UP, bench.data_completion(REQUESTER_A, 171, 1, 4, 0), 32'h0000_0100);
     expect_bin(171, 2, 32'h200, 16'h200, 16'h200);
 
     // a completion from the request's own direction looks at the other table half
-    step(DN, read_request(REQUESTER_A, 172, 1), base);
-    step(DN, data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd5);
-    step(UP, data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd8);
+    step(DN, bench.read_request(REQUESTER_A, 172, 1), base);
+    step(DN, bench.data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd5);
+    step(UP, bench.data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd8);
     expect_bin(172, 3, 32'd8, 16'd8, 16'd8);
 
     // every non-posted kind opens an entry, posted kinds do not
-    note("tracker: request kinds");
+    bench.note("tracker: request kinds");
     for (int kind = 0; kind < 14; kind++) begin
       requester = REQUESTER_B + 16'(kind);
       case (kind)
@@ -2976,7 +1731,7 @@ module ste_tb;
     target = new(rules);
     for (int r = 0; r < rules - 1; r++)
       if (random.chance(30)) begin
-        random_rule(value, mask);
+        bench.random_rule(value, mask);
         target.write_rule(r, 1'b1, value, mask);
       end
     target.write_rule(rules - 1, 1'b1, random.next64(), 64'd0);
@@ -2987,12 +1742,12 @@ module ste_tb;
 
     tracker_directed();
 
-    note("tracker: random requests and completions at line rate, reads with clear of tag touched");
+    bench.note("tracker: random requests and completions at line rate, reads with clear of tag touched");
     tag_limit = 127;
     completion_percent = 40;
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
-      void'(send_read(0, random.range(0, 127), random.chance(50)));
+      void'(bench.send_read(0, random.range(0, 127), random.chance(50)));
       cycles(random.range(50, 200));
     end
     quiesce();
@@ -3026,19 +1781,19 @@ module ste_tb;
 
     // Each record's tag and length encode its place in its port's sequence, so that profile 1 tells
     // which records were kept.
-    note($sformatf("overflow: %0d records per port at full rate, host commands taking merge slots", per_port));
-    flood[DN] = new_group(GROUP_FLOOD, DN);
-    flood[UP] = new_group(GROUP_FLOOD, UP);
+    bench.note($sformatf("overflow: %0d records per port at full rate, host commands taking merge slots", per_port));
+    flood[DN] = bench.new_group(GROUP_FLOOD, DN);
+    flood[UP] = bench.new_group(GROUP_FLOOD, UP);
     open_group[DN] = flood[DN];
     open_group[UP] = flood[UP];
     hold_all_records = 1'b1;
     start_traffic(MODE_FULL, STYLE_FLOOD, per_port);
     burst = 0;
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
-      void'(send_read(2, 3, 1'b0));
-      send_rule(5, 1'b0, random.next64(), random.next64());
+      void'(bench.send_read(2, 3, 1'b0));
+      bench.send_rule(5, 1'b0, random.next64(), random.next64());
       if (random.chance(30))
-        void'(send_status(random.range(0, 7), CHECK_RAW));
+        void'(bench.send_status(random.range(0, 7), CHECK_RAW));
       cycles(random.range(4, 16));
       burst++;
 
@@ -3053,7 +1808,7 @@ module ste_tb;
 
     // which records each tag bin holds, from its count and its bytes
     for (int b = 0; b < BINS; b++)
-      tags.push_back(send_read(1, b, 1'b0, CHECK_RAW));
+      tags.push_back(bench.send_read(1, b, 1'b0, CHECK_RAW));
     for (int p = 0; p < 2; p++)
       for (int s = 0; s < 2560; s++)
         kept[p][s] = 1'b0;
@@ -3063,7 +1818,7 @@ module ste_tb;
       dwords = word_bytes(word) >> 2;
       if (word_bytes(word)[1:0] != 2'd0 || dwords >= 40'd1024 || $countones(dwords) != int'(word_count(word)) ||
           word[63:0] != CLEARED_WORD[63:0])
-        fail($sformatf("overflow: tag bin %0d holds %s, which no set of records gives", b, word_text(word)));
+        bench.fail($sformatf("overflow: tag bin %0d holds %s, which no set of records gives", b, word_text(word)));
       for (int m = 0; m < 10; m++)
         if (dwords[m])
           kept[direction][m * 256 + b % 256] = 1'b1;
@@ -3076,7 +1831,7 @@ module ste_tb;
         record = sent[groups[flood[p]].record_ids[i]].record;
         sequence_number = $clog2(int'(record.dw0[9:0])) * 256 + record.dw1[15:8];
         if (kept[p][sequence_number]) begin
-          take_into_model(p, record, sent[groups[flood[p]].record_ids[i]].last_time, 1'b1);
+          bench.take_into_model(p, record, sent[groups[flood[p]].record_ids[i]].last_time, 1'b1);
           kept[p][sequence_number] = 1'b0;
           kept_count[p]++;
         end else
@@ -3084,12 +1839,12 @@ module ste_tb;
       end
       for (int s = 0; s < 2560; s++)
         if (kept[p][s])
-          fail($sformatf("overflow: port %0d record %0d counted but never sent", p, s));
-      note($sformatf("overflow: port %0d offered %0d, kept %0d, dropped %0d", p,
+          bench.fail($sformatf("overflow: port %0d record %0d counted but never sent", p, s));
+      bench.note($sformatf("overflow: port %0d offered %0d, kept %0d, dropped %0d", p,
                      groups[flood[p]].record_ids.size(), kept_count[p], model.overflow[p]));
     end
     if (model.overflow[DN] == 0 && model.overflow[UP] == 0)
-      fail("overflow: the run dropped no record, so overflow was not tested");
+      bench.fail("overflow: the run dropped no record, so overflow was not tested");
     groups.delete();
     open_group[DN] = -1;
     open_group[UP] = -1;
@@ -3102,33 +1857,13 @@ module ste_tb;
   int stream_open = -1;
   logic [63:0] stream_first = 64'd0;
 
-  // a beat of a hand-made stream; a last beat closes the record opened by the latest first beat
-  function automatic void stream_beat(int direction, logic last, logic [63:0] data);
-    record_t record;
-    int id;
-    if (!last) begin
-      record = '0;
-      id = new_record(direction, record);
-      push_slot(direction, beat_slot(1'b0, data, id, 1'b1));
-      stream_open = id;
-      stream_first = data;
-    end else if (stream_open >= 0) begin
-      id = stream_open;
-      record = {stream_first, data};
-      sent[id].record = record;
-      push_slot(direction, beat_slot(1'b1, data, id, 1'b0));
-      stream_open = -1;
-    end else
-      push_slot(direction, beat_slot(1'b1, data, -1, 1'b1));
-  endfunction
-
   task automatic test_malformed();
     record_t first;
     record_t second;
     record_t half;
     int other;
     power_up(1'b0);
-    configure(random_configuration(0));
+    configure(bench.random_configuration(0));
 
     for (int p = 0; p < 2; p++) begin
       other = 1 - p;
@@ -3136,60 +1871,60 @@ module ste_tb;
       records_left[other] = -1;
       traffic_mode[other] = MODE_LINE;
       traffic_mode[p] = MODE_IDLE;
-      while (slot_count(p) > 0)
+      while (bench.slot_count(p) > 0)
         cycles(1);
       stream_open = -1;
 
-      note($sformatf("malformed: port %0d, last beats without a first beat", p));
+      bench.note($sformatf("malformed: port %0d, last beats without a first beat", p));
       for (int i = 0; i < 3; i++) begin
-        stream_beat(p, 1'b1, random.next64());
-        queue_idle(p, i);
+        bench.stream_beat(p, 1'b1, random.next64());
+        bench.queue_idle(p, i);
       end
 
-      note($sformatf("malformed: port %0d, first beats abandoned before a complete record", p));
+      bench.note($sformatf("malformed: port %0d, first beats abandoned before a complete record", p));
       for (int i = 0; i < 6; i++) begin
-        first = timed(posted_record(p, pool_requester(), random_length()), random.next());
-        second = timed(posted_record(p, pool_requester(), random_length()), random.next());
-        stream_beat(p, 1'b0, {first.dw0, first.dw1});
-        queue_idle(p, i % 3);
-        stream_beat(p, 1'b0, {second.dw0, second.dw1});
-        queue_idle(p, i / 3);
-        stream_beat(p, 1'b1, {second.dw2, second.timestamp});
+        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        second = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
+        bench.queue_idle(p, i % 3);
+        bench.stream_beat(p, 1'b0, {second.dw0, second.dw1});
+        bench.queue_idle(p, i / 3);
+        bench.stream_beat(p, 1'b1, {second.dw2, second.timestamp});
       end
 
-      note($sformatf("malformed: port %0d, an extra last beat and valid low inside records", p));
+      bench.note($sformatf("malformed: port %0d, an extra last beat and valid low inside records", p));
       for (int i = 0; i < 4; i++) begin
-        first = timed(posted_record(p, pool_requester(), random_length()), random.next());
-        stream_beat(p, 1'b0, {first.dw0, first.dw1});
-        queue_idle(p, 2 * i);
-        stream_beat(p, 1'b1, {first.dw2, first.timestamp});
-        stream_beat(p, 1'b1, random.next64());
+        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
+        bench.queue_idle(p, 2 * i);
+        bench.stream_beat(p, 1'b1, {first.dw2, first.timestamp});
+        bench.stream_beat(p, 1'b1, random.next64());
       end
 
-      note($sformatf("malformed: port %0d, random beats from halves of records", p));
+      bench.note($sformatf("malformed: port %0d, random beats from halves of records", p));
       for (int i = 0; i < 300; i++) begin
-        half = timed(posted_record(p, pool_requester(), random_length()), random.next());
+        half = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
         if (random.chance(50))
-          stream_beat(p, 1'b0, {half.dw0, half.dw1});
+          bench.stream_beat(p, 1'b0, {half.dw0, half.dw1});
         else
-          stream_beat(p, 1'b1, {half.dw2, half.timestamp});
+          bench.stream_beat(p, 1'b1, {half.dw2, half.timestamp});
         if (random.chance(20))
-          queue_idle(p, random.range(1, 3));
+          bench.queue_idle(p, random.range(1, 3));
       end
-      while (slot_count(p) > 0) begin
-        void'(send_status(STATUS_DN_MALFORMED + p));
+      while (bench.slot_count(p) > 0) begin
+        void'(bench.send_status(STATUS_DN_MALFORMED + p));
         cycles(random.range(5, 30));
       end
 
-      note($sformatf("malformed: port %0d, a burst of 400 last beats", p));
+      bench.note($sformatf("malformed: port %0d, a burst of 400 last beats", p));
       for (int i = 0; i < 400; i++)
-        stream_beat(p, 1'b1, random.next64());
-      while (slot_count(p) > 0) begin
-        void'(send_status(STATUS_DN_MALFORMED + p));
+        bench.stream_beat(p, 1'b1, random.next64());
+      while (bench.slot_count(p) > 0) begin
+        void'(bench.send_status(STATUS_DN_MALFORMED + p));
         cycles(random.range(3, 12));
       end
       cycles(20);
-      void'(send_status(STATUS_DN_MALFORMED + p));
+      void'(bench.send_status(STATUS_DN_MALFORMED + p));
       quiesce();
       check_status();
     end
@@ -3198,6 +1933,1322 @@ module ste_tb;
     quiesce();
     readback(0);
   endtask
+
+  // --------------------------------------------------------------------------
+  // bench functions, kept in a class so that the simulator compiles each once
+
+  class ste_bench;
+
+    // errors and the verdict
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("[%0.3f ns] ERROR %s", $realtime, message);
+      if (error_count == 40)
+        $display("[%0.3f ns] further errors are counted but not printed", $realtime);
+    endfunction
+
+    function void note(string message);
+      $display("[%0.3f ns] %s", $realtime, message);
+    endfunction
+
+    function int slot_count(int direction);
+      return (direction == DN) ? slots_dn.size() : slots_up.size();
+    endfunction
+
+    function void push_slot(int direction, slot_t slot);
+      if (direction == DN)
+        slots_dn.push_back(slot);
+      else
+        slots_up.push_back(slot);
+    endfunction
+
+    function slot_t pop_slot(int direction);
+      if (direction == DN)
+        return slots_dn.pop_front();
+      return slots_up.pop_front();
+    endfunction
+
+    function slot_t idle_slot();
+      slot_t slot;
+      slot.valid = 1'b0;
+      slot.last = 1'b0;
+      slot.data = 64'd0;
+      slot.record_id = -1;
+      slot.first = 1'b0;
+      slot.not_before = 0.0;
+      return slot;
+    endfunction
+
+    function slot_t beat_slot(logic last, logic [63:0] data, int record_id, logic first);
+      slot_t slot;
+      slot.valid = 1'b1;
+      slot.last = last;
+      slot.data = data;
+      slot.record_id = record_id;
+      slot.first = first;
+      slot.not_before = 0.0;
+      return slot;
+    endfunction
+
+    function int new_record(int direction, record_t record);
+      sent_t entry;
+      entry.record = record;
+      entry.direction = direction;
+      entry.first_pin = 0.0;
+      entry.first_time = 0.0;
+      entry.last_time = 0.0;
+      entry.first_state = LIVE;
+      entry.held = hold_all_records;
+      entry.group = -1;
+      entry.serial = records_generated[direction];
+      sent[next_record_id] = entry;
+      next_record_id++;
+      return next_record_id - 1;
+    endfunction
+
+    // queue a whole record, beats back to back unless a gap is asked for
+    function int queue_record(int direction, record_t record, int gap = 0);
+      int id;
+      id = new_record(direction, record);
+      push_slot(direction, beat_slot(1'b0, {record.dw0, record.dw1}, id, 1'b1));
+      for (int i = 0; i < gap; i++)
+        push_slot(direction, idle_slot());
+      push_slot(direction, beat_slot(1'b1, {record.dw2, record.timestamp}, id, 1'b0));
+      return id;
+    endfunction
+
+    function void queue_idle(int direction, int cycles);
+      for (int i = 0; i < cycles; i++)
+        push_slot(direction, idle_slot());
+    endfunction
+
+    function void add_episode(int direction, episode_t episode);
+      if (direction == DN) begin
+        episodes_dn.push_back(episode);
+        if (episodes_dn.size() > 8)
+          void'(episodes_dn.pop_front());
+      end else begin
+        episodes_up.push_back(episode);
+        if (episodes_up.size() > 8)
+          void'(episodes_up.pop_front());
+      end
+    endfunction
+
+    function void release_episodes(int direction, real release_time, real live_time, logic core);
+      if (direction == DN) begin
+        foreach (episodes_dn[i])
+          if (episodes_dn[i].core == core && episodes_dn[i].release_time == NEVER) begin
+            episodes_dn[i].release_time = release_time;
+            episodes_dn[i].live_time = live_time;
+          end
+      end else begin
+        foreach (episodes_up[i])
+          if (episodes_up[i].core == core && episodes_up[i].release_time == NEVER) begin
+            episodes_up[i].release_time = release_time;
+            episodes_up[i].live_time = live_time;
+          end
+      end
+    endfunction
+
+    // a beat is dead when taken during a reset, grey when taken after it but on the pins before recovery ended
+    function int beat_state(int direction, real pin_time, real capture_time);
+      int state;
+      episode_t episode;
+      int size;
+      state = LIVE;
+      size = (direction == DN) ? episodes_dn.size() : episodes_up.size();
+      for (int i = 0; i < size; i++) begin
+        episode = (direction == DN) ? episodes_dn[i] : episodes_up[i];
+        if (capture_time >= episode.assert_time && capture_time < episode.release_time)
+          return DEAD;
+        if (capture_time >= episode.release_time && pin_time < episode.live_time)
+          state = GREY;
+      end
+      return state;
+    endfunction
+
+    function int new_group(int kind, int direction);
+      ste_group group;
+      group = new();
+      group.kind = kind;
+      group.direction = direction;
+      group.walk_end = NEVER;
+      group.episode = 0;
+      groups.push_back(group);
+      return groups.size() - 1;
+    endfunction
+
+    function void count_malformed_time(int direction, real time_ns);
+      if (direction == DN)
+        malformed_times_dn.push_back(time_ns);
+      else
+        malformed_times_up.push_back(time_ns);
+    endfunction
+
+    function real malformed_time(int direction, int index);
+      if (direction == DN)
+        return (index < malformed_times_dn.size()) ? malformed_times_dn[index] : -1.0;
+      return (index < malformed_times_up.size()) ? malformed_times_up[index] : -1.0;
+    endfunction
+
+    function logic [31:0] malformed_before(int direction, real time_ns);
+      logic [31:0] count;
+      count = 0;
+      if (direction == DN) begin
+        foreach (malformed_times_dn[i])
+          if (malformed_times_dn[i] < time_ns)
+            count++;
+      end else begin
+        foreach (malformed_times_up[i])
+          if (malformed_times_up[i] < time_ns)
+            count++;
+      end
+      return count;
+    endfunction
+
+    function void record_complete(int direction, int id, real capture_time);
+      event_t entry;
+      sent[id].last_time = capture_time;
+      last_offer_time[direction] = capture_time;
+      if (sent[id].held) begin
+        if (open_group[direction] < 0)
+          fail("bench: held record without a group");
+        else begin
+          sent[id].group = open_group[direction];
+          groups[open_group[direction]].record_ids.push_back(id);
+        end
+        return;
+      end
+      entry = '{default: 0};
+      entry.kind = EVENT_RECORD;
+      entry.key = capture_time;
+      entry.direction = direction;
+      entry.record = sent[id].record;
+      entry.record_id = id;
+      events.push_back(entry);
+    endfunction
+
+    function void beat_taken(int direction, slot_t slot, real pin_time, real capture_time);
+      int state;
+      int first_state;
+      logic complete;
+      record_t assembled;
+      logic [31:0] malformed_before_beat;
+      int group;
+
+      if (!slot.valid || model == null)
+        return;
+      if (slot.last && slot.record_id >= 0) begin
+        last_beat_id[direction] = slot.record_id;
+        last_beat_time[direction] = capture_time;
+      end
+      if (slot.last && slot.record_id < 0)
+        last_lone_time[direction] = capture_time;
+      if (slot.first && slot.record_id >= 0)
+        last_first_time[direction] = capture_time;
+      state = beat_state(direction, pin_time, capture_time);
+      if (slot.record_id >= 0 && slot.first) begin
+        sent[slot.record_id].first_pin = pin_time;
+        sent[slot.record_id].first_time = capture_time;
+        sent[slot.record_id].first_state = state;
+        if (first_offer_time[direction] == NEVER)
+          first_offer_time[direction] = capture_time;
+      end
+      first_state = (slot.record_id >= 0) ? sent[slot.record_id].first_state : state;
+
+      if (state == LIVE && first_state == LIVE) begin
+        malformed_before_beat = model.malformed[direction];
+        complete = model.beat(direction, slot.last, slot.data, assembled);
+        if (model.malformed[direction] != malformed_before_beat)
+          count_malformed_time(direction, capture_time);
+        if (complete) begin
+          if (slot.record_id < 0)
+            fail("bench: a record completed from a lone beat");
+          else if (assembled != sent[slot.record_id].record)
+            fail("bench: assembled record differs from the record sent");
+          else
+            record_complete(direction, slot.record_id, capture_time);
+        end
+        return;
+      end
+
+      // a record opened after a reset release and before recovery may or may not be taken
+      if (first_state == GREY && state != DEAD && slot.last && slot.record_id >= 0) begin
+        group = open_group[direction];
+        if (group < 0)
+          fail("bench: grey record without a reset group");
+        else begin
+          sent[slot.record_id].last_time = capture_time;
+          sent[slot.record_id].group = group;
+          groups[group].record_ids.push_back(slot.record_id);
+        end
+      end
+    endfunction
+
+    function void bin_add(int profile, int bin, int direction, real time_ns, increment_t increment);
+      add_t entry;
+      int index;
+      index = profile * BINS + bin;
+      if (bin_outstanding[index] == 0) begin
+        model.add(profile, bin, increment);
+        return;
+      end
+      entry.time_ns = time_ns;
+      entry.direction = direction;
+      entry.increment = increment;
+      if (!pending_adds.exists(index))
+        pending_adds[index] = {};
+      pending_adds[index].push_back(entry);
+    endfunction
+
+    function void fold_pending(int index);
+      add_t list[$];
+      if (!pending_adds.exists(index))
+        return;
+      list = pending_adds[index];
+      foreach (list[i])
+        model.add(index / BINS, index % BINS, list[i].increment);
+      pending_adds.delete(index);
+    endfunction
+
+    function void take_into_model(int direction, record_t record, real capture_time, logic count_status);
+      outcome_t outcome;
+      outcome = model.take_record(record, direction, count_status);
+      records_committed++;
+      if (outcome.latency_valid)
+        latency_records++;
+
+      // cross-port order guard on tracker entries
+      if (order_guard && (outcome.request || outcome.completion)) begin
+        if (outcome.request) begin
+          if (capture_time - commit_completion_time[outcome.entry] < order_window_ns &&
+              commit_completion_time[outcome.entry] - capture_time < order_window_ns)
+            fail($sformatf("bench: request on entry %0d within the free merge window of a completion", outcome.entry));
+          commit_request_time[outcome.entry] = capture_time;
+        end else begin
+          if (capture_time - commit_request_time[outcome.entry] < order_window_ns &&
+              commit_request_time[outcome.entry] - capture_time < order_window_ns)
+            fail($sformatf("bench: completion on entry %0d within the free merge window of a request", outcome.entry));
+          commit_completion_time[outcome.entry] = capture_time;
+        end
+      end
+
+      for (int p = 0; p < PROFILES; p++)
+        if (outcome.counted[p])
+          bin_add(p, outcome.bin[p], direction, capture_time, model.increment_of(outcome));
+    endfunction
+
+    // The response holds some prefix of each port's pending records; count finds how many, and the
+    // whole word must then match exactly.
+    function void resolve_read(event_t entry);
+      int index;
+      add_t list[$];
+      add_t down[$];
+      add_t upward[$];
+      logic [127:0] base;
+      logic [127:0] candidate;
+      int need;
+      logic found;
+      int taken_down;
+      int taken_up;
+      string text;
+
+      index = entry.profile * BINS + entry.bin;
+      base = model.counter[entry.profile][entry.bin];
+      if (pending_adds.exists(index))
+        list = pending_adds[index];
+      foreach (list[i])
+        if (list[i].direction == DN)
+          down.push_back(list[i]);
+        else
+          upward.push_back(list[i]);
+
+      need = int'(word_count(entry.word)) - int'(word_count(base));
+      found = 1'b0;
+      taken_down = 0;
+      taken_up = 0;
+      for (int i = 0; i <= down.size() && !found; i++) begin
+        int j;
+        logic consistent;
+        j = need - i;
+        if (j < 0 || j > upward.size())
+          continue;
+        consistent = 1'b1;
+
+        // records before the issue by more than the lag were merged before the read
+        if (i < down.size() && down[i].time_ns < entry.issue_time - lag_ns)
+          consistent = 1'b0;
+        if (j < upward.size() && upward[j].time_ns < entry.issue_time - lag_ns)
+          consistent = 1'b0;
+
+        // nothing after the response, and order across ports only inside the free window
+        if (i > 0 && down[i - 1].time_ns >= entry.key)
+          consistent = 1'b0;
+        if (j > 0 && upward[j - 1].time_ns >= entry.key)
+          consistent = 1'b0;
+        if (i > 0 && j < upward.size() && upward[j].time_ns + order_window_ns <= down[i - 1].time_ns)
+          consistent = 1'b0;
+        if (j > 0 && i < down.size() && down[i].time_ns + order_window_ns <= upward[j - 1].time_ns)
+          consistent = 1'b0;
+        if (!consistent)
+          continue;
+
+        candidate = base;
+        for (int k = 0; k < i; k++)
+          candidate = word_add(candidate, down[k].increment);
+        for (int k = 0; k < j; k++)
+          candidate = word_add(candidate, upward[k].increment);
+        if (candidate == entry.word) begin
+          found = 1'b1;
+          taken_down = i;
+          taken_up = j;
+        end
+      end
+
+      reads_resolved++;
+      if (down.size() + upward.size() > 0)
+        reads_split++;
+
+      if (!found) begin
+        text = $sformatf("counter read profile %0d bin %0d clear %0d issued at %0.1f ns: seen %s, held %s with %0d pending",
+                         entry.profile, entry.bin, entry.clear, entry.issue_time, word_text(entry.word),
+                         word_text(base), down.size() + upward.size());
+        if (down.size() + upward.size() == 0)
+          text = $sformatf("counter read profile %0d bin %0d clear %0d issued at %0.1f ns: seen %s, expected %s",
+                           entry.profile, entry.bin, entry.clear, entry.issue_time, word_text(entry.word),
+                           word_text(base));
+        fail(text);
+        // continue from what the block holds
+        taken_down = 0;
+        taken_up = 0;
+        model.counter[entry.profile][entry.bin] = entry.word;
+      end else begin
+        model.counter[entry.profile][entry.bin] = entry.word;
+      end
+
+      if (entry.profile < PROFILES)
+        readback_count[entry.profile] = readback_count[entry.profile] + {40'd0, word_count(entry.word)};
+
+      // keep the records after the read pending for any later read
+      list.delete();
+      for (int k = taken_down; k < down.size(); k++)
+        list.push_back(down[k]);
+      for (int k = taken_up; k < upward.size(); k++)
+        list.push_back(upward[k]);
+      pending_adds[index] = list;
+
+      if (entry.clear)
+        model.counter[entry.profile][entry.bin] = CLEARED_WORD;
+      if (bin_outstanding[index] > 0)
+        bin_outstanding[index]--;
+      if (bin_outstanding[index] == 0)
+        fold_pending(index);
+    endfunction
+
+    function void resolve_status(event_t entry);
+      logic [63:0] value;
+      logic [31:0] high_records;
+      logic [31:0] low_malformed;
+      logic [31:0] high_malformed;
+      int direction;
+      int number;
+
+      value = entry.status_value;
+      number = entry.status_register;
+      raw_status[entry.tag] = value;
+      if (entry.check == CHECK_RAW)
+        return;
+
+      if (value[63:32] != 32'd0)
+        fail($sformatf("status register %0d: bits 63:32 are %08h", number, value[63:32]));
+      case (number)
+        STATUS_DN_RECORDS, STATUS_UP_RECORDS: begin
+          direction = number;
+          high_records = model.records[direction];
+          if (entry.reset_count != port_reset_count[direction]) begin
+          end else if (value[31:0] < entry.low_records || value[31:0] > high_records)
+            fail($sformatf("status register %0d: %0d records, expected %0d to %0d", number, value[31:0],
+                           entry.low_records, high_records));
+        end
+        STATUS_DN_OVERFLOW, STATUS_UP_OVERFLOW: begin
+          direction = number - STATUS_DN_OVERFLOW;
+          if (entry.reset_count == port_reset_count[direction] && value[31:0] != model.overflow[direction])
+            fail($sformatf("status register %0d: %0d overflows, expected %0d", number, value[31:0],
+                           model.overflow[direction]));
+        end
+        STATUS_DN_MALFORMED, STATUS_UP_MALFORMED: begin
+          direction = number - STATUS_DN_MALFORMED;
+          // counted in the port's clock one or two edges after the beat, then at most 4 core cycles to the register
+        low_malformed = malformed_before(direction, entry.issue_time - 2.0 * fclk_period[direction] -
+                                                    5.0 * core_period);
+          high_malformed = malformed_before(direction, entry.key);
+          if (entry.reset_count == port_reset_count[direction] &&
+              (value[31:0] < low_malformed || value[31:0] > high_malformed))
+            fail($sformatf("status register %0d read at %0.1f ns: %0d malformed, expected %0d to %0d (malformed beat %0d taken at %0.1f ns)",
+                           number, entry.issue_time, value[31:0], low_malformed, high_malformed, value[31:0] + 1,
+                           malformed_time(direction, int'(value[31:0]))));
+        end
+        STATUS_BAD_COMMANDS: begin
+          if (value[31:0] != entry.bad_snapshot)
+            fail($sformatf("status register 6: %0d bad commands, expected %0d", value[31:0], entry.bad_snapshot));
+        end
+        default: begin
+          if (value != model.read_status(number))
+            fail($sformatf("status register %0d: %016h, expected %016h", number, value, model.read_status(number)));
+        end
+      endcase
+    endfunction
+
+    function void process_event(event_t entry);
+      case (entry.kind)
+        EVENT_RECORD: begin
+          take_into_model(entry.direction, entry.record, entry.key, 1'b1);
+          sent.delete(entry.record_id);
+        end
+        EVENT_RULE: model.write_rule(entry.number, entry.enable, entry.value, entry.mask);
+        EVENT_PROFILE: model.write_profile(entry.profile, entry.profile_register);
+        EVENT_READ: begin
+          if (entry.check == CHECK_RAW) begin
+            raw_words[entry.tag] = entry.word;
+            if (bin_outstanding[entry.profile * BINS + entry.bin] > 0)
+              bin_outstanding[entry.profile * BINS + entry.bin]--;
+            if (bin_outstanding[entry.profile * BINS + entry.bin] == 0)
+              fold_pending(entry.profile * BINS + entry.bin);
+          end else
+            resolve_read(entry);
+        end
+        EVENT_STATUS: resolve_status(entry);
+        default: fail("bench: unknown event");
+      endcase
+    endfunction
+
+    function void commit(real horizon);
+      if (model == null)
+        return;
+      while (events.size() > 0 && events[0].key <= horizon)
+        process_event(events.pop_front());
+    endfunction
+
+    function void on_port_reset_assert(int direction, real assert_time);
+      episode_t episode;
+      event_t kept[$];
+      int group;
+
+      commit(assert_time - lag_ns);
+      episode.assert_time = assert_time;
+      episode.release_time = NEVER;
+      episode.live_time = NEVER;
+      episode.core = 1'b0;
+      add_episode(direction, episode);
+
+      // records not yet surely merged may be lost with the reset
+      group = new_group(GROUP_PREFIX, direction);
+      foreach (events[i]) begin
+        if (events[i].kind == EVENT_RECORD && events[i].direction == direction) begin
+          groups[group].record_ids.push_back(events[i].record_id);
+          sent[events[i].record_id].group = group;
+        end else
+          kept.push_back(events[i]);
+      end
+      events = kept;
+      model.port_reset(direction);
+      if (direction == DN)
+        malformed_times_dn.delete();
+      else
+        malformed_times_up.delete();
+      port_reset_count[direction]++;
+      open_group[direction] = new_group(GROUP_SUFFIX, direction);
+    endfunction
+
+    function void on_port_reset_release(int direction, real release_time);
+      release_episodes(direction, release_time, release_time + 64.0, 1'b0);
+    endfunction
+
+    function void on_core_reset_assert(real assert_time);
+      episode_t episode;
+      commit(assert_time - lag_ns);
+      episode.assert_time = assert_time;
+      episode.release_time = NEVER;
+      episode.live_time = NEVER;
+      episode.core = 1'b1;
+      add_episode(DN, episode);
+      add_episode(UP, episode);
+      events.delete();
+      groups.delete();
+      foreach (bin_outstanding[i])
+        bin_outstanding[i] = 0;
+      pending_adds.delete();
+      if (model != null)
+        model.core_reset();
+      malformed_times_dn.delete();
+      malformed_times_up.delete();
+      port_reset_count[DN]++;
+      port_reset_count[UP]++;
+      open_group[DN] = new_group(GROUP_CORE, DN);
+      open_group[UP] = new_group(GROUP_CORE, UP);
+      foreach (commit_request_time[i]) begin
+        commit_request_time[i] = -NEVER;
+        commit_completion_time[i] = -NEVER;
+      end
+    endfunction
+
+    function void on_core_reset_release(real release_time);
+      release_episodes(DN, release_time, release_time + 540.0 * core_period, 1'b1);
+      release_episodes(UP, release_time, release_time + 540.0 * core_period, 1'b1);
+    endfunction
+
+    function logic [31:0] timestamp_at(real time_ns);
+      longint ticks;
+      ticks = longint'(time_ns);
+      return timestamp_base + ticks[31:0];
+    endfunction
+
+    function int open_count(int direction);
+      return (direction == DN) ? open_requests_dn.size() : open_requests_up.size();
+    endfunction
+
+    function open_request_t open_at(int direction, int index);
+      return (direction == DN) ? open_requests_dn[index] : open_requests_up[index];
+    endfunction
+
+    function void open_drop(int direction, int index);
+      if (direction == DN)
+        open_requests_dn.delete(index);
+      else
+        open_requests_up.delete(index);
+    endfunction
+
+    function void open_set(int direction, int index, open_request_t value);
+      if (direction == DN)
+        open_requests_dn[index] = value;
+      else
+        open_requests_up[index] = value;
+    endfunction
+
+    function logic [9:0] random_length();
+      int pick;
+      pick = random.range(0, 99);
+      if (pick < 60)
+        return 10'(random.range(1, 16));
+      if (pick < 85)
+        return 10'(random.range(17, 256));
+      if (pick < 95)
+        return 10'(random.range(257, 1023));
+      return 10'd0;
+    endfunction
+
+    function logic [15:0] pool_requester();
+      return requester_pool[random.range(0, 7)];
+    endfunction
+
+    function logic [2:0] random_class();
+      return (random.chance(60)) ? 3'd0 : 3'(random.range(1, 7));
+    endfunction
+
+    // a request tag whose entry sees no completion near this time
+    function int free_request_tag(int direction, real last_time);
+      int tag;
+      int entry;
+      for (int tries = 0; tries < 12; tries++) begin
+        tag = random.range(0, tag_limit);
+        entry = direction * 256 + tag;
+        if (last_time - gen_completion_touch[entry] >= spacing_ns && gen_completion_touch[entry] - last_time < spacing_ns)
+          return tag;
+      end
+      return -1;
+    endfunction
+
+    function record_t posted_record(int direction, logic [15:0] requester, logic [9:0] length);
+      int pick;
+      logic [31:0] filler;
+      filler = random.next();
+      pick = random.range(0, 99);
+      if (pick < 75)
+        return make_memory(1'b1, random.chance(30), 1'b0, random_class(), length, requester, 8'(random.next()),
+                           random.next(), filler);
+      if (pick < 88)
+        return make_message(1'b0, 3'(random.range(0, 5)), random_class(), 10'd0, requester, 8'(random.next()),
+                            8'(random.next()), random.next());
+      return make_message(1'b1, 3'(random.range(0, 5)), random_class(), length, requester, 8'(random.next()),
+                          8'(random.next()), random.next());
+    endfunction
+
+    function logic request_record(int direction, real last_time, output record_t record);
+      int tag;
+      int pick;
+      logic [15:0] requester;
+      logic [31:0] filler;
+      tag = free_request_tag(direction, last_time);
+      if (tag < 0)
+        return 1'b0;
+      requester = pool_requester();
+      filler = random.next();
+      pick = random.range(0, 99);
+      if (pick < 60)
+        record = make_memory(1'b0, random.chance(30), random.chance(8), random_class(),
+                             random.chance(90) ? 10'(random.range(1, 64)) : 10'd0, requester, 8'(tag),
+                             random.next(), filler);
+      else if (pick < 72)
+        record = make_io(random.chance(50), requester, 8'(tag), random.next(), filler);
+      else if (pick < 88)
+        record = make_configuration(random.chance(50), random.chance(40), requester, 8'(tag), 16'(random.next()),
+                                    10'(random.next()), filler);
+      else
+        record = make_atomic(random.range(0, 2), random.chance(50), random_class(), 10'(random.range(1, 2)),
+                             requester, 8'(tag), random.next(), filler);
+      return 1'b1;
+    endfunction
+
+    // completion for an open request of the other direction, or one that matches nothing
+    function logic completion_record(int direction, real last_time, output record_t record);
+      int other;
+      int index;
+      int candidates[$];
+      open_request_t request;
+      int lower;
+      int dwords;
+      int length;
+      logic [15:0] requester;
+      logic [31:0] filler;
+      int tag;
+      int entry;
+
+      other = 1 - direction;
+      filler = random.next();
+      for (int i = 0; i < open_count(other); i++) begin
+        request = open_at(other, i);
+        if (request.time_ns <= last_time - spacing_ns &&
+            (last_time - gen_request_touch[request.entry] >= spacing_ns))
+          candidates.push_back(i);
+      end
+
+      if (candidates.size() == 0) begin
+        for (int tries = 0; tries < 8; tries++) begin
+          tag = random.range(0, tag_limit);
+          entry = other * 256 + tag;
+          if (last_time - gen_request_touch[entry] >= spacing_ns && gen_request_touch[entry] - last_time < spacing_ns) begin
+            record = make_completion(random.chance(50), 1'b0, 3'd0, 10'(random.range(1, 8)), 16'(random.next()),
+                                     12'(random.next()), pool_requester(), 8'(tag), 7'(random.next()), filler);
+            return 1'b1;
+          end
+        end
+        return 1'b0;
+      end
+
+      index = candidates[random.range(0, candidates.size() - 1)];
+      request = open_at(other, index);
+      requester = random.chance(92) ? request.requester : pool_requester();
+      case (request.kind)
+        OPEN_READ: begin
+          lower = random.chance(70) ? 0 : random.range(0, 3);
+          dwords = (request.remaining + lower + 3) / 4;
+          if (random.chance(5)) begin
+            // unsupported request, no data
+            record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'(request.remaining), requester,
+                                     request.tag, 7'(lower), filler);
+            request.remaining = 0;
+          end else begin
+            length = random.chance(60) ? dwords : random.range(1, dwords);
+            if (length > 1023)
+              length = 1023;
+            record = make_completion(1'b1, random.chance(5), 3'd0, 10'(length), 16'(random.next()),
+                                     12'(request.remaining), requester, request.tag, 7'(lower), filler);
+            if (request.remaining + lower <= 4 * length)
+              request.remaining = 0;
+            else
+              request.remaining = request.remaining - 4 * length;
+          end
+        end
+        OPEN_WRITE: begin
+          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, requester, request.tag,
+                                   7'd0, filler);
+          request.remaining = 0;
+        end
+        default: begin
+          record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), 16'(random.next()),
+                                   12'(4 * request.read_dwords), requester, request.tag, 7'd0, filler);
+          request.remaining = 0;
+        end
+      endcase
+      if (requester != request.requester)
+        request.remaining = request.remaining;
+      else if (request.remaining <= 0)
+        open_drop(other, index);
+      else
+        open_set(other, index, request);
+      return 1'b1;
+    endfunction
+
+    // note what a generated record does to the tracker, for later spacing decisions
+    function void note_generated(int direction, record_t record, real last_time);
+      open_request_t request;
+      int entry;
+      if (is_completion(record.dw0)) begin
+        entry = (1 - direction) * 256 + record.dw2[15:8];
+        gen_completion_touch[entry] = last_time;
+      end else if (is_nonposted(record.dw0)) begin
+        entry = direction * 256 + record.dw1[15:8];
+        gen_request_touch[entry] = last_time;
+        request.entry = entry;
+        request.requester = record.dw1[31:16];
+        request.tag = record.dw1[15:8];
+        request.time_ns = last_time;
+        request.read_dwords = 1;
+        if (record.dw0[28:24] == 5'b00000 || record.dw0[28:24] == 5'b00001) begin
+          request.kind = OPEN_READ;
+          request.remaining = (record.dw0[9:0] == 10'd0) ? 4096 : 4 * record.dw0[9:0];
+        end else if (record.dw0[28:24] == 5'b00010 || record.dw0[28:24] == 5'b00100 ||
+                     record.dw0[28:24] == 5'b00101) begin
+          request.kind = record.dw0[30] ? OPEN_WRITE : OPEN_ATOMIC;
+          request.remaining = 4;
+        end else begin
+          request.kind = OPEN_ATOMIC;
+          request.read_dwords = (record.dw0[9:0] == 10'd2) ? 2 : 1;
+          request.remaining = 4 * request.read_dwords;
+        end
+        if (direction == DN) begin
+          open_requests_dn.push_back(request);
+          if (open_requests_dn.size() > 64)
+            void'(open_requests_dn.pop_front());
+        end else begin
+          open_requests_up.push_back(request);
+          if (open_requests_up.size() > 64)
+            void'(open_requests_up.pop_front());
+        end
+      end
+    endfunction
+
+    function logic candidate_record(int direction, real last_time, output record_t record);
+      int pick;
+      logic [15:0] requester;
+      case (traffic_style[direction])
+        STYLE_MIXED, STYLE_HOT: begin
+          pick = random.range(0, 99);
+          if (pick < completion_percent) begin
+            if (completion_record(direction, last_time, record))
+              return 1'b1;
+          end else if (pick < completion_percent + 30) begin
+            if (request_record(direction, last_time, record))
+              return 1'b1;
+          end
+          record = posted_record(direction, pool_requester(), random_length());
+          if (traffic_style[direction] == STYLE_HOT)
+            record.dw0[22:20] = {2'b00, record.dw0[20]};
+          return 1'b1;
+        end
+        STYLE_POSTED: begin
+          record = posted_record(direction, pool_requester(), random_length());
+          return 1'b1;
+        end
+        STYLE_RESET: begin
+          requester = {random.next()[6:0], direction[0], reset_id[direction]};
+          record = posted_record(direction, requester, random_length());
+          return 1'b1;
+        end
+        STYLE_MISS: begin
+          for (int tries = 0; tries < 64; tries++) begin
+            record = posted_record(direction, pool_requester(), random_length());
+            if (!miss_configuration.classify(record, direction).hit)
+              return 1'b1;
+          end
+          return 1'b0;
+        end
+        STYLE_REQUESTS: begin
+          requester = pool_requester();
+          record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'(random.next()), random.next(),
+                               random.next());
+          dead_requester.push_back(requester);
+          dead_tag.push_back(record.dw1[15:8]);
+          dead_direction.push_back(direction);
+          return 1'b1;
+        end
+        STYLE_FLOOD: begin
+          int sequence_number;
+          sequence_number = flood_sequence[direction];
+          if (sequence_number >= 2560)
+            return 1'b0;
+          requester = {direction[0], 7'(random.next()), 8'(sequence_number % 256)};
+          record = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'(1 << (sequence_number / 256)), requester,
+                               8'(sequence_number % 256), random.next(), random.next());
+          flood_sequence[direction] = sequence_number + 1;
+          return 1'b1;
+        end
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    function logic generate_record(int direction, real last_time, output record_t record);
+      for (int tries = 0; tries < (neutral_active ? 64 : 1); tries++) begin
+        if (!candidate_record(direction, last_time, record))
+          return 1'b0;
+        record.timestamp = timestamp_at(last_time);
+        if (!neutral_active || neutral_before.same_outcome(record, direction, neutral_after)) begin
+          note_generated(direction, record, last_time);
+          return 1'b1;
+        end
+      end
+      neutral_skipped++;
+      return 1'b0;
+    endfunction
+
+    function void fill_slots(int direction, real edge_time);
+      real period;
+      record_t record;
+      int gap;
+      int mode;
+      period = fclk_period[direction];
+      mode = traffic_mode[direction];
+      if (mode == MODE_IDLE || records_left[direction] == 0)
+        return;
+      case (mode)
+        MODE_FULL, MODE_GAP: gap = 0;
+        MODE_LINE: begin
+          gap = line_phase[direction] ? 1 : 0;
+          line_phase[direction] = ~line_phase[direction];
+        end
+        default: begin
+          if (!random.chance(sparse_percent)) begin
+            queue_idle(direction, random.range(1, 4));
+            return;
+          end
+          gap = random.chance(20) ? random.range(1, 2) : 0;
+        end
+      endcase
+
+      // a line-rate gap goes between the beats or after the record
+      if (gap > 0 && mode == MODE_LINE && random.chance(50)) begin
+        if (!generate_record(direction, edge_time + 2.0 * period, record)) begin
+          queue_idle(direction, 1);
+          return;
+        end
+        void'(queue_record(direction, record));
+        queue_idle(direction, gap);
+      end else begin
+        if (!generate_record(direction, edge_time + (2.0 + gap) * period, record)) begin
+          queue_idle(direction, 1);
+          return;
+        end
+        void'(queue_record(direction, record, gap));
+      end
+      if (mode == MODE_GAP)
+        queue_idle(direction, fixed_gap);
+      records_generated[direction]++;
+      if (records_left[direction] > 0)
+        records_left[direction]--;
+    endfunction
+
+    function command_entry_t command_of(logic [63:0] header, int kind, int check, int tag);
+      command_entry_t command;
+      command.beats[0] = header;
+      command.beats[1] = 64'd0;
+      command.beats[2] = 64'd0;
+      command.count = 1;
+      command.kind = kind;
+      command.check = check;
+      command.tag = tag;
+      return command;
+    endfunction
+
+    function void send_rule(int number, logic enable, logic [63:0] value, logic [63:0] mask);
+      command_entry_t command;
+      command = command_of(rule_header(number, enable), COMMAND_RULE, CHECK_MODEL, 0);
+      command.beats[1] = value;
+      command.beats[2] = mask;
+      command.count = 3;
+      host_queue.push_back(command);
+    endfunction
+
+    function void send_profile(int profile, logic [24:0] value);
+      host_queue.push_back(command_of(profile_header(profile, value), COMMAND_PROFILE, CHECK_MODEL, 0));
+    endfunction
+
+    function int send_read(int profile, int bin, logic clear, int check = CHECK_MODEL);
+      host_queue.push_back(command_of(read_header(profile, bin, clear), COMMAND_READ, check, next_raw_tag));
+      next_raw_tag++;
+      return next_raw_tag - 1;
+    endfunction
+
+    function int send_status(int number, int check = CHECK_MODEL);
+      host_queue.push_back(command_of(status_header(number), COMMAND_STATUS, check, next_raw_tag));
+      next_raw_tag++;
+      return next_raw_tag - 1;
+    endfunction
+
+    function void send_bad(logic [63:0] header);
+      host_queue.push_back(command_of(header, COMMAND_BAD, CHECK_MODEL, 0));
+    endfunction
+
+    function void header_taken(command_entry_t command, real now);
+      command_t decoded;
+      expect_t entry;
+      decoded = decode_command(command.beats[0], rules);
+      host_commands++;
+      if (expect_take_at > 0.0) begin
+        if (now > expect_take_at + 0.01)
+          fail($sformatf("the command presented for the first cycle after recovery was taken %0.1f ns late",
+                         now - expect_take_at));
+        expect_take_at = 0.0;
+      end
+      if (decoded.bad != (command.kind == COMMAND_BAD))
+        fail($sformatf("bench: command %016h decodes against its kind", command.beats[0]));
+      if (decoded.bad) begin
+        model.count_bad_command();
+        return;
+      end
+      entry = '{default: 0};
+      entry.issue_time = now;
+      entry.check = command.check;
+      entry.tag = command.tag;
+      if (decoded.opcode == OP_COUNTER_READ) begin
+        entry.kind = COMMAND_READ;
+        entry.profile = decoded.profile;
+        entry.bin = decoded.bin;
+        entry.clear = decoded.clear;
+        bin_outstanding[decoded.profile * BINS + decoded.bin]++;
+        expected.push_back(entry);
+      end else if (decoded.opcode == OP_STATUS_READ) begin
+        entry.kind = COMMAND_STATUS;
+        entry.status_register = decoded.status_register;
+        if (decoded.status_register < 2) begin
+          entry.low_records = model.records[decoded.status_register];
+          entry.reset_count = port_reset_count[decoded.status_register];
+        end else if (decoded.status_register < 6)
+          entry.reset_count = port_reset_count[decoded.status_register % 2];
+        entry.bad_snapshot = model.bad_commands;
+        expected.push_back(entry);
+      end
+    endfunction
+
+    function void command_done(command_entry_t command, real now);
+      event_t entry;
+      command_t decoded;
+      decoded = decode_command(command.beats[0], rules);
+      if (decoded.bad)
+        return;
+      entry = '{default: 0};
+      entry.key = now;
+      if (decoded.opcode == OP_RULE_WRITE) begin
+        entry.kind = EVENT_RULE;
+        entry.number = decoded.rule;
+        entry.enable = decoded.enable;
+        entry.value = command.beats[1];
+        entry.mask = command.beats[2];
+        events.push_back(entry);
+      end else if (decoded.opcode == OP_PROFILE_WRITE) begin
+        entry.kind = EVENT_PROFILE;
+        entry.profile = decoded.profile;
+        entry.profile_register = decoded.profile_register;
+        events.push_back(entry);
+      end
+    endfunction
+
+    function void response_beat(logic [63:0] data, real now);
+      expect_t entry;
+      logic [63:0] header;
+      event_t done;
+      int beats;
+      if (expected.size() == 0) begin
+        fail($sformatf("unexpected response beat %016h", data));
+        return;
+      end
+      entry = expected[0];
+      beats = (entry.kind == COMMAND_READ) ? 3 : 2;
+      if (response_index == 0) begin
+        if (entry.kind == COMMAND_READ)
+          header = read_header(entry.profile, entry.bin, entry.clear) ^ {OP_COUNTER_READ ^ OP_COUNTER_DATA, 56'd0};
+        else
+          header = status_header(entry.status_register) ^ {OP_STATUS_READ ^ OP_STATUS_DATA, 56'd0};
+        if (data != header)
+          fail($sformatf("response header %016h, expected %016h", data, header));
+      end
+      response_beats[response_index] = data;
+      response_index++;
+      if (response_index < beats)
+        return;
+
+      response_index = 0;
+      response_valid_seen = 1'b0;
+      host_responses++;
+      void'(expected.pop_front());
+      done = '{default: 0};
+      done.key = response_valid_time;
+      done.issue_time = entry.issue_time;
+      done.check = entry.check;
+      done.tag = entry.tag;
+      if (entry.kind == COMMAND_READ) begin
+        done.kind = EVENT_READ;
+        done.profile = entry.profile;
+        done.bin = entry.bin;
+        done.clear = entry.clear;
+        done.word = {response_beats[1], response_beats[2]};
+      end else begin
+        done.kind = EVENT_STATUS;
+        done.status_register = entry.status_register;
+        done.status_value = response_beats[1];
+        done.low_records = entry.low_records;
+        done.reset_count = entry.reset_count;
+        done.bad_snapshot = entry.bad_snapshot;
+      end
+      events.push_back(done);
+    endfunction
+
+    function void host_edge(real now, logic reset_between);
+      host_taken = 1'b0;
+
+      // nothing leaves or enters during core reset and the walk
+      if (host_quiet_check) begin
+        if (sample_out_valid)
+          fail("host_out_valid high during core reset or the clearing walk");
+        if (sample_in_ready) begin
+          if (!walk_pending || core_release_time == NEVER)
+            fail("host_in_ready high during core reset");
+          else begin
+            walk_end_time = now;
+            walk_cycles = int'((now - core_release_time) / core_period);
+            walk_pending = 1'b0;
+            host_quiet_check = 1'b0;
+            if (walk_cycles < 512 || walk_cycles > 541)
+              fail($sformatf("host_in_ready rose %0d core cycles after core reset release, expected 512 to 540",
+                             walk_cycles));
+          end
+        end
+      end
+
+      // a core reset since the sample leaves no handshake at this edge
+      if (reset_between || !core_rst_n) begin
+        out_held = 1'b0;
+        return;
+      end
+
+      if (host_in_valid && sample_in_ready) begin
+        if (host_queue.size() == 0)
+          fail("bench: host beat taken with no command queued");
+        else begin
+          if (host_beat == 0)
+            header_taken(host_queue[0], now);
+          host_beat++;
+          if (host_beat >= host_queue[0].count) begin
+            command_done(host_queue[0], now);
+            void'(host_queue.pop_front());
+            host_beat = 0;
+          end
+          host_taken = 1'b1;
+        end
+      end
+
+      if (sample_out_valid && !response_valid_seen) begin
+        response_valid_seen = 1'b1;
+        response_valid_time = now;
+      end
+      if (out_held && (!sample_out_valid || sample_out_data != out_held_data))
+        fail($sformatf("response beat changed while host_out_ready was low: %016h to %016h valid %0d",
+                       out_held_data, sample_out_data, sample_out_valid));
+      if (sample_out_valid && host_out_ready) begin
+        response_beat(sample_out_data, now);
+      end
+      out_held = sample_out_valid && !host_out_ready;
+      out_held_data = sample_out_data;
+    endfunction
+
+    // the host restarts its packet state with a core reset
+    function void host_core_reset();
+      if (host_beat > 0) begin
+        void'(host_queue.pop_front());
+        host_beat = 0;
+      end
+      expected.delete();
+      response_index = 0;
+      response_valid_seen = 1'b0;
+      out_held = 1'b0;
+    endfunction
+
+    function void random_rule(output logic [63:0] value, output logic [63:0] mask);
+      logic [6:0] kinds [14];
+      int pick;
+      kinds = '{7'b00_00000, 7'b01_00000, 7'b10_00000, 7'b11_00000, 7'b00_00010, 7'b10_00010, 7'b00_00100,
+                7'b10_00101, 7'b00_01010, 7'b10_01010, 7'b01_10000, 7'b11_10011, 7'b10_01100, 7'b11_01110};
+      pick = random.range(0, 99);
+      value = '0;
+      mask = '0;
+      if (pick < 16) begin
+        mask[63:57] = 7'h7F;
+        value[63:57] = kinds[random.range(0, 13)];
+      end else if (pick < 26) begin
+        mask[61:58] = 4'hF;
+        value[63:57] = kinds[random.range(0, 13)];
+      end else if (pick < 40) begin
+        mask[43:28] = 16'hFFFF;
+        value[43:28] = pool_requester();
+      end else if (pick < 50) begin
+        mask[30:28] = 3'h7;
+        value[30:28] = 3'(random.next());
+      end else if (pick < 57) begin
+        mask[56:54] = 3'h7;
+        value[56:54] = random_class();
+      end else if (pick < 64) begin
+        mask[11:8] = 4'hF;
+        value[11:8] = 4'(random.next());
+      end else if (pick < 71) begin
+        mask[53:48] = 6'h3F;
+      end else if (pick < 77) begin
+        mask[27:12] = random.chance(50) ? 16'hFFFF : 16'h0000;
+        mask[3:0] = 4'(random.next());
+        value = random.next64() & mask;
+      end else if (pick < 86) begin
+        mask[63:57] = 7'h7F;
+        mask[56:54] = 3'h7;
+        value[63:57] = kinds[random.range(0, 13)];
+        value[56:54] = random_class();
+      end else if (pick < 96) begin
+        mask = random.next64() & random.next64() & random.next64() & random.next64();
+        value = random.next64() & mask;
+      end
+    endfunction
+
+    function logic [24:0] random_profile();
+      return profile_value(random.chance(90), random.chance(50), random.range(0, 7), random.range(0, 7),
+                           random.range(0, 511));
+    endfunction
+
+    function ste_model random_configuration(int catch_all);
+      ste_model target;
+      logic [63:0] value;
+      logic [63:0] mask;
+      target = new(rules);
+      for (int r = 0; r < rules; r++) begin
+        random_rule(value, mask);
+        target.write_rule(r, random.chance(75), value, mask);
+      end
+      if (catch_all)
+        target.write_rule(rules - 1, 1'b1, random.next64(), 64'd0);
+      for (int p = 0; p < PROFILES; p++)
+        target.write_profile(p, random_profile());
+      return target;
+    endfunction
+
+    // a record whose first beat reaches the pins right at the given time
+    // records not yet started are dropped so that this one goes first
+    function int record_at(int direction, real live, record_t record);
+      int keep;
+      int id;
+      keep = slot_count(direction);
+      for (int i = 0; i < slot_count(direction); i++)
+        if (((direction == DN) ? slots_dn[i].first : slots_up[i].first) &&
+            ((direction == DN) ? slots_dn[i].valid : slots_up[i].valid)) begin
+          keep = i;
+          break;
+        end
+      while (slot_count(direction) > keep) begin
+        if (direction == DN)
+          void'(slots_dn.pop_back());
+        else
+          void'(slots_up.pop_back());
+      end
+      keep = slot_count(direction);
+      id = queue_record(direction, record);
+      if (direction == DN)
+        slots_dn[keep].not_before = live - 1.4;
+      else
+        slots_up[keep].not_before = live - 1.4;
+      return id;
+    endfunction
+
+    function void resync_malformed(int direction, logic [31:0] value);
+      model.malformed[direction] = value;
+      if (direction == DN) begin
+        malformed_times_dn.delete();
+        for (int i = 0; i < int'(value); i++)
+          malformed_times_dn.push_back(0.0);
+      end else begin
+        malformed_times_up.delete();
+        for (int i = 0; i < int'(value); i++)
+          malformed_times_up.push_back(0.0);
+      end
+    endfunction
+
+    function record_t timed(record_t record, logic [31:0] timestamp);
+      record_t result;
+      result = record;
+      result.timestamp = timestamp;
+      return result;
+    endfunction
+
+    function record_t reset_record(int direction);
+      return posted_record(direction, {7'(random.next()), direction[0], reset_id[direction]}, random_length());
+    endfunction
+
+    function logic [7:0] fresh_reset_id(int direction);
+      reset_id[direction] = reset_id[direction] + 8'd1;
+      if (reset_id[direction] == 8'd0)
+        reset_id[direction] = 8'd1;
+      return reset_id[direction];
+    endfunction
+
+    function void set_live_time(int direction, real live_time);
+      if (direction == DN)
+        episodes_dn[episodes_dn.size() - 1].live_time = live_time;
+      else
+        episodes_up[episodes_up.size() - 1].live_time = live_time;
+    endfunction
+
+    function ste_model miss_free_configuration(int count_miss);
+      ste_model target;
+      target = random_configuration(0);
+      for (int p = 0; p < PROFILES; p++) begin
+        target.profile_register[p][1] = count_miss[0];
+        target.profile_register[p][0] = 1'b1;
+      end
+      return target;
+    endfunction
+
+    function record_t miss_record(int direction, real live);
+      record_t record;
+      int saved;
+      saved = traffic_style[direction];
+      traffic_style[direction] = STYLE_MISS;
+      if (!candidate_record(direction, live, record))
+        record = posted_record(direction, pool_requester(), 10'd1);
+      traffic_style[direction] = saved;
+      return timed(record, timestamp_at(live));
+    endfunction
+
+    function record_t read_request(logic [15:0] requester, int tag, int length);
+      return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), random.next() & 32'hFFFF_FFF0,
+                         random.next());
+    endfunction
+
+    function record_t data_completion(logic [15:0] requester, int tag, int length, int byte_count,
+                                                int lower);
+      return make_completion(1'b1, 1'b0, 3'd0, 10'(length), 16'hC0DE, 12'(byte_count), requester, 8'(tag), 7'(lower),
+                             random.next());
+    endfunction
+
+    function record_t plain_completion(logic [15:0] requester, int tag);
+      return make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'hC0DE, 12'd4, requester, 8'(tag), 7'd0, random.next());
+    endfunction
+
+    // a beat of a hand-made stream; a last beat closes the record opened by the latest first beat
+    function void stream_beat(int direction, logic last, logic [63:0] data);
+      record_t record;
+      int id;
+      if (!last) begin
+        record = '0;
+        id = new_record(direction, record);
+        push_slot(direction, beat_slot(1'b0, data, id, 1'b1));
+        stream_open = id;
+        stream_first = data;
+      end else if (stream_open >= 0) begin
+        id = stream_open;
+        record = {stream_first, data};
+        sent[id].record = record;
+        push_slot(direction, beat_slot(1'b1, data, id, 1'b0));
+        stream_open = -1;
+      end else
+        push_slot(direction, beat_slot(1'b1, data, -1, 1'b1));
+    endfunction
+
+  endclass
 
   // --------------------------------------------------------------------------
   // run
@@ -3221,6 +3272,7 @@ module ste_tb;
       name_hash = name_hash * 64'd31 + 64'(test_name[i]);
     seed = 64'(seed_value) ^ name_hash;
     random = new(seed);
+    bench = new();
 
     for (int i = 0; i < 8; i++)
       requester_pool[i] = 16'(random.next());
@@ -3264,7 +3316,7 @@ module ste_tb;
     fclk_phase[DN] = random.real_range(0.0, fclk_period[DN]);
     fclk_phase[UP] = random.real_range(0.0, fclk_period[UP]);
     deadline_ns = 2.0e6 * core_period;
-    note($sformatf("test %s, seed %0d, core_clk %0.4f ns, dn_fclk %0.4f ns, up_fclk %0.4f ns", test_name, seed_value,
+    bench.note($sformatf("test %s, seed %0d, core_clk %0.4f ns, dn_fclk %0.4f ns, up_fclk %0.4f ns", test_name, seed_value,
                    core_period, fclk_period[DN], fclk_period[UP]));
     settings_ready = 1'b1;
 
@@ -3278,7 +3330,7 @@ module ste_tb;
       "tracker": test_tracker((records > 0) ? records : 2000);
       "overflow": test_overflow((records > 0) ? records : 2200);
       "malformed": test_malformed();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
