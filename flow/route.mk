@@ -95,10 +95,10 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def $(BUILD)/klayout.lyt
 	@ls -l $@
 
 # Layout picture
-doc/images/layout.png: $(BUILD)/7_final.def flow/picture.tcl
+doc/images/layout.png: $(BUILD)/7_final.def flow/layout_picture.tcl
 	@mkdir -p $(dir $@) $(LOGS)
 	@PICTURE_DEF=$(BUILD)/7_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	    openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/layout_picture.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 	@ls -l $@
