@@ -369,8 +369,9 @@ above the center region, and pins are kept clear of the supply via stacks at
 the die edge.
 
 Each port's forwarded-clock logic (capture registers, beat assembly and the
-FIFO write side with its storage, 1,300 registers) is fenced into its corner of
-the south band, 445 by 329 um at 60% density, downstream in the west and
+FIFO write side with its storage, 1,300 registers, and the FIFO's read
+multiplexer, whose inputs come from the storage) is fenced into its corner of
+the south band, 480 by 329 um at 60% density, downstream in the west and
 upstream in the east. The three clock muxes stand beside their clock pins.
 
 The rule store is split into two halves of ``RULES/2``, each with its own
