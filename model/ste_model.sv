@@ -29,7 +29,7 @@ package ste_model_pkg;
   localparam int STATUS_BAD_COMMANDS = 6;
   localparam int STATUS_IDENTITY = 7;
 
-  // one summary record, header dwords and timestamp
+  // summary record
   typedef struct packed {
     logic [31:0] dw0;
     logic [31:0] dw1;
@@ -37,14 +37,14 @@ package ste_model_pkg;
     logic [31:0] timestamp;
   } record_t;
 
-  // what one profile adds to one bin
+  // bin increment
   typedef struct packed {
     logic [12:0] bytes;
     logic latency_valid;
     logic [31:0] latency;
   } increment_t;
 
-  // everything the model derives from one record
+  // record outcome
   typedef struct packed {
     logic [63:0] vector;
     logic hit;
@@ -61,7 +61,7 @@ package ste_model_pkg;
     logic [2:0][8:0] bin;
   } outcome_t;
 
-  // command header decode
+  // decode a command header
   typedef struct packed {
     logic bad;
     logic [7:0] opcode;
@@ -75,7 +75,7 @@ package ste_model_pkg;
     logic [3:0] status_register;
   } command_t;
 
-  // counter word fields
+  // split a counter word
   function automatic logic [23:0] word_count(logic [127:0] word);
     return word[127:104];
   endfunction
@@ -135,7 +135,7 @@ package ste_model_pkg;
     return {count[23:0], bytes[39:0], sum[31:0], minimum, maximum};
   endfunction
 
-  // TLP kinds from DW0
+  // decode TLP kinds
   function automatic logic is_completion(logic [31:0] dw0);
     return dw0[28:25] == 4'b0101;
   endfunction
@@ -195,7 +195,7 @@ package ste_model_pkg;
     return vector;
   endfunction
 
-  // final completion of its request
+  // find the final completion
   function automatic logic final_completion(record_t record);
     logic [12:0] byte_count;
     logic [12:0] limit;
@@ -342,7 +342,7 @@ package ste_model_pkg;
       profile_register = other.profile_register;
     endfunction
 
-    // capture port beat; returns 1 with the record when one completes
+    // take one capture beat
     function logic beat(int direction, logic last, logic [63:0] data, output record_t record);
       record = '0;
       if (!last) begin
@@ -365,7 +365,7 @@ package ste_model_pkg;
       overflow[direction] = overflow[direction] + 32'd1;
     endfunction
 
-    // bin of each profile, without side effects
+    // classify without side effects
     function outcome_t classify(record_t record, int direction);
       outcome_t outcome;
       logic [63:0] vector;
@@ -417,7 +417,7 @@ package ste_model_pkg;
       return outcome;
     endfunction
 
-    // tracker and status for one record in merge order; counters are left to the caller
+    // take a record in merge order
     function outcome_t take_record(record_t record, int direction, logic count_status = 1'b1);
       outcome_t outcome;
       logic [8:0] entry;
@@ -503,7 +503,7 @@ package ste_model_pkg;
       bad_commands = bad_commands + 32'd1;
     endfunction
 
-    // same bins and increments under this model and another configuration
+    // compare bins under two settings
     function logic same_outcome(record_t record, int direction, ste_model other);
       outcome_t mine;
       outcome_t theirs;

@@ -307,7 +307,7 @@ module ste_tb;
   longint reads_split = 0;
   logic [63:0] readback_count [PROFILES];
 
-  // tracker ordering guard, by entry, in capture time
+  // tracker order guard
   real commit_request_time [ENTRIES];
   real commit_completion_time [ENTRIES];
   logic order_guard = 1'b1;
@@ -316,7 +316,7 @@ module ste_tb;
   // reset episodes and beat states
 
   // --------------------------------------------------------------------------
-  // capture monitor, called at each forwarded-clock edge for the beat on the pins
+  // capture monitor
 
   // --------------------------------------------------------------------------
   // bins and read resolution
@@ -325,7 +325,7 @@ module ste_tb;
     bench.commit($realtime - lag_ns);
 
   // --------------------------------------------------------------------------
-  // reset actions as the scoreboard sees them
+  // reset bookkeeping
 
   // --------------------------------------------------------------------------
   // record generators
@@ -363,7 +363,7 @@ module ste_tb;
   int completion_percent = 30;
 
   // --------------------------------------------------------------------------
-  // capture port drivers: data changes 1.4 to 3.6 ns after the forwarded clock edge
+  // drive the capture pins 1.4 to 3.6 ns after each edge
 
   for (genvar p = 0; p < 2; p++) begin : capture_driver
     initial begin
@@ -488,7 +488,7 @@ module ste_tb;
     cycles(3);
   endtask
 
-  // everything sent so far merged and committed to the model
+  // wait until the model holds everything sent
   task automatic settle();
     wait_host_idle();
     #(lag_ns + 4.0 * core_period);
@@ -555,7 +555,7 @@ module ste_tb;
 
   ste_model current_configuration;
 
-  // send the rules that differ from the reset state, then the profiles, and fence with a read
+  // write rules and profiles, then fence
   task automatic configure(ste_model target, logic all_rules = 1'b1);
     for (int r = 0; r < rules; r++)
       if (all_rules || target.rule_enable[r] || target.rule_value[r] != 0 || target.rule_mask[r] != 0)
@@ -567,7 +567,8 @@ module ste_tb;
     current_configuration = target.copy();
   endtask
 
-  // a setting changed among records: records near the change must not depend on it
+  // Records near a setting change are drawn so that they land in the same bins either way,
+  // because the block may merge them on either side of the change.
   task automatic change_setting(ste_model after, int rule_number, int profile_number);
     neutral_before = current_configuration;
     neutral_after = after;
@@ -617,7 +618,7 @@ module ste_tb;
     bench.on_core_reset_release($realtime);
   endtask
 
-  // judge the host outputs only once the reset has acted
+  // pulse core reset, judging outputs once it has acted
   task automatic core_reset_pulse(real length_ns);
     core_reset_assert();
     #(2.0 * core_period);
@@ -640,7 +641,7 @@ module ste_tb;
     bench.note($sformatf("clearing walk over after %0d core cycles", walk_cycles));
   endtask
 
-  // the first core edge at or after the end of core recovery takes this command
+  // present a command for the first cycle after recovery
   task automatic host_access_after_recovery(int status_number, int check, output int tag);
     real live;
     live = core_release_time + 540.0 * core_period;
@@ -650,7 +651,8 @@ module ste_tb;
     tag = bench.send_status(status_number, check);
   endtask
 
-  // held groups are resolved from the bins of profile 2, which counts every record by requester ID
+  // Records around a port reset are resolved from profile 2, which bins every record by requester
+  // ID. Records around a core reset are resolved from the port's record count.
   task automatic resolve_groups(output int kept_total);
     ste_group group;
     logic [127:0] seen;
@@ -733,7 +735,7 @@ module ste_tb;
     open_group[DN] = -1;
     open_group[UP] = -1;
 
-    // a record cut by a release may count as malformed
+    // A record cut by a reset release may be counted as malformed.
     for (int p = 0; p < 2; p++) begin
       status_raw(STATUS_DN_MALFORMED + p, status_value);
       if (status_value[31:0] < model.malformed[p] || status_value[31:0] > model.malformed[p] + straddle_allowance[p])
@@ -744,14 +746,14 @@ module ste_tb;
     end
   endtask
 
-  // status registers must all equal the model now
+  // compare every status register
   task automatic check_status();
     for (int n = 0; n < 16; n++)
       void'(bench.send_status(n));
     settle();
   endtask
 
-  // read every bin of every profile and compare with the model
+  // read back every bin
   task automatic readback(int stall);
     bench.note("final readback of all counters");
     readback_count[0] = 0;
@@ -768,7 +770,7 @@ module ste_tb;
                    records_committed, latency_records, reads_resolved, reads_split));
   endtask
 
-  // power-up from an unknown state, then the identity register gives RULES
+  // power up and read RULES
   task automatic power_up(logic early_reads);
     logic [63:0] identity;
     int tag;
@@ -786,7 +788,7 @@ module ste_tb;
     #(random.real_range(1.0, 9.0));
     core_reset_release();
 
-    // a read with clear waits through the walk and must see the cleared word
+    // queue reads with clear through the walk
     if (early_reads) begin
       void'(bench.send_read(0, 300, 1'b1));
       void'(bench.send_read(1, 0, 1'b1));
@@ -831,7 +833,7 @@ module ste_tb;
     end
   endtask
 
-  // counter and status reads among records, as a host polling the block would make them
+  // poll counters and status
   task automatic host_activity(int commands, int clear_percent, int hot, int gap_low, int gap_high);
     int profile;
     int bin;
@@ -852,7 +854,7 @@ module ste_tb;
     end
   endtask
 
-  // send one record and wait until its last beat is taken
+  // send one record and wait
   task automatic send_directed(int direction, record_t record, output real capture_time);
     int id;
     id = bench.queue_record(direction, record);
@@ -860,7 +862,7 @@ module ste_tb;
     capture_time = last_beat_time[direction];
   endtask
 
-  // the same, returning just after the forwarded-clock edge that took the last beat
+  // send one record, return at its last edge
   task automatic send_directed_exact(int direction, record_t record, output real capture_time);
     int id;
     id = bench.queue_record(direction, record);
@@ -872,7 +874,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // workload: both ports at full rate, nominal clocks
+  // workload run
 
   task automatic test_workload(int per_port);
     ste_model target;
@@ -911,7 +913,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // clock offsets: line rate of minimum-size TLPs on both ports
+  // clock offset runs
 
   task automatic test_offset(int per_port, logic sweep);
     int done_cycles;
@@ -927,7 +929,7 @@ module ste_tb;
       host_activity(1, 30, 0, 150, 450);
       done_cycles += 300;
 
-      // a slow sweep of the upstream clock between nominal and 0.5% slow
+      // sweep the upstream clock
       if (sweep) begin
         fclk_period[UP] = fclk_period[UP] + step;
         if (fclk_period[UP] >= 8.04) begin
@@ -951,10 +953,10 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // port resets
+  // port reset run
 
-  // Records before the reset may or may not have been merged, records after the release may or may not
-  // be taken; profile 2 counts every record by requester ID, which carries a fresh value around each reset.
+  // Records just before a reset may or may not have been merged, and records just after the release
+  // may or may not be taken. Each side gets a fresh requester ID, so that profile 2 counts it apart.
   task automatic port_episode(int direction, real length_ns, int phase, logic first_access);
     real start;
     real live;
@@ -984,7 +986,7 @@ module ste_tb;
     check_status();
   endtask
 
-  // a lone record, then the reset in a chosen core cycle of its transfer to the merge
+  // reset a port during a transfer
   task automatic transfer_episode(int direction, int cycle, logic lone_last);
     real taken;
     real live;
@@ -1030,7 +1032,7 @@ module ste_tb;
     start_traffic(MODE_LINE, STYLE_RESET, -1);
     cycles(200);
 
-    // release at each phase of a record, minimum length, mid-traffic
+    // release at each record phase
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("port %0d reset released at each phase of a record", p));
       start_traffic(MODE_LINE, STYLE_RESET, -1);
@@ -1042,7 +1044,7 @@ module ste_tb;
       end
     end
 
-    // asserted in each core cycle of a record's and a malformed count's way into the core
+    // assert in each transfer cycle
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("port %0d reset asserted in each cycle of a transfer", p));
       for (int cycle = 0; cycle < 10; cycle++) begin
@@ -1051,7 +1053,7 @@ module ste_tb;
       end
     end
 
-    // both port resets together, then overlapping, then a long one
+    // reset both ports together
     bench.note("both port resets together");
     start_traffic(MODE_LINE, STYLE_RESET, -1);
     void'(bench.fresh_reset_id(DN));
@@ -1100,7 +1102,7 @@ module ste_tb;
     start_traffic(MODE_LINE, STYLE_RESET, -1);
     port_episode(UP, 400.0, -1, 1'b1);
 
-    // a stopped forwarded clock: the reset still works, and the rest of the block runs on
+    // reset a port with its clock stopped
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("port %0d reset with its forwarded clock stopped", p));
       start_traffic(MODE_LINE, STYLE_RESET, -1);
@@ -1134,9 +1136,9 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // core reset
+  // core reset run
 
-  // mid-traffic core reset: requests during the reset and walk must leave no trace, reads wait through it
+  // reset the core in mid-traffic
   task automatic core_episode(real length_ns, logic port_resets, logic port_inside);
     ste_model next;
     real live;
@@ -1177,7 +1179,7 @@ module ste_tb;
       port_reset_release(DN);
     end
 
-    // the walk lasts at least 512 cycles, so requests before this point certainly arrive during it
+    // Requests stop 500 cycles after the release, so that all of them arrive during the walk.
     while ($realtime < core_release_time + 500.0 * core_period)
       cycles(1);
     traffic_style[DN] = STYLE_MISS;
@@ -1188,14 +1190,14 @@ module ste_tb;
     straddle_allowance[DN]++;
     straddle_allowance[UP]++;
 
-    // a command and a record on each port right when recovery ends
+    // access everything right after recovery
     live = core_release_time + 540.0 * core_period;
     void'(bench.record_at(DN, live, bench.miss_record(DN, live)));
     void'(bench.record_at(UP, live, bench.miss_record(UP, live)));
     host_access_after_recovery(STATUS_IDENTITY, CHECK_MODEL, tag);
     configure(next, 1'b0);
 
-    // completions for the requests that arrived during reset and walk find no entry
+    // probe the requests lost in the walk
     traffic_style[DN] = STYLE_POSTED;
     traffic_style[UP] = STYLE_POSTED;
     probes = 0;
@@ -1216,7 +1218,7 @@ module ste_tb;
     check_status();
   endtask
 
-  // a lone record, and the core reset in a chosen cycle of its way to the merge
+  // reset the core during a transfer
   task automatic core_transfer_episode(int cycle);
     ste_model next;
     real taken;
@@ -1243,7 +1245,7 @@ module ste_tb;
     check_status();
   endtask
 
-  // core reset in the middle of a command and of a response
+  // reset the core mid-command and mid-response
   task automatic core_host_episodes();
     ste_model next;
     int tag;
@@ -1304,7 +1306,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // host link and commands
+  // host run
 
   task automatic bad_commands_and_status();
     logic [63:0] bad [10];
@@ -1330,7 +1332,7 @@ module ste_tb;
     end
     void'(bench.send_status(STATUS_BAD_COMMANDS));
 
-    // every status register, in a shuffled order among counter reads
+    // read every status register, shuffled
     for (int i = 0; i < 16; i++)
       order[i] = i;
     for (int i = 15; i > 0; i--) begin
@@ -1397,7 +1399,7 @@ module ste_tb;
     bench.note($sformatf("host: %0d record slots left idle to keep records near a setting change neutral",
                    neutral_skipped));
 
-    // with the ports idle, the first record after a change must see it
+    // change settings with the ports idle
     bench.note("host: rule and profile writes between records on idle ports");
     for (int i = 0; i < 8; i++) begin
       after = current_configuration.copy();
@@ -1444,20 +1446,20 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // latency tracker
+  // tracker run
 
   localparam logic [15:0] REQUESTER_A = 16'h0100;
   localparam logic [15:0] REQUESTER_B = 16'h0A21;
   localparam logic [15:0] REQUESTER_C = 16'h3F07;
 
-  // one record, then room for the other port
+  // send one record, then leave room
   task automatic step(int direction, record_t record, logic [31:0] timestamp);
     real taken;
     send_directed(direction, bench.timed(record, timestamp), taken);
     #(spacing_ns);
   endtask
 
-  // hand-computed latency fields of a tag bin in profile 0, a check on the model itself
+  // check the model against worked-out values
   task automatic expect_bin(int tag, int count, logic [31:0] sum, logic [15:0] minimum, logic [15:0] maximum);
     logic [127:0] word;
     settle();
@@ -1468,7 +1470,8 @@ module ste_tb;
                      word_text(word), count, sum, minimum, maximum));
   endtask
 
-  // records whose order at the merge is free: every order the spacing allows is tried on a copy of the model
+  // Records whose merge order is free are tried in every order the spacing allows, each on a copy
+  // of the model.
   task automatic resolve_custom(int group);
     ste_group held;
     int count;
@@ -1518,7 +1521,7 @@ module ste_tb;
       if (!allowed)
         continue;
 
-      // the same port keeps its order, and records far apart keep theirs
+      // skip orders the spacing forbids
       for (int i = 0; i < count; i++)
         for (int j = i + 1; j < count; j++) begin
           id_a = held.record_ids[order[i]];
@@ -1570,7 +1573,7 @@ module ste_tb;
 
     base = random.next();
 
-    // back to back at the merge: the order is free, so either the first completion or the probe matches
+    // send request and completion back to back
     for (int offset = 0; offset < 3; offset++) begin
       bench.note($sformatf("tracker: request and completion arriving %0d cycles apart", offset));
       settle();
@@ -1589,7 +1592,7 @@ module ste_tb;
       resolve_custom(group);
     end
 
-    // pairs far enough apart to be merged in order
+    // send spaced pairs
     bench.note("tracker: request then completion, 32 to 64 ns apart, both directions");
     for (int i = 0; i < 6; i++) begin
       gap = (i % 3 == 0) ? 32.0 : (i % 3 == 1) ? 40.0 : 64.0;
@@ -1600,7 +1603,7 @@ module ste_tb;
       expect_bin(128 + i, 2, 32'(1000 * i + 77 - i), 16'(1000 * i + 77 - i), 16'(1000 * i + 77 - i));
     end
 
-    // split completions, each with its latency, the final one clearing the entry
+    // send split completions
     bench.note("tracker: split completions");
     step(DN, bench.read_request(REQUESTER_B, 140, 16), base);
     step(UP, bench.data_completion(REQUESTER_B, 140, 4, 64, 0), base + 32'd1000);
@@ -1624,7 +1627,7 @@ module ste_tb;
     step(UP, bench.data_completion(REQUESTER_C, 143, 8, 32, 0), base + 32'd9);
     expect_bin(143, 3, 32'd7, 16'd7, 16'd7);
 
-    // a request lost to a port reset: the completion for it must find the entry already cleared
+    // lose a request to a port reset
     bench.note("tracker: a request lost to a port reset, its tag reused");
     step(DN, bench.read_request(REQUESTER_A, 150, 1), base);
     step(UP, bench.data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd111);
@@ -1644,7 +1647,7 @@ module ste_tb;
     step(UP, bench.data_completion(REQUESTER_A, 150, 1, 4, 0), base + 32'd1333);
     expect_bin(150, 5, 32'd444, 16'd111, 16'd333);
 
-    // tag reuse replaces the entry
+    // reuse a tag
     bench.note("tracker: tag reuse and requester mismatch");
     step(DN, bench.read_request(REQUESTER_A, 151, 1), base);
     step(DN, bench.read_request(REQUESTER_B, 151, 1), base + 32'd50);
@@ -1657,7 +1660,7 @@ module ste_tb;
     step(DN, bench.data_completion(REQUESTER_C, 152, 1, 4, 0), base + 32'd30);
     expect_bin(152, 4, 32'd30, 16'd30, 16'd30);
 
-    // latency clamped for min and max, sum saturated at full scale
+    // clamp latency and saturate the sum
     bench.note("tracker: latency above 65535 and latency sum saturation");
     step(DN, bench.read_request(REQUESTER_B, 160, 1), base);
     step(UP, bench.data_completion(REQUESTER_B, 160, 1, 4, 0), base + 32'd100000);
@@ -1677,25 +1680,25 @@ module ste_tb;
     step(UP, bench.data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd3);
     expect_bin(170, 5, 32'hFFFF_FFFF, 16'd3, 16'hFFFF);
 
-    // minimum and maximum start again after a read with clear
+    // restart min and max with a clear
     void'(bench.send_read(0, 170, 1'b1));
     wait_host_idle();
     step(DN, bench.read_request(REQUESTER_C, 170, 1), base);
     step(UP, bench.data_completion(REQUESTER_C, 170, 1, 4, 0), base + 32'd1200);
     expect_bin(170, 2, 32'd1200, 16'd1200, 16'd1200);
 
-    // timestamps wrap
+    // wrap the timestamp
     step(DN, bench.read_request(REQUESTER_A, 171, 1), 32'hFFFF_FF00);
     step(UP, bench.data_completion(REQUESTER_A, 171, 1, 4, 0), 32'h0000_0100);
     expect_bin(171, 2, 32'h200, 16'h200, 16'h200);
 
-    // a completion from the request's own direction looks at the other table half
+    // complete from the request's own direction
     step(DN, bench.read_request(REQUESTER_A, 172, 1), base);
     step(DN, bench.data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd5);
     step(UP, bench.data_completion(REQUESTER_A, 172, 1, 4, 0), base + 32'd8);
     expect_bin(172, 3, 32'd8, 16'd8, 16'd8);
 
-    // every non-posted kind opens an entry, posted kinds do not
+    // open an entry with each request kind
     bench.note("tracker: request kinds");
     for (int kind = 0; kind < 14; kind++) begin
       requester = REQUESTER_B + 16'(kind);
@@ -1755,7 +1758,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // overflow: both ports at full rate while host commands take merge slots
+  // overflow run
 
   task automatic test_overflow(int per_port);
     ste_model target;
@@ -1779,8 +1782,8 @@ module ste_tb;
     target.write_profile(2, profile_value(1'b1, 1'b0, 6, 0, 0));
     configure(target, 1'b0);
 
-    // Each record's tag and length encode its place in its port's sequence, so that profile 1 tells
-    // which records were kept.
+    // Each record's tag and length encode its place in its port's sequence, so that profile 1
+    // tells which records were kept.
     bench.note($sformatf("overflow: %0d records per port at full rate, host commands taking merge slots", per_port));
     flood[DN] = bench.new_group(GROUP_FLOOD, DN);
     flood[UP] = bench.new_group(GROUP_FLOOD, UP);
@@ -1797,7 +1800,7 @@ module ste_tb;
       cycles(random.range(4, 16));
       burst++;
 
-      // the upstream port in bursts for the second half
+      // send upstream in bursts
       if (records_left[UP] >= 0 && records_left[UP] < per_port / 2)
         traffic_mode[UP] = (burst % 20 < 15) ? MODE_FULL : MODE_IDLE;
       if (records_left[UP] == 0)
@@ -1806,7 +1809,7 @@ module ste_tb;
     hold_all_records = 1'b0;
     quiesce();
 
-    // which records each tag bin holds, from its count and its bytes
+    // decode the kept records
     for (int b = 0; b < BINS; b++)
       tags.push_back(bench.send_read(1, b, 1'b0, CHECK_RAW));
     for (int p = 0; p < 2; p++)
@@ -1824,7 +1827,7 @@ module ste_tb;
           kept[direction][m * 256 + b % 256] = 1'b1;
     end
 
-    // the kept records enter the model, the others count as overflow
+    // apply kept records, count the rest
     for (int p = 0; p < 2; p++) begin
       kept_count[p] = 0;
       foreach (groups[flood[p]].record_ids[i]) begin
@@ -1852,7 +1855,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // malformed beat sequences
+  // malformed run
 
   int stream_open = -1;
   logic [63:0] stream_first = 64'd0;
@@ -1928,6 +1931,18 @@ module ste_tb;
       quiesce();
       check_status();
     end
+    // a last beat as the very first beat after a port reset is malformed too
+    for (int p = 0; p < 2; p++) begin
+      bench.note($sformatf("malformed: port %0d, a last beat first after a port reset", p));
+      port_reset_assert(p);
+      #(48.0);
+      port_reset_release(p);
+      #(64.0 + 2.0 * fclk_period[p]);
+      bench.stream_beat(p, 1'b1, random.next64());
+      bench.queue_idle(p, 4);
+      quiesce();
+      check_status();
+    end
     start_traffic(MODE_LINE, STYLE_POSTED, 300);
     wait_traffic_done(3000);
     quiesce();
@@ -1935,7 +1950,8 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // bench functions, kept in a class so that the simulator compiles each once
+  // The functions sit in a class so that Verilator compiles each of them once instead of
+  // inlining it at every call.
 
   class ste_bench;
 
@@ -2007,7 +2023,7 @@ module ste_tb;
       return next_record_id - 1;
     endfunction
 
-    // queue a whole record, beats back to back unless a gap is asked for
+    // queue both beats of a record
     function int queue_record(int direction, record_t record, int gap = 0);
       int id;
       id = new_record(direction, record);
@@ -2051,7 +2067,8 @@ module ste_tb;
       end
     endfunction
 
-    // a beat is dead when taken during a reset, grey when taken after it but on the pins before recovery ended
+    // A beat is dead when taken during a reset, and grey when taken after it but on the pins
+    // before recovery ended.
     function int beat_state(int direction, real pin_time, real capture_time);
       int state;
       episode_t episode;
@@ -2173,7 +2190,7 @@ module ste_tb;
         return;
       end
 
-      // a record opened after a reset release and before recovery may or may not be taken
+      // hold records opened during recovery
       if (first_state == GREY && state != DEAD && slot.last && slot.record_id >= 0) begin
         group = open_group[direction];
         if (group < 0)
@@ -2219,7 +2236,7 @@ module ste_tb;
       if (outcome.latency_valid)
         latency_records++;
 
-      // cross-port order guard on tracker entries
+      // guard tracker order across ports
       if (order_guard && (outcome.request || outcome.completion)) begin
         if (outcome.request) begin
           if (capture_time - commit_completion_time[outcome.entry] < order_window_ns &&
@@ -2239,8 +2256,8 @@ module ste_tb;
           bin_add(p, outcome.bin[p], direction, capture_time, model.increment_of(outcome));
     endfunction
 
-    // The response holds some prefix of each port's pending records; count finds how many, and the
-    // whole word must then match exactly.
+    // The response holds a prefix of each port's pending records. The count tells how many, and
+    // the whole word must then match.
     function void resolve_read(event_t entry);
       int index;
       add_t list[$];
@@ -2276,13 +2293,13 @@ module ste_tb;
           continue;
         consistent = 1'b1;
 
-        // records before the issue by more than the lag were merged before the read
+        // keep records older than the lag before
         if (i < down.size() && down[i].time_ns < entry.issue_time - lag_ns)
           consistent = 1'b0;
         if (j < upward.size() && upward[j].time_ns < entry.issue_time - lag_ns)
           consistent = 1'b0;
 
-        // nothing after the response, and order across ports only inside the free window
+        // respect the response and the free window
         if (i > 0 && down[i - 1].time_ns >= entry.key)
           consistent = 1'b0;
         if (j > 0 && upward[j - 1].time_ns >= entry.key)
@@ -2319,7 +2336,7 @@ module ste_tb;
                            entry.profile, entry.bin, entry.clear, entry.issue_time, word_text(entry.word),
                            word_text(base));
         fail(text);
-        // continue from what the block holds
+        // resynchronize to the block
         taken_down = 0;
         taken_up = 0;
         model.counter[entry.profile][entry.bin] = entry.word;
@@ -2330,7 +2347,7 @@ module ste_tb;
       if (entry.profile < PROFILES)
         readback_count[entry.profile] = readback_count[entry.profile] + {40'd0, word_count(entry.word)};
 
-      // keep the records after the read pending for any later read
+      // keep later records pending
       list.delete();
       for (int k = taken_down; k < down.size(); k++)
         list.push_back(down[k]);
@@ -2379,7 +2396,8 @@ module ste_tb;
         end
         STATUS_DN_MALFORMED, STATUS_UP_MALFORMED: begin
           direction = number - STATUS_DN_MALFORMED;
-          // counted in the port's clock one or two edges after the beat, then at most 4 core cycles to the register
+          // A malformed beat is counted one or two port clock edges after it is taken, and the count
+        // reaches the register at most 4 core cycles later.
         low_malformed = malformed_before(direction, entry.issue_time - 2.0 * fclk_period[direction] -
                                                     5.0 * core_period);
           high_malformed = malformed_before(direction, entry.key);
@@ -2442,7 +2460,7 @@ module ste_tb;
       episode.core = 1'b0;
       add_episode(direction, episode);
 
-      // records not yet surely merged may be lost with the reset
+      // hold records that may be lost
       group = new_group(GROUP_PREFIX, direction);
       foreach (events[i]) begin
         if (events[i].kind == EVENT_RECORD && events[i].direction == direction) begin
@@ -2546,7 +2564,7 @@ module ste_tb;
       return (random.chance(60)) ? 3'd0 : 3'(random.range(1, 7));
     endfunction
 
-    // a request tag whose entry sees no completion near this time
+    // pick a tag free of completions
     function int free_request_tag(int direction, real last_time);
       int tag;
       int entry;
@@ -2600,7 +2618,7 @@ module ste_tb;
       return 1'b1;
     endfunction
 
-    // completion for an open request of the other direction, or one that matches nothing
+    // complete an open request
     function logic completion_record(int direction, real last_time, output record_t record);
       int other;
       int index;
@@ -2644,7 +2662,7 @@ module ste_tb;
           lower = random.chance(70) ? 0 : random.range(0, 3);
           dwords = (request.remaining + lower + 3) / 4;
           if (random.chance(5)) begin
-            // unsupported request, no data
+            // send an unsupported request
             record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'(request.remaining), requester,
                                      request.tag, 7'(lower), filler);
             request.remaining = 0;
@@ -2680,7 +2698,7 @@ module ste_tb;
       return 1'b1;
     endfunction
 
-    // note what a generated record does to the tracker, for later spacing decisions
+    // note tracker use for spacing
     function void note_generated(int direction, record_t record, real last_time);
       open_request_t request;
       int entry;
@@ -2816,7 +2834,7 @@ module ste_tb;
         end
       endcase
 
-      // a line-rate gap goes between the beats or after the record
+      // place the line-rate gap
       if (gap > 0 && mode == MODE_LINE && random.chance(50)) begin
         if (!generate_record(direction, edge_time + 2.0 * period, record)) begin
           queue_idle(direction, 1);
@@ -2996,7 +3014,7 @@ module ste_tb;
     function void host_edge(real now, logic reset_between);
       host_taken = 1'b0;
 
-      // nothing leaves or enters during core reset and the walk
+      // check the host link is quiet
       if (host_quiet_check) begin
         if (sample_out_valid)
           fail("host_out_valid high during core reset or the clearing walk");
@@ -3015,7 +3033,7 @@ module ste_tb;
         end
       end
 
-      // a core reset since the sample leaves no handshake at this edge
+      // drop handshakes across a core reset
       if (reset_between || !core_rst_n) begin
         out_held = 1'b0;
         return;
@@ -3051,7 +3069,7 @@ module ste_tb;
       out_held_data = sample_out_data;
     endfunction
 
-    // the host restarts its packet state with a core reset
+    // restart the host packet state
     function void host_core_reset();
       if (host_beat > 0) begin
         void'(host_queue.pop_front());
@@ -3127,8 +3145,8 @@ module ste_tb;
       return target;
     endfunction
 
-    // a record whose first beat reaches the pins right at the given time
-    // records not yet started are dropped so that this one goes first
+    // Queue a record whose first beat reaches the pins at the given time. Records not yet started
+    // are dropped so that this one goes first.
     function int record_at(int direction, real live, record_t record);
       int keep;
       int id;
@@ -3228,7 +3246,7 @@ module ste_tb;
       return make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'hC0DE, 12'd4, requester, 8'(tag), 7'd0, random.next());
     endfunction
 
-    // a beat of a hand-made stream; a last beat closes the record opened by the latest first beat
+    // add a beat to a hand-made stream
     function void stream_beat(int direction, logic last, logic [63:0] data);
       record_t record;
       int id;
@@ -3289,7 +3307,7 @@ module ste_tb;
       readback_count[p] = 0;
     lag_ns = 64.0 * core_period;
 
-    // forwarded clocks: nominal, 300 ppm fast, or 0.5% slow
+    // set the forwarded clock periods
     fclk_period[DN] = 8.0;
     fclk_period[UP] = 8.0;
     case (test_name)

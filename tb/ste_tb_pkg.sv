@@ -3,7 +3,7 @@
 package ste_tb_pkg;
   import ste_model_pkg::*;
 
-  // xorshift generator, so that runs repeat exactly in every simulator
+  // A generator of its own makes runs repeat exactly in every simulator.
   class ste_random;
     logic [63:0] state;
 
@@ -27,7 +27,7 @@ package ste_tb_pkg;
       return {high, next()};
     endfunction
 
-    // uniform in low to high, both included
+    // draw from low to high
     function int range(int low, int high);
       logic [31:0] span;
       if (high <= low)
@@ -45,7 +45,7 @@ package ste_tb_pkg;
     endfunction
   endclass
 
-  // DW0 with Fmt, Type, traffic class and length; the reserved and attribute bits are filler
+  // build DW0 around filler bits
   function automatic logic [31:0] make_dw0(logic [2:0] fmt, logic [4:0] kind, logic [2:0] traffic_class,
                                            logic [9:0] length, logic [31:0] filler);
     logic [31:0] dw0;
@@ -57,7 +57,7 @@ package ste_tb_pkg;
     return dw0;
   endfunction
 
-  // memory read or write, 3 or 4 dwords
+  // build a memory request
   function automatic record_t make_memory(logic write, logic four_dword, logic locked, logic [2:0] traffic_class,
                                           logic [9:0] length, logic [15:0] requester, logic [7:0] tag,
                                           logic [31:0] address, logic [31:0] filler);
@@ -69,7 +69,7 @@ package ste_tb_pkg;
     return record;
   endfunction
 
-  // I/O request, always 3 dwords and one dword long
+  // build an I/O request
   function automatic record_t make_io(logic write, logic [15:0] requester, logic [7:0] tag, logic [31:0] address,
                                       logic [31:0] filler);
     record_t record;
@@ -80,7 +80,7 @@ package ste_tb_pkg;
     return record;
   endfunction
 
-  // configuration request of type 0 or 1
+  // build a configuration request
   function automatic record_t make_configuration(logic write, logic type1, logic [15:0] requester, logic [7:0] tag,
                                                  logic [15:0] completer, logic [9:0] register_number,
                                                  logic [31:0] filler);
@@ -92,7 +92,7 @@ package ste_tb_pkg;
     return record;
   endfunction
 
-  // atomic operation: 0 fetch and add, 1 swap, 2 compare and swap
+  // build an atomic request
   function automatic record_t make_atomic(int operation, logic four_dword, logic [2:0] traffic_class,
                                           logic [9:0] length, logic [15:0] requester, logic [7:0] tag,
                                           logic [31:0] address, logic [31:0] filler);
@@ -106,7 +106,7 @@ package ste_tb_pkg;
     return record;
   endfunction
 
-  // message, always 4 dwords, with or without data
+  // build a message
   function automatic record_t make_message(logic data, logic [2:0] routing, logic [2:0] traffic_class,
                                            logic [9:0] length, logic [15:0] requester, logic [7:0] tag,
                                            logic [7:0] code, logic [31:0] third);
@@ -118,7 +118,7 @@ package ste_tb_pkg;
     return record;
   endfunction
 
-  // completion with or without data
+  // build a completion
   function automatic record_t make_completion(logic data, logic locked, logic [2:0] traffic_class, logic [9:0] length,
                                               logic [15:0] completer, logic [11:0] byte_count,
                                               logic [15:0] requester, logic [7:0] tag, logic [6:0] lower_address,
@@ -136,7 +136,7 @@ package ste_tb_pkg;
     return $sformatf("%08h %08h %08h ts %08h", record.dw0, record.dw1, record.dw2, record.timestamp);
   endfunction
 
-  // command headers
+  // build command headers
   function automatic logic [63:0] rule_header(int number, logic enable);
     return {OP_RULE_WRITE, 9'd0, 7'(number), 7'd0, enable, 32'd0};
   endfunction
