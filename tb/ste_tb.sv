@@ -298,6 +298,7 @@ module ste_tb;
   event_t events[$];
   add_t pending_adds [int][$];
   int bin_outstanding [PROFILES * BINS];
+  logic touched_bins [int];
   logic [127:0] raw_words [int];
   logic [63:0] raw_status [int];
   int next_raw_tag = 1;
@@ -639,6 +640,12 @@ module ste_tb;
       end
     end
     bench.note($sformatf("clearing walk over after %0d core cycles", walk_cycles));
+
+    // The walk ends between 512 cycles after the release and the rise of host_in_ready, so only
+    // records taken before the earlier time are surely inside it.
+    foreach (groups[g])
+      if (groups[g].kind == GROUP_CORE)
+        groups[g].walk_end = core_release_time + 512.0 * core_period;
   endtask
 
   // present a command for the first cycle after recovery
@@ -715,7 +722,7 @@ module ste_tb;
         kept = int'(status_value[31:0]) - int'(model.records[group.direction]);
         eligible = 0;
         foreach (group.record_ids[i])
-          if (sent[group.record_ids[i]].first_pin >= walk_end_time)
+          if (sent[group.record_ids[i]].first_time >= group.walk_end)
             eligible++;
         if (kept < 0 || kept > eligible)
           bench.fail($sformatf("port %0d after core reset: %0d records counted, expected %0d to %0d (%0d arrived during the walk)",
@@ -753,6 +760,22 @@ module ste_tb;
     settle();
   endtask
 
+  // read back the bins touched since the last readback, and a few others
+  task automatic readback_touched();
+    int count;
+    count = 0;
+    foreach (touched_bins[index]) begin
+      void'(bench.send_read(index / BINS, index % BINS, 1'b0));
+      count++;
+    end
+    for (int i = 0; i < 16; i++)
+      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+    touched_bins.delete();
+    settle();
+    check_status();
+    bench.note($sformatf("read back %0d touched bins and 16 others", count));
+  endtask
+
   // read back every bin
   task automatic readback(int stall);
     bench.note("final readback of all counters");
@@ -760,6 +783,7 @@ module ste_tb;
     readback_count[1] = 0;
     readback_count[2] = 0;
     ready_mode = stall ? READY_RANDOM : READY_ALWAYS;
+    touched_bins.delete();
     for (int p = 0; p < PROFILES; p++)
       for (int b = 0; b < BINS; b++)
         void'(bench.send_read(p, b, 1'b0));
@@ -1185,8 +1209,6 @@ module ste_tb;
     traffic_style[DN] = STYLE_MISS;
     traffic_style[UP] = STYLE_MISS;
     wait_walk_end();
-    for (int g = 0; g < groups.size(); g++)
-      groups[g].walk_end = walk_end_time;
     straddle_allowance[DN]++;
     straddle_allowance[UP]++;
 
@@ -1215,7 +1237,7 @@ module ste_tb;
     cycles(600);
     quiesce();
     resolve_groups(kept);
-    check_status();
+    readback_touched();
   endtask
 
   // reset the core during a transfer
@@ -1242,7 +1264,7 @@ module ste_tb;
     quiesce();
     resolve_groups(kept);
     bench.note($sformatf("core reset %0d core cycles after a last beat: recovered", cycle));
-    check_status();
+    readback_touched();
   endtask
 
   // reset the core mid-command and mid-response
@@ -1282,6 +1304,7 @@ module ste_tb;
     start_traffic(MODE_LINE, STYLE_POSTED, 100);
     wait_traffic_done(2000);
     quiesce();
+    readback_touched();
   endtask
 
   task automatic test_reset_core();
@@ -1479,7 +1502,7 @@ module ste_tb;
     logic allowed;
     ste_model trial;
     ste_model chosen;
-    int touched [$];
+    int read_bins [$];
     outcome_t outcome;
     logic [127:0] seen [$];
     int match_count;
@@ -1493,12 +1516,12 @@ module ste_tb;
       outcome = model.classify(sent[held.record_ids[i]].record, sent[held.record_ids[i]].direction);
       for (int p = 0; p < PROFILES; p++)
         if (outcome.counted[p])
-          touched.push_back(p * BINS + outcome.bin[p]);
+          read_bins.push_back(p * BINS + outcome.bin[p]);
     end
-    touched = touched.unique();
-    foreach (touched[i]) begin
+    read_bins = read_bins.unique();
+    foreach (read_bins[i]) begin
       logic [127:0] word;
-      read_raw(touched[i] / BINS, touched[i] % BINS, word);
+      read_raw(read_bins[i] / BINS, read_bins[i] % BINS, word);
       seen.push_back(word);
     end
 
@@ -1538,8 +1561,8 @@ module ste_tb;
       for (int i = 0; i < count; i++)
         void'(trial.apply_record(sent[held.record_ids[order[i]]].record, sent[held.record_ids[order[i]]].direction));
       allowed = 1'b1;
-      foreach (touched[i])
-        if (trial.counter[touched[i] / BINS][touched[i] % BINS] != seen[i])
+      foreach (read_bins[i])
+        if (trial.counter[read_bins[i] / BINS][read_bins[i] % BINS] != seen[i])
           allowed = 1'b0;
       if (allowed) begin
         if (match_count == 0) begin
@@ -1551,9 +1574,9 @@ module ste_tb;
     end
     if (match_count == 0) begin
       bench.fail($sformatf("%0d records of free order match no allowed merge order", count));
-      foreach (touched[i])
-        bench.note($sformatf("  profile %0d bin %0d holds %s, model before them %s", touched[i] / BINS, touched[i] % BINS,
-                       word_text(seen[i]), word_text(model.counter[touched[i] / BINS][touched[i] % BINS])));
+      foreach (read_bins[i])
+        bench.note($sformatf("  profile %0d bin %0d holds %s, model before them %s", read_bins[i] / BINS, read_bins[i] % BINS,
+                       word_text(seen[i]), word_text(model.counter[read_bins[i] / BINS][read_bins[i] % BINS])));
     end else
       model = chosen;
     groups.delete(group);
@@ -1745,7 +1768,7 @@ module ste_tb;
 
     tracker_directed();
 
-    bench.note("tracker: random requests and completions at line rate, reads with clear of tag touched");
+    bench.note("tracker: random requests and completions at line rate, reads with clear of tag bins");
     tag_limit = 127;
     completion_percent = 40;
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
@@ -2207,6 +2230,7 @@ module ste_tb;
       add_t entry;
       int index;
       index = profile * BINS + bin;
+      touched_bins[index] = 1'b1;
       if (bin_outstanding[index] == 0) begin
         model.add(profile, bin, increment);
         return;
