@@ -19,8 +19,7 @@ module ste_tb;
   localparam int MODE_IDLE = 0;
   localparam int MODE_FULL = 1;
   localparam int MODE_LINE = 2;
-  localparam int MODE_SPARSE = 3;
-  localparam int MODE_GAP = 4;
+  localparam int MODE_GAP = 3;
 
   // record styles
   localparam int STYLE_MIXED = 0;
@@ -44,7 +43,6 @@ module ste_tb;
   localparam int COMMAND_READ = 2;
   localparam int COMMAND_STATUS = 3;
   localparam int COMMAND_BAD = 4;
-  localparam int COMMAND_RAW = 5;
 
   localparam int CHECK_MODEL = 0;
   localparam int CHECK_RAW = 1;
@@ -183,7 +181,6 @@ module ste_tb;
     int first_state;
     logic held;
     int group;
-    int serial;
   } sent_t;
 
   typedef struct {
@@ -260,7 +257,6 @@ module ste_tb;
     int direction;
     int record_ids[$];
     real walk_end;
-    int episode;
   endclass
 
   typedef class ste_bench;
@@ -279,7 +275,6 @@ module ste_tb;
   real first_offer_time [2] = '{NEVER, NEVER};
   real last_offer_time [2] = '{0.0, 0.0};
   logic line_phase [2] = '{1'b0, 1'b0};
-  int sparse_percent = 50;
   int fixed_gap = 0;
   int tag_limit = 255;
   episode_t episodes_dn[$];
@@ -311,7 +306,6 @@ module ste_tb;
   // tracker order guard
   real commit_request_time [ENTRIES];
   real commit_completion_time [ENTRIES];
-  logic order_guard = 1'b1;
 
   // --------------------------------------------------------------------------
   // reset episodes and beat states
@@ -417,7 +411,6 @@ module ste_tb;
   logic host_quiet_check = 1'b0;
   logic walk_pending = 1'b0;
   real core_release_time = NEVER;
-  real walk_end_time = 0.0;
   int walk_cycles = 0;
   int reset_epoch = 0;
   int sample_epoch = 0;
@@ -792,6 +785,7 @@ module ste_tb;
     check_status();
     bench.note($sformatf("readback done: %0d records committed, %0d carried a latency, %0d reads resolved, %0d with records pending",
                    records_committed, latency_records, reads_resolved, reads_split));
+    bench.note($sformatf("host link: %0d commands taken, %0d responses checked", host_commands, host_responses));
   endtask
 
   // power up and read RULES
@@ -1270,7 +1264,6 @@ module ste_tb;
   // reset the core mid-command and mid-response
   task automatic core_host_episodes();
     ste_model next;
-    int tag;
     logic [63:0] value;
     next = bench.miss_free_configuration(1);
 
@@ -1438,6 +1431,8 @@ module ste_tb;
         after.write_rule(number, 1'b1, value, mask);
         bench.send_rule(number, 1'b1, value, mask);
       end
+      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      wait_host_idle();
       current_configuration = after;
       start_traffic(MODE_LINE, STYLE_HOT, 40);
       wait_traffic_done(1000);
@@ -2040,7 +2035,6 @@ module ste_tb;
       entry.first_state = LIVE;
       entry.held = hold_all_records;
       entry.group = -1;
-      entry.serial = records_generated[direction];
       sent[next_record_id] = entry;
       next_record_id++;
       return next_record_id - 1;
@@ -2114,7 +2108,6 @@ module ste_tb;
       group.kind = kind;
       group.direction = direction;
       group.walk_end = NEVER;
-      group.episode = 0;
       groups.push_back(group);
       return groups.size() - 1;
     endfunction
@@ -2261,7 +2254,7 @@ module ste_tb;
         latency_records++;
 
       // guard tracker order across ports
-      if (order_guard && (outcome.request || outcome.completion)) begin
+      if (outcome.request || outcome.completion) begin
         if (outcome.request) begin
           if (capture_time - commit_completion_time[outcome.entry] < order_window_ns &&
               commit_completion_time[outcome.entry] - capture_time < order_window_ns)
@@ -2713,12 +2706,13 @@ module ste_tb;
           request.remaining = 0;
         end
       endcase
-      if (requester != request.requester)
-        request.remaining = request.remaining;
-      else if (request.remaining <= 0)
-        open_drop(other, index);
-      else
-        open_set(other, index, request);
+      // a completion with another requester ID leaves the request open
+      if (requester == request.requester) begin
+        if (request.remaining <= 0)
+          open_drop(other, index);
+        else
+          open_set(other, index, request);
+      end
       return 1'b1;
     endfunction
 
@@ -2843,20 +2837,11 @@ module ste_tb;
       mode = traffic_mode[direction];
       if (mode == MODE_IDLE || records_left[direction] == 0)
         return;
-      case (mode)
-        MODE_FULL, MODE_GAP: gap = 0;
-        MODE_LINE: begin
-          gap = line_phase[direction] ? 1 : 0;
-          line_phase[direction] = ~line_phase[direction];
-        end
-        default: begin
-          if (!random.chance(sparse_percent)) begin
-            queue_idle(direction, random.range(1, 4));
-            return;
-          end
-          gap = random.chance(20) ? random.range(1, 2) : 0;
-        end
-      endcase
+      gap = 0;
+      if (mode == MODE_LINE) begin
+        gap = line_phase[direction] ? 1 : 0;
+        line_phase[direction] = ~line_phase[direction];
+      end
 
       // place the line-rate gap
       if (gap > 0 && mode == MODE_LINE && random.chance(50)) begin
@@ -3046,7 +3031,6 @@ module ste_tb;
           if (!walk_pending || core_release_time == NEVER)
             fail("host_in_ready high during core reset");
           else begin
-            walk_end_time = now;
             walk_cycles = int'((now - core_release_time) / core_period);
             walk_pending = 1'b0;
             host_quiet_check = 1'b0;
@@ -3357,7 +3341,7 @@ module ste_tb;
     core_phase = random.real_range(0.0, core_period);
     fclk_phase[DN] = random.real_range(0.0, fclk_period[DN]);
     fclk_phase[UP] = random.real_range(0.0, fclk_period[UP]);
-    deadline_ns = 2.0e6 * core_period;
+    deadline_ns = 250000.0 * core_period;
     bench.note($sformatf("test %s, seed %0d, core_clk %0.4f ns, dn_fclk %0.4f ns, up_fclk %0.4f ns", test_name, seed_value,
                    core_period, fclk_period[DN], fclk_period[UP]));
     settings_ready = 1'b1;
