@@ -129,8 +129,16 @@ $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/7_final.odb
 	@cp $(BUILD)/7_final_$*.spef $@
 
 # Sign-off
+# The sign-off command judges the level, and the project's own checks and simulations cover the targets that
+# it does not measure. All three run, and the target fails if any of them fails.
 signoff: $(BUILD)/7_final.gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory sims || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: sign-off and the project's checks passed"; \
+	else echo "signoff: FAILED, see the lines above"; fi; \
+	exit $$status
 
 # Flow check
 # The flow runs at full size through the repair stage and the final database. Each line of the repair stage's
