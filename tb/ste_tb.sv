@@ -76,6 +76,8 @@ module ste_tb;
   longint core_cycles = 0;
   ste_model model;
   ste_random random;
+  typedef class ste_bench;
+  ste_bench bench;
 
   // pins
   logic core_clk = 1'b0;
@@ -258,9 +260,6 @@ module ste_tb;
     int record_ids[$];
     real walk_end;
   endclass
-
-  typedef class ste_bench;
-  ste_bench bench;
 
   sent_t sent [int];
   int next_record_id = 0;
