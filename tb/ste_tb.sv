@@ -1863,8 +1863,9 @@ module ste_tb;
       bench.note($sformatf("overflow: port %0d offered %0d, kept %0d, dropped %0d", p,
                      groups[flood[p]].record_ids.size(), kept_count[p], model.overflow[p]));
     end
-    if (model.overflow[DN] == 0 && model.overflow[UP] == 0)
-      bench.fail("overflow: the run dropped no record, so overflow was not tested");
+    for (int p = 0; p < 2; p++)
+      if (model.overflow[p] == 0)
+        bench.fail($sformatf("overflow: port %0d dropped no record, so its overflow count was not tested", p));
     groups.delete();
     open_group[DN] = -1;
     open_group[UP] = -1;
@@ -3332,7 +3333,7 @@ module ste_tb;
       end
       "overflow": begin
         fclk_period[DN] = 7.9976;
-        fclk_period[UP] = 7.9976;
+        fclk_period[UP] = 8.04;
       end
       "workload": ;
       default: fclk_period[UP] = 7.9976;
