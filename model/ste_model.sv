@@ -262,6 +262,7 @@ package ste_model_pkg;
 
     // capture ports
     logic first_flag[2];
+    logic fresh[2];
     logic [63:0] first_beat[2];
 
     // status registers
@@ -298,6 +299,7 @@ package ste_model_pkg;
 
     function void port_reset(int direction);
       first_flag[direction] = 1'b0;
+      fresh[direction] = 1'b1;
       first_beat[direction] = '0;
       records[direction] = '0;
       overflow[direction] = '0;
@@ -316,6 +318,7 @@ package ste_model_pkg;
       other.entry_timestamp = entry_timestamp;
       other.entry_requester = entry_requester;
       other.first_flag = first_flag;
+      other.fresh = fresh;
       other.first_beat = first_beat;
       other.records = records;
       other.overflow = overflow;
@@ -344,7 +347,10 @@ package ste_model_pkg;
 
     // take one capture beat
     function logic beat(int direction, logic last, logic [63:0] data, output record_t record);
+      logic after_reset;
       record = '0;
+      after_reset = fresh[direction];
+      fresh[direction] = 1'b0;
       if (!last) begin
         if (first_flag[direction])
           malformed[direction] = malformed[direction] + 32'd1;
@@ -352,8 +358,10 @@ package ste_model_pkg;
         first_flag[direction] = 1'b1;
         return 1'b0;
       end
+      // the tail of a record cut by a reset is dropped without a count
       if (!first_flag[direction]) begin
-        malformed[direction] = malformed[direction] + 32'd1;
+        if (!after_reset)
+          malformed[direction] = malformed[direction] + 32'd1;
         return 1'b0;
       end
       first_flag[direction] = 1'b0;

@@ -1949,7 +1949,7 @@ module ste_tb;
       quiesce();
       check_status();
     end
-    // a last beat as the very first beat after a port reset is malformed too
+    // drop a last beat that is the first beat after a port reset, without a count
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("malformed: port %0d, a last beat first after a port reset", p));
       port_reset_assert(p);
