@@ -36,7 +36,10 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=offset_fast", "+test=offset_slow", "+test=offset_mixed",
+                 "+test=reset_ports", "+test=reset_core", "+test=host", "+test=tracker", "+test=overflow",
+                 "+test=malformed", "+test=host +seed=2", "+test=reset_core +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ste_model.sv",
