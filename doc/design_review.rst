@@ -45,7 +45,7 @@ Plan review
      - medium
      - SRAM read to write distance fixed at three, equal to the forwarding
        depth. Spare cycles go only ahead of the SRAM read.
-     - ``commands``
+     - ``host``
    * - R4
      - A read with clear right after core reset reads power-up data before the
        walk reaches its bin, and its write collides with a walk write.
@@ -60,14 +60,16 @@ Plan review
      - high
      - scan_mode forces every asynchronous clear inactive, the synchronizers'
        own included.
-     - scan shift simulation with every reset pin low
+     - ``make check-scan``, a shift through every chain with every reset pin
+       low
    * - R6
      - ``dn_rst_n`` is released just before an fclk edge while the neighbor
        sends. Beat 0 falls inside the reset and the last beat pairs with zeros.
      - medium
      - First-beat flag in the capture unit. A last beat without a first beat
-       is dropped and counted as malformed.
-     - ``reset_ports``
+       is dropped. It counts as malformed, unless it is the first beat after
+       the reset and so the tail of the cut record.
+     - ``reset_ports``, ``malformed``
    * - R7
      - The host sends 16 reads with clear and holds ``host_out_ready`` low.
        The pipeline cannot stall, so bins are cleared while their responses
@@ -82,7 +84,7 @@ Plan review
      - medium
      - Cleared word with minimum 0xFFFF. Only records with a latency update
        sum, minimum and maximum.
-     - ``commands``, ``tracker``
+     - ``host``, ``tracker``
    * - R9
      - The classifier fills the center region to 71% at 64 rules and 78% at
        72, while the band is near 25%.
@@ -141,7 +143,7 @@ Specification review
      - high
      - A second beat without last counts one malformed record, replaces the
        held beat and keeps the flag set.
-     - ``errors``
+     - ``malformed``
    * - S2
      - A 512-byte read is answered by two completions. Clearing the valid flag
        on the first leaves the second without latency. Never clearing it lets
@@ -165,7 +167,7 @@ Specification review
      - A core reset discards partial commands and responses. The first beat
        after it is a header, and the integration notes tell the host to
        restart its packet state with the reset.
-     - ``reset_core``
+     - ``reset_core`` (resets in mid-command and mid-response)
    * - S5
      - One FIFO holds a backlog while the other port is idle. Taking the merge
        queues in queue order then puts later records from the other port ahead
@@ -173,7 +175,7 @@ Specification review
      - medium
      - Each record carries an arrival stamp taken when the read side first
        sees it, and the merge takes the smaller stamp.
-     - ``offset_fast``, ``offset_slow``
+     - ``offset_fast``, ``offset_slow``, ``offset_mixed``
    * - S6
      - The merge sits 2.3 mm from each FIFO. A pop decided at the merge cannot
        reach the FIFO read side and return data in one cycle.
@@ -188,7 +190,8 @@ Specification review
      - low
      - A command that has waited 32 cycles takes the next slot. At line rate
        the FIFOs absorb the slot.
-     - ``host``
+     - ``host`` and ``overflow`` (progress only, the 32-cycle bound is not
+       measured)
    * - S8
      - A status read answered at once overtakes the response of a counter read
        that is still in the pipeline.
