@@ -42,7 +42,7 @@ module ste_cdc_fifo (
   reg  [3:0]    read_pointer;
   wire [3:0]    write_pointer_synced;
   reg  [3:0]    stamp_pointer;
-  reg  [47:0]   stamps;
+  wire [47:0]   stamps;
   reg           output_valid;
   reg  [127:0]  output_record;
   reg  [5:0]    output_stamp;
@@ -125,15 +125,32 @@ module ste_cdc_fifo (
   wire       output_load    = !fifo_empty & (!output_valid | transport_load);
 
   // Stamp each record as it becomes visible
+  wire stamp_take = (stamp_pointer != write_visible);
+
   always @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
       stamp_pointer <= 4'd0;
-      stamps        <= 48'd0;
-    end else if (stamp_pointer != write_visible) begin
-      stamp_pointer                     <= stamp_pointer + 4'd1;
-      stamps[stamp_pointer[2:0]*6 +: 6] <= arrival_time;
+    end else if (stamp_take) begin
+      stamp_pointer <= stamp_pointer + 4'd1;
     end
   end
+
+  genvar stamp_entry;
+  generate
+    for (stamp_entry = 0; stamp_entry < 8; stamp_entry = stamp_entry + 1) begin : stamp_slot
+      reg [5:0] stamp;
+
+      always @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+          stamp <= 6'd0;
+        end else if (stamp_take & (stamp_pointer[2:0] == stamp_entry)) begin
+          stamp <= arrival_time;
+        end
+      end
+
+      assign stamps[stamp_entry*6 +: 6] = stamp;
+    end
+  endgenerate
 
   // Take a record that is stamped in this very cycle straight from the time
   wire [5:0] head_stamp = (read_binary == stamp_pointer) ? arrival_time : stamps[read_binary[2:0]*6 +: 6];

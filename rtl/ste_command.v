@@ -79,7 +79,7 @@ module ste_command #(
   reg  [3:0]   allocate_pointer;
   reg  [3:0]   fill_pointer;
   reg  [3:0]   head_pointer;
-  reg  [103:0] response_fields;
+  wire [103:0] response_fields;
   wire [1023:0] response_data;
   reg  [1:0]   response_beat;
   reg  [63:0]  out_data;
@@ -338,14 +338,14 @@ module ste_command #(
   wire [127:0] fill_word    = response_word | {96'd0, status_value & {32{status_take}}};
   wire [12:0] entry_fields  = status_good ? {1'b1, 8'd0, beat_data[3:0]} : {1'b0, beat_data[41:40], beat_data[32], beat_data[8:0]};
 
-  // Reserve an entry when the read is decoded, and write its header fields
+  // Reserve an entry when the read is decoded
+  wire entry_take = counter_take | status_take;
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       allocate_pointer <= 4'd0;
-      response_fields  <= 104'd0;
-    end else if (counter_take | status_take) begin
-      allocate_pointer                             <= allocate_pointer + 4'd1;
-      response_fields[allocate_pointer[2:0]*13 +: 13] <= entry_fields;
+    end else if (entry_take) begin
+      allocate_pointer <= allocate_pointer + 4'd1;
     end
   end
 
@@ -362,7 +362,19 @@ module ste_command #(
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : response_entry
       wire        entry_clock;
+      reg [12:0]  fields;
       reg [127:0] word;
+
+      // Write the header fields when the read is decoded
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          fields <= 13'd0;
+        end else if (entry_take & (allocate_pointer[2:0] == entry)) begin
+          fields <= entry_fields;
+        end
+      end
+
+      assign response_fields[entry*13 +: 13] = fields;
 
       ste_clock_gate u_gate (
         .clock       (clock),
