@@ -108,8 +108,7 @@ if {$missed} {
 
     # Route the changes
     global_route -end_incremental
-    unset_dont_use sg13g2_antennanp
-    repair_antennas sg13g2_antennanp -ratio_margin 20
+    repair_antennas_all
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
     # Fill the rows again

@@ -91,8 +91,7 @@ global_route -end_incremental
 set overflow [congestion_map $congestion_file $reports/route_congestion_map.rpt]
 
 # Repair antennas on the global routes
-unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -ratio_margin 20
+repair_antennas_all
 detailed_placement
 check_placement -verbose
 

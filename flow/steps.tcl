@@ -238,3 +238,25 @@ proc write_checks {file_name sdc_messages violations antennas unrouted} {
     close $report
     print_report $file_name
 }
+
+# Repair antennas, port nets included
+# The port nets are kept from timing repair so that each port meets its buffer first, but a diode does not
+# change that, so they are opened to the antenna repair and kept again afterwards.
+proc repair_antennas_all {} {
+    set port_nets {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            lappend port_nets [$net getName]
+        }
+    }
+    if {[llength $port_nets] > 0} {
+        unset_dont_touch [get_nets $port_nets]
+    }
+    unset_dont_use sg13g2_antennanp
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    if {[llength $port_nets] > 0} {
+        set_dont_touch [get_nets $port_nets]
+    }
+    puts "antennas repaired, [llength $port_nets] port nets opened to the repair"
+}
