@@ -614,7 +614,14 @@ module ste_tb;
   // pulse core reset, judging outputs once it has acted
   task automatic core_reset_pulse(real length_ns);
     core_reset_assert();
-    #(2.0 * core_period);
+
+    // check that the reset's assertion takes the host link down at once
+    #(1.0);
+    if (host_in_ready !== 1'b0)
+      bench.fail("host_in_ready not low 1 ns after core reset assertion");
+    if (host_out_valid !== 1'b0)
+      bench.fail("host_out_valid not low 1 ns after core reset assertion");
+    #(2.0 * core_period - 1.0);
     host_quiet_check = 1'b1;
     #(length_ns - 2.0 * core_period);
     core_reset_release();
