@@ -134,7 +134,7 @@ include flow/route.mk
 # Each step runs even when an earlier one failed, and the closing line counts them.
 CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan
 CI_OUT ?= build/signoff/function
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
 ci:

@@ -1371,6 +1371,41 @@ module ste_tb;
     wait_host_idle();
   endtask
 
+  // Give every rule the same single-bit rule, for each field-vector bit and polarity, so that a
+  // compare bit that passes when it should not moves a record off the miss bin of profile 0.
+  task automatic rule_bit_sweep();
+    ste_model after;
+    logic [63:0] value;
+    logic [63:0] mask;
+    bench.note("host: all rules hinging on one field-vector bit, for each bit and polarity");
+    traffic_mode[DN] = MODE_IDLE;
+    traffic_mode[UP] = MODE_IDLE;
+    wait_ports_idle();
+    settle();
+    after = current_configuration.copy();
+    after.write_profile(0, profile_value(1'b1, 1'b1, 0, 7, 511));
+    bench.send_profile(0, after.profile_register[0]);
+    wait_host_idle();
+    current_configuration = after;
+    for (int bit_number = 0; bit_number < 64; bit_number++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        wait_ports_idle();
+        settle();
+        after = current_configuration.copy();
+        mask = 64'd1 << bit_number;
+        value = polarity ? mask : 64'd0;
+        for (int r = 0; r < rules; r++) begin
+          after.write_rule(r, 1'b1, value, mask);
+          bench.send_rule(r, 1'b1, value, mask);
+        end
+        wait_host_idle();
+        current_configuration = after;
+        start_traffic(MODE_LINE, STYLE_MIXED, 4);
+        wait_traffic_done(2000);
+      end
+    end
+  endtask
+
   task automatic test_host();
     ste_model target;
     ste_model after;
@@ -1443,6 +1478,9 @@ module ste_tb;
       start_traffic(MODE_LINE, STYLE_HOT, 40);
       wait_traffic_done(1000);
     end
+    start_traffic(MODE_LINE, STYLE_HOT, -1);
+
+    rule_bit_sweep();
     start_traffic(MODE_LINE, STYLE_HOT, -1);
 
     bench.note("host: back-to-back reads with clear while host_out_ready is held low");
