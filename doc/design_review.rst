@@ -159,7 +159,8 @@ Specification review
      - Every sum saturates, and the latency is clamped to 16 bits ahead of the
        minimum and maximum, computed before the add-and-forward loop.
      - ``tracker`` (clamp and latency sum). Count and bytes saturation are out
-       of reach of a bench run.
+       of reach of a bench run and were only simulated on the update pipeline
+       alone, from preloaded counter words. Open at block level.
    * - S4
      - A core reset arrives in the middle of a 3-beat rule write. After the
        walk the held value beat is taken as a header.

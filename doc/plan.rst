@@ -121,7 +121,9 @@ Pipeline
 
 From the capture edge of the last beat the counter write comes after one fclk
 cycle, up to one cycle of phase, and 14 core edges, 16 core cycles at most
-against the limit of 18. Stages C8 to C11 never change, because the SRAM read
+against the limit of 18. Measured from the last beat at the pins, without
+contention, it is 14.84 to 15.81 core cycles on the RTL and on the final
+netlist (``make check-latency``, 32 phases of each forwarded clock). Stages C8 to C11 never change, because the SRAM read
 to write distance must equal the forwarding depth of three.
 
 Update pipeline
@@ -480,3 +482,12 @@ Both are far below the 110,000 cells that the requirements plan for, so
 ``RULES`` is set to 72, the top of its accepted range, and the planned size is
 corrected to about 43,000 synthesized cells. Nothing is added to reach the
 original figure. The locked cell ceiling of 220,000 still applies.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 107cdca, after scan, the clock trees, routing and
+the first sign-off runs. The last change before it wrote the FIFO arrival
+stamps and the response header fields one entry at a time, because the
+sign-off mutant run read the earlier form differently. A later RTL change
+needs a reason from a report, a review case or a failing test.
