@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design. Slack is at the slow
+Each row is one run of the flow on the full-size design. ``signoff.csv`` holds
+the figures of the last whole sign-off run, written by
+``signoff run signoff/ste.toml --record``. Slack is at the slow
 corner for setup and the fast corner for hold, in ns, with the clocks ideal
 before the clock-tree stage. Area is the standard-cell area in mm2.
 
@@ -74,3 +76,25 @@ before the clock-tree stage. Area is the standard-cell area in mm2.
      - 4
      - 1.785
      - :doc:`03-first-signoff`
+   * - 6
+     - 6abee6f
+     - sign-off
+     - 72
+     - +0.150
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1.739
+     - :doc:`04-clean-signoff`
+   * - 7
+     - aa7ccc2
+     - sign-off
+     - 72
+     - +0.258
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1.748
+     - :doc:`04-clean-signoff`

@@ -74,3 +74,8 @@ reason = "the clearing walk's hold, a registered level that falls once after cor
 # block they ran for 71 minutes, 23 minutes past the main rules, and added no marker.
 [decks]
 extra_rules = false
+
+# Mutants
+[[mutants.keep]]
+module = "ste_clock_gate"
+reason = "the kit's latch-based gate cell: read as plain logic without its timing, the gated clock rises a step after the data it must capture"
