@@ -76,3 +76,17 @@ compare bit stuck. Survivor 100 has none. The merge's own ``!hold`` term only
 repeats what the held FIFO write sides and the low ``host_in_ready`` already
 guarantee during the clearing walk, so no input sequence brings a record or a
 command to the merge while it is set.
+
+Run 8 is ``make signoff`` in a clean checkout of commit 0e39f38, which carries
+the bit-sweep test and the empty pending list. The flow rebuilt a final DEF
+identical to run 7's, and the run ended with these lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS ste: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   sims: done
+   signoff: sign-off and the project's checks passed
+
+The lock item was not applicable there only because that checkout had no
+locked limits beside it. In that run's mutant check survivor 4 was caught and
+survivor 100 remained.

@@ -98,3 +98,14 @@ before the clock-tree stage. Area is the standard-cell area in mm2.
      - 0
      - 1.748
      - :doc:`04-clean-signoff`
+   * - 8
+     - 0e39f38
+     - make signoff, clean checkout
+     - 72
+     - +0.258
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1.748
+     - :doc:`04-clean-signoff`
