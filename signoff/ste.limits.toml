@@ -73,3 +73,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_records_per_cycle"
 min = 1.0
+
+# outline at RTL freeze, 4612.32 x 1028.16 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4742300
