@@ -12,10 +12,13 @@ TEST_PYTHON ?= python3 -B
 LATENCY_BENCH = $(SIM_RULES) --top ste_latency_tb tests/ste_latency_tb.sv
 XPROP_BENCH = $(SIM_RULES) --top ste_xprop_tb tests/ste_xprop_tb.sv
 SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
+UPDATE_BENCH = --top ste_update_tb model/ste_model.sv tests/ste_update_tb.sv $(RTL_DIR)/ste_sram_512x32.v \
+    +stimulus=tests/cases/update_saturation.txt
 
 .PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
+.PHONY: check-update check-update-bad
 .NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
 
 # Run one bench and judge its exit, its pass line and its report
@@ -121,9 +124,14 @@ check-scan-final:
 	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
 	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
 
+# Counter update with saturation and forwarding
+
+check-update:
+	$(call sim_check,update,rtl,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(RTL_DIR)/ste_update.v +design=$(RTL_DIR)/ste_update.v,UPDATE)
+
 # Every check whose inputs exist
 
-sims: check-latency-rtl \
+sims: check-latency-rtl check-update \
     $(if $(wildcard $(SYNTHESIZED_NETLIST)),check-latency-synth check-xprop-synth) \
     $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched check-scan-stitched) \
     $(if $(wildcard $(FINAL_NETLIST)),check-latency-final check-xprop-final check-scan-final)
@@ -153,3 +161,15 @@ check-scan-bad:
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
+
+check-update-bad: UPDATE_COPY = $(SIMS)/bad/update_no_saturation.v
+check-update-bad:
+	@mkdir -p $(SIMS)/bad
+	@echo "check-update-bad: taking the saturation off the three sums in a copy of $(RTL_DIR)/ste_update.v"
+	@sed -f tests/cases/update_no_saturation.sed $(RTL_DIR)/ste_update.v > $(UPDATE_COPY)
+	@test "$$(diff $(RTL_DIR)/ste_update.v $(UPDATE_COPY) | grep -c '^>')" = 3 \
+	    || { echo "check-update-bad: FAILED, the three saturating sums were not found in $(RTL_DIR)/ste_update.v"; exit 1; }
+	$(call sim_bad,update,update_no_saturation,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(UPDATE_COPY) +design=$(UPDATE_COPY),UPDATE,words differ from the model)
+	@grep -q '^update: FAIL: .* in count [1-9][0-9]*, bytes [1-9][0-9]*, latency_sum [1-9]' $(SIMS)/bad/update_no_saturation.log \
+	    || { echo "check-update-bad: FAILED, a sum without saturation was not seen"; exit 1; }
+	@echo "check-update-bad: count, bytes and latency_sum each differ without saturation"
