@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Targets
 set aspect_target 4.5
 set utilization_target 58.0
+set utilization_allowance 1.0
 set channel_target 90.0
 set sram_count 14
 set unit_order {u_update0 u_update1 u_tracker u_update2}
@@ -106,6 +107,16 @@ if {abs($aspect - $aspect_target) > $aspect_tolerance} {
     report_miss "core aspect [fixed $aspect 4], target $aspect_target +- [fixed $aspect_tolerance 4]"
 }
 
+# Hold the outline to the frozen one
+lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+report_table {figure value} [list \
+    [list "die um" "[fixed [expr {$die_x2 - $die_x1}]] x [fixed [expr {$die_y2 - $die_y1}]]"] \
+    [list "frozen outline um" "[fixed $outline_width] x [fixed $outline_height]"]]
+if {abs($die_x2 - $die_x1 - $outline_width) > 1e-3 || abs($die_y2 - $die_y1 - $outline_height) > 1e-3
+    || abs($core_width - $outline_width) > 1e-3 || abs($core_height - $outline_height) > 1e-3} {
+    report_miss "outline [fixed $core_width] x [fixed $core_height] um, frozen at $outline_width x $outline_height um"
+}
+
 # Find the macros and their halos
 set srams [find_srams]
 set halos [lmap sram $srams {dict get $sram halo}]
@@ -179,7 +190,9 @@ foreach inst [$block getInsts] {
 }
 
 # Hold the starting utilization to the target
-# Rounding the core up by a row and a track lowers the utilization by at most the share of that strip.
+# At RTL freeze, rounding the core up by a row and a track moved the utilization by at most the share of that
+# strip. The outline has been frozen since, so a later RTL change moves the utilization inside it. Such a move
+# beyond the rounding tolerance is printed, and one beyond the allowance after freeze is a miss.
 report_line "## Utilization"
 set utilization [expr {100.0 * $scan_area / $free_area}]
 set utilization_tolerance [expr {$utilization_target * ($row_height * $core_width + $pitch_x * $core_height) / $free_area}]
@@ -189,12 +202,15 @@ report_table {figure value} [list \
     [list "cells as synthesized um2" [fixed $synthesized_area 0]] \
     [list "cells with scan flops um2" [fixed $scan_area 0]] \
     [list "cells placed um2" [fixed $placed_area 0]] \
-    [list "starting utilization, scan flops" "[fixed $utilization 1]%"] \
-    [list "starting utilization target" "$utilization_target +- [fixed $utilization_tolerance 2]%"] \
+    [list "starting utilization in the frozen outline, scan flops" "[fixed $utilization 2]%"] \
+    [list "starting utilization target at freeze" "$utilization_target +- [fixed $utilization_tolerance 2]%"] \
+    [list "allowance after freeze" "$utilization_target +- [fixed $utilization_allowance 2]%"] \
     [list "utilization as synthesized" "[fixed [expr {100.0 * $synthesized_area / $free_area}] 1]%"] \
     [list "utilization placed" "[fixed [expr {100.0 * $placed_area / $free_area}] 1]%"]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    report_miss "starting utilization [fixed $utilization 1]%, target $utilization_target +- [fixed $utilization_tolerance 2]%"
+if {abs($utilization - $utilization_target) > $utilization_allowance} {
+    report_miss "starting utilization [fixed $utilization 2]%, target $utilization_target +- [fixed $utilization_allowance 2]% after freeze"
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    report_line "Note: the starting utilization has moved [fixed [expr {$utilization - $utilization_target}] 2] points from the target since freeze."
 }
 
 # Check the macros

@@ -76,11 +76,31 @@ proc snap_down {value grid} {
 }
 set free_target [expr {$scan_area / $core_utilization}]
 set core_target [expr {$free_target + $blocked_area}]
-set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $track_pitch_x) * $track_pitch_x}]
+set derived_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set derived_width [expr {round($core_target / $derived_height / $track_pitch_x) * $track_pitch_x}]
 puts [format "floorplan: cells %.0f um2 as synthesized, %.0f um2 with scan flops" $cell_area $scan_area]
 puts [format "floorplan: %.0f um2 / %.2f + %.0f um2 of macros and halos = %.0f um2, %.2f x %.2f um at %.1f:1" \
-    $scan_area $core_utilization $blocked_area $core_target $core_width $core_height $core_aspect]
+    $scan_area $core_utilization $blocked_area $core_target $derived_width $derived_height $core_aspect]
+
+# Take the frozen outline
+# The derived outline is only compared with it. A starting utilization off the target by more than a row and a
+# track of area means that the netlist has moved away from the one the outline was frozen for.
+set core_width $outline_width
+set core_height $outline_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $track_pitch_x - round($core_width / $track_pitch_x)) > 1e-6} {
+    error "floorplan: outline $core_width x $core_height um is off the row or track grid"
+}
+set frozen_utilization [expr {$scan_area / ($core_width * $core_height - $blocked_area)}]
+set utilization_tolerance [expr {$core_utilization * ($row_height * $core_width + $track_pitch_x * $core_height) \
+    / ($core_width * $core_height - $blocked_area)}]
+puts [format "floorplan: outline frozen at %.2f x %.2f um, starting utilization %.2f%%, target %.1f +- %.2f%%" \
+    $core_width $core_height [expr {100 * $frozen_utilization}] [expr {100 * $core_utilization}] \
+    [expr {100 * $utilization_tolerance}]]
+if {abs($frozen_utilization - $core_utilization) > $utilization_tolerance} {
+    puts [format "floorplan: starting utilization %.2f%% is outside the target, see the plan's sizing section" \
+        [expr {100 * $frozen_utilization}]]
+}
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" \
     -site CoreSite
 
@@ -449,8 +469,9 @@ dict for {unit boxes} $unit_boxes {
 set report [open $reports/floorplan.rpt w]
 puts $report "| size | um |"
 puts $report "| --- | --- |"
-puts $report [format "| core width | %.2f |" $core_width]
-puts $report [format "| core height | %.2f |" $core_height]
+puts $report [format "| core width, frozen | %.2f |" $core_width]
+puts $report [format "| core height, frozen | %.2f |" $core_height]
+puts $report [format "| outline from the target utilization | %.2f x %.2f |" $derived_width $derived_height]
 puts $report [format "| aspect | %.3f |" [expr {$core_width / $core_height}]]
 puts $report [format "| south band height | %.2f |" $band_height]
 puts $report [format "| profile group width | %.2f |" $group_width]
@@ -468,7 +489,8 @@ puts $report [format "| standard cells, synthesized | %.0f |" $cell_area]
 puts $report [format "| standard cells, scan flops | %.0f |" $scan_area]
 puts $report [format "| utilization, synthesized | %.1f%% |" [expr {100 * $utilization}]]
 puts $report [format "| utilization, scan flops | %.1f%% |" [expr {100 * $scan_utilization}]]
-puts $report [format "| utilization target, scan flops | %.1f%% |" [expr {100 * $core_utilization}]]
+puts $report [format "| utilization target, scan flops | %.1f +- %.2f%% |" [expr {100 * $core_utilization}] \
+    [expr {100 * $utilization_tolerance}]]
 puts $report ""
 puts $report "| port fence | x um | y um | cells | registers | cell area um2 | density |"
 puts $report "| --- | --- | --- | --- | --- | --- | --- |"

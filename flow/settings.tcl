@@ -1,6 +1,10 @@
 # Flow settings
 
 # Floorplan
+# The outline was frozen at RTL freeze from 58% starting utilization at an aspect of 4.5. The integrator places
+# the block from its LEF, so the outline stays fixed and the utilization that it gives is reported.
+set outline_width 4612.32
+set outline_height 1028.16
 set core_aspect 4.5
 set core_utilization 0.58
 set sram_channel 90.0
