@@ -8,7 +8,8 @@ source $flow_dir/scan.tcl
 remove_buffers
 
 # Find the reset nets
-# A reset net clears more than eight registers and is named after the synchronizer that releases it.
+# A reset net clears more than eight registers and is named after the synchronizer that releases it. Registers
+# without a reset, such as the FIFO words, have their clear tied high, and those tie nets are left to the tie step.
 set reset_nets {}
 foreach net [$block getNets] {
     set clears 0
@@ -20,7 +21,7 @@ foreach net [$block getNets] {
             incr clears
         }
     }
-    if {$clears <= 8 || $driver == "NULL"} {
+    if {$clears <= 8 || $driver == "NULL" || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
         continue
     }
     set name "reset_[llength $reset_nets]"
