@@ -3,6 +3,7 @@
   "files": [
     "rtl/ste_sync.v",
     "rtl/ste_reset_sync.v",
+    "rtl/ste_port_reset_sync.v",
     "rtl/ste_clock_mux.v",
     "rtl/ste_clock_gate.v",
     "rtl/ste_sram_512x32.v",

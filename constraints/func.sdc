@@ -65,7 +65,7 @@ set_false_path -hold -from [get_ports {core_rst_n dn_rst_n up_rst_n}]
 # and words, the Gray-coded port counters and the reset synchronizers. Each crossing is bounded at 6.0 ns from the
 # launching clock pin, with no hold check. The bound keeps the spread among the bits of a Gray word under the shortest
 # period (7.997 ns), with 0.6 ns of skew at each end and the setup uncertainty, and a FIFO word is not read until
-# two core edges after its pointer arrives.
+# three core edges after its pointer arrives.
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks dn_fclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dn_fclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks core_clk] -to [get_clocks dn_fclk]

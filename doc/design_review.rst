@@ -212,9 +212,85 @@ Specification review
      - A port reset is asserted asynchronously in the cycle in which a record
        of that port moves from the merge queue into the merge register, which
        is on the core reset. The register can capture a half-cleared record.
+     - high
+     - The port reset reaches the core side through a synchronizer that
+       asserts and releases it at a core edge and acts through the D inputs
+       of the control registers. The write side still clears at once, its
+       FIFO words have no reset, and the write pointer and port counts cross
+       through three flops. The plan's port reset window gives the cycles.
+     - ``reset_ports`` (fine steps across core cycles, the window between the
+       two clears, stopped clock, and a monitor of the merge's sources)
+
+Port reset review
+-----------------
+
+The S10 change was reviewed from the requirements, the plan and the
+interface document alone, before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S11
+     - The plan's list of what the read-side reset clears leaves out the FIFO
+       credit counter and the merge queue's credit flag. Left on the core
+       reset, a port reset with credits outstanding leaks them until the port
+       stops and every later record counts as overflow.
+     - high
+     - Both are on the read-side reset, and the plan lists every register it
+       clears. The arrival-stamp time base stays on the core reset, so that
+       the two ports' stamps stay comparable.
+     - ``reset_ports`` (traffic after every reset)
+   * - S12
+     - The read-side reset, applied at clear pins, reaches the merge register
+       through clear-to-output arcs that static timing does not check, so a
+       late clear inside the capture window brings the original fault back.
+     - medium
+     - The read-side reset acts through D inputs of the control registers.
+       Only synchronizer flops, which no register reads during the reset,
+       take it at their clear pins. Data registers are on the core reset.
+     - sign-off timing (ordinary setup paths)
+   * - S13
+     - The extra synchronizer stage adds a cycle to the latency, and a
+       synchronizer that resolves late adds another, which the plan's figure
+       of 16 cycles did not count.
+     - medium
+     - Measured 15.84 to 16.81 cycles on the RTL. With 0.13 cycles of clock
+       insertion and one late stage the worst case is 17.94 cycles against
+       the limit of 18.
+     - ``make check-latency``
+   * - S14
+     - The FIFO depth and status-count figures still count two synchronizer
+       stages.
+     - medium
+     - The round trip is about 8 cycles with 4 records at full rate, leaving
+       3 to 4 entries. Port counts reach the status register within 5 core
+       cycles.
+     - ``overflow``, ``workload``
+   * - S15
+     - The interface document still says that every reset is asserted
+       asynchronously, and does not say which records near a port reset are
+       counted.
+     - medium
+     - The reset text gives the core side's assertion two or three core edges
+       after the pin and the records that may still be counted.
+     - interface document, Resets
+   * - S16
+     - A port reset pulse shorter than a core cycle clears the write pointer
+       but is missed by the core side, which then reads stale FIFO words again.
+     - medium
+     - The first flop of the port reset synchronizer is cleared by the pin and
+       holds even a short pulse, so the read side is always reset.
+     - ``reset_ports`` (short pulse)
+   * - S17
+     - The minimum length of 48 ns is called six cycles of the slowest clock,
+       which take 48.24 ns. The new window text said one to three core edges.
      - low
-     - None in the RTL. The read side must clear with the write side to keep
-       the FIFO pointers consistent, so its assertion stays asynchronous. At
-       most the one record in flight is affected, and the integration notes
-       ask for port resets while the port is idle where possible.
-     - open, not simulated
+     - Both wordings corrected. 48 ns is still long enough, because the read
+       side is reset after at most 3 core cycles.
+     - none needed

@@ -449,7 +449,8 @@ Status registers
 
 Registers 0 to 6 are 32-bit counts that wrap, returned in bits 31:0 with bits
 63:32 at 0. Registers 8 to 15 read as 0. Overflow and malformed counts are
-kept in the port's clock and reach the status register within 4 core cycles.
+kept in the port's clock and reach the status register within 5 core cycles
+of the count's own clock edge.
 
 Ordering and collisions
 -----------------------
@@ -491,9 +492,11 @@ merge, one slot a cycle. The merge order decides every outcome below.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every
-domain it reaches. Hold each reset low for at least 48 ns, six cycles of the
-slowest clock.
+``core_rst_n`` is asserted asynchronously in every domain. A port reset is
+asserted asynchronously in its capture port and FIFO write side, and two or
+three core edges later in the port's core-side logic. Every reset is released
+synchronously in each domain it reaches. Hold each reset low for at least
+48 ns, about six cycles of the slowest clock.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +527,14 @@ reset ends belongs to a record cut by the reset, so it is dropped without a
 malformed count. During the core reset and the clearing walk ``host_in_ready``
 is 0 and ``host_out_valid`` is 0. A port whose forwarded clock has stopped can still be reset, and
 its release then waits for the clock, while the rest of the block runs on.
-Records that the merge took before a port reset are counted normally.
+A record that the merge takes within two core cycles after a port reset pin
+falls may still be counted in its bins, but not in ``dn_records`` or
+``up_records``. A record whose last beat reached the pins at least 18 core
+cycles (144 ns) before the pin fell has been merged and is counted in its
+bins. A port reset never lets a record be counted twice or with damaged
+fields, whatever its length, and at most the records in flight are lost. A
+pulse shorter than 48 ns still resets the port, and can at most add one
+record to the overflow count.
 
 A core reset discards any partial command and any partial response. The first
 beat that the host link takes after it is a header, so the host must also

@@ -81,7 +81,7 @@ Pipeline
    * - F2
      - fclk
      - record written into the FIFO, write pointer advanced
-   * - S1, S2
+   * - S1 to S3
      - ``core_clk``
      - write pointer synchronized, arrival stamp taken
    * - C1
@@ -120,10 +120,12 @@ Pipeline
      - counter word written through SRAM port B
 
 From the capture edge of the last beat the counter write comes after one fclk
-cycle, up to one cycle of phase, and 14 core edges, 16 core cycles at most
-against the limit of 18. Measured from the last beat at the pins, without
-contention, it is 14.84 to 15.81 core cycles on the RTL and on the final
-netlist (``make check-latency``, 32 phases of each forwarded clock). Stages C8 to C11 never change, because the SRAM read
+cycle, up to one cycle of phase, and 15 core edges. Measured from the last
+beat at the pins, without contention, it is 15.84 to 16.81 core cycles on the
+RTL (``make check-latency``, 32 phases of each forwarded clock). The
+simulation has no clock insertion and no synchronizer that resolves late. Up
+to 1.0 ns of forwarded-clock insertion adds 0.13 cycles and a late S1 one
+cycle, so the worst case is 17.94 cycles against the limit of 18. Stages C8 to C11 never change, because the SRAM read
 to write distance must equal the forwarding depth of three.
 
 Update pipeline
@@ -277,31 +279,121 @@ In shift both are 1, and a clock mux in front of each functional tree passes
 
    * - domain
      - clock
-     - asserted by
+     - asserted
      - released
    * - core
      - ``core_clk``
-     - ``core_rst_n``
+     - at once by ``core_rst_n``
      - two core edges after release
    * - downstream write side
      - ``dn_fclk``
-     - ``core_rst_n``, ``dn_rst_n``
+     - at once by ``core_rst_n`` or ``dn_rst_n``
      - two fclk edges after the release and the end of the clearing walk
    * - downstream read side
      - ``core_clk``
-     - ``core_rst_n``, ``dn_rst_n``
+     - at once by ``core_rst_n``, two core edges after ``dn_rst_n``
      - two core edges after release
    * - upstream write and read sides
      -
      - ``core_rst_n``, ``up_rst_n``
      - as for downstream
 
-Each FIFO is cleared as a whole when either of its domains is reset, because a
-pointer reset on one side alone corrupts the other. A forwarded clock can stop
-when the link goes down. The read side then still resets and releases on
-``core_clk``, and only the write side waits for the clock. In shift
-``scan_mode`` holds every asynchronous clear inactive, the synchronizers' own
-included.
+The read side of a port is every ``core_clk`` register that the port reset
+clears: the FIFO's pointer synchronizer, stamp and read pointers, output and
+transport valid flags and credit counter, the merge queue's pointers, credit
+flag and ``dn_records``, and the port's overflow and malformed synchronizers
+and status registers in the command unit. The arrival-stamp time base and all
+data registers are on the core reset only, so that the two ports' stamps stay
+comparable. A forwarded clock can stop when the link goes down, so the write
+side of a port reset must clear without its clock. The merge register, on the
+core reset, loads from the read side in every cycle, so the read side must
+only change at core edges. The port reset therefore reaches the read side
+through its own synchronizer (``ste_port_reset_sync``). Its first flop is
+cleared by the pin and holds even a pulse shorter than a core cycle, and the
+two after it assert as well as release the read-side reset R at a core edge.
+R acts through the D inputs of the control registers, and through the clear
+pins only of the synchronizer flops, whose outputs no register reads while R
+is asserted. Every path from R is therefore timed as an ordinary setup path.
+The merge takes no record from a port while its R is asserted. Only
+``core_rst_n``, which clears the merge register at the same instant, clears
+the read side at once. In shift ``scan_mode`` holds every asynchronous clear
+inactive and R released.
+
+Port reset window
+~~~~~~~~~~~~~~~~~
+
+The write side clears at once and R is asserted two or three core edges
+later. Two rules keep the read side correct in between:
+
+* The FIFO words have no reset. A word that the read side has seen as written
+  keeps its record until the write pointer has come round again, which cannot
+  happen before both sides have been reset.
+* Every Gray value that the write side's clear moves to zero (the write
+  pointer and the overflow and malformed counts) crosses to ``core_clk``
+  through three flops, one more than the reset. A cleared or half-cleared
+  value therefore reaches read-side logic only after the read side is in
+  reset, and a stale entry is never read twice.
+
+The table takes ``dn_rst_n`` falling at t0, between core edges e0 and e1.
+``wp`` is the write pointer and R the read side's clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - write side
+     - reset synchronizer
+     - pointer synchronizer
+     - read side and merge
+   * - t0 + 1 to 2 ns
+     - cleared, ``wp`` = 0, no further write
+     -
+     -
+     - runs on, may pop entries seen as written before t0
+   * - e1
+     -
+     - stage 1 low, or high if t0 fell in its aperture
+     - stage 1 takes the cleared ``wp``, or the old one
+     - runs on, the merge can take and count whole records
+   * - e2
+     -
+     - stage 2 low, R asserted after e2 in the normal case
+     - stage 2
+     - in reset, or runs on for one more cycle in the aperture case
+   * - e3
+     -
+     - R asserted after e3 at the latest
+     - stage 3, read logic sees the cleared ``wp`` after e3
+     - in reset
+   * - e4 and later
+     - held until two fclk edges after the release
+     - released two core edges after ``dn_rst_n`` rises
+     - held at zero during R
+     - in reset until release
+
+A cleared ``wp`` taken at e1 reaches read logic after e3, so the earliest
+edge at which it could move the read pointer is e4. R is asserted after e2,
+and acts at e3, or after e3 where the reset synchronizer misses e1, and acts
+at e4. R has priority over a pointer move at the same edge, which covers the
+worst case of the pointer synchronizer taking the clear at e1 while the reset
+synchronizer does not. Read logic therefore never acts on a value that the
+clear produced. Between t0 and R the read side only reads entries that were written
+before t0, so every record that the merge takes in the window is whole and is
+counted once. A record that the merge takes before R acts is counted in its
+bins, but not in ``dn_records``, which R clears. Records still in the FIFO,
+the transport register or the merge queue when R acts are lost, as is a record
+that the capture unit is assembling at t0. With the forwarded clock stopped nothing is written after t0, and the
+read side resets and releases on ``core_clk`` alone. The extra pointer stage
+adds one core cycle to the record latency.
+
+A pulse shorter than the minimum length still asserts R, because the first
+flop of the synchronizer holds it. The write side may then be released and
+write again before R acts, but those writes change ``wp`` after t0 and reach
+read logic after R as well. R lasts at least one core cycle and clears the
+pointer synchronizer, which then starts from the write side's new pointer. The
+write side's view of the read pointer can catch the read pointer's clear in
+that case, which at most drops one record as overflow. Within the minimum
+length of 48 ns R acts long before the write side is released.
 
 Recovery times
 ~~~~~~~~~~~~~~
@@ -313,19 +405,20 @@ the interface document gives 540 to leave margin for the forwarded clock at
 0.5% slow. A port reset alone is over after at most 4 cycles of either clock,
 given as 64 ns.
 
-The minimum reset length of 48 ns covers six cycles of the slowest clock, so
-every synchronizer and flag sees the reset at an edge even when it is asserted
-just after one.
+The minimum reset length of 48 ns covers about six cycles of the slowest
+clock, so every synchronizer and flag sees the reset at an edge even when it
+is asserted just after one.
 
 FIFO depth
 ~~~~~~~~~~
 
-A record written at F2 is seen by the read side two or three core edges later,
-and the read pointer takes two or three fclk edges back. The round trip is
-about 6 cycles, in which a port at full rate (one record every two fclk cycles)
-writes 3 records. The merge can hold a port back for one extra cycle when the
-other port and a command meet there. Eight entries cover the round trip twice
-over, and the merge queue adds 4 entries behind them.
+A record written at F2 is seen by the read side three or four core edges
+later, and the read pointer takes two or three fclk edges back. The round trip
+is about 8 cycles, in which a port at full rate (one record every two fclk
+cycles) writes 4 records. The merge can hold a port back for one extra cycle
+when the other port and a command meet there. Eight entries cover the round
+trip with 3 to 4 entries to spare, and the merge queue adds 4 entries behind
+them.
 
 Floorplan
 ---------

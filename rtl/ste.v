@@ -132,8 +132,8 @@ module ste #(
     .reset_n       (core_reset_n)
   );
 
-  // Clear each FIFO from both of its sides, and keep the write side in reset
-  // until the clearing walk is over
+  // Clear each write side at once, since its forwarded clock may have
+  // stopped, and keep it in reset until the clearing walk is over
   ste_reset_sync u_dn_write_reset_sync (
     .clock         (dn_clock),
     .async_reset_n (core_rst_n & dn_rst_n),
@@ -142,12 +142,13 @@ module ste #(
     .reset_n       (dn_write_reset_n)
   );
 
-  ste_reset_sync u_dn_read_reset_sync (
-    .clock         (core_clock),
-    .async_reset_n (core_rst_n & dn_rst_n),
-    .hold          (1'b0),
-    .scan_mode     (scan_mode),
-    .reset_n       (dn_read_reset_n)
+  // Clear each read side at a core edge
+  ste_port_reset_sync u_dn_read_reset_sync (
+    .clock        (core_clock),
+    .core_reset_n (core_rst_n),
+    .port_reset_n (dn_rst_n),
+    .scan_mode    (scan_mode),
+    .reset_n      (dn_read_reset_n)
   );
 
   ste_reset_sync u_up_write_reset_sync (
@@ -158,12 +159,12 @@ module ste #(
     .reset_n       (up_write_reset_n)
   );
 
-  ste_reset_sync u_up_read_reset_sync (
-    .clock         (core_clock),
-    .async_reset_n (core_rst_n & up_rst_n),
-    .hold          (1'b0),
-    .scan_mode     (scan_mode),
-    .reset_n       (up_read_reset_n)
+  ste_port_reset_sync u_up_read_reset_sync (
+    .clock        (core_clock),
+    .core_reset_n (core_rst_n),
+    .port_reset_n (up_rst_n),
+    .scan_mode    (scan_mode),
+    .reset_n      (up_read_reset_n)
   );
 
   // Downstream port
@@ -189,7 +190,8 @@ module ste #(
     .write_record     (dn_record),
     .write_full       (dn_full),
     .read_clock       (core_clock),
-    .read_reset_n     (dn_read_reset_n),
+    .read_reset_n     (core_reset_n),
+    .read_clear_n     (dn_read_reset_n),
     .arrival_time     (arrival_time),
     .transport_valid  (dn_transport_valid),
     .transport_record (dn_transport_record),
@@ -222,7 +224,8 @@ module ste #(
     .write_record     (up_record),
     .write_full       (up_full),
     .read_clock       (core_clock),
-    .read_reset_n     (up_read_reset_n),
+    .read_reset_n     (core_reset_n),
+    .read_clear_n     (up_read_reset_n),
     .arrival_time     (arrival_time),
     .transport_valid  (up_transport_valid),
     .transport_record (up_transport_record),
@@ -237,8 +240,8 @@ module ste #(
   ste_merge u_merge (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
-    .dn_reset_n          (dn_read_reset_n),
-    .up_reset_n          (up_read_reset_n),
+    .dn_clear_n          (dn_read_reset_n),
+    .up_clear_n          (up_read_reset_n),
     .scan_en             (scan_en),
     .walk_busy           (walk_busy),
     .walk_hold           (walk_hold),
@@ -438,8 +441,8 @@ module ste #(
   ) u_command (
     .clock             (core_clock),
     .reset_n           (core_reset_n),
-    .dn_reset_n        (dn_read_reset_n),
-    .up_reset_n        (up_read_reset_n),
+    .dn_clear_n        (dn_read_reset_n),
+    .up_clear_n        (up_read_reset_n),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .walk_busy         (walk_hold),

@@ -8,6 +8,7 @@ module ste_cdc_fifo (
   output         write_full,
   input          read_clock,
   input          read_reset_n,
+  input          read_clear_n,
   input  [5:0]   arrival_time,
   output         transport_valid,
   output [127:0] transport_record,
@@ -93,12 +94,11 @@ module ste_cdc_fifo (
         .gated_clock (entry_clock)
       );
 
-      always @(posedge entry_clock or negedge write_reset_n) begin
-        if (!write_reset_n) begin
-          word <= 128'd0;
-        end else begin
-          word <= write_record;
-        end
+      // Leave the words without a reset
+      // A port reset clears the write side at once and the read side up to three core edges later. A word that
+      // the read side has seen as written must keep its record until then.
+      always @(posedge entry_clock) begin
+        word <= write_record;
       end
 
       assign storage[entry*128 +: 128] = word;
@@ -107,11 +107,15 @@ module ste_cdc_fifo (
 
   // Read side, on core_clk
 
+  // Take the write pointer through three stages
+  // The write side's clear can move the pointer to zero up to three core edges before the read side is in reset.
+  // One stage more than the read side's reset synchronizer keeps a cleared or half-cleared pointer from read logic.
   ste_sync #(
-    .WIDTH (4)
+    .WIDTH  (4),
+    .STAGES (3)
   ) u_write_pointer_sync (
     .clock     (read_clock),
-    .reset_n   (read_reset_n),
+    .reset_n   (read_clear_n),
     .scan_mode (scan_mode),
     .data_in   (write_pointer),
     .data_out  (write_pointer_synced)
@@ -122,13 +126,15 @@ module ste_cdc_fifo (
   wire [3:0] read_next      = read_binary + 4'd1;
   wire       fifo_empty     = (read_pointer == write_pointer_synced);
   wire       transport_load = output_valid & (credits != 3'd0);
-  wire       output_load    = !fifo_empty & (!output_valid | transport_load);
+  wire       output_load    = !fifo_empty & (!output_valid | transport_load) & read_clear_n;
 
   // Stamp each record as it becomes visible
   wire stamp_take = (stamp_pointer != write_visible);
 
   always @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      stamp_pointer <= 4'd0;
+    end else if (!read_clear_n) begin
       stamp_pointer <= 4'd0;
     end else if (stamp_take) begin
       stamp_pointer <= stamp_pointer + 4'd1;
@@ -160,15 +166,24 @@ module ste_cdc_fifo (
     if (!read_reset_n) begin
       read_pointer <= 4'd0;
       output_valid <= 1'b0;
-      output_stamp <= 6'd0;
+    end else if (!read_clear_n) begin
+      read_pointer <= 4'd0;
+      output_valid <= 1'b0;
     end else begin
       if (output_load) begin
         read_pointer <= binary_to_gray(read_next);
-        output_stamp <= head_stamp;
         output_valid <= 1'b1;
       end else if (transport_load) begin
         output_valid <= 1'b0;
       end
+    end
+  end
+
+  always @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      output_stamp <= 6'd0;
+    end else if (output_load) begin
+      output_stamp <= head_stamp;
     end
   end
 
@@ -191,11 +206,17 @@ module ste_cdc_fifo (
   // Send to the merge while credits last
   always @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      transport_valid_reg  <= 1'b0;
+      transport_valid_reg <= 1'b0;
+    end else begin
+      transport_valid_reg <= transport_load & read_clear_n;
+    end
+  end
+
+  always @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
       transport_record_reg <= 128'd0;
       transport_stamp_reg  <= 6'd0;
     end else begin
-      transport_valid_reg  <= transport_load;
       transport_record_reg <= output_record;
       transport_stamp_reg  <= output_stamp;
     end
@@ -204,6 +225,8 @@ module ste_cdc_fifo (
   // Count credits for the merge queue
   always @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      credits <= 3'd4;
+    end else if (!read_clear_n) begin
       credits <= 3'd4;
     end else if (transport_load & !credit_return) begin
       credits <= credits - 3'd1;

@@ -5,8 +5,8 @@ module ste_command #(
 ) (
   input          clock,
   input          reset_n,
-  input          dn_reset_n,
-  input          up_reset_n,
+  input          dn_clear_n,
+  input          up_clear_n,
   input          scan_mode,
   input          scan_en,
   input          walk_busy,
@@ -257,48 +257,55 @@ module ste_command #(
   // Status registers
 
   ste_sync #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .STAGES (3)
   ) u_dn_overflow_sync (
     .clock     (clock),
-    .reset_n   (dn_reset_n),
+    .reset_n   (dn_clear_n),
     .scan_mode (scan_mode),
     .data_in   (dn_overflow_gray),
     .data_out  (dn_overflow_synced)
   );
 
   ste_sync #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .STAGES (3)
   ) u_up_overflow_sync (
     .clock     (clock),
-    .reset_n   (up_reset_n),
+    .reset_n   (up_clear_n),
     .scan_mode (scan_mode),
     .data_in   (up_overflow_gray),
     .data_out  (up_overflow_synced)
   );
 
   ste_sync #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .STAGES (3)
   ) u_dn_malformed_sync (
     .clock     (clock),
-    .reset_n   (dn_reset_n),
+    .reset_n   (dn_clear_n),
     .scan_mode (scan_mode),
     .data_in   (dn_malformed_gray),
     .data_out  (dn_malformed_synced)
   );
 
   ste_sync #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .STAGES (3)
   ) u_up_malformed_sync (
     .clock     (clock),
-    .reset_n   (up_reset_n),
+    .reset_n   (up_clear_n),
     .scan_mode (scan_mode),
     .data_in   (up_malformed_gray),
     .data_out  (up_malformed_synced)
   );
 
   // Convert the port counts to binary, a cycle apart from the status select
-  always @(posedge clock or negedge dn_reset_n) begin
-    if (!dn_reset_n) begin
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      dn_overflow  <= 32'd0;
+      dn_malformed <= 32'd0;
+    end else if (!dn_clear_n) begin
       dn_overflow  <= 32'd0;
       dn_malformed <= 32'd0;
     end else begin
@@ -307,8 +314,11 @@ module ste_command #(
     end
   end
 
-  always @(posedge clock or negedge up_reset_n) begin
-    if (!up_reset_n) begin
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      up_overflow  <= 32'd0;
+      up_malformed <= 32'd0;
+    end else if (!up_clear_n) begin
       up_overflow  <= 32'd0;
       up_malformed <= 32'd0;
     end else begin

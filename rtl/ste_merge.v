@@ -3,8 +3,8 @@
 module ste_merge (
   input          clock,
   input          reset_n,
-  input          dn_reset_n,
-  input          up_reset_n,
+  input          dn_clear_n,
+  input          up_clear_n,
   input          scan_en,
   input          walk_busy,
   output         walk_hold,
@@ -31,7 +31,7 @@ module ste_merge (
 );
 
   // Ports by index, downstream first
-  wire [1:0]   port_reset_n      = {up_reset_n, dn_reset_n};
+  wire [1:0]   port_clear_n      = {up_clear_n, dn_clear_n};
   wire [1:0]   transport_valid   = {up_transport_valid, dn_transport_valid};
   wire [255:0] transport_record  = {up_transport_record, dn_transport_record};
   wire [11:0]  transport_stamp   = {up_transport_stamp, dn_transport_stamp};
@@ -75,7 +75,7 @@ module ste_merge (
   genvar entry;
   generate
     for (port = 0; port < 2; port = port + 1) begin : port_queue
-      wire         queue_reset_n = port_reset_n[port];
+      wire         queue_clear_n = port_clear_n[port];
       reg  [2:0]   write_pointer;
       reg  [2:0]   read_pointer;
       reg          credit;
@@ -98,8 +98,8 @@ module ste_merge (
           .gated_clock (entry_clock)
         );
 
-        always @(posedge entry_clock or negedge queue_reset_n) begin
-          if (!queue_reset_n) begin
+        always @(posedge entry_clock or negedge reset_n) begin
+          if (!reset_n) begin
             word <= 134'd0;
           end else begin
             word <= arriving;
@@ -110,8 +110,12 @@ module ste_merge (
       end
 
       // Move the queue pointers
-      always @(posedge clock or negedge queue_reset_n) begin
-        if (!queue_reset_n) begin
+      // A port reset empties the queue at a core edge, so the merge register never sees it change in mid-cycle.
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          write_pointer <= 3'd0;
+          read_pointer  <= 3'd0;
+        end else if (!queue_clear_n) begin
           write_pointer <= 3'd0;
           read_pointer  <= 3'd0;
         end else begin
@@ -126,8 +130,11 @@ module ste_merge (
 
       // Return a credit for each record that leaves, and count it a cycle
       // later from the credit flop
-      always @(posedge clock or negedge queue_reset_n) begin
-        if (!queue_reset_n) begin
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          credit <= 1'b0;
+          count  <= 32'd0;
+        end else if (!queue_clear_n) begin
           credit <= 1'b0;
           count  <= 32'd0;
         end else begin
@@ -139,7 +146,7 @@ module ste_merge (
       end
 
       // Offer the head, or the transport register when the queue is empty
-      assign candidate_valid[port]               = !queue_empty | transport_valid[port];
+      assign candidate_valid[port]               = (!queue_empty | transport_valid[port]) & queue_clear_n;
       assign candidate_record[port*128 +: 128]   = queue_empty ? arriving[127:0] : head[127:0];
       assign candidate_stamp[port*6 +: 6]        = queue_empty ? arriving[133:128] : head[133:128];
       assign credit_return[port]                 = credit;

@@ -1,7 +1,8 @@
-// Two-stage synchronizer
+// Multi-stage synchronizer
 
 module ste_sync #(
-  parameter WIDTH = 1
+  parameter WIDTH  = 1,
+  parameter STAGES = 2
 ) (
   input              clock,
   input              reset_n,
@@ -28,6 +29,23 @@ module ste_sync #(
     end
   end
 
-  assign data_out = stage2;
+  // Add a third stage where a source can clear while the reader is not yet in reset
+  generate
+    if (STAGES == 3) begin : third
+      reg [WIDTH-1:0] stage3;
+
+      always @(posedge clock or negedge clear_n) begin
+        if (!clear_n) begin
+          stage3 <= {WIDTH{1'b0}};
+        end else begin
+          stage3 <= stage2;
+        end
+      end
+
+      assign data_out = stage3;
+    end else begin : second
+      assign data_out = stage2;
+    end
+  endgenerate
 
 endmodule
