@@ -114,7 +114,8 @@ report_table {figure value} [list \
     [list "frozen outline um" "[fixed $outline_width] x [fixed $outline_height]"]]
 if {abs($die_x2 - $die_x1 - $outline_width) > 1e-3 || abs($die_y2 - $die_y1 - $outline_height) > 1e-3
     || abs($core_width - $outline_width) > 1e-3 || abs($core_height - $outline_height) > 1e-3} {
-    report_miss "outline [fixed $core_width] x [fixed $core_height] um, frozen at $outline_width x $outline_height um"
+    report_miss "die [fixed [expr {$die_x2 - $die_x1}]] x [fixed [expr {$die_y2 - $die_y1}]] um and core\
+        [fixed $core_width] x [fixed $core_height] um, frozen at $outline_width x $outline_height um"
 }
 
 # Find the macros and their halos
