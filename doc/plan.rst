@@ -584,3 +584,12 @@ the first sign-off runs. The last change before it wrote the FIFO arrival
 stamps and the response header fields one entry at a time, because the
 sign-off mutant run read the earlier form differently. A later RTL change
 needs a reason from a report, a review case or a failing test.
+
+The outline was frozen with the RTL at 4612.32 x 1028.16 um, the size that
+58% starting utilization gave, and the floorplan now takes it as a setting.
+The one RTL change since, the port reset fix of review case S10, added 564
+synthesized cells (43,448 in all, 1,483,640 um2 with scan flops). Inside the
+frozen outline the starting utilization is therefore 58.52%, 0.52 points
+above the target. That is beyond the floorplan check's rounding tolerance of
+0.41 points and inside its allowance of one point after freeze, so the
+outline stays as frozen.
