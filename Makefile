@@ -103,11 +103,14 @@ $(BUILD)/4_place.odb: $(STAMPS)/4_place
 $(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb
 
 # Layout picture
-doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl
+# The density map of the placement report is drawn with the regions labelled.
+doc/images/placement.png: $(BUILD)/4_place.odb flow/picture.tcl flow/label_picture.py
 	@mkdir -p $(dir $@)
-	@PICTURE_DEF=$(BUILD)/4_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(BUILD)/4_place.def PICTURE_LABELS=$(REPORTS)/picture_labels.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/picture.log; exit 1; }
+	@$(PYTHON_EXE) flow/label_picture.py $(REPORTS)/place_density.rpt $(REPORTS)/picture_labels.txt $@ \
+	    >> $(LOGS)/picture.log 2>&1 || { tail -n 30 $(LOGS)/picture.log; exit 1; }
 	@ls -l $@
 
 # Early sign-off of the placed design
