@@ -1,0 +1,97 @@
+# Chip-level timing of the block's model
+
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set output_file $::env(VIEWS_OUTPUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set model_names {func ste_%s.lib shift ste_shift_%s.lib}
+set mode_clocks {func {core_clk dn_fclk up_fclk} shift {scan_clk}}
+puts "check-views: timing $mode at $corner"
+
+# Read the kit's cells and the block's model
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+set model $::env(VIEWS_FOLDER)/[format [dict get $model_names $mode] $corner]
+if {![file isfile $model]} {
+    error "cannot run: no model $model"
+}
+read_liberty $model
+
+# Link the chip and read the integrator's constraints
+read_verilog $::env(VIEWS_CHIP)
+link_design ste_chip
+read_sdc $::env(VIEWS_SDC)
+
+# Record a line of the results
+set results [open $output_file.tmp w]
+proc record {args} {
+    puts $::results [join $args "\t"]
+}
+record mode $mode
+record corner $corner
+record model $model
+
+# Record the model's arcs
+# Clock tree paths have no related pin. Pins with a check or a clock-to-output arc carry data.
+set block_cell [lindex [get_lib_cells */ste] 0]
+set data_pins {}
+foreach arc_set [$block_cell timing_arc_sets] {
+    set from [$arc_set from]
+    set related [expr {$from eq "NULL" || $from eq "" ? "-" : [$from name]}]
+    set role [string map {" " _} [$arc_set role]]
+    set pin [[$arc_set to] name]
+    record arc $pin $role $related
+    if {$role in {setup hold recovery removal Reg_Clk_to_Q}} {
+        dict set data_pins $pin 1
+    }
+}
+
+# Record the clocks' insertion delays and the neighbours' clocks
+foreach clock [dict get $mode_clocks $mode] {
+    record latency $clock {*}[block_insertion $clock]
+}
+dict for {virtual entry} $neighbour_clocks {
+    record neighbour $virtual {*}$entry
+}
+if {[info exists reset_release_bounds]} {
+    dict for {reset bound} $reset_release_bounds {
+        record bound $reset $bound
+    }
+}
+if {[info exists unbudgeted_ports]} {
+    foreach port $unbudgeted_ports {
+        record unbudgeted [get_full_name $port]
+    }
+}
+
+# Record the worst setup and hold slack through each port
+# Setup stands for every late check (setup, recovery and output setup), hold for every early one. A port
+# without a data arc in the model gets none, since the timer gives constant and clock ports a slack of 0.
+proc slack_value {value} {
+    if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e20} {
+        return -
+    }
+    return [format %.3f $value]
+}
+set timed 0
+foreach port [get_ports *] {
+    set setup -
+    set hold -
+    if {[dict exists $data_pins [get_full_name $port]]} {
+        set setup [slack_value [get_property $port slack_max]]
+        set hold [slack_value [get_property $port slack_min]]
+    }
+    if {$setup ne "-" || $hold ne "-"} {
+        incr timed
+    }
+    record port [get_full_name $port] [get_property $port direction] $setup $hold
+}
+record end
+close $results
+file rename -force $output_file.tmp $output_file
+puts "check-views: $mode at $corner, $timed of [llength [get_ports *]] ports timed"
+
+# Print the constraint check and the worst paths for the log
+check_setup -verbose
+report_checks -path_delay max -group_path_count 2 -format full_clock -digits 3
+report_checks -path_delay min -group_path_count 2 -format full_clock -digits 3
