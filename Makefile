@@ -128,6 +128,7 @@ early: $(BUILD)/4_place.def
 
 # Layout checks
 include checks/checks.mk
+include checks/views.mk
 
 # Simulation checks
 include tests/tests.mk

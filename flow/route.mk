@@ -106,19 +106,24 @@ doc/images/layout.png: $(BUILD)/7_final.def flow/layout_picture.tcl
 # Hand-off views
 # Each corner's timing view is written in a session of its own, and the typical session also writes the
 # abstract, the netlist and the integrator's constraints.
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
-    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).gds \
-    $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+VIEW_SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib)
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW_SHIFT_MODELS) \
+    $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+    $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl $(SDC_FILE)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) VIEW_SPEF=$(BUILD)/7_final$(if $(filter typ,$*),,_$*).spef \
-	    FLOW_INPUT=$(BUILD)/7_final.odb FLOW_SDC=$(SDC_FILE) FLOW_REPORTS=$(REPORTS) \
+	    FLOW_INPUT=$(BUILD)/7_final.odb FLOW_SDC=$(SDC_FILE) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_REPORTS=$(REPORTS) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_typ.lib
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_typ.lib
+
+# The session of each corner writes its shift model too.
+$(VIEW_SHIFT_MODELS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@test -f $@
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/7_final.gds
 	@mkdir -p $(VIEWS)
