@@ -1,6 +1,31 @@
 # Clock tree, routing, final database, views and sign-off
 
 SHIFT_SDC = constraints/shift.sdc
+
+# Critical path excerpts
+# Each mode and corner is timed in a session of its own, on the final DEF with the sign-off run's
+# parasitics of that corner. The run's report must name the DEF's hash among its inputs, so that the
+# parasitics are known to belong to this layout.
+PATHS_RUNS ?= func:slow func:fast shift:slow
+PATHS_SIGNOFF ?= build/signoff/$(DESIGN)
+
+.PHONY: timing-paths
+timing-paths: $(BUILD)/7_final.def flow/paths.tcl $(SDC_FILE) $(SHIFT_SDC)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@hash=$$(sha256sum $(BUILD)/7_final.def | cut -d ' ' -f 1); \
+	grep -q "\"$$hash\"" $(PATHS_SIGNOFF)/report.json 2>/dev/null \
+	    || { echo "timing-paths: $(PATHS_SIGNOFF) is not a sign-off run of $(BUILD)/7_final.def"; exit 1; }; \
+	for run in $(PATHS_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; name=paths_$${mode}_$$corner; \
+	    spef=$$(ls $(PATHS_SIGNOFF)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	    test -n "$$spef" || { echo "timing-paths: no $$corner parasitics in $(PATHS_SIGNOFF)"; exit 1; }; \
+	    sdc=$(SDC_FILE); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
+	    echo "timing-paths: $$mode at $$corner, log in $(LOGS)/$$name.log"; \
+	    PATHS_DEF=$(BUILD)/7_final.def PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	        PATHS_REPORT=$(REPORTS)/$$name.rpt openroad -no_init -no_splash -threads 1 -exit flow/paths.tcl \
+	        > $(LOGS)/$$name.log 2>&1 || { tail -n 20 $(LOGS)/$$name.log; exit 1; }; \
+	    grep "worst" $(LOGS)/$$name.log; \
+	done
 PENDING ?= signoff/pending
 VIEWS := $(BUILD)/views
 VIEW_CORNERS = slow typ fast
