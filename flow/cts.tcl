@@ -508,6 +508,38 @@ proc register_pins {root} {
     }
 }
 
+set port_gate_names {}
+foreach gate [concat {*}[dict values $port_gates]] {
+    dict set port_gate_names [$gate getName] 1
+}
+
+# Build the trees of wide gated groups by location
+# A gate whose registers spread along the band, such as a rule's value and mask registers, would drive the
+# tree builder's tree over that span from its weak output, and every tap would then be padded to that late
+# tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has.
+set wide_gate_span 400.0
+set wide_gates {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [dict exists $port_gate_names [$inst getName]]} {
+        continue
+    }
+    set pins [net_loads [$gated getNet]]
+    if {[llength $pins] <= 8} {
+        continue
+    }
+    set xs [lmap iterm $pins {lindex [center_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $pins {lindex [center_of [$iterm getInst]] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $wide_gate_span} {
+        set tops [location_tree $pins core_gated sg13g2_buf_16]
+        clock_buffer sg13g2_buf_16 core_gate_drive $tops [center_of $inst]
+        dict set wide_gates [$inst getName] 1
+    }
+}
+puts "cts: [dict size $wide_gates] gated groups wider than $wide_gate_span um built by location"
+
 # Build the local trees
 # The tree builder takes the tap nets of the core clock and the nets behind its clock gates, in that order,
 # and the balancing below evens out what lies between them. The port trees stand already. Leaves hold 8
@@ -519,14 +551,11 @@ dict for {name kinds} $taps {
         lappend tree_nets [[$buffer findITerm X] getNet]
     }
 }
-set port_gate_names {}
-foreach gate [concat {*}[dict values $port_gates]] {
-    dict set port_gate_names [$gate getName] 1
-}
 set gated_nets {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
-    if {$gated ne "NULL" && [$gated getNet] ne "NULL" && ![dict exists $port_gate_names [$inst getName]]} {
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL" && ![dict exists $port_gate_names [$inst getName]]
+        && ![dict exists $wide_gates [$inst getName]]} {
         lappend gated_nets [$gated getNet]
     }
 }

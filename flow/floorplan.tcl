@@ -381,6 +381,24 @@ proc clock_domain {mux} {
             }
         }
     }
+
+    # Add the output registers behind the read multiplexer
+    # A core register whose data input comes from a gate of the domain is the FIFO output register, which
+    # belongs beside the storage. Left outside, the placer pulls it toward the merge, and the multiplexer's
+    # output then crosses the strip in the same cycle. Registers fed straight from a register of the domain
+    # are synchronizer first stages and stay with their second stages.
+    foreach inst [$::block getInsts] {
+        set data [$inst findITerm D]
+        if {[dict exists $cells $inst] || $data eq "NULL" || [$data getNet] eq "NULL"} {
+            continue
+        }
+        foreach source [[$data getNet] getITerms] {
+            set driver [$source getInst]
+            if {[$source isOutputSignal] && [dict exists $cells $driver] && [$driver findITerm CLK] eq "NULL"} {
+                dict set cells $inst 1
+            }
+        }
+    }
     dict keys $cells
 }
 
