@@ -66,6 +66,7 @@ module ste_tb;
   real fclk_period [2] = '{8.0, 8.0};
   real fclk_phase [2] = '{0.0, 0.0};
   logic fclk_running [2] = '{1'b1, 1'b1};
+  logic fclk_locked = 1'b0;
   logic settings_ready = 1'b0;
   real lag_ns = 512.0;
   real spacing_ns = 48.0;
@@ -126,6 +127,8 @@ module ste_tb;
   );
 
   task automatic finish_run();
+    bench.report_read_wait();
+    bench.report_probes();
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -159,13 +162,18 @@ module ste_tb;
   always @(posedge core_clk)
     core_cycles <= core_cycles + 1;
 
+  // copy the downstream clock while locked
+  always @(fclk[DN])
+    if (fclk_locked)
+      fclk[UP] = fclk[DN];
+
   for (genvar p = 0; p < 2; p++) begin : forwarded
     initial begin
       wait (settings_ready);
       #(fclk_phase[p]);
       forever begin
         #(fclk_period[p] / 2.0);
-        if (fclk_running[p] || fclk[p])
+        if ((fclk_running[p] || fclk[p]) && !(p == UP && fclk_locked))
           fclk[p] = ~fclk[p];
       end
     end
@@ -180,6 +188,7 @@ module ste_tb;
     real first_pin;
     real first_time;
     real last_time;
+    real last_pin;
     int first_state;
     logic held;
     int group;
@@ -252,6 +261,7 @@ module ste_tb;
     logic [31:0] bad_snapshot;
     int check;
     int tag;
+    logic timed;
   } expect_t;
 
   class ste_group;
@@ -259,6 +269,7 @@ module ste_tb;
     int direction;
     int record_ids[$];
     real walk_end;
+    real assert_time;
   endclass
 
   sent_t sent [int];
@@ -320,6 +331,104 @@ module ste_tb;
 
   // --------------------------------------------------------------------------
   // reset bookkeeping
+
+  // --------------------------------------------------------------------------
+  // merge and read-side probes
+
+  // The probes bound into the merge, the FIFOs and the command unit call these functions. They
+  // are compiled only into the probe build, because the bench itself sees the block at its pins.
+
+  localparam int COMMAND_WAIT_LIMIT = 32;
+  localparam int PORT_IN_FLIGHT = 15;
+  localparam int CORE_IN_FLIGHT = 16;
+
+  typedef struct {
+    record_t record;
+    logic optional;
+    int epoch;
+  } arrival_t;
+
+  arrival_t arrivals_dn[$];
+  arrival_t arrivals_up[$];
+  logic merge_drops_allowed = 1'b0;
+  int probes_bound = 0;
+  longint merge_records_seen = 0;
+  longint merge_records_lost = 0;
+  longint merge_records_dropped = 0;
+  int lost_by_reset [int];
+  logic core_epoch [int];
+  int lost_most = 0;
+  int command_wait_most = -1;
+  longint commands_granted = 0;
+  longint commands_at_limit = 0;
+  longint merge_pairs = 0;
+  longint merge_ties = 0;
+  int merge_oldest = 0;
+  longint off_edge_changes = 0;
+  logic window_output [2] = '{1'b0, 1'b0};
+  logic window_transport [2] = '{1'b0, 1'b0};
+  logic window_queue [2] = '{1'b0, 1'b0};
+  int window_cycles [2] = '{0, 0};
+  int window_takes [2] = '{0, 0};
+
+  // A counter read taken with no response outstanding, and long after the command before it, returns
+  // after a fixed number of cycles plus its wait for a merge slot. The shortest such read, with the
+  // merge idle, gives the fixed part.
+  real last_command_end = -1.0e9;
+  int read_latency_least = 1000000;
+  int read_latency_most = -1;
+  longint reads_timed = 0;
+
+  // add up the pin falls and the cycles before the read side's reset
+  int falls = 0;
+  int falls_output = 0;
+  int falls_transport = 0;
+  int falls_queue = 0;
+  int falls_full = 0;
+  int window_cycles_least = 1000;
+  int window_cycles_most = -1;
+  int window_takes_total = 0;
+  logic window_open [2] = '{1'b0, 1'b0};
+
+  // calls from the probes
+  function automatic void probe_bound();
+    probes_bound++;
+  endfunction
+
+  function automatic void probe_failed(string message);
+    bench.probe_failed(message);
+  endfunction
+
+  function automatic int probe_port(string path);
+    for (int i = 0; i + 4 < path.len(); i++)
+      if (path.substr(i, i + 4) == "u_up_")
+        return UP;
+    return DN;
+  endfunction
+
+  function automatic void merge_record(int direction, logic [127:0] bits);
+    bench.merge_record(direction, bits);
+  endfunction
+
+  function automatic void command_granted(int waited);
+    bench.command_granted(waited);
+  endfunction
+
+  function automatic void merge_pair(int age_dn, int age_up);
+    bench.merge_pair(age_dn, age_up);
+  endfunction
+
+  function automatic void off_edge(string path, real after_edge);
+    bench.off_edge(path, after_edge);
+  endfunction
+
+  function automatic void window_start(int direction, logic output_full, logic transport_full, logic queue_full, logic from_merge);
+    bench.window_start(direction, output_full, transport_full, queue_full, from_merge);
+  endfunction
+
+  function automatic void window_cycle(int direction, logic taken);
+    bench.window_cycle(direction, taken);
+  endfunction
 
   // --------------------------------------------------------------------------
   // record generators
@@ -582,9 +691,12 @@ module ste_tb;
   // resets
 
   int straddle_allowance [2] = '{0, 0};
+  logic reset_pairing = 1'b0;
+  localparam int SETTLED_CYCLES = 18;
   real expect_take_at = 0.0;
 
   task automatic port_reset_assert(int direction);
+    bench.window_clear(direction);
     port_rst_n[direction] = 1'b0;
     bench.on_port_reset_assert(direction, $realtime);
   endtask
@@ -657,6 +769,45 @@ module ste_tb;
     tag = bench.send_status(status_number, check);
   endtask
 
+  // The records kept by profile 2 must give the completer bin of profile 1 as well.
+  task automatic check_completer_bin(ste_group group, int first, int kept);
+    outcome_t outcome;
+    logic [127:0] seen;
+    logic [127:0] expected_word;
+    int bin;
+    bin = -1;
+    foreach (group.record_ids[i]) begin
+      outcome = model.classify(sent[group.record_ids[i]].record, group.direction);
+      if (!outcome.counted[1] || (bin >= 0 && bin != outcome.bin[1]))
+        bench.fail("bench: a reset group does not share one bin of profile 1");
+      bin = outcome.bin[1];
+    end
+    read_raw(1, bin, seen);
+    expected_word = model.counter[1][bin];
+    for (int i = first; i < first + kept; i++)
+      expected_word = word_add(expected_word,
+                               model.increment_of(model.classify(sent[group.record_ids[i]].record, group.direction)));
+    if (seen != expected_word)
+      bench.fail($sformatf("port %0d: completer bin %0d of profile 1 holds %s, but the %0d records that profile 2 kept give %s, so a record was damaged or mixed",
+                           group.direction, bin, word_text(seen), kept, word_text(expected_word)));
+  endtask
+
+  // Every record whose last beat reached the pins 18 core cycles before the pin fell must be kept.
+  task automatic check_settled(ste_group group, int kept);
+    int settled;
+    real pin;
+    settled = 0;
+    pin = 0.0;
+    foreach (group.record_ids[i])
+      if (sent[group.record_ids[i]].last_pin <= group.assert_time - SETTLED_CYCLES * core_period) begin
+        settled = i + 1;
+        pin = sent[group.record_ids[i]].last_pin;
+      end
+    if (kept < settled)
+      bench.fail($sformatf("port %0d: %0d records kept before the reset, but record %0d of the group reached the pins %0.1f ns before the pin fell",
+                           group.direction, kept, settled, group.assert_time - pin));
+  endtask
+
   // Records around a port reset are resolved from profile 2, which bins every record by requester
   // ID. Records around a core reset are resolved from the port's record count.
   task automatic resolve_groups(output int kept_total);
@@ -709,6 +860,10 @@ module ste_tb;
                          count, bin, word_text(seen), word_text(base)));
         else begin
           first = (group.kind == GROUP_PREFIX) ? 0 : count - kept;
+          if (reset_pairing)
+            check_completer_bin(group, first, kept);
+          if (group.kind == GROUP_PREFIX)
+            check_settled(group, kept);
           for (int i = first; i < first + kept; i++)
             bench.take_into_model(group.direction, sent[group.record_ids[i]].record, sent[group.record_ids[i]].last_time,
                             group.kind == GROUP_SUFFIX);
@@ -1044,6 +1199,59 @@ module ste_tb;
     check_status();
   endtask
 
+  // Reset a port with both ports at full rate, the pin falling at a set offset after a core edge
+  // while records move from the FIFO towards the merge register. Unchanged rule writes and a
+  // counter read first wait for merge slots and leave records queued behind them, more with more
+  // writes. With stop_cycles of 0 or more the port's forwarded clock stops that many core cycles
+  // before the pin falls.
+  task automatic window_episode(int direction, real offset_ns, int stop_cycles, int rule_writes);
+    int rule;
+    int kept;
+    real live;
+    start_traffic(MODE_FULL, STYLE_RESET, -1);
+    void'(bench.fresh_reset_id(direction));
+    #(lag_ns);
+
+    // queue commands behind the records
+    void'(bench.send_read(0, random.range(0, 511), 1'b0, CHECK_RAW));
+    for (int i = 0; i < rule_writes; i++) begin
+      rule = random.range(0, rules - 1);
+      bench.send_rule(rule, current_configuration.rule_enable[rule], current_configuration.rule_value[rule],
+                      current_configuration.rule_mask[rule]);
+    end
+    wait_host_idle();
+
+    // stop the clock, then place the pin fall
+    if (stop_cycles >= 0) begin
+      fclk_running[direction] = 1'b0;
+      cycles(stop_cycles);
+    end
+    @(posedge core_clk);
+    #(offset_ns);
+    port_reset_assert(direction);
+    #(24.0);
+    void'(bench.fresh_reset_id(direction));
+    #(24.0);
+    port_reset_release(direction);
+    straddle_allowance[direction]++;
+
+    // restart the clock, then send a record at the end of recovery
+    if (stop_cycles >= 0) begin
+      #(5.0 * core_period);
+      fclk_running[direction] = 1'b1;
+      live = $realtime + 64.0 + 4.0 * fclk_period[direction];
+      bench.set_live_time(direction, live);
+    end else
+      live = $realtime + 64.0;
+    void'(bench.record_at(direction, live, bench.timed(bench.reset_record(direction), bench.timestamp_at(live))));
+    #(64.0 + lag_ns);
+    void'(bench.fresh_reset_id(direction));
+    #(lag_ns);
+    quiesce();
+    resolve_groups(kept);
+    check_status();
+  endtask
+
   task automatic test_reset_ports();
     ste_model target;
     int kept;
@@ -1051,8 +1259,10 @@ module ste_tb;
     real restart;
     power_up(1'b0);
     target = bench.random_configuration(1);
+    target.write_profile(1, profile_value(1'b1, 1'b0, 5, 0, 0));
     target.write_profile(2, profile_value(1'b1, 1'b0, 4, 0, 0));
     configure(target);
+    reset_pairing = 1'b1;
     start_traffic(MODE_LINE, STYLE_RESET, -1);
     cycles(200);
 
@@ -1153,6 +1363,20 @@ module ste_tb;
       quiesce();
       resolve_groups(kept);
       check_status();
+    end
+
+    // sweep the pin fall across two core cycles in quarter nanoseconds
+    for (int p = 0; p < 2; p++) begin
+      bench.note($sformatf("port %0d reset at every quarter nanosecond of two core cycles, both ports at full rate", p));
+      for (int step = 0; step < 64; step++)
+        window_episode(p, 0.25 * step, -1, step % 12);
+    end
+
+    // stop the clock with records on their way
+    for (int p = 0; p < 2; p++) begin
+      bench.note($sformatf("port %0d reset with its forwarded clock stopped in full-rate traffic", p));
+      for (int stop = 0; stop < 8; stop++)
+        window_episode(p, 0.25 * random.range(0, 31), stop, random.range(0, 11));
     end
 
     quiesce();
@@ -1623,6 +1847,88 @@ module ste_tb;
     open_group[UP] = -1;
   endtask
 
+  // Make the upstream clock a copy of the downstream one, or let it run free again. Both are low
+  // when the copy starts, so that no edge is lost or added.
+  real free_period = 8.0;
+
+  task automatic lock_clocks(logic locked);
+    wait (!fclk[DN] && !fclk[UP]);
+    if (locked) begin
+      free_period = fclk_period[UP];
+      fclk_period[UP] = fclk_period[DN];
+    end else
+      fclk_period[UP] = free_period;
+    fclk_locked = locked;
+  endtask
+
+  // Two records ready at the merge in one cycle go downstream first, so a completion launched with
+  // its request matches only when the request came downstream.
+  task automatic resolve_tie(int group);
+    ste_group held;
+    int down;
+    int upward;
+    ste_model downstream_first;
+    ste_model upstream_first;
+    outcome_t outcome;
+    int read_bins [$];
+    logic [127:0] word;
+    logic matches_down;
+    logic matches_up;
+
+    held = groups[group];
+    down = -1;
+    upward = -1;
+    foreach (held.record_ids[i])
+      if (sent[held.record_ids[i]].direction == DN)
+        down = held.record_ids[i];
+      else
+        upward = held.record_ids[i];
+    if (held.record_ids.size() != 2 || down < 0 || upward < 0) begin
+      bench.fail("bench: a tie needs one record on each port");
+      return;
+    end
+    if (sent[down].last_time != sent[upward].last_time)
+      bench.fail($sformatf("bench: tie records taken at %0.3f and %0.3f ns", sent[down].last_time, sent[upward].last_time));
+
+    downstream_first = model.copy();
+    void'(downstream_first.apply_record(sent[down].record, DN));
+    void'(downstream_first.apply_record(sent[upward].record, UP));
+    upstream_first = model.copy();
+    void'(upstream_first.apply_record(sent[upward].record, UP));
+    void'(upstream_first.apply_record(sent[down].record, DN));
+
+    // read every bin of both records
+    foreach (held.record_ids[i]) begin
+      outcome = model.classify(sent[held.record_ids[i]].record, sent[held.record_ids[i]].direction);
+      for (int p = 0; p < PROFILES; p++)
+        if (outcome.counted[p])
+          read_bins.push_back(p * BINS + outcome.bin[p]);
+    end
+    read_bins = read_bins.unique();
+    matches_down = 1'b1;
+    matches_up = 1'b1;
+    foreach (read_bins[i]) begin
+      read_raw(read_bins[i] / BINS, read_bins[i] % BINS, word);
+      if (downstream_first.counter[read_bins[i] / BINS][read_bins[i] % BINS] != word)
+        matches_down = 1'b0;
+      if (upstream_first.counter[read_bins[i] / BINS][read_bins[i] % BINS] != word)
+        matches_up = 1'b0;
+    end
+    if (matches_down && matches_up)
+      bench.fail("bench: the two orders of a tie give the same counters");
+    else if (matches_down)
+      bench.note($sformatf("tracker: tie of a request on port %0d and its completion merged downstream first",
+                           is_completion(sent[down].record.dw0) ? UP : DN));
+    else if (matches_up)
+      bench.fail("tracker: of two records ready in one cycle the upstream one was merged first");
+    else
+      bench.fail("tracker: two records ready in one cycle give counters of neither order");
+    model = matches_up ? upstream_first : downstream_first;
+    groups.delete(group);
+    open_group[DN] = -1;
+    open_group[UP] = -1;
+  endtask
+
   task automatic tracker_directed();
     logic [31:0] base;
     real taken;
@@ -1653,6 +1959,27 @@ module ste_tb;
       settle();
       resolve_custom(group);
     end
+
+    // launch a request and its completion in one cycle on locked clocks
+    bench.note("tracker: request and completion ready at the merge in one cycle, forwarded clocks locked");
+    lock_clocks(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      settle();
+      group = bench.new_group(GROUP_CUSTOM, DN);
+      open_group[DN] = group;
+      open_group[UP] = group;
+      hold_all_records = 1'b1;
+      @(posedge fclk[DN]);
+      #(0.5);
+      id = bench.queue_record(i % 2, bench.timed(bench.read_request(REQUESTER_A, 210 + i, 1), base));
+      void'(bench.queue_record(1 - i % 2, bench.timed(bench.plain_completion(REQUESTER_A, 210 + i), base + 32'd100)));
+      wait_record_taken(i % 2, id);
+      wait_record_taken(1 - i % 2, id + 1);
+      hold_all_records = 1'b0;
+      settle();
+      resolve_tie(group);
+    end
+    lock_clocks(1'b0);
 
     // send spaced pairs
     bench.note("tracker: request then completion, 32 to 64 ns apart, both directions");
@@ -1852,6 +2179,7 @@ module ste_tb;
     open_group[DN] = flood[DN];
     open_group[UP] = flood[UP];
     hold_all_records = 1'b1;
+    merge_drops_allowed = 1'b1;
     start_traffic(MODE_FULL, STYLE_FLOOD, per_port);
     burst = 0;
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
@@ -1870,6 +2198,7 @@ module ste_tb;
     end
     hold_all_records = 1'b0;
     quiesce();
+    merge_drops_allowed = 1'b0;
 
     // decode the kept records
     for (int b = 0; b < BINS; b++)
@@ -2077,6 +2406,7 @@ module ste_tb;
       entry.first_pin = 0.0;
       entry.first_time = 0.0;
       entry.last_time = 0.0;
+      entry.last_pin = 0.0;
       entry.first_state = LIVE;
       entry.held = hold_all_records;
       entry.group = -1;
@@ -2153,6 +2483,7 @@ module ste_tb;
       group.kind = kind;
       group.direction = direction;
       group.walk_end = NEVER;
+      group.assert_time = NEVER;
       groups.push_back(group);
       return groups.size() - 1;
     endfunction
@@ -2220,6 +2551,7 @@ module ste_tb;
       if (slot.last && slot.record_id >= 0) begin
         last_beat_id[direction] = slot.record_id;
         last_beat_time[direction] = capture_time;
+        sent[slot.record_id].last_pin = pin_time;
       end
       if (slot.last && slot.record_id < 0)
         last_lone_time[direction] = capture_time;
@@ -2241,6 +2573,7 @@ module ste_tb;
         if (model.malformed[direction] != malformed_before_beat)
           count_malformed_time(direction, capture_time);
         if (complete) begin
+          note_arrival(direction, assembled, 1'b0);
           if (slot.record_id < 0)
             fail("bench: a record completed from a lone beat");
           else if (assembled != sent[slot.record_id].record)
@@ -2261,6 +2594,7 @@ module ste_tb;
           sent[slot.record_id].group = group;
           groups[group].record_ids.push_back(slot.record_id);
         end
+        note_arrival(direction, sent[slot.record_id].record, 1'b1);
       end
     endfunction
 
@@ -2524,6 +2858,7 @@ module ste_tb;
 
       // hold records that may be lost
       group = new_group(GROUP_PREFIX, direction);
+      groups[group].assert_time = assert_time;
       foreach (events[i]) begin
         if (events[i].kind == EVENT_RECORD && events[i].direction == direction) begin
           groups[group].record_ids.push_back(events[i].record_id);
@@ -2538,6 +2873,7 @@ module ste_tb;
       else
         malformed_times_up.delete();
       port_reset_count[direction]++;
+      note_epoch(direction, 1'b0);
       open_group[direction] = new_group(GROUP_SUFFIX, direction);
     endfunction
 
@@ -2565,6 +2901,8 @@ module ste_tb;
       malformed_times_up.delete();
       port_reset_count[DN]++;
       port_reset_count[UP]++;
+      note_epoch(DN, 1'b1);
+      note_epoch(UP, 1'b1);
       open_group[DN] = new_group(GROUP_CORE, DN);
       open_group[UP] = new_group(GROUP_CORE, UP);
       foreach (commit_request_time[i]) begin
@@ -2823,8 +3161,7 @@ module ste_tb;
           return 1'b1;
         end
         STYLE_RESET: begin
-          requester = {random.next()[6:0], direction[0], reset_id[direction]};
-          record = posted_record(direction, requester, random_length());
+          record = reset_record(direction);
           return 1'b1;
         end
         STYLE_MISS: begin
@@ -2977,6 +3314,8 @@ module ste_tb;
         entry.profile = decoded.profile;
         entry.bin = decoded.bin;
         entry.clear = decoded.clear;
+        entry.timed = (expected.size() == 0 && ready_mode == READY_ALWAYS &&
+                       now - last_command_end >= 64.0 * core_period);
         bin_outstanding[decoded.profile * BINS + decoded.bin]++;
         expected.push_back(entry);
       end else if (decoded.opcode == OP_STATUS_READ) begin
@@ -3027,6 +3366,8 @@ module ste_tb;
       entry = expected[0];
       beats = (entry.kind == COMMAND_READ) ? 3 : 2;
       if (response_index == 0) begin
+        if (entry.kind == COMMAND_READ && entry.timed && ready_mode == READY_ALWAYS)
+          read_latency(int'((now - entry.issue_time) / core_period));
         if (entry.kind == COMMAND_READ)
           header = read_header(entry.profile, entry.bin, entry.clear) ^ {OP_COUNTER_READ ^ OP_COUNTER_DATA, 56'd0};
         else
@@ -3101,6 +3442,7 @@ module ste_tb;
           host_beat++;
           if (host_beat >= host_queue[0].count) begin
             command_done(host_queue[0], now);
+            last_command_end = now;
             void'(host_queue.pop_front());
             host_beat = 0;
           end
@@ -3245,8 +3587,14 @@ module ste_tb;
       return result;
     endfunction
 
+    // The reset ID goes into both the completer ID of the first beat and the requester ID of the
+    // second, so that a record made of beats from two records counts in two bins that disagree.
     function record_t reset_record(int direction);
-      return posted_record(direction, {7'(random.next()), direction[0], reset_id[direction]}, random_length());
+      logic [8:0] id;
+      id = {direction[0], reset_id[direction]};
+      return make_completion(random.chance(70), 1'b0, random_class(), random_length(), {7'(random.next()), id},
+                             12'(random.next()), {7'(random.next()), id}, 8'(random.next()), 7'(random.next()),
+                             random.next());
     endfunction
 
     function logic [7:0] fresh_reset_id(int direction);
@@ -3317,6 +3665,184 @@ module ste_tb;
         stream_open = -1;
       end else
         push_slot(direction, beat_slot(1'b1, data, -1, 1'b1));
+    endfunction
+
+
+    // merge and read-side probes
+
+    function void read_latency(int latency);
+      reads_timed++;
+      if (latency < read_latency_least)
+        read_latency_least = latency;
+      if (latency > read_latency_most)
+        read_latency_most = latency;
+    endfunction
+
+    function void report_read_wait();
+      int waited;
+      if (reads_timed == 0) begin
+        note("host: no counter read timed");
+        return;
+      end
+      waited = read_latency_most - read_latency_least;
+      note($sformatf("host: %0d counter reads timed, response after %0d to %0d cycles, so a command waited %0d cycles at most",
+                     reads_timed, read_latency_least, read_latency_most, waited));
+      $display("FIGURE command_wait_at_pins %0d", waited);
+      if (waited > COMMAND_WAIT_LIMIT)
+        fail($sformatf("a counter read waited %0d cycles for a merge slot, over the %0d allowed", waited,
+                       COMMAND_WAIT_LIMIT));
+    endfunction
+
+    function void probe_failed(string message);
+      fail(message);
+    endfunction
+
+    // keep each record the capture port completes until the merge takes it
+    function void note_arrival(int direction, record_t record, logic optional);
+      arrival_t arrival;
+      arrival.record = record;
+      arrival.optional = optional;
+      arrival.epoch = port_reset_count[direction];
+      if (direction == DN)
+        arrivals_dn.push_back(arrival);
+      else
+        arrivals_up.push_back(arrival);
+    endfunction
+
+    // A record in the merge register must be the oldest one of its port not yet merged, whole. Records
+    // passed over are lost, which only a reset since their arrival or an overflow allows.
+    function void merge_record(int direction, logic [127:0] bits);
+      int index;
+      int size;
+      int key;
+      int limit;
+      arrival_t arrival;
+      merge_records_seen++;
+      size = (direction == DN) ? arrivals_dn.size() : arrivals_up.size();
+      index = -1;
+      for (int i = 0; i < size && index < 0; i++)
+        if (((direction == DN) ? arrivals_dn[i].record : arrivals_up[i].record) == bits)
+          index = i;
+      if (index < 0) begin
+        fail($sformatf("merge: port %0d record %s is no record that arrived and was not yet merged", direction,
+                       record_text(record_t'(bits))));
+        return;
+      end
+      for (int i = 0; i <= index; i++) begin
+        arrival = (direction == DN) ? arrivals_dn.pop_front() : arrivals_up.pop_front();
+        if (i == index || arrival.optional)
+          continue;
+        if (arrival.epoch == port_reset_count[direction]) begin
+          merge_records_dropped++;
+          if (!merge_drops_allowed)
+            fail($sformatf("merge: port %0d record %s lost with no reset since it arrived", direction,
+                           record_text(arrival.record)));
+          continue;
+        end
+        merge_records_lost++;
+        key = direction * 1000000 + arrival.epoch;
+        lost_by_reset[key] = lost_by_reset.exists(key) ? lost_by_reset[key] + 1 : 1;
+        if (lost_by_reset[key] > lost_most)
+          lost_most = lost_by_reset[key];
+        limit = (core_epoch.exists(key + 1) && core_epoch[key + 1]) ? CORE_IN_FLIGHT : PORT_IN_FLIGHT;
+        if (lost_by_reset[key] == limit + 1)
+          fail($sformatf("merge: port %0d lost more than the %0d records that can be in flight at a reset",
+                         direction, limit));
+      end
+    endfunction
+
+    function void note_epoch(int direction, logic core);
+      core_epoch[direction * 1000000 + port_reset_count[direction]] = core;
+    endfunction
+
+    function void command_granted(int waited);
+      commands_granted++;
+      if (waited >= COMMAND_WAIT_LIMIT)
+        commands_at_limit++;
+      if (waited > command_wait_most)
+        command_wait_most = waited;
+    endfunction
+
+    function void merge_pair(int age_dn, int age_up);
+      merge_pairs++;
+      if (age_dn == age_up)
+        merge_ties++;
+      if (age_dn > merge_oldest)
+        merge_oldest = age_dn;
+      if (age_up > merge_oldest)
+        merge_oldest = age_up;
+    endfunction
+
+    function void off_edge(string path, real after_edge);
+      off_edge_changes++;
+      if (off_edge_changes <= 8)
+        fail($sformatf("read side: %s changed %0.3f ns after a core edge, not at one", path, after_edge));
+    endfunction
+
+    function void window_start(int direction, logic output_full, logic transport_full, logic queue_full,
+                               logic from_merge);
+      if (from_merge) begin
+        window_transport[direction] = transport_full;
+        window_queue[direction] = queue_full;
+      end else
+        window_output[direction] = output_full;
+    endfunction
+
+    function void window_cycle(int direction, logic taken);
+      window_cycles[direction]++;
+      if (taken)
+        window_takes[direction]++;
+    endfunction
+
+    function void window_fold(int direction);
+      if (!window_open[direction])
+        return;
+      window_open[direction] = 1'b0;
+      falls++;
+      falls_output += window_output[direction];
+      falls_transport += window_transport[direction];
+      falls_queue += window_queue[direction];
+      if (window_output[direction] && window_transport[direction] && window_queue[direction])
+        falls_full++;
+      if (window_cycles[direction] < window_cycles_least)
+        window_cycles_least = window_cycles[direction];
+      if (window_cycles[direction] > window_cycles_most)
+        window_cycles_most = window_cycles[direction];
+      window_takes_total += window_takes[direction];
+    endfunction
+
+    function void window_clear(int direction);
+      window_fold(direction);
+      window_open[direction] = 1'b1;
+      window_output[direction] = 1'b0;
+      window_transport[direction] = 1'b0;
+      window_queue[direction] = 1'b0;
+      window_cycles[direction] = 0;
+      window_takes[direction] = 0;
+    endfunction
+
+    // summarize the probes
+    function void report_probes();
+      if (probes_bound == 0) begin
+        note("merge and read-side probes not compiled in");
+        return;
+      end
+      note($sformatf("merge: %0d commands granted, longest wait %0d cycles against the limit of %0d, %0d waited the limit",
+                     commands_granted, command_wait_most, COMMAND_WAIT_LIMIT, commands_at_limit));
+      note($sformatf("merge: %0d slots with records on both ports, %0d of them with equal stamps, oldest record %0d cycles",
+                     merge_pairs, merge_ties, merge_oldest));
+      note($sformatf("merge: %0d records checked in the merge register, %0d lost at resets, at most %0d at one reset, %0d dropped with no reset",
+                     merge_records_seen, merge_records_lost, lost_most, merge_records_dropped));
+      note($sformatf("read side: %0d changes off a core edge", off_edge_changes));
+      window_fold(DN);
+      window_fold(UP);
+      if (falls > 0)
+        note($sformatf("port resets: %0d pin falls, records in the output register at %0d, the transport register at %0d, the merge queue at %0d, all three at %0d, then %0d to %0d core edges before the read side's reset with %0d records merged",
+                       falls, falls_output, falls_transport, falls_queue, falls_full, window_cycles_least,
+                       window_cycles_most, window_takes_total));
+      if (test_name == "reset_ports" && falls_full == 0)
+        fail("port resets: no pin fell with records in the output and transport registers and the merge queue");
+      $display("FIGURE command_wait_max %0d", command_wait_most);
     endfunction
 
   endclass
