@@ -3687,7 +3687,6 @@ module ste_tb;
       waited = read_latency_most - read_latency_least;
       note($sformatf("host: %0d counter reads timed, response after %0d to %0d cycles, so a command waited %0d cycles at most",
                      reads_timed, read_latency_least, read_latency_most, waited));
-      $display("FIGURE command_wait_at_pins %0d", waited);
       if (waited > COMMAND_WAIT_LIMIT)
         fail($sformatf("a counter read waited %0d cycles for a merge slot, over the %0d allowed", waited,
                        COMMAND_WAIT_LIMIT));
@@ -3842,7 +3841,6 @@ module ste_tb;
                        window_cycles_most, window_takes_total));
       if (test_name == "reset_ports" && falls_full == 0)
         fail("port resets: no pin fell with records in the output and transport registers and the merge queue");
-      $display("FIGURE command_wait_max %0d", command_wait_most);
     endfunction
 
   endclass
