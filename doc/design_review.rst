@@ -158,9 +158,10 @@ Specification review
      - medium
      - Every sum saturates, and the latency is clamped to 16 bits ahead of the
        minimum and maximum, computed before the add-and-forward loop.
-     - ``tracker`` (clamp and latency sum). Count and bytes saturation are out
-       of reach of a bench run and were only simulated on the update pipeline
-       alone, from preloaded counter words. Open at block level.
+     - ``tracker`` (clamp and latency sum), and ``make check-update``, a bench
+       of the update pipeline alone that drives count, bytes and latency sum
+       across full scale from preloaded words, back to back through the
+       forwarding path, against the model's update function
    * - S4
      - A core reset arrives in the middle of a 3-beat rule write. After the
        walk the held value beat is taken as a header.
@@ -191,8 +192,9 @@ Specification review
      - low
      - A command that has waited 32 cycles takes the next slot. At line rate
        the FIFOs absorb the slot.
-     - ``host`` and ``overflow`` (progress only, the 32-cycle bound is not
-       measured)
+     - ``reset_ports`` (both ports at full rate with commands waiting: worst
+       wait 32 cycles, measured by the probes in the merge and from response
+       times at the pins), ``tracker`` (equal stamps merged downstream first)
    * - S8
      - A status read answered at once overtakes the response of a counter read
        that is still in the pipeline.
@@ -218,8 +220,12 @@ Specification review
        of the control registers. The write side still clears at once, its
        FIFO words have no reset, and the write pointer and port counts cross
        through three flops. The plan's port reset window gives the cycles.
-     - ``reset_ports`` (fine steps across core cycles, the window between the
-       two clears, stopped clock, and a monitor of the merge's sources)
+     - ``reset_ports``: the pin falling every 0.25 ns across two core cycles
+       with both ports at full rate, 203 falls with records in the window
+       between the two clears, the clock stopped 0 to 7 cycles before the
+       fall, and probes that the read side changes only at core edges and
+       the merge register holds only whole records. The probes failed on the
+       RTL before the change (338 changes off a core edge).
 
 Port reset review
 -----------------
@@ -286,7 +292,7 @@ interface document alone, before it was built.
      - medium
      - The first flop of the port reset synchronizer is cleared by the pin and
        holds even a short pulse, so the read side is always reset.
-     - ``reset_ports`` (short pulse)
+     - not simulated (the bench holds every reset for at least 48 ns)
    * - S17
      - The minimum length of 48 ns is called six cycles of the slowest clock,
        which take 48.24 ns. The new window text said one to three core edges.

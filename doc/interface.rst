@@ -530,11 +530,11 @@ its release then waits for the clock, while the rest of the block runs on.
 A record that the merge takes within two core cycles after a port reset pin
 falls may still be counted in its bins, but not in ``dn_records`` or
 ``up_records``. A record whose last beat reached the pins at least 18 core
-cycles (144 ns) before the pin fell has been merged and is counted in its
-bins. A port reset never lets a record be counted twice or with damaged
+cycles (144 ns) before the pin fell, while the merge was not busy with the
+other port or with commands, has been merged and is counted in its bins. A port reset never lets a record be counted twice or with damaged
 fields, whatever its length, and at most the records in flight are lost. A
-pulse shorter than 48 ns still resets the port, and can at most add one
-record to the overflow count.
+pulse shorter than 48 ns is designed to reset the port as well and can at
+most add one record to the overflow count, but such pulses are not simulated.
 
 A core reset discards any partial command and any partial response. The first
 beat that the host link takes after it is a header, so the host must also
