@@ -116,6 +116,30 @@ foreach mux [list $core_mux $dn_mux $up_mux] {
     puts "cts: [$mux getName] drives [llength [net_loads $root]] clock pins"
 }
 
+# Drive the port muxes' selects through chains
+# scan_mode selects the clock at every mux, and the port muxes stand some 2 mm from its pin. Left to repair,
+# both far select pins hung on one buffer, and its wire of 3 mm broke their slew limit. Each port mux gets a
+# chain of buffers from the pin's side instead, one every 800 um, kept from repairs.
+set select_pin [lindex [[$block findBTerm scan_mode] getBPins] 0]
+set select_start [center_of $select_pin]
+foreach mux [list $dn_mux $up_mux] {
+    lassign [center_of $mux] mux_x mux_y
+    set stages [expr {max(1, int(ceil((abs($mux_x - [lindex $select_start 0]) + abs($mux_y - [lindex $select_start 1])) \
+        / $branch_step)))}]
+    set iterms [list [$mux findITerm S]]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {($stage - 1.0) / $stages}]
+        set x [expr {[lindex $select_start 0] + $share * ($mux_x - [lindex $select_start 0])}]
+        set y [expr {[lindex $select_start 1] + $share * ($mux_y - [lindex $select_start 1])}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+            -location [list $x $y] -buffer_name select_chain -net_name select_chain]
+        set inst [$block findInst [get_full_name $buffer]]
+        set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+        set iterms [list [$inst findITerm A]]
+    }
+    puts "cts: [$mux getName] select driven through $stages buffers"
+}
+
 # Move far clock gates to their registers
 # A gate that placement left far from the registers that it clocks would drive its whole tree over that
 # distance with its weak output, and every register behind it would arrive late. Such a gate moves to the
@@ -224,12 +248,12 @@ proc tree_levels {count} {
 # until no more than 8 remain on the driving net and the tree has the levels asked for. Every pin passes the
 # same number of levels. Leaves are sg13g2_buf_8, the top level is top_master and the levels between are
 # sg13g2_buf_16. The inputs of the top level are returned.
-proc location_tree {iterms name top_master {levels 0}} {
+proc location_tree {iterms name top_master {levels 0} {leaf_master sg13g2_buf_8}} {
     set level 0
     while {[llength $iterms] > 8 || $level < $levels} {
         set groups [location_groups $iterms 8]
         set top [expr {[llength $groups] <= 8 && $level + 1 >= $levels}]
-        set master [expr {$top ? $top_master : $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        set master [expr {$top ? $top_master : $level == 0 ? $leaf_master : "sg13g2_buf_16"}]
         set iterms [lmap group $groups {
             [clock_buffer $master ${name}_$level $group [centroid $group]] findITerm A
         }]
@@ -516,7 +540,8 @@ foreach gate [concat {*}[dict values $port_gates]] {
 # Build the trees of wide gated groups by location
 # A gate whose registers spread along the band, such as a rule's value and mask registers, would drive the
 # tree builder's tree over that span from its weak output, and every tap would then be padded to that late
-# tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has.
+# tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has,
+# and strong leaves, since eight registers of such a group can lie far apart.
 set wide_gate_span 400.0
 set wide_gates {}
 foreach inst [$block getInsts] {
@@ -533,7 +558,7 @@ foreach inst [$block getInsts] {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $wide_gate_span} {
-        set tops [location_tree $pins core_gated sg13g2_buf_16]
+        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_16]
         clock_buffer sg13g2_buf_16 core_gate_drive $tops [center_of $inst]
         dict set wide_gates [$inst getName] 1
     }
