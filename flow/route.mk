@@ -161,14 +161,23 @@ $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/7_final.odb
 # Sign-off
 # The sign-off command judges the level, and the project's own checks and simulations cover the targets that
 # it does not measure. All three run, and the target fails if any of them fails.
+# Sign-off, the project's own checks and simulations
+# SIGNOFF_FLAGS passes --release or --record to the sign-off run, and make release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/7_final.gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory sims || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: sign-off and the project's checks passed"; \
 	else echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status
+
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Flow check
 # The flow runs at full size through the repair stage and the final database. Each line of the repair stage's

@@ -79,3 +79,13 @@ extra_rules = false
 [[mutants.keep]]
 module = "ste_clock_gate"
 reason = "the kit's latch-based gate cell: read as plain logic without its timing, the gated clock rises a step after the data it must capture"
+
+# Probes inside the design
+# A bench of its own binds checks into the merge, the FIFOs and the command unit: the command-slot bound, the
+# merge order, whole records in the merge register, and a read side that changes only at core edges. The main
+# bench stays at the pins, so that it also runs on the netlists.
+[[extra_bench]]
+top = "ste_tb"
+files = ["model/ste_model.sv", "tb/ste_tb_pkg.sv", "tb/ste_tb.sv", "tb/ste_probes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_ports", "+test=overflow", "+test=tracker", "+test=host"]
