@@ -83,6 +83,13 @@ if {[llength [get_pins -quiet */SCD]]} {
     set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
 }
 
+# Hold each scan output 1.0 ns behind its chain's last clock pin, so that the repair gives these short paths the
+# delay that the tester's registers need. The tester's clock is balanced to the block's latest insertion with 5%
+# variation, which lies up to 0.7 ns after the last register's early clock at the slow corner.
+if {[llength [get_pins -quiet */SCD]]} {
+    set_min_delay -ignore_clock_latency 1.0 -to [get_ports {scan_out[*]}]
+}
+
 # In the flow the chain inputs are timed against the clock of their own chain (0 to 13 on core_clk, 14 on dn_fclk
 # and 15 on up_fclk) with the shift budget's 0 ns hold. scan_en is timed against core_clk, so that its tree settles
 # within a core cycle, and within the crossing bound at the scan flops and clock gates of the forwarded clocks.

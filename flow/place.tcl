@@ -233,6 +233,21 @@ for {set index 0} {$index < [llength $macros] - 1} {incr index} {
     }
 }
 
+# Cap the center region below the region limit
+# The center takes the command unit and what the placer spills from the band, and at the global target it filled
+# to the region limit of 65%. A soft cap over the widest gap between facing backs keeps it at the center density.
+set center_gap {0 0 0}
+for {set index 0} {$index < [llength $macros] - 1} {incr index} {
+    set west_edge [expr {[[[lindex $macros $index] getBBox] xMax] / double($dbu)}]
+    set east_edge [expr {[[[lindex $macros $index+1] getBBox] xMin] / double($dbu)}]
+    if {$east_edge - $west_edge > [lindex $center_gap 0]} {
+        set center_gap [list [expr {$east_edge - $west_edge}] $west_edge $east_edge]
+    }
+}
+lappend channel_blockages [create_blockage -region [list [expr {[lindex $center_gap 1] + $sram_halo_other}] $band_top \
+    [expr {[lindex $center_gap 2] - $sram_halo_other}] $core_top] \
+    -max_density [expr {round(100.0 * $center_density / $place_density)}]]
+
 # Place the chains from where the cells stand
 if {$place_timing_driven} {
     global_placement -density $place_density -incremental -timing_driven

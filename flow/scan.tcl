@@ -279,11 +279,13 @@ proc scan_stitch {report_file} {
         foreach chain $chains {
             set ordered [scan_snake $chain]
 
-            # Keep port registers and lone first stages off the chain's end
+            # Keep port registers, lone first stages and registers without a reset off the chain's end
+            # A register without a reset, such as a FIFO word, would leave its scan output unknown after reset.
             for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
                 set last [lindex $ordered $index 0 end]
                 set output [[$last findITerm Q] getNet]
-                if {![regexp $first_pattern [$last getName]] && ($output == "NULL" || [llength [$output getBTerms]] == 0)} {
+                if {![regexp $first_pattern [$last getName]] && ($output == "NULL" || [llength [$output getBTerms]] == 0)
+                    && [scan_has_reset $last]} {
                     break
                 }
             }
@@ -324,6 +326,20 @@ proc scan_stitch {report_file} {
     set report [open $report_file]
     puts [read $report]
     close $report
+}
+
+# Tell whether a register's clear is driven by logic rather than tied off
+proc scan_has_reset {inst} {
+    set clear [$inst findITerm RESET_B]
+    if {$clear == "NULL" || [$clear getNet] == "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clear getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Give the centre of a pin in microns

@@ -44,4 +44,5 @@ set scan_snake_band 20.0
 set place_density 0.65
 set place_timing_driven 1
 set channel_density 0.60
+set center_density 0.62
 set tree_max_span 2400.0
