@@ -99,4 +99,9 @@ if {!$signoff_view} {
     set_input_delay {*}[at_mean_arrival dn_fclk] 0.0 [get_ports {scan_in[14]}]
     set_input_delay {*}[at_mean_arrival up_fclk] 0.0 [get_ports {scan_in[15]}]
     set_input_delay {*}$host_clock 0.0 [get_ports scan_en]
+
+    # The host's registers sit on a chip tree balanced to the block's latest insertion, not its mean arrival,
+    # which took up to 0.2 ns of hold from the host outputs at the chip. The flow holds each of them 0.8 ns
+    # behind its register's clock pin, and sign-off judges them by the budgets above.
+    set_min_delay -ignore_clock_latency 0.8 -to [get_ports {host_out_data[*] host_out_valid host_in_ready}]
 }

@@ -217,20 +217,25 @@ proc fed_by_port {iterm} {
 # Split pins into compact groups
 # The pins are halved across their longer extent, with counts in proportion to the groups that each half
 # needs, until no group holds more than size pins. That gives the fewest groups that the limit allows.
-proc location_groups {iterms size} {
+proc location_groups {iterms size {max_span 1e9}} {
     set count [llength $iterms]
-    if {$count <= $size} {
+    if {$count <= 1} {
         return [list $iterms]
     }
     set points [lmap iterm $iterms {list $iterm {*}[center_of $iterm]}]
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && $width + $height <= $max_span} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
-    set groups [expr {($count + $size - 1) / $size}]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set half [expr {round($count * ($groups / 2) / double($groups))}]
-    concat [location_groups [lrange $sorted 0 $half-1] $size] [location_groups [lrange $sorted $half end] $size]
+    concat [location_groups [lrange $sorted 0 $half-1] $size $max_span] \
+        [location_groups [lrange $sorted $half end] $size $max_span]
 }
 
 # Count the buffer levels that a tree of some pins needs
@@ -248,10 +253,10 @@ proc tree_levels {count} {
 # until no more than 8 remain on the driving net and the tree has the levels asked for. Every pin passes the
 # same number of levels. Leaves are sg13g2_buf_8, the top level is top_master and the levels between are
 # sg13g2_buf_16. The inputs of the top level are returned.
-proc location_tree {iterms name top_master {levels 0} {leaf_master sg13g2_buf_8}} {
+proc location_tree {iterms name top_master {levels 0} {leaf_master sg13g2_buf_8} {leaf_span 1e9}} {
     set level 0
     while {[llength $iterms] > 8 || $level < $levels} {
-        set groups [location_groups $iterms 8]
+        set groups [location_groups $iterms 8 [expr {$level == 0 ? $leaf_span : 1e9}]]
         set top [expr {[llength $groups] <= 8 && $level + 1 >= $levels}]
         set master [expr {$top ? $top_master : $level == 0 ? $leaf_master : "sg13g2_buf_16"}]
         set iterms [lmap group $groups {
@@ -541,8 +546,9 @@ foreach gate [concat {*}[dict values $port_gates]] {
 # A gate whose registers spread along the band, such as a rule's value and mask registers, would drive the
 # tree builder's tree over that span from its weak output, and every tap would then be padded to that late
 # tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has,
-# and strong leaves, since eight registers of such a group can lie far apart.
+# and strong leaves, each over 150 um of half perimeter at most, since registers of such a group can lie far apart.
 set wide_gate_span 400.0
+set wide_leaf_span 150.0
 set wide_gates {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
@@ -558,7 +564,7 @@ foreach inst [$block getInsts] {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $wide_gate_span} {
-        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_16]
+        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_16 $wide_leaf_span]
         clock_buffer sg13g2_buf_16 core_gate_drive $tops [center_of $inst]
         dict set wide_gates [$inst getName] 1
     }
