@@ -4,7 +4,12 @@ Integration notes
 Fakfak-STE is delivered as a hard block for the chip's south-center strip,
 between the capture front end to the south and the trace buffer and host
 interface to the north. You place it and time its ports from the views that
-``make views`` writes into ``build/ste/views``.
+``make views`` writes into ``build/ste/views``, with the chip-level
+constraints in ``constraints/integration/``. ``make check-views`` does exactly
+that from the views alone and compares the result with the flat layout. Every
+figure below names the run that made it (see ``runs/index.rst``). Release 1.0
+was judged in run 19, and its figures come from run 18, the recorded sign-off
+of the same commit, whose clean checkout rebuilt a byte-identical layout.
 
 Views
 -----
@@ -17,52 +22,173 @@ Views
    * - ``ste.gds``
      - the layout, standard cells and SRAMs merged
    * - ``ste.lef``
-     - abstract with pins, obstructions and the TopMetal1 supply pins
+     - abstract with pins, obstructions clipped to the outline, and the
+       TopMetal1 supply pins
    * - ``ste_slow.lib``, ``ste_typ.lib``, ``ste_fast.lib``
-     - timing models at slow (1.08 V, 125 C), typical and fast (1.32 V,
-       -40 C), each written with that corner alone
+     - functional timing models at slow (1.08 V, 125 C), typical and fast
+       (1.32 V, -40 C), each written with that corner alone, with recovery
+       checks on the three resets
+   * - ``ste_shift_slow.lib``, ``ste_shift_typ.lib``, ``ste_shift_fast.lib``
+     - the same for scan shift, with ``scan_mode`` and ``scan_en`` at 1
    * - ``ste.v``
      - the final netlist, with the scan chains stitched
    * - ``ste_slow.spef``, ``ste_fast.spef``
      - parasitics of the final layout at maximum and minimum RC
-   * - ``ste.sdc``
-     - the block's functional constraints, which give the port budgets below
+   * - ``ste.sdc``, ``ste_shift.sdc``
+     - the block's own constraints of each mode
+
+Use ``constraints/integration/func.sdc`` and ``shift.sdc`` as the starting
+point of your own constraints. They clock the host's and the tester's
+registers as a chip tree balanced to the block's insertion delay, which the
+models report, and carry the budgets of this document only.
+
+Pins
+----
+
+Every signal pin is on Metal2 or Metal4 at the block's edge. Spans are along
+the edge from the west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - span um
+   * - downstream capture
+     - ``dn_fclk``, ``dn_data[63:0]``, ``dn_valid``, ``dn_last``, ``dn_rst_n``
+     - south, west end
+     - 141.5 to 244.4
+   * - upstream capture
+     - ``up_fclk``, ``up_data[63:0]``, ``up_valid``, ``up_last``, ``up_rst_n``
+     - south, east end
+     - 4371.3 to 4472.7
+   * - host link and core reset
+     - ``host_in_*``, ``host_out_*``, ``core_rst_n``
+     - north, middle
+     - 2321.7 to 2432.7
+   * - core clock
+     - ``core_clk``
+     - north, middle
+     - 2579.0
+   * - scan
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - north, middle
+     - 2845.8 to 2945.9
 
 Placement and power
 -------------------
 
-The block is 4612.32 by 1028.16 um. The downstream capture pins are at the
-west end of the south edge and the upstream pins at its east end, following
-the front end's two PHY halves. The host link, ``core_clk``, ``core_rst_n``
-and the scan ports are at mid-north. Signal pins are on Metal2 and Metal4, and
-the block routes signals on Metal1 to Metal5 only.
+The block is 4612.32 by 1028.16 um, the outline frozen with the RTL, and
+routes signals on Metal1 to Metal5 only. Some supply via stacks, strap ends
+and the n-wells of the edge rows reach up to 0.63 um past the outline
+(``make check-views`` lists them by layer), so keep other blocks' shapes that
+far from the outline, also where the host abuts the north edge.
 
 VDD and VSS are TopMetal1 straps of 4 um, running north to south at a 40 um
 pitch for each net. Join them from the chip's TopMetal2 grid with TopVia2 over
-their whole length. The block draws nothing on TopMetal2. Its own static drop,
-fed at every strap, is 0.07% of the supply on the workload, so nearly all of
-the 2% limit is left for the chip's grid above it, and the two drops add.
+their whole length. The block draws nothing on TopMetal2. Its own static
+drop, fed at every strap, is 0.058% of the supply on the workload (run
+18, 125.9 mW at the typical corner), so nearly all of the 2% limit is
+left for the chip's grid above it, and the two drops add.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` is the 125 MHz chip clock. ``dn_fclk`` and ``up_fclk`` come with
-their ports from the front end, asynchronous to ``core_clk`` and to each other.
-``scan_clk`` (25 MHz) is used only in scan shift. Tie ``scan_mode``,
-``scan_en`` and ``scan_in`` low in functional operation.
+.. list-table::
+   :header-rows: 1
 
-Every reset is asynchronous and active low. Hold each one low for at least
-48 ns. After ``core_rst_n`` rises the block clears its counters for 512 cycles,
-and ``host_in_ready`` stays low until then. A port reset (``dn_rst_n``,
-``up_rst_n``) clears only its port and may be asserted while the other port
-and the host link run on. Assert it while its port is idle where you can: a
-record that is moving into the merge in the cycle of the reset's assertion can
-be lost or, rarely, counted with damaged fields.
+   * - clock
+     - source
+     - period
+     - at the pins
+   * - ``core_clk``
+     - the chip clock generator, 125 MHz
+     - 8.0 ns
+     - balanced with the host's registers to the block's insertion delay
+   * - ``dn_fclk``, ``up_fclk``
+     - forwarded with each port by the front end, asynchronous to
+       ``core_clk`` and to each other
+     - 7.997 ns at 300 ppm fast, slower with spread or at 0.5% slow
+     - data changes 1.4 to 3.6 ns after the rising edge
+   * - ``scan_clk``
+     - the tester, scan shift only
+     - 40 ns
+     - balanced with the tester's registers
 
-The host link has no packet markers, so the host must restart its own packet
-state whenever it asserts ``core_rst_n``. The block discards any partial
-command or response at the reset, and takes the first beat after it as a
-header.
+The block was closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on
+every clock, 5% OCV on cell and net delays, early and late, and ideal 50%
+duty cycles. Every register uses the rising edge. The clock gates are latches
+that are open while the clock is low, so keep each clock's low phase at 45%
+of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
+functional operation.
+
+In run 18, ``core_clk`` reaches its registers 2.482 ns after its
+pin at the slow corner with 0.283 ns of skew, and the models give the
+host's and tester's reference latencies that ``constraints/integration/``
+reads.
+
+Resets
+------
+
+Every reset is active low and asynchronous at its pin. Hold each one low for
+at least 48 ns. ``doc/interface.rst`` gives what each reset clears and the
+cycle-level rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it clears
+     - assertion
+     - recovery after release
+   * - ``core_rst_n``
+     - everything, then every bin by a walk of 512 cycles with
+       ``host_in_ready`` low
+     - at once in every domain
+     - 540 core cycles (4.32 us)
+   * - ``dn_rst_n``, ``up_rst_n``
+     - its capture port, FIFO and records on the way to the merge, and its
+       port's status counts, while the other port and the host link run on
+     - at once in the capture port, two or three core edges later on the
+       core side
+     - 64 ns
+
+A port reset may be asserted in mid-traffic, also with its forwarded clock
+stopped: the records in flight at that moment are lost, and none is damaged
+or counted twice. The host link has no packet markers, so the host must
+restart its own packet state whenever it asserts ``core_rst_n``. The block
+discards any partial command or response at the reset and takes the first
+beat after it as a header.
+
+Scan
+----
+
+Scan is full, muxed-D, with ``scan_mode`` = 1 selecting ``scan_clk`` for
+every register at the three clock muxes and holding every reset inactive, and
+``scan_en`` = 1 shifting. There are 16 chains, each on one clock domain in
+functional operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - functional domain
+     - flops in each
+   * - 0 to 13
+     - ``core_clk``
+     - 1,218 or 1,219
+   * - 14
+     - ``dn_fclk``
+     - 1,300
+   * - 15
+     - ``up_fclk``
+     - 1,300
+
+Shift at up to 25 MHz. ``scan_in`` and ``scan_out`` have a budget of 10 ns in
+and out against the tester's clock, and ``make check-scan`` shifts through
+every chain of the final netlist.
 
 Port budgets
 ------------
@@ -80,11 +206,14 @@ Port budgets
      - ``up_fclk``, rising edge at its pin
      - as for downstream
    * - ``host_in_data``, ``host_in_valid``, ``host_out_ready``
-     - ``core_clk``
+     - ``core_clk`` at the host's registers
      - input delay 0 to 3.6 ns
    * - ``host_in_ready``, ``host_out_data``, ``host_out_valid``
-     - ``core_clk``
+     - ``core_clk`` at the host's registers
      - output delay 0 to 3.6 ns
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk`` at the tester's registers
+     - 0 to 10 ns in and out
    * - every input, every output
      -
      - driven by ``sg13g2_buf_4``, loaded with 10 fF
@@ -92,15 +221,16 @@ Port budgets
 ``host_out_ready`` is the load enable of the output registers, unregistered,
 so its 3.6 ns of input delay is the host's own ready path plus the wire.
 
-Capture ports as closed
+Capture-port data sheet
 -----------------------
 
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
-own next to the clock mux. The figures below are from the final layout with
-its extracted parasitics, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-corners, with 5% OCV and the port budget above (data changing 1.4 to 3.6 ns
-after the edge).
+own next to the clock mux. The figures are from the release layout (run
+18) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners, with 5% OCV and the port budget above.
+``make check-ports`` gives the flat figures, and ``make check-views`` the
+integrator's own slack from the views.
 
 .. list-table::
    :header-rows: 1
@@ -118,33 +248,43 @@ after the edge).
      - 66
      -
    * - clock insertion delay to them
-     - 0.858 ns
-     - 0.837 ns
-     - 0.344 ns
-     - 0.340 ns
+     - 0.831 ns
+     - 0.823 ns
+     - 0.335 ns
+     - 0.335 ns
      - 1.0 ns
    * - skew among them
-     - 0.042 ns
-     - 0.023 ns
-     - 0.013 ns
+     - 0.027 ns
+     - 0.019 ns
      - 0.009 ns
+     - 0.008 ns
      - 0.3 ns
-   * - worst setup slack
-     - 3.393 ns
-     - 3.714 ns
-     - 3.832 ns
-     - 3.980 ns
+   * - worst setup slack, flat
+     - 3.522 ns
+     - 3.486 ns
+     - 3.898 ns
+     - 3.888 ns
      - positive
-   * - worst hold slack
-     - 1.590 ns
-     - 1.141 ns
-     - 1.466 ns
-     - 1.272 ns
+   * - worst hold slack, flat
+     - 1.423 ns
+     - 1.424 ns
+     - 1.395 ns
+     - 1.393 ns
+     - positive
+   * - worst setup slack, from the views
+     - 3.520 ns
+     - 3.486 ns
+     - 3.897 ns
+     - 3.888 ns
+     - positive
+   * - worst hold slack, from the views
+     - 1.423 ns
+     - 1.424 ns
+     - 1.395 ns
+     - 1.393 ns
      - positive
 
-``make check-ports`` writes the slack of every capture register at both
-corners into ``build/ste/reports/check_ports_7_final_slow.rpt`` and
-``check_ports_7_final_fast.rpt``. Because the inputs are timed against the
-clock pin, the insertion delay inside the block already counts in these
-slacks. Keep your own skew between each forwarded clock and its data at the
-block's pins within the 1.4 to 3.6 ns window.
+Because the inputs are timed against the clock pin, the insertion delay
+inside the block already counts in these slacks. Keep your own skew between
+each forwarded clock and its data at the block's pins within the 1.4 to 3.6 ns
+window.

@@ -5,7 +5,8 @@ Each row is one run of the flow on the full-size design. ``signoff.csv`` holds
 the figures of the last whole sign-off run, written by
 ``signoff run signoff/ste.toml --record``. Slack is at the slow
 corner for setup and the fast corner for hold, in ns, with the clocks ideal
-before the clock-tree stage. Area is the standard-cell area in mm2.
+before the clock-tree stage. Area is the standard-cell area in mm2. A figure
+marked (flow) is the flow's own estimate, where sign-off did not run.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,113 @@ before the clock-tree stage. Area is the standard-cell area in mm2.
      - 0
      - 1.748
      - :doc:`04-clean-signoff`
+   * - 9
+     - 09faa52
+     - sign-off
+     - 72
+     - +0.217
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.764
+     - :doc:`06-port-reset`
+   * - 10
+     - 6047ed0
+     - sign-off
+     - 72
+     - +0.692
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.718
+     - :doc:`06-port-reset`
+   * - 11
+     - bcaaaa2
+     - sign-off clocks, electrical, slack
+     - 72
+     - +0.508
+     - 0
+     - +0.070
+     - 0
+     -
+     -
+     - :doc:`06-port-reset`
+   * - 12
+     - adcc96d
+     - make signoff, clean checkout, refused
+     - 72
+     - +0.327 (flow)
+     - 0
+     - +0.049 (flow)
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 13
+     - c278b97
+     - sign-off timing checks
+     - 72
+     - +0.794
+     - 0
+     - +0.073
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 14
+     - not committed
+     - sign-off timing checks
+     - 72
+     - +0.214
+     - 0
+     - +0.073
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 15
+     - not committed
+     - sign-off timing checks
+     - 72
+     - +0.105
+     - 0
+     - +0.064
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 16
+     - not committed
+     - repair stage
+     - 72
+     - -0.189 (flow)
+     - -0.405 (flow)
+     - +0.038 (flow)
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 17
+     - 0aa946c
+     - sign-off timing checks
+     - 72
+     - +0.387
+     - 0
+     - +0.085
+     - 0
+     -
+     -
+     - :doc:`08-release-closure`
+   * - 18
+     - 0aa946c
+     - make signoff --record, clean checkout
+     - 72
+     - +0.387
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1.824
+     - :doc:`08-release-closure`
