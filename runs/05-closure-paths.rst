@@ -1,35 +1,43 @@
-Critical paths of the closed layout
-===================================
+Critical paths of the release layout
+====================================
 
-The layout of ``build/s10`` at commit 28f8edf passed every timing check of
-sign-off run 9, with +0.217 ns of setup slack in func at the slow corner and
-+0.055 ns of hold slack at the fast corner. This record reads its critical
-paths as they stand, with what limits each one and what would buy margin if a
-faster grade were asked for.
+The release layout, rebuilt from a clean checkout of commit 0aa946c in
+sign-off run 18, passed every timing check with +0.387 ns of setup slack in
+func at the slow corner and +0.085 ns of hold slack at the fast corner. This
+record reads its critical paths as they stand, with what limits each one and
+what would buy margin if a faster grade were asked for. An earlier reading of
+run 9's layout found the downstream FIFO output registers at the head of the
+setup list, and the comparison with it is given at the end.
 
-The figures come from ``flow/paths.tcl``, run on the layout's DEF with the
-parasitics that run 9 extracted for each corner. The script reads the
-constraints as sign-off does (``SIGNOFF_MODE`` and the corner set, clocks
-propagated, on-chip variation, and the parasitics read again after the
-constraints), one mode and corner to a session. You can regenerate a report
+.. image:: ../doc/images/placement.png
+
+Placement density of run 18, drawn from the placement report's 50 um density bins (blue empty to red 90% and over, grey macros and halos).
+
+The figures come from ``flow/paths.tcl``, which you run on the final layout
 with:
 
 .. code-block:: sh
 
-   PATHS_DEF=build/s10/7_final.def \
-   PATHS_SPEF=build/signoff/s10/parasitics/slow_1p08V_125C.spef \
-   PATHS_SDC=constraints/func.sdc PATHS_CORNER=slow PATHS_MODE=func \
-   PATHS_REPORT=build/paths/paths_func_slow.rpt \
-   openroad -no_init -no_splash -threads 1 -exit flow/paths.tcl
+   make timing-paths
+   make timing-paths PATHS_RUNS=shift:fast
 
-``PATHS_ODB`` or ``PATHS_NETLIST`` can stand in for ``PATHS_DEF``, and the
-netlist gives the same times without the locations. Each section of a report
-must find its paths, and a section that finds none stops the script with an
-error. Constraints that put a false path on every SRAM input stopped it with
-``no path for setup into an SRAM input`` and exit status 1. In the reports,
-skew is the capture clock's arrival at its pin less the launch clock's, before
-pessimism removal, so a positive skew helps setup and costs hold. Locations
-are in um from the die's origin.
+The target times func at the slow and fast corners and shift at the slow
+corner unless ``PATHS_RUNS`` names others. Each mode and corner is timed in a
+session of its own on ``build/ste/7_final.def``, with the parasitics that the
+sign-off run in ``build/signoff/ste`` extracted for that corner, and the
+target stops unless that run's ``report.json`` names the DEF's hash. The
+script reads the constraints as sign-off does (``SIGNOFF_MODE`` and the corner
+set, clocks propagated, on-chip variation, and the parasitics read again after
+the constraints) and writes ``build/ste/reports/paths_<mode>_<corner>.rpt``.
+Each section must find its paths, and a section that finds none stops the
+script with an error. Every section of the four reports of run 18 found its
+paths.
+
+In the reports, skew is the capture clock's arrival at its pin less the launch
+clock's, before pessimism removal, so a positive skew helps setup and costs
+hold. Locations are in um from the die's origin. The parasitics leave 432
+drivers unannotated, every one a data output of an SRAM's write port
+(``B_DOUT``), and none of them lies on a reported path.
 
 Agreement with sign-off
 -----------------------
@@ -38,36 +46,38 @@ Agreement with sign-off
    :header-rows: 1
 
    * - check
-     - run 9
+     - run 18
      - ``flow/paths.tcl``
    * - setup, func, slow (``setup_slack_ns``)
-     - 0.217325
-     - 0.2173
+     - 0.386791
+     - 0.3868
    * - hold, func, slow
-     - 0.202447
-     - 0.2024
+     - 0.196567
+     - 0.1966
    * - setup, func, fast
-     - 3.000318
-     - 3.000
-   * - hold, func, fast (``hold_slack_ns``)
-     - 0.055432
-     - 0.0554
+     - 3.002878
+     - 3.003
+   * - hold, func, fast
+     - 0.084617
+     - 0.0846
    * - setup, shift, slow
-     - 25.230387
-     - 25.23
+     - 25.723892
+     - 25.72
    * - hold, shift, slow
-     - 0.202465
-     - 0.2025
+     - 0.196561
+     - 0.1966
    * - setup, shift, fast
-     - 28.123715
-     - 28.12
-   * - hold, shift, fast
-     - 0.055441
-     - 0.0554
+     - 28.213027
+     - 28.21
+   * - hold, shift, fast (``hold_slack_ns``)
+     - 0.084593
+     - 0.0846
 
-Every worst path ends at the endpoint that sign-off names for it. The timer's
-path listing gives four significant figures, so slacks above 10 ns read to
-10 ps, and within that every figure agrees.
+The timer's path listing gives four significant figures, so slacks above
+10 ns read to 10 ps, and within that every figure agrees. Every worst path
+ends at the endpoint that sign-off names for it. Note that ``hold_slack_ns``
+comes from shift, on a crossing inside the upstream FIFO, and lies 24 fs below
+the func figure, which is a scan hop between rule registers.
 
 Setup at the slow corner
 ------------------------
@@ -80,89 +90,66 @@ Setup at the slow corner
      - endpoint
      - skew
      - stages
-   * - 0.217
-     - ``u_dn_fifo.read_pointer[3]``
-     - ``u_dn_fifo.output_record[76]``
-     - -0.138
-     - 14
-   * - 0.392
-     - ``u_command.beat_data[63]``
-     - ``u_command.u_beat_gate`` (GATE)
-     - -1.486
-     - 14
-   * - 0.398
-     - ``u_dn_fifo.read_pointer[3]``
-     - ``u_dn_fifo.output_record[117]``
-     - -0.137
+   * - 0.387
+     - ``u_update0.memory_word[32]``
+     - ``u_update0.result_word[39]``
+     - -0.233
      - 15
-   * - 0.485
-     - ``u_dn_fifo.read_pointer[3]``
-     - ``u_dn_fifo.output_record[45]``
-     - -0.134
-     - 14
-   * - 0.526
-     - ``u_up_fifo.read_pointer[3]``
-     - ``u_up_fifo.output_record[94]``
-     - -0.414
-     - 18
+   * - 0.496
+     - ``u_update0.memory_word[32]``
+     - ``u_update0.result_word[36]``
+     - -0.232
+     - 35
+   * - 0.603
+     - ``u_update0.memory_word[32]``
+     - ``u_update0.result_word[55]``
+     - -0.235
+     - 37
+   * - 0.609
+     - ``u_update0.memory_word[32]``
+     - ``u_update0.result_word[50]``
+     - -0.234
+     - 36
+   * - 0.613
+     - ``u_update0.memory_word[32]``
+     - ``u_update0.result_word[60]``
+     - -0.234
+     - 37
 
-Three of the five run from the downstream read pointer, through the FIFO's
-read multiplexer, to its output register (C1). The multiplexer sits in the
-west fence (x = 0 to 481 um) and the pointer just outside it, but placement put
-the 128 output registers between x = 270 and 3,714 um (median 3,196 um), near
-the transport register (x = 3,137 to 3,827 um) and the merge register
-(x = 3,199 to 3,932 um), east of the center region. After the multiplexer the
-record crosses 3.3 mm of the south band on three stages, and those three take
-3.25 ns:
-
-.. code-block:: text
-
-   | 1 | 0.217 | u_dn_fifo.read_pointer[3]$_DFFE_PP0P_/Q | u_dn_fifo.output_record[76]$_DFF_PP0_/D | 9.735 | 9.952 | -0.138 | 14 |
-   1. 1.277 cell rebuffer10355 (sg13g2_inv_2), 1299 um; 1.112 cell rebuffer7998 (sg13g2_inv_1), 773 um; 0.862 cell rebuffer13359 (sg13g2_buf_2), 1291 um
-      from (508, 97) to (3617, 308) um, 3972 um of wire along the path
-
-The limit is wire over a long span between the west fence and the merge.
-Keeping the downstream output registers beside the fence would move that span
-onto the C1 to C2 hop, where the transport register takes the record with no
-logic in between and has the whole cycle for it. The upstream port, whose
-fence lies near the merge, has 0.526 ns on the same path and 1.3 mm of wire.
-
-The second path ends at the enable of the beat clock gate in the command unit,
-and its launching register is clocked behind that same gate. The gate's clock
-pin is reached at 1.433 ns, the register 1.486 ns later, after the gate, the
-padding cells that line its branch up with the ungated registers, and the local
-tree. The gate's setup time adds 0.550 ns, and a ``nand4_1`` drives the enable
-over 319 um:
+All five start at the lowest bit of the latency sum in the memory word of
+update unit 0, in the profile 0 group, and pass the forwarding multiplexer and
+the sum's adder into the result register. Both registers sit in channel 0
+(x = 225 to 305 um) between the unit's first two SRAMs. The memory word's
+``sdfrbpq_1`` drives 388 um of wire, and on the worst path a ``buf_1`` in the
+south band at (567, 317) and an ``inv_1`` back in the channel take the sum's
+carry out to the band and back, so that a path which ends 16 um from its start
+has 2 mm of wire:
 
 .. code-block:: text
 
-   | 2 | 0.392 | u_command.beat_data[63]$_DFF_PP0_/Q | u_command.u_beat_gate.u_cell/GATE | 8.419 | 8.811 | -1.486 | 14 |
-   2. 1.449 cell _25461_ (sg13g2_nand4_1), 319 um; 0.814 cell u_command.beat_data[63]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 81 um; 0.779 cell rebuffer8250 (sg13g2_inv_1), 718 um
+   | 1 | 0.387 | u_update0.memory_word[32]$_DFF_PP0_/Q | u_update0.result_word[39]$_DFF_PP0_/D | 9.310 | 9.697 | -0.233 | 15 |
+   1. 1.000 cell _31620_ (sg13g2_inv_1), 474 um; 0.899 cell u_update0.memory_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 388 um; 0.875 cell rebuffer14425 (sg13g2_buf_1), 385 um
+      from (281, 448) to (282, 463) um, 2031 um of wire along the path
 
-The limit is clock skew at the gate. A stronger driver beside the gate is the
-cheapest margin (the ``nand4_1`` alone takes 1.45 ns), and less padding on the
-gated branch would give back part of the skew at the cost of gated-to-ungated
-skew elsewhere.
-
-The fifth path carries a hold delay cell in front of the upstream output
-register, 1.016 ns at the slow corner:
+The other four take the full carry chain instead, 35 to 37 stages with the
+same three largest steps near their start:
 
 .. code-block:: text
 
-   | 5 | 0.526 | u_up_fifo.read_pointer[3]$_DFFE_PP0P_/Q | u_up_fifo.output_record[94]$_DFF_PP0_/D | 9.519 | 10.040 | -0.414 | 18 |
-   5. 1.016 cell hold22807 (sg13g2_dlygate4sd3_1), 5 um; 0.907 cell _44083_ (sg13g2_nand4_1), 325 um; 0.467 cell u_up_fifo.read_pointer[3]$_DFFE_PP0P_ (sg13g2_sdfrbpq_2), 51 um
+   | 2 | 0.496 | u_update0.memory_word[32]$_DFF_PP0_/Q | u_update0.result_word[36]$_DFF_PP0_/D | 9.083 | 9.579 | -0.232 | 35 |
+   2. 0.899 cell u_update0.memory_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 388 um; 0.682 cell _31465_ (sg13g2_nand2_1), 6 um; 0.603 cell _31466_ (sg13g2_nand2_1), 3 um
+      from (281, 448) to (559, 308) um, 1877 um of wire along the path
 
-The cell serves the shift mode. There the FIFO words and the output register
-share ``scan_clk``, and at the fast corner the hold slack from
-``u_up_fifo.storage_entry[4].word[94]`` through the cell is 0.276 ns with
-0.281 ns of it in the cell. In func that crossing has no hold check, and the
-endpoint has 1.19 ns of hold slack at the fast corner. The shift hold is checked
-on a D pin that a flop with ``scan_en`` high does not load. An exception for
-those D pins in shift, once shown to be true, would let the repair drop the
-cell and give this path about 1.0 ns.
+The first path is limited by weak cells on long wire, since its three largest
+steps take 2.77 ns, and upsizing those three cells is the cheapest margin.
+Paths 2 to 5 are limited by the carry chain's depth behind the same weak
+register output, so a stronger memory word register buys margin on all five,
+and a faster adder structure from synthesis would buy the rest. Keeping the
+adder's cells in channel 0, the least filled region at placement (50.2%), would
+remove the excursion into the band.
 
-Named paths
------------
+SRAMs, the add-and-forward loop and the rule compare
+----------------------------------------------------
 
 .. list-table:: Worst setup slack in ns of the paths through each structure
    :header-rows: 1
@@ -171,84 +158,90 @@ Named paths
      - worst path
      - slow
      - fast
+     - run 9, slow
    * - SRAM input
-     - ``u_update1.walk_busy`` to ``u_update1.u_sram1`` B_DIN[26]
+     - ``u_update0.walk_busy`` to ``u_update0.u_sram1`` B_DIN[3]
+     - 2.369
+     - 5.664
      - 2.862
-     - 5.816
    * - SRAM output
-     - ``u_update2.u_sram3`` A_CLK, A_DOUT[0], to ``u_update2.memory_word[96]``
+     - ``u_tracker.u_sram_time`` A_CLK, A_DOUT[14], to ``u_tracker.stored_time[14]``
+     - 0.805
+     - 5.215
      - 1.059
-     - 5.313
    * - into the add-and-forward result
-     - ``u_update2.select_result`` to ``u_update2.result_word[61]``
+     - ``u_update0.memory_word[32]`` to ``u_update0.result_word[39]``
+     - 0.387
+     - 5.045
      - 1.118
-     - 5.112
    * - around the add-and-forward loop
-     - ``u_update0.result_word[4]`` to ``u_update0.result_word[0]``
+     - ``u_update0.result_word[32]`` to ``u_update0.result_word[39]``
+     - 0.541
+     - 5.093
      - 1.241
-     - 5.369
    * - rule compare
-     - ``u_classifier.u_lower.vector[17]`` to ``u_classifier.u_lower.hits[29]``
+     - ``u_classifier.u_upper.vector[12]`` to ``u_classifier.u_upper.hits[27]``
+     - 0.917
+     - 5.200
      - 0.626
-     - 5.028
 
-The SRAM output path is the read itself, 6.930 ns from the clock pin to the
-data output at the slow corner, with the memory register 62 um away. The SRAM
-clock leads that register by 0.480 ns:
+The SRAM output path is the read of the tracker's time SRAM, 6.953 ns from the
+clock pin to the data output at the slow corner, with a ``buf_2`` and 204 um of
+wire to the register. The SRAM clock leads that register by 0.391 ns:
 
 .. code-block:: text
 
-   | 1 | 1.059 | u_update2.u_sram3.u_macro/A_DOUT[0] | u_update2.memory_word[96]$_DFF_PP0_/D | 9.086 | 10.150 | 0.480 | 1 |
-   1. 6.930 cell u_update2.u_sram3.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist), 62 um; ...
+   | 1 | 0.805 | u_tracker.u_sram_time.u_macro/A_DOUT[14] | u_tracker.stored_time[14]$_DFF_PP0_/D | 8.782 | 9.587 | 0.391 | 2 |
+   1. 6.953 cell u_tracker.u_sram_time.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist), 137 um; 0.144 cell rebuffer22027 (sg13g2_buf_2), 67 um; 0.003 wire rebuffer22027/A, 137 um
 
 The limit is the SRAM's clock-to-output time, which no change in the layout
-shortens, so this path sets a floor near 6.9 ns for the period. More lead on
-the SRAM clock branches would buy margin, and the SRAM inputs can pay for it,
-since their worst path has 2.862 ns. That path is the write data multiplexer,
-selected by the walk's busy flag, which drives the write data of four SRAMs
-over 1.3 mm of wire, against an SRAM clock that leads the flag's register by
-0.984 ns. Its limit is that lead and the flag's fanout, and it limits the
-period only below about 5.1 ns.
+shortens, so this path holds the period near 7.2 ns. More lead on the SRAM
+clock branches would buy margin, and the SRAM inputs can pay for it, since
+every one of them has at least 2.369 ns of setup slack.
 
-Into the result register the worst path starts at a forwarding select and
-passes 35 stages, the latency sum's adder and its saturation, with no step
-above 0.42 ns:
+That worst SRAM input path is the write data multiplexer of update unit 0,
+selected by the walk's busy flag, against an SRAM clock that leads the flag's
+register by 0.837 ns. Near its end a ``nor2_1`` drives 372 um of wire:
 
 .. code-block:: text
 
-   | 1 | 1.118 | u_update2.select_result$_DFF_PP0_/Q | u_update2.result_word[61]$_DFF_PP0_/D | 9.253 | 10.370 | -0.297 | 35 |
-   1. 0.417 cell u_update2.select_result$_DFF_PP0_ (sg13g2_sdfrbpq_2), 29 um; 0.356 cell _30350_ (sg13g2_and4_1), 18 um; 0.338 cell rebuffer3908 (sg13g2_buf_1), 63 um
+   | 1 | 2.369 | u_update0.walk_busy$_DFF_PP1_/Q | u_update0.u_sram1.u_macro/B_DIN[3] | 7.696 | 10.060 | -0.837 | 10 |
+   1. 1.735 cell _25124_ (sg13g2_nor2_1), 372 um; 0.698 cell u_update0.walk_busy$_DFF_PP1_ (sg13g2_sdfrbpq_2), 42 um; 0.534 cell _25045_ (sg13g2_nand2b_1), 42 um
 
-The limit there is logic depth, and a faster adder structure from synthesis
-would buy margin. Around the loop proper the result register drives its own
-compare for the latency maximum, and two weak cells drive long wires:
+The limit is that weak gate and the SRAM clock's lead, and upsizing the gate
+buys margin. It limits the period only below about 5.6 ns.
+
+The worst path into the add-and-forward result is the worst setup path of the
+layout, described above. Around the loop proper the result register's own bit
+feeds the forwarding multiplexer and meets the same ``buf_1`` and ``inv_1``:
 
 .. code-block:: text
 
-   | 1 | 1.241 | u_update0.result_word[4]$_DFF_PP0_/Q | u_update0.result_word[0]$_DFF_PP0_/D | 8.709 | 9.950 | -0.287 | 17 |
-   1. 1.318 cell u_update0.result_word[4]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 549 um; 1.180 cell _31229_ (sg13g2_o21ai_1), 396 um; 0.404 cell _31157_ (sg13g2_a22oi_1), 4 um
+   | 1 | 0.541 | u_update0.result_word[32]$_DFF_PP0_/Q | u_update0.result_word[39]$_DFF_PP0_/D | 9.156 | 9.697 | -0.233 | 15 |
+   1. 1.000 cell _31620_ (sg13g2_inv_1), 474 um; 0.875 cell rebuffer14425 (sg13g2_buf_1), 385 um; 0.838 cell u_update0.result_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 373 um
 
 The limit is the load on the result register, which also feeds the SRAM write
-data, the history and the response bus, so that its Q pin takes 1.318 ns into
-549 um. A copy of the result
-register that feeds the forwarding multiplexer alone would keep the loop local,
-but it is an RTL change and needs a reason under the freeze. Upsizing the
-``o21ai_1`` and the register is the change inside the layout.
+data, the history and the response bus, and the weak cells after it. Upsizing
+the register and those two cells is the change inside the layout. A copy of
+the result register that feeds the forwarding multiplexer alone would keep the
+loop local, but it is an RTL change and needs a reason under the freeze.
 
-The rule compare runs from a bit of the lower half's field vector copy to a
-hit register 1.1 mm west of it:
+The rule compare runs from a bit of the upper half's field vector copy, at the
+east edge of the center region, to a hit register 198 um west of it, over
+2.3 mm of wire:
 
 .. code-block:: text
 
-   | 1 | 0.626 | u_classifier.u_lower.vector[17]$_DFF_PP0_/Q | u_classifier.u_lower.hits[29]$_DFF_PP0_/D | 9.533 | 10.160 | -0.266 | 22 |
-   1. 0.611 cell u_classifier.u_lower.vector[17]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 195 um; 0.423 cell rebuffer286 (sg13g2_buf_2), 270 um; 0.380 cell _37566_ (sg13g2_nand4_1), 84 um
-      from (3153, 195) to (2039, 191) um, 2766 um of wire along the path
+   | 1 | 0.917 | u_classifier.u_upper.vector[12]$_DFF_PP0_/Q | u_classifier.u_upper.hits[27]$_DFF_PP0_/D | 8.602 | 9.519 | -0.224 | 14 |
+   1. 1.159 cell _41268_ (sg13g2_nand4_1), 370 um; 0.738 cell _41269_ (sg13g2_nor2_1), 159 um; 0.732 cell _41271_ (sg13g2_nor4_1), 117 um
+      from (2953, 463) to (2755, 463) um, 2328 um of wire along the path
 
-The lower half's vector registers sit at x = 2,888 to 3,211 um, at its east
-end, while its rules spread west to x = 1,260 um. The limit is the fanout of
-each vector bit to 36 rules over that span, followed by the 64-bit reduction.
-Placing each copy of the vector in the middle of its half's rules would buy
-margin, and a third copy would shorten the span further.
+The vector bit reaches the rule's compare through seven buffers and inverters
+of its fanout tree, which take 2.0 ns, and the 64-bit reduction then drives
+370 um from a ``nand4_1``. The limit is the fanout of each vector bit to the
+half's 36 rules over their span. Stronger cells in the reduction would buy margin
+first, and a vector copy placed in the middle of its half's rules would shorten
+the tree.
 
 Hold
 ----
@@ -262,104 +255,179 @@ Hold
      - endpoint
      - skew
    * - slow
-     - 0.202
-     - ``u_update1.history2_word[34]``
-     - ``u_classifier.u_lower.g_rule[33].ones[35]`` (SCD)
-     - 0.469
+     - 0.197
+     - ``u_update1.result_word[120]``
+     - ``u_update1.u_sram3`` B_DIN[24]
+     - -0.424
    * - slow
-     - 0.232
-     - ``u_classifier.u_lower.g_rule[13].zeros[18]``
-     - ``u_classifier.u_lower.g_rule[15].zeros[26]`` (SCD)
-     - 0.465
+     - 0.209
+     - ``u_update1.result_word[116]``
+     - ``u_update1.u_sram3`` B_DIN[20]
+     - -0.431
    * - slow
-     - 0.243
-     - ``u_classifier.u_lower.g_rule[35].ones[63]``
-     - ``u_classifier.u_lower.g_rule[15].ones[63]`` (SCD)
-     - 0.440
+     - 0.215
+     - ``u_update1.result_word[119]``
+     - ``u_update1.u_sram3`` B_DIN[23]
+     - -0.429
    * - slow
-     - 0.252
-     - ``u_classifier.u_lower.g_rule[13].zeros[25]``
-     - ``u_classifier.u_lower.g_rule[15].zeros[27]`` (SCD)
-     - 0.456
+     - 0.222
+     - ``u_update1.result_word[117]``
+     - ``u_update1.u_sram3`` B_DIN[21]
+     - -0.429
    * - slow
-     - 0.261
-     - ``u_classifier.u_lower.g_rule[10].ones[39]``
-     - ``u_classifier.u_lower.g_rule[7].ones[39]`` (SCD)
-     - 0.526
+     - 0.235
+     - ``u_update1.result_word[89]``
+     - ``u_update1.u_sram2`` B_DIN[25]
+     - -0.426
    * - fast
-     - 0.055
-     - ``u_classifier.u_lower.g_rule[13].ones[25]``
-     - ``u_classifier.u_lower.g_rule[25].ones[25]`` (SCD)
-     - 0.200
+     - 0.085
+     - ``u_classifier.u_upper.g_rule[0].zeros[29]``
+     - ``u_classifier.u_upper.g_rule[12].zeros[26]`` (SCD)
+     - 0.164
    * - fast
-     - 0.057
-     - ``u_classifier.u_lower.g_rule[35].ones[32]``
-     - ``u_classifier.u_lower.g_rule[25].ones[27]`` (SCD)
-     - 0.203
+     - 0.086
+     - ``u_classifier.u_upper.g_rule[26].ones[22]``
+     - ``u_classifier.u_upper.g_rule[18].ones[22]`` (SCD)
+     - 0.143
    * - fast
-     - 0.058
-     - ``u_classifier.u_lower.g_rule[13].ones[35]``
-     - ``u_classifier.u_lower.g_rule[25].ones[34]`` (SCD)
-     - 0.199
+     - 0.087
+     - ``u_classifier.u_lower.g_rule[35].zeros[5]``
+     - ``u_classifier.u_lower.g_rule[26].zeros[5]`` (SCD)
+     - 0.158
    * - fast
-     - 0.061
-     - ``u_up_capture.beat_data[14]``
-     - ``u_up_capture.first_data[14]`` (D)
-     - 0.248
+     - 0.087
+     - ``u_classifier.u_upper.g_rule[26].ones[18]``
+     - ``u_classifier.u_upper.g_rule[18].ones[17]`` (SCD)
+     - 0.140
    * - fast
-     - 0.062
-     - ``u_update1.history2_word[34]``
-     - ``u_classifier.u_lower.g_rule[33].ones[35]`` (SCD)
-     - 0.170
+     - 0.088
+     - ``u_classifier.u_lower.g_rule[7].ones[60]``
+     - ``u_classifier.u_lower.g_rule[5].ones[60]`` (SCD)
+     - 0.153
 
-Nine of the ten are scan hops into rule registers. Each hop is 4 to 24 um of
-wire with the launching flop's clock to output as its only stage, or with one
-hold buffer in a single case, and the capturing register's clock comes 0.44 to
-0.53 ns later at the slow corner and 0.17 to 0.20 ns later at the fast one:
+At the slow corner the five worst hold paths all carry update unit 1's result
+register into the write data of its SRAMs, through the ``and2_1`` that clears
+the word, over 79 to 134 um:
 
 .. code-block:: text
 
-   | 1 | 0.055 | u_classifier.u_lower.g_rule[13].ones[25]$_DFF_PP0_/Q | u_classifier.u_lower.g_rule[25].ones[25]$_DFF_PP0_/SCD | 1.245 | 1.190 | 0.200 | 1 |
-   1. 0.131 cell u_classifier.u_lower.g_rule[13].ones[25]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 4 um; ...
+   | 1 | 0.197 | u_update1.result_word[120]$_DFF_PP0_/Q | u_update1.u_sram3.u_macro/B_DIN[24] | 2.672 | 2.475 | -0.424 | 2 |
+   1. 0.374 cell u_update1.result_word[120]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 17 um; 0.245 cell _24828_ (sg13g2_and2_1), 81 um; 0.002 wire u_update1.u_sram3.u_macro/B_DIN[24], 81 um
+
+Each is limited by the SRAM's hold time on its write data, 0.876 ns at the slow
+corner, of which the SRAM clock's lead of about 0.43 ns pays half. Hold does
+not depend on the period, so a faster grade leaves these paths as they are.
+Note that less lead on the SRAM clocks would cost them slack one for one,
+while more lead, which the SRAM read would welcome, adds to it.
+
+At the fast corner the five worst are scan hops between rule registers, 5 to
+19 um of wire with the launching flop's clock to output as the only stage, and
+the capturing register's clock 0.140 to 0.164 ns later:
+
+.. code-block:: text
+
+   | 1 | 0.085 | u_classifier.u_upper.g_rule[0].zeros[29]$_DFF_PP0_/Q | u_classifier.u_upper.g_rule[12].zeros[26]$_DFF_PP0_/SCD | 1.082 | 0.997 | 0.164 | 1 |
+   1. 0.133 cell u_classifier.u_upper.g_rule[0].zeros[29]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 5 um; 0.001 wire u_classifier.u_upper.g_rule[12].zeros[26]$_DFF_PP0_/SCD, 5 um
 
 The limit is clock skew between the trees of the rule clock gates on one scan
-hop. Hold does not depend on the period, so a faster grade leaves these paths
-as they are. If more hold margin were wanted, a delay cell on SCD costs nothing
-that matters, since shift setup has over 25 ns, and chains stitched within one
-gate's registers would remove most of the skew. The one functional path among them,
-from the upstream beat register to the first-beat register in the capture
-unit, has 342 um of wire and 0.248 ns of skew inside the port's own tree.
+hop. A faster grade leaves these paths as they are too. If more hold margin
+were wanted, a delay cell on SCD costs nothing that matters, since shift setup
+has over 25 ns, and chains stitched within one gate's registers would remove
+most of the skew.
 
 Scan shift
 ----------
 
 .. code-block:: text
 
-   | 1 | 25.230 | scan_in[14] | u_dn_fifo.storage_entry[2].word[72]$_DFF_P_/SCD | 17.010 | 42.240 | - | 4 |
-   1. 13.660 input delay scan_in[14]; 1.180 cell rebuffer10974 (sg13g2_inv_1), 695 um; 0.930 cell load_slew15581 (sg13g2_buf_2), 1491 um
-      from (2852, 1028) to (22, 324) um, 3542 um of wire along the path
+   | 1 | 25.720 | u_dn_capture.first_data[46]$_DFF_PP0_/Q | scan_out[14] | 7.161 | 32.880 | -0.401 | 4 |
+   1. 1.576 cell rebuffer17012 (sg13g2_dlygate4sd3_1), 792 um; 0.735 cell load_slew15990 (sg13g2_buf_4), 1727 um; 0.720 cell u_dn_capture.first_data[46]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 927 um
+      from (395, 9) to (2906, 1028) um, 3527 um of wire along the path
 
-The worst shift setup path is the head of chain 14, taken from its pin at
-mid-north to the west fence over 3.5 mm. The tester's 10 ns budget, counted
-from the mean clock arrival, is 13.66 ns of the 17.01. At 25.23 ns of slack the
-shift clock could run at about 15 ns before this path limits it. The worst
-shift hold paths are the func ones, 0.2025 ns at the slow corner and 0.0554 ns
-at the fast, since ``scan_clk`` reaches every register through the same trees.
+The worst shift setup path is the tail of chain 14, from its last register by
+the downstream port to its pin at mid-north over 3.5 mm, with a delay cell of
+1.576 ns on the way. The limit is that distance against the tester's 10 ns
+output budget, and at 25.72 ns of slack the shift clock could run at about
+15 ns before this path limits it.
+
+.. code-block:: text
+
+   | 1 | 0.085 | u_up_fifo.storage_entry[7].word[5]$_DFF_P_/Q | u_up_fifo.output_record[5]$_DFF_PP0_/D | 1.316 | 1.231 | 0.175 | 3 |
+   1. 0.129 cell u_up_fifo.storage_entry[7].word[5]$_DFF_P_ (sg13g2_sdfrbpq_1), 7 um; 0.034 cell _43547_ (sg13g2_a22oi_1), 3 um; 0.028 cell _43550_ (sg13g2_nand4_1), 4 um
+      from (4544, 70) to (4537, 62) um, 14 um of wire along the path
+
+The worst shift hold path, at the fast corner, runs from an upstream FIFO word
+through the read multiplexer to the output register, now 14 um away inside the
+port's fence. In shift the words and the output register share ``scan_clk``,
+while in func this crossing has no hold check. The limit is the 0.175 ns of
+skew inside the port's tree on a path of three short stages. The check falls
+on a D pin that a flop with ``scan_en`` high does not load, so an exception
+for those D pins in shift, once shown to be true, would remove it. At the slow
+corner the worst shift hold path is the func one into the SRAM write data,
+since ``scan_clk`` reaches every register through the same trees.
+
+Before and after
+----------------
+
+.. list-table:: Slack in ns, run 9 against run 18
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 18
+   * - worst setup, func, slow
+     - 0.217 (``u_dn_fifo.output_record[76]``)
+     - 0.387 (``u_update0.result_word[39]``)
+   * - downstream FIFO output register, setup, slow
+     - 0.217
+     - 1.271
+   * - upstream FIFO output register, setup, slow
+     - 0.526
+     - 0.900
+   * - worst hold, fast
+     - 0.055
+     - 0.085
+   * - worst hold, slow
+     - 0.202
+     - 0.197
+
+In run 9 placement put the downstream FIFO's 128 output registers near the
+merge, up to 3.3 mm from the read multiplexer in the west fence. Commit
+6047ed0 put each FIFO's output register into its port's fence and built every
+gated group wider than 400 um as a tree by location behind a strong buffer,
+and bcaaaa2 drove the port mux selects through buffer chains and gave those
+trees strong leaves (see :doc:`06-port-reset`). Commit c278b97 capped the
+center region at 62% and delayed the scan outputs, and 0aa946c held the host
+outputs 0.8 ns behind their registers in the flow and bounded the leaf span of
+the wide gated trees (see :doc:`08-release-closure`). The downstream FIFO path
+gained 1.05 ns and now runs from the read pointer through 14 buffers and
+inverters of its fanout to the read multiplexer. Hold at the fast corner
+gained about 0.03 ns, with the skew on the worst rule scan hops down from 0.17
+to 0.20 ns to 0.14 to 0.16 ns.
+
+The add-and-forward result lost 0.73 ns against run 9's worst of 1.118 ns, so
+that update unit 0 now sets the worst setup path. The RTL is the same in both
+runs and none of the layout changes was aimed at the update units, but run 9's
+reading does not give their placement, so the cause is not established here.
 
 For a faster grade
 ------------------
 
-At the slow corner this layout allows a period of 7.78 ns. Each of the five
-worst setup paths has a change inside the layout that would buy margin, and
-the downstream FIFO paths would gain the most, since their three long stages
-take 3.25 ns. The rule compare (0.626 ns) and the result register (1.118 ns) follow, and then
-the SRAM read, which holds the period near 6.9 ns unless the SRAM clocks lead
-by more. The host output budget of 3.6 ns is fixed in the constraints, and
-its worst path had 1.204 ns at the slow corner in run 9, so a period below
-about 6.8 ns would also need a new budget.
+At the slow corner this layout allows a period of 7.61 ns. The update unit 0
+cone gains most from cell sizing, since three weak cells on its worst path
+take 2.77 ns. The SRAM read follows and holds the period near 7.2 ns unless
+the SRAM clocks lead by more, and then the upstream FIFO output register
+(0.900 ns) and the rule compare (0.917 ns). The host output budget of 3.6 ns is
+fixed in the constraints, and its worst path, ``host_out_data[62]``, has
+0.979 ns at the slow corner with a delay cell of 0.755 ns in it, so a period
+below about 7.0 ns would also need a new budget or less hold delay on the host
+outputs.
 
-Not checked here: the typical corner, and hold through the SRAM inputs, which
-the script does not report. The shift-mode reading of the hold cell comes from
-two queries beside the script, and the placement figures (register spans and
-medians) come from the DEF. The case that made the script fail is not kept in
+Not checked here: the typical corner, where the script was not run (sign-off
+gives +2.286 ns setup and +0.127 ns hold in func). The FIFO output register
+paths, the fanout tree of the rule compare, the SRAM's hold time, the host
+output path, the unannotated drivers and the locations of single cells come
+from queries beside the script that read the layout in the same way. Region
+bounds and fill come from the placement report. The script's stop on a section
+without paths was not exercised on this layout, and no case for it is kept in
 ``tests/cases``.
