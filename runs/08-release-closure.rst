@@ -116,3 +116,21 @@ commit 0aa946c. It rebuilt a final DEF byte-identical to run 17's and gave:
 The lock check had no locked copy beside that checkout to compare with, so it
 was not applicable there. The release run is made from a checkout that has
 one.
+
+Run 19 is ``make release`` from a clean checkout of commit 6be1b63, which
+added the documents and ``runs/signoff.csv`` of run 18. It applied the
+release bars, compared the lock and the record, rebuilt the same final DEF
+byte for byte, and passed every own check and simulation:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   checks: all passed
+   check-views: PASS
+   signoff: sign-off and the project's checks passed
+
+``make ci`` from a fresh clone of the same commit, through ``.ci/run`` with an
+empty home, ended ``ci: 7 passed, 0 failed`` in 12 minutes 18 seconds.

@@ -220,3 +220,14 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.824
      - :doc:`08-release-closure`
+   * - 19
+     - 6be1b63
+     - make release, clean checkout
+     - 72
+     - +0.387
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1.824
+     - :doc:`08-release-closure`
