@@ -134,3 +134,16 @@ byte for byte, and passed every own check and simulation:
 
 ``make ci`` from a fresh clone of the same commit, through ``.ci/run`` with an
 empty home, ended ``ci: 7 passed, 0 failed`` in 12 minutes 18 seconds.
+
+The kit's extra DRC rules, which a release of this size leaves out of
+sign-off, were run once on the release layout with the kit's own deck
+(``run_drc.py --no_density`` on the GDS that sign-off checked in run 18):
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+   Total DRC Run time: 4233.26 seconds
+
+The same run on run 9's layout took 4490 s and found none either. Density was
+not checked, since the block has no fill.
