@@ -79,7 +79,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 
 # Floorplan, scan swap and pins
 $(STAMPS)/2_floorplan: $(BUILD)/1_synth.v $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl,$(PNR_RUN))
+	$(call stamp,$< $(SDC_FILE) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins.txt,$(PNR_RUN))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_floorplan)

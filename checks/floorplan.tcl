@@ -107,15 +107,26 @@ if {abs($aspect - $aspect_target) > $aspect_tolerance} {
     report_miss "core aspect [fixed $aspect 4], target $aspect_target +- [fixed $aspect_tolerance 4]"
 }
 
-# Hold the outline to the frozen one
+# Hold the outline to the frozen one and the core to its inset
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+set inset [list [expr {$core_x1 - $die_x1}] [expr {$core_y1 - $die_y1}] [expr {$die_x2 - $core_x2}] \
+    [expr {$die_y2 - $core_y2}]]
+set inset_target [list $core_inset_x $core_inset_south $core_inset_x $core_inset_north]
 report_table {figure value} [list \
     [list "die um" "[fixed [expr {$die_x2 - $die_x1}]] x [fixed [expr {$die_y2 - $die_y1}]]"] \
-    [list "frozen outline um" "[fixed $outline_width] x [fixed $outline_height]"]]
-if {abs($die_x2 - $die_x1 - $outline_width) > 1e-3 || abs($die_y2 - $die_y1 - $outline_height) > 1e-3
-    || abs($core_width - $outline_width) > 1e-3 || abs($core_height - $outline_height) > 1e-3} {
-    report_miss "die [fixed [expr {$die_x2 - $die_x1}]] x [fixed [expr {$die_y2 - $die_y1}]] um and core\
-        [fixed $core_width] x [fixed $core_height] um, frozen at $outline_width x $outline_height um"
+    [list "frozen outline um" "[fixed $outline_width] x [fixed $outline_height]"] \
+    [list "core inset west, south, east, north um" [join [lmap value $inset {fixed $value}] ", "]] \
+    [list "core inset target um" [join [lmap value $inset_target {fixed $value}] ", "]]]
+if {abs($die_x2 - $die_x1 - $outline_width) > 1e-3 || abs($die_y2 - $die_y1 - $outline_height) > 1e-3} {
+    report_miss "die [fixed [expr {$die_x2 - $die_x1}]] x [fixed [expr {$die_y2 - $die_y1}]] um,\
+        frozen at $outline_width x $outline_height um"
+}
+foreach value $inset target $inset_target {
+    if {abs($value - $target) > 1e-3} {
+        report_miss "core inset [join [lmap value $inset {fixed $value}] {, }] um, target\
+            [join [lmap value $inset_target {fixed $value}] {, }] um"
+        break
+    }
 }
 
 # Find the macros and their halos
@@ -203,7 +214,7 @@ report_table {figure value} [list \
     [list "cells as synthesized um2" [fixed $synthesized_area 0]] \
     [list "cells with scan flops um2" [fixed $scan_area 0]] \
     [list "cells placed um2" [fixed $placed_area 0]] \
-    [list "starting utilization in the frozen outline, scan flops" "[fixed $utilization 2]%"] \
+    [list "starting utilization in the core, scan flops" "[fixed $utilization 2]%"] \
     [list "starting utilization target at freeze" "$utilization_target +- [fixed $utilization_tolerance 2]%"] \
     [list "allowance after freeze" "$utilization_target +- [fixed $utilization_allowance 2]%"] \
     [list "utilization as synthesized" "[fixed [expr {100.0 * $synthesized_area / $free_area}] 1]%"] \
@@ -400,6 +411,50 @@ foreach {pattern label side west east where} $places {
 }
 report_table {ports "pin shapes" place "allowed x um" "used x um" layers} $rows
 report_line "$misplaced pin shapes misplaced, $layer_faults on layers outside [join $pin_layers { to }], $supply_pins supply ports aside"
+
+# Hold each pin to the frozen pin table
+set table_name [file join [file dirname $::env(CHECK_SETTINGS)] $pin_table]
+set table_file [open $table_name]
+set frozen [dict create]
+while {[gets $table_file line] >= 0} {
+    if {![string match "#*" $line]} {
+        if {[llength $line] != 6} {
+            error "cannot run: unparsed line in $table_name: $line"
+        }
+        dict set frozen [lindex $line 0] [lrange $line 1 end]
+    }
+}
+close $table_file
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [concat [[$box getTechLayer] getName] [lmap value [box_um $box] {format %.3f $value}]]
+        }
+    }
+    if {![dict exists $frozen $name]} {
+        incr moved_pins
+        report_miss "port $name is missing from the pin table"
+        continue
+    }
+    lassign [dict get $frozen $name] layer x1 y1 x2 y2
+    set expected [concat $layer [lmap value [list $x1 $y1 $x2 $y2] {format %.3f $value}]]
+    if {$shapes ne [list $expected]} {
+        incr moved_pins
+        report_miss "port $name has [join $shapes {, }], the pin table gives $expected"
+    }
+    dict unset frozen $name
+}
+foreach name [dict keys $frozen] {
+    incr moved_pins
+    report_miss "pin table names $name, which the design lacks"
+}
+report_line "$moved_pins pins differ from the frozen pin table $table_name"
 report_line
 
 # Check the routing layers and TopMetal2

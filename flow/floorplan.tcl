@@ -85,24 +85,48 @@ puts [format "floorplan: %.0f um2 / %.2f + %.0f um2 of macros and halos = %.0f u
 # Take the frozen outline
 # The derived outline is only compared with it. A starting utilization off the target by more than a row and a
 # track of area means that the netlist has moved away from the one the outline was frozen for.
-set core_width $outline_width
-set core_height $outline_height
-if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
-    || abs($core_width / $track_pitch_x - round($core_width / $track_pitch_x)) > 1e-6} {
-    error "floorplan: outline $core_width x $core_height um is off the row or track grid"
+set core_x0 $core_inset_x
+set core_y0 $core_inset_south
+set core_x1 [expr {$outline_width - $core_inset_x}]
+set core_y1 [expr {$outline_height - $core_inset_north}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach {value grid} [list $core_x0 $track_pitch_x $core_x1 $track_pitch_x $core_y0 $track_pitch_y \
+    $core_y1 $track_pitch_y $core_height $row_height] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+        error "floorplan: core $core_x0 $core_y0 $core_x1 $core_y1 um is off the row or track grid"
+    }
 }
 set frozen_utilization [expr {$scan_area / ($core_width * $core_height - $blocked_area)}]
 set utilization_tolerance [expr {$core_utilization * ($row_height * $core_width + $track_pitch_x * $core_height) \
     / ($core_width * $core_height - $blocked_area)}]
-puts [format "floorplan: outline frozen at %.2f x %.2f um, starting utilization %.2f%%, target %.1f +- %.2f%%" \
-    $core_width $core_height [expr {100 * $frozen_utilization}] [expr {100 * $core_utilization}] \
-    [expr {100 * $utilization_tolerance}]]
+puts [format "floorplan: outline frozen at %.2f x %.2f um, core %.2f x %.2f um inset %.2f, %.2f, %.2f um" \
+    $outline_width $outline_height $core_width $core_height $core_inset_x $core_inset_south $core_inset_north]
+puts [format "floorplan: starting utilization in the core %.2f%%, target %.1f +- %.2f%%" \
+    [expr {100 * $frozen_utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
 if {abs($frozen_utilization - $core_utilization) > $utilization_tolerance} {
     puts [format "floorplan: starting utilization %.2f%% is outside the target, see the plan's sizing section" \
         [expr {100 * $frozen_utilization}]]
 }
-initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" \
-    -site CoreSite
+initialize_floorplan -die_area "0 0 $outline_width $outline_height" \
+    -core_area "0 0 $outline_width $outline_height" -site CoreSite
+
+# Lay the rows in the inset core
+# The floorplan command starts the rows a whole number of rows from the die origin, and the south inset is
+# less than a row, so the rows are laid again from the core's corner, the first one upright as before.
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+}
+set site_count [expr {round($core_width * $dbu) / [$site getWidth]}]
+set row_count [expr {round($core_height / $row_height)}]
+for {set index 0} {$index < $row_count} {incr index} {
+    odb::dbRow_create $block ROW_$index $site [expr {round($core_x0 * $dbu)}] \
+        [expr {round(($core_y0 + $index * $row_height) * $dbu)}] [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL \
+        $site_count [$site getWidth]
+}
+$block setCoreArea [odb::new_Rect {*}[lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {expr {round($value * $dbu)}}]]
+puts "floorplan: $row_count rows of $site_count sites from ($core_x0, $core_y0)"
 
 # Make tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -118,7 +142,7 @@ set_routing_layers {*}$routing_layers
 # and the tracker pair from the east edge, and the center region takes what is left.
 set back_gap [expr {2 * $sram_halo_other}]
 set columns {}
-set x 0.0
+set x $core_x0
 foreach profile {0 1} {
     foreach slice {0 1 2 3} {
         set inst [dict get $profile_srams $profile $slice]
@@ -129,7 +153,7 @@ foreach profile {0 1} {
     }
 }
 set center_west [expr {[lindex $columns end 1] + $macro_width}]
-set x [snap_down [expr {$core_width - $macro_width}] $track_pitch_x]
+set x [snap_down [expr {$core_x1 - $macro_width}] $track_pitch_x]
 set east_columns {}
 foreach {inst orient gap} [list \
     [dict get $profile_srams 2 3] MXR90 $sram_channel \
@@ -152,7 +176,7 @@ if {$center_width < 2 * $sram_halo_other + 100.0} {
 foreach column $columns {
     lassign $column inst x orient
     set height [expr {[[$inst getMaster] getName] == $sram_wide ? $wide_height : $narrow_height}]
-    set y [snap_down [expr {$core_height - $height}] $track_pitch_y]
+    set y [snap_down [expr {$core_y1 - $height}] $track_pitch_y]
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -169,15 +193,16 @@ foreach column $columns {
     set y2 [expr {[$box yMax] / double($dbu)}]
     set west [expr {$orient == "MXR90" ? $sram_halo_pin : $sram_halo_other}]
     set east [expr {$orient == "R90" ? $sram_halo_pin : $sram_halo_other}]
-    create_blockage -region [list [expr {max(0.0, $x1 - $west)}] [expr {$y1 - $sram_halo_other}] \
-        [expr {min($core_width, $x2 + $east)}] $core_height]
+    create_blockage -region [list [expr {max($core_x0, $x1 - $west)}] [expr {$y1 - $sram_halo_other}] \
+        [expr {min($core_x1, $x2 + $east)}] $core_y1]
 }
 
 # Measure the regions
-set band_height [expr {$core_height}]
+set band_top $core_y1
 foreach column $columns {
-    set band_height [expr {min($band_height, [[[lindex $column 0] getBBox] yMin] / double($dbu) - $sram_halo_other)}]
+    set band_top [expr {min($band_top, [[[lindex $column 0] getBBox] yMin] / double($dbu) - $sram_halo_other)}]
 }
+set band_height [expr {$band_top - $core_y0}]
 set channels {}
 for {set index 0} {$index < [llength $columns] - 1} {incr index} {
     lassign [lindex $columns $index] inst x orient
@@ -192,34 +217,30 @@ set utilization [expr {$cell_area / ($core_area - $blocked_area)}]
 set scan_utilization [expr {$scan_area / ($core_area - $blocked_area)}]
 
 # Place the pins
-# The capture ports sit at the two ends of the south edge with their clocks in the middle of each group. The
-# host link, core clock and reset sit above the middle of the center region, with the scan ports beside them.
-set dn_pins [get_ports {dn_data[*] dn_valid dn_last dn_rst_n}]
-set up_pins [get_ports {up_data[*] up_valid up_last up_rst_n}]
-set host_pins [get_ports {host_in_data[*] host_in_valid host_in_ready host_out_data[*] host_out_valid host_out_ready core_rst_n}]
-set scan_pins [get_ports {scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
-set dn_west $capture_pin_inset
-set dn_east [expr {$capture_pin_inset + $capture_pin_span}]
-set up_west [expr {$core_width - $capture_pin_inset - $capture_pin_span}]
-set up_east [expr {$core_width - $capture_pin_inset}]
-set host_middle [snap_down [expr {($center_west + $center_east) / 2}] $track_pitch_x]
-set host_span [expr {min($host_pin_span, $center_width - 2 * $sram_halo_other - 2 * $scan_pin_span - 10.0)}]
-set host_west [expr {$host_middle - $host_span / 2}]
-set host_east [expr {$host_middle + $host_span / 2}]
-set scan_east [expr {$host_east + $scan_pin_span}]
-if {$host_west < $center_west + $sram_halo_other || $scan_east > $center_east - $sram_halo_other} {
-    error "floorplan: north pins do not fit above the center region"
+# Every signal pin keeps the shape and place that it had in release 1.0, from the pin table, so that an
+# integrator's floorplan stays valid. The capture ports sit at the two ends of the south edge and the host
+# link, core clock, reset and scan ports above the middle of the center region.
+set pin_file [open [file join $flow_dir $pin_table]]
+set pins_placed 0
+while {[gets $pin_file line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: pin table names $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr pins_placed
 }
-set_io_pin_constraint -pin_names $dn_pins -region bottom:$dn_west-$dn_east
-set_io_pin_constraint -pin_names [get_ports dn_fclk] \
-    -region bottom:[expr {($dn_west + $dn_east) / 2 - 2}]-[expr {($dn_west + $dn_east) / 2 + 2}]
-set_io_pin_constraint -pin_names $up_pins -region bottom:$up_west-$up_east
-set_io_pin_constraint -pin_names [get_ports up_fclk] \
-    -region bottom:[expr {($up_west + $up_east) / 2 - 2}]-[expr {($up_west + $up_east) / 2 + 2}]
-set_io_pin_constraint -pin_names $host_pins -region top:$host_west-$host_east
-set_io_pin_constraint -pin_names [get_ports core_clk] -region top:[expr {$host_middle - 2}]-[expr {$host_middle + 2}]
-set_io_pin_constraint -pin_names $scan_pins -region top:[expr {$host_east + 4}]-$scan_east
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "floorplan: [$bterm getName] is missing from the pin table"
+    }
+}
+puts "floorplan: $pins_placed pins placed from the pin table"
 
 # Swap the flops for scan flops
 scan_swap
@@ -423,8 +444,8 @@ foreach {name port side} {dn dn_fclk west up up_fclk east} {
     set fence_area [expr {$area / $port_density}]
     set height [snap_down [expr {min($band_height, sqrt($fence_area))}] $row_height]
     set width [snap_up [expr {$fence_area / $height}] $track_pitch_x]
-    set box [expr {$side eq "west" ? [list 0.0 0.0 $width $height] \
-        : [list [expr {$core_width - $width}] 0.0 $core_width $height]}]
+    set box [expr {$side eq "west" ? [list $core_x0 $core_y0 [expr {$core_x0 + $width}] [expr {$core_y0 + $height}]] \
+        : [list [expr {$core_x1 - $width}] $core_y0 $core_x1 [expr {$core_y0 + $height}]]}]
     set region [odb::dbRegion_create $block ${name}_port]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
@@ -467,17 +488,17 @@ for {set index 0} {$index < [llength $columns] - 1} {incr index} {
     regexp {^(u_[a-z0-9]+)} [$inst getName] -> unit
     set west_x [expr {$x + $macro_width + $sram_halo_pin}]
     set east_x [expr {[lindex $columns [expr {$index + 1}] 1] - $sram_halo_pin}]
-    set south 0.0
+    set south $core_y0
     dict for {name fence} $port_fences {
         lassign [lindex $fence 0] x1 y1 x2 y2
         if {$west_x < $x2 && $east_x > $x1} {
             set south [expr {max($south, $y2)}]
         }
     }
-    dict lappend unit_boxes $unit [list $west_x $south $east_x $core_height]
+    dict lappend unit_boxes $unit [list $west_x $south $east_x $core_y1]
 }
 set id_box [$tracker_id getBBox]
-dict lappend unit_boxes u_tracker [list [expr {[$id_box xMin] / double($dbu) - $sram_halo_pin}] 0.0 \
+dict lappend unit_boxes u_tracker [list [expr {[$id_box xMin] / double($dbu) - $sram_halo_pin}] $core_y0 \
     [expr {[$id_box xMax] / double($dbu) + $sram_halo_other}] [expr {[$id_box yMin] / double($dbu) - $sram_halo_other}]]
 dict for {unit boxes} $unit_boxes {
     unit_region $unit $boxes
@@ -487,8 +508,11 @@ dict for {unit boxes} $unit_boxes {
 set report [open $reports/floorplan.rpt w]
 puts $report "| size | um |"
 puts $report "| --- | --- |"
-puts $report [format "| core width, frozen | %.2f |" $core_width]
-puts $report [format "| core height, frozen | %.2f |" $core_height]
+puts $report [format "| outline, frozen | %.2f x %.2f |" $outline_width $outline_height]
+puts $report [format "| core inset west and east, south, north | %.2f, %.2f, %.2f |" $core_inset_x \
+    $core_inset_south $core_inset_north]
+puts $report [format "| core width | %.2f |" $core_width]
+puts $report [format "| core height | %.2f |" $core_height]
 puts $report [format "| outline from the target utilization | %.2f x %.2f |" $derived_width $derived_height]
 puts $report [format "| aspect | %.3f |" [expr {$core_width / $core_height}]]
 puts $report [format "| south band height | %.2f |" $band_height]

@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Lay the core grid
 # Metal5 straps sit in the middle of a row, clear of the rails of both nets, so that the stacks from the
 # rails to TopMetal1 never pass through a Metal5 strap. Straps wider than about 1.2 um leave the stacks beside
-# them no room and the grid generator cannot join those rails. TopMetal1 straps are the block's supply pins.
+# them no room and the grid generator cannot join those rails. TopMetal1 straps are the block's supply pins,
+# and their offset counts from the core's west edge, so it is taken back by the inset to keep the pins of
+# release 1.0 in place.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set metal5_pitch [expr {$metal5_strap_rows * $row_height}]
 set metal5_offset [expr {$row_height / 2 - $metal5_strap_width / 2}]
@@ -24,7 +26,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_pitch \
     -offset $metal5_offset -spacing $metal5_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
-    -offset $top_strap_offset -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+    -offset [expr {$top_strap_offset - $core_inset_x}] -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -38,7 +40,7 @@ pdngen
 # Collect the supply shapes near the die edge by layer
 # A via counts on every layer from its bottom to its top, so a stack is seen on each pin layer that it crosses.
 set die [$block getDieArea]
-set edge_reach [expr {round(2.0 * $dbu)}]
+set edge_reach [expr {round(4.0 * $dbu)}]
 set supply_shapes [dict create]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -69,6 +71,26 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Find supply shapes beyond the outline
+# Every layer of a via counts, so that a landing pad wider than its strap is seen.
+set beyond 0
+set reach 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            foreach part [expr {[$wire isVia] ? [$wire getViaBoxes] : [list $wire]}] {
+                set outside [tcl::mathfunc::max [expr {[$die xMin] - [$part xMin]}] [expr {[$die yMin] - [$part yMin]}] \
+                    [expr {[$part xMax] - [$die xMax]}] [expr {[$part yMax] - [$die yMax]}]]
+                if {$outside > 0} {
+                    incr beyond
+                    set reach [expr {max($reach, $outside)}]
+                }
+            }
+        }
+    }
+}
+puts [format "pdn: %d supply shapes beyond the outline, reaching %.3f um" $beyond [expr {$reach / double($dbu)}]]
+
 # Test whether a box comes within some distance of any box in a list
 proc boxes_near {box boxes distance} {
     lassign $box x1 y1 x2 y2
@@ -98,62 +120,24 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Move pins off the supply stacks
-# Under every TopMetal1 strap the grid drops a via stack through the pin layers to the rail at the core edge,
-# and a pin in its span would short to it. Such a pin moves along its edge to the nearest track of its layer
-# that is a track clear of every supply shape and two tracks from the next pin.
-set moved 0
+# Keep the pins clear of the supply stacks
+# Under every TopMetal1 strap the grid drops a via stack through the pin layers to the rail at the core edge.
+# The pins are frozen, so a pin within a track of such a stack is a fault of the core inset.
 set clashes {}
 foreach shape $pin_shapes {
     lassign $shape name layer edge box
-    set layer_object [$tech findLayer $layer]
-    set pitch [$layer_object getPitch]
+    set pitch [[$tech findLayer $layer] getPitch]
     set shapes [expr {[dict exists $supply_shapes $layer] ? [dict get $supply_shapes $layer] : {}}]
-    if {![boxes_near $box $shapes $pitch]} {
-        continue
-    }
-    set neighbors {}
-    foreach other $pin_shapes {
-        if {[lindex $other 0] ne $name && [lindex $other 1] eq $layer && [lindex $other 2] eq $edge} {
-            lappend neighbors [lindex $other 3]
-        }
-    }
-    lassign $box x1 y1 x2 y2
-    set along_x [expr {$edge in {south north}}]
-    set grid [$block findTrackGrid $layer_object]
-    set tracks [expr {$along_x ? [$grid getGridX] : [$grid getGridY]}]
-    set center [expr {$along_x ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
-    set candidates [lsort -integer -index 0 [lmap track $tracks {list [expr {abs($track - $center)}] $track}]]
-    set placed 0
-    foreach candidate $candidates {
-        set shift [expr {[lindex $candidate 1] - $center}]
-        set moved_box [expr {$along_x ? [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
-            : [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]}]
-        if {[boxes_near $moved_box $shapes $pitch] || [boxes_near $moved_box $neighbors [expr {$pitch + 1}]]} {
-            continue
-        }
-        lassign $moved_box mx1 my1 mx2 my2
-        place_pin -pin_name $name -layer $layer -location [list [expr {($mx1 + $mx2) / 2.0 / $dbu}] \
-            [expr {($my1 + $my2) / 2.0 / $dbu}]] -pin_size [list [expr {($mx2 - $mx1) / double($dbu)}] \
-            [expr {($my2 - $my1) / double($dbu)}]]
-        set index [lsearch -exact -index 0 $pin_shapes $name]
-        lset pin_shapes $index 3 $moved_box
-        puts [format "pdn: %s moved %.2f um along the %s edge, off a supply stack on %s" $name \
-            [expr {$shift / double($dbu)}] $edge $layer]
-        incr moved
-        set placed 1
-        break
-    }
-    if {!$placed} {
+    if {[boxes_near $box $shapes $pitch]} {
         lappend clashes $name
     }
 }
-puts "pdn: [llength $pin_shapes] pin shapes checked, $moved moved off supply stacks"
+puts "pdn: [llength $pin_shapes] pin shapes checked against the supply stacks"
 
 # Check the grid
 # Every check runs before the stage fails, so that one report shows all faults.
 foreach name $clashes {
-    puts "pdn: $name found no free track clear of the supply shapes"
+    puts "pdn: $name lies within a track of a supply stack"
 }
 set grid_faults 0
 foreach net_name {VDD VSS} {
@@ -250,9 +234,9 @@ foreach strap $straps {
     set previous $strap
 }
 puts "pdn: [llength $straps] TopMetal1 straps checked, $faults faults"
-if {$grid_faults || $unjoined || $faults || [llength $clashes]} {
+if {$grid_faults || $unjoined || $faults || [llength $clashes] || $beyond} {
     error "pdn: FAIL, $grid_faults unconnected nets, $unjoined SRAM supply pins without a via, $faults TopMetal1 rule\
-        faults, [llength $clashes] pins on supply stacks"
+        faults, [llength $clashes] pins on supply stacks, $beyond supply shapes beyond the outline"
 }
 puts "pdn: PASS"
 

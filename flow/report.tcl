@@ -134,8 +134,10 @@ print_report $reports/place_path_summary.rpt
 
 # Find the regions of the strip
 set core [$block getCoreArea]
-set core_width [expr {[$core xMax] / double($dbu)}]
-set core_height [expr {[$core yMax] / double($dbu)}]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -146,17 +148,17 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -real -index 0 $macros]
 set band_top [expr {[tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 1}]] - $sram_halo_other}]
-set regions [list [list band 0 0 $core_width $band_top]]
+set regions [list [list band $core_x0 $core_y0 $core_x1 $band_top]]
 set widest 0.0
 for {set index 0} {$index < [llength $macros] - 1} {incr index} {
     lassign [lindex $macros $index] x1 y1 x2 y2 orient
     set next_x [lindex $macros [expr {$index + 1}] 0]
     if {$orient == "R90"} {
         lappend regions [list "channel $index" [expr {$x2 + $sram_halo_pin}] $band_top \
-            [expr {$next_x - $sram_halo_pin}] $core_height]
+            [expr {$next_x - $sram_halo_pin}] $core_y1]
     } elseif {$next_x - $x2 > $widest} {
         set widest [expr {$next_x - $x2}]
-        set center [list center [expr {$x2 + $sram_halo_other}] $band_top [expr {$next_x - $sram_halo_other}] $core_height]
+        set center [list center [expr {$x2 + $sram_halo_other}] $band_top [expr {$next_x - $sram_halo_other}] $core_y1]
     }
 }
 lappend regions $center
@@ -197,8 +199,8 @@ print_report $reports/place_regions.rpt
 # Each bin shows the cell area over its free area in tenths (9 for 90% and over), and # where macros and
 # halos fill the bin.
 set bin_size 50.0
-set columns [expr {int(ceil($core_width / $bin_size))}]
-set rows [expr {int(ceil($core_height / $bin_size))}]
+set columns [expr {int(ceil($core_x1 / $bin_size))}]
+set rows [expr {int(ceil($core_y1 / $bin_size))}]
 array unset bin_cells
 array unset bin_blocked
 foreach inst [$block getInsts] {

@@ -2,9 +2,15 @@
 
 # Floorplan
 # The outline was frozen at RTL freeze from 58% starting utilization at an aspect of 4.5. The integrator places
-# the block from its LEF, so the outline stays fixed and the utilization that it gives is reported.
+# the block from its LEF, so the outline and the pins of release 1.0 stay fixed and the utilization that they
+# give is reported. The core is inset from the die so that the supply grid and the wells of the edge rows end
+# half a spacing inside the outline.
 set outline_width 4612.32
 set outline_height 1028.16
+set core_inset_x 1.44
+set core_inset_south 1.68
+set core_inset_north 2.10
+set pin_table pins.txt
 set core_aspect 4.5
 set core_utilization 0.58
 set sram_channel 90.0
@@ -14,10 +20,6 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
-set capture_pin_span 200.0
-set capture_pin_inset 40.0
-set host_pin_span 520.0
-set scan_pin_span 120.0
 
 # Power grid
 set rail_width 0.44
