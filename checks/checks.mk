@@ -15,12 +15,16 @@ CHECK_TIMED_STAGES ?= 5_cts 6_route 6_eco 7_final
 CHECK_STAGE ?= $(lastword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
 CHECK_GDS ?= $(wildcard $(BUILD)/7_final.gds)
+CHECK_DEF ?= $(BUILD)/7_final.def
+CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
 CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 # Test cases
 # A case in tests/cases spoils one input of a check: a Tcl file edits the database in memory, an SDC file
-# stands in for the functional constraints, and a Python file writes a GDS. Its reports and GDS go apart.
+# stands in for the functional constraints, and a Python file writes a GDS, or a GDS with its DEF and LEF. Its
+# reports and layout go apart.
 CHECK_CASE ?=
+CHECK_CASE_OPTIONS ?=
 CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
 CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
 CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
@@ -30,8 +34,8 @@ CHECK_CASE_STAGE = $(firstword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wild
 
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
-    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal)
-CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal
+    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline)
+CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline
 
 .PHONY: checks check-cases $(CHECK_ALL)
 
@@ -106,6 +110,18 @@ check-topmetal:
 	test -n "$$gds" || { echo "check-topmetal: no GDS in $(BUILD)"; exit 1; }; \
 	echo "check-topmetal: $$gds"; \
 	$(PYTHON_EXE) checks/topmetal.py $$gds $(CHECK_REPORTS)/check_topmetal.rpt
+
+# Shapes of the final GDS and its abstract against the outline
+check-outline:
+	@gds=$(CHECK_GDS); def=$(CHECK_DEF); lef=$(CHECK_LEF); \
+	if [ "$(suffix $(CHECK_CASE))" = .py ]; then \
+	    folder=$(CHECK_REPORTS)/layout; \
+	    gds=$$folder/$(DESIGN).gds; def=$$folder/$(DESIGN).def; lef=$$folder/$(DESIGN).lef; \
+	    $(PYTHON_EXE) $(CHECK_CASE) $(CHECK_CASE_OPTIONS) $$folder || exit 1; \
+	fi; \
+	test -n "$$gds" || { echo "check-outline: FAIL, cannot run: no GDS in $(BUILD)"; exit 1; }; \
+	echo "check-outline: $$gds against $$def and $$lef"; \
+	$(PYTHON_EXE) checks/outline.py $$gds $$def $$lef $(CHECK_REPORTS)/check_outline.rpt
 
 # Run every check whose inputs exist
 checks:
