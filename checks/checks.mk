@@ -37,7 +37,7 @@ CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
     $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline)
 CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline
 
-.PHONY: checks check-cases $(CHECK_ALL)
+.PHONY: checks check-cases check-outline-bad $(CHECK_ALL)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -123,6 +123,50 @@ check-outline:
 	echo "check-outline: $$gds against $$def and $$lef"; \
 	$(PYTHON_EXE) checks/outline.py $$gds $$def $$lef $(CHECK_REPORTS)/check_outline.rpt
 
+# Run the outline check on a small block with and without its faults
+# The spoiled block must fail with exactly the misses that the case lists, and the same block without the faults
+# must pass, so that a check that always fails does not count either.
+CHECK_OUTLINE_CASE = tests/cases/outline_shape_outside.py
+CHECK_OUTLINE_CASE_REPORTS = $(REPORTS)/cases/$(basename $(notdir $(CHECK_OUTLINE_CASE)))
+
+check-outline-bad:
+	@mkdir -p $(REPORTS)/cases
+	@status=0; \
+	log=$(CHECK_OUTLINE_CASE_REPORTS).log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
+	    CHECK_CASE=$(CHECK_OUTLINE_CASE) > $$log 2>&1; then \
+	    echo "check-outline-bad: check-outline passed on $(CHECK_OUTLINE_CASE)"; status=1; \
+	elif ! grep -Eq '^check-outline: FAIL, [0-9]+ miss' $$log; then \
+	    echo "check-outline-bad: check-outline could not run on $(CHECK_OUTLINE_CASE), see $$log"; status=1; \
+	else \
+	    expected=$(CHECK_OUTLINE_CASE_REPORTS)/layout/expected_misses; \
+	    while read -r pattern; do \
+	        if grep -Eq "^MISS: $$pattern" $$log; then \
+	            grep -E "^MISS: $$pattern" $$log | sed 's/^/    /'; \
+	        else \
+	            echo "check-outline-bad: no miss '$$pattern' on $(CHECK_OUTLINE_CASE)"; status=1; \
+	        fi; \
+	    done < $$expected; \
+	    if [ $$(grep -c '^MISS:' $$log) != $$(grep -c . $$expected) ]; then \
+	        echo "check-outline-bad: $$(grep -c '^MISS:' $$log) misses where the case lists $$(grep -c . $$expected)"; \
+	        status=1; \
+	    fi; \
+	    if [ $$status = 0 ]; then \
+	        echo "check-outline-bad: check-outline failed on $(CHECK_OUTLINE_CASE) with the misses it must report"; \
+	    fi; \
+	fi; \
+	log=$(CHECK_OUTLINE_CASE_REPORTS)_unspoiled.log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
+	    CHECK_CASE=$(CHECK_OUTLINE_CASE) CHECK_CASE_OPTIONS=--unspoiled \
+	    CHECK_REPORTS=$(CHECK_OUTLINE_CASE_REPORTS)_unspoiled > $$log 2>&1 \
+	    && grep -q '^check-outline: PASS' $$log; then \
+	    echo "check-outline-bad: check-outline passed on the same block without its faults"; \
+	else \
+	    echo "check-outline-bad: check-outline failed on the same block without its faults, see $$log"; status=1; \
+	fi; \
+	if [ $$status = 0 ]; then echo "check-outline-bad: PASS"; else echo "check-outline-bad: FAIL"; fi; \
+	exit $$status
+
 # Run every check whose inputs exist
 checks:
 	@test -n "$(strip $(CHECK_READY))" || { echo "checks: no stage to check in $(BUILD)"; exit 1; }
@@ -138,7 +182,7 @@ checks:
 # Run each check on its bad inputs
 # A case passes only when its check ends with a FAIL verdict, so that a check that cannot run does not count.
 # The timing cases run on the clock-tree stage, whose parasitics are estimated from the placement, because a
-# SPEF of a later stage would not follow a moved cell.
+# SPEF of a later stage would not follow a moved cell. The outline case runs last, in check-outline-bad.
 check-cases:
 	@mkdir -p $(REPORTS)/cases
 	@status=0; \
@@ -161,4 +205,5 @@ check-cases:
 	        echo "check-cases: $$target could not run on $$case, see $$log"; status=1; \
 	    fi; \
 	done; \
+	$(MAKE) --no-print-directory check-outline-bad || status=1; \
 	exit $$status
