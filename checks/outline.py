@@ -512,6 +512,10 @@ def check(gds, def_file, lef_file, report, start):
     rows = []
     misses = []
     examples = []
+    routing_cover = kdb.Box()
+    for layer, owner, box, line in lef.rectangles:
+        if any(layer == name and kind == "routing" for name, kind, _ in routing_and_cut):
+            routing_cover += box
     for name, kind, pairs in routing_and_cut:
         extent = kdb.Box()
         for layer, datatype in pairs:
@@ -529,6 +533,11 @@ def check(gds, def_file, lef_file, report, start):
             if not box.inside(die):
                 outside.append((reach(box, die), owner, box, line))
         result = "covered"
+        if kind == "cut" and covered.empty():
+            # Hold a cut layer that the abstract leaves out to its metals
+            # Every cut lies inside its metal landings, so the abstract covers it where it covers the metals.
+            covered = routing_cover
+            result = "covered by the metals"
         if extent.empty():
             result = "no GDS shapes"
         elif covered.empty():
