@@ -27,7 +27,7 @@ Views
    * - ``ste_slow.lib``, ``ste_typ.lib``, ``ste_fast.lib``
      - functional timing models at slow (1.08 V, 125 C), typical and fast
        (1.32 V, -40 C), each written with that corner alone, with recovery
-       checks on the three resets
+       checks and a minimum low pulse width of 48 ns on the three resets
    * - ``ste_shift_slow.lib``, ``ste_shift_typ.lib``, ``ste_shift_fast.lib``
      - the same for scan shift, with ``scan_mode`` and ``scan_en`` at 1
    * - ``ste.v``
@@ -133,8 +133,9 @@ Resets
 ------
 
 Every reset is active low and asynchronous at its pin. Hold each one low for
-at least 48 ns. ``doc/interface.rst`` gives what each reset clears and the
-cycle-level rules.
+at least 48 ns, which the functional models give as the minimum low pulse
+width of each reset pin. ``doc/interface.rst`` gives what each reset clears
+and the cycle-level rules.
 
 .. list-table::
    :header-rows: 1

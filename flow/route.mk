@@ -137,7 +137,7 @@ VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) 
     $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl $(SDC_FILE) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) VIEW_SPEF=$(BUILD)/7_final$(if $(filter typ,$*),,_$*).spef \

@@ -46,3 +46,8 @@ set place_timing_driven 1
 set channel_density 0.60
 set center_density 0.62
 set tree_max_span 2400.0
+
+# Hand-off views
+# Every reset must stay asserted for six core cycles of 8 ns, so that each synchronizer and flag sees it at an
+# edge. The models give this as the minimum low pulse width of each reset pin.
+set reset_pulse_width 48.0

@@ -3,6 +3,7 @@
 # Load one corner
 # Each timing view is written in a session that holds its own corner alone, since a session with several
 # gives every view the slow corner's clock-to-output times.
+source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_libraries {
@@ -77,10 +78,11 @@ foreach port [get_ports *] {
     }
 }
 
-# Mark the reset checks as recovery and removal
+# Mark the reset checks as recovery and removal, and give the shortest assertion
 # The model writer gives every check at an input as setup or hold, also where the input reaches only
 # asynchronous clears. The reset pins get the check types of the clears behind them, so that the chip level
-# times their release as a recovery check.
+# times their release as a recovery check. The minimum low pulse is the interface's, which the writer cannot
+# know.
 set file [open $model]
 set text [read $file]
 close $file
@@ -96,8 +98,17 @@ foreach port $reset_ports {
     if {!$checks} {
         error "views: reset $port has no check in $model"
     }
+    append group [join [list \
+        "      timing() \{" \
+        "        related_pin : \"$port\";" \
+        "        timing_type : min_pulse_width;" \
+        "        fall_constraint(scalar) \{" \
+        "          values(\"[format %.3f $reset_pulse_width]\");" \
+        "        \}" \
+        "      \}"] "\n"] "\n"
     set text [string replace $text $start $end $group]
-    puts "views: $port has $checks checks, marked as recovery and removal"
+    puts "views: $port has $checks checks, marked as recovery and removal, and a minimum low pulse of\
+        [format %.3f $reset_pulse_width] ns"
 }
 set file [open $model w]
 puts -nonewline $file $text
