@@ -4,6 +4,7 @@ VIEWS_STA ?= sta
 VIEWS_CHECKED ?= $(VIEWS)
 VIEWS_CHIP = checks/views/chip.v
 VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
+VIEWS_SETTINGS ?= flow/settings.tcl
 VIEWS_PORTS_STAGE ?= 7_final
 VIEWS_PORTS_REPORTS ?= $(REPORTS)
 VIEWS_MODES = func shift
@@ -56,7 +57,7 @@ check-views:
 	echo "check-views: comparing with the flat figures"; \
 	VIEWS_FOLDER=$$views VIEWS_SECTIONS=$(VIEWS_SECTIONS) VIEWS_LAYOUT="$$layout" VIEWS_GDS_SUM=$$gds_sum \
 	    VIEWS_PORTS_REPORTS=$(VIEWS_PORTS_REPORTS) VIEWS_PORTS_STAGE=$(VIEWS_PORTS_STAGE) \
-	    VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) CHECK_REPORT=$(VIEWS_REPORTS)/views.rpt \
+	    VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_SETTINGS=$(VIEWS_SETTINGS) CHECK_REPORT=$(VIEWS_REPORTS)/views.rpt \
 	    tclsh checks/views/compare.tcl > $(VIEWS_SECTIONS)/compare.log 2>&1 || status=1; \
 	grep -E '^(check-views|MISS):' $(VIEWS_SECTIONS)/compare.log | grep -Ev '^check-views: (PASS|FAIL)'; \
 	verdict=$$(grep -E '^check-views: (PASS|FAIL)' $(VIEWS_SECTIONS)/compare.log); \

@@ -108,10 +108,11 @@ if {![file isfile $place_section]} {
 }
 
 # Read the integrator's timing of each mode and corner
-# int holds {mode corner port} -> {setup hold direction}, and arcs, latency, neighbour, bound and unbudgeted
-# the other lines.
+# int holds {mode corner port} -> {setup hold direction}, and arcs, widths, latency, neighbour, bound and
+# unbudgeted the other lines.
 set int {}
 set arcs {}
+set widths {}
 set latency {}
 set neighbour {}
 set bounds {}
@@ -134,6 +135,10 @@ foreach mode $modes {
                 arc {
                     lassign $fields - pin role related
                     dict lappend arcs [list $mode $corner $pin] [list $role $related]
+                }
+                width {
+                    lassign $fields - pin level value
+                    dict set widths [list $mode $corner $pin $level] $value
                 }
                 latency {
                     lassign $fields - clock early late
@@ -214,6 +219,40 @@ foreach mode $modes {
     }
 }
 report_table {mode corner "arcs by role" "expected arcs missing"} $rows
+
+# Check the resets' minimum low pulse
+# Only the functional models carry it, because scan_mode holds every asynchronous clear inactive in shift.
+source [check_file VIEWS_SETTINGS]
+report_line "## Reset pulse width"
+set rows {}
+foreach corner $corners {
+    if {![dict exists $loaded [list func $corner]]} {
+        continue
+    }
+    foreach port [lsort [dict keys $ports]] {
+        if {![regexp $reset_pattern $port]} {
+            continue
+        }
+        set key [list func $corner $port low]
+        if {![dict exists $widths $key]} {
+            report_miss "func model at $corner: $port has no minimum low pulse width"
+            lappend rows [list $corner $port - [fixed $reset_pulse_width 3] missing]
+            continue
+        }
+        set width [dict get $widths $key]
+        if {abs($width - $reset_pulse_width) > 0.0005} {
+            report_miss "func model at $corner: $port minimum low pulse width $width ns, not\
+                [fixed $reset_pulse_width 3] ns"
+            lappend rows [list $corner $port $width [fixed $reset_pulse_width 3] differs]
+        } else {
+            lappend rows [list $corner $port $width [fixed $reset_pulse_width 3] met]
+        }
+    }
+}
+report_table {corner reset "model ns" "setting ns" verdict} $rows
+foreach row $rows {
+    puts "check-views: reset pulse width [join $row { }]"
+}
 
 # Read the check-ports reports
 # Only their per-register rows are taken, and every other line must be one that the check writes.

@@ -46,6 +46,35 @@ foreach arc_set [$block_cell timing_arc_sets] {
     }
 }
 
+# Record the minimum pulse widths
+# The timer gives a width arc the width that it requires at the pin, so that is what the chip's timing will
+# check. A pulse that opens on a falling edge is a low pulse.
+foreach arc_set [$block_cell timing_arc_sets] {
+    if {[$arc_set role] ne "width"} {
+        continue
+    }
+    set pin_name [[$arc_set to] name]
+    set block_pin [get_pins -quiet u_ste/$pin_name]
+    if {$block_pin eq ""} {
+        error "cannot run: the chip has no pin u_ste/$pin_name"
+    }
+    foreach vertex [$block_pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] ne "width"} {
+                continue
+            }
+            foreach arc [$edge timing_arcs] {
+                set level [expr {[$arc from_edge_name] eq "fall" ? "low" : "high"}]
+                set widths [$edge arc_delay_strings $arc 0 3]
+                record width $pin_name $level [tcl::mathfunc::min {*}$widths]
+            }
+        }
+        $edges finish
+    }
+}
+
 # Record the clocks' insertion delays and the neighbours' clocks
 foreach clock [dict get $mode_clocks $mode] {
     record latency $clock {*}[block_insertion $clock]
