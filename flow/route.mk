@@ -130,7 +130,8 @@ doc/images/layout.png: $(BUILD)/7_final.def flow/layout_picture.tcl
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, and the typical session also writes the
-# abstract, the netlist and the integrator's constraints.
+# abstract, the netlist and the integrator's constraints. A session that fails removes its model, because the
+# model is written before the checks that follow it and would otherwise let the next make skip them.
 VIEW_SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib)
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW_SHIFT_MODELS) \
     $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc \
@@ -142,7 +143,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl flow/settings.tcl 
 	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) VIEW_SPEF=$(BUILD)/7_final$(if $(filter typ,$*),,_$*).spef \
 	    FLOW_INPUT=$(BUILD)/7_final.odb FLOW_SDC=$(SDC_FILE) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_REPORTS=$(REPORTS) \
-	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/views_$*.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_typ.lib
 
