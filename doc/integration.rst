@@ -22,7 +22,7 @@ Views
    * - ``ste.gds``
      - the layout, standard cells and SRAMs merged
    * - ``ste.lef``
-     - abstract with pins, obstructions clipped to the outline, and the
+     - abstract with pins, each layer obstructed over the outline, and the
        TopMetal1 supply pins
    * - ``ste_slow.lib``, ``ste_typ.lib``, ``ste_fast.lib``
      - functional timing models at slow (1.08 V, 125 C), typical and fast

@@ -155,13 +155,70 @@ if {$corner eq "typ"} {
     close $file
     puts "views: $dropped supply pin shapes below TopMetal1 dropped from the abstract"
 
-    # Block the outline and the supply shapes beyond it
-    # The abstract blocks each layer over the bounding box of all shapes, which the via stacks and strap ends of
-    # the supply grid stretch 0.63 um past the north and south edges. That buries the pins on those edges, and
-    # the chip's router then finds no access to them. Each layer is blocked over the outline instead, and the
-    # supply shapes that reach past it are added as they are.
+    # Check the abstract and the supply grid against the die
+    # The floorplan keeps every shape inside the die, so an obstruction or supply shape past it is a fault of the
+    # floorplan. The views stop there instead of clipping it, because a clipped abstract hides the overlap from
+    # the chip.
     set die [$block getDieArea]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        format %.3f [expr {$value / double($dbu)}]
+    }]
+    puts "views: die [join $die_box { }] um"
+    set faults 0
+
+    # Read the obstructions against the abstract's own outline
+    # The abstract keeps the layout's coordinates and moves its origin to the die's corner, so the outline
+    # lies at minus the origin.
+    set file [open $views/$design.lef]
+    set text [read $file]
+    close $file
+    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> size_x size_y]} {
+        error "views: no SIZE in $views/$design.lef"
+    }
+    set origin_x 0.0
+    set origin_y 0.0
+    regexp {\n\s*ORIGIN\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;} $text -> origin_x origin_y
+    set outline [list [expr {0.0 - $origin_x}] [expr {0.0 - $origin_y}] [expr {$size_x - $origin_x}] \
+        [expr {$size_y - $origin_y}]]
+    foreach outline_value $outline die_value $die_box {
+        if {abs($outline_value - $die_value) > 0.0005} {
+            error "views: the abstract's outline [join $outline { }] um is not the die"
+        }
+    }
+    lassign $outline outline_x1 outline_y1 outline_x2 outline_y2
+    set start [string first "\n  OBS\n" $text]
+    set end [string first "\n  END\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "views: no obstructions in $views/$design.lef"
+    }
+    set layer ""
+    foreach line [lrange [split [string range $text $start $end] "\n"] 2 end] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+            continue
+        }
+        if {[regexp {^\s*$} $line]} {
+            continue
+        }
+        if {$layer eq "" || ![regexp {^\s*(RECT|POLYGON)\s+([-0-9.\s]+);\s*$} $line -> kind numbers]} {
+            error "views: unparsed obstruction line in $views/$design.lef: $line"
+        }
+        set xs [lmap {x y} $numbers {set x}]
+        set ys [lmap {x y} $numbers {set y}]
+        set rect [lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {format %.3f $value}]
+        lassign $rect x1 y1 x2 y2
+        set place "inside the die"
+        if {$x1 < $outline_x1 - 0.0005 || $y1 < $outline_y1 - 0.0005 || $x2 > $outline_x2 + 0.0005
+            || $y2 > $outline_y2 + 0.0005} {
+            set place "outside the die"
+            incr faults
+        }
+        puts "views: obstruction on $layer, [string tolower $kind] [join $rect { }] um, $place"
+    }
+
+    # Find the supply shapes beyond the die
+    # Each layer's shapes are counted with the farthest reach past each edge.
     set beyond {}
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
@@ -171,43 +228,40 @@ if {$corner eq "typ"} {
                     if {[$layer getType] != "ROUTING"} {
                         continue
                     }
-                    if {[$part xMin] < [$die xMin] || [$part yMin] < [$die yMin] || [$part xMax] > [$die xMax]
-                        || [$part yMax] > [$die yMax]} {
-                        set rect [lmap value [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] {
-                            format %.3f [expr {$value / double($dbu)}]
-                        }]
-                        dict set beyond [$layer getName] $rect 1
+                    set reach [dict create \
+                        west [expr {[$die xMin] - [$part xMin]}] south [expr {[$die yMin] - [$part yMin]}] \
+                        east [expr {[$part xMax] - [$die xMax]}] north [expr {[$part yMax] - [$die yMax]}]]
+                    if {[tcl::mathfunc::max {*}[dict values $reach]] <= 0} {
+                        continue
+                    }
+                    set name [$layer getName]
+                    dict update beyond $name entry {
+                        dict incr entry shapes
+                        dict for {edge distance} $reach {
+                            if {$distance > 0 && (![dict exists $entry $edge] || $distance > [dict get $entry $edge])} {
+                                dict set entry $edge $distance
+                            }
+                        }
                     }
                 }
             }
         }
     }
-    set file [open $views/$design.lef]
-    set text [read $file]
-    close $file
-    set start [string first "\n  OBS\n" $text]
-    set end [string first "\n  END\n" $text $start]
-    if {$start < 0 || $end < 0} {
-        error "views: no obstructions in $views/$design.lef"
-    }
-    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-        format %.3f [expr {$value / double($dbu)}]
-    }]
-    set obstructions "\n  OBS"
-    foreach {- layer} [regexp -all -inline {LAYER\s+(\S+)\s*;} [string range $text $start $end]] {
-        append obstructions "\n    LAYER $layer ;\n     RECT  [join $outline { }] ;"
-        if {[dict exists $beyond $layer]} {
-            foreach rect [dict keys [dict get $beyond $layer]] {
-                append obstructions "\n     RECT  [join $rect { }] ;"
+    foreach name [lsort [dict keys $beyond]] {
+        set entry [dict get $beyond $name]
+        set reaches {}
+        foreach edge {north south east west} {
+            if {[dict exists $entry $edge]} {
+                lappend reaches "[format %.3f [expr {[dict get $entry $edge] / double($dbu)}]] um past the $edge edge"
             }
         }
+        puts "views: [dict get $entry shapes] supply shapes on $name outside the die, up to [join $reaches { and }]"
+        incr faults [dict get $entry shapes]
     }
-    set text [string replace $text $start $end "$obstructions\n"]
-    set file [open $views/$design.lef w]
-    puts -nonewline $file $text
-    close $file
-    set shapes [tcl::mathop::+ 0 {*}[lmap layer [dict keys $beyond] {dict size [dict get $beyond $layer]}]]
-    puts "views: obstructions over the outline and $shapes supply shapes beyond it"
+    if {$faults} {
+        error "views: $faults obstruction and supply shapes lie outside the die, a fault of the floorplan"
+    }
+    puts "views: every obstruction and supply shape lies inside the die"
 
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design.v
     puts "views: $views/$design.lef, $views/$design.v, $views/$design.sdc"
