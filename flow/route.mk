@@ -26,6 +26,34 @@ timing-paths: $(BUILD)/7_final.def flow/paths.tcl $(SDC_FILE) $(SHIFT_SDC)
 	        > $(LOGS)/$$name.log 2>&1 || { tail -n 20 $(LOGS)/$$name.log; exit 1; }; \
 	    grep "worst" $(LOGS)/$$name.log; \
 	done
+
+# Critical path excerpts on a bad input
+# The case's constraints time no path in shift, so the script must stop at its first section. The target
+# passes only on that stop, so that a script that cannot run at all does not count.
+PATHS_CASE ?= tests/cases/paths_no_setup_path.sdc
+PATHS_CASE_MESSAGE ?= no path for setup, worst
+
+.PHONY: timing-paths-bad
+timing-paths-bad: $(BUILD)/7_final.def flow/paths.tcl $(PATHS_CASE)
+	@mkdir -p $(REPORTS)/cases
+	@hash=$$(sha256sum $(BUILD)/7_final.def | cut -d ' ' -f 1); \
+	grep -q "\"$$hash\"" $(PATHS_SIGNOFF)/report.json 2>/dev/null \
+	    || { echo "timing-paths-bad: $(PATHS_SIGNOFF) is not a sign-off run of $(BUILD)/7_final.def"; exit 1; }; \
+	spef=$$(ls $(PATHS_SIGNOFF)/parasitics/slow_*.spef 2>/dev/null | head -n 1); \
+	test -n "$$spef" || { echo "timing-paths-bad: no slow parasitics in $(PATHS_SIGNOFF)"; exit 1; }; \
+	name=$$(basename $(PATHS_CASE) .sdc); \
+	log=$(REPORTS)/cases/$$name.log; \
+	echo "timing-paths-bad: shift at slow with $(PATHS_CASE), log in $$log"; \
+	if PATHS_DEF=$(BUILD)/7_final.def PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_CASE) PATHS_CORNER=slow PATHS_MODE=shift \
+	    PATHS_REPORT=$(REPORTS)/cases/$$name.rpt openroad -no_init -no_splash -threads 1 -exit flow/paths.tcl \
+	    > $$log 2>&1; then \
+	    echo "timing-paths-bad: paths.tcl passed on $(PATHS_CASE)"; exit 1; \
+	fi; \
+	if ! grep "$(PATHS_CASE_MESSAGE)" $$log; then \
+	    tail -n 20 $$log; \
+	    echo "timing-paths-bad: paths.tcl stopped on $(PATHS_CASE) without '$(PATHS_CASE_MESSAGE)'"; exit 1; \
+	fi; \
+	echo "timing-paths-bad: paths.tcl stopped on $(PATHS_CASE), as it must"
 PENDING ?= signoff/pending
 VIEWS := $(BUILD)/views
 VIEW_CORNERS = slow typ fast
@@ -130,19 +158,21 @@ doc/images/layout.png: $(BUILD)/7_final.def flow/layout_picture.tcl
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, and the typical session also writes the
-# abstract, the netlist and the integrator's constraints.
+# abstract, the netlist and the integrator's constraints. A session that fails removes its model, because the
+# model is written before the checks that follow it and would otherwise let the next make skip them.
 VIEW_SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib)
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW_SHIFT_MODELS) \
     $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc \
     $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl $(SDC_FILE) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) VIEW_SPEF=$(BUILD)/7_final$(if $(filter typ,$*),,_$*).spef \
 	    FLOW_INPUT=$(BUILD)/7_final.odb FLOW_SDC=$(SDC_FILE) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_REPORTS=$(REPORTS) \
-	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/views_$*.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_typ.lib
 
