@@ -818,6 +818,7 @@ estimate_parasitics -placement
 # Repair slew, load and setup
 repair_design
 repair_timing -setup -setup_margin 0.05
+size_long_drivers $repair_drive_span
 
 # Delay the SRAM inputs that miss hold
 # A delay cell goes right at the SRAM pin, on the macro's side of the net, so that none stands in the update

@@ -276,6 +276,7 @@ set_dont_touch [get_cells $tree_buffers]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
+size_long_drivers $repair_drive_span
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -85,6 +85,7 @@ append sdc_messages [read_shift_constraints]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
+size_long_drivers $repair_drive_span
 repair_hold 0.05
 detailed_placement
 global_route -end_incremental

@@ -42,6 +42,10 @@ set scan_test_clock scan_clk
 set scan_sync_first {stage1}
 set scan_snake_band 20.0
 
+# Repair
+set repair_barred_cells {sg13g2_buf_1 sg13g2_inv_1}
+set repair_drive_span 200.0
+
 # Placement
 set place_density 0.65
 set place_timing_driven 1

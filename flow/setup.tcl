@@ -57,4 +57,59 @@ if {[llength [$block getTrackGrids]] > 0} {
 }
 
 # Bar cells that the flow never adds
+# The weakest buffer and inverter are barred too, since repair put them on wires of up to 900 um.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set_dont_use $repair_barred_cells
+
+# Size up the weakest drivers of long nets
+# A cell of drive 1 whose net spans more than the limit, with half perimeter of its pins as the measure,
+# takes the drive-2 cell of its kind where the kit has one. Clock and supply nets and kept cells are left.
+proc size_long_drivers {limit} {
+    set db [ord::get_db]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set sized 0
+    set left 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(sg13g2_.*)_1$} [$master getName] -> kind] || [$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [$pin getAvgXY] found x y
+                if {$found} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+            if {[llength $xs] < 2} {
+                continue
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            if {$span <= $limit} {
+                continue
+            }
+            set stronger [$db findMaster ${kind}_2]
+            if {$stronger eq "NULL" || [llength [get_lib_cells -quiet */${kind}_2]] == 0
+                || [get_property [lindex [get_lib_cells */${kind}_2] 0] dont_use]} {
+                incr left
+            } else {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${kind}_2] 0]
+                incr sized
+            }
+        }
+    }
+    puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $left without a stronger kind"
+}
