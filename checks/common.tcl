@@ -1,4 +1,4 @@
-# Layout check helpers
+# Layout check procedures
 
 set check_dir [file dirname [file normalize [info script]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

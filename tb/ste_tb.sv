@@ -989,7 +989,7 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // traffic helpers
+  // traffic tasks
 
   task automatic start_traffic(int mode, int style, int count);
     for (int p = 0; p < 2; p++) begin

@@ -1,4 +1,4 @@
-// Fakfak-STE testbench helpers
+// Fakfak-STE testbench package
 
 package ste_tb_pkg;
   import ste_model_pkg::*;
