@@ -463,23 +463,83 @@ foreach {name port side} {dn dn_fclk west up up_fclk east} {
 # south edge up, or from the top of a port fence where one lies below, and the tracker also under its
 # shorter macro. The read data registers and the add with forwarding then sit beside their SRAMs and are
 # not drawn toward the center by the shared response bus. Other cells may share these areas.
-proc unit_region {unit boxes} {
-    set region [odb::dbRegion_create $::block $unit]
+proc unit_region {name boxes cells} {
+    set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
         odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
     }
-    set group [odb::dbGroup_create $region $unit]
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock] && [regexp "^${unit}\\W" [$inst getName]]} {
-            $group addInst $inst
-            incr count
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength $cells] cells of $name kept in [llength $boxes] boxes"
+}
+
+# Find the cell that drives a net, through buffers and inverters
+proc net_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set source "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+            return $source
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+# Find the registers on an SRAM's pins
+# A register counts if it shares a net with a pin, or drives the gate in front of an input, as the result
+# register does through the clearing gate of the write data, with buffers and inverters between them passed
+# over. Clock pins and tied pins are left out.
+proc sram_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set constant 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set constant 1
+            }
+        }
+        if {$constant} {
+            continue
+        }
+        set cells [lmap other [$net getITerms] {$other getInst}]
+        if {[$iterm isInputSignal]} {
+            foreach other [$net getITerms] {
+                set gate [$other getInst]
+                if {![$other isOutputSignal] || [$gate findITerm CLK] ne "NULL" || [[$gate getMaster] isBlock]} {
+                    continue
+                }
+                foreach input [$gate getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set source [net_source [$input getNet]]
+                        if {$source ne "NULL"} {
+                            lappend cells $source
+                        }
+                    }
+                }
+            }
+        }
+        foreach cell $cells {
+            if {![[$cell getMaster] isBlock] && [$cell findITerm CLK] ne "NULL"} {
+                dict set found $cell 1
+            }
         }
     }
-    puts "floorplan: $count cells of $unit kept in [llength $boxes] boxes"
+    dict keys $found
 }
 set unit_boxes [dict create]
+set channel_macros [dict create]
 for {set index 0} {$index < [llength $columns] - 1} {incr index} {
     lassign [lindex $columns $index] inst x orient
     if {$orient != "R90"} {
@@ -496,12 +556,49 @@ for {set index 0} {$index < [llength $columns] - 1} {incr index} {
         }
     }
     dict lappend unit_boxes $unit [list $west_x $south $east_x $core_y1]
+    dict lappend channel_macros $unit [list [list $west_x $south $east_x $core_y1] \
+        [list $inst [lindex $columns [expr {$index + 1}] 0]]]
 }
 set id_box [$tracker_id getBBox]
 dict lappend unit_boxes u_tracker [list [expr {[$id_box xMin] / double($dbu) - $sram_halo_pin}] $core_y0 \
     [expr {[$id_box xMax] / double($dbu) + $sram_halo_other}] [expr {[$id_box yMin] / double($dbu) - $sram_halo_other}]]
+# Keep each word register in the channel of its own SRAM
+# A unit with two channels would otherwise spread the registers of one SRAM over both, and the add and forward
+# between them then lands on the macros, from where legalizing drops it into the band. A register tied to the
+# SRAMs of one channel only is kept in that channel, and the shared registers (operands, selects, addresses)
+# keep the whole unit region. The tracker, with one channel, keeps its region as it is.
 dict for {unit boxes} $unit_boxes {
-    unit_region $unit $boxes
+    set bound [dict create]
+    if {[dict exists $channel_macros $unit] && [llength [dict get $channel_macros $unit]] > 1} {
+        set channel 0
+        foreach entry [dict get $channel_macros $unit] {
+            lassign $entry box macros
+            foreach macro $macros {
+                foreach inst [sram_registers $macro] {
+                    if {[regexp "^${unit}\\W" [$inst getName]]} {
+                        dict lappend bound $inst $channel
+                    }
+                }
+            }
+            incr channel
+        }
+    }
+    set shared {}
+    set channel_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![regexp "^${unit}\\W" [$inst getName]]} {
+            continue
+        }
+        if {[dict exists $bound $inst] && [llength [lsort -unique [dict get $bound $inst]]] == 1} {
+            dict lappend channel_cells [lindex [dict get $bound $inst] 0] $inst
+        } else {
+            lappend shared $inst
+        }
+    }
+    unit_region $unit $boxes $shared
+    dict for {channel cells} $channel_cells {
+        unit_region ${unit}_channel$channel [list [lindex [dict get $channel_macros $unit] $channel 0]] $cells
+    }
 }
 
 # Write the floorplan report
