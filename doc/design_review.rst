@@ -299,4 +299,5 @@ interface document alone, before it was built.
      - low
      - Both wordings corrected. 48 ns is still long enough, because the read
        side is reset after at most 3 core cycles.
-     - none needed
+     - ``make check-views`` reads the 48 ns back from every functional model
+       as each reset's minimum low pulse width
