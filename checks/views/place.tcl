@@ -4,17 +4,19 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 # Plan of the block
 # The capture pins must lie within their port's fenced corner, 480 um from each end of the south edge. The
-# north pins must lie above the center region, which begins after two profile groups of 1079.93 um and
-# their two 10 um halos, and is 802.15 um wide.
+# north pins must lie above the center region, which begins after the 1.44 um core inset, two profile groups
+# of 1079.93 um and their two 10 um halos, and is 799.27 um wide. The supply straps cover every row and end
+# inside the outline, at most 2.10 um (the larger core inset) from the north and south edges.
 set outline {4612.32 1028.16}
 set capture_corner 480.0
-set center_west [expr {2 * 1079.93 + 2 * 10.0}]
-set center_east [expr {$center_west + 802.15}]
+set center_west [expr {1.44 + 2 * 1079.93 + 2 * 10.0}]
+set center_east [expr {$center_west + 799.27}]
 set pin_layers {Metal2 Metal4}
 set supply_layer TopMetal1
 set chip_layer TopMetal2
 set strap_width 4.0
 set strap_pitch 40.0
+set strap_end 2.10
 set margin 50.0
 set places [list \
     {^dn_} "dn_*" south 0.0 $capture_corner "west end of the south edge" \
@@ -207,7 +209,7 @@ report_line "$misplaced pin shapes off their planned edge, span or layer"
 report_line
 
 # Check the supply pins
-# Each supply is a set of TopMetal1 straps, 4 um wide and 40 um apart, over the block's whole height.
+# Each supply is a set of TopMetal1 straps, 4 um wide and 40 um apart, over the rows of the core.
 report_line "## Supply"
 set rows {}
 foreach mterm [$master getMTerms] {
@@ -227,9 +229,10 @@ foreach mterm [$master getMTerms] {
                 dict incr other_layers $layer
                 continue
             }
-            if {abs(($x2 - $x1) - $strap_width) > 0.001 || $y1 > 0.001 || $y2 < $height - 0.001} {
+            if {abs(($x2 - $x1) - $strap_width) > 0.001 || $y1 < -0.001 || $y1 > $strap_end + 0.001
+                || $y2 > $height + 0.001 || $y2 < $height - $strap_end - 0.001} {
                 incr faults
-                report_miss [format "supply pin %s strap at %.2f %.2f %.2f %.2f um is no %.0f um strap over the whole height" \
+                report_miss [format "supply pin %s strap at %.2f %.2f %.2f %.2f um is no %.0f um strap over the rows" \
                     $name $x1 $y1 $x2 $y2 $strap_width]
             }
             lappend starts $x1
