@@ -7,9 +7,11 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). Release 1.0
-was judged in run 19, and its figures come from run 18, the recorded sign-off
-of the same commit, whose clean checkout rebuilt a byte-identical layout.
+figure below names the run that made it (see ``runs/index.rst``). Release 1.1
+was judged in run 31, and its figures come from run 30, the recorded sign-off
+of the same layout, whose clean checkout rebuilt a byte-identical final DEF.
+Every signal pin and supply strap keeps the place that it had in release 1.0,
+so a chip floorplan made for release 1.0 needs no change.
 
 Views
 -----
@@ -81,16 +83,23 @@ Placement and power
 -------------------
 
 The block is 4612.32 by 1028.16 um, the outline frozen with the RTL, and
-routes signals on Metal1 to Metal5 only. Some supply via stacks, strap ends
-and the n-wells of the edge rows reach up to 0.63 um past the outline
-(``make check-views`` lists them by layer), so keep other blocks' shapes that
-far from the outline, also where the host abuts the north edge.
+routes signals on Metal1 to Metal5 only. Every shape of its GDS lies inside
+the outline (``make check-outline``, run 30). The core is inset 1.44 um from
+the west and east edges, 1.68 um from the south and 2.10 um from the north,
+so the supply grid, the rails and the wells of the edge rows end at least
+half a spacing inside the north, south and west edges. Only the signal pins
+reach the edge, as 0.2 by 0.72 um shapes that end flush with it. The LEF
+abstract covers the GDS on every routing layer and ends at the outline, so
+the host and the capture front end may abut the north and south edges. On the
+east edge the last VDD strap keeps its release 1.0 place (4608 to 4612 um)
+and ends 0.32 um inside, so a block abutting that edge must keep its own
+TopMetal1 at least 1.32 um away from it.
 
 VDD and VSS are TopMetal1 straps of 4 um, running north to south at a 40 um
 pitch for each net. Join them from the chip's TopMetal2 grid with TopVia2 over
 their whole length. The block draws nothing on TopMetal2. Its own static
 drop, fed at every strap, is 0.058% of the supply on the workload (run
-18, 125.9 mW at the typical corner), so nearly all of the 2% limit is
+30, 126.9 mW at the typical corner), so nearly all of the 2% limit is
 left for the chip's grid above it, and the two drops add.
 
 Clocks
@@ -124,8 +133,8 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 18, ``core_clk`` reaches its registers 2.482 ns after its
-pin at the slow corner with 0.283 ns of skew, and the models give the
+In run 30, ``core_clk`` reaches its registers 2.486 ns after its
+pin at the slow corner with 0.341 ns of skew, and the models give the
 host's and tester's reference latencies that ``constraints/integration/``
 reads.
 
@@ -228,7 +237,7 @@ Capture-port data sheet
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
 own next to the clock mux. The figures are from the release layout (run
-18) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
+30) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners, with 5% OCV and the port budget above.
 ``make check-ports`` gives the flat figures, and ``make check-views`` the
 integrator's own slack from the views.
@@ -249,40 +258,40 @@ integrator's own slack from the views.
      - 66
      -
    * - clock insertion delay to them
-     - 0.831 ns
+     - 0.835 ns
      - 0.823 ns
-     - 0.335 ns
+     - 0.337 ns
      - 0.335 ns
      - 1.0 ns
    * - skew among them
-     - 0.027 ns
-     - 0.019 ns
+     - 0.022 ns
+     - 0.020 ns
      - 0.009 ns
      - 0.008 ns
      - 0.3 ns
    * - worst setup slack, flat
-     - 3.522 ns
-     - 3.486 ns
-     - 3.898 ns
-     - 3.888 ns
+     - 2.861 ns
+     - 3.123 ns
+     - 3.624 ns
+     - 3.729 ns
      - positive
    * - worst hold slack, flat
-     - 1.423 ns
-     - 1.424 ns
-     - 1.395 ns
-     - 1.393 ns
+     - 2.001 ns
+     - 1.179 ns
+     - 1.641 ns
+     - 1.285 ns
      - positive
    * - worst setup slack, from the views
-     - 3.520 ns
-     - 3.486 ns
-     - 3.897 ns
-     - 3.888 ns
+     - 2.860 ns
+     - 3.123 ns
+     - 3.624 ns
+     - 3.729 ns
      - positive
    * - worst hold slack, from the views
-     - 1.423 ns
-     - 1.424 ns
-     - 1.395 ns
-     - 1.393 ns
+     - 2.001 ns
+     - 1.179 ns
+     - 1.641 ns
+     - 1.285 ns
      - positive
 
 Because the inputs are timed against the clock pin, the insertion delay

@@ -434,34 +434,50 @@ placement, above the 65% that the area table allows.
 
    * - figure
      - value
-   * - core
+   * - outline
      - 4612.32 x 1028.16 um
+   * - core
+     - 4609.44 x 1024.38 um
    * - standard cells with scan flops
-     - 1.471 mm2
+     - 1.484 mm2
    * - macros and halos
      - 2.206 mm2
    * - core less macros and halos
-     - 2.537 mm2
+     - 2.516 mm2
    * - south band height
-     - 332.30 um
+     - 328.52 um
    * - profile group width
      - 1079.93 um
    * - tracker pair width
      - 529.85 um
    * - center region width
-     - 802.15 um
+     - 799.27 um
    * - SRAM channel width
      - 90.31 um
    * - halo on the pin edge, elsewhere
      - 5 um, 10 um
+
+The die keeps the outline frozen with the RTL, and the core is inset from it
+so that every shape of the layout ends inside the outline, at least half a
+spacing from an abutted neighbour's shapes. On the north and south edges the
+farthest shape beyond the core edge is the TopMetal1 landing of a supply via
+stack on an edge rail, 0.63 um out, and TopMetal1 needs 1.64 um of space
+(TM1.b). That asks for 0.63 + 0.82 = 1.45 um, which the 0.42 um track grid
+rounds up to 1.68 um in the south. The two insets together take one row, so
+the north inset is 2.10 um. On the west and east edges the n-well of the rows
+reaches 0.24 um past the last site, and n-wells on different supplies need
+1.80 um (NW.b1), which gives 0.24 + 0.90 = 1.14 um, rounded up to three sites
+(1.44 um). The floorplan lays the 271 rows of 9,603 sites from that corner.
+Signal pins reach 0.72 um into the die from its edge, and ``flow/pins.txt``
+holds each at the place it had in release 1.0.
 
 The SRAMs stand upright in columns against the north edge, each turned so that
 its pin edge faces a partner across a 90 um channel. Two facing pairs make a
 profile group. From west to east the core holds profile 0, profile 1, the
 center region, the tracker pair and profile 2. The south band runs under all
 the columns. The host link, ``core_clk`` and the scan ports are at mid-north
-above the center region, and pins are kept clear of the supply via stacks at
-the die edge.
+above the center region. The power grid stage fails if a pin comes within a
+track of a supply via stack.
 
 Each port's forwarded-clock logic (capture registers, beat assembly and the
 FIFO write side with its storage, 1,300 registers, and the FIFO's read
@@ -469,33 +485,41 @@ multiplexer, whose inputs come from the storage) is fenced into its corner of
 the south band, 480 by 329 um at 60% density, downstream in the west and
 upstream in the east. The three clock muxes stand beside their clock pins.
 
+For the first placement each update unit's registers are held in the channels
+of its two SRAM pairs. A register on the data pins of one channel's SRAMs
+(read data, result and first history word) is held in that channel alone,
+and the shared registers (operands, selects, addresses) may use either. Held
+only to the unit, the registers of one SRAM could split over both channels,
+and the add and forward between them then fell on the macros and was
+legalized into the south band.
+
 The rule store is split into two halves of ``RULES/2``, each with its own
 registered copy of the field vector, so that the classifier spreads from the
 center into the band on both sides. The three profiles share one read-response
 bus to the command unit. Tie cells are shared by location, eight loads to a
 cell, because one tie cell for every constant SRAM pin filled the channels.
 
-.. list-table:: Region utilization at placement (limit 65%)
+.. list-table:: Region utilization at placement, run 30 (limit 65%)
    :header-rows: 1
 
    * - region
      - cells
      - utilization
    * - profile 0, 1, 2 (outside the macros)
-     - 0.064 mm2 each
-     - 57.0 to 57.9%
+     - 0.066 to 0.068 mm2 each
+     - 58.9 to 60.8%
    * - center
-     - 0.348 mm2
-     - 63.9%
+     - 0.345 mm2
+     - 63.6%
    * - tracker pair (outside the macros)
-     - 0.071 mm2
-     - 58.3%
+     - 0.077 mm2
+     - 63.2%
    * - south band
-     - 0.963 mm2
-     - 62.8%
+     - 0.978 mm2
+     - 64.6%
    * - SRAM channels (seven)
-     - 0.031 to 0.033 mm2 each
-     - 54.9 to 59.5%
+     - 0.030 to 0.036 mm2 each
+     - 53.2 to 64.7%
 
 Power grid
 ----------
@@ -505,7 +529,9 @@ rows (151.2 um), wide apart so that the band keeps Metal5 for signals.
 TopMetal1 straps of 4 um run north-south at a 40 um pitch for each net and are
 the block's power pins for the chip's TopMetal2 grid. Nothing is drawn on
 TopMetal2. A macro grid joins the SRAMs' Metal4 supply bars to the TopMetal1
-straps above them with stacked vias.
+straps above them with stacked vias. The grid ends with the core, so every
+rail, strap and via stack lies inside the outline, and the TopMetal1 straps
+keep the places that they had in release 1.0.
 
 Clock trees
 -----------
@@ -533,6 +559,16 @@ mean arrival of all the port's registers.
 The reset nets and ``scan_en`` get trees of their own, built by location with
 eight loads to a buffer and kept from timing repair (the core reset reaches
 14,703 pins through five levels).
+
+Timing repair
+-------------
+
+Timing repair may not insert ``sg13g2_buf_1`` or ``sg13g2_inv_1``. In release
+1.0 it had put them on wires of up to 900 um, where they set the worst setup
+paths, because it works only on paths below a margin of 0.1 ns or less and
+leaves the rest as placed. After each setup repair every drive-1 cell whose
+net spans more than 200 um (half perimeter of its pins) takes the drive-2
+cell of its kind, where the kit has one.
 
 Test
 ----
@@ -588,8 +624,9 @@ needs a reason from a report, a review case or a failing test.
 The outline was frozen with the RTL at 4612.32 x 1028.16 um, the size that
 58% starting utilization gave, and the floorplan now takes it as a setting.
 The one RTL change since, the port reset fix of review case S10, added 564
-synthesized cells (43,448 in all, 1,483,640 um2 with scan flops). Inside the
-frozen outline the starting utilization is therefore 58.52%, 0.52 points
-above the target. That is beyond the floorplan check's rounding tolerance of
-0.41 points and inside its allowance of one point after freeze, so the
-outline stays as frozen.
+synthesized cells (43,448 in all, 1,483,640 um2 with scan flops). The core
+inset of release 1.1 takes 0.021 mm2 more, so the starting utilization in the
+core is 58.99%, 0.99 points above the target. That is beyond the floorplan
+check's rounding tolerance of 0.41 points and just inside its allowance of
+one point after freeze, so the outline stays as frozen. Any further growth of
+the netlist will exceed the allowance.

@@ -1,17 +1,17 @@
 Critical paths of the release layout
 ====================================
 
-The release layout, rebuilt from a clean checkout of commit 0aa946c in
-sign-off run 18, passed every timing check with +0.387 ns of setup slack in
-func at the slow corner and +0.085 ns of hold slack at the fast corner. This
-record reads its critical paths as they stand, with what limits each one and
-what would buy margin if a faster grade were asked for. An earlier reading of
-run 9's layout found the downstream FIFO output registers at the head of the
-setup list, and the comparison with it is given at the end.
+The layout of release 1.1, recorded in sign-off run 30 at commit b6a9e63,
+has +0.893 ns of setup slack in func at the slow corner and +0.056 ns of hold
+slack in shift at the fast corner. This record reads its critical paths as
+they stand, with what limits each one and what would buy margin if a faster
+grade were asked for. Run 18's figures, from the layout of release 1.0
+(commit 0aa946c), are kept beside them, and the comparison is given at the
+end.
 
 .. image:: ../doc/images/placement.png
 
-Placement density of run 18, drawn from the placement report's 50 um density bins (blue empty to red 90% and over, grey macros and halos).
+Placement density of run 30, drawn from the placement report's 50 um density bins (blue empty to red 90% and over, grey macros and halos).
 
 The figures come from ``flow/paths.tcl``, which you run on the final layout
 with:
@@ -19,19 +19,21 @@ with:
 .. code-block:: sh
 
    make timing-paths
-   make timing-paths PATHS_RUNS=shift:fast
+   make timing-paths PATHS_RUNS="func:slow func:fast shift:slow shift:fast"
 
 The target times func at the slow and fast corners and shift at the slow
-corner unless ``PATHS_RUNS`` names others. Each mode and corner is timed in a
-session of its own on ``build/ste/7_final.def``, with the parasitics that the
-sign-off run in ``build/signoff/ste`` extracted for that corner, and the
-target stops unless that run's ``report.json`` names the DEF's hash. The
-script reads the constraints as sign-off does (``SIGNOFF_MODE`` and the corner
-set, clocks propagated, on-chip variation, and the parasitics read again after
-the constraints) and writes ``build/ste/reports/paths_<mode>_<corner>.rpt``.
-Each section must find its paths, and a section that finds none stops the
-script with an error. Every section of the four reports of run 18 found its
-paths.
+corner unless ``PATHS_RUNS`` names others, and for this record it was run for
+func and shift at the slow and fast corners. Each mode and corner is timed in
+a session of its own on the final DEF, with the parasitics that a sign-off run
+of that DEF extracted for the corner, and the target stops unless that run's
+``report.json`` names the DEF's hash. The reports were taken on the DEF of
+run 30 with the parasitics of its sign-off run, and those of run 29, whose DEF
+run 30 rebuilt byte for byte, are the same line for line. The script reads the constraints as sign-off does
+(``SIGNOFF_MODE`` and the corner set, clocks propagated, on-chip variation,
+and the parasitics read again after the constraints) and writes
+``reports/paths_<mode>_<corner>.rpt`` in the build folder. Each section must
+find its paths, and a section that finds none stops the script with an error.
+Every section of the four reports of run 30 found its paths.
 
 In the reports, skew is the capture clock's arrival at its pin less the launch
 clock's, before pessimism removal, so a positive skew helps setup and costs
@@ -46,43 +48,54 @@ Agreement with sign-off
    :header-rows: 1
 
    * - check
-     - run 18
-     - ``flow/paths.tcl``
+     - sign-off, run 30
+     - ``flow/paths.tcl``, run 30
+     - sign-off, run 18
    * - setup, func, slow (``setup_slack_ns``)
+     - 0.893478
+     - 0.8935
      - 0.386791
-     - 0.3868
    * - hold, func, slow
+     - 0.237704
+     - 0.2377
      - 0.196567
-     - 0.1966
    * - setup, func, fast
+     - 2.943234
+     - 2.943
      - 3.002878
-     - 3.003
    * - hold, func, fast
+     - 0.063477
+     - 0.0635
      - 0.084617
-     - 0.0846
    * - setup, shift, slow
+     - 25.83031
+     - 25.83
      - 25.723892
-     - 25.72
    * - hold, shift, slow
+     - 0.238087
+     - 0.2381
      - 0.196561
-     - 0.1966
    * - setup, shift, fast
+     - 28.252259
+     - 28.25
      - 28.213027
-     - 28.21
    * - hold, shift, fast (``hold_slack_ns``)
+     - 0.056048
+     - 0.0561
      - 0.084593
-     - 0.0846
 
 The timer's path listing gives four significant figures, so slacks above
 10 ns read to 10 ps, and within that every figure agrees. Every worst path
-ends at the endpoint that sign-off names for it. Note that ``hold_slack_ns``
-comes from shift, on a crossing inside the upstream FIFO, and lies 24 fs below
-the func figure, which is a scan hop between rule registers.
+ends at the endpoint that sign-off names for it. The worst setup path in func
+at the fast corner is a host output (``host_out_data[2]``), as sign-off's
+output check gives it. Note that ``hold_slack_ns`` comes from shift, on a
+crossing inside the downstream FIFO, and lies 7.4 ps below the func figure,
+which is a scan hop between rule registers.
 
 Setup at the slow corner
 ------------------------
 
-.. list-table:: Five worst setup paths, func, slow
+.. list-table:: Five worst setup paths, func, slow, run 30
    :header-rows: 1
 
    * - slack
@@ -90,63 +103,61 @@ Setup at the slow corner
      - endpoint
      - skew
      - stages
-   * - 0.387
-     - ``u_update0.memory_word[32]``
-     - ``u_update0.result_word[39]``
-     - -0.233
-     - 15
-   * - 0.496
-     - ``u_update0.memory_word[32]``
-     - ``u_update0.result_word[36]``
-     - -0.232
-     - 35
-   * - 0.603
-     - ``u_update0.memory_word[32]``
-     - ``u_update0.result_word[55]``
-     - -0.235
-     - 37
-   * - 0.609
-     - ``u_update0.memory_word[32]``
-     - ``u_update0.result_word[50]``
-     - -0.234
-     - 36
-   * - 0.613
-     - ``u_update0.memory_word[32]``
-     - ``u_update0.result_word[60]``
-     - -0.234
-     - 37
+   * - 0.893
+     - ``u_update1.u_sram1`` A_DOUT[19]
+     - ``u_update1.memory_word[51]``
+     - 0.313
+     - 1
+   * - 0.897
+     - ``u_update2.u_sram1`` A_DOUT[29]
+     - ``u_update2.memory_word[61]``
+     - 0.458
+     - 3
+   * - 0.898
+     - ``u_update1.u_sram2`` A_DOUT[19]
+     - ``u_update1.memory_word[83]``
+     - 0.323
+     - 1
+   * - 0.899
+     - ``u_update1.u_sram1`` A_DOUT[21]
+     - ``u_update1.memory_word[53]``
+     - 0.313
+     - 1
+   * - 0.900
+     - ``u_update1.u_sram1`` A_DOUT[22]
+     - ``u_update1.memory_word[54]``
+     - 0.313
+     - 1
 
-All five start at the lowest bit of the latency sum in the memory word of
-update unit 0, in the profile 0 group, and pass the forwarding multiplexer and
-the sum's adder into the result register. Both registers sit in channel 0
-(x = 225 to 305 um) between the unit's first two SRAMs. The memory word's
-``sdfrbpq_1`` drives 388 um of wire, and on the worst path a ``buf_1`` in the
-south band at (567, 317) and an ``inv_1`` back in the channel take the sum's
-carry out to the band and back, so that a path which ends 16 um from its start
-has 2 mm of wire:
+All five are SRAM reads into the memory word register of update units 1 and
+2, with 6.930 to 6.938 ns from the SRAM clock to its data output at the slow
+corner. Four of them go straight from the pin to a register 80 to 109 um away:
 
 .. code-block:: text
 
-   | 1 | 0.387 | u_update0.memory_word[32]$_DFF_PP0_/Q | u_update0.result_word[39]$_DFF_PP0_/D | 9.310 | 9.697 | -0.233 | 15 |
-   1. 1.000 cell _31620_ (sg13g2_inv_1), 474 um; 0.899 cell u_update0.memory_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 388 um; 0.875 cell rebuffer14425 (sg13g2_buf_1), 385 um
-      from (281, 448) to (282, 463) um, 2031 um of wire along the path
+   | 1 | 0.893 | u_update1.u_sram1.u_macro/A_DOUT[19] | u_update1.memory_word[51]$_DFF_PP0_/D | 8.707 | 9.600 | 0.313 | 1 |
+   1. 6.938 cell u_update1.u_sram1.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist), 109 um; 0.002 wire u_update1.memory_word[51]$_DFF_PP0_/D, 109 um
+      from (1412, 794) to (1404, 895) um, 109 um of wire along the path
 
-The other four take the full carry chain instead, 35 to 37 stages with the
-same three largest steps near their start:
+The second crosses 515 um to its register through two ``inv_4`` (0.129 ns),
+and its SRAM clock leads the register by 0.458 ns against 0.313 ns in unit 1,
+so it ends within 4 ps of the first:
 
 .. code-block:: text
 
-   | 2 | 0.496 | u_update0.memory_word[32]$_DFF_PP0_/Q | u_update0.result_word[36]$_DFF_PP0_/D | 9.083 | 9.579 | -0.232 | 35 |
-   2. 0.899 cell u_update0.memory_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 388 um; 0.682 cell _31465_ (sg13g2_nand2_1), 6 um; 0.603 cell _31466_ (sg13g2_nand2_1), 3 um
-      from (281, 448) to (559, 308) um, 1877 um of wire along the path
+   | 2 | 0.897 | u_update2.u_sram1.u_macro/A_DOUT[29] | u_update2.memory_word[61]$_DFF_PP0_/D | 8.594 | 9.491 | 0.458 | 3 |
+   2. 6.930 cell u_update2.u_sram1.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist), 7 um; 0.082 cell rebuffer16528 (sg13g2_inv_4), 499 um; 0.047 cell rebuffer16527 (sg13g2_inv_4), 9 um
+      from (3841, 971) to (4308, 941) um, 515 um of wire along the path
 
-The first path is limited by weak cells on long wire, since its three largest
-steps take 2.77 ns, and upsizing those three cells is the cheapest margin.
-Paths 2 to 5 are limited by the carry chain's depth behind the same weak
-register output, so a stronger memory word register buys margin on all five,
-and a faster adder structure from synthesis would buy the rest. Keeping the
-adder's cells in channel 0, the least filled region at placement (50.2%), would
-remove the excursion into the band.
+The limit is the SRAM's clock-to-output time, which no placement or sizing
+shortens, so these paths hold the period near 7.1 ns. More lead on the SRAM
+clock is what would buy margin. The clock tree stage brings each unit's SRAM
+branch to a lead of 0.5 ns over the registers around it (``sram_lead`` in
+``flow/cts.tcl``) and puts a delay cell at the head of a branch that leads by
+more. Unit 1's SRAMs led their registers by 0.93 ns before balancing, so its
+branch starts with a ``dlygate4sd2_1`` (``clock_pad_sram20339``) of 0.401 ns
+at the slow corner. Every SRAM input has at least 2.820 ns of setup slack and
+can pay for more lead, and hold into the SRAM write data gains from it.
 
 SRAMs, the add-and-forward loop and the rule compare
 ----------------------------------------------------
@@ -155,98 +166,109 @@ SRAMs, the add-and-forward loop and the rule compare
    :header-rows: 1
 
    * - structure
-     - worst path
+     - worst path at the slow corner, run 30
      - slow
      - fast
-     - run 9, slow
+     - run 18, slow
    * - SRAM input
-     - ``u_update0.walk_busy`` to ``u_update0.u_sram1`` B_DIN[3]
+     - ``u_update1.walk_busy`` to ``u_update1.u_sram1`` B_DIN[27]
+     - 2.820
+     - 5.764
      - 2.369
-     - 5.664
-     - 2.862
    * - SRAM output
-     - ``u_tracker.u_sram_time`` A_CLK, A_DOUT[14], to ``u_tracker.stored_time[14]``
+     - ``u_update1.u_sram1`` A_CLK, A_DOUT[19], to ``u_update1.memory_word[51]``
+     - 0.893
+     - 5.274
      - 0.805
-     - 5.215
-     - 1.059
    * - into the add-and-forward result
-     - ``u_update0.memory_word[32]`` to ``u_update0.result_word[39]``
+     - ``u_update1.select_result`` to ``u_update1.result_word[17]``
+     - 1.697
+     - 5.397
      - 0.387
-     - 5.045
-     - 1.118
    * - around the add-and-forward loop
-     - ``u_update0.result_word[32]`` to ``u_update0.result_word[39]``
+     - ``u_update2.result_word[34]`` to ``u_update2.result_word[62]``
+     - 2.395
+     - 5.639
      - 0.541
-     - 5.093
-     - 1.241
    * - rule compare
-     - ``u_classifier.u_upper.vector[12]`` to ``u_classifier.u_upper.hits[27]``
+     - ``u_classifier.u_upper.vector[4]`` to ``u_classifier.u_upper.hits[17]``
+     - 1.171
+     - 5.359
      - 0.917
-     - 5.200
-     - 0.626
 
-The SRAM output path is the read of the tracker's time SRAM, 6.953 ns from the
-clock pin to the data output at the slow corner, with a ``buf_2`` and 204 um of
-wire to the register. The SRAM clock leads that register by 0.391 ns:
+The fast column gives the worst path of each structure at the fast corner,
+which is another path than the slow one except for the SRAM input and output.
+The SRAM output path is the worst setup path of the layout, described above.
 
-.. code-block:: text
-
-   | 1 | 0.805 | u_tracker.u_sram_time.u_macro/A_DOUT[14] | u_tracker.stored_time[14]$_DFF_PP0_/D | 8.782 | 9.587 | 0.391 | 2 |
-   1. 6.953 cell u_tracker.u_sram_time.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist), 137 um; 0.144 cell rebuffer22027 (sg13g2_buf_2), 67 um; 0.003 wire rebuffer22027/A, 137 um
-
-The limit is the SRAM's clock-to-output time, which no change in the layout
-shortens, so this path holds the period near 7.2 ns. More lead on the SRAM
-clock branches would buy margin, and the SRAM inputs can pay for it, since
-every one of them has at least 2.369 ns of setup slack.
-
-That worst SRAM input path is the write data multiplexer of update unit 0,
-selected by the walk's busy flag, against an SRAM clock that leads the flag's
-register by 0.837 ns. Near its end a ``nor2_1`` drives 372 um of wire:
+The worst SRAM input path carries the walk's busy flag of update unit 1 to the
+write data of its SRAM 1, against an SRAM clock that leads the flag's register
+by 0.723 ns. The flag reaches the pin over 1.7 mm through a fanout tree of 14
+buffers and inverters, the ``and2_1`` that clears the word and two hold delay
+cells, and no step takes more than 0.44 ns:
 
 .. code-block:: text
 
-   | 1 | 2.369 | u_update0.walk_busy$_DFF_PP1_/Q | u_update0.u_sram1.u_macro/B_DIN[3] | 7.696 | 10.060 | -0.837 | 10 |
-   1. 1.735 cell _25124_ (sg13g2_nor2_1), 372 um; 0.698 cell u_update0.walk_busy$_DFF_PP1_ (sg13g2_sdfrbpq_2), 42 um; 0.534 cell _25045_ (sg13g2_nand2b_1), 42 um
+   | 1 | 2.820 | u_update1.walk_busy$_DFF_PP1_/Q | u_update1.u_sram1.u_macro/B_DIN[27] | 7.480 | 10.300 | -0.723 | 19 |
+   1. 0.439 cell u_update1.walk_busy$_DFF_PP1_ (sg13g2_sdfrbpq_1), 22 um; 0.433 cell rebuffer14334 (sg13g2_buf_2), 364 um; 0.377 cell rebuffer13116 (sg13g2_buf_2), 150 um
+      from (1952, 706) to (1412, 946) um, 1736 um of wire along the path
 
-The limit is that weak gate and the SRAM clock's lead, and upsizing the gate
-buys margin. It limits the period only below about 5.6 ns.
+The limit is the depth of the flag's fanout tree across the unit and the SRAM
+clock's lead. It limits the period only below about 5.2 ns, and its margin is
+what pays for more lead on the SRAM clocks.
 
-The worst path into the add-and-forward result is the worst setup path of the
-layout, described above. Around the loop proper the result register's own bit
-feeds the forwarding multiplexer and meets the same ``buf_1`` and ``inv_1``:
-
-.. code-block:: text
-
-   | 1 | 0.541 | u_update0.result_word[32]$_DFF_PP0_/Q | u_update0.result_word[39]$_DFF_PP0_/D | 9.156 | 9.697 | -0.233 | 15 |
-   1. 1.000 cell _31620_ (sg13g2_inv_1), 474 um; 0.875 cell rebuffer14425 (sg13g2_buf_1), 385 um; 0.838 cell u_update0.result_word[32]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 373 um
-
-The limit is the load on the result register, which also feeds the SRAM write
-data, the history and the response bus, and the weak cells after it. Upsizing
-the register and those two cells is the change inside the layout. A copy of
-the result register that feeds the forwarding multiplexer alone would keep the
-loop local, but it is an RTL change and needs a reason under the freeze.
-
-The rule compare runs from a bit of the upper half's field vector copy, at the
-east edge of the center region, to a hit register 198 um west of it, over
-2.3 mm of wire:
+The worst path into the add-and-forward result runs from the select register
+of unit 1's forwarding multiplexer to bit 17, in the minimum latency field,
+550 um west of it:
 
 .. code-block:: text
 
-   | 1 | 0.917 | u_classifier.u_upper.vector[12]$_DFF_PP0_/Q | u_classifier.u_upper.hits[27]$_DFF_PP0_/D | 8.602 | 9.519 | -0.224 | 14 |
-   1. 1.159 cell _41268_ (sg13g2_nand4_1), 370 um; 0.738 cell _41269_ (sg13g2_nor2_1), 159 um; 0.732 cell _41271_ (sg13g2_nor4_1), 117 um
-      from (2953, 463) to (2755, 463) um, 2328 um of wire along the path
+   | 1 | 1.697 | u_update1.select_result$_DFF_PP0_/Q | u_update1.result_word[17]$_DFF_PP0_/D | 7.972 | 9.669 | -0.220 | 29 |
+   1. 0.370 cell u_update1.select_result$_DFF_PP0_ (sg13g2_sdfrbpq_1), 2 um; 0.356 cell _29214_ (sg13g2_nand3_1), 95 um; 0.291 cell _28995_ (sg13g2_inv_2), 508 um
+      from (1918, 532) to (1368, 351) um, 1369 um of wire along the path
+
+The select reaches the multiplexer 1.6 ns after the clock edge at its
+register, through four inverters and a buffer of its fanout. The forwarded
+minimum is then compared with the new latency in a chain of 14 ``a221oi_1``
+and ``nor3_1`` cells on short wires (2.3 ns), and the compare result is
+buffered out to the field. No step takes more than 0.37 ns, so the path is
+limited by its depth of 29 stages. A faster compare structure from synthesis
+would buy margin, and a copy of the select in each channel would shorten its
+tree, but that is an RTL change and needs a reason under the freeze.
+
+Around the loop proper, the worst path runs from a bit of unit 2's latency sum
+back into a higher bit of it:
+
+.. code-block:: text
+
+   | 1 | 2.395 | u_update2.result_word[34]$_DFF_PP0_/Q | u_update2.result_word[62]$_DFF_PP0_/D | 7.229 | 9.623 | -0.249 | 29 |
+   1. 0.623 cell u_update2.result_word[34]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 29 um; 0.263 cell remap16323 (sg13g2_a21o_1), 7 um; 0.257 cell _30365_ (sg13g2_a22oi_1), 40 um
+      from (3855, 321) to (3774, 971) um, 780 um of wire along the path
+
+The result register's own output is the largest step (0.623 ns into 99 fF of
+load), and after it no cell takes more than 0.27 ns. The limit is the carry
+chain's depth, and with 2.4 ns of slack the loop no longer limits any grade
+before the other structures do.
+
+The rule compare runs from a bit of the upper half's field vector copy to a
+hit register 1,061 um west of it, over 1.6 mm of wire:
+
+.. code-block:: text
+
+   | 1 | 1.171 | u_classifier.u_upper.vector[4]$_DFF_PP0_/Q | u_classifier.u_upper.hits[17]$_DFF_PP0_/D | 8.340 | 9.511 | -0.265 | 13 |
+   1. 1.208 cell _40371_ (sg13g2_nor4_2), 340 um; 0.959 cell _40396_ (sg13g2_nand3_1), 155 um; 0.582 cell _40355_ (sg13g2_nand4_1), 111 um
+      from (3098, 245) to (2037, 132) um, 1631 um of wire along the path
 
 The vector bit reaches the rule's compare through seven buffers and inverters
-of its fanout tree, which take 2.0 ns, and the 64-bit reduction then drives
-370 um from a ``nand4_1``. The limit is the fanout of each vector bit to the
-half's 36 rules over their span. Stronger cells in the reduction would buy margin
-first, and a vector copy placed in the middle of its half's rules would shorten
-the tree.
+of its fanout tree, which take 1.9 ns, and the reduction then drives 340 um
+from a ``nor4_2`` and 155 um from a ``nand3_1``. The kit has the ``nand3`` and
+``nand4`` in drive 1 only and the ``nor4`` up to drive 2, so sizing has little
+left to give here. A buffer on the ``nor4_2`` output or a hit register placed
+nearer its rule would buy margin.
 
 Hold
 ----
 
-.. list-table:: Five worst hold paths, func
+.. list-table:: Five worst hold paths, func, run 30
    :header-rows: 1
 
    * - corner
@@ -255,179 +277,202 @@ Hold
      - endpoint
      - skew
    * - slow
-     - 0.197
-     - ``u_update1.result_word[120]``
-     - ``u_update1.u_sram3`` B_DIN[24]
-     - -0.424
+     - 0.238
+     - ``u_update1.result_word[118]``
+     - ``u_update1.u_sram3`` B_DIN[22]
+     - -0.322
    * - slow
-     - 0.209
-     - ``u_update1.result_word[116]``
-     - ``u_update1.u_sram3`` B_DIN[20]
-     - -0.431
+     - 0.248
+     - ``u_update1.result_word[115]``
+     - ``u_update1.u_sram3`` B_DIN[19]
+     - -0.324
    * - slow
-     - 0.215
-     - ``u_update1.result_word[119]``
-     - ``u_update1.u_sram3`` B_DIN[23]
-     - -0.429
+     - 0.264
+     - ``u_update1.result_word[113]``
+     - ``u_update1.u_sram3`` B_DIN[17]
+     - -0.332
    * - slow
-     - 0.222
-     - ``u_update1.result_word[117]``
-     - ``u_update1.u_sram3`` B_DIN[21]
-     - -0.429
+     - 0.273
+     - ``u_update0.result_word[122]``
+     - ``u_update0.u_sram3`` B_DIN[26]
+     - -0.379
    * - slow
-     - 0.235
-     - ``u_update1.result_word[89]``
-     - ``u_update1.u_sram2`` B_DIN[25]
-     - -0.426
+     - 0.300
+     - ``u_update2.result_word[106]``
+     - ``u_update2.u_sram3`` B_DIN[10]
+     - -0.443
    * - fast
-     - 0.085
-     - ``u_classifier.u_upper.g_rule[0].zeros[29]``
-     - ``u_classifier.u_upper.g_rule[12].zeros[26]`` (SCD)
-     - 0.164
+     - 0.063
+     - ``u_classifier.u_upper.g_rule[1].zeros[57]``
+     - ``u_classifier.u_upper.g_rule[6].zeros[57]`` (SCD)
+     - 0.174
    * - fast
-     - 0.086
-     - ``u_classifier.u_upper.g_rule[26].ones[22]``
-     - ``u_classifier.u_upper.g_rule[18].ones[22]`` (SCD)
-     - 0.143
+     - 0.066
+     - ``u_classifier.u_upper.g_rule[1].zeros[0]``
+     - ``u_classifier.u_upper.g_rule[6].zeros[0]`` (SCD)
+     - 0.171
    * - fast
-     - 0.087
-     - ``u_classifier.u_lower.g_rule[35].zeros[5]``
-     - ``u_classifier.u_lower.g_rule[26].zeros[5]`` (SCD)
-     - 0.158
+     - 0.069
+     - ``u_command.u_dn_overflow_sync.stage1[22]``
+     - ``u_command.u_dn_overflow_sync.stage2[22]`` (SCD)
+     - 0.181
    * - fast
-     - 0.087
-     - ``u_classifier.u_upper.g_rule[26].ones[18]``
-     - ``u_classifier.u_upper.g_rule[18].ones[17]`` (SCD)
-     - 0.140
+     - 0.070
+     - ``u_classifier.u_upper.g_rule[10].ones[61]``
+     - ``u_classifier.u_upper.g_rule[6].ones[61]`` (SCD)
+     - 0.169
    * - fast
-     - 0.088
-     - ``u_classifier.u_lower.g_rule[7].ones[60]``
-     - ``u_classifier.u_lower.g_rule[5].ones[60]`` (SCD)
-     - 0.153
+     - 0.070
+     - ``u_classifier.u_upper.g_rule[10].ones[62]``
+     - ``u_classifier.u_upper.g_rule[6].ones[62]`` (SCD)
+     - 0.168
 
-At the slow corner the five worst hold paths all carry update unit 1's result
-register into the write data of its SRAMs, through the ``and2_1`` that clears
-the word, over 79 to 134 um:
+At the slow corner the five worst hold paths carry a result register into the
+write data of SRAM 3 of its unit, in units 1, 0 and 2, through the gate that
+clears the word (an ``and2``, or in unit 0 a ``nand2b_1`` and an ``inv_2``),
+over 91 to 264 um of wire:
 
 .. code-block:: text
 
-   | 1 | 0.197 | u_update1.result_word[120]$_DFF_PP0_/Q | u_update1.u_sram3.u_macro/B_DIN[24] | 2.672 | 2.475 | -0.424 | 2 |
-   1. 0.374 cell u_update1.result_word[120]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 17 um; 0.245 cell _24828_ (sg13g2_and2_1), 81 um; 0.002 wire u_update1.u_sram3.u_macro/B_DIN[24], 81 um
+   | 1 | 0.238 | u_update1.result_word[118]$_DFF_PP0_/Q | u_update1.u_sram3.u_macro/B_DIN[22] | 2.841 | 2.603 | -0.322 | 2 |
+   1. 0.499 cell u_update1.result_word[118]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 75 um; 0.265 cell _24826_ (sg13g2_and2_1), 36 um; 0.005 wire _24826_/B, 75 um
+      from (1922, 930) to (1962, 857) um, 111 um of wire along the path
 
-Each is limited by the SRAM's hold time on its write data, 0.876 ns at the slow
-corner, of which the SRAM clock's lead of about 0.43 ns pays half. Hold does
-not depend on the period, so a faster grade leaves these paths as they are.
-Note that less lead on the SRAM clocks would cost them slack one for one,
-while more lead, which the SRAM read would welcome, adds to it.
+Each is limited by the SRAM's hold time on its write data, 0.880 ns at the
+slow corner on the worst path, of which the SRAM clock's lead of 0.32 to
+0.44 ns pays a part. Hold does not depend on the period, so a faster grade
+leaves these paths as they are. Note that less lead on the SRAM clocks would
+cost them slack one for one, while more lead, which the SRAM reads would
+welcome, adds to it.
 
-At the fast corner the five worst are scan hops between rule registers, 5 to
-19 um of wire with the launching flop's clock to output as the only stage, and
-the capturing register's clock 0.140 to 0.164 ns later:
+At the fast corner the five worst are scan hops, four between registers of the
+upper rules and one between two stages of the synchronizer of the downstream
+overflow count. Each has 3 to 21 um of wire with the launching flop's clock to
+output as the only stage, and the capturing register's clock 0.168 to
+0.181 ns later:
 
 .. code-block:: text
 
-   | 1 | 0.085 | u_classifier.u_upper.g_rule[0].zeros[29]$_DFF_PP0_/Q | u_classifier.u_upper.g_rule[12].zeros[26]$_DFF_PP0_/SCD | 1.082 | 0.997 | 0.164 | 1 |
-   1. 0.133 cell u_classifier.u_upper.g_rule[0].zeros[29]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 5 um; 0.001 wire u_classifier.u_upper.g_rule[12].zeros[26]$_DFF_PP0_/SCD, 5 um
+   | 1 | 0.063 | u_classifier.u_upper.g_rule[1].zeros[57]$_DFF_PP0_/Q | u_classifier.u_upper.g_rule[6].zeros[57]$_DFF_PP0_/SCD | 1.100 | 1.036 | 0.174 | 1 |
+   1. 0.129 cell u_classifier.u_upper.g_rule[1].zeros[57]$_DFF_PP0_ (sg13g2_sdfrbpq_1), 5 um; 0.001 wire u_classifier.u_upper.g_rule[6].zeros[57]$_DFF_PP0_/SCD, 5 um
+      from (2994, 170) to (2989, 169) um, 5 um of wire along the path
 
-The limit is clock skew between the trees of the rule clock gates on one scan
-hop. A faster grade leaves these paths as they are too. If more hold margin
-were wanted, a delay cell on SCD costs nothing that matters, since shift setup
-has over 25 ns, and chains stitched within one gate's registers would remove
-most of the skew.
+The limit is clock skew between neighbouring registers on one scan hop. A
+faster grade leaves these paths as they are too. If more hold margin were
+wanted, a delay cell on SCD costs nothing that matters, since shift setup has
+over 25 ns, and chains stitched within one gate's registers would remove most
+of the skew on the rule hops.
 
 Scan shift
 ----------
 
 .. code-block:: text
 
-   | 1 | 25.720 | u_dn_capture.first_data[46]$_DFF_PP0_/Q | scan_out[14] | 7.161 | 32.880 | -0.401 | 4 |
-   1. 1.576 cell rebuffer17012 (sg13g2_dlygate4sd3_1), 792 um; 0.735 cell load_slew15990 (sg13g2_buf_4), 1727 um; 0.720 cell u_dn_capture.first_data[46]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 927 um
-      from (395, 9) to (2906, 1028) um, 3527 um of wire along the path
+   | 1 | 25.830 | u_classifier.u_upper.g_rule[0].ones[30]$_DFF_PP0_/Q | scan_out[3] | 7.007 | 32.840 | -0.208 | 5 |
+   1. 1.372 cell load_slew13725 (sg13g2_dlygate4sd1_1), 1632 um; 1.023 cell hold23821 (sg13g2_dlygate4sd3_1), 4 um; 0.678 cell u_classifier.u_upper.g_rule[0].ones[30]$_DFF_PP0_ (sg13g2_sdfrbpq_2), 668 um
+      from (1496, 7) to (2914, 1028) um, 2445 um of wire along the path
 
-The worst shift setup path is the tail of chain 14, from its last register by
-the downstream port to its pin at mid-north over 3.5 mm, with a delay cell of
-1.576 ns on the way. The limit is that distance against the tester's 10 ns
-output budget, and at 25.72 ns of slack the shift clock could run at about
-15 ns before this path limits it.
+The worst shift setup path is the tail of chain 3, from its last register at
+the south edge to its pin at mid-north over 2.4 mm, with two delay cells of
+1.372 and 1.023 ns on the way. The limit is that distance against the tester's
+10 ns output budget, and at 25.83 ns of slack the shift clock could run at
+about 14.2 ns before this path limits it.
 
 .. code-block:: text
 
-   | 1 | 0.085 | u_up_fifo.storage_entry[7].word[5]$_DFF_P_/Q | u_up_fifo.output_record[5]$_DFF_PP0_/D | 1.316 | 1.231 | 0.175 | 3 |
-   1. 0.129 cell u_up_fifo.storage_entry[7].word[5]$_DFF_P_ (sg13g2_sdfrbpq_1), 7 um; 0.034 cell _43547_ (sg13g2_a22oi_1), 3 um; 0.028 cell _43550_ (sg13g2_nand4_1), 4 um
-      from (4544, 70) to (4537, 62) um, 14 um of wire along the path
+   | 1 | 0.056 | u_dn_fifo.storage_entry[2].word[96]$_DFF_P_/Q | u_dn_fifo.output_record[96]$_DFF_PP0_/D | 1.310 | 1.254 | 0.215 | 3 |
+   1. 0.129 cell u_dn_fifo.storage_entry[2].word[96]$_DFF_P_ (sg13g2_sdfrbpq_1), 2 um; 0.043 cell _44907_ (sg13g2_a22oi_1), 2 um; 0.032 cell _44908_ (sg13g2_nand4_1), 7 um
+      from (385, 136) to (377, 139) um, 11 um of wire along the path
 
-The worst shift hold path, at the fast corner, runs from an upstream FIFO word
-through the read multiplexer to the output register, now 14 um away inside the
+The worst shift hold path, at the fast corner, runs from a downstream FIFO word
+through the read multiplexer to the output register, 11 um away inside the
 port's fence. In shift the words and the output register share ``scan_clk``,
-while in func this crossing has no hold check. The limit is the 0.175 ns of
+while in func this crossing has no hold check. The limit is the 0.215 ns of
 skew inside the port's tree on a path of three short stages. The check falls
 on a D pin that a flop with ``scan_en`` high does not load, so an exception
 for those D pins in shift, once shown to be true, would remove it. At the slow
-corner the worst shift hold path is the func one into the SRAM write data,
-since ``scan_clk`` reaches every register through the same trees.
+corner the worst shift hold path is the func one into the SRAM write data
+(0.238 ns), since ``scan_clk`` reaches every register through the same trees.
 
 Before and after
 ----------------
 
-.. list-table:: Slack in ns, run 9 against run 18
+.. list-table:: Slack in ns at the slow corner unless noted, run 18 against run 30
    :header-rows: 1
 
    * - figure
-     - run 9
      - run 18
-   * - worst setup, func, slow
-     - 0.217 (``u_dn_fifo.output_record[76]``)
+     - run 30
+   * - worst setup, func
      - 0.387 (``u_update0.result_word[39]``)
-   * - downstream FIFO output register, setup, slow
-     - 0.217
+     - 0.893 (``u_update1.memory_word[51]``)
+   * - into the add-and-forward result
+     - 0.387
+     - 1.697
+   * - around the add-and-forward loop
+     - 0.541
+     - 2.395
+   * - SRAM output
+     - 0.805
+     - 0.893
+   * - rule compare
+     - 0.917
+     - 1.171
+   * - downstream FIFO output register, setup
      - 1.271
-   * - upstream FIFO output register, setup, slow
-     - 0.526
+     - 1.679
+   * - upstream FIFO output register, setup
      - 0.900
+     - 1.342
    * - worst hold, fast
-     - 0.055
      - 0.085
+     - 0.056
    * - worst hold, slow
-     - 0.202
      - 0.197
+     - 0.238
 
-In run 9 placement put the downstream FIFO's 128 output registers near the
-merge, up to 3.3 mm from the read multiplexer in the west fence. Commit
-6047ed0 put each FIFO's output register into its port's fence and built every
-gated group wider than 400 um as a tree by location behind a strong buffer,
-and bcaaaa2 drove the port mux selects through buffer chains and gave those
-trees strong leaves (see :doc:`06-port-reset`). Commit c278b97 capped the
-center region at 62% and delayed the scan outputs, and 0aa946c held the host
-outputs 0.8 ns behind their registers in the flow and bounded the leaf span of
-the wide gated trees (see :doc:`08-release-closure`). The downstream FIFO path
-gained 1.05 ns and now runs from the read pointer through 14 buffers and
-inverters of its fanout to the read multiplexer. Hold at the fast corner
-gained about 0.03 ns, with the skew on the worst rule scan hops down from 0.17
-to 0.20 ns to 0.14 to 0.16 ns.
+Three changes lie between the layouts. Commit 6181f98 insets the core from the
+die by 1.44 um on the west and east, 1.68 um on the south and 2.10 um on the
+north, so that every shape lies inside the outline (see :doc:`09-outline`).
+Commit 6fe9efe bars ``sg13g2_buf_1`` and ``sg13g2_inv_1`` from repair and,
+after each setup repair, sizes every drive-1 cell on a net of more than
+200 um half perimeter to drive 2. Commit b6a9e63 holds each update unit's SRAM
+word registers in the channel of their own SRAMs for the first placement.
+:doc:`10-update-loop` gives the cause of run 18's loss in the update loop and
+the runs that led to these two fixes.
 
-The add-and-forward result lost 0.73 ns against run 9's worst of 1.118 ns, so
-that update unit 0 now sets the worst setup path. The RTL is the same in both
-runs and none of the layout changes was aimed at the update units, but run 9's
-reading does not give their placement, so the cause is not established here.
+The add-and-forward result gained 1.31 ns and the loop 1.85 ns, while the SRAM
+read gained 0.09 ns, so the SRAM read now sets the worst setup path. The rule
+compare and both FIFO output registers gained 0.25 to 0.44 ns. Hold at the
+fast corner lost 0.029 ns. Its worst path is still a FIFO crossing in shift,
+now the downstream one with 0.215 ns of skew, where run 18's was the upstream
+one with 0.175 ns.
 
 For a faster grade
 ------------------
 
-At the slow corner this layout allows a period of 7.61 ns. The update unit 0
-cone gains most from cell sizing, since three weak cells on its worst path
-take 2.77 ns. The SRAM read follows and holds the period near 7.2 ns unless
-the SRAM clocks lead by more, and then the upstream FIFO output register
-(0.900 ns) and the rule compare (0.917 ns). The host output budget of 3.6 ns is
-fixed in the constraints, and its worst path, ``host_out_data[62]``, has
-0.979 ns at the slow corner with a delay cell of 0.755 ns in it, so a period
-below about 7.0 ns would also need a new budget or less hold delay on the host
-outputs.
+At the slow corner this layout allows a period of 7.11 ns (8 ns less the
+0.893 ns of the worst setup path). The SRAM reads set it, and the five worst
+lie within 7 ps of one another in units 1 and 2, so a faster grade needs more
+SRAM clock lead in every unit rather than a change on one path. A larger
+``sram_lead`` in ``flow/cts.tcl`` gives that lead to every unit at once, up to
+what each group's SRAMs led by before balancing (0.67 to 0.94 ns in run 30).
+The SRAM inputs (2.820 ns) can pay for it, and the write data hold paths gain
+from it. Beyond
+the reads, the next limits at the slow corner are the host output (1.046 ns on
+``host_out_data[45]``), the rule compare (1.171 ns), the upstream FIFO output
+register (1.342 ns) and the add-and-forward result (1.697 ns). The host output
+budget of 3.6 ns is fixed in the constraints, and the worst host output path
+has two delay cells of 1.279 and 0.807 ns in it, so a period below about
+6.95 ns would also need a new budget or less delay on the host outputs.
 
 Not checked here: the typical corner, where the script was not run (sign-off
-gives +2.286 ns setup and +0.127 ns hold in func). The FIFO output register
-paths, the fanout tree of the rule compare, the SRAM's hold time, the host
-output path, the unannotated drivers and the locations of single cells come
-from queries beside the script that read the layout in the same way. Region
-bounds and fill come from the placement report. The script's stop on a section
-without paths was not exercised on this layout, and no case for it is kept in
-``tests/cases``.
+gives +2.280 ns setup and +0.148 ns hold in func). The FIFO output register
+paths, the host output path, the SRAM's hold time, the SRAM clock branches,
+the fanout trees of the SRAM input, the add-and-forward result and the rule
+compare, the unannotated drivers and the location of single cells come from
+queries beside the script that read the layout and the slow parasitics in the
+same way, and the SRAM leads before balancing from the clock tree log. The
+script's stop on a section without paths is shown by ``make timing-paths-bad``
+with ``tests/cases/paths_no_setup_path.sdc``, on which it stopped with
+``no path for setup, worst``.

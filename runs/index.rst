@@ -231,3 +231,124 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.824
      - :doc:`08-release-closure`
+   * - 20
+     - 09faa52
+     - sign-off slack, rebuilt run 9
+     - 72
+     - +0.217
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.764
+     - :doc:`10-update-loop`
+   * - 21
+     - 6047ed0
+     - placement
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`10-update-loop`
+   * - 22
+     - not committed
+     - sign-off slack
+     - 72
+     - +0.468
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1.818
+     - :doc:`10-update-loop`
+   * - 23
+     - not committed
+     - global route, stopped on congestion
+     - 72
+     -
+     -
+     -
+     - GRT-0232
+     -
+     -
+     - :doc:`10-update-loop`
+   * - 24
+     - not committed
+     - sign-off slack, clocks, electrical
+     - 72
+     - +0.873
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1.820
+     - :doc:`10-update-loop`
+   * - 25
+     - 6181f98
+     - sign-off slack, electrical
+     - 72
+     - +0.224
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 1.823
+     - :doc:`09-outline`
+   * - 26
+     - not committed
+     - sign-off slack, electrical (failed)
+     - 72
+     - +0.320
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 1.903
+     - :doc:`10-update-loop`
+   * - 27
+     - 6fe9efe
+     - sign-off slack, electrical
+     - 72
+     - +0.755
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 1.851
+     - :doc:`10-update-loop`
+   * - 28
+     - not committed
+     - repair stage
+     - 72
+     - +0.707 (flow)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - 0
+     -
+     - :doc:`10-update-loop`
+   * - 29
+     - b6a9e63
+     - sign-off slack, electrical, clocks
+     - 72
+     - +0.893
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.817
+     - :doc:`10-update-loop`
+   * - 30
+     - b6a9e63
+     - make signoff --record, clean checkout
+     - 72
+     - +0.893
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.817
+     - :doc:`11-release-1-1`

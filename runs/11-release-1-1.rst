@@ -1,0 +1,50 @@
+Release 1.1
+===========
+
+Release 1.1 keeps the RTL, constraints, outline and pins of release 1.0 and
+changes the layout flow (:doc:`09-outline`, :doc:`10-update-loop`). It was
+recorded and judged as release 1.0 was, in two runs from clean checkouts.
+
+Recorded sign-off
+-----------------
+
+Run 30 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit b6a9e63. It rebuilt the level from RTL to GDS in 22 minutes, with a
+final DEF byte-identical to that of run 29, and sign-off passed:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=1.8169e+06 ... power_mw=126.92 period_ns=8 setup_slack_ns=0.89348 hold_slack_ns=0.056048
+   SIGNOFF PASS ste: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every own check and simulation passed on the same layout (``checks: all
+passed``, ``check-outline: PASS``, latency, update, unknown-state and scan
+shift benches on the RTL and netlists) except ``make check-views``:
+
+.. code-block:: text
+
+   MISS: supply pin VDD strap at 4608.00 1.46 4612.00 1026.28 um is no 4 um strap over the whole height
+   check-views: FAIL, 231 misses
+
+The check still held the TopMetal1 supply straps to the whole height of the
+die, which release 1.0's straps spanned. With the core inset they end inside
+the outline, 1.46 um above the south edge and at most 2.10 um below the north
+edge. Commit 6471547 bounds them to the rows of the core, and the check then
+passed on run 30's views, with the capture ports within 2 ps of the flat
+figures and the 48 ns reset pulse width read back from both corners. Its four
+spoiled-view cases still fail as they must (``check-views-bad: PASS``).
+
+Release run
+-----------
+
+Not run yet at this commit.
+
+Kit's extra DRC rules
+---------------------
+
+Not run yet at this commit.
+
+Continuous integration
+----------------------
+
+Not run yet at this commit.
