@@ -37,7 +37,25 @@ spoiled-view cases still fail as they must (``check-views-bad: PASS``).
 Release run
 -----------
 
-Not run yet at this commit.
+Run 31 was ``make release`` from a clean checkout of commit 903ce1e, which
+carries run 30's figures, in a folder beside the locked limits so that sign-off
+compared them. It rebuilt a final DEF byte-identical to run 30's and passed
+with the release bars, the lock and the record compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   checks: all passed
+   check-views: PASS
+   sims: done
+   signoff: sign-off and the project's checks passed
+
+Every own check passed (floorplan, regions, ports and clocks at both corners,
+TopMetal2, outline), and so did ``check-views`` and every simulation (latency
+on the RTL and both netlists, the update bench, unknown states after reset on
+three netlists, scan shift of all 16 chains on two).
 
 Kit's extra DRC rules
 ---------------------

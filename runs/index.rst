@@ -352,3 +352,14 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.817
      - :doc:`11-release-1-1`
+   * - 31
+     - 903ce1e
+     - make release, clean checkout
+     - 72
+     - +0.893
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.817
+     - :doc:`11-release-1-1`
