@@ -65,4 +65,13 @@ Not run yet at this commit.
 Continuous integration
 ----------------------
 
-Not run yet at this commit.
+``make ci`` from a fresh clone of commit 903ce1e, through ``.ci/run`` with an
+empty home, ran its eight steps (function with coverage and mutants, the flow
+through the repair stage, the early sign-off, equivalence of the final
+netlist, the floorplan check, the outline check on its bad case, and the
+update bench with its bad case) and ended in 691 s:
+
+.. code-block:: text
+
+   check-outline-bad: PASS
+   ci: 8 passed, 0 failed
