@@ -573,8 +573,8 @@ cell of its kind, where the kit has one.
 Test
 ----
 
-Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk`` (1,208 or
-1,209 flops each), 14 in ``dn_fclk`` and 15 in ``up_fclk`` (1,300 each). Flops
+Full scan in all three domains, 16 chains: 0 to 13 in ``core_clk`` (1,218 or
+1,219 flops each), 14 in ``dn_fclk`` and 15 in ``up_fclk`` (1,300 each). Flops
 are swapped to scan flops after the floorplan and stitched by location after a
 first placement. No chain ends on the first stage of a synchronizer. Clock
 gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
