@@ -60,7 +60,21 @@ three netlists, scan shift of all 16 chains on two).
 Kit's extra DRC rules
 ---------------------
 
-Not run yet at this commit.
+A release of this size leaves the kit's extra rules out of sign-off. Since the
+edges changed, they were run once more with the kit's own deck
+(``run_drc.py --no_density``, every rule set) on the GDS of run 29, whose
+final DEF runs 30 and 31 rebuilt byte for byte (the GDS files differ only in
+their time stamps). The run shared the machine with runs 30 and 31:
+
+.. code-block:: text
+
+   KLayout DRC run for tables 'main' completed in 2169.77 seconds
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+   Total DRC Run time: 7888.52 seconds (including execution, analysis, and reporting)
+
+Density was not checked, since the block has no fill. The checks between this
+block and a real neighbour at its edges were not run.
 
 Continuous integration
 ----------------------
