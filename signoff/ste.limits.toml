@@ -78,3 +78,9 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 4742300
+
+# power and the static drop at full rate: the workload run's traffic, both ports at full rate
+[power]
+workload = "+test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
