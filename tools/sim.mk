@@ -16,3 +16,10 @@ SIM_NETLIST_RUN = $(SIM_RTL_RUN) +define+NETLIST -nospecify
 
 # Rule count of the benches that take it, for the RTL and to compare with a netlist's identity register
 SIM_RULES = -G RULES=$(RULES)
+
+# Two-state build of a bench, as sign-off's workload runs, for the SRAM access count
+SIM_VERILATE = $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 \
+    $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+    $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v
+SIM_VERILATE_SEED = +verilator+seed+1
