@@ -129,6 +129,7 @@ early: $(BUILD)/4_place.def
 # Layout checks
 include checks/checks.mk
 include checks/views.mk
+include checks/power/power.mk
 
 # Simulation checks
 include tests/tests.mk
