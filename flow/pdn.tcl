@@ -11,6 +11,29 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Count the TopMetal1 strap sets that end half a spacing inside the outline
+# A set is one VDD and one VSS strap, and each strap of these sets keeps its release 1.0 place.
+set die [$block getDieArea]
+set die_east [expr {[$die xMax] / double($dbu)}]
+set top_spacing [expr {[[$tech findLayer TopMetal1] getSpacing] / double($dbu)}]
+set strap_limit [expr {$die_east - $top_spacing / 2}]
+set strap_sets [expr {int(floor(($strap_limit - $top_strap_offset - $top_strap_pitch / 2 - $top_strap_width / 2) \
+    / $top_strap_pitch + 1e-9)) + 1}]
+
+# Pull the east-most VDD strap in
+# The next set begins with a VDD strap over the east end of the core that would end inside the half spacing, so
+# that strap is drawn alone, further west. pdngen takes a lone strap only with its centre a strap width inside
+# the die, which is the nearer bound here.
+set east_strap [expr {$top_strap_offset + $strap_sets * $top_strap_pitch}]
+set east_strap_moved [expr {round($east_strap * $dbu) <= [[$block getCoreArea] xMax]}]
+if {$east_strap_moved} {
+    set east_strap_place [expr {floor(min($strap_limit - $top_strap_width / 2, $die_east - $top_strap_width) \
+        * $dbu + 1e-6) / $dbu}]
+    puts [format "pdn: east-most VDD strap moved from x %.2f to %.2f um, ending %.2f um inside the outline" \
+        [expr {$east_strap - $top_strap_width / 2}] [expr {$east_strap_place - $top_strap_width / 2}] \
+        [expr {$die_east - $east_strap_place - $top_strap_width / 2}]]
+}
+
 # Lay the core grid
 # Metal5 straps sit in the middle of a row, clear of the rails of both nets, so that the stacks from the
 # rails to TopMetal1 never pass through a Metal5 strap. Straps wider than about 1.2 um leave the stacks beside
@@ -26,7 +49,12 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_pitch \
     -offset $metal5_offset -spacing $metal5_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
-    -offset [expr {$top_strap_offset - $core_inset_x}] -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+    -offset [expr {$top_strap_offset - $core_inset_x}] -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
+    -number_of_straps $strap_sets
+if {$east_strap_moved} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -nets VDD \
+        -offset [expr {$east_strap_place - $core_inset_x}] -number_of_straps 1 -allow_out_of_core
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -39,7 +67,6 @@ pdngen
 
 # Collect the supply shapes near the die edge by layer
 # A via counts on every layer from its bottom to its top, so a stack is seen on each pin layer that it crosses.
-set die [$block getDieArea]
 set edge_reach [expr {round(4.0 * $dbu)}]
 set supply_shapes [dict create]
 foreach net_name {VDD VSS} {
