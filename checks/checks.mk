@@ -123,47 +123,52 @@ check-outline:
 	echo "check-outline: $$gds against $$def and $$lef"; \
 	$(PYTHON_EXE) checks/outline.py $$gds $$def $$lef $(CHECK_REPORTS)/check_outline.rpt
 
-# Run the outline check on a small block with and without its faults
-# The spoiled block must fail with exactly the misses that the case lists, and the same block without the faults
-# must pass, so that a check that always fails does not count either.
-CHECK_OUTLINE_CASE = tests/cases/outline_shape_outside.py
-CHECK_OUTLINE_CASE_REPORTS = $(REPORTS)/cases/$(basename $(notdir $(CHECK_OUTLINE_CASE)))
+# Run the outline check on small blocks with and without their faults
+# Each spoiled block must fail with exactly the misses that its case lists, and the same block without the
+# faults must pass, so that a check that always fails does not count either.
+CHECK_OUTLINE_CASES = tests/cases/outline_shape_outside.py tests/cases/outline_supply_margin.py
 
 check-outline-bad:
 	@mkdir -p $(REPORTS)/cases
 	@status=0; \
-	log=$(CHECK_OUTLINE_CASE_REPORTS).log; \
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
-	    CHECK_CASE=$(CHECK_OUTLINE_CASE) > $$log 2>&1; then \
-	    echo "check-outline-bad: check-outline passed on $(CHECK_OUTLINE_CASE)"; status=1; \
-	elif ! grep -Eq '^check-outline: FAIL, [0-9]+ miss' $$log; then \
-	    echo "check-outline-bad: check-outline could not run on $(CHECK_OUTLINE_CASE), see $$log"; status=1; \
-	else \
-	    expected=$(CHECK_OUTLINE_CASE_REPORTS)/layout/expected_misses; \
-	    while read -r pattern; do \
-	        if grep -Eq "^MISS: $$pattern" $$log; then \
-	            grep -E "^MISS: $$pattern" $$log | sed 's/^/    /'; \
-	        else \
-	            echo "check-outline-bad: no miss '$$pattern' on $(CHECK_OUTLINE_CASE)"; status=1; \
+	for case in $(CHECK_OUTLINE_CASES); do \
+	    reports=$(REPORTS)/cases/$$(basename $$case .py); \
+	    log=$$reports.log; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
+	        CHECK_CASE=$$case > $$log 2>&1; then \
+	        echo "check-outline-bad: check-outline passed on $$case"; status=1; \
+	    elif ! grep -Eq '^check-outline: FAIL, [0-9]+ miss' $$log; then \
+	        echo "check-outline-bad: check-outline could not run on $$case, see $$log"; status=1; \
+	    else \
+	        expected=$$reports/layout/expected_misses; \
+	        missing=0; \
+	        while read -r pattern; do \
+	            if grep -Eq "^MISS: $$pattern" $$log; then \
+	                grep -E "^MISS: $$pattern" $$log | sed 's/^/    /'; \
+	            else \
+	                echo "check-outline-bad: no miss '$$pattern' on $$case"; missing=1; \
+	            fi; \
+	        done < $$expected; \
+	        if [ $$(grep -c '^MISS:' $$log) != $$(grep -c . $$expected) ]; then \
+	            echo "check-outline-bad: $$(grep -c '^MISS:' $$log) misses on $$case," \
+	                "where it lists $$(grep -c . $$expected)"; \
+	            missing=1; \
 	        fi; \
-	    done < $$expected; \
-	    if [ $$(grep -c '^MISS:' $$log) != $$(grep -c . $$expected) ]; then \
-	        echo "check-outline-bad: $$(grep -c '^MISS:' $$log) misses where the case lists $$(grep -c . $$expected)"; \
-	        status=1; \
+	        if [ $$missing = 0 ]; then \
+	            echo "check-outline-bad: check-outline failed on $$case with the misses it must report"; \
+	        else \
+	            status=1; \
+	        fi; \
 	    fi; \
-	    if [ $$status = 0 ]; then \
-	        echo "check-outline-bad: check-outline failed on $(CHECK_OUTLINE_CASE) with the misses it must report"; \
+	    log=$${reports}_unspoiled.log; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
+	        CHECK_CASE=$$case CHECK_CASE_OPTIONS=--unspoiled CHECK_REPORTS=$${reports}_unspoiled > $$log 2>&1 \
+	        && grep -q '^check-outline: PASS' $$log; then \
+	        echo "check-outline-bad: check-outline passed on the same block without its faults"; \
+	    else \
+	        echo "check-outline-bad: check-outline failed on the same block without its faults, see $$log"; status=1; \
 	    fi; \
-	fi; \
-	log=$(CHECK_OUTLINE_CASE_REPORTS)_unspoiled.log; \
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline \
-	    CHECK_CASE=$(CHECK_OUTLINE_CASE) CHECK_CASE_OPTIONS=--unspoiled \
-	    CHECK_REPORTS=$(CHECK_OUTLINE_CASE_REPORTS)_unspoiled > $$log 2>&1 \
-	    && grep -q '^check-outline: PASS' $$log; then \
-	    echo "check-outline-bad: check-outline passed on the same block without its faults"; \
-	else \
-	    echo "check-outline-bad: check-outline failed on the same block without its faults, see $$log"; status=1; \
-	fi; \
+	done; \
 	if [ $$status = 0 ]; then echo "check-outline-bad: PASS"; else echo "check-outline-bad: FAIL"; fi; \
 	exit $$status
 

@@ -1,5 +1,7 @@
 # Outline check of the final GDS and abstract
 
+import json
+import math
 import os
 import re
 import sys
@@ -10,13 +12,22 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as kdb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from topmetal import Report  # noqa: E402
+from topmetal import RULES, Report  # noqa: E402
 
 TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech")
 LAYER_MAP = os.path.join(TECH, "sg13g2.map")
 LAYER_PROPERTIES = os.path.join(TECH, "sg13g2.lyp")
+TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
+                        "sg13g2_tech.lef")
 EXAMPLES = 3
 SIDES = ("north", "south", "west", "east")
+
+# Spacing rules of the layers that the technology LEF leaves out
+# NWell takes NW.b1, the space between wells on different nets, because a neighbour's wells need not share ours.
+DECK_SPACING = {"NWell": "NW_b1", "Activ": "Act_b", "GatPoly": "Gat_b", "pSD": "pSD_b"}
+
+# Layers that mark areas or carry names, with no spacing rule
+MARKER_LAYERS = ("prBoundary", "DigiBnd", "SRAM", "Recog", "TEXT")
 
 
 class CannotRun(Exception):
@@ -85,6 +96,90 @@ def to_units(value, dbu, where):
     return int(round(units))
 
 
+def lef_spacings():
+    """Return {layer: least spacing in um} from the SPACING statements and spacing tables of the technology LEF.
+
+    A layer definition is a LAYER statement whose first statement is its TYPE, unlike the LAYER lines of
+    property definitions and vias. A SPACING statement with conditions (ADJACENTCUTS and the like) only adds
+    space and is left out.
+    """
+    try:
+        file = open(TECH_LEF)
+    except OSError as error:
+        raise CannotRun(f"cannot read {TECH_LEF}: {error}")
+    with file:
+        tokens = [token for line in file for token in re.findall(r";|[^\s;]+", line.split("#", 1)[0])]
+    spacings = {}
+    layer = None
+    position = 0
+
+    def statement():
+        nonlocal position
+        end = tokens.index(";", position)
+        words = tokens[position:end]
+        position = end + 1
+        return words
+
+    while position < len(tokens):
+        token = tokens[position]
+        position += 1
+        if layer is None:
+            if token == "LAYER" and position + 1 < len(tokens) and tokens[position + 1] == "TYPE":
+                layer = tokens[position]
+                position += 1
+            continue
+        if token == "END" and position < len(tokens) and tokens[position] == layer:
+            position += 1
+            layer = None
+        elif token == "SPACING":
+            words = statement()
+            if len(words) == 1:
+                spacings.setdefault(layer, []).append(float(words[0]))
+        elif token == "SPACINGTABLE":
+            words = statement()
+            if words[:1] != ["PARALLELRUNLENGTH"] or "WIDTH" not in words:
+                raise CannotRun(f"unparsed SPACINGTABLE of {layer} in {TECH_LEF}: {' '.join(words)}")
+            lengths = words.index("WIDTH") - 1
+            rows = words[lengths + 1:]
+            if lengths < 1 or len(rows) % (lengths + 2):
+                raise CannotRun(f"unparsed SPACINGTABLE of {layer} in {TECH_LEF}: {' '.join(words)}")
+            for start in range(0, len(rows), lengths + 2):
+                if rows[start] != "WIDTH":
+                    raise CannotRun(f"unparsed SPACINGTABLE of {layer} in {TECH_LEF}: {' '.join(words)}")
+                spacings.setdefault(layer, []).extend(float(word) for word in rows[start + 2:start + 2 + lengths])
+    if not spacings:
+        raise CannotRun(f"no layer spacing in {TECH_LEF}")
+    return {name: min(values) for name, values in spacings.items()}
+
+
+def layer_margins(layers):
+    """Return {layer: (spacing, source)} for the named layers, with None for marker layers.
+
+    The technology LEF gives the metal and cut layers, the kit's DRC rule values the rest.
+    """
+    lef = lef_spacings()
+    try:
+        with open(RULES) as file:
+            deck = json.load(file)["drc_rules"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CannotRun(f"cannot read the rules of {RULES}: {error}")
+    margins = {}
+    for name in layers:
+        if name in lef:
+            margins[name] = (lef[name], "technology LEF")
+        elif name in DECK_SPACING:
+            key = DECK_SPACING[name]
+            if not isinstance(deck.get(key), (int, float)):
+                raise CannotRun(f"{RULES} has no value for {key}")
+            margins[name] = (float(deck[key]), key.replace("_", "."))
+        elif name in MARKER_LAYERS:
+            margins[name] = None
+        else:
+            raise CannotRun(f"layer {name} holds shapes but has no spacing in {TECH_LEF} or {RULES}, and is no "
+                            f"marker layer")
+    return margins
+
+
 def read_outline(path, dbu):
     """Return the design name and the DIEAREA of a DEF as a box in database units of the GDS."""
     design = None
@@ -134,7 +229,7 @@ class Lef:
     SKIPPED_TOP = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "NOWIREEXTENSIONATPIN",
                    "MANUFACTURINGGRID"}
     SKIPPED_MACRO = {"CLASS", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "FIXEDMASK"}
-    SKIPPED_PIN = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+    SKIPPED_PIN = {"DIRECTION", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
                    "PROPERTY", "TAPERRULE"}
 
     def __init__(self, path, dbu):
@@ -153,6 +248,7 @@ class Lef:
         self.macros = []
         self.size = None
         self.rectangles = []
+        self.uses = {}
         self.parse()
 
     def fail(self, text):
@@ -241,10 +337,16 @@ class Lef:
                 self.fail(f"unexpected {keyword} in macro {name}")
 
     def pin(self, name):
+        self.uses[name] = "SIGNAL"
         while True:
             keyword = self.next()
             if keyword in self.SKIPPED_PIN or keyword.startswith("ANTENNA"):
                 self.statement()
+            elif keyword == "USE":
+                words = self.statement()
+                if len(words) != 1:
+                    self.fail(f"unparsed USE of pin {name}")
+                self.uses[name] = words[0]
             elif keyword == "PORT":
                 self.geometry(f"pin {name}")
             elif keyword == "END":
@@ -297,6 +399,16 @@ def edges(sides):
     if len(named) == 1:
         return f"{named[0]} edge"
     return f"{', '.join(named[:-1])} and {named[-1]} edges"
+
+
+def counted(count, thing):
+    """Give a count of things that end somewhere, such as '1 shape ends' or '2 shapes end'."""
+    return f"{count} {thing} ends" if count == 1 else f"{count} {thing}s end"
+
+
+def placed(distance, dbu):
+    """Describe a distance from an edge, negative past it."""
+    return f"{distance * dbu:.3f} um inside" if distance >= 0 else f"{-distance * dbu:.3f} um past"
 
 
 def microns(box, dbu):
@@ -393,6 +505,58 @@ def shapes_outside(layout, top, die, start):
                       f"on this layer {microns(layer_box, dbu)}", True)
     progress(f"{count} instances of the top cell looked up", start)
     return tallies
+
+
+def signal_pins(lef):
+    """Return {layer: Region} of the abstract's signal pin rectangles."""
+    pins = {}
+    for layer, owner, box, _ in lef.rectangles:
+        if owner.startswith("pin ") and lef.uses[owner[4:]] not in ("POWER", "GROUND"):
+            pins.setdefault(layer, kdb.Region()).insert(box)
+    return pins
+
+
+def edge_distance(box, die, side):
+    """Return how far a box ends inside one edge of the outline, negative past it."""
+    return {"north": die.top - box.top, "south": box.bottom - die.bottom, "west": box.left - die.left,
+            "east": die.right - box.right}[side]
+
+
+def shapes_near_edges(layout, top, die, index, margin, pins):
+    """Find the shapes of one layer that end inside the outline but within margin of it, signal pins aside.
+
+    Returns the count of signal pin shapes at the edges and {side: [(distance, text)]}. Labels have no extent
+    and are passed over, and shapes past the outline are left to the check of the outline itself. A shape
+    counts where any part of it outside the signal pins lies in the band along the edge.
+    """
+    dbu = layout.dbu
+    bands = {"north": kdb.Box(die.left, die.top - margin, die.right, die.top),
+             "south": kdb.Box(die.left, die.bottom, die.right, die.bottom + margin),
+             "west": kdb.Box(die.left, die.bottom, die.left + margin, die.top),
+             "east": kdb.Box(die.right - margin, die.bottom, die.right, die.top)}
+    pin_shapes = 0
+    found = {}
+    for side, band in bands.items():
+        iterator = top.begin_shapes_rec_overlapping(index, band)
+        while not iterator.at_end():
+            shape = iterator.shape()
+            polygon = shape.polygon.transformed(iterator.trans()) if not shape.is_text() else None
+            if polygon is None or not polygon.bbox().inside(die):
+                iterator.next()
+                continue
+            part = kdb.Region(polygon) & kdb.Region(band)
+            if not part.is_empty() and pins is not None:
+                rest = part - pins
+                if rest.is_empty():
+                    pin_shapes += 1
+                part = rest
+            if not part.is_empty():
+                box = polygon.bbox()
+                cell = iterator.cell().name
+                where = "top cell" if iterator.cell().cell_index() == top.cell_index() else f"in {cell}"
+                found.setdefault(side, []).append((edge_distance(box, die, side), f"{where} at {microns(box, dbu)}"))
+            iterator.next()
+    return pin_shapes, found
 
 
 def main():
@@ -497,6 +661,76 @@ def check(gds, def_file, lef_file, report, start):
                 examples.append(f"{name} {distance * dbu:.3f} um past, {text}")
     report.table(("layer", "name", "own shapes outside", "instances outside", "farthest um", "edges crossed",
                   "at the edge"), rows)
+    for text in misses:
+        report.miss(text)
+    for text in examples:
+        report.line(f"example: {text}")
+    if misses:
+        report.line()
+
+    # Hold every shape half a spacing inside the outline
+    report.line("## Margin to the outline")
+    report.line("Every shape but a signal pin must end at least half its layer's least spacing inside the outline, "
+                f"so that a neighbour may abut. The spacing is read from {TECH_LEF}, or from the rule values of "
+                f"{RULES} for layers that it leaves out. A signal pin of the abstract may end on the edge. Shapes "
+                "past the outline are counted above, and labels have no extent.")
+    report.line()
+    supply_rectangles = [(layer, owner, box) for layer, owner, box, _ in lef.rectangles
+                         if owner.startswith("pin ") and lef.uses[owner[4:]] in ("POWER", "GROUND")]
+    bases = {names[(layout.get_info(index).layer, layout.get_info(index).datatype)].split(".")[0]
+             for index in used}
+    margins = layer_margins(sorted(bases | {layer for layer, _, _ in supply_rectangles}))
+    pins = signal_pins(lef)
+    rows = []
+    misses = []
+    examples = []
+    for index in used:
+        info = layout.get_info(index)
+        full_name = names[(info.layer, info.datatype)]
+        name = f"{full_name} ({info.layer}/{info.datatype})"
+        base = full_name.split(".")[0]
+        if margins[base] is None:
+            rows.append((f"{info.layer}/{info.datatype}", full_name, "-", "marker, no spacing rule", "-", "-", "-",
+                         "-", "-"))
+            continue
+        spacing, source = margins[base]
+        margin = int(math.ceil(spacing / 2 / dbu - 1e-6))
+        pin_count, found = shapes_near_edges(layout, top, die, index, margin, pins.get(base))
+        nearest = min((distance for items in found.values() for distance, _ in items), default=None)
+        rows.append((f"{info.layer}/{info.datatype}", full_name, f"{spacing:.3f}", source, f"{margin * dbu:.3f}",
+                     pin_count, sum(len(items) for items in found.values()),
+                     f"{nearest * dbu:.3f}" if nearest is not None else "-",
+                     " ".join(side for side in SIDES if side in found) or "-"))
+        for side in SIDES:
+            if side not in found:
+                continue
+            items = sorted(found[side])
+            misses.append(f"{name}: {counted(len(items), 'shape')} {placed(items[0][0], dbu)} the {side} edge, "
+                          f"{margin * dbu:.3f} um needed")
+            for distance, text in items[:EXAMPLES]:
+                examples.append(f"{name} {placed(distance, dbu)} the {side} edge, {text}")
+    report.table(("layer", "name", "spacing um", "from", "margin um", "signal pin shapes at the edge",
+                  "other shapes within the margin", "nearest um", "edges"), rows)
+
+    # Hold the abstract's supply pins to the same margin
+    near = {}
+    for layer, owner, box in supply_rectangles:
+        if not box.inside(die):
+            continue
+        margin = int(math.ceil(margins[layer][0] / 2 / dbu - 1e-6))
+        for side in SIDES:
+            distance = edge_distance(box, die, side)
+            if distance < margin:
+                near.setdefault((owner, layer, side, margin), []).append((distance, box))
+    report.line(f"abstract supply pin rectangles: {len(supply_rectangles)}, within their margin: "
+                f"{sum(len(items) for items in near.values())}")
+    for (owner, layer, side, margin), items in sorted(near.items()):
+        distance, box = min(items, key=lambda item: item[0])
+        misses.append(f"{owner} on {layer}: {counted(len(items), 'abstract rectangle')} {placed(distance, dbu)} the "
+                      f"{side} edge, {margin * dbu:.3f} um needed")
+        examples.append(f"{owner} on {layer} {placed(distance, dbu)} the {side} edge, rectangle "
+                        f"{microns(box, dbu)}")
+    report.line()
     for text in misses:
         report.miss(text)
     for text in examples:

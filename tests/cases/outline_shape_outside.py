@@ -40,14 +40,14 @@ top.insert(kdb.DCellInstArray(tap.cell_index(), kdb.DTrans(tap_x, 20.0)))
 
 # Draw a rail, a wire and a signal pin that ends flush with the north edge
 draw(top, "prBoundary.boundary", 0.0, 0.0, width, height)
-draw(top, "Metal1.drawing", 0.0, 10.0, width, 10.44)
+draw(top, "Metal1.drawing", 1.44, 10.0, width - 1.44, 10.44)
 draw(top, "Metal3.drawing", 5.0, 30.0, 80.0, 30.2)
 draw(top, "Metal2.drawing", 50.0, height - 0.72, 50.2, height)
 draw(top, "Metal2.pin", 50.0, height - 0.72, 50.2, height)
 top.shapes(layout.layer(*numbers["Metal2.text"])).insert(kdb.DText("dn_valid", 50.1, height - 0.36))
 
-# Draw a TopMetal1 strap that runs 0.63 um past the north and south edges
-overhang = 0.0 if unspoiled else 0.63
+# Draw a TopMetal1 strap that runs 0.63 um past the north and south edges, or ends 1 um inside them
+overhang = -1.0 if unspoiled else 0.63
 draw(top, "TopMetal1.drawing", 20.0, -overhang, 24.0, height + overhang)
 draw(top, "TopMetal1.pin", 20.0, -overhang, 24.0, height + overhang)
 layout.write(os.path.join(folder, "ste.gds"))
@@ -108,6 +108,7 @@ if unspoiled:
 else:
     with open(expected, "w") as file:
         file.write("NWell.drawing \\(31/0\\): 0 own shapes and 1 instances reach up to 0.240 um past the west edge$\n"
+                   "Metal1.drawing \\(8/0\\): 1 shape ends 0.000 um inside the west edge, 0.090 um needed$\n"
                    "TopMetal1.drawing \\(126/0\\): 1 own shapes and 0 instances reach up to 0.630 um past the north "
                    "and south edges$\n"
                    "TopMetal1.pin \\(126/2\\): 1 own shapes and 0 instances reach up to 0.630 um past the north "
