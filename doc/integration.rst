@@ -10,8 +10,8 @@ that from the views alone and compares the result with the flat layout. Every
 figure below names the run that made it (see ``runs/index.rst``). Release 1.1
 was judged in run 31, and its figures come from run 30, the recorded sign-off
 of the same layout, whose clean checkout rebuilt a byte-identical final DEF.
-Every signal pin and supply strap keeps the place that it had in release 1.0,
-so a chip floorplan made for release 1.0 needs no change.
+Every signal pin keeps the place that it had in release 1.0, and so does
+every supply strap but the east-most VDD strap (see Placement and power).
 
 Views
 -----
@@ -83,23 +83,37 @@ Placement and power
 -------------------
 
 The block is 4612.32 by 1028.16 um, the outline frozen with the RTL, and
-routes signals on Metal1 to Metal5 only. Every shape of its GDS lies inside
-the outline (``make check-outline``, run 30). The core is inset 1.44 um from
-the west and east edges, 1.68 um from the south and 2.10 um from the north,
-so the supply grid, the rails and the wells of the edge rows end at least
-half a spacing inside the north, south and west edges. Only the signal pins
-reach the edge, as 0.2 by 0.72 um shapes that end flush with it. The LEF
-abstract covers the GDS on every routing layer and ends at the outline, so
-the host and the capture front end may abut the north and south edges. On the
-east edge the last VDD strap keeps its release 1.0 place (4608 to 4612 um)
-and ends 0.32 um inside, so a block abutting that edge must keep its own
-TopMetal1 at least 1.32 um away from it.
+routes signals on Metal1 to Metal5 only. The core is inset 1.44 um from the
+west and east edges, 1.68 um from the south and 2.10 um from the north, so
+every shape of the GDS but the signal pins ends at least half its layer's
+spacing inside every edge (0.82 um on TopMetal1, 0.90 um on NWell).
+``make check-outline`` holds each layer to the half spacing that it reads
+from the kit's technology LEF and rule values. Only the signal pins reach the
+edge, as 0.2 by 0.72 um shapes that end flush with it. The LEF abstract
+covers the GDS on every routing layer and ends at the outline, so you may
+abut any edge with no keep-off distance.
 
 VDD and VSS are TopMetal1 straps of 4 um, running north to south at a 40 um
-pitch for each net. Join them from the chip's TopMetal2 grid with TopVia2 over
-their whole length. The block draws nothing on TopMetal2. Its own static
-drop, fed at every strap, is 0.058% of the supply on the workload (run
-30, 126.9 mW at the typical corner), so nearly all of the 2% limit is
+pitch for each net. The east-most VDD strap is the one supply pin that has
+moved since release 1.0, because at its old place it ended 0.32 um inside the
+east edge, under half of TopMetal1's 1.64 um spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply pin
+     - releases 1.0 and 1.1, x um
+     - now, x um
+   * - east-most VDD strap
+     - 4608.00 to 4612.00
+     - 4606.32 to 4610.32
+
+It now stands 38.32 um east of the VDD strap before it. Join the straps from
+the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
+vias onto the east-most VDD strap if your grid was made for release 1.0 or
+1.1. The block draws nothing on TopMetal2. Its own static drop, fed at every
+strap, is 0.058% of the supply on the workload (run 30, with the strap at its
+old place, 126.9 mW at the typical corner), so nearly all of the 2% limit is
 left for the chip's grid above it, and the two drops add.
 
 Clocks

@@ -530,8 +530,16 @@ TopMetal1 straps of 4 um run north-south at a 40 um pitch for each net and are
 the block's power pins for the chip's TopMetal2 grid. Nothing is drawn on
 TopMetal2. A macro grid joins the SRAMs' Metal4 supply bars to the TopMetal1
 straps above them with stacked vias. The grid ends with the core, so every
-rail, strap and via stack lies inside the outline, and the TopMetal1 straps
-keep the places that they had in release 1.0.
+rail, strap and via stack lies inside the outline.
+
+The TopMetal1 straps keep the places that they had in release 1.0, with one
+exception. The pattern's last VDD strap, at 4608 to 4612 um, would end
+0.32 um inside the east edge, under half of TM1.b (0.82 um). The power grid
+stage therefore draws the strap sets that end at least 0.82 um inside, and
+the last VDD strap alone, pulled in to 4606.32 to 4610.32 um. That is as far
+east as the grid generator places a lone strap, whose centre must lie a
+strap width inside the die, and it leaves the strap and its via stacks
+2.0 um inside the edge and 14.32 um from the VSS strap west of it.
 
 Clock trees
 -----------
