@@ -16,6 +16,7 @@ set supply_layer TopMetal1
 set chip_layer TopMetal2
 set strap_width 4.0
 set strap_pitch 40.0
+set strap_pull_in 2.0
 set strap_end 2.10
 set margin 50.0
 set places [list \
@@ -241,14 +242,28 @@ foreach mterm [$master getMTerms] {
     dict for {layer count} $other_layers {
         report_miss "supply pin $name has $count shapes on $layer"
     }
+    # The east-most strap may stand closer, pulled in to keep half a spacing from the east edge
     set starts [lsort -real $starts]
     set pitches {}
+    set last_pitch {}
     for {set index 1} {$index < [llength $starts]} {incr index} {
-        dict set pitches [fixed [expr {[lindex $starts $index] - [lindex $starts $index-1]}]] 1
+        set pitch [fixed [expr {[lindex $starts $index] - [lindex $starts $index-1]}]]
+        if {$index == [llength $starts] - 1} {
+            set last_pitch $pitch
+        } else {
+            dict set pitches $pitch 1
+        }
     }
     if {[dict keys $pitches] ne [list [fixed $strap_pitch]]} {
         incr faults
         report_miss "supply pin $name straps stand [join [dict keys $pitches] {, }] um apart, not $strap_pitch um"
+    }
+    if {$last_pitch ne {} && ($last_pitch > $strap_pitch + 0.001 || $last_pitch < $strap_pitch - $strap_pull_in - 0.001)} {
+        incr faults
+        report_miss "supply pin $name east-most strap stands $last_pitch um from the one before, $strap_pitch um or up to $strap_pull_in um less expected"
+    }
+    if {$last_pitch ne {} && $last_pitch != [fixed $strap_pitch]} {
+        dict set pitches $last_pitch 1
     }
     lappend rows [list $name [llength $starts] [join [dict keys $pitches] ", "] $faults]
 }
