@@ -301,3 +301,61 @@ interface document alone, before it was built.
        side is reset after at most 3 core cycles.
      - ``make check-views`` reads the 48 ns back from every functional model
        as each reset's minimum low pulse width
+
+Power recovery review
+---------------------
+
+The release 1.2 change to the update pipeline and the classifier was reviewed
+from the requirements, the plan and the interface document alone, before it
+was judged on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every half read on every cycle, or the rule data left free, gives the
+       same outputs, so neither the bench, equivalence nor the mutants see the
+       saving lost.
+     - medium
+     - The access rule and the rule-data hold are stated in the plan as
+       properties and checked by the update bench's own scoreboard and by
+       probes bound into the design in the top-level runs.
+     - ``make check-update``, sign-off extra bench
+   * - P2
+     - Taking the read skip from the registered C8 compare suppresses the read
+       of the slot behind a match (bins A, A, B), which then adds to stale
+       data.
+     - low
+     - The plan states that the read enable comes from the C8 comparators
+       before their register, a timing path of its own.
+     - ``make check-update`` (orders on one bin)
+   * - P3
+     - The unit-interface table still listed ``c7_latency_clamped``.
+     - low
+     - Removed from the table. No probe of the locked bench uses the name.
+     - plan, Unit interfaces
+   * - P4
+     - The rewritten text left the latency sum's saturation unstated.
+     - low
+     - The plan gives the carry-out test for all three sums, each inside its
+       half.
+     - ``make check-update``
+   * - P5
+     - The plan cited the run record by file name.
+     - low
+     - Cited by title.
+     - plan
+   * - P6
+     - Separate slot-valid flags for the count half would duplicate the
+       existing ones (12 flops), against a small utilization allowance.
+     - low
+     - The count half uses the slot-valid flags, and only the latency half
+       has flags of its own. Starting utilization fell from 58.99% to 58.67%.
+     - ``make check-floorplan``
+

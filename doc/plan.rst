@@ -137,30 +137,41 @@ only one-cycle loop. A record at C10 can need the result of any of the three
 records ahead of it on the same bin: the one in the result register (written in
 this cycle), and the two before it, whose writes were issued after or in the
 same edge as this record's read. Their results are kept in two history
-registers. The bin comparisons are made at C8, against the slots at C9, C10 and
-C11, and registered, so that only a one-hot select reaches the mux. The fourth
-record ahead wrote before the read and needs no forwarding.
+registers, which shift every cycle. The bin comparisons are made at C8,
+against the slots at C9, C10 and C11, and registered, so that only a one-hot
+select reaches the mux. The fourth record ahead wrote before the read and needs
+no forwarding.
 
 The counter word is kept in two halves that are accessed separately. The count
 half (SRAMs 2 and 3: record count and byte count) is read and written for every
 slot. The latency half (SRAMs 0 and 1: latency sum, minimum and maximum) is
 read and written only for a record that carries a latency and for a counter
-read, because a record without a latency leaves those fields as they are. Each
-half has its own slot-valid flags through C8 to C11 and its own forwarding
-selects, so a half forwards only from slots that were valid in it. A half is
-not read when one of the three slots ahead of it in that half has the same bin,
-because the forwarded result replaces the read data in that case. The clearing
-walk writes both halves. At full rate about three quarters of the records carry
-no latency, so this removes most latency-half accesses and every read that
-forwarding would discard (runs/12-power.rst).
+read, because a record without a latency leaves those fields as they are. The
+count half uses the slot-valid flags. The latency half has flags of its own
+through C8 to C11, and each half has its own forwarding selects, so a half
+forwards only from slots that were valid in it. A half is not read when one of
+the three slots ahead of it in that half has the same bin, because the
+forwarded result replaces the read data in that case. The read enable is
+therefore taken from the C8 comparators before their register, a path of its
+own into the macro's enable pins. The clearing walk writes both halves. At full
+rate about three quarters of the records carry no latency, so this removes most
+latency-half accesses and every read that forwarding would discard (run record
+"Power at full rate").
+
+The access rule is part of the specification and is checked by the update
+bench and by probes in the top-level runs. A half is read at C8 when its slot
+is valid in that half and none of the slots 1 to 3 ahead in that half has the
+same bin. It is written at C11 when its slot is valid in that half, and both
+halves are written by the walk.
 
 A counter read travels as a record of its profile. It reads the bin with
 forwarding, sends the word to the shared response bus, and writes back either
 the same word or the cleared word.
 
-The sums saturate. Count and bytes saturate with a carry-out test on their own
-adders. The latency minimum and maximum take the latency clamped to 16 bits,
-which is formed between C9 and C10, outside the loop.
+The sums saturate. Count, bytes and the latency sum saturate with a carry-out
+test on their own adders, each inside its half. The latency minimum and maximum
+take the latency clamped to 16 bits, which is formed between C9 and C10,
+outside the loop.
 
 Clearing walk
 ~~~~~~~~~~~~~
@@ -207,8 +218,7 @@ noted.
      - ``c6_latency_valid``, ``c6_latency[31:0]``
    * - key profile to update (C7)
      - ``c7_valid``, ``c7_read``, ``c7_clear``, ``c7_bin[8:0]``,
-       ``c7_bytes[12:0]``, ``c7_latency_valid``, ``c7_latency[31:0]``,
-       ``c7_latency_clamped[15:0]``
+       ``c7_bytes[12:0]``, ``c7_latency_valid``, ``c7_latency[31:0]``
    * - update to command unit
      - ``response_valid``, ``response_word[127:0]`` (one shared bus),
        ``walk_busy``
@@ -226,7 +236,7 @@ The classifier forms the rule flops' data (the bits that must be one and must
 be zero) from the slot's mask ANDed with the rule-write decode, so the data
 inputs of the rule flops and their buffer trees hold at zero in every cycle that
 is not a rule write. Before this, every record toggled the data inputs of all
-9,216 rule flops (runs/12-power.rst).
+9,216 rule flops (run record "Power at full rate").
 
 Memories
 --------
