@@ -26,6 +26,8 @@ set core_last [[last_flop 0] findITerm SCD]
 set down_last [[last_flop 14] findITerm SCD]
 set core_net [$core_last getNet]
 set down_net [$down_last getNet]
+$core_net setDoNotTouch 0
+$down_net setDoNotTouch 0
 $core_last disconnect
 $down_last disconnect
 $core_last connect $down_net
@@ -40,6 +42,10 @@ foreach inst [$block getInsts] {
 }
 set before [[$stage findITerm SCD] getNet]
 set after [[$stage findITerm Q] getNet]
+
+# Free the synchronizer's nets, which the flow keeps from repair
+$before setDoNotTouch 0
+$after setDoNotTouch 0
 foreach iterm [$after getITerms] {
     if {[[$iterm getMTerm] getName] == "SCD"} {
         $iterm disconnect
@@ -50,6 +56,7 @@ foreach iterm [$after getITerms] {
 # Put it at the end of chain 13
 set port [$block findBTerm "scan_out\[13\]"]
 set chain_end [$port getNet]
+$chain_end setDoNotTouch 0
 $port disconnect
 [$stage findITerm SCD] disconnect
 [$stage findITerm SCD] connect $chain_end
