@@ -90,7 +90,6 @@ module ste #(
   wire [38:0]  c7_bytes;
   wire [2:0]   c7_latency_valid;
   wire [95:0]  c7_latency;
-  wire [47:0]  c7_latency_clamped;
 
   wire [2:0]   profile_response_valid;
   wire [383:0] profile_response_word;
@@ -325,8 +324,7 @@ module ste #(
     .c7_bin             (c7_bin[8:0]),
     .c7_bytes           (c7_bytes[12:0]),
     .c7_latency_valid   (c7_latency_valid[0]),
-    .c7_latency         (c7_latency[31:0]),
-    .c7_latency_clamped (c7_latency_clamped[15:0])
+    .c7_latency         (c7_latency[31:0])
   );
 
   ste_profile_key #(
@@ -351,8 +349,7 @@ module ste #(
     .c7_bin             (c7_bin[17:9]),
     .c7_bytes           (c7_bytes[25:13]),
     .c7_latency_valid   (c7_latency_valid[1]),
-    .c7_latency         (c7_latency[63:32]),
-    .c7_latency_clamped (c7_latency_clamped[31:16])
+    .c7_latency         (c7_latency[63:32])
   );
 
   ste_profile_key #(
@@ -377,8 +374,7 @@ module ste #(
     .c7_bin             (c7_bin[26:18]),
     .c7_bytes           (c7_bytes[38:26]),
     .c7_latency_valid   (c7_latency_valid[2]),
-    .c7_latency         (c7_latency[95:64]),
-    .c7_latency_clamped (c7_latency_clamped[47:32])
+    .c7_latency         (c7_latency[95:64])
   );
 
   ste_update u_update0 (
@@ -391,7 +387,6 @@ module ste #(
     .c7_bytes           (c7_bytes[12:0]),
     .c7_latency_valid   (c7_latency_valid[0]),
     .c7_latency         (c7_latency[31:0]),
-    .c7_latency_clamped (c7_latency_clamped[15:0]),
     .response_valid     (profile_response_valid[0]),
     .response_word      (profile_response_word[127:0]),
     .walk_busy          (profile_walk_busy[0])
@@ -407,7 +402,6 @@ module ste #(
     .c7_bytes           (c7_bytes[25:13]),
     .c7_latency_valid   (c7_latency_valid[1]),
     .c7_latency         (c7_latency[63:32]),
-    .c7_latency_clamped (c7_latency_clamped[31:16]),
     .response_valid     (profile_response_valid[1]),
     .response_word      (profile_response_word[255:128]),
     .walk_busy          (profile_walk_busy[1])
@@ -423,7 +417,6 @@ module ste #(
     .c7_bytes           (c7_bytes[38:26]),
     .c7_latency_valid   (c7_latency_valid[2]),
     .c7_latency         (c7_latency[95:64]),
-    .c7_latency_clamped (c7_latency_clamped[47:32]),
     .response_valid     (profile_response_valid[2]),
     .response_word      (profile_response_word[383:256]),
     .walk_busy          (profile_walk_busy[2])

@@ -52,10 +52,12 @@ module ste_classifier #(
     // Carry a command's header in the vector registers, which it leaves unused
     wire [63:0] vector_next = slot_command ? slot_header : field_vector;
 
-    // Decode a rule write, stored as the bits that must be one and must be zero
+    // Decode a rule write, stored as the bits that must be one and must be zero.
+    // The mask is held at zero outside a rule write, so that records do not
+    // toggle the data inputs of the rule flops and the trees that drive them.
     wire rule_write = slot_valid & slot_command & (slot_header[63:56] == 8'h01);
     wire [63:0] rule_value = slot_record[127:64];
-    wire [63:0] rule_mask = slot_record[63:0];
+    wire [63:0] rule_mask = slot_record[63:0] & {64{rule_write}};
     wire [63:0] rule_ones = rule_value & rule_mask;
     wire [63:0] rule_zeros = ~rule_value & rule_mask;
 

@@ -22,8 +22,7 @@ module ste_profile_key #(
     output reg [8:0] c7_bin,
     output [12:0] c7_bytes,
     output reg c7_latency_valid,
-    output reg [31:0] c7_latency,
-    output reg [15:0] c7_latency_clamped
+    output reg [31:0] c7_latency
 );
 
     // Bits no profile command, field select or payload size reads
@@ -102,7 +101,6 @@ module ste_profile_key #(
             c7_dwords <= 11'd0;
             c7_latency_valid <= 1'b0;
             c7_latency <= 32'd0;
-            c7_latency_clamped <= 16'd0;
         end else begin
             c7_valid <= counted | counter_read;
             c7_read <= counter_read;
@@ -111,7 +109,6 @@ module ste_profile_key #(
             c7_dwords <= c6_bytes[12:2];
             c7_latency_valid <= c6_latency_valid;
             c7_latency <= c6_latency;
-            c7_latency_clamped <= (|c6_latency[31:16]) ? 16'hFFFF : c6_latency[15:0];
         end
     end
 

@@ -10,7 +10,6 @@ module ste_update (
     input [12:0] c7_bytes,
     input c7_latency_valid,
     input [31:0] c7_latency,
-    input [15:0] c7_latency_clamped,
     output response_valid,
     output [127:0] response_word,
     output reg walk_busy
@@ -21,18 +20,27 @@ module ste_update (
     // Payloads are whole dwords, so the low two bits of the size are never carried
     wire [1:0] unused_byte_bits = c7_bytes[1:0];
 
-    // C8 transport register
+    // C8 transport register. A slot is valid in the count half (SRAMs 2 and 3) for
+    // every record and counter read, and in the latency half (SRAMs 0 and 1) only
+    // for a record that carries a latency and for a counter read.
     reg c8_valid;
+    reg c8_latency_access;
     reg c8_read;
     reg c8_clear;
     reg [8:0] c8_bin;
     reg [10:0] c8_dwords;
     reg c8_latency_valid;
     reg [31:0] c8_latency;
-    reg [15:0] c8_clamped;
 
     // C9 beside the SRAM read
     reg c9_valid;
+    reg c9_latency_access;
+    reg c9_near_match;
+    reg c9_middle_match;
+    reg c9_far_match;
+    reg c9_latency_near_match;
+    reg c9_latency_middle_match;
+    reg c9_latency_far_match;
     reg c9_read;
     reg c9_clear;
     reg [8:0] c9_bin;
@@ -40,10 +48,10 @@ module ste_update (
     reg [10:0] c9_dwords_step;
     reg c9_latency_take;
     reg [31:0] c9_latency_step;
-    reg [15:0] c9_clamped;
 
     // C10 operands and forwarding select
     reg c10_valid;
+    reg c10_latency_access;
     reg c10_read;
     reg c10_clear;
     reg [8:0] c10_bin;
@@ -58,49 +66,57 @@ module ste_update (
     reg select_history1;
     reg select_history2;
     reg select_memory;
+    reg select_latency_result;
+    reg select_latency_cleared;
+    reg select_latency_history1;
+    reg select_latency_history2;
+    reg select_latency_memory;
 
     // C11 result and the two results before it
     reg result_valid;
+    reg result_latency_access;
     reg result_read;
     reg result_clear;
     reg [8:0] result_bin;
     reg [127:0] result_word;
-    reg history1_valid;
-    reg [8:0] history1_bin;
     reg [127:0] history1_word;
     reg [127:0] history2_word;
 
     reg [8:0] walk_bin;
 
     wire [127:0] memory_read_data;
+    wire read_enable;
+    wire latency_read_enable;
     wire write_enable;
+    wire latency_write_enable;
     wire [8:0] write_address;
     wire [127:0] write_data;
 
-    // Counter SRAMs, 32 bits each
+    // Counter SRAMs, 32 bits each: 0 holds the latency minimum and maximum, 1 the
+    // latency sum, 2 and 3 the byte count and the record count
     ste_sram_512x32 u_sram0 (
         .clock(clock),
-        .read_enable(c8_valid),
+        .read_enable(latency_read_enable),
         .read_address(c8_bin),
         .read_data(memory_read_data[31:0]),
-        .write_enable(write_enable),
+        .write_enable(latency_write_enable),
         .write_address(write_address),
         .write_data(write_data[31:0])
     );
 
     ste_sram_512x32 u_sram1 (
         .clock(clock),
-        .read_enable(c8_valid),
+        .read_enable(latency_read_enable),
         .read_address(c8_bin),
         .read_data(memory_read_data[63:32]),
-        .write_enable(write_enable),
+        .write_enable(latency_write_enable),
         .write_address(write_address),
         .write_data(write_data[63:32])
     );
 
     ste_sram_512x32 u_sram2 (
         .clock(clock),
-        .read_enable(c8_valid),
+        .read_enable(read_enable),
         .read_address(c8_bin),
         .read_data(memory_read_data[95:64]),
         .write_enable(write_enable),
@@ -110,7 +126,7 @@ module ste_update (
 
     ste_sram_512x32 u_sram3 (
         .clock(clock),
-        .read_enable(c8_valid),
+        .read_enable(read_enable),
         .read_address(c8_bin),
         .read_data(memory_read_data[127:96]),
         .write_enable(write_enable),
@@ -122,22 +138,22 @@ module ste_update (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             c8_valid <= 1'b0;
+            c8_latency_access <= 1'b0;
             c8_read <= 1'b0;
             c8_clear <= 1'b0;
             c8_bin <= 9'd0;
             c8_dwords <= 11'd0;
             c8_latency_valid <= 1'b0;
             c8_latency <= 32'd0;
-            c8_clamped <= 16'd0;
         end else begin
             c8_valid <= c7_valid & ~walk_busy;
+            c8_latency_access <= c7_valid & ~walk_busy & (c7_read | c7_latency_valid);
             c8_read <= c7_read;
             c8_clear <= c7_clear;
             c8_bin <= c7_bin;
             c8_dwords <= c7_bytes[12:2];
             c8_latency_valid <= c7_latency_valid;
             c8_latency <= c7_latency;
-            c8_clamped <= c7_latency_clamped;
         end
     end
 
@@ -145,6 +161,13 @@ module ste_update (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             c9_valid <= 1'b0;
+            c9_latency_access <= 1'b0;
+            c9_near_match <= 1'b0;
+            c9_middle_match <= 1'b0;
+            c9_far_match <= 1'b0;
+            c9_latency_near_match <= 1'b0;
+            c9_latency_middle_match <= 1'b0;
+            c9_latency_far_match <= 1'b0;
             c9_read <= 1'b0;
             c9_clear <= 1'b0;
             c9_bin <= 9'd0;
@@ -152,9 +175,15 @@ module ste_update (
             c9_dwords_step <= 11'd0;
             c9_latency_take <= 1'b0;
             c9_latency_step <= 32'd0;
-            c9_clamped <= 16'd0;
         end else begin
             c9_valid <= c8_valid;
+            c9_latency_access <= c8_latency_access;
+            c9_near_match <= near_match;
+            c9_middle_match <= middle_match;
+            c9_far_match <= far_match;
+            c9_latency_near_match <= latency_near_match;
+            c9_latency_middle_match <= latency_middle_match;
+            c9_latency_far_match <= latency_far_match;
             c9_read <= c8_valid & c8_read;
             c9_clear <= c8_valid & c8_read & c8_clear;
             c9_bin <= c8_bin;
@@ -162,20 +191,31 @@ module ste_update (
             c9_dwords_step <= c8_dwords & {11{~c8_read}};
             c9_latency_take <= c8_latency_valid & ~c8_read;
             c9_latency_step <= c8_latency & {32{c8_latency_valid & ~c8_read}};
-            c9_clamped <= c8_clamped;
         end
     end
 
-    // Compare bins with the three slots ahead. Their writes reach the SRAM at or after this
-    // slot's read, so a match must take their result instead of the SRAM data.
-    wire near_match = c10_valid & (c9_bin == c10_bin);
-    wire middle_match = result_valid & (c9_bin == result_bin);
-    wire far_match = history1_valid & (c9_bin == history1_bin);
+    // Compare the bin with the three slots ahead, in each half. Their writes reach the
+    // SRAM at or after this slot's read, so a match takes their result instead of the
+    // SRAM data, and the SRAM half is then not read.
+    wire near_bin = c8_bin == c9_bin;
+    wire middle_bin = c8_bin == c10_bin;
+    wire far_bin = c8_bin == result_bin;
+    wire near_match = c9_valid & near_bin;
+    wire middle_match = c10_valid & middle_bin;
+    wire far_match = result_valid & far_bin;
+    wire latency_near_match = c9_latency_access & near_bin;
+    wire latency_middle_match = c10_latency_access & middle_bin;
+    wire latency_far_match = result_latency_access & far_bin;
+
+    // Read a half only for a slot that no result ahead of it replaces
+    assign read_enable = c8_valid & ~near_match & ~middle_match & ~far_match;
+    assign latency_read_enable = c8_latency_access & ~latency_near_match & ~latency_middle_match & ~latency_far_match;
 
     // Register the SRAM data straight from the macro
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             c10_valid <= 1'b0;
+            c10_latency_access <= 1'b0;
             c10_read <= 1'b0;
             c10_clear <= 1'b0;
             c10_bin <= 9'd0;
@@ -190,8 +230,14 @@ module ste_update (
             select_history1 <= 1'b0;
             select_history2 <= 1'b0;
             select_memory <= 1'b0;
+            select_latency_result <= 1'b0;
+            select_latency_cleared <= 1'b0;
+            select_latency_history1 <= 1'b0;
+            select_latency_history2 <= 1'b0;
+            select_latency_memory <= 1'b0;
         end else begin
             c10_valid <= c9_valid;
+            c10_latency_access <= c9_latency_access;
             c10_read <= c9_read;
             c10_clear <= c9_clear;
             c10_bin <= c9_bin;
@@ -199,22 +245,33 @@ module ste_update (
             c10_dwords_step <= c9_dwords_step;
             c10_latency_take <= c9_latency_take;
             c10_latency_step <= c9_latency_step;
-            c10_clamped <= c9_clamped;
+            c10_clamped <= (|c9_latency_step[31:16]) ? 16'hFFFF : c9_latency_step[15:0];
             memory_word <= memory_read_data;
-            select_result <= near_match & ~c10_clear;
-            select_cleared <= near_match & c10_clear;
-            select_history1 <= ~near_match & middle_match;
-            select_history2 <= ~near_match & ~middle_match & far_match;
-            select_memory <= ~near_match & ~middle_match & ~far_match;
+            select_result <= c9_near_match & ~c10_clear;
+            select_cleared <= c9_near_match & c10_clear;
+            select_history1 <= ~c9_near_match & c9_middle_match;
+            select_history2 <= ~c9_near_match & ~c9_middle_match & c9_far_match;
+            select_memory <= ~c9_near_match & ~c9_middle_match & ~c9_far_match;
+            select_latency_result <= c9_latency_near_match & ~c10_clear;
+            select_latency_cleared <= c9_latency_near_match & c10_clear;
+            select_latency_history1 <= ~c9_latency_near_match & c9_latency_middle_match;
+            select_latency_history2 <= ~c9_latency_near_match & ~c9_latency_middle_match & c9_latency_far_match;
+            select_latency_memory <= ~c9_latency_near_match & ~c9_latency_middle_match & ~c9_latency_far_match;
         end
     end
 
-    // Forward the newest word of the bin
-    wire [127:0] forwarded_word = ({128{select_result}} & result_word)
-                                | ({128{select_cleared}} & CLEARED_WORD)
-                                | ({128{select_history1}} & history1_word)
-                                | ({128{select_history2}} & history2_word)
-                                | ({128{select_memory}} & memory_word);
+    // Forward the newest word of the bin, each half from its own slots
+    wire [63:0] forwarded_counts = ({64{select_result}} & result_word[127:64])
+                                 | ({64{select_cleared}} & CLEARED_WORD[127:64])
+                                 | ({64{select_history1}} & history1_word[127:64])
+                                 | ({64{select_history2}} & history2_word[127:64])
+                                 | ({64{select_memory}} & memory_word[127:64]);
+    wire [63:0] forwarded_latency = ({64{select_latency_result}} & result_word[63:0])
+                                  | ({64{select_latency_cleared}} & CLEARED_WORD[63:0])
+                                  | ({64{select_latency_history1}} & history1_word[63:0])
+                                  | ({64{select_latency_history2}} & history2_word[63:0])
+                                  | ({64{select_latency_memory}} & memory_word[63:0]);
+    wire [127:0] forwarded_word = {forwarded_counts, forwarded_latency};
 
     // Add count, bytes and latency, saturating on the carry out
     wire [24:0] count_total = {1'b0, forwarded_word[127:104]} + {24'd0, c10_count_step};
@@ -234,22 +291,20 @@ module ste_update (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             result_valid <= 1'b0;
+            result_latency_access <= 1'b0;
             result_read <= 1'b0;
             result_clear <= 1'b0;
             result_bin <= 9'd0;
             result_word <= 128'd0;
-            history1_valid <= 1'b0;
-            history1_bin <= 9'd0;
             history1_word <= 128'd0;
             history2_word <= 128'd0;
         end else begin
             result_valid <= c10_valid;
+            result_latency_access <= c10_latency_access;
             result_read <= c10_read;
             result_clear <= c10_clear;
             result_bin <= c10_bin;
             result_word <= {count_next, bytes_next, sum_next, min_next, max_next};
-            history1_valid <= result_valid;
-            history1_bin <= result_bin;
             history1_word <= write_data;
             history2_word <= history1_word;
         end
@@ -266,8 +321,10 @@ module ste_update (
         end
     end
 
-    // Write the result, or the cleared word for the walk and a read with clear
+    // Write the result, or the cleared word for the walk and a read with clear.
+    // The latency half is written only where its slot was valid there.
     assign write_enable = walk_busy | result_valid;
+    assign latency_write_enable = walk_busy | result_latency_access;
     assign write_address = walk_busy ? walk_bin : result_bin;
     assign write_data = (walk_busy | result_clear) ? CLEARED_WORD : result_word;
 
