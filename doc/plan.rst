@@ -145,6 +145,34 @@ A counter read travels as a record of its profile. It reads the bin with
 forwarding, sends the word to the shared response bus, and writes back either
 the same word or the cleared word.
 
+To save SRAM power the four SRAMs of a unit are accessed in two halves. The
+count half is SRAMs 2 and 3 (count and bytes), and the latency half is SRAMs 0
+and 1 (latency sum, minimum and maximum). Every slot, record or counter read,
+belongs to the count half. Only a record that carries a latency and a counter
+read, with or without clear, belong to the latency half, so a record without a
+latency leaves the latency half's word in the SRAM untouched. Each half
+forwards from its own newest slot on the bin, through its own five selects. A
+half is not read for a slot that a slot of the same half, issued one, two or
+three cycles ahead of it, forwards to, since the forwarded word replaces the
+SRAM data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port of each SRAM in a half
+     - enabled in the cycle of
+     - exactly when
+   * - A (read)
+     - C8
+     - the slot belongs to the half, and no slot of the half at C9, C10 or
+       C11 has its bin
+   * - B (write)
+     - C11
+     - the slot belongs to the half
+   * - B (write)
+     - each cycle of the clearing walk
+     - always, in both halves
+
 The sums saturate. Count and bytes saturate with a carry-out test on their own
 adders. The latency sum, minimum and maximum take the latency clamped to 16
 bits for the comparisons, which is computed at C7, outside the loop.
