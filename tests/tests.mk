@@ -12,8 +12,8 @@ TEST_PYTHON ?= python3 -B
 LATENCY_BENCH = $(SIM_RULES) --top ste_latency_tb tests/ste_latency_tb.sv
 XPROP_BENCH = $(SIM_RULES) --top ste_xprop_tb tests/ste_xprop_tb.sv
 SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
-UPDATE_BENCH = --top ste_update_tb model/ste_model.sv tests/ste_update_tb.sv $(RTL_DIR)/ste_sram_512x32.v \
-    +stimulus=tests/cases/update_saturation.txt
+UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv tests/ste_update_tb.sv \
+    tests/ste_power_probes.sv $(RTL_DIR)/ste_sram_512x32.v +stimulus=tests/cases/update_saturation.txt,tests/cases/update_orders.txt
 
 .PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
@@ -124,7 +124,7 @@ check-scan-final:
 	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
 	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
 
-# Counter update with saturation and forwarding
+# Counter update with saturation, forwarding and SRAM access by half
 
 check-update:
 	$(call sim_check,update,rtl,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(RTL_DIR)/ste_update.v +design=$(RTL_DIR)/ste_update.v,UPDATE)
