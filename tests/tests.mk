@@ -162,14 +162,40 @@ check-scan-bad:
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
 
-check-update-bad: UPDATE_COPY = $(SIMS)/bad/update_no_saturation.v
-check-update-bad:
+# Run the update bench on a copy of the unit spoiled by one sed case
+# $(1) case, $(2) lines that the case changes, $(3) what the case does, $(4) text of the failure
+define update_bad
 	@mkdir -p $(SIMS)/bad
-	@echo "check-update-bad: taking the saturation off the three sums in a copy of $(RTL_DIR)/ste_update.v"
-	@sed -f tests/cases/update_no_saturation.sed $(RTL_DIR)/ste_update.v > $(UPDATE_COPY)
-	@test "$$(diff $(RTL_DIR)/ste_update.v $(UPDATE_COPY) | grep -c '^>')" = 3 \
-	    || { echo "check-update-bad: FAILED, the three saturating sums were not found in $(RTL_DIR)/ste_update.v"; exit 1; }
-	$(call sim_bad,update,update_no_saturation,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(UPDATE_COPY) +design=$(UPDATE_COPY),UPDATE,words differ from the model)
+	@echo "check-update-bad: $(3) in a copy of $(RTL_DIR)/ste_update.v"
+	@sed -f tests/cases/$(1).sed $(RTL_DIR)/ste_update.v > $(SIMS)/bad/$(1).v
+	@test "$$(diff $(RTL_DIR)/ste_update.v $(SIMS)/bad/$(1).v | grep -c '^>')" = $(2) \
+	    || { echo "check-update-bad: FAILED, the $(2) lines of $(1).sed were not all found in $(RTL_DIR)/ste_update.v"; exit 1; }
+	$(call sim_bad,update,$(1),$(SIM_RTL_RUN) $(UPDATE_BENCH) $(SIMS)/bad/$(1).v +design=$(SIMS)/bad/$(1).v,UPDATE,$(4))
+endef
+
+# Failure lines that each case must give
+ENABLES_LATENCY_WRITE = count half port A 0, port B 0, latency half port A 0, port B [1-9]
+ENABLES_EVERY_READ = count half port A [1-9][0-9]*, port B 0, latency half port A [1-9][0-9]*, port B 0
+LATENCY_WORDS_ONLY = words differ from the model, in count 0, bytes 0, latency_sum [1-9]
+
+check-update-bad:
+	$(call update_bad,update_no_saturation,3,taking the saturation off the three sums,words differ from the model)
 	@grep -q '^update: FAIL: .* in count [1-9][0-9]*, bytes [1-9][0-9]*, latency_sum [1-9]' $(SIMS)/bad/update_no_saturation.log \
 	    || { echo "check-update-bad: FAILED, a sum without saturation was not seen"; exit 1; }
 	@echo "check-update-bad: count, bytes and latency_sum each differ without saturation"
+	$(call update_bad,update_latency_every_slot,1,writing the latency half for every slot,written for a record without a latency)
+	@grep -q '^update: wrong enables in SRAM cycles: $(ENABLES_LATENCY_WRITE)' $(SIMS)/bad/update_latency_every_slot.log \
+	    || { echo "check-update-bad: FAILED, the access probe did not fault the latency-half writes alone"; exit 1; }
+	@echo "check-update-bad: the write check and the access probe fault the latency-half writes of records without a latency"
+	$(call update_bad,update_read_every_slot,2,reading both halves for every slot,port A enable 1)
+	@grep -q '^update: wrong enables in SRAM cycles: $(ENABLES_EVERY_READ)' $(SIMS)/bad/update_read_every_slot.log \
+	    || { echo "check-update-bad: FAILED, the access probe did not fault the reads of both halves alone"; exit 1; }
+	@echo "check-update-bad: the access probe faults the reads that the rule skips, in both halves"
+	$(call update_bad,update_latency_count_selects,5,forwarding the latency half by the count half's selects,latency half of write)
+	@grep -q '^update: FAIL: .* $(LATENCY_WORDS_ONLY)' $(SIMS)/bad/update_latency_count_selects.log \
+	    || { echo "check-update-bad: FAILED, latency words alone were not seen to differ"; exit 1; }
+	@echo "check-update-bad: the latency half differs from the model where it follows the count half's selects"
+	$(call update_bad,update_latency_count_matches,5,loading the latency-half selects from the count half's bin matches,latency half of bin .* took its word from the)
+	@grep -q '^update: 0 write faults, [1-9][0-9]* forwarding faults, 0 access faults' $(SIMS)/bad/update_latency_count_matches.log \
+	    || { echo "check-update-bad: FAILED, the forwarding check did not fault the latency-half selects alone"; exit 1; }
+	@echo "check-update-bad: the forwarding check faults latency-half selects that follow the count half's matches"
