@@ -12,14 +12,17 @@ TEST_PYTHON ?= python3 -B
 LATENCY_BENCH = $(SIM_RULES) --top ste_latency_tb tests/ste_latency_tb.sv
 XPROP_BENCH = $(SIM_RULES) --top ste_xprop_tb tests/ste_xprop_tb.sv
 SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
+PROBES_BENCH = --top ste_tb model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv tests/ste_power_probes.sv
+PROBES_TESTS = host workload
+PROBES_RUNS = $(addprefix check-probes-,$(PROBES_TESTS))
 UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv tests/ste_update_tb.sv \
     tests/ste_power_probes.sv $(RTL_DIR)/ste_sram_512x32.v +stimulus=tests/cases/update_saturation.txt,tests/cases/update_orders.txt
 
 .PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
-.PHONY: check-update check-update-bad
-.NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
+.PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
+.NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
 # $(1) check, $(2) design, $(3) simulator command, $(4) word of the pass line
@@ -48,6 +51,17 @@ define sim_bad
 	    echo "check-$(1)-bad: $(2) PASSED, so the check misses this fault"; exit 1; fi
 	@grep -q '$(5)' $(SIMS)/bad/$(2).log || { echo "check-$(1)-bad: $(2) failed without '$(5)'"; exit 1; }
 	@echo "check-$(1)-bad: $(2) failed as it must"
+endef
+
+# Run the top-level bench with the SRAM access and rule data probes bound in, and keep their last report
+# $(1) run name, $(2) RTL files, $(3) test
+define probes_run
+	@mkdir -p $(SIMS)/probes
+	@rm -f $(SIMS)/probes/$(1).status
+	@echo "check-probes: $(1), test $(3), log in $(SIMS)/probes/$(1).log"
+	@{ $(SIM_RTL_RUN) $(PROBES_BENCH) $(2) +test=$(3); echo $$? > $(SIMS)/probes/$(1).status; } 2>&1 \
+	    | tee $(SIMS)/probes/$(1).log | grep --line-buffered 'ERROR\|^BENCH'; true
+	@grep '^\(rule data\|update access\): ' $(SIMS)/probes/$(1).log | tail -n 7 > $(SIMS)/probes/$(1).rpt; true
 endef
 
 # Trace the chains of a netlist, shift through them and write the scan report
@@ -129,9 +143,30 @@ check-scan-final:
 check-update:
 	$(call sim_check,update,rtl,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(RTL_DIR)/ste_update.v +design=$(RTL_DIR)/ste_update.v,UPDATE)
 
+# SRAM access and rule data probes in the top-level bench
+
+check-probes: $(PROBES_RUNS)
+	@mkdir -p $(REPORTS)
+	@cat $(addprefix $(SIMS)/probes/,$(addsuffix .rpt,$(PROBES_TESTS))) > $(REPORTS)/probes.rpt
+	@echo "check-probes: passed on $(PROBES_TESTS), report $(REPORTS)/probes.rpt"
+
+$(PROBES_RUNS): check-probes-%:
+	$(call probes_run,$*,$(RTL_FILES),$*)
+	@test "$$(cat $(SIMS)/probes/$*.status)" = 0 \
+	    || { echo "check-probes: $* FAILED, the simulator ended with $$(cat $(SIMS)/probes/$*.status)"; exit 1; }
+	@! grep -q '^BENCH FAIL' $(SIMS)/probes/$*.log && grep -q '^BENCH PASS' $(SIMS)/probes/$*.log \
+	    || { echo "check-probes: $* FAILED, no pass line in the log"; exit 1; }
+	@grep -q '^rule data: .*, [1-9][0-9]* rule writes carried their rule' $(SIMS)/probes/$*.rpt \
+	    || { echo "check-probes: $* FAILED, no rule write in the report of the rule data probe"; exit 1; }
+	@for unit in 0 1 2; do \
+	    grep -q "^update access: .*u_update$$unit\.u_access_checker: [1-9][0-9]* cycles, 512 walk writes, latency half" \
+	    $(SIMS)/probes/$*.rpt || { echo "check-probes: $* FAILED, no report from the access probe of u_update$$unit"; exit 1; }; \
+	    done
+	@sed 's/^/check-probes: $*: /' $(SIMS)/probes/$*.rpt
+
 # Every check whose inputs exist
 
-sims: check-latency-rtl check-update \
+sims: check-latency-rtl check-update check-probes \
     $(if $(wildcard $(SYNTHESIZED_NETLIST)),check-latency-synth check-xprop-synth) \
     $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched check-scan-stitched) \
     $(if $(wildcard $(FINAL_NETLIST)),check-latency-final check-xprop-final check-scan-final)
@@ -199,3 +234,21 @@ check-update-bad:
 	@grep -q '^update: 0 write faults, [1-9][0-9]* forwarding faults, 0 access faults' $(SIMS)/bad/update_latency_count_matches.log \
 	    || { echo "check-update-bad: FAILED, the forwarding check did not fault the latency-half selects alone"; exit 1; }
 	@echo "check-update-bad: the forwarding check faults latency-half selects that follow the count half's matches"
+
+# The top-level bench with a classifier that lets records reach the rule data, and with an update unit that
+# reads every slot
+check-probes-bad: PROBES_OTHER_RTL = $(filter-out $(RTL_DIR)/ste_classifier.v $(RTL_DIR)/ste_update.v,$(RTL_FILES))
+check-probes-bad:
+	@mkdir -p $(SIMS)/bad
+	@echo "check-probes-bad: taking the rule data hold off a copy of $(RTL_DIR)/ste_classifier.v"
+	@sed -f tests/cases/classifier_no_hold.sed $(RTL_DIR)/ste_classifier.v > $(SIMS)/bad/classifier_no_hold.v
+	@test "$$(diff $(RTL_DIR)/ste_classifier.v $(SIMS)/bad/classifier_no_hold.v | grep -c '^>')" = 1 \
+	    || { echo "check-probes-bad: FAILED, the held mask was not found in $(RTL_DIR)/ste_classifier.v"; exit 1; }
+	$(call sim_bad,probes,classifier_no_hold,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_update.v \
+	    $(SIMS)/bad/classifier_no_hold.v +test=host,BENCH,outside a rule write (record))
+	@grep -m 1 'outside a rule write (record)' $(SIMS)/bad/classifier_no_hold.log | sed 's/^/check-probes-bad: /'
+	@echo "check-probes-bad: reading every slot in a copy of $(RTL_DIR)/ste_update.v"
+	@sed -f tests/cases/update_read_every_slot.sed $(RTL_DIR)/ste_update.v > $(SIMS)/bad/update_read_every_slot.v
+	$(call sim_bad,probes,top_read_every_slot,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_classifier.v \
+	    $(SIMS)/bad/update_read_every_slot.v +test=workload,BENCH,port A enable 1)
+	@grep -m 1 'port A enable 1' $(SIMS)/bad/top_read_every_slot.log | sed 's/^/check-probes-bad: /'
