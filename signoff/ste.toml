@@ -89,3 +89,12 @@ top = "ste_tb"
 files = ["model/ste_model.sv", "tb/ste_tb_pkg.sv", "tb/ste_tb.sv", "tb/ste_probes.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_ports", "+test=overflow", "+test=tracker", "+test=host"]
+
+# A second probe bench binds an SRAM access check into each update unit and a rule data check into the
+# classifier. The enables that skip SRAM accesses and the operands held at zero outside a rule write save power
+# and change no output, so only these probes can fail a mutant of them.
+[[extra_bench]]
+top = "ste_tb"
+files = ["model/ste_model.sv", "tb/ste_tb_pkg.sv", "tb/ste_tb.sv", "tests/ste_power_probes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=host", "+test=workload"]
