@@ -12,14 +12,17 @@ TEST_PYTHON ?= python3 -B
 LATENCY_BENCH = $(SIM_RULES) --top ste_latency_tb tests/ste_latency_tb.sv
 XPROP_BENCH = $(SIM_RULES) --top ste_xprop_tb tests/ste_xprop_tb.sv
 SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
-UPDATE_BENCH = --top ste_update_tb model/ste_model.sv tests/ste_update_tb.sv $(RTL_DIR)/ste_sram_512x32.v \
-    +stimulus=tests/cases/update_saturation.txt
+PROBES_BENCH = --top ste_tb model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv tests/ste_power_probes.sv
+PROBES_TESTS = host workload
+PROBES_RUNS = $(addprefix check-probes-,$(PROBES_TESTS))
+UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv tests/ste_update_tb.sv \
+    tests/ste_power_probes.sv $(RTL_DIR)/ste_sram_512x32.v +stimulus=tests/cases/update_saturation.txt,tests/cases/update_orders.txt
 
 .PHONY: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
-.PHONY: check-update check-update-bad
-.NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad
+.PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
+.NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
 # $(1) check, $(2) design, $(3) simulator command, $(4) word of the pass line
@@ -48,6 +51,17 @@ define sim_bad
 	    echo "check-$(1)-bad: $(2) PASSED, so the check misses this fault"; exit 1; fi
 	@grep -q '$(5)' $(SIMS)/bad/$(2).log || { echo "check-$(1)-bad: $(2) failed without '$(5)'"; exit 1; }
 	@echo "check-$(1)-bad: $(2) failed as it must"
+endef
+
+# Run the top-level bench with the SRAM access and rule data probes bound in, and keep their last report
+# $(1) run name, $(2) RTL files, $(3) test
+define probes_run
+	@mkdir -p $(SIMS)/probes
+	@rm -f $(SIMS)/probes/$(1).status
+	@echo "check-probes: $(1), test $(3), log in $(SIMS)/probes/$(1).log"
+	@{ $(SIM_RTL_RUN) $(PROBES_BENCH) $(2) +test=$(3); echo $$? > $(SIMS)/probes/$(1).status; } 2>&1 \
+	    | tee $(SIMS)/probes/$(1).log | grep --line-buffered 'ERROR\|^BENCH'; true
+	@grep '^\(rule data\|update access\): ' $(SIMS)/probes/$(1).log | tail -n 7 > $(SIMS)/probes/$(1).rpt; true
 endef
 
 # Trace the chains of a netlist, shift through them and write the scan report
@@ -124,14 +138,35 @@ check-scan-final:
 	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
 	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
 
-# Counter update with saturation and forwarding
+# Counter update with saturation, forwarding and SRAM access by half
 
 check-update:
 	$(call sim_check,update,rtl,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(RTL_DIR)/ste_update.v +design=$(RTL_DIR)/ste_update.v,UPDATE)
 
+# SRAM access and rule data probes in the top-level bench
+
+check-probes: $(PROBES_RUNS)
+	@mkdir -p $(REPORTS)
+	@cat $(addprefix $(SIMS)/probes/,$(addsuffix .rpt,$(PROBES_TESTS))) > $(REPORTS)/probes.rpt
+	@echo "check-probes: passed on $(PROBES_TESTS), report $(REPORTS)/probes.rpt"
+
+$(PROBES_RUNS): check-probes-%:
+	$(call probes_run,$*,$(RTL_FILES),$*)
+	@test "$$(cat $(SIMS)/probes/$*.status)" = 0 \
+	    || { echo "check-probes: $* FAILED, the simulator ended with $$(cat $(SIMS)/probes/$*.status)"; exit 1; }
+	@! grep -q '^BENCH FAIL' $(SIMS)/probes/$*.log && grep -q '^BENCH PASS' $(SIMS)/probes/$*.log \
+	    || { echo "check-probes: $* FAILED, no pass line in the log"; exit 1; }
+	@grep -q '^rule data: .*, [1-9][0-9]* rule writes carried their rule' $(SIMS)/probes/$*.rpt \
+	    || { echo "check-probes: $* FAILED, no rule write in the report of the rule data probe"; exit 1; }
+	@for unit in 0 1 2; do \
+	    grep -q "^update access: .*u_update$$unit\.u_access_checker: [1-9][0-9]* cycles, 512 walk writes, latency half" \
+	    $(SIMS)/probes/$*.rpt || { echo "check-probes: $* FAILED, no report from the access probe of u_update$$unit"; exit 1; }; \
+	    done
+	@sed 's/^/check-probes: $*: /' $(SIMS)/probes/$*.rpt
+
 # Every check whose inputs exist
 
-sims: check-latency-rtl check-update \
+sims: check-latency-rtl check-update check-probes \
     $(if $(wildcard $(SYNTHESIZED_NETLIST)),check-latency-synth check-xprop-synth) \
     $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched check-scan-stitched) \
     $(if $(wildcard $(FINAL_NETLIST)),check-latency-final check-xprop-final check-scan-final)
@@ -162,14 +197,58 @@ check-scan-bad:
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
 
-check-update-bad: UPDATE_COPY = $(SIMS)/bad/update_no_saturation.v
-check-update-bad:
+# Run the update bench on a copy of the unit spoiled by one sed case
+# $(1) case, $(2) lines that the case changes, $(3) what the case does, $(4) text of the failure
+define update_bad
 	@mkdir -p $(SIMS)/bad
-	@echo "check-update-bad: taking the saturation off the three sums in a copy of $(RTL_DIR)/ste_update.v"
-	@sed -f tests/cases/update_no_saturation.sed $(RTL_DIR)/ste_update.v > $(UPDATE_COPY)
-	@test "$$(diff $(RTL_DIR)/ste_update.v $(UPDATE_COPY) | grep -c '^>')" = 3 \
-	    || { echo "check-update-bad: FAILED, the three saturating sums were not found in $(RTL_DIR)/ste_update.v"; exit 1; }
-	$(call sim_bad,update,update_no_saturation,$(SIM_RTL_RUN) $(UPDATE_BENCH) $(UPDATE_COPY) +design=$(UPDATE_COPY),UPDATE,words differ from the model)
+	@echo "check-update-bad: $(3) in a copy of $(RTL_DIR)/ste_update.v"
+	@sed -f tests/cases/$(1).sed $(RTL_DIR)/ste_update.v > $(SIMS)/bad/$(1).v
+	@test "$$(diff $(RTL_DIR)/ste_update.v $(SIMS)/bad/$(1).v | grep -c '^>')" = $(2) \
+	    || { echo "check-update-bad: FAILED, the $(2) lines of $(1).sed were not all found in $(RTL_DIR)/ste_update.v"; exit 1; }
+	$(call sim_bad,update,$(1),$(SIM_RTL_RUN) $(UPDATE_BENCH) $(SIMS)/bad/$(1).v +design=$(SIMS)/bad/$(1).v,UPDATE,$(4))
+endef
+
+# Failure lines that each case must give
+ENABLES_LATENCY_WRITE = count half port A 0, port B 0, latency half port A 0, port B [1-9]
+ENABLES_EVERY_READ = count half port A [1-9][0-9]*, port B 0, latency half port A [1-9][0-9]*, port B 0
+LATENCY_WORDS_ONLY = words differ from the model, in count 0, bytes 0, latency_sum [1-9]
+
+check-update-bad:
+	$(call update_bad,update_no_saturation,3,taking the saturation off the three sums,words differ from the model)
 	@grep -q '^update: FAIL: .* in count [1-9][0-9]*, bytes [1-9][0-9]*, latency_sum [1-9]' $(SIMS)/bad/update_no_saturation.log \
 	    || { echo "check-update-bad: FAILED, a sum without saturation was not seen"; exit 1; }
 	@echo "check-update-bad: count, bytes and latency_sum each differ without saturation"
+	$(call update_bad,update_latency_every_slot,1,writing the latency half for every slot,written for a record without a latency)
+	@grep -q '^update: wrong enables in SRAM cycles: $(ENABLES_LATENCY_WRITE)' $(SIMS)/bad/update_latency_every_slot.log \
+	    || { echo "check-update-bad: FAILED, the access probe did not fault the latency-half writes alone"; exit 1; }
+	@echo "check-update-bad: the write check and the access probe fault the latency-half writes of records without a latency"
+	$(call update_bad,update_read_every_slot,2,reading both halves for every slot,port A enable 1)
+	@grep -q '^update: wrong enables in SRAM cycles: $(ENABLES_EVERY_READ)' $(SIMS)/bad/update_read_every_slot.log \
+	    || { echo "check-update-bad: FAILED, the access probe did not fault the reads of both halves alone"; exit 1; }
+	@echo "check-update-bad: the access probe faults the reads that the rule skips, in both halves"
+	$(call update_bad,update_latency_count_selects,5,forwarding the latency half by the count half's selects,latency half of write)
+	@grep -q '^update: FAIL: .* $(LATENCY_WORDS_ONLY)' $(SIMS)/bad/update_latency_count_selects.log \
+	    || { echo "check-update-bad: FAILED, latency words alone were not seen to differ"; exit 1; }
+	@echo "check-update-bad: the latency half differs from the model where it follows the count half's selects"
+	$(call update_bad,update_latency_count_matches,5,loading the latency-half selects from the count half's bin matches,latency half of bin .* took its word from the)
+	@grep -q '^update: 0 write faults, [1-9][0-9]* forwarding faults, 0 access faults' $(SIMS)/bad/update_latency_count_matches.log \
+	    || { echo "check-update-bad: FAILED, the forwarding check did not fault the latency-half selects alone"; exit 1; }
+	@echo "check-update-bad: the forwarding check faults latency-half selects that follow the count half's matches"
+
+# The top-level bench with a classifier that lets records reach the rule data, and with an update unit that
+# reads every slot
+check-probes-bad: PROBES_OTHER_RTL = $(filter-out $(RTL_DIR)/ste_classifier.v $(RTL_DIR)/ste_update.v,$(RTL_FILES))
+check-probes-bad:
+	@mkdir -p $(SIMS)/bad
+	@echo "check-probes-bad: taking the rule data hold off a copy of $(RTL_DIR)/ste_classifier.v"
+	@sed -f tests/cases/classifier_no_hold.sed $(RTL_DIR)/ste_classifier.v > $(SIMS)/bad/classifier_no_hold.v
+	@test "$$(diff $(RTL_DIR)/ste_classifier.v $(SIMS)/bad/classifier_no_hold.v | grep -c '^>')" = 1 \
+	    || { echo "check-probes-bad: FAILED, the held mask was not found in $(RTL_DIR)/ste_classifier.v"; exit 1; }
+	$(call sim_bad,probes,classifier_no_hold,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_update.v \
+	    $(SIMS)/bad/classifier_no_hold.v +test=host,BENCH,outside a rule write (record))
+	@grep -m 1 'outside a rule write (record)' $(SIMS)/bad/classifier_no_hold.log | sed 's/^/check-probes-bad: /'
+	@echo "check-probes-bad: reading every slot in a copy of $(RTL_DIR)/ste_update.v"
+	@sed -f tests/cases/update_read_every_slot.sed $(RTL_DIR)/ste_update.v > $(SIMS)/bad/update_read_every_slot.v
+	$(call sim_bad,probes,top_read_every_slot,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_classifier.v \
+	    $(SIMS)/bad/update_read_every_slot.v +test=workload,BENCH,port A enable 1)
+	@grep -m 1 'port A enable 1' $(SIMS)/bad/top_read_every_slot.log | sed 's/^/check-probes-bad: /'
