@@ -137,7 +137,8 @@ include flow/route.mk
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the closing line counts them.
-CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan check-outline-bad check-update check-update-bad
+CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan check-outline-bad check-update check-update-bad \
+    check-probes check-probes-bad
 CI_OUT ?= build/signoff/function
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
