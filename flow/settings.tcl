@@ -57,3 +57,35 @@ set tree_max_span 2400.0
 # Every reset must stay asserted for six core cycles of 8 ns, so that each synchronizer and flag sees it at an
 # edge. The models give this as the minimum low pulse width of each reset pin.
 set reset_pulse_width 48.0
+
+# Via resistance
+# The platform's wire settings give Via1 to TopVia2 a tenth of the resistance per cut that the kit's
+# technology LEF states (2 against 20 ohms on Via1 to Via4). Sign-off extracts with the LEF's values. With the
+# platform's, the flow's parasitics timed the worst scan-shift hold path of one layout at 0.077 ns, and sign-off's
+# at 0.012 ns, since the clock branches cross many vias. The LEF's values are set again after the platform's,
+# for the estimates and for extraction alike, and the two then agree within 2 ps.
+proc kit_via_resistance {lef_file} {
+    set file [open $lef_file]
+    set layer ""
+    set cut 0
+    set resistances {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        }
+    }
+    close $file
+    foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+        if {![dict exists $resistances $layer]} {
+            error "kit_via_resistance: no resistance for $layer in $lef_file"
+        }
+        # The resistance is given in the Liberty unit of kilohms
+        set_layer_rc -via $layer -resistance [expr {[dict get $resistances $layer] * 1e-3}]
+    }
+    return $resistances
+}

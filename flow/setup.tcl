@@ -51,6 +51,7 @@ set_timing_derate -late 1.05 -net_delay
 # Set wire parasitics and routing layers
 # A floorplan sets the layers once it has made its tracks.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+puts "via resistance, ohms a cut: [kit_via_resistance $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]"
 set routing_layers {-signal Metal2-Metal5 -clock Metal2-Metal5}
 if {[llength [$block getTrackGrids]] > 0} {
     set_routing_layers {*}$routing_layers

@@ -49,6 +49,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+puts "via resistance, ohms a cut: [kit_via_resistance $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]"
 read_spef $::env(VIEW_SPEF)
 
 # Write the timing model
