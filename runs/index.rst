@@ -363,3 +363,124 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.817
      - :doc:`11-release-1-1`
+   * - 32
+     - 903ce1e
+     - sign-off power, ir, traffic window
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12-power`
+   * - 33
+     - 32335dc
+     - sign-off power, ir, 4 threads
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12-power`
+   * - 34
+     - not committed
+     - sign-off power, ir, 4 threads
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12-power`
+   * - 35
+     - 78489de
+     - whole sign-off
+     - 72
+     - +0.913
+     - 0
+     - +0.029
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 36
+     - e129b72
+     - sign-off slack, electrical, clocks, power, ir
+     - 72
+     - +0.760
+     - 0
+     - +0.012
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 37
+     - not committed
+     - sign-off slack, electrical, clocks, power, ir
+     - 72
+     - +0.906
+     - 0
+     - +0.028
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 38
+     - not committed
+     - sign-off slack, electrical, clocks, power, ir
+     - 72
+     - +0.760
+     - 0
+     - +0.025
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 39
+     - not committed
+     - sign-off slack, electrical, clocks, power, ir
+     - 72
+     - +0.648
+     - 0
+     - +0.061
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 40
+     - 91d267b
+     - sign-off slack, electrical, clocks, power, ir
+     - 72
+     - +0.727
+     - 0
+     - +0.061
+     - 0
+     - 0
+     -
+     - :doc:`12-power`
+   * - 41
+     - not committed
+     - repair stage
+     - 72
+     - -0.338 (flow)
+     - -0.986 (flow)
+     - -0.007 (flow)
+     -
+     -
+     -
+     - :doc:`12-power`
+   * - 42
+     - 91d267b
+     - make signoff --record, clean checkout
+     - 72
+     - +0.727
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1.830
+     - :doc:`12-power`
