@@ -326,7 +326,8 @@ was judged on a layout.
      - The access rule and the rule-data hold are stated in the plan as
        properties and checked by the update bench's own scoreboard and by
        probes bound into the design in the top-level runs.
-     - ``make check-update``, sign-off extra bench
+     - ``make check-update``, ``make check-probes``, sign-off's second extra
+       bench
    * - P2
      - Taking the read skip from the registered C8 compare suppresses the read
        of the slot behind a match (bins A, A, B), which then adds to stale
@@ -356,6 +357,6 @@ was judged on a layout.
        existing ones (12 flops), against a small utilization allowance.
      - low
      - The count half uses the slot-valid flags, and only the latency half
-       has flags of its own. Starting utilization fell from 58.99% to 58.67%.
+       has flags of its own. Starting utilization fell from 58.99% to 58.70%.
      - ``make check-floorplan``
 

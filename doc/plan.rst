@@ -660,10 +660,11 @@ needs a reason from a report, a review case or a failing test.
 
 The outline was frozen with the RTL at 4612.32 x 1028.16 um, the size that
 58% starting utilization gave, and the floorplan now takes it as a setting.
-The one RTL change since, the port reset fix of review case S10, added 564
-synthesized cells (43,448 in all, 1,483,640 um2 with scan flops). The core
-inset of release 1.1 takes 0.021 mm2 more, so the starting utilization in the
-core is 58.99%, 0.99 points above the target. That is beyond the floorplan
-check's rounding tolerance of 0.41 points and just inside its allowance of
-one point after freeze, so the outline stays as frozen. Any further growth of
-the netlist will exceed the allowance.
+The port reset fix of review case S10 added 564 synthesized cells (43,448 in
+all), and with the core inset of release 1.1, which takes 0.021 mm2 more, the
+starting utilization in the core was 58.99%, just inside the floorplan check's
+allowance of one point after freeze. The power changes of release 1.2 left
+19,523 flops, 132 fewer, and 43,410 synthesized cells, so
+the starting utilization is now 58.70%, 0.70 points above the target and
+beyond the check's rounding tolerance of 0.41 points. The outline stays as
+frozen.
