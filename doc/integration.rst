@@ -7,11 +7,11 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). Release 1.1
-was judged in run 31, and its figures come from run 30, the recorded sign-off
-of the same layout, whose clean checkout rebuilt a byte-identical final DEF.
-Every signal pin keeps the place that it had in release 1.0, and so does
-every supply strap but the east-most VDD strap (see Placement and power).
+figure below names the run that made it (see ``runs/index.rst``). The figures
+of release 1.2 come from run 42, the recorded sign-off of its layout, whose
+clean checkout rebuilt a byte-identical final DEF. Every signal pin keeps the
+place that it had in release 1.0, and so does every supply strap but the
+east-most VDD strap (see Placement and power).
 
 Views
 -----
@@ -111,10 +111,17 @@ east edge, under half of TopMetal1's 1.64 um spacing.
 It now stands 38.32 um east of the VDD strap before it. Join the straps from
 the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
-1.1. The block draws nothing on TopMetal2. Its own static drop, fed at every
-strap, is 0.058% of the supply on the workload (run 30, with the strap at its
-old place, 126.9 mW at the typical corner), so nearly all of the 2% limit is
-left for the chip's grid above it, and the two drops add.
+1.1. The block draws nothing on TopMetal2.
+
+The block takes 107.5 mW at the typical corner while both ports run at full
+rate, averaged over the workload's traffic stretch from 8005 to 104029 ns
+(run 42). Of that, the SRAMs take 34.4 mW, sequential cells 42.2 mW, the
+clock trees 18.0 mW and other logic 12.9 mW, and leakage is 0.03 mW. Its own
+static drop at that power, fed at every strap, is 0.069% of the supply
+(0.82 mV), so nearly all of the 2% limit is left for the chip's grid above
+it, and the two drops add. In that window update unit 2 is idle,
+because the workload leaves profile 2 disabled, and a third busy unit would
+add about 16 mW.
 
 Clocks
 ------
@@ -147,8 +154,8 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 30, ``core_clk`` reaches its registers 2.486 ns after its
-pin at the slow corner with 0.341 ns of skew, and the models give the
+In run 42, ``core_clk`` reaches its registers 2.604 ns after its
+pin at the slow corner with 0.322 ns of skew, and the models give the
 host's and tester's reference latencies that ``constraints/integration/``
 reads.
 
@@ -251,7 +258,7 @@ Capture-port data sheet
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
 own next to the clock mux. The figures are from the release layout (run
-30) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
+42) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners, with 5% OCV and the port budget above.
 ``make check-ports`` gives the flat figures, and ``make check-views`` the
 integrator's own slack from the views.
@@ -272,40 +279,40 @@ integrator's own slack from the views.
      - 66
      -
    * - clock insertion delay to them
-     - 0.835 ns
-     - 0.823 ns
-     - 0.337 ns
+     - 0.825 ns
+     - 0.809 ns
+     - 0.341 ns
      - 0.335 ns
      - 1.0 ns
    * - skew among them
-     - 0.022 ns
-     - 0.020 ns
-     - 0.009 ns
+     - 0.021 ns
+     - 0.010 ns
      - 0.008 ns
+     - 0.004 ns
      - 0.3 ns
    * - worst setup slack, flat
-     - 2.861 ns
-     - 3.123 ns
-     - 3.624 ns
-     - 3.729 ns
+     - 3.706 ns
+     - 3.679 ns
+     - 3.981 ns
+     - 3.973 ns
      - positive
    * - worst hold slack, flat
-     - 2.001 ns
-     - 1.179 ns
-     - 1.641 ns
-     - 1.285 ns
+     - 1.409 ns
+     - 1.419 ns
+     - 1.384 ns
+     - 1.388 ns
      - positive
    * - worst setup slack, from the views
-     - 2.860 ns
-     - 3.123 ns
-     - 3.624 ns
-     - 3.729 ns
+     - 3.704 ns
+     - 3.679 ns
+     - 3.980 ns
+     - 3.973 ns
      - positive
    * - worst hold slack, from the views
-     - 2.001 ns
-     - 1.179 ns
-     - 1.641 ns
-     - 1.285 ns
+     - 1.409 ns
+     - 1.419 ns
+     - 1.384 ns
+     - 1.388 ns
      - positive
 
 Because the inputs are timed against the clock pin, the insertion delay
