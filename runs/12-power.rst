@@ -356,6 +356,13 @@ parasitics and +0.0613 ns from sign-off's on run 39, and the flow's own
 multi-corner report is now 0.03 ns below sign-off on hold. Hold repair then
 put in 4,971 hold buffers against 3,683 in release 1.1, for 1.1 mW.
 
+The clock figures of release 1.1 were taken with the platform's via
+resistance. Its layout (run 31) extracted again with the kit's values and
+timed by ``make check-clocks`` and ``make check-ports`` at the slow corner has
+a core_clk insertion delay of 2.593 ns with 0.385 ns of skew, and capture
+skews of 0.026 and 0.022 ns with insertion delays of 0.841 and 0.835 ns. Run
+42 has 2.604 and 0.322 ns, and 0.021 and 0.010 ns with 0.825 and 0.809 ns.
+
 Setup is bound by the rule compare in every run, not by the SRAM reads of
 release 1.1. The worst path of run 40 runs from ``u_classifier.u_lower.vector[15]``
 to ``hits[3]``:
