@@ -528,7 +528,7 @@ center into the band on both sides. The three profiles share one read-response
 bus to the command unit. Tie cells are shared by location, eight loads to a
 cell, because one tie cell for every constant SRAM pin filled the channels.
 
-.. list-table:: Region utilization at placement, run 30 (limit 65%)
+.. list-table:: Region utilization at placement, run 42 (limit 65%)
    :header-rows: 1
 
    * - region
@@ -536,19 +536,19 @@ cell, because one tie cell for every constant SRAM pin filled the channels.
      - utilization
    * - profile 0, 1, 2 (outside the macros)
      - 0.066 to 0.068 mm2 each
-     - 58.9 to 60.8%
+     - 58.7 to 60.3%
    * - center
-     - 0.345 mm2
-     - 63.6%
+     - 0.340 mm2
+     - 62.7%
    * - tracker pair (outside the macros)
      - 0.077 mm2
-     - 63.2%
+     - 62.6%
    * - south band
-     - 0.978 mm2
-     - 64.6%
+     - 0.970 mm2
+     - 64.1%
    * - SRAM channels (seven)
-     - 0.030 to 0.036 mm2 each
-     - 53.2 to 64.7%
+     - 0.030 to 0.035 mm2 each
+     - 54.1 to 63.4%
 
 Power grid
 ----------
