@@ -408,6 +408,15 @@ and 95.0% with release 1.1's two survivors. The project's own checks,
    SIGNOFF PASS ste: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    signoff: sign-off and the project's checks passed
 
+Run 43 is ``make release`` from a clean checkout of ad6a152, the commit that
+carries run 42's figures in ``runs/signoff.csv``, beside the locked limits. It
+rebuilt the same final DEF and gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: sign-off and the project's checks passed
+
 .. list-table:: Sign-off figures, mW unless stated
    :header-rows: 1
 

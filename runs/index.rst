@@ -484,3 +484,14 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.830
      - :doc:`12-power`
+   * - 43
+     - ad6a152
+     - make release, clean checkout
+     - 72
+     - +0.727
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1.830
+     - :doc:`12-power`
