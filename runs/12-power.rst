@@ -417,6 +417,11 @@ rebuilt the same final DEF and gave the same figures:
    SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
    signoff: sign-off and the project's checks passed
 
+``make ci`` from a fresh clone of 277d682, through ``.ci/run`` with an empty
+home, ended ``ci: 10 passed, 0 failed`` in 1156 s, against 691 s for release
+1.1. The second extra bench runs in the mutant check and the probes run as
+two steps of their own.
+
 .. list-table:: Sign-off figures, mW unless stated
    :header-rows: 1
 
