@@ -466,6 +466,22 @@ two steps of their own.
      - 0.058
      - 0.069
 
+Kit's extra DRC rules
+---------------------
+
+A release of this size leaves the kit's extra rules out of sign-off. They
+were run once with the kit's own deck (``run_drc.py --mp=4 --no_density``,
+every rule set) on the GDS of the release 1.2 layout, merged from the final
+DEF that runs 40, 42 and 43 built. The run shared the machine with runs 42
+and 43:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 8591.15 seconds
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+   Total DRC Run time: 8599.01 seconds (including execution, analysis, and reporting)
+
 Judged and not taken
 --------------------
 
