@@ -23,6 +23,68 @@ set design [$block getName]
 set views $::env(VIEW_FOLDER)
 file mkdir $views $::env(FLOW_REPORTS)
 
+# Find a pin's group in a model
+# The result holds the first index of the group and that of the line end before its closing brace.
+proc pin_group {text pin} {
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "\n    \}\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "views: no pin group for $pin"
+    }
+    return [list $start $end]
+}
+
+# Take a pin's timing groups whose related pin is one of a list
+proc timing_groups {text pin related} {
+    lassign [pin_group $text $pin] start end
+    set group [string range $text $start $end]
+    set found {}
+    set at 0
+    while {[set first [string first "      timing() \{" $group $at]] >= 0} {
+        set last [string first "\n      \}" $group $first]
+        set at [expr {$last + 8}]
+        set arc [string range $group $first [expr {$last + 7}]]
+        if {[regexp {related_pin : "([^"]+)";} $arc -> name] && $name in $related} {
+            lappend found $arc
+        }
+    }
+    return $found
+}
+
+# Copy the table templates of timing groups from one model into another
+# The second model numbers its templates afresh, so each copy is renamed with a prefix, and so are the
+# groups' references to it. A template copied before is used again. The result holds the model text and the
+# renamed groups.
+proc copy_templates {text source groups prefix} {
+    set anchor [string first "\n  \}\n" $text [string last "  lu_table_template(" $text]]
+    if {$anchor < 0} {
+        error "views: no table template in the model"
+    }
+    set copies ""
+    set renames {}
+    foreach name [lsort -unique [regexp -all -inline {\(template_[0-9]+\)} [join $groups "\n"]]] {
+        set name [string trim $name ()]
+        lappend renames "($name)" "(${prefix}_$name)"
+        if {[string first "  lu_table_template(${prefix}_$name) \{" $text] >= 0} {
+            continue
+        }
+        set start [string first "  lu_table_template($name) \{" $source]
+        set end [string first "\n  \}\n" $source $start]
+        if {$start < 0 || $end < 0} {
+            error "views: no template $name in the second model"
+        }
+        append copies [string map [list "($name)" "(${prefix}_$name)"] [string range $source $start $end+3]] "\n"
+    }
+    set groups [lmap group $groups {string map $renames $group}]
+    return [list "[string range $text 0 $anchor+4]$copies[string range $text $anchor+5 end]" $groups]
+}
+
+# Add timing groups at the end of a pin's group
+proc add_to_pin {text pin groups} {
+    lassign [pin_group $text $pin] start end
+    return [string replace $text $end $end "\n[join $groups "\n"]\n"]
+}
+
 # Write the port constraints
 # The functional constraints are taken without their set_driving_cell lines, which name a cell of the slow
 # library and would add its delay to every arc of a faster view. Sign-off's reading of the mode holds scan_en
@@ -111,6 +173,56 @@ foreach port $reset_ports {
     puts "views: $port has $checks checks, marked as recovery and removal, and a minimum low pulse of\
         [format %.3f $reset_pulse_width] ns"
 }
+
+# Add the resets' assertion to the outputs
+# The model writer follows a path through an asynchronous clear only when the timer traces clear and preset
+# arcs, and then it also carries the reset pins' release checks on through the cleared registers. A second
+# model is therefore written with those arcs traced, and only its arcs from a reset to an output are taken. An
+# output that falls at the reset gets a clear arc and one that rises a preset arc.
+set sta_preset_clear_arcs_enabled 1
+set clear_model $::env(FLOW_REPORTS)/views_clear_$corner.lib
+write_timing_model -library_name ${design}_clear_$corner $clear_model
+set sta_preset_clear_arcs_enabled 0
+set file [open $clear_model]
+set clear_text [read $file]
+close $file
+set cleared {}
+foreach port [get_ports *] {
+    if {[get_property $port direction] != "output"} {
+        continue
+    }
+    set name [get_full_name $port]
+    set groups {}
+    foreach arc [timing_groups $clear_text $name $reset_ports] {
+        regexp {related_pin : "([^"]+)";} $arc -> reset
+        set falls [string match "*cell_fall(*" $arc]
+        set rises [string match "*cell_rise(*" $arc]
+        if {$falls == $rises} {
+            error "views: $reset does not take $name to one level in $clear_model"
+        }
+        set type [expr {$falls ? "clear" : "preset"}]
+        if {![regsub {timing_type : combinational;} $arc "timing_type : $type;" arc]} {
+            error "views: the arc from $reset to $name in $clear_model is not combinational"
+        }
+        lappend groups $arc
+        dict set cleared $reset $name $type
+    }
+    if {[llength $groups]} {
+        lassign [copy_templates $text $clear_text $groups clear] text groups
+        set text [add_to_pin $text $name $groups]
+    }
+}
+foreach port $reset_ports {
+    if {![dict exists $cleared $port]} {
+        puts "views: $port reaches no output"
+        continue
+    }
+    set outputs [dict get $cleared $port]
+    set types [lsort -unique [dict values $outputs]]
+    puts "views: outputs that $port reaches, with [join $types { and }] arcs:\
+        [join [lsort -dictionary [dict keys $outputs]] { }]"
+}
+
 set file [open $model w]
 puts -nonewline $file $text
 close $file
@@ -295,8 +407,37 @@ set_propagated_clock [all_clocks]
 read_spef -name shift_parasitics $::env(VIEW_SPEF)
 define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *] {get_full_name $library}] \
     -spef shift_parasitics
-write_timing_model -scene shift_$corner -library_name ${design}_shift_$corner $views/${design}_shift_$corner.lib
-puts "views: $views/${design}_shift_$corner.lib"
+set shift_model $views/${design}_shift_$corner.lib
+write_timing_model -scene shift_$corner -library_name ${design}_shift_$corner $shift_model
+
+# Add the scan enable's checks
+# scan_en switches only between shift and capture, with scan_mode at 1 and every register on scan_clk, so its
+# checks belong in this model. The shift constraints hold it at 1, so a second model is written with it free,
+# and only its checks on scan_en are taken.
+unset_case_analysis [get_ports scan_en]
+set enable_model $::env(FLOW_REPORTS)/views_scan_enable_$corner.lib
+write_timing_model -scene shift_$corner -library_name ${design}_scan_enable_$corner $enable_model
+set file [open $enable_model]
+set enable_text [read $file]
+close $file
+set groups [timing_groups $enable_text scan_en [lmap clock [all_clocks] {get_full_name $clock}]]
+if {![llength $groups]} {
+    error "views: scan_en has no check in $enable_model"
+}
+set file [open $shift_model]
+set text [read $file]
+close $file
+lassign [copy_templates $text $enable_text $groups scan_enable] text groups
+set text [add_to_pin $text scan_en $groups]
+set file [open $shift_model w]
+puts -nonewline $file $text
+close $file
+set checks [lmap group $groups {
+    regexp {related_pin : "([^"]+)";\s+timing_type : (\S+);} $group -> clock type
+    format "%s against %s" $type $clock
+}]
+puts "views: scan_en has [llength $groups] checks, [join [lsort $checks] {, }]"
+puts "views: $shift_model"
 if {$corner eq "typ"} {
     puts "views: $views/${design}_shift.sdc"
 }
