@@ -65,7 +65,8 @@ set_input_delay -clock up_fclk -min 1.4 [get_ports {up_data[*] up_valid up_last}
 # Resets
 # Every reset is asynchronous, so each edge only has a bound from the pin. The assertion must reach every
 # clear within the shortest reset, 48 ns, and the release within the reset's recovery time, 64 ns for a port
-# reset and 540 core cycles for the core reset. The model has checks for the release only.
+# reset and 540 core cycles for the core reset. The model has checks for the release only. Its clear arcs
+# from each reset to the outputs that it clears are timed only where clear and preset arcs are traced.
 set reset_release_bounds [dict create core_rst_n 4320.0 dn_rst_n 64.0 up_rst_n 64.0]
 set_max_delay -ignore_clock_latency 48.0 -fall_from [get_ports {core_rst_n dn_rst_n up_rst_n}]
 dict for {reset bound} $reset_release_bounds {

@@ -15,7 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# scan_mode stays at 1 through shift and capture, while scan_en switches between them and is timed below.
+set_case_analysis 1 [get_ports scan_mode]
 
 # Drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -43,10 +44,11 @@ set_clock_uncertainty -setup 0.24 [get_clocks tester_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks tester_clk]
 set neighbour_clocks [dict create tester_clk [list scan_clk $tester_insertion]]
 
-# Scan chains
-# The tester's budget is that of the block's own shift constraints in the views, 10 ns in and out.
-set_input_delay -clock tester_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock tester_clk -min 0.0 [get_ports {scan_in[*]}]
+# Scan chains and scan enable
+# The tester's budget is that of the block's own shift constraints in the views, 10 ns in and out. scan_en
+# gets the budget of the chain inputs.
+set_input_delay -clock tester_clk -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock tester_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock tester_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock tester_clk -min 0.0 [get_ports {scan_out[*]}]
 
