@@ -22,7 +22,8 @@ VIEWS_CASE_FILES = $(sort $(wildcard tests/cases/views_*.tcl))
 
 # Place the block and time its ports from the views alone, one mode and corner in each session
 # The flat figures are those of the final layout, so the views' GDS must be the final GDS, and the check-ports
-# reports must be newer than the final database.
+# reports must be newer than the final database. The resets' assertion and scan_en are timed on the final
+# database itself, one mode and corner in each session.
 check-views:
 	@mkdir -p $(VIEWS_SECTIONS)
 	@rm -f $(VIEWS_SECTIONS)/place.rpt $(VIEWS_SECTIONS)/*.tsv $(VIEWS_REPORTS)/views.rpt
@@ -50,6 +51,18 @@ check-views:
 	        VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_FOLDER=$$views VIEWS_CHIP=$(VIEWS_CHIP) \
 	            VIEWS_SDC=constraints/integration/$$mode.sdc VIEWS_OUTPUT=$(VIEWS_SECTIONS)/$${mode}_$$corner.tsv \
 	            $(VIEWS_STA) -no_splash -exit checks/views/timing.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
+	        grep '^check-views:' $$log; \
+	    done; \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+	    sdc=$(SDC_FILE); \
+	    if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        log=$(VIEWS_SECTIONS)/flat_$${mode}_$$corner.log; \
+	        CHECK_DB=$(BUILD)/$(VIEWS_PORTS_STAGE).odb CHECK_SPEF=$(BUILD)/$(VIEWS_PORTS_STAGE)_$$corner.spef \
+	            CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+	            VIEWS_OUTPUT=$(VIEWS_SECTIONS)/flat_$${mode}_$$corner.tsv \
+	            $(CHECK_RUN) checks/views/flat.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
 	        grep '^check-views:' $$log; \
 	    done; \
 	done; \

@@ -31,12 +31,14 @@ set expected_arcs {
         {^(core_rst_n|dn_rst_n)$} recovery core_clk
         {^(core_rst_n|dn_rst_n)$} recovery dn_fclk
         {^(core_rst_n|up_rst_n)$} recovery up_fclk
+        {^(host_in_ready|host_out_valid)$} clear core_rst_n
         {^(core_clk|dn_fclk|up_fclk)$} {min_clock_tree_path max_clock_tree_path} -
     }
     shift {
         {^(scan_in\[[0-9]+\]|dn_data\[[0-9]+\]|dn_valid|dn_last|up_data\[[0-9]+\]|up_valid|up_last)$} {setup hold} scan_clk
         {^(host_in_data\[[0-9]+\]|host_in_valid|host_out_ready)$} {setup hold} scan_clk
         {^(scan_out\[[0-9]+\]|host_out_data\[[0-9]+\]|host_out_valid|host_in_ready)$} Reg_Clk_to_Q scan_clk
+        {^scan_en$} {setup hold} scan_clk
         {^scan_clk$} {min_clock_tree_path max_clock_tree_path} -
     }
 }
@@ -108,9 +110,11 @@ if {![file isfile $place_section]} {
 }
 
 # Read the integrator's timing of each mode and corner
-# int holds {mode corner port} -> {setup hold direction}, and arcs, widths, latency, neighbour, bound and
-# unbudgeted the other lines.
+# int holds {mode corner port} -> {setup hold direction}, and arcs, widths, latency, neighbour, bound,
+# unbudgeted, assertions and enable the other lines.
 set int {}
+set assertions {}
+set enable {}
 set arcs {}
 set widths {}
 set latency {}
@@ -155,6 +159,14 @@ foreach mode $modes {
                 unbudgeted {
                     dict set unbudgeted [list $mode [lindex $fields 1]] 1
                 }
+                assertion {
+                    lassign $fields - reset output edge early late
+                    dict set assertions [list $corner $reset $output $edge] [list $early $late]
+                }
+                enable {
+                    lassign $fields - port setup hold
+                    dict set enable $corner [list $setup $hold]
+                }
                 port {
                     lassign $fields - port direction setup hold
                     dict set int [list $mode $corner $port] [list $setup $hold $direction]
@@ -177,7 +189,59 @@ foreach mode $modes {
     }
 }
 
+# Read the flat figures of the resets and the scan enable
+# flat_assertions holds {corner reset output edge} -> {early late}, enable_clocks {corner clock} -> endpoints
+# and flat_enable corner -> {setup hold}.
+set flat_assertions {}
+set enable_clocks {}
+set flat_enable {}
+set flat_loaded {}
+foreach mode $modes {
+    foreach corner $corners {
+        set path [file join $sections flat_${mode}_$corner.tsv]
+        if {![file isfile $path]} {
+            report_miss "missing section: flat figures of $mode at $corner ($path)"
+            continue
+        }
+        set file [open $path]
+        set ended 0
+        while {[gets $file line] >= 0} {
+            set fields [split $line "\t"]
+            switch -- [lindex $fields 0] {
+                mode - corner - design {}
+                assertion {
+                    lassign $fields - reset output edge early late
+                    dict set flat_assertions [list $corner $reset $output $edge] [list $early $late]
+                }
+                enable_clock {
+                    lassign $fields - clock count
+                    dict set enable_clocks [list $corner $clock] $count
+                }
+                enable {
+                    lassign $fields - port setup hold
+                    dict set flat_enable $corner [list $setup $hold]
+                }
+                end {
+                    set ended 1
+                }
+                default {
+                    report_miss "unparsed line in $path: $line"
+                }
+            }
+        }
+        close $file
+        if {$ended} {
+            dict set flat_loaded [list $mode $corner] 1
+        } else {
+            report_miss "flat figures of $mode at $corner end early ($path)"
+        }
+    }
+}
+
 # Check the model's arcs against the interface
+# Beyond the arcs of the interface, each output that a reset reaches in the flat layout needs the clear or
+# preset arc of the edge that it takes there, and scan_en needs its checks against every clock whose endpoints
+# it reaches in shift. A reset arc that the flat layout does not have is a miss too.
 report_line "## Model arcs"
 set rows {}
 foreach mode $modes {
@@ -186,6 +250,7 @@ foreach mode $modes {
             continue
         }
         set missing 0
+        set reported {}
         foreach {pattern roles related} [dict get $expected_arcs $mode] {
             set matched 0
             foreach port [dict keys $ports] {
@@ -200,12 +265,50 @@ foreach mode $modes {
                 foreach role $roles {
                     if {[list $role $related] ni $have} {
                         incr missing
+                        dict set reported [list $port $role $related] 1
                         report_miss "$mode model at $corner: $port has no $role arc[expr {$related eq "-" ? "" : " against $related"}]"
                     }
                 }
             }
             if {!$matched} {
                 report_miss "$mode model at $corner: no pin matches $pattern"
+            }
+        }
+        set wanted {}
+        if {$mode eq "func"} {
+            foreach key [dict keys $flat_assertions [list $corner *]] {
+                lassign $key - reset output edge
+                dict set wanted [list $output [expr {$edge eq "fall" ? "clear" : "preset"}] $reset] 1
+            }
+        } else {
+            foreach key [dict keys $enable_clocks [list $corner *]] {
+                set clock [lindex $key 1]
+                if {$clock eq "none"} {
+                    report_miss "shift at $corner: scan_en reaches [dict get $enable_clocks $key] endpoints without a clock"
+                    continue
+                }
+                dict set wanted [list scan_en setup $clock] 1
+                dict set wanted [list scan_en hold $clock] 1
+            }
+        }
+        foreach key [dict keys $wanted] {
+            lassign $key port role related
+            set have {}
+            if {[dict exists $arcs [list $mode $corner $port]]} {
+                set have [dict get $arcs [list $mode $corner $port]]
+            }
+            if {[list $role $related] ni $have && ![dict exists $reported $key]} {
+                incr missing
+                report_miss "$mode model at $corner: $port has no $role arc against $related, which the flat layout has"
+            }
+        }
+        foreach key [dict keys $arcs [list $mode $corner *]] {
+            set port [lindex $key 2]
+            foreach arc [dict get $arcs $key] {
+                lassign $arc role related
+                if {$role in {clear preset both} && ![dict exists $wanted [list $port $role $related]]} {
+                    report_miss "$mode model at $corner: $port has a $role arc against $related, which the flat layout has not"
+                }
             }
         }
         set counts {}
@@ -471,6 +574,106 @@ foreach mode $modes {
         report_table {port "setup chip" "setup flat" "difference" "less known" "hold chip" "hold flat" "difference"
             "less known" note} $rows
     }
+}
+
+# Compare each reset's assertion at the outputs
+# The chip and the flat layout both bound each reset's fall to every output, so their early and late arrivals
+# must agree as the capture ports' slacks do.
+report_line "## Reset assertion"
+report_line "Early and late arrival at each output after the reset pin falls, at the chip from the models' clear"
+report_line "arcs and in the flat layout from its own registers."
+report_line
+set rows {}
+foreach corner $corners {
+    if {![dict exists $loaded [list func $corner]] || ![dict exists $flat_loaded [list func $corner]]} {
+        continue
+    }
+    set groups {}
+    set keys [lsort -unique [concat [dict keys $assertions [list $corner *]] [dict keys $flat_assertions [list $corner *]]]]
+    foreach key [lsort -dictionary -index 2 $keys] {
+        lassign $key - reset output edge
+        if {![dict exists $flat_assertions $key]} {
+            report_miss "func at $corner: $reset reaches $output ($edge) at the chip, though not in the flat layout"
+            continue
+        }
+        if {![dict exists $assertions $key]} {
+            report_miss "func at $corner: $reset does not reach $output ($edge) at the chip, though it does in the flat layout"
+            continue
+        }
+        lassign [dict get $assertions $key] chip_early chip_late
+        lassign [dict get $flat_assertions $key] flat_early flat_late
+        set largest 0.0
+        foreach kind {early late} chip_value [list $chip_early $chip_late] flat_value [list $flat_early $flat_late] {
+            if {$chip_value eq "-"} {
+                report_miss "func at $corner: $reset has no $kind arrival at $output at the chip"
+                continue
+            }
+            set difference [expr {$chip_value - $flat_value}]
+            set largest [expr {max($largest, abs($difference))}]
+            if {abs($difference) > $notable} {
+                report_miss "func at $corner: $reset $kind arrival at $output differs from the flat layout by\
+                    [fixed $difference 3] ns"
+            }
+        }
+        dict lappend groups [list $reset [port_group $output] $edge] \
+            [list $chip_early $flat_early $chip_late $flat_late $largest]
+    }
+    dict for {group entries} $groups {
+        lassign $group reset outputs edge
+        set row [list $corner $reset $outputs $edge [llength $entries]]
+        foreach index {0 1 2 3 4} extreme {min min max max max} {
+            lappend row [fixed [tcl::mathfunc::$extreme {*}[lmap entry $entries {lindex $entry $index}]] 3]
+        }
+        lappend rows $row
+    }
+}
+report_table {corner reset outputs edge count "earliest chip ns" "earliest flat ns" "latest chip ns"
+    "latest flat ns" "largest difference ns"} $rows
+foreach row $rows {
+    puts "check-views: assertion [join $row { }]"
+}
+
+# Compare scan_en's slack from the scan clock's pin
+report_line "## Scan enable"
+report_line "Slack of scan_en in shift with scan_mode at 1, changing at the scan clock's edge at the block's pin."
+report_line
+set rows {}
+foreach corner $corners {
+    if {![dict exists $loaded [list shift $corner]] || ![dict exists $flat_loaded [list shift $corner]]} {
+        continue
+    }
+    if {![dict exists $flat_enable $corner]} {
+        report_miss "shift at $corner: the flat figures have no slack of scan_en"
+        continue
+    }
+    set chip_values {- -}
+    if {[dict exists $enable $corner]} {
+        set chip_values [dict get $enable $corner]
+    }
+    set row [list $corner]
+    foreach kind {setup hold} chip_value $chip_values flat_value [dict get $flat_enable $corner] {
+        if {$chip_value eq "-"} {
+            report_miss "shift at $corner: scan_en has no $kind check at the chip, though the flat layout has one\
+                ([fixed $flat_value 3] ns)"
+            lappend row - [fixed $flat_value 3] -
+            continue
+        }
+        set difference [expr {$chip_value - $flat_value}]
+        if {abs($difference) > $notable} {
+            report_miss "shift at $corner: scan_en $kind slack differs from the flat layout by [fixed $difference 3] ns"
+        }
+        lappend row [fixed $chip_value 3] [fixed $flat_value 3] [fixed $difference 3]
+    }
+    set reached [lmap key [dict keys $enable_clocks [list $corner *]] {
+        format "%s %d" [lindex $key 1] [dict get $enable_clocks $key]
+    }]
+    lappend row [join $reached ", "]
+    lappend rows $row
+}
+report_table {corner "setup chip ns" "setup flat ns" difference "hold chip ns" "hold flat ns" difference
+    "endpoints by clock"} $rows
+foreach row $rows {
+    puts "check-views: scan_en [join $row { }]"
 }
 
 # Summarize the comparison by port group

@@ -32,7 +32,8 @@ record corner $corner
 record model $model
 
 # Record the model's arcs
-# Clock tree paths have no related pin. Pins with a check or a clock-to-output arc carry data.
+# Clock tree paths have no related pin. Pins with a check or a clock-to-output arc carry data. The timer gives
+# clear and preset arcs one role, so they are told apart by the edge that they give the output.
 set block_cell [lindex [get_lib_cells */ste] 0]
 set data_pins {}
 foreach arc_set [$block_cell timing_arc_sets] {
@@ -40,6 +41,10 @@ foreach arc_set [$block_cell timing_arc_sets] {
     set related [expr {$from eq "NULL" || $from eq "" ? "-" : [$from name]}]
     set role [string map {" " _} [$arc_set role]]
     set pin [[$arc_set to] name]
+    if {$role eq "Reg_Set/Clr"} {
+        set edges [lsort -unique [lmap arc [$arc_set timing_arcs] {$arc to_edge_name}]]
+        set role [dict get {fall clear rise preset both both} [expr {[llength $edges] == 1 ? $edges : "both"}]]
+    }
     record arc $pin $role $related
     if {$role in {setup hold recovery removal Reg_Clk_to_Q}} {
         dict set data_pins $pin 1
@@ -115,6 +120,52 @@ foreach port [get_ports *] {
     }
     record port [get_full_name $port] [get_property $port direction] $setup $hold
 }
+
+# Record each reset's assertion at the outputs
+# Clear and preset arcs are traced only when the timer is told to. The chip's constraints leave these paths
+# without a hold check, so once the ports are recorded both bounds are set again for them alone, and every
+# output that a reset reaches gets its early and late arrival.
+if {$mode eq "func"} {
+    set sta_preset_clear_arcs_enabled 1
+    set reset_names {core_rst_n dn_rst_n up_rst_n}
+    set reset_ports [get_ports $reset_names]
+    unset_path_exceptions -from $reset_ports
+    unset_path_exceptions -to [all_outputs]
+    set_max_delay 100.0 -from $reset_ports -to [all_outputs]
+    set_min_delay 0.0 -from $reset_ports -to [all_outputs]
+    foreach reset $reset_names {
+        set arrivals {}
+        foreach edge {rise fall} {
+            foreach delay {min max} {
+                set paths [find_timing_paths -fall_from [get_ports $reset] -${edge}_to [all_outputs] \
+                    -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+                foreach path $paths {
+                    set output [get_full_name [get_property $path endpoint]]
+                    dict set arrivals [list $output $edge] $delay [sta::time_sta_ui [$path data_arrival_time]]
+                }
+            }
+        }
+        foreach key [lsort -dictionary -index 0 [dict keys $arrivals]] {
+            lassign $key output edge
+            set times [lmap delay {min max} {
+                expr {[dict exists $arrivals $key $delay] ? [slack_value [dict get $arrivals $key $delay]] : "-"}
+            }]
+            record assertion $reset $output $edge {*}$times
+        }
+        puts "check-views: outputs that $reset reaches at the chip: [dict size $arrivals]"
+    }
+}
+
+# Record scan_en's slack from the scan clock's pin
+# The flat figure is taken with scan_en changing at the scan clock's edge at the block's pin, so the chip is
+# timed with the same delay once the ports are recorded.
+if {$mode eq "shift"} {
+    set enable [get_ports scan_en]
+    unset_input_delay $enable
+    set_input_delay 0.0 -clock [get_clocks scan_clk] $enable
+    record enable scan_en [slack_value [get_property $enable slack_max]] [slack_value [get_property $enable slack_min]]
+}
+
 record end
 close $results
 file rename -force $output_file.tmp $output_file
