@@ -29,9 +29,11 @@ Views
    * - ``ste_slow.lib``, ``ste_typ.lib``, ``ste_fast.lib``
      - functional timing models at slow (1.08 V, 125 C), typical and fast
        (1.32 V, -40 C), each written with that corner alone, with recovery
-       checks and a minimum low pulse width of 48 ns on the three resets
+       checks and a minimum low pulse width of 48 ns on the three resets, and
+       clear arcs from each reset to the outputs that it clears
    * - ``ste_shift_slow.lib``, ``ste_shift_typ.lib``, ``ste_shift_fast.lib``
-     - the same for scan shift, with ``scan_mode`` and ``scan_en`` at 1
+     - the same for scan shift, with ``scan_mode`` and ``scan_en`` at 1, and
+       the setup and hold checks of ``scan_en`` against ``scan_clk``
    * - ``ste.v``
      - the final netlist, with the scan chains stitched
    * - ``ste_slow.spef``, ``ste_fast.spef``
@@ -186,6 +188,50 @@ and the cycle-level rules.
        core side
      - 64 ns
 
+Each reset's assertion reaches the outputs through the asynchronous clears of
+their registers, so every functional model has a clear arc (output falling,
+positive unate) from each reset to each output that it clears. Only
+``core_rst_n`` clears functional outputs. ``dn_rst_n`` and ``up_rst_n`` each
+reach one output, the scan output of their port's chain, which carries no
+meaning in functional operation. Your timer must be told to trace clear and
+preset arcs (in OpenSTA, ``sta_preset_clear_arcs_enabled``), or it leaves these
+paths out. The figures below are the earliest and latest arrival at the output
+after the reset pin falls, driven by ``sg13g2_buf_4`` into 10 fF with 5% OCV,
+from the views of the release 1.2 layout (run 42's final DEF). The flat layout
+gives the same within 15 ps, which ``make check-views`` holds to 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outputs cleared
+     - slow
+     - fast
+   * - ``core_rst_n``
+     - ``host_in_ready``
+     - 5.55 to 6.22 ns
+     - 2.28 to 2.57 ns
+   * - ``core_rst_n``
+     - ``host_out_valid``
+     - 5.67 to 6.35 ns
+     - 2.40 to 2.71 ns
+   * - ``core_rst_n``
+     - ``host_out_data[63:0]``
+     - 5.42 to 6.96 ns
+     - 2.25 to 2.86 ns
+   * - ``core_rst_n``
+     - ``scan_out[15:0]``
+     - 4.27 to 7.08 ns
+     - 1.70 to 2.97 ns
+   * - ``dn_rst_n``
+     - ``scan_out[14]``
+     - 4.57 to 5.11 ns
+     - 1.84 to 2.08 ns
+   * - ``up_rst_n``
+     - ``scan_out[15]``
+     - 5.15 to 5.76 ns
+     - 2.06 to 2.32 ns
+
 A port reset may be asserted in mid-traffic, also with its forwarded clock
 stopped: the records in flight at that moment are lost, and none is damaged
 or counted twice. The host link has no packet markers, so the host must
@@ -221,6 +267,34 @@ Shift at up to 25 MHz. ``scan_in`` and ``scan_out`` have a budget of 10 ns in
 and out against the tester's clock, and ``make check-scan`` shifts through
 every chain of the final netlist.
 
+``scan_en`` switches only between shift and capture, while ``scan_mode`` is 1
+and every register is on ``scan_clk``, so the shift models time it, against
+``scan_clk`` alone. It reaches the SCE pins of 19,523 scan flops and 116
+clock gates. ``constraints/integration/shift.sdc`` leaves it free and gives
+it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
+block's pin, with the uncertainties above, it must be stable over the window
+below (``make check-views`` on the release 1.2 layout, views and flat layout
+within 2 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - slow
+     - fast
+   * - stable before each rising edge of ``scan_clk``
+     - 1.02 ns
+     - 0.57 ns
+   * - stable after it
+     - 1.91 ns
+     - 0.73 ns
+   * - setup slack with the tester's budget
+     - 25.61 ns
+     - 28.04 ns
+   * - hold slack with the tester's budget
+     - 1.14 ns
+     - 0.53 ns
+
 Port budgets
 ------------
 
@@ -242,7 +316,7 @@ Port budgets
    * - ``host_in_ready``, ``host_out_data``, ``host_out_valid``
      - ``core_clk`` at the host's registers
      - output delay 0 to 3.6 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``scan_clk`` at the tester's registers
      - 0 to 10 ns in and out
    * - every input, every output
