@@ -1384,6 +1384,358 @@ module ste_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // short port reset run
+
+  typedef struct {
+    real core_phase;
+    real fclk_phase [2];
+    logic held_first [2];
+    int lost [2];
+    int in_flight [2];
+    int overflow [2];
+    int refused [2];
+    real refused_ns [2];
+    real taken_ns [2];
+  } short_result_t;
+
+  // Pulse the reset of one port, or of both, at an offset after a core edge and at a phase of the first
+  // port's forwarded clock. Pulsed ports run at full rate and the other port at line rate. Only records in
+  // flight at the fall may be lost: those whose last beat reached the pins less than 18 core cycles (144 ns)
+  // before it, and the one whose beat 0 the port holds. The lost and in-flight figures count the first kind.
+  //
+  // With half_round set, a single pulsed port is instead left idle with its read pointer 8 records on from
+  // its reset value, and sends one record right after the release. The write side, cleared to 0, then sees
+  // its old view of the read pointer as a full FIFO until the read side's reset reaches it.
+  task automatic short_pulse(int first_port, int last_port, real width_ns, real core_offset, real fclk_offset,
+                             logic mid_record, logic half_round, output short_result_t result);
+    real period;
+    real fclk_edge [2];
+    real core_edge;
+    real candidate;
+    real phase;
+    real error;
+    real best_error;
+    real fall;
+    real release_time;
+    real live;
+    real first_live [2];
+    logic first_taken;
+    int edges;
+    int count;
+    int kept;
+    int kept_total;
+    int errors_before;
+    int direction;
+    int group_bins[];
+    int held_before[];
+    int overflow_tags [2];
+    int record_id;
+    int earliest;
+    logic [63:0] status_value;
+    record_t record;
+    outcome_t outcome;
+    ste_group group;
+    ste_group group_list[$];
+
+    result.core_phase = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      result.fclk_phase[p] = 0.0;
+      result.held_first[p] = 1'b0;
+      result.lost[p] = 0;
+      result.in_flight[p] = 0;
+      result.overflow[p] = 0;
+      result.refused[p] = 0;
+      result.refused_ns[p] = 0.0;
+      result.taken_ns[p] = 0.0;
+      first_live[p] = NEVER;
+    end
+
+    period = fclk_period[first_port];
+    start_traffic(MODE_LINE, STYLE_RESET, -1);
+    for (int p = first_port; p <= last_port; p++) begin
+      traffic_mode[p] = MODE_FULL;
+      void'(bench.fresh_reset_id(p));
+    end
+
+    // Leave 300 ns of traffic ahead of the fall, so that records older than 144 ns are there to be kept.
+    earliest = 38;
+
+    // send the records that bring the read pointer half way round, and wait until they are merged
+    if (half_round) begin
+      traffic_mode[first_port] = MODE_IDLE;
+      status_raw(STATUS_DN_RECORDS + first_port, status_value);
+      count = (8 - int'(status_value[3:0]) + 16) % 16;
+      if (count < 4)
+        count = count + 16;
+      for (int i = 0; i < count; i++) begin
+        record = bench.reset_record(first_port);
+        record = bench.timed(record, bench.timestamp_at($realtime));
+        record_id = bench.queue_record(first_port, record);
+      end
+      wait_record_taken(first_port, record_id);
+      cycles(SETTLED_CYCLES + 8);
+      earliest = 4;
+    end
+
+    // take one edge of each clock, and the beat taken at the first
+    @(posedge fclk[first_port]);
+    fclk_edge[first_port] = $realtime;
+    #(0.01);
+    first_taken = (last_first_time[first_port] == fclk_edge[first_port]);
+    if (last_port != first_port) begin
+      @(posedge fclk[last_port]);
+      fclk_edge[last_port] = $realtime;
+    end
+    @(posedge core_clk);
+    core_edge = $realtime;
+
+    // find the core edge after which the offset lands nearest the clock phase
+    best_error = NEVER;
+    fall = 0.0;
+    for (int n = earliest; n < earliest + 201; n++) begin
+      candidate = core_edge + n * core_period + core_offset;
+      phase = candidate - fclk_edge[first_port];
+      phase = phase - period * $floor(phase / period);
+      error = (phase > fclk_offset) ? phase - fclk_offset : fclk_offset - phase;
+      if (period - error < error)
+        error = period - error;
+      if (error < best_error) begin
+        best_error = error;
+        fall = candidate;
+      end
+    end
+
+    // move one forwarded clock cycle on where the port would hold the other beat
+    edges = int'($floor((fall - fclk_edge[first_port]) / period));
+    if (!half_round && (first_taken ^ edges[0]) != mid_record)
+      fall = fall + period;
+
+    // A record whose beat 0 is taken after the fall must carry a new reset ID, and one complete before it the
+    // old ID. At full rate these start more than one and less than two cycles before the fall.
+    #(fall - 12.0 - $realtime);
+    for (int p = first_port; p <= last_port; p++)
+      void'(bench.fresh_reset_id(p));
+
+    // pulse the pins
+    #(fall - $realtime);
+    for (int p = first_port; p <= last_port; p++)
+      port_reset_assert(p);
+    result.core_phase = fall - core_edge - core_period * $floor((fall - core_edge) / core_period);
+    for (int p = first_port; p <= last_port; p++) begin
+      result.held_first[p] = (last_first_time[p] > last_beat_time[p]);
+      result.fclk_phase[p] = fall - fclk_edge[p] - fclk_period[p] * $floor((fall - fclk_edge[p]) / fclk_period[p]);
+    end
+    #(width_ns);
+    for (int p = first_port; p <= last_port; p++)
+      port_reset_release(p);
+    release_time = $realtime;
+
+    // time a record to have its beat 0 taken at the first edge after the write side's release
+    if (half_round) begin
+      @(posedge fclk[first_port]);
+      #(period / 2.0);
+      record = bench.reset_record(first_port);
+      record = bench.timed(record, bench.timestamp_at($realtime));
+      record_id = bench.queue_record(first_port, record);
+      traffic_mode[first_port] = MODE_FULL;
+    end
+
+    // note the first record to start after the recovery time, or the first kept before it
+    live = release_time + 64.0;
+    #(live + 3.0 * period - $realtime);
+    for (int p = first_port; p <= last_port; p++)
+      foreach (sent[id])
+        if (sent[id].direction == p && sent[id].first_pin >= live && sent[id].first_pin < first_live[p])
+          first_live[p] = sent[id].first_pin;
+    #(8.0 * period);
+    quiesce();
+
+    // note each group's bin and how many records profile 2 held there before the groups are resolved
+    group_bins = new[groups.size()];
+    held_before = new[groups.size()];
+    foreach (groups[g]) begin
+      group = groups[g];
+      group_bins[g] = -1;
+      held_before[g] = 0;
+      if (group.record_ids.size() == 0 || (group.kind != GROUP_PREFIX && group.kind != GROUP_SUFFIX))
+        continue;
+      outcome = model.classify(sent[group.record_ids[0]].record, group.direction);
+      group_bins[g] = outcome.bin[2];
+      held_before[g] = int'(word_count(model.counter[2][group_bins[g]]));
+    end
+    for (int p = first_port; p <= last_port; p++)
+      overflow_tags[p] = bench.send_status(STATUS_DN_OVERFLOW + p, CHECK_RAW);
+
+    // Resolve the groups, which takes the records kept into the model. This judges each group's bins and the
+    // malformed count, and check_status below the record and overflow counts that the reset cleared.
+    group_list = groups;
+    errors_before = error_count;
+    resolve_groups(kept_total);
+
+    // Count the records lost at the fall and refused after the release. A group that did not resolve has
+    // already failed the run and leaves no count.
+    if (error_count > errors_before)
+      bench.note("reset_short: the groups of this pulse did not resolve, so it gives no figures");
+    foreach (group_list[g]) begin
+      group = group_list[g];
+      if (group_bins[g] < 0 || error_count > errors_before)
+        continue;
+      direction = group.direction;
+      count = group.record_ids.size();
+      kept = int'(word_count(model.counter[2][group_bins[g]])) - held_before[g];
+      if (group.kind == GROUP_PREFIX) begin
+        result.lost[direction] = count - kept;
+        foreach (group.record_ids[i])
+          if (sent[group.record_ids[i]].last_pin > group.assert_time - SETTLED_CYCLES * core_period)
+            result.in_flight[direction]++;
+        if (result.lost[direction] > result.in_flight[direction])
+          bench.fail($sformatf("port %0d: a %0.2f ns reset pulse lost %0d records, but only %0d were in flight",
+                               direction, width_ns, result.lost[direction], result.in_flight[direction]));
+      end else if (kept >= 0 && kept <= count) begin
+        result.refused[direction] = count - kept;
+        if (kept < count)
+          result.refused_ns[direction] = sent[group.record_ids[count - kept - 1]].first_pin - release_time;
+        if (kept > 0)
+          first_live[direction] = sent[group.record_ids[count - kept]].first_pin;
+      end
+    end
+
+    // allow one overflow, from the write side's old view of the read pointer
+    for (int p = first_port; p <= last_port; p++) begin
+      result.taken_ns[p] = first_live[p] - release_time;
+      wait_raw_status(overflow_tags[p], status_value);
+      result.overflow[p] = int'(status_value[31:0]);
+      if (result.overflow[p] > 1)
+        bench.fail($sformatf("port %0d: a %0.2f ns reset pulse added %0d overflows, more than one", p, width_ns,
+                             result.overflow[p]));
+      model.overflow[p] = status_value[31:0];
+    end
+    check_status();
+  endtask
+
+  task automatic test_reset_short();
+    ste_model target;
+    short_result_t result;
+    real widths [10] = '{0.2, 0.5, 1.1, 2.3, 3.7, 5.3, 7.9, 12.6, 24.4, 47.9};
+    string names [3] = '{"dn", "up", "both"};
+    int phases [3] = '{4, 4, 2};
+    logic cells [2][8][8];
+    int cells_hit [2];
+    int set_pulses [3];
+    int first_port;
+    int last_port;
+    int pulses;
+    int held_count;
+    int lost_most;
+    int flight_at_most;
+    int overflow_most;
+    int overflow_pulses;
+    real refused_most;
+    real taken_most;
+    real width;
+    real core_offset;
+    real fclk_offset;
+    real sequence_value;
+    logic half_round;
+    string state;
+    string refusals;
+
+    power_up(1'b0);
+    target = bench.random_configuration(1);
+    target.write_profile(1, profile_value(1'b1, 1'b0, 5, 0, 0));
+    target.write_profile(2, profile_value(1'b1, 1'b0, 4, 0, 0));
+    configure(target);
+    reset_pairing = 1'b1;
+
+    pulses = 0;
+    held_count = 0;
+    lost_most = 0;
+    flight_at_most = 0;
+    overflow_most = 0;
+    overflow_pulses = 0;
+    refused_most = -NEVER;
+    taken_most = 0.0;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 8; c++)
+        for (int f = 0; f < 8; f++)
+          cells[p][c][f] = 1'b0;
+
+    // Spread the falls over both phases by a two-dimensional low-discrepancy sequence, with beat 0 held at
+    // every second fall. Each single port then gets two pulses with its read pointer half way round, whose
+    // release comes 1 ns before a forwarded clock edge and 5 ns before a core edge, so that the write side
+    // takes the old read pointer before the read side's reset clears it.
+    for (int set = 0; set < 3; set++) begin
+      first_port = (set == 1) ? UP : DN;
+      last_port = (set == 0) ? DN : UP;
+      set_pulses[set] = 10 * phases[set] + ((set < 2) ? 2 : 0);
+      bench.note($sformatf("reset_short: %0d pulses on %s, widths %0.2f to %0.2f ns", set_pulses[set], names[set],
+                           widths[0], widths[9]));
+      for (int n = 0; n < set_pulses[set]; n++) begin
+        half_round = (n >= 10 * phases[set]);
+        if (half_round) begin
+          width = (n % 2 == 0) ? widths[0] : widths[3];
+          core_offset = 3.0 - width;
+          fclk_offset = fclk_period[first_port] - 1.0 - width;
+        end else begin
+          width = widths[n / phases[set]];
+          sequence_value = 0.5 + pulses * 0.7548776662;
+          core_offset = core_period * (sequence_value - $floor(sequence_value));
+          sequence_value = 0.5 + pulses * 0.5698402910;
+          fclk_offset = fclk_period[first_port] * (sequence_value - $floor(sequence_value));
+        end
+        short_pulse(first_port, last_port, width, core_offset, fclk_offset, n % 2 == 1, half_round, result);
+
+        // add up the figures
+        pulses++;
+        if (result.held_first[first_port])
+          held_count++;
+        for (int p = first_port; p <= last_port; p++) begin
+          cells[p][int'($floor(result.core_phase))][int'($floor(8.0 * result.fclk_phase[p] / fclk_period[p]))] = 1'b1;
+          if (result.lost[p] > lost_most) begin
+            lost_most = result.lost[p];
+            flight_at_most = result.in_flight[p];
+          end
+          if (result.overflow[p] > overflow_most)
+            overflow_most = result.overflow[p];
+          if (result.overflow[p] > 0)
+            overflow_pulses++;
+          if (result.refused[p] > 0 && result.refused_ns[p] > refused_most)
+            refused_most = result.refused_ns[p];
+          if (result.taken_ns[p] > taken_most)
+            taken_most = result.taken_ns[p];
+          state = result.held_first[p] ? "beat 0 held" : "no beat held";
+          if (half_round)
+            state = "read pointer half way round";
+          refusals = "none refused";
+          if (result.refused[p] > 0)
+            refusals = $sformatf("%0d refused up to %0.1f ns", result.refused[p], result.refused_ns[p]);
+          bench.note($sformatf("reset_short: pulse %0d, port %0d of %s: %0.2f ns, %0.2f ns after core_clk, %0.2f ns after its clock, %s, lost %0d of %0d in flight, overflow %0d, %s, taken from %0.1f ns",
+                               pulses, p, names[set], width, result.core_phase, result.fclk_phase[p], state,
+                               result.lost[p], result.in_flight[p], result.overflow[p], refusals,
+                               result.taken_ns[p]));
+        end
+      end
+      readback_touched();
+    end
+
+    quiesce();
+    readback(0);
+
+    // summarize
+    for (int p = 0; p < 2; p++) begin
+      cells_hit[p] = 0;
+      for (int c = 0; c < 8; c++)
+        for (int f = 0; f < 8; f++)
+          if (cells[p][c][f])
+            cells_hit[p]++;
+    end
+    bench.note($sformatf("reset_short: %0d pulses (%0d on dn, %0d on up, %0d on both), 10 widths %0.2f to %0.2f ns, phases in %0d of 64 cells (1 ns of core_clk by 1/8 of the forwarded clock) on dn and %0d on up, beat 0 held at %0d falls; records lost at most %0d (of %0d in flight), overflow added at most %0d (at %0d port resets), records refused up to %0.1f ns and taken from %0.1f ns after release at the latest (recovery 64 ns)",
+                         pulses, set_pulses[0], set_pulses[1], set_pulses[2], widths[0], widths[9], cells_hit[DN],
+                         cells_hit[UP], held_count, lost_most, flight_at_most, overflow_most, overflow_pulses,
+                         refused_most, taken_most));
+  endtask
+
+  // --------------------------------------------------------------------------
   // core reset run
 
   // reset the core in mid-traffic
@@ -3904,6 +4256,12 @@ module ste_tb;
         fclk_period[DN] = 7.9976;
         fclk_period[UP] = 8.04;
       end
+      // Run both forwarded clocks 0.5% slow, so that their phase against core_clk moves 0.04 ns a cycle and a
+      // short pulse can be placed at any pair of phases within 200 cycles.
+      "reset_short": begin
+        fclk_period[DN] = 8.04;
+        fclk_period[UP] = 8.04;
+      end
       "workload": ;
       default: fclk_period[UP] = 7.9976;
     endcase
@@ -3920,6 +4278,7 @@ module ste_tb;
       "offset_fast", "offset_slow": test_offset((records > 0) ? records : 8000, 1'b0);
       "offset_mixed": test_offset((records > 0) ? records : 8000, 1'b1);
       "reset_ports": test_reset_ports();
+      "reset_short": test_reset_short();
       "reset_core": test_reset_core();
       "host": test_host();
       "tracker": test_tracker((records > 0) ? records : 2000);
