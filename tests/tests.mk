@@ -15,6 +15,7 @@ SCAN_BENCH = --top ste_scan_tb tests/ste_scan_tb.sv
 PROBES_BENCH = --top ste_tb model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv tests/ste_power_probes.sv
 PROBES_TESTS = host workload
 PROBES_RUNS = $(addprefix check-probes-,$(PROBES_TESTS))
+SHORT_BENCH = --top ste_tb model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv
 UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv tests/ste_update_tb.sv \
     tests/ste_power_probes.sv $(RTL_DIR)/ste_sram_512x32.v +stimulus=tests/cases/update_saturation.txt,tests/cases/update_orders.txt
 
@@ -22,6 +23,7 @@ UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv 
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
 .PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
+.PHONY: check-reset-short check-reset-short-bad
 .NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
@@ -252,3 +254,30 @@ check-probes-bad:
 	$(call sim_bad,probes,top_read_every_slot,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_classifier.v \
 	    $(SIMS)/bad/update_read_every_slot.v +test=workload,BENCH,port A enable 1)
 	@grep -m 1 'port A enable 1' $(SIMS)/bad/top_read_every_slot.log | sed 's/^/check-probes-bad: /'
+
+# Port reset pulses shorter than the minimum length, in the top-level bench
+
+check-reset-short:
+	@mkdir -p $(SIMS)/reset_short
+	@rm -f $(SIMS)/reset_short/rtl.status
+	@echo "check-reset-short: rtl, log in $(SIMS)/reset_short/rtl.log"
+	@{ $(SIM_RTL_RUN) $(SHORT_BENCH) $(RTL_FILES) +test=reset_short; echo $$? > $(SIMS)/reset_short/rtl.status; } 2>&1 \
+	    | tee $(SIMS)/reset_short/rtl.log | grep --line-buffered 'ERROR\|^\[.*\] reset_short: [0-9]* pulses'; true
+	@test "$$(cat $(SIMS)/reset_short/rtl.status)" = 0 \
+	    || { echo "check-reset-short: rtl FAILED, the simulator ended with $$(cat $(SIMS)/reset_short/rtl.status)"; exit 1; }
+	@! grep -q '^BENCH FAIL' $(SIMS)/reset_short/rtl.log && grep -q '^BENCH PASS' $(SIMS)/reset_short/rtl.log \
+	    || { echo "check-reset-short: rtl FAILED, no pass line in the log"; exit 1; }
+	@echo "check-reset-short: rtl passed"
+
+# The same run with the first flop of the port reset synchronizer sampling the pin, so that a pulse between two
+# core edges passes the read side by
+check-reset-short-bad: SHORT_OTHER_RTL = $(filter-out $(RTL_DIR)/ste_port_reset_sync.v,$(RTL_FILES))
+check-reset-short-bad:
+	@mkdir -p $(SIMS)/bad
+	@echo "check-reset-short-bad: sampling the pin in a copy of $(RTL_DIR)/ste_port_reset_sync.v"
+	@sed -f tests/cases/port_reset_sampled.sed $(RTL_DIR)/ste_port_reset_sync.v > $(SIMS)/bad/port_reset_sampled.v
+	@test "$$(diff $(RTL_DIR)/ste_port_reset_sync.v $(SIMS)/bad/port_reset_sampled.v | grep -c '^>')" = 2 \
+	    || { echo "check-reset-short-bad: FAILED, the 2 lines of port_reset_sampled.sed were not all found in $(RTL_DIR)/ste_port_reset_sync.v"; exit 1; }
+	$(call sim_bad,reset-short,port_reset_sampled,$(SIM_RTL_RUN) $(SHORT_BENCH) $(SHORT_OTHER_RTL) \
+	    $(SIMS)/bad/port_reset_sampled.v +test=reset_short,BENCH,ERROR status register 0: [0-9]* records)
+	@grep -m 1 'ERROR status register 0: ' $(SIMS)/bad/port_reset_sampled.log | sed 's/^/check-reset-short-bad: /'
