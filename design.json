@@ -40,7 +40,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=offset_fast", "+test=offset_slow", "+test=offset_mixed",
                  "+test=reset_ports", "+test=reset_core", "+test=host", "+test=tracker", "+test=overflow",
-                 "+test=malformed", "+test=host +seed=2", "+test=reset_core +seed=2"]
+                 "+test=malformed", "+test=reset_short", "+test=reset_core +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ste_model.sv",
