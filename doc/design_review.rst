@@ -292,7 +292,15 @@ interface document alone, before it was built.
      - medium
      - The first flop of the port reset synchronizer is cleared by the pin and
        holds even a short pulse, so the read side is always reset.
-     - not simulated (the bench holds every reset for at least 48 ns)
+     - ``reset_short``: 104 pulses of ``dn_rst_n``, ``up_rst_n`` or both, 0.2
+       to 47.9 ns wide, spread over the phases of ``core_clk`` and the
+       forwarded clock with the pulsed ports at full rate, 50 of them while
+       the port holds beat 0. Each pulse must leave the port's counts
+       cleared, lose only records in flight, add at most one overflow, agree
+       with the model in every bin, and let records in again within 64 ns.
+       Four of the pulses leave the read pointer half way round, and each
+       adds one overflow. The run fails when the synchronizer's first flop
+       samples the pin instead (``make check-reset-short-bad``).
    * - S17
      - The minimum length of 48 ns is called six cycles of the slowest clock,
        which take 48.24 ns. The new window text said one to three core edges.
