@@ -534,7 +534,7 @@ cycles (144 ns) before the pin fell, while the merge was not busy with the
 other port or with commands, has been merged and is counted in its bins. A port reset never lets a record be counted twice or with damaged
 fields, whatever its length, and at most the records in flight are lost. A
 pulse shorter than 48 ns is designed to reset the port as well and can at
-most add one record to the overflow count, but such pulses are not simulated.
+most add one record to the overflow count.
 
 A core reset discards any partial command and any partial response. The first
 beat that the host link takes after it is a header, so the host must also
