@@ -681,7 +681,7 @@ module ste_tb;
                 after.rule_mask[rule_number]);
     if (profile_number >= 0)
       bench.send_profile(profile_number, after.profile_register[profile_number]);
-    void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+    void'(bench.send_random_read(511, 1'b0));
     wait_host_idle();
     neutral_active = 1'b0;
     current_configuration = after;
@@ -923,7 +923,7 @@ module ste_tb;
       count++;
     end
     for (int i = 0; i < 16; i++)
-      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      void'(bench.send_random_read(511, 1'b0));
     touched_bins.delete();
     settle();
     check_status();
@@ -1022,7 +1022,7 @@ module ste_tb;
         bin = random.range(0, 511);
         if (hot && random.chance(70)) begin
           profile = random.range(0, 1);
-          bin = (profile == 0) ? random.range(0, 2) : random.range(0, 1);
+          bin = random.range(0, (profile == 0) ? 2 : 1);
         end
         void'(bench.send_read(profile, bin, random.chance(clear_percent)));
       end else
@@ -1061,10 +1061,16 @@ module ste_tb;
     real window;
     real rate;
     longint found;
+    int field_select;
+    int index_bits;
+    int miss_bin;
 
     power_up(1'b0);
     target = bench.random_configuration(0);
-    target.write_profile(0, profile_value(1'b1, 1'b1, random.range(0, 7), random.range(0, 7), random.range(0, 511)));
+    field_select = random.range(0, 7);
+    index_bits = random.range(0, 7);
+    miss_bin = random.range(0, 511);
+    target.write_profile(0, profile_value(1'b1, 1'b1, field_select, index_bits, miss_bin));
     configure(target);
 
     bench.note($sformatf("workload: %0d records on each port, one every two forwarded-clock cycles", per_port));
@@ -1095,10 +1101,12 @@ module ste_tb;
   // clock offset runs
 
   task automatic test_offset(int per_port, logic sweep);
+    ste_model target;
     int done_cycles;
     real step;
     power_up(1'b0);
-    configure(bench.random_configuration(0));
+    target = bench.random_configuration(0);
+    configure(target);
     bench.note($sformatf("offset: forwarded clocks %0.4f and %0.4f ns against %0.4f ns, %0d records per port at line rate",
                    fclk_period[DN], fclk_period[UP], core_period, per_port));
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
@@ -1257,6 +1265,8 @@ module ste_tb;
     int kept;
     real live;
     real restart;
+    real offset;
+    int writes;
     power_up(1'b0);
     target = bench.random_configuration(1);
     target.write_profile(1, profile_value(1'b1, 1'b0, 5, 0, 0));
@@ -1375,8 +1385,11 @@ module ste_tb;
     // stop the clock with records on their way
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("port %0d reset with its forwarded clock stopped in full-rate traffic", p));
-      for (int stop = 0; stop < 8; stop++)
-        window_episode(p, 0.25 * random.range(0, 31), stop, random.range(0, 11));
+      for (int stop = 0; stop < 8; stop++) begin
+        offset = 0.25 * random.range(0, 31);
+        writes = random.range(0, 11);
+        window_episode(p, offset, stop, writes);
+      end
     end
 
     quiesce();
@@ -1394,6 +1407,8 @@ module ste_tb;
     int tag;
     record_t probe;
     int probes;
+    logic [15:0] completer;
+    logic [31:0] filler;
 
     next = bench.miss_free_configuration(0);
     miss_configuration = next;
@@ -1450,8 +1465,10 @@ module ste_tb;
     foreach (dead_tag[i]) begin
       if (probes >= 24)
         break;
-      probe = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, dead_requester[i], dead_tag[i],
-                              7'd0, random.next());
+      completer = 16'(random.next());
+      filler = random.next();
+      probe = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'd4, dead_requester[i], dead_tag[i], 7'd0,
+                              filler);
       void'(bench.queue_record(1 - dead_direction[i], bench.timed(probe, bench.timestamp_at($realtime + 100.0))));
       probes++;
     end
@@ -1467,6 +1484,7 @@ module ste_tb;
   // reset the core during a transfer
   task automatic core_transfer_episode(int cycle);
     ste_model next;
+    record_t record;
     real taken;
     real live;
     int kept;
@@ -1474,13 +1492,14 @@ module ste_tb;
     next = bench.miss_free_configuration(1);
     wait_ports_idle();
     settle();
-    send_directed_exact(DN, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at($realtime)),
-                        taken);
+    record = bench.random_posted(DN);
+    send_directed_exact(DN, bench.timed(record, bench.timestamp_at($realtime)), taken);
     #(taken + cycle * core_period + 0.3 - $realtime);
     core_reset_pulse(48.0);
     wait_walk_end();
     live = core_release_time + 540.0 * core_period;
-    void'(bench.record_at(DN, live, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at(live))));
+    record = bench.random_posted(DN);
+    void'(bench.record_at(DN, live, bench.timed(record, bench.timestamp_at(live))));
     host_access_after_recovery(STATUS_DN_RECORDS, CHECK_MODEL, tag);
     configure(next, 1'b0);
     start_traffic(MODE_LINE, STYLE_POSTED, 60);
@@ -1495,12 +1514,15 @@ module ste_tb;
   task automatic core_host_episodes();
     ste_model next;
     logic [63:0] value;
+    logic [63:0] mask;
     next = bench.miss_free_configuration(1);
 
     bench.note("core reset in the middle of a rule write");
     wait_ports_idle();
     settle();
-    bench.send_rule(0, 1'b1, random.next64(), random.next64());
+    value = random.next64();
+    mask = random.next64();
+    bench.send_rule(0, 1'b1, value, mask);
     while (host_beat < 2)
       cycles(1);
     core_reset_pulse(48.0);
@@ -1531,8 +1553,10 @@ module ste_tb;
   endtask
 
   task automatic test_reset_core();
+    ste_model target;
     power_up(1'b1);
-    configure(bench.miss_free_configuration(0));
+    target = bench.miss_free_configuration(0);
+    configure(target);
 
     bench.note("core reset alone in mid-traffic, minimum length");
     core_episode(48.0, 1'b0, 1'b0);
@@ -1559,6 +1583,7 @@ module ste_tb;
     int order [16];
     int swap;
     int other;
+    logic clear;
     bad[0] = {8'h00, 56'd0};
     bad[1] = {8'h05, 56'd0};
     bad[2] = {8'h7F, 56'd0};
@@ -1573,8 +1598,10 @@ module ste_tb;
       bench.send_bad(bad[i]);
       if (random.chance(50))
         void'(bench.send_status(STATUS_BAD_COMMANDS));
-      if (random.chance(50))
-        void'(bench.send_read(random.range(0, 2), random.range(0, 511), random.chance(30)));
+      if (random.chance(50)) begin
+        clear = random.chance(30);
+        void'(bench.send_random_read(511, clear));
+      end
     end
     void'(bench.send_status(STATUS_BAD_COMMANDS));
 
@@ -1590,7 +1617,7 @@ module ste_tb;
     for (int i = 0; i < 16; i++) begin
       void'(bench.send_status(order[i]));
       if (random.chance(40))
-        void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+        void'(bench.send_random_read(511, 1'b0));
     end
     wait_host_idle();
   endtask
@@ -1696,7 +1723,7 @@ module ste_tb;
         after.write_rule(number, 1'b1, value, mask);
         bench.send_rule(number, 1'b1, value, mask);
       end
-      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      void'(bench.send_random_read(511, 1'b0));
       wait_host_idle();
       current_configuration = after;
       start_traffic(MODE_LINE, STYLE_HOT, 40);
@@ -1710,7 +1737,7 @@ module ste_tb;
     bench.note("host: back-to-back reads with clear while host_out_ready is held low");
     ready_mode = READY_LOW;
     for (int i = 0; i < 24; i++)
-      void'(bench.send_read(random.range(0, 2), random.range(0, 8), 1'b1));
+      void'(bench.send_random_read(8, 1'b1));
     ready_low_cycles = 0;
     for (int i = 0; i < 400; i++) begin
       cycles(1);
@@ -1938,6 +1965,8 @@ module ste_tb;
     int kept;
     record_t request;
     logic [15:0] requester;
+    logic [31:0] address;
+    logic [31:0] filler;
 
     base = random.next();
 
@@ -2091,21 +2120,23 @@ module ste_tb;
     bench.note("tracker: request kinds");
     for (int kind = 0; kind < 14; kind++) begin
       requester = REQUESTER_B + 16'(kind);
+      address = random.next();
+      filler = random.next();
       case (kind)
-        0: request = make_memory(1'b0, 1'b1, 1'b0, 3'd0, 10'd4, requester, 8'd180, random.next(), random.next());
-        1: request = make_memory(1'b0, 1'b0, 1'b1, 3'd0, 10'd1, requester, 8'd181, random.next(), random.next());
-        2: request = make_io(1'b0, requester, 8'd182, random.next(), random.next());
-        3: request = make_io(1'b1, requester, 8'd183, random.next(), random.next());
-        4: request = make_configuration(1'b0, 1'b0, requester, 8'd184, 16'h0800, 10'd4, random.next());
-        5: request = make_configuration(1'b1, 1'b0, requester, 8'd185, 16'h0800, 10'd4, random.next());
-        6: request = make_configuration(1'b0, 1'b1, requester, 8'd186, 16'h0900, 10'd4, random.next());
-        7: request = make_configuration(1'b1, 1'b1, requester, 8'd187, 16'h0900, 10'd4, random.next());
-        8: request = make_atomic(0, 1'b0, 3'd0, 10'd1, requester, 8'd188, random.next(), random.next());
-        9: request = make_atomic(1, 1'b1, 3'd0, 10'd2, requester, 8'd189, random.next(), random.next());
-        10: request = make_atomic(2, 1'b0, 3'd0, 10'd2, requester, 8'd190, random.next(), random.next());
-        11: request = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'd191, random.next(), random.next());
-        12: request = make_message(1'b0, 3'd0, 3'd0, 10'd0, requester, 8'd192, 8'h7F, random.next());
-        default: request = make_message(1'b1, 3'd2, 3'd0, 10'd1, requester, 8'd193, 8'h7E, random.next());
+        0: request = make_memory(1'b0, 1'b1, 1'b0, 3'd0, 10'd4, requester, 8'd180, address, filler);
+        1: request = make_memory(1'b0, 1'b0, 1'b1, 3'd0, 10'd1, requester, 8'd181, address, filler);
+        2: request = make_io(1'b0, requester, 8'd182, address, filler);
+        3: request = make_io(1'b1, requester, 8'd183, address, filler);
+        4: request = make_configuration(1'b0, 1'b0, requester, 8'd184, 16'h0800, 10'd4, filler);
+        5: request = make_configuration(1'b1, 1'b0, requester, 8'd185, 16'h0800, 10'd4, filler);
+        6: request = make_configuration(1'b0, 1'b1, requester, 8'd186, 16'h0900, 10'd4, filler);
+        7: request = make_configuration(1'b1, 1'b1, requester, 8'd187, 16'h0900, 10'd4, filler);
+        8: request = make_atomic(0, 1'b0, 3'd0, 10'd1, requester, 8'd188, address, filler);
+        9: request = make_atomic(1, 1'b1, 3'd0, 10'd2, requester, 8'd189, address, filler);
+        10: request = make_atomic(2, 1'b0, 3'd0, 10'd2, requester, 8'd190, address, filler);
+        11: request = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'd191, address, filler);
+        12: request = make_message(1'b0, 3'd0, 3'd0, 10'd0, requester, 8'd192, 8'h7F, filler);
+        default: request = make_message(1'b1, 3'd2, 3'd0, 10'd1, requester, 8'd193, 8'h7E, filler);
       endcase
       step(kind % 2, request, base);
       step(1 - kind % 2, make_completion(1'b1, kind == 1, 3'd0, 10'd1, 16'h0800, 12'd4, requester, 8'(180 + kind),
@@ -2119,6 +2150,8 @@ module ste_tb;
     ste_model target;
     logic [63:0] value;
     logic [63:0] mask;
+    int bin;
+    logic clear;
     power_up(1'b0);
     target = new(rules);
     for (int r = 0; r < rules - 1; r++)
@@ -2139,7 +2172,9 @@ module ste_tb;
     completion_percent = 40;
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
-      void'(bench.send_read(0, random.range(0, 127), random.chance(50)));
+      bin = random.range(0, 127);
+      clear = random.chance(50);
+      void'(bench.send_read(0, bin, clear));
       cycles(random.range(50, 200));
     end
     quiesce();
@@ -2161,6 +2196,8 @@ module ste_tb;
     int kept_count [2];
     record_t record;
     int burst;
+    logic [63:0] value;
+    logic [63:0] mask;
 
     power_up(1'b0);
     target = new(rules);
@@ -2184,7 +2221,9 @@ module ste_tb;
     burst = 0;
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
       void'(bench.send_read(2, 3, 1'b0));
-      bench.send_rule(5, 1'b0, random.next64(), random.next64());
+      value = random.next64();
+      mask = random.next64();
+      bench.send_rule(5, 1'b0, value, mask);
       if (random.chance(30))
         void'(bench.send_status(random.range(0, 7), CHECK_RAW));
       cycles(random.range(4, 16));
@@ -2253,12 +2292,14 @@ module ste_tb;
   logic [63:0] stream_first = 64'd0;
 
   task automatic test_malformed();
+    ste_model target;
     record_t first;
     record_t second;
     record_t half;
     int other;
     power_up(1'b0);
-    configure(bench.random_configuration(0));
+    target = bench.random_configuration(0);
+    configure(target);
 
     for (int p = 0; p < 2; p++) begin
       other = 1 - p;
@@ -2278,8 +2319,10 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, first beats abandoned before a complete record", p));
       for (int i = 0; i < 6; i++) begin
-        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
-        second = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        first = bench.random_posted(p);
+        first.timestamp = random.next();
+        second = bench.random_posted(p);
+        second.timestamp = random.next();
         bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
         bench.queue_idle(p, i % 3);
         bench.stream_beat(p, 1'b0, {second.dw0, second.dw1});
@@ -2289,7 +2332,8 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, an extra last beat and valid low inside records", p));
       for (int i = 0; i < 4; i++) begin
-        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        first = bench.random_posted(p);
+        first.timestamp = random.next();
         bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
         bench.queue_idle(p, 2 * i);
         bench.stream_beat(p, 1'b1, {first.dw2, first.timestamp});
@@ -2298,7 +2342,8 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, random beats from halves of records", p));
       for (int i = 0; i < 300; i++) begin
-        half = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        half = bench.random_posted(p);
+        half.timestamp = random.next();
         if (random.chance(50))
           bench.stream_beat(p, 1'b0, {half.dw0, half.dw1});
         else
@@ -2961,7 +3006,9 @@ module ste_tb;
     endfunction
 
     function logic [2:0] random_class();
-      return (random.chance(60)) ? 3'd0 : 3'(random.range(1, 7));
+      if (random.chance(60))
+        return 3'd0;
+      return 3'(random.range(1, 7));
     endfunction
 
     // pick a tag free of completions
@@ -2980,16 +3027,39 @@ module ste_tb;
     function record_t posted_record(int direction, logic [15:0] requester, logic [9:0] length);
       int pick;
       logic [31:0] filler;
+      logic four_dword;
+      logic [2:0] routing;
+      logic [2:0] traffic_class;
+      logic [7:0] tag;
+      logic [7:0] code;
+      logic [31:0] address;
+      logic [31:0] third;
       filler = random.next();
       pick = random.range(0, 99);
-      if (pick < 75)
-        return make_memory(1'b1, random.chance(30), 1'b0, random_class(), length, requester, 8'(random.next()),
-                           random.next(), filler);
+      if (pick < 75) begin
+        four_dword = random.chance(30);
+        traffic_class = random_class();
+        tag = 8'(random.next());
+        address = random.next();
+        return make_memory(1'b1, four_dword, 1'b0, traffic_class, length, requester, tag, address, filler);
+      end
+      routing = 3'(random.range(0, 5));
+      traffic_class = random_class();
+      tag = 8'(random.next());
+      code = 8'(random.next());
+      third = random.next();
       if (pick < 88)
-        return make_message(1'b0, 3'(random.range(0, 5)), random_class(), 10'd0, requester, 8'(random.next()),
-                            8'(random.next()), random.next());
-      return make_message(1'b1, 3'(random.range(0, 5)), random_class(), length, requester, 8'(random.next()),
-                          8'(random.next()), random.next());
+        return make_message(1'b0, routing, traffic_class, 10'd0, requester, tag, code, third);
+      return make_message(1'b1, routing, traffic_class, length, requester, tag, code, third);
+    endfunction
+
+    // draw a posted record, requester before length
+    function record_t random_posted(int direction);
+      logic [15:0] requester;
+      logic [9:0] length;
+      requester = pool_requester();
+      length = random_length();
+      return posted_record(direction, requester, length);
     endfunction
 
     function logic request_record(int direction, real last_time, output record_t record);
@@ -2997,24 +3067,49 @@ module ste_tb;
       int pick;
       logic [15:0] requester;
       logic [31:0] filler;
+      logic four_dword;
+      logic locked;
+      logic write;
+      logic type1;
+      logic [2:0] traffic_class;
+      logic [9:0] length;
+      logic [31:0] address;
+      logic [15:0] completer;
+      logic [9:0] register_number;
+      int operation;
       tag = free_request_tag(direction, last_time);
       if (tag < 0)
         return 1'b0;
       requester = pool_requester();
       filler = random.next();
       pick = random.range(0, 99);
-      if (pick < 60)
-        record = make_memory(1'b0, random.chance(30), random.chance(8), random_class(),
-                             random.chance(90) ? 10'(random.range(1, 64)) : 10'd0, requester, 8'(tag),
-                             random.next(), filler);
-      else if (pick < 72)
-        record = make_io(random.chance(50), requester, 8'(tag), random.next(), filler);
-      else if (pick < 88)
-        record = make_configuration(random.chance(50), random.chance(40), requester, 8'(tag), 16'(random.next()),
-                                    10'(random.next()), filler);
-      else
-        record = make_atomic(random.range(0, 2), random.chance(50), random_class(), 10'(random.range(1, 2)),
-                             requester, 8'(tag), random.next(), filler);
+      if (pick < 60) begin
+        four_dword = random.chance(30);
+        locked = random.chance(8);
+        traffic_class = random_class();
+        length = 10'd0;
+        if (random.chance(90))
+          length = 10'(random.range(1, 64));
+        address = random.next();
+        record = make_memory(1'b0, four_dword, locked, traffic_class, length, requester, 8'(tag), address, filler);
+      end else if (pick < 72) begin
+        write = random.chance(50);
+        address = random.next();
+        record = make_io(write, requester, 8'(tag), address, filler);
+      end else if (pick < 88) begin
+        write = random.chance(50);
+        type1 = random.chance(40);
+        completer = 16'(random.next());
+        register_number = 10'(random.next());
+        record = make_configuration(write, type1, requester, 8'(tag), completer, register_number, filler);
+      end else begin
+        operation = random.range(0, 2);
+        four_dword = random.chance(50);
+        traffic_class = random_class();
+        length = 10'(random.range(1, 2));
+        address = random.next();
+        record = make_atomic(operation, four_dword, traffic_class, length, requester, 8'(tag), address, filler);
+      end
       return 1'b1;
     endfunction
 
@@ -3031,6 +3126,10 @@ module ste_tb;
       logic [31:0] filler;
       int tag;
       int entry;
+      logic data;
+      logic locked;
+      logic [15:0] completer;
+      logic [11:0] byte_count;
 
       other = 1 - direction;
       filler = random.next();
@@ -3046,8 +3145,14 @@ module ste_tb;
           tag = random.range(0, tag_limit);
           entry = other * 256 + tag;
           if (last_time - gen_request_touch[entry] >= spacing_ns && gen_request_touch[entry] - last_time < spacing_ns) begin
-            record = make_completion(random.chance(50), 1'b0, 3'd0, 10'(random.range(1, 8)), 16'(random.next()),
-                                     12'(random.next()), pool_requester(), 8'(tag), 7'(random.next()), filler);
+            data = random.chance(50);
+            length = random.range(1, 8);
+            completer = 16'(random.next());
+            byte_count = 12'(random.next());
+            requester = pool_requester();
+            lower = random.range(0, 127);
+            record = make_completion(data, 1'b0, 3'd0, 10'(length), completer, byte_count, requester, 8'(tag),
+                                     7'(lower), filler);
             return 1'b1;
           end
         end
@@ -3056,22 +3161,31 @@ module ste_tb;
 
       index = candidates[random.range(0, candidates.size() - 1)];
       request = open_at(other, index);
-      requester = random.chance(92) ? request.requester : pool_requester();
+      requester = request.requester;
+      if (!random.chance(92))
+        requester = pool_requester();
       case (request.kind)
         OPEN_READ: begin
-          lower = random.chance(70) ? 0 : random.range(0, 3);
+          lower = 0;
+          if (!random.chance(70))
+            lower = random.range(0, 3);
           dwords = (request.remaining + lower + 3) / 4;
           if (random.chance(5)) begin
             // send an unsupported request
-            record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'(request.remaining), requester,
+            completer = 16'(random.next());
+            record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'(request.remaining), requester,
                                      request.tag, 7'(lower), filler);
             request.remaining = 0;
           end else begin
-            length = random.chance(60) ? dwords : random.range(1, dwords);
+            length = dwords;
+            if (!random.chance(60))
+              length = random.range(1, dwords);
             if (length > 1023)
               length = 1023;
-            record = make_completion(1'b1, random.chance(5), 3'd0, 10'(length), 16'(random.next()),
-                                     12'(request.remaining), requester, request.tag, 7'(lower), filler);
+            locked = random.chance(5);
+            completer = 16'(random.next());
+            record = make_completion(1'b1, locked, 3'd0, 10'(length), completer, 12'(request.remaining), requester,
+                                     request.tag, 7'(lower), filler);
             if (request.remaining + lower <= 4 * length)
               request.remaining = 0;
             else
@@ -3079,12 +3193,13 @@ module ste_tb;
           end
         end
         OPEN_WRITE: begin
-          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, requester, request.tag,
-                                   7'd0, filler);
+          completer = 16'(random.next());
+          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'd4, requester, request.tag, 7'd0, filler);
           request.remaining = 0;
         end
         default: begin
-          record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), 16'(random.next()),
+          completer = 16'(random.next());
+          record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), completer,
                                    12'(4 * request.read_dwords), requester, request.tag, 7'd0, filler);
           request.remaining = 0;
         end
@@ -3141,6 +3256,9 @@ module ste_tb;
     function logic candidate_record(int direction, real last_time, output record_t record);
       int pick;
       logic [15:0] requester;
+      logic [7:0] tag;
+      logic [31:0] address;
+      logic [31:0] filler;
       case (traffic_style[direction])
         STYLE_MIXED, STYLE_HOT: begin
           pick = random.range(0, 99);
@@ -3151,13 +3269,13 @@ module ste_tb;
             if (request_record(direction, last_time, record))
               return 1'b1;
           end
-          record = posted_record(direction, pool_requester(), random_length());
+          record = random_posted(direction);
           if (traffic_style[direction] == STYLE_HOT)
             record.dw0[22:20] = {2'b00, record.dw0[20]};
           return 1'b1;
         end
         STYLE_POSTED: begin
-          record = posted_record(direction, pool_requester(), random_length());
+          record = random_posted(direction);
           return 1'b1;
         end
         STYLE_RESET: begin
@@ -3166,7 +3284,7 @@ module ste_tb;
         end
         STYLE_MISS: begin
           for (int tries = 0; tries < 64; tries++) begin
-            record = posted_record(direction, pool_requester(), random_length());
+            record = random_posted(direction);
             if (!miss_configuration.classify(record, direction).hit)
               return 1'b1;
           end
@@ -3174,8 +3292,10 @@ module ste_tb;
         end
         STYLE_REQUESTS: begin
           requester = pool_requester();
-          record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'(random.next()), random.next(),
-                               random.next());
+          tag = 8'(random.next());
+          address = random.next();
+          filler = random.next();
+          record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, tag, address, filler);
           dead_requester.push_back(requester);
           dead_tag.push_back(record.dw1[15:8]);
           dead_direction.push_back(direction);
@@ -3187,8 +3307,10 @@ module ste_tb;
           if (sequence_number >= 2560)
             return 1'b0;
           requester = {direction[0], 7'(random.next()), 8'(sequence_number % 256)};
+          address = random.next();
+          filler = random.next();
           record = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'(1 << (sequence_number / 256)), requester,
-                               8'(sequence_number % 256), random.next(), random.next());
+                               8'(sequence_number % 256), address, filler);
           flood_sequence[direction] = sequence_number + 1;
           return 1'b1;
         end
@@ -3276,6 +3398,15 @@ module ste_tb;
       host_queue.push_back(command_of(read_header(profile, bin, clear), COMMAND_READ, check, next_raw_tag));
       next_raw_tag++;
       return next_raw_tag - 1;
+    endfunction
+
+    // read a bin drawn at random, profile before bin
+    function int send_random_read(int last_bin, logic clear);
+      int profile;
+      int bin;
+      profile = random.range(0, 2);
+      bin = random.range(0, last_bin);
+      return send_read(profile, bin, clear);
     endfunction
 
     function int send_status(int number, int check = CHECK_MODEL);
@@ -3514,14 +3645,25 @@ module ste_tb;
         value[63:57] = kinds[random.range(0, 13)];
         value[56:54] = random_class();
       end else if (pick < 96) begin
-        mask = random.next64() & random.next64() & random.next64() & random.next64();
+        mask = random.next64();
+        for (int i = 0; i < 3; i++)
+          mask = mask & random.next64();
         value = random.next64() & mask;
       end
     endfunction
 
     function logic [24:0] random_profile();
-      return profile_value(random.chance(90), random.chance(50), random.range(0, 7), random.range(0, 7),
-                           random.range(0, 511));
+      logic enable;
+      logic count_miss;
+      int field_select;
+      int index_bits;
+      int miss_bin;
+      enable = random.chance(90);
+      count_miss = random.chance(50);
+      field_select = random.range(0, 7);
+      index_bits = random.range(0, 7);
+      miss_bin = random.range(0, 511);
+      return profile_value(enable, count_miss, field_select, index_bits, miss_bin);
     endfunction
 
     function ste_model random_configuration(int catch_all);
@@ -3591,10 +3733,27 @@ module ste_tb;
     // second, so that a record made of beats from two records counts in two bins that disagree.
     function record_t reset_record(int direction);
       logic [8:0] id;
+      logic data;
+      logic [2:0] traffic_class;
+      logic [9:0] length;
+      logic [6:0] completer;
+      logic [11:0] byte_count;
+      logic [6:0] requester;
+      logic [7:0] tag;
+      logic [6:0] lower;
+      logic [31:0] filler;
       id = {direction[0], reset_id[direction]};
-      return make_completion(random.chance(70), 1'b0, random_class(), random_length(), {7'(random.next()), id},
-                             12'(random.next()), {7'(random.next()), id}, 8'(random.next()), 7'(random.next()),
-                             random.next());
+      data = random.chance(70);
+      traffic_class = random_class();
+      length = random_length();
+      completer = 7'(random.next());
+      byte_count = 12'(random.next());
+      requester = 7'(random.next());
+      tag = 8'(random.next());
+      lower = 7'(random.next());
+      filler = random.next();
+      return make_completion(data, 1'b0, traffic_class, length, {completer, id}, byte_count, {requester, id}, tag,
+                             lower, filler);
     endfunction
 
     function logic [7:0] fresh_reset_id(int direction);
@@ -3624,17 +3783,23 @@ module ste_tb;
     function record_t miss_record(int direction, real live);
       record_t record;
       int saved;
+      logic [15:0] requester;
       saved = traffic_style[direction];
       traffic_style[direction] = STYLE_MISS;
-      if (!candidate_record(direction, live, record))
-        record = posted_record(direction, pool_requester(), 10'd1);
+      if (!candidate_record(direction, live, record)) begin
+        requester = pool_requester();
+        record = posted_record(direction, requester, 10'd1);
+      end
       traffic_style[direction] = saved;
       return timed(record, timestamp_at(live));
     endfunction
 
     function record_t read_request(logic [15:0] requester, int tag, int length);
-      return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), random.next() & 32'hFFFF_FFF0,
-                         random.next());
+      logic [31:0] address;
+      logic [31:0] filler;
+      address = random.next() & 32'hFFFF_FFF0;
+      filler = random.next();
+      return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), address, filler);
     endfunction
 
     function record_t data_completion(logic [15:0] requester, int tag, int length, int byte_count,

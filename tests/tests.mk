@@ -252,3 +252,33 @@ check-probes-bad:
 	$(call sim_bad,probes,top_read_every_slot,$(SIM_RTL_RUN) $(PROBES_BENCH) $(PROBES_OTHER_RTL) $(RTL_DIR)/ste_classifier.v \
 	    $(SIMS)/bad/update_read_every_slot.v +test=workload,BENCH,port A enable 1)
 	@grep -m 1 'port A enable 1' $(SIMS)/bad/top_read_every_slot.log | sed 's/^/check-probes-bad: /'
+
+# Random draws, one a statement, in every bench
+
+DRAW_FILES = $(sort $(wildcard tb/*.sv tests/*.sv))
+
+.PHONY: check-draws check-draws-bad
+
+check-draws:
+	@$(TEST_PYTHON) tests/check_draws.py $(DRAW_FILES)
+
+# Draws sharing a statement in four ways, and a file whose blocks do not close
+check-draws-bad:
+	@mkdir -p $(SIMS)/bad
+	@echo "check-draws-bad: tests/cases/draws_in_one_statement.sv"
+	@if $(TEST_PYTHON) tests/check_draws.py tb/ste_tb_pkg.sv tests/cases/draws_in_one_statement.sv \
+	    > $(SIMS)/bad/draws_in_one_statement.log; then \
+	    echo "check-draws-bad: draws_in_one_statement PASSED, so the check misses shared draws"; exit 1; fi
+	@sed 's/^check-draws: /check-draws-bad: /' $(SIMS)/bad/draws_in_one_statement.log
+	@test "$$(grep -c 'draws_in_one_statement.sv:\(14\|26\|27\|28\): [0-9]* draws in one statement' \
+	    $(SIMS)/bad/draws_in_one_statement.log)" = 4 && grep -q '^check-draws: FAIL: 4 statements' \
+	    $(SIMS)/bad/draws_in_one_statement.log \
+	    || { echo "check-draws-bad: FAILED, the four shared draws were not reported alone"; exit 1; }
+	@echo "check-draws-bad: tests/cases/draws_unbalanced.sv"
+	@if $(TEST_PYTHON) tests/check_draws.py tb/ste_tb_pkg.sv tests/cases/draws_unbalanced.sv \
+	    > $(SIMS)/bad/draws_unbalanced.log; then \
+	    echo "check-draws-bad: draws_unbalanced PASSED, so the check passes a file it cannot parse"; exit 1; fi
+	@sed 's/^check-draws: /check-draws-bad: /' $(SIMS)/bad/draws_unbalanced.log
+	@grep -q '^check-draws: FAIL: cannot parse tests/cases/draws_unbalanced.sv:15: endmodule closes the begin of line 9' \
+	    $(SIMS)/bad/draws_unbalanced.log || { echo "check-draws-bad: FAILED, not stopped at the open block"; exit 1; }
+	@echo "check-draws-bad: both cases failed as they must"
