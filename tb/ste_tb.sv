@@ -47,6 +47,10 @@ module ste_tb;
   localparam int CHECK_MODEL = 0;
   localparam int CHECK_RAW = 1;
 
+  // digests of 64-bit FNV-1a over words
+  localparam logic [63:0] DIGEST_START = 64'hCBF2_9CE4_8422_2325;
+  localparam logic [63:0] DIGEST_PRIME = 64'h0000_0100_0000_01B3;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
@@ -309,6 +313,9 @@ module ste_tb;
   int next_raw_tag = 1;
   longint records_committed = 0;
   longint latency_records = 0;
+  longint forwarded_records [PROFILES];
+  int recent_bins [PROFILES][3];
+  logic [63:0] configuration_digest = DIGEST_START;
   longint reads_resolved = 0;
   longint reads_split = 0;
   logic [63:0] readback_count [PROFILES];
@@ -448,6 +455,22 @@ module ste_tb;
   localparam int OPEN_ATOMIC = 2;
 
   logic [15:0] requester_pool [8];
+
+  // format and type bits of the field vector, with the masks that select kinds of TLP
+  localparam logic [6:0] KIND_READ = 7'b00_00000;
+  localparam logic [6:0] KIND_READ_MASK = 7'b10_11110;
+  localparam logic [6:0] KIND_COMPLETION_DATA = 7'b10_01010;
+  localparam logic [6:0] KIND_COMPLETION = 7'b00_01010;
+  localparam logic [6:0] KIND_COMPLETION_MASK = 7'b11_11110;
+  localparam logic [6:0] KIND_CONFIGURATION = 7'b00_00100;
+  localparam logic [6:0] KIND_CONFIGURATION_MASK = 7'b00_11110;
+  localparam logic [6:0] KIND_IO = 7'b00_00010;
+  localparam logic [6:0] KIND_IO_MASK = 7'b00_11111;
+  localparam logic [6:0] KIND_ATOMIC = 7'b00_01100;
+  localparam logic [6:0] KIND_ATOMIC_MASK = 7'b00_11100;
+  localparam logic [6:0] KIND_MESSAGE_DATA = 7'b10_10000;
+  localparam logic [6:0] KIND_MESSAGE_DATA_MASK = 7'b10_11000;
+
   logic [31:0] timestamp_base = 32'd0;
   real gen_request_touch [ENTRIES];
   real gen_completion_touch [ENTRIES];
@@ -1055,27 +1078,36 @@ module ste_tb;
   // --------------------------------------------------------------------------
   // workload run
 
+  // fold one word into a digest
+  function automatic logic [63:0] digest_add(logic [63:0] digest, logic [63:0] word);
+    return (digest ^ word) * DIGEST_PRIME;
+  endfunction
+
   task automatic test_workload(int per_port);
     ste_model target;
     real span [2];
     real window;
     real rate;
-    longint found;
-    int field_select;
-    int index_bits;
-    int miss_bin;
+    logic [127:0] expected_words [PROFILES][BINS];
+    logic [127:0] word;
+    logic [63:0] counter_digest;
+    longint counted [PROFILES];
+    int bins_used [PROFILES];
+    int differences [PROFILES];
 
     power_up(1'b0);
-    target = bench.random_configuration(0);
-    field_select = random.range(0, 7);
-    index_bits = random.range(0, 7);
-    miss_bin = random.range(0, 511);
-    target.write_profile(0, profile_value(1'b1, 1'b1, field_select, index_bits, miss_bin));
+    target = bench.capture_configuration();
     configure(target);
+    $display("workload: configuration digest %016h", configuration_digest);
 
     bench.note($sformatf("workload: %0d records on each port, one every two forwarded-clock cycles", per_port));
     first_offer_time[DN] = NEVER;
     first_offer_time[UP] = NEVER;
+    for (int p = 0; p < PROFILES; p++) begin
+      forwarded_records[p] = 0;
+      for (int i = 0; i < 3; i++)
+        recent_bins[p][i] = -1;
+    end
     @(posedge core_clk);
     $display("FIGURE traffic_start_ns %0.0f", $realtime);
     start_traffic(MODE_FULL, STYLE_MIXED, per_port);
@@ -1083,17 +1115,47 @@ module ste_tb;
     wait_ports_idle();
     $display("FIGURE traffic_end_ns %0.0f", $realtime);
     settle();
+
+    // read back every bin and compare it with the model
+    expected_words = model.counter;
     readback(0);
+    counter_digest = DIGEST_START;
+    for (int p = 0; p < PROFILES; p++) begin
+      counted[p] = 0;
+      bins_used[p] = 0;
+      differences[p] = 0;
+      for (int b = 0; b < BINS; b++) begin
+        word = model.counter[p][b];
+        counter_digest = digest_add(counter_digest, word[127:64]);
+        counter_digest = digest_add(counter_digest, word[63:0]);
+        counted[p] += word_count(word);
+        if (word_count(word) != 0)
+          bins_used[p]++;
+        if (word != expected_words[p][b]) begin
+          differences[p]++;
+          bench.fail($sformatf("workload: profile %0d bin %0d read back %s, the model holds %s", p, b, word_text(word),
+                               word_text(expected_words[p][b])));
+        end
+      end
+    end
+    $display("workload: counter digest %016h", counter_digest);
+
+    for (int p = 0; p < PROFILES; p++) begin
+      $display("workload: profile %0d counted %0d records in %0d bins", p, counted[p], bins_used[p]);
+      bench.note($sformatf("workload: profile %0d: %0d of %0d bins differ from the model, %0d records followed an update of their bin within three slots",
+                           p, differences[p], BINS, forwarded_records[p]));
+      if (counted[p] != 2 * per_port)
+        bench.fail($sformatf("workload: profile %0d counted %0d of the %0d records offered", p, counted[p],
+                             2 * per_port));
+    end
+    bench.note($sformatf("workload: %0d of %0d records carried a latency", latency_records, records_committed));
 
     for (int p = 0; p < 2; p++)
       span[p] = last_offer_time[p] - first_offer_time[p] + fclk_period[p];
     window = (span[DN] + span[UP]) / 2.0 / core_period;
-    found = readback_count[0];
-    rate = real'(found) / window;
+    rate = real'(readback_count[0]) / window;
     bench.note($sformatf("workload: %0d records offered over %0.1f core cycles, %0d found in the counters", 2 * per_port,
-                   window, found));
-    if (found != 2 * per_port)
-      bench.fail($sformatf("workload: %0d records offered, %0d counted", 2 * per_port, found));
+                   window, readback_count[0]));
     $display("FIGURE records_per_cycle %0.4f", rate);
   endtask
 
@@ -2672,6 +2734,7 @@ module ste_tb;
 
     function void take_into_model(int direction, record_t record, real capture_time, logic count_status);
       outcome_t outcome;
+      int bin;
       outcome = model.take_record(record, direction, count_status);
       records_committed++;
       if (outcome.latency_valid)
@@ -2695,6 +2758,16 @@ module ste_tb;
       for (int p = 0; p < PROFILES; p++)
         if (outcome.counted[p])
           bin_add(p, outcome.bin[p], direction, capture_time, model.increment_of(outcome));
+
+      // count records whose bin one of the three records ahead updated, which the update units forward
+      for (int p = 0; p < PROFILES; p++) begin
+        bin = outcome.counted[p] ? int'(outcome.bin[p]) : -1;
+        if (bin >= 0 && (bin == recent_bins[p][0] || bin == recent_bins[p][1] || bin == recent_bins[p][2]))
+          forwarded_records[p]++;
+        recent_bins[p][2] = recent_bins[p][1];
+        recent_bins[p][1] = recent_bins[p][0];
+        recent_bins[p][0] = bin;
+      end
     endfunction
 
     // The response holds a prefix of each port's pending records. The count tells how many, and
@@ -3388,10 +3461,13 @@ module ste_tb;
       command.beats[2] = mask;
       command.count = 3;
       host_queue.push_back(command);
+      for (int i = 0; i < 3; i++)
+        configuration_digest = digest_add(configuration_digest, command.beats[i]);
     endfunction
 
     function void send_profile(int profile, logic [24:0] value);
       host_queue.push_back(command_of(profile_header(profile, value), COMMAND_PROFILE, CHECK_MODEL, 0));
+      configuration_digest = digest_add(configuration_digest, profile_header(profile, value));
     endfunction
 
     function int send_read(int profile, int bin, logic clear, int check = CHECK_MODEL);
@@ -3664,6 +3740,30 @@ module ste_tb;
       index_bits = random.range(0, 7);
       miss_bin = random.range(0, 511);
       return profile_value(enable, count_miss, field_select, index_bits, miss_bin);
+    endfunction
+
+    // Rules pick out the reads of each pool requester, completions, configuration and I/O requests, atomics and
+    // messages with data. Posted writes and messages without data, about a third of the records, hit no rule
+    // and go to each profile's miss bin, so that over a quarter of the records in each profile follow an update
+    // of their bin within three slots and take the update units' forwarding path.
+    function ste_model capture_configuration();
+      ste_model target;
+      target = new(rules);
+      for (int r = 0; r < 8; r++)
+        target.write_rule(r, 1'b1, {KIND_READ, 13'd0, requester_pool[r], 28'd0},
+                          {KIND_READ_MASK, 13'd0, 16'hFFFF, 28'd0});
+      target.write_rule(8, 1'b1, {KIND_COMPLETION_DATA, 57'd0}, {KIND_COMPLETION_MASK, 57'd0});
+      target.write_rule(9, 1'b1, {KIND_COMPLETION, 57'd0}, {KIND_COMPLETION_MASK, 57'd0});
+      target.write_rule(10, 1'b1, {KIND_CONFIGURATION, 57'd0}, {KIND_CONFIGURATION_MASK, 57'd0});
+      target.write_rule(11, 1'b1, {KIND_IO, 57'd0}, {KIND_IO_MASK, 57'd0});
+      target.write_rule(12, 1'b1, {KIND_ATOMIC, 57'd0}, {KIND_ATOMIC_MASK, 57'd0});
+      target.write_rule(13, 1'b1, {KIND_MESSAGE_DATA, 57'd0}, {KIND_MESSAGE_DATA_MASK, 57'd0});
+
+      // profiles by tag, by length and by completer ID
+      target.write_profile(0, profile_value(1'b1, 1'b1, 2, 2, 511));
+      target.write_profile(1, profile_value(1'b1, 1'b1, 6, 3, 511));
+      target.write_profile(2, profile_value(1'b1, 1'b1, 5, 3, 511));
+      return target;
     endfunction
 
     function ste_model random_configuration(int catch_all);
