@@ -282,3 +282,27 @@ check-draws-bad:
 	@grep -q '^check-draws: FAIL: cannot parse tests/cases/draws_unbalanced.sv:15: endmodule closes the begin of line 9' \
 	    $(SIMS)/bad/draws_unbalanced.log || { echo "check-draws-bad: FAILED, not stopped at the open block"; exit 1; }
 	@echo "check-draws-bad: both cases failed as they must"
+
+# Workload on a copy of the RTL whose update unit 2 drops one record
+
+WORKLOAD_BENCH = --top ste_tb model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv
+WORKLOAD_BAD_RTL = $(SIMS)/bad/workload_rtl
+
+.PHONY: check-workload-bad
+
+check-workload-bad: WORKLOAD_BAD_FILES = $(addprefix $(WORKLOAD_BAD_RTL)/,$(notdir $(RTL_FILES)))
+check-workload-bad:
+	@rm -rf $(WORKLOAD_BAD_RTL)
+	@mkdir -p $(WORKLOAD_BAD_RTL)
+	@echo "check-workload-bad: dropping one record of update unit 2 in a copy of $(RTL_DIR) in $(WORKLOAD_BAD_RTL)"
+	@cp $(RTL_FILES) $(WORKLOAD_BAD_RTL)/
+	@sed -f tests/cases/workload_drop_record.sed $(RTL_DIR)/ste.v > $(WORKLOAD_BAD_RTL)/ste.v
+	@test "$$(diff $(RTL_DIR)/ste.v $(WORKLOAD_BAD_RTL)/ste.v | grep -c '^>')" = 9 \
+	    || { echo "check-workload-bad: FAILED, the connection of u_update2 was not found in $(RTL_DIR)/ste.v"; exit 1; }
+	$(call sim_bad,workload,workload_drop_record,$(SIM_RTL_RUN) $(WORKLOAD_BENCH) \
+	    $(WORKLOAD_BAD_FILES) +test=workload,BENCH,ERROR workload: profile 2 bin [0-9]* read back)
+	@grep 'ERROR workload: ' $(SIMS)/bad/workload_drop_record.log | sed 's/^.*ERROR /check-workload-bad: /'
+	@grep -q 'workload: profile 2: 1 of 512 bins differ' $(SIMS)/bad/workload_drop_record.log \
+	    && ! grep -q 'ERROR workload: profile [01] ' $(SIMS)/bad/workload_drop_record.log \
+	    || { echo "check-workload-bad: FAILED, the lost record did not show in one bin of profile 2 alone"; exit 1; }
+	@echo "check-workload-bad: the readback found the lost record in profile 2 alone"
