@@ -47,6 +47,10 @@ module ste_tb;
   localparam int CHECK_MODEL = 0;
   localparam int CHECK_RAW = 1;
 
+  // digests of 64-bit FNV-1a over words
+  localparam logic [63:0] DIGEST_START = 64'hCBF2_9CE4_8422_2325;
+  localparam logic [63:0] DIGEST_PRIME = 64'h0000_0100_0000_01B3;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
@@ -309,6 +313,9 @@ module ste_tb;
   int next_raw_tag = 1;
   longint records_committed = 0;
   longint latency_records = 0;
+  longint forwarded_records [PROFILES];
+  int recent_bins [PROFILES][3];
+  logic [63:0] configuration_digest = DIGEST_START;
   longint reads_resolved = 0;
   longint reads_split = 0;
   logic [63:0] readback_count [PROFILES];
@@ -448,6 +455,22 @@ module ste_tb;
   localparam int OPEN_ATOMIC = 2;
 
   logic [15:0] requester_pool [8];
+
+  // format and type bits of the field vector, with the masks that select kinds of TLP
+  localparam logic [6:0] KIND_READ = 7'b00_00000;
+  localparam logic [6:0] KIND_READ_MASK = 7'b10_11110;
+  localparam logic [6:0] KIND_COMPLETION_DATA = 7'b10_01010;
+  localparam logic [6:0] KIND_COMPLETION = 7'b00_01010;
+  localparam logic [6:0] KIND_COMPLETION_MASK = 7'b11_11110;
+  localparam logic [6:0] KIND_CONFIGURATION = 7'b00_00100;
+  localparam logic [6:0] KIND_CONFIGURATION_MASK = 7'b00_11110;
+  localparam logic [6:0] KIND_IO = 7'b00_00010;
+  localparam logic [6:0] KIND_IO_MASK = 7'b00_11111;
+  localparam logic [6:0] KIND_ATOMIC = 7'b00_01100;
+  localparam logic [6:0] KIND_ATOMIC_MASK = 7'b00_11100;
+  localparam logic [6:0] KIND_MESSAGE_DATA = 7'b10_10000;
+  localparam logic [6:0] KIND_MESSAGE_DATA_MASK = 7'b10_11000;
+
   logic [31:0] timestamp_base = 32'd0;
   real gen_request_touch [ENTRIES];
   real gen_completion_touch [ENTRIES];
@@ -681,7 +704,7 @@ module ste_tb;
                 after.rule_mask[rule_number]);
     if (profile_number >= 0)
       bench.send_profile(profile_number, after.profile_register[profile_number]);
-    void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+    void'(bench.send_random_read(511, 1'b0));
     wait_host_idle();
     neutral_active = 1'b0;
     current_configuration = after;
@@ -923,7 +946,7 @@ module ste_tb;
       count++;
     end
     for (int i = 0; i < 16; i++)
-      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      void'(bench.send_random_read(511, 1'b0));
     touched_bins.delete();
     settle();
     check_status();
@@ -1022,7 +1045,7 @@ module ste_tb;
         bin = random.range(0, 511);
         if (hot && random.chance(70)) begin
           profile = random.range(0, 1);
-          bin = (profile == 0) ? random.range(0, 2) : random.range(0, 1);
+          bin = random.range(0, (profile == 0) ? 2 : 1);
         end
         void'(bench.send_read(profile, bin, random.chance(clear_percent)));
       end else
@@ -1055,21 +1078,36 @@ module ste_tb;
   // --------------------------------------------------------------------------
   // workload run
 
+  // fold one word into a digest
+  function automatic logic [63:0] digest_add(logic [63:0] digest, logic [63:0] word);
+    return (digest ^ word) * DIGEST_PRIME;
+  endfunction
+
   task automatic test_workload(int per_port);
     ste_model target;
     real span [2];
     real window;
     real rate;
-    longint found;
+    logic [127:0] expected_words [PROFILES][BINS];
+    logic [127:0] word;
+    logic [63:0] counter_digest;
+    longint counted [PROFILES];
+    int bins_used [PROFILES];
+    int differences [PROFILES];
 
     power_up(1'b0);
-    target = bench.random_configuration(0);
-    target.write_profile(0, profile_value(1'b1, 1'b1, random.range(0, 7), random.range(0, 7), random.range(0, 511)));
+    target = bench.capture_configuration();
     configure(target);
+    $display("workload: configuration digest %016h", configuration_digest);
 
     bench.note($sformatf("workload: %0d records on each port, one every two forwarded-clock cycles", per_port));
     first_offer_time[DN] = NEVER;
     first_offer_time[UP] = NEVER;
+    for (int p = 0; p < PROFILES; p++) begin
+      forwarded_records[p] = 0;
+      for (int i = 0; i < 3; i++)
+        recent_bins[p][i] = -1;
+    end
     @(posedge core_clk);
     $display("FIGURE traffic_start_ns %0.0f", $realtime);
     start_traffic(MODE_FULL, STYLE_MIXED, per_port);
@@ -1077,17 +1115,47 @@ module ste_tb;
     wait_ports_idle();
     $display("FIGURE traffic_end_ns %0.0f", $realtime);
     settle();
+
+    // read back every bin and compare it with the model
+    expected_words = model.counter;
     readback(0);
+    counter_digest = DIGEST_START;
+    for (int p = 0; p < PROFILES; p++) begin
+      counted[p] = 0;
+      bins_used[p] = 0;
+      differences[p] = 0;
+      for (int b = 0; b < BINS; b++) begin
+        word = model.counter[p][b];
+        counter_digest = digest_add(counter_digest, word[127:64]);
+        counter_digest = digest_add(counter_digest, word[63:0]);
+        counted[p] += word_count(word);
+        if (word_count(word) != 0)
+          bins_used[p]++;
+        if (word != expected_words[p][b]) begin
+          differences[p]++;
+          bench.fail($sformatf("workload: profile %0d bin %0d read back %s, the model holds %s", p, b, word_text(word),
+                               word_text(expected_words[p][b])));
+        end
+      end
+    end
+    $display("workload: counter digest %016h", counter_digest);
+
+    for (int p = 0; p < PROFILES; p++) begin
+      $display("workload: profile %0d counted %0d records in %0d bins", p, counted[p], bins_used[p]);
+      bench.note($sformatf("workload: profile %0d: %0d of %0d bins differ from the model, %0d records followed an update of their bin within three slots",
+                           p, differences[p], BINS, forwarded_records[p]));
+      if (counted[p] != 2 * per_port)
+        bench.fail($sformatf("workload: profile %0d counted %0d of the %0d records offered", p, counted[p],
+                             2 * per_port));
+    end
+    bench.note($sformatf("workload: %0d of %0d records carried a latency", latency_records, records_committed));
 
     for (int p = 0; p < 2; p++)
       span[p] = last_offer_time[p] - first_offer_time[p] + fclk_period[p];
     window = (span[DN] + span[UP]) / 2.0 / core_period;
-    found = readback_count[0];
-    rate = real'(found) / window;
+    rate = real'(readback_count[0]) / window;
     bench.note($sformatf("workload: %0d records offered over %0.1f core cycles, %0d found in the counters", 2 * per_port,
-                   window, found));
-    if (found != 2 * per_port)
-      bench.fail($sformatf("workload: %0d records offered, %0d counted", 2 * per_port, found));
+                   window, readback_count[0]));
     $display("FIGURE records_per_cycle %0.4f", rate);
   endtask
 
@@ -1095,10 +1163,12 @@ module ste_tb;
   // clock offset runs
 
   task automatic test_offset(int per_port, logic sweep);
+    ste_model target;
     int done_cycles;
     real step;
     power_up(1'b0);
-    configure(bench.random_configuration(0));
+    target = bench.random_configuration(0);
+    configure(target);
     bench.note($sformatf("offset: forwarded clocks %0.4f and %0.4f ns against %0.4f ns, %0d records per port at line rate",
                    fclk_period[DN], fclk_period[UP], core_period, per_port));
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
@@ -1257,6 +1327,8 @@ module ste_tb;
     int kept;
     real live;
     real restart;
+    real offset;
+    int writes;
     power_up(1'b0);
     target = bench.random_configuration(1);
     target.write_profile(1, profile_value(1'b1, 1'b0, 5, 0, 0));
@@ -1375,8 +1447,11 @@ module ste_tb;
     // stop the clock with records on their way
     for (int p = 0; p < 2; p++) begin
       bench.note($sformatf("port %0d reset with its forwarded clock stopped in full-rate traffic", p));
-      for (int stop = 0; stop < 8; stop++)
-        window_episode(p, 0.25 * random.range(0, 31), stop, random.range(0, 11));
+      for (int stop = 0; stop < 8; stop++) begin
+        offset = 0.25 * random.range(0, 31);
+        writes = random.range(0, 11);
+        window_episode(p, offset, stop, writes);
+      end
     end
 
     quiesce();
@@ -1746,6 +1821,8 @@ module ste_tb;
     int tag;
     record_t probe;
     int probes;
+    logic [15:0] completer;
+    logic [31:0] filler;
 
     next = bench.miss_free_configuration(0);
     miss_configuration = next;
@@ -1802,8 +1879,10 @@ module ste_tb;
     foreach (dead_tag[i]) begin
       if (probes >= 24)
         break;
-      probe = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, dead_requester[i], dead_tag[i],
-                              7'd0, random.next());
+      completer = 16'(random.next());
+      filler = random.next();
+      probe = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'd4, dead_requester[i], dead_tag[i], 7'd0,
+                              filler);
       void'(bench.queue_record(1 - dead_direction[i], bench.timed(probe, bench.timestamp_at($realtime + 100.0))));
       probes++;
     end
@@ -1819,6 +1898,7 @@ module ste_tb;
   // reset the core during a transfer
   task automatic core_transfer_episode(int cycle);
     ste_model next;
+    record_t record;
     real taken;
     real live;
     int kept;
@@ -1826,13 +1906,14 @@ module ste_tb;
     next = bench.miss_free_configuration(1);
     wait_ports_idle();
     settle();
-    send_directed_exact(DN, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at($realtime)),
-                        taken);
+    record = bench.random_posted(DN);
+    send_directed_exact(DN, bench.timed(record, bench.timestamp_at($realtime)), taken);
     #(taken + cycle * core_period + 0.3 - $realtime);
     core_reset_pulse(48.0);
     wait_walk_end();
     live = core_release_time + 540.0 * core_period;
-    void'(bench.record_at(DN, live, bench.timed(bench.posted_record(DN, bench.pool_requester(), bench.random_length()), bench.timestamp_at(live))));
+    record = bench.random_posted(DN);
+    void'(bench.record_at(DN, live, bench.timed(record, bench.timestamp_at(live))));
     host_access_after_recovery(STATUS_DN_RECORDS, CHECK_MODEL, tag);
     configure(next, 1'b0);
     start_traffic(MODE_LINE, STYLE_POSTED, 60);
@@ -1847,12 +1928,15 @@ module ste_tb;
   task automatic core_host_episodes();
     ste_model next;
     logic [63:0] value;
+    logic [63:0] mask;
     next = bench.miss_free_configuration(1);
 
     bench.note("core reset in the middle of a rule write");
     wait_ports_idle();
     settle();
-    bench.send_rule(0, 1'b1, random.next64(), random.next64());
+    value = random.next64();
+    mask = random.next64();
+    bench.send_rule(0, 1'b1, value, mask);
     while (host_beat < 2)
       cycles(1);
     core_reset_pulse(48.0);
@@ -1883,8 +1967,10 @@ module ste_tb;
   endtask
 
   task automatic test_reset_core();
+    ste_model target;
     power_up(1'b1);
-    configure(bench.miss_free_configuration(0));
+    target = bench.miss_free_configuration(0);
+    configure(target);
 
     bench.note("core reset alone in mid-traffic, minimum length");
     core_episode(48.0, 1'b0, 1'b0);
@@ -1911,6 +1997,7 @@ module ste_tb;
     int order [16];
     int swap;
     int other;
+    logic clear;
     bad[0] = {8'h00, 56'd0};
     bad[1] = {8'h05, 56'd0};
     bad[2] = {8'h7F, 56'd0};
@@ -1925,8 +2012,10 @@ module ste_tb;
       bench.send_bad(bad[i]);
       if (random.chance(50))
         void'(bench.send_status(STATUS_BAD_COMMANDS));
-      if (random.chance(50))
-        void'(bench.send_read(random.range(0, 2), random.range(0, 511), random.chance(30)));
+      if (random.chance(50)) begin
+        clear = random.chance(30);
+        void'(bench.send_random_read(511, clear));
+      end
     end
     void'(bench.send_status(STATUS_BAD_COMMANDS));
 
@@ -1942,7 +2031,7 @@ module ste_tb;
     for (int i = 0; i < 16; i++) begin
       void'(bench.send_status(order[i]));
       if (random.chance(40))
-        void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+        void'(bench.send_random_read(511, 1'b0));
     end
     wait_host_idle();
   endtask
@@ -2048,7 +2137,7 @@ module ste_tb;
         after.write_rule(number, 1'b1, value, mask);
         bench.send_rule(number, 1'b1, value, mask);
       end
-      void'(bench.send_read(random.range(0, 2), random.range(0, 511), 1'b0));
+      void'(bench.send_random_read(511, 1'b0));
       wait_host_idle();
       current_configuration = after;
       start_traffic(MODE_LINE, STYLE_HOT, 40);
@@ -2062,7 +2151,7 @@ module ste_tb;
     bench.note("host: back-to-back reads with clear while host_out_ready is held low");
     ready_mode = READY_LOW;
     for (int i = 0; i < 24; i++)
-      void'(bench.send_read(random.range(0, 2), random.range(0, 8), 1'b1));
+      void'(bench.send_random_read(8, 1'b1));
     ready_low_cycles = 0;
     for (int i = 0; i < 400; i++) begin
       cycles(1);
@@ -2290,6 +2379,8 @@ module ste_tb;
     int kept;
     record_t request;
     logic [15:0] requester;
+    logic [31:0] address;
+    logic [31:0] filler;
 
     base = random.next();
 
@@ -2443,21 +2534,23 @@ module ste_tb;
     bench.note("tracker: request kinds");
     for (int kind = 0; kind < 14; kind++) begin
       requester = REQUESTER_B + 16'(kind);
+      address = random.next();
+      filler = random.next();
       case (kind)
-        0: request = make_memory(1'b0, 1'b1, 1'b0, 3'd0, 10'd4, requester, 8'd180, random.next(), random.next());
-        1: request = make_memory(1'b0, 1'b0, 1'b1, 3'd0, 10'd1, requester, 8'd181, random.next(), random.next());
-        2: request = make_io(1'b0, requester, 8'd182, random.next(), random.next());
-        3: request = make_io(1'b1, requester, 8'd183, random.next(), random.next());
-        4: request = make_configuration(1'b0, 1'b0, requester, 8'd184, 16'h0800, 10'd4, random.next());
-        5: request = make_configuration(1'b1, 1'b0, requester, 8'd185, 16'h0800, 10'd4, random.next());
-        6: request = make_configuration(1'b0, 1'b1, requester, 8'd186, 16'h0900, 10'd4, random.next());
-        7: request = make_configuration(1'b1, 1'b1, requester, 8'd187, 16'h0900, 10'd4, random.next());
-        8: request = make_atomic(0, 1'b0, 3'd0, 10'd1, requester, 8'd188, random.next(), random.next());
-        9: request = make_atomic(1, 1'b1, 3'd0, 10'd2, requester, 8'd189, random.next(), random.next());
-        10: request = make_atomic(2, 1'b0, 3'd0, 10'd2, requester, 8'd190, random.next(), random.next());
-        11: request = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'd191, random.next(), random.next());
-        12: request = make_message(1'b0, 3'd0, 3'd0, 10'd0, requester, 8'd192, 8'h7F, random.next());
-        default: request = make_message(1'b1, 3'd2, 3'd0, 10'd1, requester, 8'd193, 8'h7E, random.next());
+        0: request = make_memory(1'b0, 1'b1, 1'b0, 3'd0, 10'd4, requester, 8'd180, address, filler);
+        1: request = make_memory(1'b0, 1'b0, 1'b1, 3'd0, 10'd1, requester, 8'd181, address, filler);
+        2: request = make_io(1'b0, requester, 8'd182, address, filler);
+        3: request = make_io(1'b1, requester, 8'd183, address, filler);
+        4: request = make_configuration(1'b0, 1'b0, requester, 8'd184, 16'h0800, 10'd4, filler);
+        5: request = make_configuration(1'b1, 1'b0, requester, 8'd185, 16'h0800, 10'd4, filler);
+        6: request = make_configuration(1'b0, 1'b1, requester, 8'd186, 16'h0900, 10'd4, filler);
+        7: request = make_configuration(1'b1, 1'b1, requester, 8'd187, 16'h0900, 10'd4, filler);
+        8: request = make_atomic(0, 1'b0, 3'd0, 10'd1, requester, 8'd188, address, filler);
+        9: request = make_atomic(1, 1'b1, 3'd0, 10'd2, requester, 8'd189, address, filler);
+        10: request = make_atomic(2, 1'b0, 3'd0, 10'd2, requester, 8'd190, address, filler);
+        11: request = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'd191, address, filler);
+        12: request = make_message(1'b0, 3'd0, 3'd0, 10'd0, requester, 8'd192, 8'h7F, filler);
+        default: request = make_message(1'b1, 3'd2, 3'd0, 10'd1, requester, 8'd193, 8'h7E, filler);
       endcase
       step(kind % 2, request, base);
       step(1 - kind % 2, make_completion(1'b1, kind == 1, 3'd0, 10'd1, 16'h0800, 12'd4, requester, 8'(180 + kind),
@@ -2471,6 +2564,8 @@ module ste_tb;
     ste_model target;
     logic [63:0] value;
     logic [63:0] mask;
+    int bin;
+    logic clear;
     power_up(1'b0);
     target = new(rules);
     for (int r = 0; r < rules - 1; r++)
@@ -2491,7 +2586,9 @@ module ste_tb;
     completion_percent = 40;
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
-      void'(bench.send_read(0, random.range(0, 127), random.chance(50)));
+      bin = random.range(0, 127);
+      clear = random.chance(50);
+      void'(bench.send_read(0, bin, clear));
       cycles(random.range(50, 200));
     end
     quiesce();
@@ -2513,6 +2610,8 @@ module ste_tb;
     int kept_count [2];
     record_t record;
     int burst;
+    logic [63:0] value;
+    logic [63:0] mask;
 
     power_up(1'b0);
     target = new(rules);
@@ -2536,7 +2635,9 @@ module ste_tb;
     burst = 0;
     while (records_left[DN] > 0 || records_left[UP] > 0) begin
       void'(bench.send_read(2, 3, 1'b0));
-      bench.send_rule(5, 1'b0, random.next64(), random.next64());
+      value = random.next64();
+      mask = random.next64();
+      bench.send_rule(5, 1'b0, value, mask);
       if (random.chance(30))
         void'(bench.send_status(random.range(0, 7), CHECK_RAW));
       cycles(random.range(4, 16));
@@ -2605,12 +2706,14 @@ module ste_tb;
   logic [63:0] stream_first = 64'd0;
 
   task automatic test_malformed();
+    ste_model target;
     record_t first;
     record_t second;
     record_t half;
     int other;
     power_up(1'b0);
-    configure(bench.random_configuration(0));
+    target = bench.random_configuration(0);
+    configure(target);
 
     for (int p = 0; p < 2; p++) begin
       other = 1 - p;
@@ -2630,8 +2733,10 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, first beats abandoned before a complete record", p));
       for (int i = 0; i < 6; i++) begin
-        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
-        second = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        first = bench.random_posted(p);
+        first.timestamp = random.next();
+        second = bench.random_posted(p);
+        second.timestamp = random.next();
         bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
         bench.queue_idle(p, i % 3);
         bench.stream_beat(p, 1'b0, {second.dw0, second.dw1});
@@ -2641,7 +2746,8 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, an extra last beat and valid low inside records", p));
       for (int i = 0; i < 4; i++) begin
-        first = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        first = bench.random_posted(p);
+        first.timestamp = random.next();
         bench.stream_beat(p, 1'b0, {first.dw0, first.dw1});
         bench.queue_idle(p, 2 * i);
         bench.stream_beat(p, 1'b1, {first.dw2, first.timestamp});
@@ -2650,7 +2756,8 @@ module ste_tb;
 
       bench.note($sformatf("malformed: port %0d, random beats from halves of records", p));
       for (int i = 0; i < 300; i++) begin
-        half = bench.timed(bench.posted_record(p, bench.pool_requester(), bench.random_length()), random.next());
+        half = bench.random_posted(p);
+        half.timestamp = random.next();
         if (random.chance(50))
           bench.stream_beat(p, 1'b0, {half.dw0, half.dw1});
         else
@@ -2979,6 +3086,7 @@ module ste_tb;
 
     function void take_into_model(int direction, record_t record, real capture_time, logic count_status);
       outcome_t outcome;
+      int bin;
       outcome = model.take_record(record, direction, count_status);
       records_committed++;
       if (outcome.latency_valid)
@@ -3002,6 +3110,16 @@ module ste_tb;
       for (int p = 0; p < PROFILES; p++)
         if (outcome.counted[p])
           bin_add(p, outcome.bin[p], direction, capture_time, model.increment_of(outcome));
+
+      // count records whose bin one of the three records ahead updated, which the update units forward
+      for (int p = 0; p < PROFILES; p++) begin
+        bin = outcome.counted[p] ? int'(outcome.bin[p]) : -1;
+        if (bin >= 0 && (bin == recent_bins[p][0] || bin == recent_bins[p][1] || bin == recent_bins[p][2]))
+          forwarded_records[p]++;
+        recent_bins[p][2] = recent_bins[p][1];
+        recent_bins[p][1] = recent_bins[p][0];
+        recent_bins[p][0] = bin;
+      end
     endfunction
 
     // The response holds a prefix of each port's pending records. The count tells how many, and
@@ -3313,7 +3431,9 @@ module ste_tb;
     endfunction
 
     function logic [2:0] random_class();
-      return (random.chance(60)) ? 3'd0 : 3'(random.range(1, 7));
+      if (random.chance(60))
+        return 3'd0;
+      return 3'(random.range(1, 7));
     endfunction
 
     // pick a tag free of completions
@@ -3332,16 +3452,39 @@ module ste_tb;
     function record_t posted_record(int direction, logic [15:0] requester, logic [9:0] length);
       int pick;
       logic [31:0] filler;
+      logic four_dword;
+      logic [2:0] routing;
+      logic [2:0] traffic_class;
+      logic [7:0] tag;
+      logic [7:0] code;
+      logic [31:0] address;
+      logic [31:0] third;
       filler = random.next();
       pick = random.range(0, 99);
-      if (pick < 75)
-        return make_memory(1'b1, random.chance(30), 1'b0, random_class(), length, requester, 8'(random.next()),
-                           random.next(), filler);
+      if (pick < 75) begin
+        four_dword = random.chance(30);
+        traffic_class = random_class();
+        tag = 8'(random.next());
+        address = random.next();
+        return make_memory(1'b1, four_dword, 1'b0, traffic_class, length, requester, tag, address, filler);
+      end
+      routing = 3'(random.range(0, 5));
+      traffic_class = random_class();
+      tag = 8'(random.next());
+      code = 8'(random.next());
+      third = random.next();
       if (pick < 88)
-        return make_message(1'b0, 3'(random.range(0, 5)), random_class(), 10'd0, requester, 8'(random.next()),
-                            8'(random.next()), random.next());
-      return make_message(1'b1, 3'(random.range(0, 5)), random_class(), length, requester, 8'(random.next()),
-                          8'(random.next()), random.next());
+        return make_message(1'b0, routing, traffic_class, 10'd0, requester, tag, code, third);
+      return make_message(1'b1, routing, traffic_class, length, requester, tag, code, third);
+    endfunction
+
+    // draw a posted record, requester before length
+    function record_t random_posted(int direction);
+      logic [15:0] requester;
+      logic [9:0] length;
+      requester = pool_requester();
+      length = random_length();
+      return posted_record(direction, requester, length);
     endfunction
 
     function logic request_record(int direction, real last_time, output record_t record);
@@ -3349,24 +3492,49 @@ module ste_tb;
       int pick;
       logic [15:0] requester;
       logic [31:0] filler;
+      logic four_dword;
+      logic locked;
+      logic write;
+      logic type1;
+      logic [2:0] traffic_class;
+      logic [9:0] length;
+      logic [31:0] address;
+      logic [15:0] completer;
+      logic [9:0] register_number;
+      int operation;
       tag = free_request_tag(direction, last_time);
       if (tag < 0)
         return 1'b0;
       requester = pool_requester();
       filler = random.next();
       pick = random.range(0, 99);
-      if (pick < 60)
-        record = make_memory(1'b0, random.chance(30), random.chance(8), random_class(),
-                             random.chance(90) ? 10'(random.range(1, 64)) : 10'd0, requester, 8'(tag),
-                             random.next(), filler);
-      else if (pick < 72)
-        record = make_io(random.chance(50), requester, 8'(tag), random.next(), filler);
-      else if (pick < 88)
-        record = make_configuration(random.chance(50), random.chance(40), requester, 8'(tag), 16'(random.next()),
-                                    10'(random.next()), filler);
-      else
-        record = make_atomic(random.range(0, 2), random.chance(50), random_class(), 10'(random.range(1, 2)),
-                             requester, 8'(tag), random.next(), filler);
+      if (pick < 60) begin
+        four_dword = random.chance(30);
+        locked = random.chance(8);
+        traffic_class = random_class();
+        length = 10'd0;
+        if (random.chance(90))
+          length = 10'(random.range(1, 64));
+        address = random.next();
+        record = make_memory(1'b0, four_dword, locked, traffic_class, length, requester, 8'(tag), address, filler);
+      end else if (pick < 72) begin
+        write = random.chance(50);
+        address = random.next();
+        record = make_io(write, requester, 8'(tag), address, filler);
+      end else if (pick < 88) begin
+        write = random.chance(50);
+        type1 = random.chance(40);
+        completer = 16'(random.next());
+        register_number = 10'(random.next());
+        record = make_configuration(write, type1, requester, 8'(tag), completer, register_number, filler);
+      end else begin
+        operation = random.range(0, 2);
+        four_dword = random.chance(50);
+        traffic_class = random_class();
+        length = 10'(random.range(1, 2));
+        address = random.next();
+        record = make_atomic(operation, four_dword, traffic_class, length, requester, 8'(tag), address, filler);
+      end
       return 1'b1;
     endfunction
 
@@ -3383,6 +3551,10 @@ module ste_tb;
       logic [31:0] filler;
       int tag;
       int entry;
+      logic data;
+      logic locked;
+      logic [15:0] completer;
+      logic [11:0] byte_count;
 
       other = 1 - direction;
       filler = random.next();
@@ -3398,8 +3570,14 @@ module ste_tb;
           tag = random.range(0, tag_limit);
           entry = other * 256 + tag;
           if (last_time - gen_request_touch[entry] >= spacing_ns && gen_request_touch[entry] - last_time < spacing_ns) begin
-            record = make_completion(random.chance(50), 1'b0, 3'd0, 10'(random.range(1, 8)), 16'(random.next()),
-                                     12'(random.next()), pool_requester(), 8'(tag), 7'(random.next()), filler);
+            data = random.chance(50);
+            length = random.range(1, 8);
+            completer = 16'(random.next());
+            byte_count = 12'(random.next());
+            requester = pool_requester();
+            lower = random.range(0, 127);
+            record = make_completion(data, 1'b0, 3'd0, 10'(length), completer, byte_count, requester, 8'(tag),
+                                     7'(lower), filler);
             return 1'b1;
           end
         end
@@ -3408,22 +3586,31 @@ module ste_tb;
 
       index = candidates[random.range(0, candidates.size() - 1)];
       request = open_at(other, index);
-      requester = random.chance(92) ? request.requester : pool_requester();
+      requester = request.requester;
+      if (!random.chance(92))
+        requester = pool_requester();
       case (request.kind)
         OPEN_READ: begin
-          lower = random.chance(70) ? 0 : random.range(0, 3);
+          lower = 0;
+          if (!random.chance(70))
+            lower = random.range(0, 3);
           dwords = (request.remaining + lower + 3) / 4;
           if (random.chance(5)) begin
             // send an unsupported request
-            record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'(request.remaining), requester,
+            completer = 16'(random.next());
+            record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'(request.remaining), requester,
                                      request.tag, 7'(lower), filler);
             request.remaining = 0;
           end else begin
-            length = random.chance(60) ? dwords : random.range(1, dwords);
+            length = dwords;
+            if (!random.chance(60))
+              length = random.range(1, dwords);
             if (length > 1023)
               length = 1023;
-            record = make_completion(1'b1, random.chance(5), 3'd0, 10'(length), 16'(random.next()),
-                                     12'(request.remaining), requester, request.tag, 7'(lower), filler);
+            locked = random.chance(5);
+            completer = 16'(random.next());
+            record = make_completion(1'b1, locked, 3'd0, 10'(length), completer, 12'(request.remaining), requester,
+                                     request.tag, 7'(lower), filler);
             if (request.remaining + lower <= 4 * length)
               request.remaining = 0;
             else
@@ -3431,12 +3618,13 @@ module ste_tb;
           end
         end
         OPEN_WRITE: begin
-          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, 16'(random.next()), 12'd4, requester, request.tag,
-                                   7'd0, filler);
+          completer = 16'(random.next());
+          record = make_completion(1'b0, 1'b0, 3'd0, 10'd0, completer, 12'd4, requester, request.tag, 7'd0, filler);
           request.remaining = 0;
         end
         default: begin
-          record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), 16'(random.next()),
+          completer = 16'(random.next());
+          record = make_completion(1'b1, 1'b0, 3'd0, 10'(request.read_dwords), completer,
                                    12'(4 * request.read_dwords), requester, request.tag, 7'd0, filler);
           request.remaining = 0;
         end
@@ -3493,6 +3681,9 @@ module ste_tb;
     function logic candidate_record(int direction, real last_time, output record_t record);
       int pick;
       logic [15:0] requester;
+      logic [7:0] tag;
+      logic [31:0] address;
+      logic [31:0] filler;
       case (traffic_style[direction])
         STYLE_MIXED, STYLE_HOT: begin
           pick = random.range(0, 99);
@@ -3503,13 +3694,13 @@ module ste_tb;
             if (request_record(direction, last_time, record))
               return 1'b1;
           end
-          record = posted_record(direction, pool_requester(), random_length());
+          record = random_posted(direction);
           if (traffic_style[direction] == STYLE_HOT)
             record.dw0[22:20] = {2'b00, record.dw0[20]};
           return 1'b1;
         end
         STYLE_POSTED: begin
-          record = posted_record(direction, pool_requester(), random_length());
+          record = random_posted(direction);
           return 1'b1;
         end
         STYLE_RESET: begin
@@ -3518,7 +3709,7 @@ module ste_tb;
         end
         STYLE_MISS: begin
           for (int tries = 0; tries < 64; tries++) begin
-            record = posted_record(direction, pool_requester(), random_length());
+            record = random_posted(direction);
             if (!miss_configuration.classify(record, direction).hit)
               return 1'b1;
           end
@@ -3526,8 +3717,10 @@ module ste_tb;
         end
         STYLE_REQUESTS: begin
           requester = pool_requester();
-          record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, 8'(random.next()), random.next(),
-                               random.next());
+          tag = 8'(random.next());
+          address = random.next();
+          filler = random.next();
+          record = make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'd1, requester, tag, address, filler);
           dead_requester.push_back(requester);
           dead_tag.push_back(record.dw1[15:8]);
           dead_direction.push_back(direction);
@@ -3539,8 +3732,10 @@ module ste_tb;
           if (sequence_number >= 2560)
             return 1'b0;
           requester = {direction[0], 7'(random.next()), 8'(sequence_number % 256)};
+          address = random.next();
+          filler = random.next();
           record = make_memory(1'b1, 1'b0, 1'b0, 3'd0, 10'(1 << (sequence_number / 256)), requester,
-                               8'(sequence_number % 256), random.next(), random.next());
+                               8'(sequence_number % 256), address, filler);
           flood_sequence[direction] = sequence_number + 1;
           return 1'b1;
         end
@@ -3618,16 +3813,28 @@ module ste_tb;
       command.beats[2] = mask;
       command.count = 3;
       host_queue.push_back(command);
+      for (int i = 0; i < 3; i++)
+        configuration_digest = digest_add(configuration_digest, command.beats[i]);
     endfunction
 
     function void send_profile(int profile, logic [24:0] value);
       host_queue.push_back(command_of(profile_header(profile, value), COMMAND_PROFILE, CHECK_MODEL, 0));
+      configuration_digest = digest_add(configuration_digest, profile_header(profile, value));
     endfunction
 
     function int send_read(int profile, int bin, logic clear, int check = CHECK_MODEL);
       host_queue.push_back(command_of(read_header(profile, bin, clear), COMMAND_READ, check, next_raw_tag));
       next_raw_tag++;
       return next_raw_tag - 1;
+    endfunction
+
+    // read a bin drawn at random, profile before bin
+    function int send_random_read(int last_bin, logic clear);
+      int profile;
+      int bin;
+      profile = random.range(0, 2);
+      bin = random.range(0, last_bin);
+      return send_read(profile, bin, clear);
     endfunction
 
     function int send_status(int number, int check = CHECK_MODEL);
@@ -3866,14 +4073,49 @@ module ste_tb;
         value[63:57] = kinds[random.range(0, 13)];
         value[56:54] = random_class();
       end else if (pick < 96) begin
-        mask = random.next64() & random.next64() & random.next64() & random.next64();
+        mask = random.next64();
+        for (int i = 0; i < 3; i++)
+          mask = mask & random.next64();
         value = random.next64() & mask;
       end
     endfunction
 
     function logic [24:0] random_profile();
-      return profile_value(random.chance(90), random.chance(50), random.range(0, 7), random.range(0, 7),
-                           random.range(0, 511));
+      logic enable;
+      logic count_miss;
+      int field_select;
+      int index_bits;
+      int miss_bin;
+      enable = random.chance(90);
+      count_miss = random.chance(50);
+      field_select = random.range(0, 7);
+      index_bits = random.range(0, 7);
+      miss_bin = random.range(0, 511);
+      return profile_value(enable, count_miss, field_select, index_bits, miss_bin);
+    endfunction
+
+    // Rules pick out the reads of each pool requester, completions, configuration and I/O requests, atomics and
+    // messages with data. Posted writes and messages without data, about a third of the records, hit no rule
+    // and go to each profile's miss bin, so that over a quarter of the records in each profile follow an update
+    // of their bin within three slots and take the update units' forwarding path.
+    function ste_model capture_configuration();
+      ste_model target;
+      target = new(rules);
+      for (int r = 0; r < 8; r++)
+        target.write_rule(r, 1'b1, {KIND_READ, 13'd0, requester_pool[r], 28'd0},
+                          {KIND_READ_MASK, 13'd0, 16'hFFFF, 28'd0});
+      target.write_rule(8, 1'b1, {KIND_COMPLETION_DATA, 57'd0}, {KIND_COMPLETION_MASK, 57'd0});
+      target.write_rule(9, 1'b1, {KIND_COMPLETION, 57'd0}, {KIND_COMPLETION_MASK, 57'd0});
+      target.write_rule(10, 1'b1, {KIND_CONFIGURATION, 57'd0}, {KIND_CONFIGURATION_MASK, 57'd0});
+      target.write_rule(11, 1'b1, {KIND_IO, 57'd0}, {KIND_IO_MASK, 57'd0});
+      target.write_rule(12, 1'b1, {KIND_ATOMIC, 57'd0}, {KIND_ATOMIC_MASK, 57'd0});
+      target.write_rule(13, 1'b1, {KIND_MESSAGE_DATA, 57'd0}, {KIND_MESSAGE_DATA_MASK, 57'd0});
+
+      // profiles by tag, by length and by completer ID
+      target.write_profile(0, profile_value(1'b1, 1'b1, 2, 2, 511));
+      target.write_profile(1, profile_value(1'b1, 1'b1, 6, 3, 511));
+      target.write_profile(2, profile_value(1'b1, 1'b1, 5, 3, 511));
+      return target;
     endfunction
 
     function ste_model random_configuration(int catch_all);
@@ -3943,10 +4185,27 @@ module ste_tb;
     // second, so that a record made of beats from two records counts in two bins that disagree.
     function record_t reset_record(int direction);
       logic [8:0] id;
+      logic data;
+      logic [2:0] traffic_class;
+      logic [9:0] length;
+      logic [6:0] completer;
+      logic [11:0] byte_count;
+      logic [6:0] requester;
+      logic [7:0] tag;
+      logic [6:0] lower;
+      logic [31:0] filler;
       id = {direction[0], reset_id[direction]};
-      return make_completion(random.chance(70), 1'b0, random_class(), random_length(), {7'(random.next()), id},
-                             12'(random.next()), {7'(random.next()), id}, 8'(random.next()), 7'(random.next()),
-                             random.next());
+      data = random.chance(70);
+      traffic_class = random_class();
+      length = random_length();
+      completer = 7'(random.next());
+      byte_count = 12'(random.next());
+      requester = 7'(random.next());
+      tag = 8'(random.next());
+      lower = 7'(random.next());
+      filler = random.next();
+      return make_completion(data, 1'b0, traffic_class, length, {completer, id}, byte_count, {requester, id}, tag,
+                             lower, filler);
     endfunction
 
     function logic [7:0] fresh_reset_id(int direction);
@@ -3976,17 +4235,23 @@ module ste_tb;
     function record_t miss_record(int direction, real live);
       record_t record;
       int saved;
+      logic [15:0] requester;
       saved = traffic_style[direction];
       traffic_style[direction] = STYLE_MISS;
-      if (!candidate_record(direction, live, record))
-        record = posted_record(direction, pool_requester(), 10'd1);
+      if (!candidate_record(direction, live, record)) begin
+        requester = pool_requester();
+        record = posted_record(direction, requester, 10'd1);
+      end
       traffic_style[direction] = saved;
       return timed(record, timestamp_at(live));
     endfunction
 
     function record_t read_request(logic [15:0] requester, int tag, int length);
-      return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), random.next() & 32'hFFFF_FFF0,
-                         random.next());
+      logic [31:0] address;
+      logic [31:0] filler;
+      address = random.next() & 32'hFFFF_FFF0;
+      filler = random.next();
+      return make_memory(1'b0, 1'b0, 1'b0, 3'd0, 10'(length), requester, 8'(tag), address, filler);
     endfunction
 
     function record_t data_completion(logic [15:0] requester, int tag, int length, int byte_count,
