@@ -23,3 +23,18 @@ SIM_VERILATE = $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fa
     $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
     $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v
 SIM_VERILATE_SEED = +verilator+seed+1
+
+# Four-state run of a bench top
+# $(1) top module
+SIM_BENCH_RUN = $(SIM_RTL_RUN) --top $(1)
+
+# Two-state build of a bench top into a folder, whose program is FOLDER/bench
+# $(1) folder, $(2) top module
+SIM_BENCH_BUILD = $(SIM_VERILATE) --Mdir $(1) --top-module $(2) -o bench
+
+# Start states of a two-state run, as sign-off's bench runs take them
+SIM_START_zeros =
+SIM_START_seed1 = +verilator+rand+reset+2 +verilator+seed+1
+SIM_START_seed2 = +verilator+rand+reset+2 +verilator+seed+2
+SIM_START_seed3 = +verilator+rand+reset+2 +verilator+seed+3
+SIM_START_ones = +verilator+rand+reset+1
