@@ -164,6 +164,74 @@ $(PROBES_RUNS): check-probes-%:
 	    done
 	@sed 's/^/check-probes: $*: /' $(SIMS)/probes/$*.rpt
 
+# Workload from one seed on every simulator, netlist and start
+# Every run must print the same configuration and counter digests and the same profile counts. A case file
+# (SAME_CASE) gives a named run its own plusargs, one run a line.
+
+SAME ?= $(SIMS)/same
+SAME_REPORT ?= $(REPORTS)/workload_same.md
+SAME_CASE ?=
+SAME_PLUSARGS = +test=workload +seed=1
+SAME_TIMEOUT ?= 900
+SAME_BENCH = model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv
+SAME_NETLIST_STARTS = seed1 seed2 seed3 ones
+SAME_TWO_STATE_RUNS = $(addprefix final-,$(SAME_NETLIST_STARTS)) $(addprefix synth-,$(SAME_NETLIST_STARTS)) \
+    $(addprefix rtl-,zeros $(SAME_NETLIST_STARTS))
+SAME_RUNS = rtl-four-state $(SAME_TWO_STATE_RUNS)
+
+.PHONY: check-workload-same same-runs $(addprefix same-run-,$(SAME_RUNS))
+
+# Run one workload and keep its log, exit status, plusargs and time
+# $(1) run name, $(2) simulator command
+define same_run
+	@echo "check-workload-same: $(1) running, log in $(SAME)/runs/$(1).log"
+	@plusargs="$(SAME_PLUSARGS)"; \
+	    if test -n "$(SAME_CASE)"; then \
+	    case_plusargs="$$(awk '$$1 == "$(1)" { $$1 = ""; print }' $(SAME_CASE))"; \
+	    if test -n "$$case_plusargs"; then plusargs="$$case_plusargs"; \
+	    echo "check-workload-same: $(1) takes$$plusargs from $(SAME_CASE)"; fi; fi; \
+	    echo "$$plusargs" > $(SAME)/runs/$(1).args; \
+	    start=$$(date +%s); \
+	    timeout $(SAME_TIMEOUT) $(2) $$plusargs > $(SAME)/runs/$(1).log 2>&1; echo $$? > $(SAME)/runs/$(1).status; \
+	    echo $$(($$(date +%s) - start)) > $(SAME)/runs/$(1).seconds; \
+	    echo "check-workload-same: $(1) ended with $$(cat $(SAME)/runs/$(1).status) after $$(cat $(SAME)/runs/$(1).seconds) s"
+endef
+
+# Build the bench on one design
+# $(1) design name, $(2) design files
+define same_build
+	@echo "check-workload-same: building $(1), log in $(SAME)/$(1).log"
+	@$(call SIM_BENCH_BUILD,$(SAME)/$(1),ste_tb) $(2) $(SAME_BENCH) > $(SAME)/$(1).log 2>&1 \
+	    || { tail -n 20 $(SAME)/$(1).log; echo "check-workload-same: FAILED, the build of $(1) failed"; exit 1; }
+	@test -x $(SAME)/$(1)/bench || { echo "check-workload-same: FAILED, no program $(SAME)/$(1)/bench"; exit 1; }
+endef
+
+# The builds go one at a time. The runs then go one fewer than THREADS at a time, because the four-state run
+# takes two threads.
+check-workload-same:
+	@test -z "$(SAME_CASE)" || test -f "$(SAME_CASE)" || { echo "check-workload-same: FAILED, no case $(SAME_CASE)"; exit 1; }
+	@test -z "$(SAME_CASE)" || awk '!/^#/ && NF { print $$1 }' $(SAME_CASE) | while read -r run; do \
+	    case " $(SAME_RUNS) " in *" $$run "*) ;; *) echo "check-workload-same: FAILED, $(SAME_CASE) names no run $$run"; exit 1;; esac; \
+	    done
+	@test -f $(SYNTHESIZED_NETLIST) || { echo "check-workload-same: FAILED, no netlist $(SYNTHESIZED_NETLIST)"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "check-workload-same: FAILED, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@rm -rf $(SAME)
+	@mkdir -p $(SAME)/runs $(dir $(SAME_REPORT))
+	$(call same_build,rtl,$(RTL_FILES))
+	$(call same_build,synth,$(SYNTHESIZED_NETLIST))
+	$(call same_build,final,$(FINAL_NETLIST))
+	@$(MAKE) --no-print-directory -j $$(($(THREADS) > 2 ? $(THREADS) - 1 : 1)) same-runs
+	@$(TEST_PYTHON) tests/workload_same.py --folder $(SAME)/runs --report $(SAME_REPORT) $(SAME_RUNS)
+
+# Longest runs first
+same-runs: $(addprefix same-run-,$(SAME_TWO_STATE_RUNS) rtl-four-state)
+
+same-run-rtl-four-state:
+	$(call same_run,rtl-four-state,$(call SIM_BENCH_RUN,ste_tb) $(SAME_BENCH) $(RTL_FILES))
+
+$(addprefix same-run-,$(SAME_TWO_STATE_RUNS)): same-run-%:
+	$(call same_run,$*,$(SAME)/$(firstword $(subst -, ,$*))/bench $(SIM_START_$(lastword $(subst -, ,$*))))
+
 # Every check whose inputs exist
 
 sims: check-latency-rtl check-update check-probes \
