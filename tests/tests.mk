@@ -178,8 +178,10 @@ SAME_NETLIST_STARTS = seed1 seed2 seed3 ones
 SAME_TWO_STATE_RUNS = $(addprefix final-,$(SAME_NETLIST_STARTS)) $(addprefix synth-,$(SAME_NETLIST_STARTS)) \
     $(addprefix rtl-,zeros $(SAME_NETLIST_STARTS))
 SAME_RUNS = rtl-four-state $(SAME_TWO_STATE_RUNS)
+SAME_BAD_CASE = tests/cases/workload_same_final_seed2.txt
+SAME_BAD = $(SIMS)/same-bad
 
-.PHONY: check-workload-same same-runs $(addprefix same-run-,$(SAME_RUNS))
+.PHONY: check-workload-same check-workload-same-bad same-runs $(addprefix same-run-,$(SAME_RUNS))
 
 # Run one workload and keep its log, exit status, plusargs and time
 # $(1) run name, $(2) simulator command
@@ -264,6 +266,22 @@ check-scan-bad:
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
+
+# Run the workload check with the final netlist from seed 2 on bench seed 2, which it must name
+check-workload-same-bad:
+	@mkdir -p $(SAME_BAD)
+	@rm -f $(SAME_BAD).status
+	@echo "check-workload-same-bad: check-workload-same with $(SAME_BAD_CASE), log in $(SAME_BAD).log"
+	@{ $(MAKE) --no-print-directory check-workload-same SAME=$(SAME_BAD) SAME_REPORT=$(SAME_BAD)/workload_same.md \
+	    SAME_CASE=$(SAME_BAD_CASE); echo $$? > $(SAME_BAD).status; } 2>&1 | tee $(SAME_BAD).log \
+	    | grep --line-buffered '^check-workload-same: \(building\|.* takes\|.* ended\|FAILED\|passed\|[a-z0-9-]*: \)'; true
+	@test "$$(cat $(SAME_BAD).status)" != 0 \
+	    || { echo "check-workload-same-bad: the check PASSED, so it misses a run on another seed"; exit 1; }
+	@grep -q '^check-workload-same: FAILED in 1 of [0-9]* runs: final-seed2,' $(SAME_BAD).log \
+	    || { echo "check-workload-same-bad: the check failed without naming final-seed2 alone"; exit 1; }
+	@grep -q '^check-workload-same: final-seed2: differs in configuration digest' $(SAME_BAD).log \
+	    || { echo "check-workload-same-bad: final-seed2 not seen to differ in its configuration"; exit 1; }
+	@echo "check-workload-same-bad: the check failed as it must, naming final-seed2, report $(SAME_BAD)/workload_same.md"
 
 # Run the update bench on a copy of the unit spoiled by one sed case
 # $(1) case, $(2) lines that the case changes, $(3) what the case does, $(4) text of the failure
