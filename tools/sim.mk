@@ -38,3 +38,14 @@ SIM_START_seed1 = +verilator+rand+reset+2 +verilator+seed+1
 SIM_START_seed2 = +verilator+rand+reset+2 +verilator+seed+2
 SIM_START_seed3 = +verilator+rand+reset+2 +verilator+seed+3
 SIM_START_ones = +verilator+rand+reset+1
+
+# Verilator build of a bench top, as sign-off builds its bench runs
+# The simulator's own builds evaluate a call's arguments in one order. Verilator, which sign-off runs, may take
+# another, so a bench that draws twice in one call configures differently there. $(1) folder, $(2) top module
+SIM_VERILATOR = verilator
+SIM_VERILATOR_BUILD = $(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+    -j $(THREADS) --Mdir $(1) --top-module $(2) -o bench \
+    $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+    $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v
+SIM_START_verilator = +verilator+seed+1
