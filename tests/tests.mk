@@ -175,13 +175,18 @@ SAME_REPORT ?= $(REPORTS)/workload_same.md
 SAME_CASE ?=
 SAME_PLUSARGS = +test=workload +seed=1
 SAME_TIMEOUT ?= 900
-SAME_BENCH = model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv
+SAME_BENCH_EDIT ?=
+SAME_TB = $(if $(SAME_BENCH_EDIT),$(SAME)/bench/ste_tb.sv,tb/ste_tb.sv)
+SAME_BENCH = model/ste_model.sv tb/ste_tb_pkg.sv $(SAME_TB)
 SAME_NETLIST_STARTS = seed1 seed2 seed3 ones
 SAME_TWO_STATE_RUNS = $(addprefix final-,$(SAME_NETLIST_STARTS)) $(addprefix synth-,$(SAME_NETLIST_STARTS)) \
     $(addprefix rtl-,zeros $(SAME_NETLIST_STARTS))
-SAME_RUNS = rtl-four-state $(SAME_TWO_STATE_RUNS)
+SAME_RUNS ?= rtl-four-state rtl-verilator $(SAME_TWO_STATE_RUNS)
+SAME_BUILT = $(sort $(foreach run,$(filter-out rtl-four-state rtl-verilator,$(SAME_RUNS)),$(firstword $(subst -, ,$(run)))))
 SAME_BAD_CASE = tests/cases/workload_same_final_seed2.txt
 SAME_BAD = $(SIMS)/same-bad
+SAME_DRAWS_EDIT = tests/cases/workload_draws_in_one_call.sed
+SAME_BAD_DRAWS = $(SIMS)/same-bad-draws
 
 .PHONY: check-workload-same check-workload-same-bad same-runs $(addprefix same-run-,$(SAME_RUNS))
 
@@ -210,6 +215,14 @@ define same_build
 	@test -x $(SAME)/$(1)/bench || { echo "check-workload-same: FAILED, no program $(SAME)/$(1)/bench"; exit 1; }
 endef
 
+# Build the bench on the RTL with Verilator, which sign-off's bench and netlist runs use
+define same_verilator_build
+	@echo "check-workload-same: building rtl with Verilator, log in $(SAME)/verilator.log"
+	@$(call SIM_VERILATOR_BUILD,$(SAME)/verilator,ste_tb) $(RTL_FILES) $(SAME_BENCH) > $(SAME)/verilator.log 2>&1 \
+	    || { tail -n 20 $(SAME)/verilator.log; echo "check-workload-same: FAILED, the Verilator build of rtl failed"; exit 1; }
+	@test -x $(SAME)/verilator/bench || { echo "check-workload-same: FAILED, no program $(SAME)/verilator/bench"; exit 1; }
+endef
+
 # The builds go one at a time. The runs then go one fewer than THREADS at a time, because the four-state run
 # takes two threads.
 check-workload-same:
@@ -221,17 +234,25 @@ check-workload-same:
 	@test -f $(FINAL_NETLIST) || { echo "check-workload-same: FAILED, no netlist $(FINAL_NETLIST)"; exit 1; }
 	@rm -rf $(SAME)
 	@mkdir -p $(SAME)/runs $(dir $(SAME_REPORT))
-	$(call same_build,rtl,$(RTL_FILES))
-	$(call same_build,synth,$(SYNTHESIZED_NETLIST))
-	$(call same_build,final,$(FINAL_NETLIST))
+	@if test -n "$(SAME_BENCH_EDIT)"; then \
+	    mkdir -p $(SAME)/bench && sed -f $(SAME_BENCH_EDIT) tb/ste_tb.sv > $(SAME_TB) && \
+	    echo "check-workload-same: bench changed by $(SAME_BENCH_EDIT), $$(diff tb/ste_tb.sv $(SAME_TB) | grep -c '^[<>]') lines"; \
+	    ! cmp -s tb/ste_tb.sv $(SAME_TB) || { echo "check-workload-same: FAILED, $(SAME_BENCH_EDIT) changed nothing"; exit 1; }; fi
+	$(if $(filter rtl,$(SAME_BUILT)),$(call same_build,rtl,$(RTL_FILES)))
+	$(if $(filter synth,$(SAME_BUILT)),$(call same_build,synth,$(SYNTHESIZED_NETLIST)))
+	$(if $(filter final,$(SAME_BUILT)),$(call same_build,final,$(FINAL_NETLIST)))
+	$(if $(filter rtl-verilator,$(SAME_RUNS)),$(call same_verilator_build))
 	@$(MAKE) --no-print-directory -j $$(($(THREADS) > 2 ? $(THREADS) - 1 : 1)) same-runs
 	@$(TEST_PYTHON) tests/workload_same.py --folder $(SAME)/runs --report $(SAME_REPORT) $(SAME_RUNS)
 
 # Longest runs first
-same-runs: $(addprefix same-run-,$(SAME_TWO_STATE_RUNS) rtl-four-state)
+same-runs: $(addprefix same-run-,$(filter $(SAME_TWO_STATE_RUNS),$(SAME_RUNS)) $(filter rtl-four-state rtl-verilator,$(SAME_RUNS)))
 
 same-run-rtl-four-state:
 	$(call same_run,rtl-four-state,$(call SIM_BENCH_RUN,ste_tb) $(SAME_BENCH) $(RTL_FILES))
+
+same-run-rtl-verilator:
+	$(call same_run,rtl-verilator,$(SAME)/verilator/bench $(SIM_START_verilator))
 
 $(addprefix same-run-,$(SAME_TWO_STATE_RUNS)): same-run-%:
 	$(call same_run,$*,$(SAME)/$(firstword $(subst -, ,$*))/bench $(SIM_START_$(lastword $(subst -, ,$*))))
@@ -284,6 +305,18 @@ check-workload-same-bad:
 	@grep -q '^check-workload-same: final-seed2: differs in configuration digest' $(SAME_BAD).log \
 	    || { echo "check-workload-same-bad: final-seed2 not seen to differ in its configuration"; exit 1; }
 	@echo "check-workload-same-bad: the check failed as it must, naming final-seed2, report $(SAME_BAD)/workload_same.md"
+	@rm -f $(SAME_BAD_DRAWS).status
+	@echo "check-workload-same-bad: check-workload-same on the RTL with $(SAME_DRAWS_EDIT), log in $(SAME_BAD_DRAWS).log"
+	@{ $(MAKE) --no-print-directory check-workload-same SAME=$(SAME_BAD_DRAWS) \
+	    SAME_REPORT=$(SAME_BAD_DRAWS)/workload_same.md SAME_BENCH_EDIT=$(SAME_DRAWS_EDIT) \
+	    SAME_RUNS="rtl-four-state rtl-verilator rtl-zeros"; echo $$? > $(SAME_BAD_DRAWS).status; } 2>&1 \
+	    | tee $(SAME_BAD_DRAWS).log \
+	    | grep --line-buffered '^check-workload-same: \(building\|bench changed\|.* ended\|FAILED\|passed\|[a-z0-9-]*: \)'; true
+	@test "$$(cat $(SAME_BAD_DRAWS).status)" != 0 \
+	    || { echo "check-workload-same-bad: the check PASSED, so it misses a bench that draws twice in one call"; exit 1; }
+	@grep -q '^check-workload-same: FAILED in 1 of 3 runs: rtl-verilator,' $(SAME_BAD_DRAWS).log \
+	    || { echo "check-workload-same-bad: the check failed without naming rtl-verilator alone"; exit 1; }
+	@echo "check-workload-same-bad: the check failed as it must, naming rtl-verilator, report $(SAME_BAD_DRAWS)/workload_same.md"
 
 # Run the update bench on a copy of the unit spoiled by one sed case
 # $(1) case, $(2) lines that the case changes, $(3) what the case does, $(4) text of the failure

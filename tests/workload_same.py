@@ -12,7 +12,7 @@ LINES = [
      re.compile(r"^%sworkload: configuration digest ([0-9a-f]{16})$" % STAMP)),
     ("counter digest", re.compile(r"^%sworkload: counter digest" % STAMP),
      re.compile(r"^%sworkload: counter digest ([0-9a-f]{16})$" % STAMP)),
-    ("profile", re.compile(r"^%sworkload: profile " % STAMP),
+    ("profile", re.compile(r"^%sworkload: profile [0-9]+ counted" % STAMP),
      re.compile(r"^%sworkload: profile ([0-2]) counted ([0-9]+) records in ([0-9]+) bins$" % STAMP)),
 ]
 DESIGNS = {"rtl": "RTL", "synth": "synthesized netlist", "final": "final netlist"}
@@ -35,6 +35,8 @@ def describe(name):
     design, _, start = name.partition("-")
     if start == "four-state":
         return DESIGNS.get(design, design), "Poppy, four states", "unknown (X)"
+    if start == "verilator":
+        return DESIGNS.get(design, design), "Verilator, as sign-off builds it", "zeros"
     if start.startswith("seed"):
         start_text = "random, seed %s" % start[4:]
     else:
