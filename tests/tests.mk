@@ -259,7 +259,8 @@ $(addprefix same-run-,$(SAME_TWO_STATE_RUNS)): same-run-%:
 
 # Every check whose inputs exist
 
-sims: check-latency-rtl check-update check-probes \
+sims: check-latency-rtl check-update check-probes check-draws check-reset-short \
+    $(if $(and $(wildcard $(SYNTHESIZED_NETLIST)),$(wildcard $(FINAL_NETLIST))),check-workload-same) \
     $(if $(wildcard $(SYNTHESIZED_NETLIST)),check-latency-synth check-xprop-synth) \
     $(if $(wildcard $(STITCHED_NETLIST)),check-xprop-stitched check-scan-stitched) \
     $(if $(wildcard $(FINAL_NETLIST)),check-latency-final check-xprop-final check-scan-final)
