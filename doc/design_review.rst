@@ -368,3 +368,80 @@ was judged on a layout.
        has flags of its own. Starting utilization fell from 58.99% to 58.70%.
      - ``make check-floorplan``
 
+
+Release 1.3 review
+------------------
+
+The release 1.2 workload, views and tests were read against the requirements,
+the interface document and the power record. Each case below was accepted. No
+RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - From one seed the workload left profile 2 disabled in sign-off's runs
+       and enabled in the simulator's own runs, so the sign-off power had
+       update unit 2 idle while the SRAM access counts had it busy. The
+       generator gave the same 9,737 draws in both up to the configuration.
+       The profile value was built from one call with five draws as
+       arguments, whose order of evaluation SystemVerilog leaves open, and
+       the two simulators took different orders. Random starts, plusargs and
+       netlist registers played no part.
+     - medium
+     - Every draw of the benches stands in a statement of its own, in the
+       order written. The workload writes a fixed capture setting with all
+       three profiles enabled.
+     - ``make check-draws`` (and its bad cases), ``make
+       check-workload-same``, whose bad case puts two draws back into one
+       call and is caught only by the Verilator run
+   * - W2
+     - The workload read back profile 0 only, so a profile that lost or
+       damaged records at full rate passed it.
+     - medium
+     - The workload reads every bin of all three profiles after the traffic
+       and compares each word with the model.
+     - ``workload``, ``make check-workload-bad`` (one record lost in
+       profile 2)
+   * - W3
+     - No view had an arc on ``scan_en``, so the chip could not time the
+       switch between shift and capture at the block's pin. It needs 1.91 ns
+       of hold after ``scan_clk`` at the pin at the slow corner.
+     - medium
+     - Each shift model carries setup and hold of ``scan_en`` against
+       ``scan_clk``, the only clock of its 19,523 scan flops and 116 clock
+       gates in that mode, taken from the layout with ``scan_en`` free. The
+       integrator's shift constraints give ``scan_en`` the tester's budget
+       in place of holding it at 1.
+     - ``make check-views`` against the flat layout, and its bad cases
+       without the arcs and with them 0.2 ns late
+   * - W4
+     - The resets had recovery, removal and pulse-width arcs but none for
+       their asynchronous assertion, so the chip could not time how soon
+       ``host_in_ready`` and ``host_out_valid`` fall after ``core_rst_n``.
+     - medium
+     - Each functional model carries a clear arc from each reset to every
+       output that it clears: ``core_rst_n`` to the host outputs and the
+       scan outputs, and each port reset to its own chain's scan output.
+     - ``make check-views`` against the flat layout, and its bad cases
+   * - W5
+     - A port reset shorter than 48 ns (S16) had never been simulated.
+     - medium
+     - ``reset_short`` replaces the second host run of the bench, which keeps
+       its twelve runs.
+     - ``reset_short`` on the RTL and in sign-off on both netlists, ``make
+       check-reset-short-bad``
+   * - W6
+     - A simulation without delays clears every flop of a port on any pulse,
+       however short. A real pulse below the flops' own minimum width could
+       clear some flops and not others.
+     - low
+     - None in the design. The 48 ns minimum stays the interface's rule, and
+       the integration notes ask for it.
+     - not covered (no simulation with cell timing)

@@ -115,15 +115,15 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 107.5 mW at the typical corner while both ports run at full
-rate, averaged over the workload's traffic stretch from 8005 to 104029 ns
-(run 42). Of that, the SRAMs take 34.4 mW, sequential cells 42.2 mW, the
-clock trees 18.0 mW and other logic 12.9 mW, and leakage is 0.03 mW. Its own
-static drop at that power, fed at every strap, is 0.069% of the supply
-(0.82 mV), so nearly all of the 2% limit is left for the chip's grid above
-it, and the two drops add. In that window update unit 2 is idle,
-because the workload leaves profile 2 disabled, and a third busy unit would
-add about 16 mW.
+The block takes 124.4 mW at the typical corner while both ports run at full
+rate and all three profiles count every record, averaged over the workload's
+traffic stretch from 8005 to 104029 ns (run 44, the layout of this release).
+Of that, the SRAMs take 50.9 mW, sequential cells 42.5 mW, the clock trees
+18.0 mW and other logic 13.1 mW, and leakage is 0.03 mW. Its own static drop
+at that power, fed at every strap, is 0.069% of the supply (0.83 mV), so
+nearly all of the 2% limit is left for the chip's grid above it, and the two
+drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
+and is superseded.
 
 Clocks
 ------

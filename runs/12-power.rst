@@ -164,7 +164,10 @@ unit, so units 0 and 1 make one read and one write on each of eight macros in
 Liberty). Unit 2 is idle in this run, since the workload's random
 configuration leaves profile 2 disabled in sign-off's netlist run. An RTL run of
 the same test with the SRAM monitor (``make power-sram``) counted the writes
-that change the stored word:
+that change the stored word. That run was the simulator's own, which
+configured the profiles differently from the same seed; :doc:`13-release-1-3`
+gives the cause and the figures with every unit busy.
+
 
 .. list-table:: Accesses per cycle in the window, update unit 0 (unit 1 within 0.01)
    :header-rows: 1

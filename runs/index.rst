@@ -495,3 +495,25 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.830
      - :doc:`12-power`
+   * - 44
+     - d7f49a7
+     - sign-off power, ir, every profile counting, release 1.2 layout
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`13-release-1-3`
+   * - 45
+     - d7f49a7
+     - sign-off power, ir, every profile counting, release 1.1 layout (903ce1e)
+     - 72
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`13-release-1-3`
