@@ -7,9 +7,10 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). The figures
-of release 1.2 come from run 42, the recorded sign-off of its layout, whose
-clean checkout rebuilt a byte-identical final DEF. Every signal pin keeps the
+figure below names the run that made it (see ``runs/index.rst``). Release 1.3
+keeps the layout of release 1.2, and its figures come from run 46, the
+recorded sign-off of that layout, whose clean checkout rebuilt a
+byte-identical final DEF. Every signal pin keeps the
 place that it had in release 1.0, and so does every supply strap but the
 east-most VDD strap (see Placement and power).
 
@@ -156,7 +157,7 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 42, ``core_clk`` reaches its registers 2.604 ns after its
+In run 46, ``core_clk`` reaches its registers 2.604 ns after its
 pin at the slow corner with 0.322 ns of skew, and the models give the
 host's and tester's reference latencies that ``constraints/integration/``
 reads.
@@ -197,8 +198,9 @@ meaning in functional operation. Your timer must be told to trace clear and
 preset arcs (in OpenSTA, ``sta_preset_clear_arcs_enabled``), or it leaves these
 paths out. The figures below are the earliest and latest arrival at the output
 after the reset pin falls, driven by ``sg13g2_buf_4`` into 10 fF with 5% OCV,
-from the views of the release 1.2 layout (run 42's final DEF). The flat layout
-gives the same within 15 ps, which ``make check-views`` holds to 50 ps.
+from the views of the release 1.3 layout (run 46's final DEF, which is
+release 1.2's). The flat layout gives the same within 15 ps, which
+``make check-views`` holds to 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,7 @@ and every register is on ``scan_clk``, so the shift models time it, against
 clock gates. ``constraints/integration/shift.sdc`` leaves it free and gives
 it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
 block's pin, with the uncertainties above, it must be stable over the window
-below (``make check-views`` on the release 1.2 layout, views and flat layout
+below (``make check-views`` on the release 1.3 layout, views and flat layout
 within 2 ps).
 
 .. list-table::

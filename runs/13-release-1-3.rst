@@ -257,8 +257,10 @@ unit 2 near x 4363 um.
      - 0.999
      - 7.53 to 7.78
 
-The access counts of sign-off's netlist run and of the RTL run with the SRAM
-monitor now agree to 0.001 in every SRAM. No cause larger than those already
+Release 1.1 reads and writes all four SRAMs of each unit in 0.999 of the
+window's cycles, at 9.8 to 9.9 mW each, and its tracker SRAMs as release
+1.2's. The access counts of sign-off's netlist run and of the RTL run with
+the SRAM monitor now agree to 0.001 in every SRAM of both layouts. No cause larger than those already
 judged and not taken shows. The count half, 46.2 mW, is read and written by
 every record but those that forwarding covers, and the core_clk tree, 16.0
 mW, is unchanged. The tracker's valid flags (2.2 mW) and the low-byte SRAM's
@@ -321,3 +323,23 @@ keeps its twelve runs, and sign-off runs it on both netlists from every
 start. ``make check-reset-short-bad`` fails it on a synchronizer whose first
 flop samples the pin. A simulation without cell timing clears every flop on
 any pulse, so the flops' own minimum pulse width is not checked.
+
+Release runs
+------------
+
+Run 46 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+8b1cae4. It rebuilt the final DEF of release 1.2 byte for byte (sha256
+``6c4ea218cf55e3e5...``) and the views, and took 40 minutes at 8 threads.
+
+.. code-block:: text
+
+   figures: ... power_mw=124.42 period_ns=8 setup_slack_ns=0.7271 hold_slack_ns=0.060594 ...
+   SIGNOFF PASS ste: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check-views: PASS
+   check-workload-same: passed, 15 runs agree, report build/ste/reports/workload_same.md
+   signoff: sign-off and the project's checks passed
+
+Only the power figure of ``runs/signoff.csv`` changed, from 107.465 to
+124.42 mW. Coverage stayed at 100% of lines and branches and the mutant
+scores at 96.7% and 95.0%, with the two survivors of release 1.2, after the
+second host run gave way to ``reset_short``.

@@ -517,3 +517,14 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      -
      -
      - :doc:`13-release-1-3`
+   * - 46
+     - 8b1cae4
+     - make signoff --record, clean checkout
+     - 72
+     - +0.727
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1.830
+     - :doc:`13-release-1-3`

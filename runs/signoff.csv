@@ -11,7 +11,7 @@ ste,exceptions,15
 ste,hold_slack_ns,0.060594
 ste,max_delays_ns,14
 ste,period_ns,8
-ste,power_mw,107.465
+ste,power_mw,124.42
 ste,setup_slack_ns,0.727097
 ste,synth_cells,43410
 ste,timed_endpoints,97421
