@@ -15,7 +15,7 @@ module draws_in_one_statement;
                          random.range(0, 511));
   endfunction
 
-  // draw a profile setting through a helper
+  // draw a profile setting through another function
   function automatic logic [24:0] drawn_profile();
     return random_profile();
   endfunction
