@@ -343,3 +343,9 @@ Only the power figure of ``runs/signoff.csv`` changed, from 107.465 to
 124.42 mW. Coverage stayed at 100% of lines and branches and the mutant
 scores at 96.7% and 95.0%, with the two survivors of release 1.2, after the
 second host run gave way to ``reset_short``.
+
+Run 47 is ``make release`` from a clean checkout of 68810e0, which carries
+run 46's figures. It rebuilt the same final DEF and gave
+``SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, with the lock (2 of 2) and the record (19 of 19) compared, and
+every own check, ``check-views`` and simulation passed.

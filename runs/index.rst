@@ -528,3 +528,14 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.830
      - :doc:`13-release-1-3`
+   * - 47
+     - 68810e0
+     - make release, clean checkout
+     - 72
+     - +0.727
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1.830
+     - :doc:`13-release-1-3`
