@@ -349,3 +349,6 @@ run 46's figures. It rebuilt the same final DEF and gave
 ``SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels,
 faults``, with the lock (2 of 2) and the record (19 of 19) compared, and
 every own check, ``check-views`` and simulation passed.
+
+``make ci`` from a fresh clone of 3436488 through ``.ci/run``, with an empty
+home, ran its 17 steps in 1699 s and ended ``ci: 17 passed, 0 failed``.
