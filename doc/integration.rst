@@ -271,7 +271,9 @@ every chain of the final netlist.
 
 ``scan_en`` switches only between shift and capture, while ``scan_mode`` is 1
 and every register is on ``scan_clk``, so the shift models time it, against
-``scan_clk`` alone. It reaches the SCE pins of 19,523 scan flops and 116
+``scan_clk`` alone. The functional models have no arc on it, since it must
+be 0 in functional operation, and the shift models have no clear arcs, since
+``scan_mode`` holds every reset inactive. It reaches the SCE pins of 19,523 scan flops and 116
 clock gates. ``constraints/integration/shift.sdc`` leaves it free and gives
 it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
 block's pin, with the uncertainties above, it must be stable over the window
