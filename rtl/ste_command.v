@@ -34,7 +34,6 @@ module ste_command #(
   localparam [1:0] STATE_VALUE  = 2'd1;
   localparam [1:0] STATE_MASK   = 2'd2;
   localparam [7:0] RULE_LIMIT   = RULES;
-  localparam [7:0] REVISION     = 8'h01;
 
   // Convert a Gray count to binary
   function [31:0] gray_to_binary;
@@ -327,6 +326,15 @@ module ste_command #(
     end
   end
 
+  // Take the revision from its tie cells
+  wire [7:0] revision;
+
+  ste_revision #(
+    .VALUE (8'h02)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Select the register named by the status read
   always @(*) begin
     case (beat_data[3:0])
@@ -337,7 +345,7 @@ module ste_command #(
       4'd4:    status_value = dn_malformed;
       4'd5:    status_value = up_malformed;
       4'd6:    status_value = bad_commands;
-      4'd7:    status_value = {16'd0, REVISION, RULE_LIMIT};
+      4'd7:    status_value = {16'd0, revision, RULE_LIMIT};
       default: status_value = 32'd0;
     endcase
   end
