@@ -77,6 +77,7 @@ module ste_tb;
   real order_window_ns = 27.0;
   real deadline_ns = 1.0e6;
   int error_count = 0;
+  int identity_reads = 0;
   int rules = 0;
   longint core_cycles = 0;
   ste_model model;
@@ -133,6 +134,9 @@ module ste_tb;
   task automatic finish_run();
     bench.report_read_wait();
     bench.report_probes();
+    bench.note($sformatf("identity register: %0d reads, revision checked against %02h", identity_reads, REVISION));
+    if (identity_reads == 0)
+      bench.fail("no identity read, so the revision went unchecked");
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1001,8 +1005,8 @@ module ste_tb;
     host_access_after_recovery(STATUS_IDENTITY, CHECK_RAW, tag);
     wait_raw_status(tag, identity);
     rules = int'(identity[7:0]);
-    bench.note($sformatf("identity %04h: RULES %0d, revision %0d", identity[15:0], rules, identity[15:8]));
-    if (identity[15:8] != REVISION || rules < 16 || rules > 72 || identity[63:16] != 0)
+    bench.note($sformatf("identity %04h: RULES %0d, revision %02h", identity[15:0], rules, identity[15:8]));
+    if (rules < 16 || rules > 72 || identity[63:16] != 0)
       bench.fail($sformatf("identity register %016h", identity));
     if (rules < 1)
       finish_run();
@@ -3240,6 +3244,13 @@ module ste_tb;
       value = entry.status_value;
       number = entry.status_register;
       raw_status[entry.tag] = value;
+
+      // check the revision on raw reads too
+      if (number == STATUS_IDENTITY) begin
+        identity_reads++;
+        if (value[15:8] !== REVISION)
+          fail($sformatf("identity register %016h: revision %02h, expected %02h", value, value[15:8], REVISION));
+      end
       if (entry.check == CHECK_RAW)
         return;
 
