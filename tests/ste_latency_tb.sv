@@ -10,6 +10,7 @@ module ste_latency_tb #(
   localparam real CORE_PERIOD = 2.0 * CORE_HALF;
   localparam integer RECOVERY_CYCLES = 540;
   localparam integer WRITE_TIMEOUT_CYCLES = 64;
+  localparam [7:0] REVISION = 8'h02;
 
   // Run settings
   integer phase_steps;
@@ -435,10 +436,11 @@ module ste_latency_tb #(
     // Check the link with the identity register
     host_send({8'h04, 52'd0, 4'd7});
     wait_responses(2);
-    if (response_beats[0] !== {8'h84, 52'd0, 4'd7} || response_beats[1][15:0] !== {8'h01, RULES[7:0]}) begin
+    if (response_beats[0] !== {8'h84, 52'd0, 4'd7} || response_beats[1][15:0] !== {REVISION, RULES[7:0]}) begin
       fail_run($sformatf("identity read gave %h %h", response_beats[0], response_beats[1]));
     end
-    $display("latency: identity register %h, RULES %0d", response_beats[1][31:0], response_beats[1][7:0]);
+    $display("latency: identity register %h, RULES %0d, revision %h", response_beats[1][31:0], response_beats[1][7:0],
+             response_beats[1][15:8]);
     repeat (20) @(posedge core_clk);
 
     // Sweep the phase of each port's clock against core_clk, one record at a time

@@ -7,6 +7,7 @@ module ste_xprop_tb #(
 
   localparam integer RECOVERY_CYCLES = 540;
   localparam real MINIMUM_RESET = 48.0;
+  localparam [7:0] REVISION = 8'h02;
 
   string report_name;
   string netlist_name;
@@ -389,7 +390,7 @@ module ste_xprop_tb #(
     end
 
     // The status reads return zero counts and the identity
-    if (response_beats[14] !== {8'h84, 52'd0, 4'd7} || response_beats[15][15:0] !== {8'h01, RULES[7:0]}) begin
+    if (response_beats[14] !== {8'h84, 52'd0, 4'd7} || response_beats[15][15:0] !== {REVISION, RULES[7:0]}) begin
       fail_run($sformatf("identity read gave %h %h", response_beats[14], response_beats[15]));
     end
     if (response_beats[17] !== 64'd0 || response_beats[18] !== 64'h0000_0000_FFFF_0000) begin
