@@ -96,6 +96,14 @@ proc buffer_chain {master name iterms start stages} {
     return [lindex $iterms 0]
 }
 
+# Free the spare flops for the trees
+# Their clock pins are moved onto the tree's leaves like every other register's.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\w+_flop\d$} [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 set trunk_buffer sg13g2_buf_16
 set branch_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
@@ -806,6 +814,16 @@ foreach mux [list $core_mux $dn_mux $up_mux] {
         }
     }
 }
+
+# Keep the spare flops from repairs again
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\w+_flop\d$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops kept from repairs"
 
 # Time the clocks as built
 # The functional constraints replace those that setup read, since their port delays now count from the mean

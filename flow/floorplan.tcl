@@ -601,6 +601,322 @@ dict for {unit boxes} $unit_boxes {
     }
 }
 
+# Place the spare groups
+# Groups go where they leave no logic cell more than the spare reach from one, found by a greedy cover of the
+# free rows on a grid, so they follow the standard-cell area and skip the SRAM columns. Each group is placed
+# and fixed now, so that the design is placed around it. The cover radius leaves room for the grid step and
+# the group's own width within the reach that the coverage check measures.
+set spare_reach 150.0
+set spare_radius 130.0
+set spare_step 15.0
+set spare_rows {
+    {flop0 sg13g2_sdfrbp_1 flop1 sg13g2_sdfrbp_1 tie_low1 sg13g2_tielo}
+    {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_2 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1
+     a21o sg13g2_a21o_1 buf sg13g2_buf_2 diode0 sg13g2_antennanp diode1 sg13g2_antennanp
+     tie_high sg13g2_tiehi tie_low0 sg13g2_tielo}
+}
+set spare_ties {
+    tie_high {nand2/A nand2/B a21o/A1 a21o/A2 a21o/B1 mux2/S xor2/A buf/A}
+    tie_low0 {nor2/A nor2/B inv/A mux2/A0 mux2/A1 xor2/B}
+    tie_low1 {flop0/D flop1/D}
+}
+
+# List the free row spans by row
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {round(([$box yMin] / double($dbu) - $core_y0) / $row_height)}]
+    dict lappend row_spans $index [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set blocked_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+proc free_span {x1 y1 x2 y2} {
+    for {set index [expr {int(floor(($y1 - $::core_y0) / $::row_height + 1e-6))}]} \
+        {$index * $::row_height + $::core_y0 < $y2 - 1e-6} {incr index} {
+        set inside 0
+        if {[dict exists $::row_spans $index]} {
+            foreach span [dict get $::row_spans $index] {
+                if {$x1 >= [lindex $span 0] - 1e-6 && $x2 <= [lindex $span 1] + 1e-6} {
+                    set inside 1
+                }
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    foreach box $::blocked_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
+            return 0
+        }
+    }
+    foreach box $::fixed_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+}
+
+# Sample the free rows
+set points {}
+for {set y [expr {$core_y0 + $spare_step / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_step}]} {
+    for {set x [expr {$core_x0 + $spare_step / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_step}]} {
+        if {[free_span $x $y [expr {$x + 0.01}] [expr {$y + 0.01}]]} {
+            lappend points [list $x $y]
+        }
+    }
+}
+
+# Lay a lattice of groups over each standard-cell region
+# Each region gets the rows and columns of centres that cover it within the radius with the fewest groups. A
+# group's cells reach half its width to either side of its centre, which widens the columns. The band, the
+# center region and the SRAM channels are rectangles. Samples that no lattice covers, such as the rows under
+# the shorter tracker SRAM, are covered greedily afterwards.
+proc lattice {x1 y1 x2 y2 radius reach_x} {
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    set best {}
+    for {set rows 1} {$rows <= 20} {incr rows} {
+        set half [expr {$height / (2.0 * $rows)}]
+        if {$half >= $radius} {
+            continue
+        }
+        set columns [expr {int(ceil($width / (2.0 * ($reach_x + sqrt($radius * $radius - $half * $half))) - 1e-9))}]
+        if {![llength $best] || $rows * $columns < [lindex $best 0] * [lindex $best 1]} {
+            set best [list $rows $columns]
+        }
+    }
+    lassign $best rows columns
+    set centres {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend centres [list [expr {$x1 + $width * ($column + 0.5) / $columns}] [expr {$y1 + $height * ($row + 0.5) / $rows}]]
+        }
+    }
+    return $centres
+}
+set lattice_radius 146.0
+set lattice_reach_x 17.0
+set centres [lattice $core_x0 $core_y0 $core_x1 $band_top $lattice_radius $lattice_reach_x]
+lappend centres {*}[lattice $center_west $band_top $center_east $core_y1 $lattice_radius $lattice_reach_x]
+foreach channel_box [concat {*}[dict values $unit_boxes]] {
+    lassign $channel_box x1 y1 x2 y2
+    if {$y1 < $band_top + 1.0 && $y2 > $band_top + 100.0} {
+        lappend centres {*}[lattice $x1 $band_top $x2 $y2 $lattice_radius $lattice_reach_x]
+    }
+}
+
+# Cover what the lattices leave
+proc group_distance {centre x y} {
+    lassign $centre centre_x centre_y
+    return [expr {hypot(max(0.0, abs($x - $centre_x) - $::lattice_reach_x), $y - $centre_y)}]
+}
+set lattice_count [llength $centres]
+set left_points {}
+foreach point $points {
+    lassign $point x y
+    set inside 0
+    foreach centre $centres {
+        if {[group_distance $centre $x $y] <= $lattice_radius} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend left_points $point
+    }
+}
+while {[llength $left_points]} {
+    set best {}
+    foreach point $left_points {
+        lassign $point x y
+        set count 0
+        foreach other $left_points {
+            if {[group_distance [list $x $y] {*}$other] <= $spare_radius} {
+                incr count
+            }
+        }
+        if {![llength $best] || $count > [lindex $best 0]} {
+            set best [list $count $point]
+        }
+    }
+    lassign [lindex $best 1] x y
+    lappend centres [list $x $y]
+    set left_points [lmap point $left_points {
+        expr {[group_distance [list $x $y] {*}$point] <= $spare_radius ? [continue] : $point}
+    }]
+}
+puts "floorplan: [llength $centres] spare groups cover [llength $points] samples of the free rows, [expr {[llength $centres] - $lattice_count}] of them outside the lattices"
+
+# Name the region of a point
+proc spare_region {x y} {
+    dict for {name fence} $::port_fences {
+        lassign [lindex $fence 0] x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return $name
+        }
+    }
+    if {$y < $::band_top} {
+        return band
+    }
+    if {$x >= $::center_west && $x <= $::center_east} {
+        return center
+    }
+    return channel
+}
+
+# Find the clock, clear and scan enable of each spare domain
+# A spare flop takes the free-running clock at its domain's mux and the clear that most registers on that clock
+# share.
+proc common_clear {clock_net} {
+    set clears [dict create]
+    foreach iterm [$clock_net getITerms] {
+        set clear [[$iterm getInst] findITerm RESET_B]
+        if {[$iterm isInputSignal] && $clear ne "NULL" && [$clear getNet] ne "NULL"} {
+            dict incr clears [[$clear getNet] getName]
+        }
+    }
+    set best ""
+    dict for {name count} $clears {
+        if {$best eq "" || $count > [dict get $clears $best]} {
+            set best $name
+        }
+    }
+    if {$best eq ""} {
+        error "floorplan: no cleared register on [$clock_net getName]"
+    }
+    return [$::block findNet $best]
+}
+set spare_domains [dict create]
+foreach {domain port} {core core_clk dn dn_fclk up up_fclk} {
+    set clock_net [[[dict get $clock_muxes $port] findITerm X] getNet]
+    dict set spare_domains $domain [list $clock_net [common_clear $clock_net]]
+    puts "floorplan: spare flops of $domain on [$clock_net getName], cleared by [[common_clear $clock_net] getName]"
+}
+set scan_enable [scan_port_net scan_en]
+
+# Make and place each group
+set spare_width 0.0
+foreach row $spare_rows {
+    set width 0.0
+    foreach {kind master} $row {
+        set width [expr {$width + [[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
+    }
+    set spare_width [expr {max($spare_width, $width)}]
+}
+set spare_height [expr {[llength $spare_rows] * $row_height}]
+set spare_groups {}
+set region_counts [dict create]
+foreach centre $centres {
+    lassign $centre x y
+    set found {}
+    foreach radius {0 1 2 3 4 5 6 8 10 12 15 20} {
+        foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
+            set x1 [expr {round(($x - $spare_width / 2 + $dx * $radius * 4.0 * $site_width) / $site_width) * $site_width}]
+            set row_index [expr {round(($y - $spare_height / 2 + $dy * $radius * $row_height - $core_y0) / $row_height)}]
+            set y1 [expr {$core_y0 + $row_index * $row_height}]
+            if {[free_span $x1 $y1 [expr {$x1 + $spare_width}] [expr {$y1 + $spare_height}]]} {
+                set found [list $x1 $y1 $row_index]
+                break
+            }
+        }
+        if {[llength $found]} {
+            break
+        }
+    }
+    if {![llength $found]} {
+        error "floorplan: no room for a spare group near ($x, $y)"
+    }
+    lassign $found x1 y1 row_index
+    set region [spare_region [expr {$x1 + $spare_width / 2}] [expr {$y1 + $spare_height / 2}]]
+    dict incr region_counts $region
+    set group [format "spare_%s_%02d" $region [dict get $region_counts $region]]
+    set domain [expr {$region in {dn up} ? $region : "core"}]
+    lassign [dict get $spare_domains $domain] clock_net clear_net
+    set cells [dict create]
+    set row_y $y1
+    set orient_index $row_index
+    foreach row $spare_rows {
+        set cell_x $x1
+        foreach {kind master_name} $row {
+            set master [[ord::get_db] findMaster $master_name]
+            set inst [odb::dbInst_create $block $master ${group}_$kind]
+            $inst setOrient [expr {$orient_index % 2 ? "MX" : "R0"}]
+            $inst setLocation [expr {round($cell_x * $dbu)}] [expr {round($row_y * $dbu)}]
+            $inst setPlacementStatus FIRM
+            dict set cells $kind $inst
+            set cell_x [expr {$cell_x + [$master getWidth] / double($dbu)}]
+        }
+        set row_y [expr {$row_y + $row_height}]
+        incr orient_index
+    }
+
+    # Tie the inputs and hook the flops to their domain
+    dict for {tie pins} $spare_ties {
+        set tie_inst [dict get $cells $tie]
+        set net [odb::dbNet_create $block ${group}_[string map {tie_ {}} $tie]]
+        [$tie_inst findITerm [expr {[string match tie_high $tie] ? "L_HI" : "L_LO"}]] connect $net
+        foreach pin $pins {
+            lassign [split $pin /] kind pin_name
+            [[dict get $cells $kind] findITerm $pin_name] connect $net
+        }
+    }
+    foreach kind {flop0 flop1} {
+        set flop [dict get $cells $kind]
+        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm RESET_B] connect $clear_net
+        [$flop findITerm SCE] connect $scan_enable
+    }
+
+    # Keep the gates and ties from repairs
+    # The flops stay free until the clock trees are built, since the tree and scan steps reconnect their pins.
+    dict for {kind inst} $cells {
+        if {![string match flop* $kind]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net_suffix {high low0 low1} {
+        [$block findNet ${group}_$net_suffix] setDoNotTouch 1
+    }
+    lappend fixed_boxes [list $x1 $y1 [expr {$x1 + $spare_width}] [expr {$y1 + $spare_height}]]
+    lappend spare_groups [list $group $x1 $y1 $domain]
+}
+set spare_area [expr {[llength $spare_groups] * $spare_width * $spare_height}]
+set spare_cells [expr {[llength $spare_groups] * ([llength [lindex $spare_rows 0]] + [llength [lindex $spare_rows 1]]) / 2}]
+puts [format "floorplan: %d spare groups, %d cells, %.0f um2, by region %s" [llength $spare_groups] $spare_cells \
+    $spare_area $region_counts]
+
+# Keep the revision cells
+# Each bit's tie-high and tie-low stay, the unused one included, so that a metal fix can move the bit.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match *u_revision* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr revision_cells
+    }
+}
+if {$revision_cells != 16} {
+    error "floorplan: $revision_cells revision cells found, 16 expected"
+}
+
 # Write the floorplan report
 set report [open $reports/floorplan.rpt w]
 puts $report "| size | um |"
@@ -630,6 +946,8 @@ puts $report [format "| utilization, synthesized | %.1f%% |" [expr {100 * $utili
 puts $report [format "| utilization, scan flops | %.1f%% |" [expr {100 * $scan_utilization}]]
 puts $report [format "| utilization target, scan flops | %.1f +- %.2f%% |" [expr {100 * $core_utilization}] \
     [expr {100 * $utilization_tolerance}]]
+puts $report [format "| spare groups, %d cells | %.0f |" $spare_cells $spare_area]
+puts $report [format "| utilization with spares | %.1f%% |" [expr {100 * ($scan_area + $spare_area) / ($core_area - $blocked_area)}]]
 puts $report ""
 puts $report "| port fence | x um | y um | cells | registers | cell area um2 | density |"
 puts $report "| --- | --- | --- | --- | --- | --- | --- |"

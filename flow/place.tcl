@@ -39,9 +39,10 @@ foreach net [$block getNets] {
 }
 
 # Find the tie nets
+# The spare groups and the revision cells have ties of their own, which stay as they are.
 set tie_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -272,6 +273,82 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $tree_buffers]
 
+# Set each revision bit's two tie cells side by side
+# The unused cell is moved beside the used one, so that a metal fix moves the bit with a short Metal2 wire.
+# Both are then held where the legalizer leaves them.
+set revision_pairs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*u_revision\W+g_bit\W+(\d+)\W+)u_(high|low)$} [$inst getName] -> prefix bit level]} {
+        dict set revision_pairs $bit $level $inst
+    }
+}
+foreach bit [lsort -integer [dict keys $revision_pairs]] {
+    set used ""
+    set other ""
+    foreach inst [dict values [dict get $revision_pairs $bit]] {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+            set used $inst
+        } else {
+            set other $inst
+        }
+    }
+    if {$used eq "" || $other eq ""} {
+        error "place: revision bit $bit has no used and unused tie cell"
+    }
+    lassign [$used getLocation] x y
+    $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+    $other setPlacementStatus PLACED
+}
+
+# Give every input pin an antenna diode
+# The diode goes beside the cell nearest the pin on the port net, so that a chip wire of any length is
+# discharged inside the block before it reaches a gate. The diodes are kept from repairs.
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [$iterm getInst]]
+        }
+    }
+    if {$nearest eq ""} {
+        error "place: input [$bterm getName] drives no cell"
+    }
+    set first [lindex $nearest 1]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
+        pin_diode_[regsub -all {\W} [$bterm getName] _]]
+    lassign [$first getLocation] x y
+    $diode setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+    $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    $diode setDoNotTouch 1
+    incr pin_diodes
+}
+puts "place: $pin_diodes input pins given an antenna diode"
+
+# Keep the spare flops from repairs until the clock trees
+set spare_flops [lmap inst [$block getInsts] {expr {[regexp {^spare_\w+_flop\d$} [$inst getName]] ? $inst : [continue]}}]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+puts "place: [llength $spare_flops] spare flops kept from repairs"
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -280,6 +357,11 @@ size_long_drivers $repair_drive_span
 detailed_placement
 improve_placement
 check_placement -verbose
+foreach pair [dict values $revision_pairs] {
+    foreach inst [dict values $pair] {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Count the cells that left their fence
 foreach region [$block getRegions] {
