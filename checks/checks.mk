@@ -16,6 +16,7 @@ CHECK_STAGE ?= $(lastword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard 
 CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
 CHECK_GDS ?= $(wildcard $(BUILD)/7_final.gds)
 CHECK_DEF ?= $(BUILD)/7_final.def
+CHECK_FINAL ?= $(BUILD)/7_final.odb
 CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
 CHECK_SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
@@ -29,15 +30,17 @@ CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
 CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
 CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
 CHECK_FUNC_SDC = $(or $(filter %.sdc,$(CHECK_CASE)),constraints/func.sdc)
-CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal))))
+CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal spares))))
 CHECK_CASE_STAGE = $(firstword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
-    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline)
-CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline
+    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline) \
+    $(if $(wildcard $(CHECK_FINAL)),check-spares)
+CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-spares
+CHECK_LAYOUT_BAD = check-spares-bad
 
-.PHONY: checks check-cases check-outline-bad $(CHECK_ALL)
+.PHONY: checks check-cases check-outline-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -68,6 +71,46 @@ check-regions:
 	@echo "check-regions: $(CHECK_PLACED)"
 	@CHECK_DB=$(CHECK_PLACED) CHECK_CASE=$(CHECK_CASE_TCL) CHECK_REPORT=$(CHECK_REPORTS)/check_regions.rpt \
 	    $(CHECK_RUN) checks/regions.tcl
+
+# Spare groups of the final layout and their reach
+check-spares:
+	@echo "check-spares: $(CHECK_FINAL)"
+	@CHECK_DB=$(CHECK_FINAL) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CASE=$(CHECK_CASE_TCL) \
+	    CHECK_REPORT=$(CHECK_REPORTS)/check_spares.rpt $(CHECK_RUN) checks/spares.tcl
+
+# Run the spare check on its bad cases
+# Each case prints the misses that it must cause as "expected miss:" lines. A case passes only when the check
+# ends with a FAIL verdict and reports every one of them, so that a check failing for another reason does not
+# count.
+$(CHECK_LAYOUT_BAD): check-%-bad:
+	@mkdir -p $(REPORTS)/cases
+	@status=0; \
+	cases="$(wildcard tests/cases/$(subst -,_,$*)_*.tcl)"; \
+	test -n "$$cases" || { echo "check-$*-bad: no cases tests/cases/$(subst -,_,$*)_*.tcl"; exit 1; }; \
+	for case in $$cases; do \
+	    log=$(REPORTS)/cases/$$(basename $$case .tcl).log; \
+	    if $(MAKE) --no-print-directory check-$* CHECK_CASE=$$case > $$log 2>&1; then \
+	        echo "check-$*-bad: check-$* passed on $$case"; status=1; \
+	    elif ! grep -q "^check-$*: FAIL" $$log || ! grep -q '^expected miss: ' $$log; then \
+	        echo "check-$*-bad: check-$* could not run on $$case, see $$log"; status=1; \
+	    else \
+	        missing=0; \
+	        sed -n 's/^expected miss: //p' $$log > $$log.expected; \
+	        while read -r expected; do \
+	            if ! grep '^MISS: ' $$log | grep -qF -- "$$expected"; then \
+	                echo "check-$*-bad: no miss '$$expected' on $$case"; missing=1; \
+	            fi; \
+	        done < $$log.expected; \
+	        if [ $$missing = 0 ]; then \
+	            echo "check-$*-bad: check-$* failed on $$case, as it must"; \
+	            grep '^MISS: ' $$log | sed 's/^/    /'; \
+	        else \
+	            status=1; \
+	        fi; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "check-$*-bad: PASS"; else echo "check-$*-bad: FAIL"; fi; \
+	exit $$status
 
 # Capture port slack, skew and insertion delay, one corner in each session
 check-ports:
