@@ -30,15 +30,19 @@ CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
 CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
 CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
 CHECK_FUNC_SDC = $(or $(filter %.sdc,$(CHECK_CASE)),constraints/func.sdc)
-CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal spares))))
+CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal spares revision_ties))))
 CHECK_CASE_STAGE = $(firstword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
+
+# Revision that the RTL gives the identity register
+CHECK_REVISION ?= $(shell sed -n "s/^ *\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/\1/p" $(RTL_DIR)/ste_command.v)
 
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
     $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline) \
-    $(if $(wildcard $(CHECK_FINAL)),check-spares)
-CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-spares
-CHECK_LAYOUT_BAD = check-spares-bad
+    $(if $(wildcard $(CHECK_FINAL)),check-spares check-revision-ties)
+CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-spares \
+    check-revision-ties
+CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
@@ -78,7 +82,13 @@ check-spares:
 	@CHECK_DB=$(CHECK_FINAL) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CASE=$(CHECK_CASE_TCL) \
 	    CHECK_REPORT=$(CHECK_REPORTS)/check_spares.rpt $(CHECK_RUN) checks/spares.tcl
 
-# Run the spare check on its bad cases
+# Revision tie cells of the final layout
+check-revision-ties:
+	@echo "check-revision-ties: $(CHECK_FINAL), revision 0x$(CHECK_REVISION) from $(RTL_DIR)/ste_command.v"
+	@CHECK_DB=$(CHECK_FINAL) CHECK_REVISION="$(CHECK_REVISION)" CHECK_CASE=$(CHECK_CASE_TCL) \
+	    CHECK_REPORT=$(CHECK_REPORTS)/check_revision_ties.rpt $(CHECK_RUN) checks/revision.tcl
+
+# Run the spare and revision checks on their bad cases
 # Each case prints the misses that it must cause as "expected miss:" lines. A case passes only when the check
 # ends with a FAIL verdict and reports every one of them, so that a check failing for another reason does not
 # count.
@@ -237,6 +247,7 @@ check-cases:
 	for case in $(CHECK_CASE_FILES); do \
 	    name=$$(basename $$case); \
 	    target=check-$${name%%_*}; \
+	    case $$name in revision_ties_*) target=check-revision-ties;; esac; \
 	    log=$(REPORTS)/cases/$${name%.*}.log; \
 	    if [ "$${name##*.}" != py ] && [ -z "$$(echo ' $(strip $(CHECK_READY)) ' | grep -- " $$target ")" ]; then \
 	        echo "check-cases: $$case not run, since $$target has no input"; \
