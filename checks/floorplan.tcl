@@ -136,7 +136,8 @@ set free_area [expr {$core_width * $core_height - [union_area $halos $core_box]}
 
 # Count the cells of the floorplan stage
 # The floorplan DEF lists every instance once in COMPONENTS, one line each, with its placement on lines of
-# its own that begin with a plus.
+# its own that begin with a plus. Spare cells and pin diodes are not the design's own and are left out here.
+set added_pattern {^(spare_|pin_diode_)}
 set masters [dict create]
 set expected -1
 set found 0
@@ -154,7 +155,9 @@ while {[gets $file line] >= 0} {
         break
     }
     if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
-        dict incr masters $master_name
+        if {![regexp $added_pattern $name]} {
+            dict incr masters $master_name
+        }
         incr found
     } elseif {![regexp {^\s*(\+.*)?$} $line]} {
         close $file
@@ -192,14 +195,30 @@ dict for {master_name count} $masters {
     set synthesized_area [expr {$synthesized_area + $area}]
 }
 
-# Sum the placed cell area
+# Sum the placed cell area, with the spares and pin diodes apart
 set placed_area 0.0
+set added [dict create spare_ {0 0.0} pin_diode_ {0 0.0}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[counted_master $master]} {
-        set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![counted_master $master]} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[regexp $added_pattern [$inst getName] -> prefix]} {
+        lassign [dict get $added $prefix] count sum
+        dict set added $prefix [list [incr count] [expr {$sum + $area}]]
     }
 }
+lassign [dict get $added spare_] spare_count spare_area
+lassign [dict get $added pin_diode_] diode_count diode_area
+set input_bits 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] == "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
+        incr input_bits
+    }
+}
+set total_area [expr {$scan_area + $spare_area + $diode_area}]
 
 # Hold the starting utilization to the target
 # At RTL freeze, rounding the core up by a row and a track moved the utilization by at most the share of that
@@ -214,7 +233,11 @@ report_table {figure value} [list \
     [list "cells as synthesized um2" [fixed $synthesized_area 0]] \
     [list "cells with scan flops um2" [fixed $scan_area 0]] \
     [list "cells placed um2" [fixed $placed_area 0]] \
+    [list "spare cells placed um2" "[fixed $spare_area 0] ($spare_count cells)"] \
+    [list "pin diodes placed um2" "[fixed $diode_area 0] ($diode_count diodes, $input_bits signal input bits)"] \
+    [list "cells with scan flops, spares and pin diodes um2" [fixed $total_area 0]] \
     [list "starting utilization in the core, scan flops" "[fixed $utilization 2]%"] \
+    [list "utilization with spares and pin diodes" "[fixed [expr {100.0 * $total_area / $free_area}] 2]%"] \
     [list "starting utilization target at freeze" "$utilization_target +- [fixed $utilization_tolerance 2]%"] \
     [list "allowance after freeze" "$utilization_target +- [fixed $utilization_allowance 2]%"] \
     [list "utilization as synthesized" "[fixed [expr {100.0 * $synthesized_area / $free_area}] 1]%"] \

@@ -60,21 +60,34 @@ for {set index 0} {$index < [llength $srams] - 1} {incr index} {
 lappend regions [list core $core_x1 $core_y1 $core_x2 $core_y2]
 
 # Sum the cell area in each region
-# A cell on a region edge counts in both regions with the part that lies in each.
+# A cell on a region edge counts in both regions with the part that lies in each. Spare cells and pin diodes
+# count like the design's own cells and are also summed apart.
 set cell_area [dict create]
+set spare_area [dict create]
+set diode_area [dict create]
 foreach region $regions {
-    dict set cell_area [lindex $region 0] 0.0
+    foreach sums {cell_area spare_area diode_area} {
+        dict set $sums [lindex $region 0] 0.0
+    }
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![counted_master $master]} {
         continue
     }
+    set sums {cell_area}
+    if {[string match spare_* [$inst getName]]} {
+        lappend sums spare_area
+    } elseif {[string match pin_diode_* [$inst getName]]} {
+        lappend sums diode_area
+    }
     set box [box_um [$inst getBBox]]
     foreach region $regions {
         set area [clipped_area $box [lrange $region 1 4]]
         if {$area > 0.0} {
-            dict set cell_area [lindex $region 0] [expr {[dict get $cell_area [lindex $region 0]] + $area}]
+            foreach sum $sums {
+                dict set $sum [lindex $region 0] [expr {[dict get [set $sum] [lindex $region 0]] + $area}]
+            }
         }
     }
 }
@@ -90,12 +103,14 @@ foreach region $regions {
     set utilization [expr {$free > 0.0 ? 100.0 * $cells / $free : 0.0}]
     set verdict [expr {$name == "core" ? "-" : ($utilization > $region_limit ? "over" : "met")}]
     lappend rows [list $name "[fixed $x1 1] [fixed $y1 1] [fixed $x2 1] [fixed $y2 1]" [fixed $area 0] \
-        [fixed $free 0] [fixed $cells 0] "[fixed $utilization 1]%" $verdict]
+        [fixed $free 0] [fixed $cells 0] [fixed [dict get $spare_area $name] 0] [fixed [dict get $diode_area $name] 0] \
+        "[fixed $utilization 1]%" $verdict]
     if {$verdict == "over"} {
         report_miss "$name at [fixed $utilization 1]%, limit $region_limit%"
     }
 }
 report_line "## Regions, limit $region_limit% of the area outside macros and halos"
-report_table {region "box um" "area um2" "free um2" "cells um2" utilization verdict} $rows
+report_table {region "box um" "area um2" "free um2" "cells um2" "spares um2" "pin diodes um2" utilization verdict} $rows
+report_line "Cells include the spares and pin diodes."
 
 check_finish check-regions
