@@ -266,13 +266,15 @@ foreach {kind master role} $spare_kinds {
 }
 set groups [dict create]
 set spare_insts [dict create]
+set spare_named [dict create]
 set unparsed 0
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     if {![string match "spare_*" $name]} {
         continue
     }
-    if {![regexp {^(spare_(band|center|dn|up|ch[0-9]+)_[0-9]+)_([a-z0-9_]+)$} $name -> group region kind]
+    dict set spare_named $inst 1
+    if {![regexp {^(spare_([a-z]+[0-9]*)_[0-9]+)_([a-z0-9_]+)$} $name -> group region kind]
         || ![dict exists $kind_masters $kind]} {
         incr unparsed
         report_miss "$name is named as a spare but fits no group and kind"
@@ -285,6 +287,13 @@ foreach inst [$block getInsts] {
     dict set groups $group region $region
     dict set groups $group cells $kind $inst
     dict set spare_insts $inst $group
+}
+set misnamed 0
+dict for {group content} $groups {
+    if {![regexp {^(band|center|dn|up|ch[0-9]+)$} [dict get $content region]]} {
+        incr misnamed
+        report_miss "$group is named for region [dict get $content region], which is none of band, center, dn, up and ch<k>"
+    }
 }
 if {![dict size $groups]} {
     report_miss "the layout holds no spare group"
@@ -316,7 +325,7 @@ set domain_radius 100.0
 set register_points {}
 set reset_sources [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $spare_insts $inst]} {
+    if {[dict exists $spare_named $inst]} {
         continue
     }
     set clocks [clocks_of $inst]
@@ -494,7 +503,7 @@ dict for {group content} $groups {
         [join [lsort -unique $flop_clocks] " "] [join $tie_loads " "] [expr {$misses == 0 ? "complete" : ($misses == 1 ? "1 miss" : "$misses misses")}]]
 }
 report_table {group cells "centre um" "spread um" "flop clock" "tie loads" verdict} $rows
-report_line "[dict size $groups] groups, $group_misses incomplete, $unparsed spare names unparsed"
+report_line "[dict size $groups] groups, $group_misses incomplete, $misnamed named for no region, $unparsed spare names unparsed"
 report_line
 
 # Sum the placed cells
@@ -520,7 +529,8 @@ foreach inst [$block getInsts] {
         dict set groups $group area [expr {[value_or [dict get $groups $group] area 0.0] + $area}]
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP CORE_ANTENNACELL} || [$master getName] in $tie_masters} {
+    if {[dict exists $spare_named $inst] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL}
+        || [$master getName] in $tie_masters} {
         continue
     }
     lappend logic_points [concat [centre $inst] [list [plain_name $inst] [$master getName]]]

@@ -38,6 +38,11 @@ proc move_pin {inst pin net} {
 # Take out the XOR gate
 set xor [cell xor2]
 set kept [lrange $kept 0 end-1]
+foreach iterm [$xor getITerms] {
+    if {[$iterm getNet] != "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+    }
+}
 odb::dbInst_destroy $xor
 
 # Drive the mux select from the first flop
