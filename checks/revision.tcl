@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Targets
 # A bit is moved by its Via1 and Metal2 wire alone, so the other tie cell of the bit must stand within reach of
-# that wire in the same row, and the bit's net must have no Metal1 of its own near the pair.
+# that wire in the same row, and the bit's net must have no Metal1 of its own at the used cell.
 set bit_count 8
 set pin_reach 5.0
 set pair_margin 1.0
@@ -58,6 +58,17 @@ proc touches {a b} {
 # Give the verdict of a bit from its misses
 proc bit_verdict {misses} {
     return [expr {$misses == 0 ? "met" : ($misses == 1 ? "1 miss" : "$misses misses")}]
+}
+
+# Give the Metal1 shapes of a pin in microns
+proc metal1_boxes {iterm} {
+    set boxes {}
+    foreach {layer rect} [join [$iterm getGeometries]] {
+        if {[$layer getName] == "Metal1"} {
+            lappend boxes [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+        }
+    }
+    return $boxes
 }
 
 # Find the revision cells
@@ -128,17 +139,18 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
         report_miss "bit $bit: u_high and u_low stand in different rows"
     }
 
-    # Collect the used net's shapes around the pair
-    # A via's cut lies at the centre of its box, since the kit's vias are drawn centred.
+    # Collect the used net's shapes at the used cell
+    # A via's cut lies at the centre of its box, since the kit's vias are drawn centred. A Via1 on the pin of a
+    # load belongs to that load and is left out.
     lassign $used_box x1 y1 x2 y2
-    lassign $unused_box u1 v1 u2 v2
-    set window [list [expr {min($x1, $u1) - $pair_margin}] [expr {min($y1, $v1) - $pair_margin}] \
-        [expr {max($x2, $u2) + $pair_margin}] [expr {max($y2, $v2) + $pair_margin}]]
+    set window [list [expr {$x1 - $pair_margin}] [expr {$y1 - $pair_margin}] [expr {$x2 + $pair_margin}] \
+        [expr {$y2 + $pair_margin}]]
     set net [$used_pin getNet]
-    set pin_boxes {}
-    foreach {layer rect} [join [$used_pin getGeometries]] {
-        if {[$layer getName] == "Metal1"} {
-            lappend pin_boxes [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+    set pin_boxes [metal1_boxes $used_pin]
+    set load_boxes {}
+    foreach iterm [$net getITerms] {
+        if {$iterm != $used_pin} {
+            set load_boxes [concat $load_boxes [metal1_boxes $iterm]]
         }
     }
     set pin_vias {}
@@ -159,20 +171,15 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
                 if {$via == "NULL"} {
                     set via [[$shape getVia] getTechVia]
                 }
-                if {![touches $box $window]} {
+                if {![touches $box $window] || [[$via getBottomLayer] getName] != "Metal1"} {
                     continue
                 }
                 set cut_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
                 set cut_y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-                set on_pin 0
-                foreach pin_box $pin_boxes {
-                    if {[touches [list $cut_x $cut_y $cut_x $cut_y] $pin_box]} {
-                        set on_pin 1
-                    }
-                }
-                if {[[$via getBottomLayer] getName] == "Metal1" && $on_pin} {
+                set cut [list $cut_x $cut_y $cut_x $cut_y]
+                if {[lsearch -exact [lmap pin_box $pin_boxes {touches $cut $pin_box}] 1] >= 0} {
                     lappend pin_vias $box
-                } elseif {[[$via getBottomLayer] getName] == "Metal1"} {
+                } elseif {[lsearch -exact [lmap load_box $load_boxes {touches $cut $load_box}] 1] < 0} {
                     lappend other_vias $box
                 }
             } elseif {[[$shape getTechLayer] getName] == "Metal1" && [touches $box $window]} {
@@ -206,10 +213,10 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
             report_miss "bit $bit: no Metal2 wire on the Via1 of u_$used"
         }
         if {$metal1_shapes} {
-            report_miss "bit $bit: the net has $metal1_shapes Metal1 shapes of its own at its tie cells"
+            report_miss "bit $bit: the net has $metal1_shapes Metal1 shapes of its own at u_$used"
         }
         if {[llength $other_vias]} {
-            report_miss "bit $bit: the net has [llength $other_vias] Via1 off the pin of u_$used at its tie cells"
+            report_miss "bit $bit: the net has [llength $other_vias] Via1 beside the pin of u_$used"
         }
     }
 

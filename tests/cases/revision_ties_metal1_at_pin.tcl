@@ -21,4 +21,4 @@ set box [$used getBBox]
 set swire [odb::dbSWire_create [$used getNet] ROUTED]
 odb::dbSBox_create $swire [$tech findLayer Metal1] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + 200}] NONE
 report_line "case: Metal1 strip over [[$used getInst] getName]/[[$used getMTerm] getName]"
-report_line "expected miss: bit 1: the net has 1 Metal1 shapes of its own"
+report_line "expected miss: bit 1: the net has 1 Metal1 shapes of its own at u_"

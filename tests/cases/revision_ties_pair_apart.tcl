@@ -22,6 +22,9 @@ set step [expr {40 * $dbu}]
 if {$x + $step > [[$block getCoreArea] xMax] - 10 * $dbu} {
     set step [expr {-$step}]
 }
+set status [$unused getPlacementStatus]
+$unused setPlacementStatus PLACED
 $unused setLocation [expr {$x + $step}] $y
+$unused setPlacementStatus $status
 report_line "case: moved [$unused getName] [expr {$step / $dbu}] um"
 report_line "expected miss: bit 3: the pins of u_high and u_low lie"
