@@ -157,8 +157,10 @@ proc is_tied {net} {
 }
 
 # Find the scan inputs and scan outputs that a net reaches through buffers and inverters
+# The result holds them and the other loads that the net reaches.
 proc scan_sinks {net} {
     set sinks {}
+    set others {}
     set pending [list $net]
     set seen {}
     while {[llength $pending]} {
@@ -186,10 +188,12 @@ proc scan_sinks {net} {
                         lappend pending [$output getNet]
                     }
                 }
+            } else {
+                lappend others "[plain_name $inst]/[[$iterm getMTerm] getName]"
             }
         }
     }
-    return $sinks
+    return [list $sinks $others]
 }
 
 # Sort points into square bins
@@ -484,14 +488,20 @@ dict for {group content} $groups {
             }
         }
         set sinks {}
+        set others {}
         foreach pin {Q Q_N} {
             set output [$inst findITerm $pin]
             if {$output != "NULL"} {
-                set sinks [concat $sinks [scan_sinks [$output getNet]]]
+                lassign [scan_sinks [$output getNet]] pin_sinks pin_others
+                set sinks [concat $sinks $pin_sinks]
+                set others [concat $others $pin_others]
             }
         }
         if {[llength $sinks] != 1} {
             report_miss "$name reaches [llength $sinks] scan inputs or scan outputs, target 1"
+        }
+        if {[llength $others]} {
+            report_miss "$name drives [join [lrange $others 0 2] {, }] outside the scan chain"
         }
     }
 
