@@ -616,6 +616,22 @@ are swapped to scan flops after the floorplan and stitched by location after a
 first placement. No chain ends on the first stage of a synchronizer. Clock
 gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
 
+Spare cells and revision checks
+-------------------------------
+
+``make check-spares`` requires every spare group of the final database to be
+complete and wired as a fix expects, and every logic cell to lie within 150 um
+of a spare cell, centre to centre. ``make check-revision-ties`` requires each
+revision bit's other tie cell in the same row with its pin within 5 um of the
+used pin, the used pin reached through a Via1 with Metal2 on it and no Metal1
+of the net at the cell, and the RTL's value. On the first release 1.4 layout
+(built from fc0476a) the 69 groups are complete, hold 0.91% of the placed cell
+area, and leave no logic cell more than 142.5 um from a spare. The design's
+own cells give 58.70% starting utilization, 59.43% with the spares and pin
+diodes, and no region exceeds 64.7%. Both checks still fail there, because the
+channel groups are named ``spare_channel_NN`` instead of ``spare_ch<k>_NN`` and
+the revision pairs stand 5.91 to 16.82 um apart.
+
 Sizing
 ------
 
