@@ -294,9 +294,9 @@ foreach inst [$block getInsts] {
 }
 set misnamed 0
 dict for {group content} $groups {
-    if {![regexp {^(band|center|dn|up|ch[0-9]+)$} [dict get $content region]]} {
+    if {![regexp {^(band|center|dn|up|channel)$} [dict get $content region]]} {
         incr misnamed
-        report_miss "$group is named for region [dict get $content region], which is none of band, center, dn, up and ch<k>"
+        report_miss "$group is named for region [dict get $content region], which is none of band, center, dn, up and channel"
     }
 }
 if {![dict size $groups]} {
