@@ -274,8 +274,20 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $tree_buffers]
 
 # Set each revision bit's two tie cells side by side
-# The unused cell is moved beside the used one, so that a metal fix moves the bit with a short Metal2 wire.
-# Both are then held where the legalizer leaves them.
+# The pair goes on the row nearest the used cell and is held there, so that a metal fix moves the bit with a
+# short Metal2 wire and no legalizer parts the two.
+proc firm_overlap {x1 y1 x2 y2} {
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x1 < [$box xMax] && [$box xMin] < $x2 && $y1 < [$box yMax] && [$box yMin] < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
 set revision_pairs {}
 foreach inst [$block getInsts] {
     if {[regexp {^(.*u_revision\W+g_bit\W+(\d+)\W+)u_(high|low)$} [$inst getName] -> prefix bit level]} {
@@ -297,8 +309,30 @@ foreach bit [lsort -integer [dict keys $revision_pairs]] {
         error "place: revision bit $bit has no used and unused tie cell"
     }
     lassign [$used getLocation] x y
-    $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
-    $other setPlacementStatus PLACED
+    set width [[$used getMaster] getWidth]
+    set nearest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + 4 * $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $row]
+        }
+    }
+    set row [lindex $nearest 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + round(($x - [$box xMin]) / double($site)) * $site}]
+    while {[firm_overlap $x [$box yMin] [expr {$x + 2 * $width}] [$box yMax]]} {
+        incr x [expr {2 * $width}]
+    }
+    foreach inst [list $used $other] offset [list 0 $width] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$x + $offset}] [$box yMin]
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # Give every input pin an antenna diode
@@ -357,11 +391,6 @@ size_long_drivers $repair_drive_span
 detailed_placement
 improve_placement
 check_placement -verbose
-foreach pair [dict values $revision_pairs] {
-    foreach inst [dict values $pair] {
-        $inst setPlacementStatus FIRM
-    }
-}
 
 # Count the cells that left their fence
 foreach region [$block getRegions] {
