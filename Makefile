@@ -134,6 +134,7 @@ include checks/power/power.mk
 # Simulation checks
 include tests/tests.mk
 include flow/route.mk
+include flow/eco_metal.mk
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the closing line counts them.
