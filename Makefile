@@ -135,6 +135,7 @@ include checks/power/power.mk
 include tests/tests.mk
 include flow/route.mk
 include flow/eco_metal.mk
+include checks/gds_base.mk
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the closing line counts them.
