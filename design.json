@@ -16,6 +16,7 @@
     "rtl/ste_latency_tracker.v",
     "rtl/ste_profile_key.v",
     "rtl/ste_update.v",
+    "rtl/ste_revision.v",
     "rtl/ste_command.v",
     "rtl/ste.v"
   ],
