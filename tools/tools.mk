@@ -18,3 +18,8 @@ CHECK_RUN = $(PNR_EXE) -exit -no_splash -threads $(CHECK_THREADS)
 
 # Equivalence check
 include tools/eqcheck.mk
+
+# Chip-level routing in check-views
+# laypnr's detailed_route cures antenna violations at its end unless told not to, and would hide a pin that
+# the abstract leaves without a diode.
+CHECK_ROUTE_OPTIONS = -skip_antennas
