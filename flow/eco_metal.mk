@@ -8,7 +8,11 @@ ECO_OUT ?= build/$(DESIGN)_metal
 
 .PHONY: eco-metal
 
+# The GDS of the fix is compared with the release's below Via1, since the router may let a via's Metal1 stand
+# out of its pin, which the stage's own checks of the wiring do not see.
 eco-metal: $(ECO_OUT)/7_final.gds
+	@$(MAKE) --no-print-directory check-gds-base GDS_BASE_RELEASE=$(ECO_BASE)/7_final.gds GDS_BASE_FIX=$< \
+	    GDS_BASE_REPORTS=$(ECO_OUT)/reports
 
 $(ECO_OUT)/stamps/8_metal: STAMPS = $(ECO_OUT)/stamps
 $(ECO_OUT)/stamps/8_metal: FORCE

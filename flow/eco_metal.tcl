@@ -261,6 +261,49 @@ proc metal1_shapes {nets} {
     return $shapes
 }
 
+# Hold every other net's wiring
+# The router moves neighbouring wires to make way, dont_touch or not, so for the routing of the change the
+# wiring of every other net is copied into special wiring, which the router keeps as it is. The wires
+# themselves are set aside and given back afterwards.
+proc hold_nets {} {
+    set held {}
+    set shape [odb::dbShape]
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {[dict exists $::touched_nets [$net getName]] || [$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+        }
+        odb::delete_dbWireShapeItr $shapes
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire
+    }
+    return $held
+}
+
+proc release_nets {held} {
+    foreach {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
 # Take the state of the release
 set start_time [clock seconds]
 lassign [layout_state] release_cells release_wiring
@@ -281,6 +324,8 @@ puts "eco_metal: [dict size $touched_nets] nets touched, revision [revision_valu
 # Route the touched nets
 # Vias are kept inside the cells' Metal1 pins, so that Metal1 itself stays as released.
 global_route -end_incremental
+set held_nets [hold_nets]
+puts "eco_metal: wiring of [expr {[llength $held_nets] / 2}] other nets held"
 set route_options [list -verbose 1 -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1]
 detailed_route -output_drc $reports/eco_metal_route_drc.rpt {*}$route_options
 
@@ -298,6 +343,7 @@ for {set round 1} {[llength [set faulty [diode_nets [dict keys $touched_nets]]]]
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_metal_route_drc.rpt {*}$route_options
 }
+release_nets $held_nets
 set route_time [expr {[clock seconds] - $start_time}]
 
 # Hold the base layers and every other net
@@ -325,6 +371,9 @@ dict for {name wiring} $release_wiring {
     }
     if {![dict exists $fix_wiring $name] || [dict get $fix_wiring $name] ne $wiring} {
         puts "eco_metal: wiring of $name changed, though the change does not touch it"
+        set after [expr {[dict exists $fix_wiring $name] ? [dict get $fix_wiring $name] : {}}]
+        puts "eco_metal: release only: [lrange [lmap item $wiring {expr {$item in $after ? [continue] : $item}}] 0 5]"
+        puts "eco_metal: fix only: [lrange [lmap item $after {expr {$item in $wiring ? [continue] : $item}}] 0 5]"
         incr faults
     } else {
         incr held
