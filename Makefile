@@ -136,6 +136,7 @@ include tests/tests.mk
 include flow/route.mk
 include flow/eco_metal.mk
 include checks/gds_base.mk
+include eco/metal_trial/trial.mk
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the closing line counts them.
