@@ -839,38 +839,7 @@ repair_timing -setup -setup_margin 0.05
 size_long_drivers $repair_drive_span
 
 # Delay the SRAM inputs that miss hold
-# A delay cell goes right at the SRAM pin, on the macro's side of the net, so that none stands in the update
-# pipeline's add-and-forward loop, whose result register also drives the write data. Cells are sized by
-# their delay at the fast corner, and later rounds take what the first left.
-set sram_hold_margin 0.1
-for {set round 1} {$round <= 3} {incr round} {
-    set delayed 0
-    foreach macro $macros {
-        foreach iterm [$macro getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set slack [get_property [get_pins [$iterm getName]] slack_min]
-            if {![string is double -strict $slack] || $slack >= $sram_hold_margin} {
-                continue
-            }
-            set deficit [expr {$sram_hold_margin - $slack}]
-            set cell sg13g2_dlygate4sd1_1
-            foreach {candidate delay} {sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd3_1 0.27} {
-                if {$deficit > 0.7 * $delay} {
-                    set cell $candidate
-                }
-            }
-            insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location [center_of $iterm] \
-                -buffer_name sram_hold -net_name sram_hold
-            incr delayed
-        }
-    }
-    puts "cts: round $round, $delayed SRAM inputs delayed for hold"
-    if {!$delayed} {
-        break
-    }
-}
+delay_sram_inputs $macros 0.1 cts
 
 # Repair hold elsewhere
 repair_hold 0.05

@@ -24,13 +24,17 @@ foreach corner {slow fast} {
 # Read the shift constraints
 append sdc_messages [read_shift_constraints]
 
-# Count the ends that miss setup or hold in either mode at either corner
+# Count the ends below the repair margins in either mode at either corner
+# The margins hold the release's slack at sign-off, whose extraction reads 0.08 to 0.15 ns more setup slack and
+# about 0.02 ns more hold slack than the flow's on these layouts.
+set eco_setup_margin 0.75
+set eco_hold_margin 0.07
 proc missed_ends {} {
     set count 0
     foreach scene {slow fast shift_slow shift_fast} {
-        foreach side {max min} {
+        foreach side {max min} margin [list $::eco_setup_margin $::eco_hold_margin] {
             incr count [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 0.0 -corner $scene]]
+                -endpoint_path_count 1 -slack_max $margin -corner $scene]]
         }
     }
     return $count
@@ -55,7 +59,7 @@ proc net_shapes {} {
 }
 
 set missed [missed_ends]
-puts "eco: $missed ends miss setup or hold on the routed design"
+puts "eco: $missed ends below the setup margin of $eco_setup_margin ns or the hold margin of $eco_hold_margin ns"
 if {$missed} {
 
     # Open the routes for edits
@@ -68,10 +72,13 @@ if {$missed} {
     global_route -start_incremental
 
     # Repair
-    # Hold is repaired in both modes at once. The hold margin is smaller than before routing, since the
-    # parasitics are extracted now and each hold cell costs a reroute.
+    # Hold is repaired in both modes at once, the SRAM inputs first, as after the clock trees. Elsewhere the
+    # repair keeps its smaller margin, since at the ECO margin it strung some 2,600 hold buffers on the
+    # crossings' minimum-delay paths.
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    delay_sram_inputs $macros $eco_hold_margin eco
     repair_hold 0.03
 
     # Legalize new and resized cells alone

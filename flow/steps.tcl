@@ -61,6 +61,48 @@ proc repair_hold {margin} {
     unset_dont_touch $loop_nets
 }
 
+# Delay the SRAM inputs that miss hold
+# A delay cell goes right at the SRAM pin, on the macro's side of the net, so that none stands in the update
+# pipeline's add-and-forward loop, whose result register also drives the write data. Cells are sized by
+# their delay at the fast corner, and later rounds take what the first left.
+proc delay_sram_inputs {macros margin stage} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set delayed 0
+        foreach macro $macros {
+            foreach iterm [$macro getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set slack [get_property [get_pins [$iterm getName]] slack_min]
+                if {![string is double -strict $slack] || $slack >= $margin} {
+                    continue
+                }
+                set deficit [expr {$margin - $slack}]
+                set cell sg13g2_dlygate4sd1_1
+                foreach {candidate delay} {sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd3_1 0.27} {
+                    if {$deficit > 0.7 * $delay} {
+                        set cell $candidate
+                    }
+                }
+                set box [$iterm getBBox]
+                set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location $location \
+                    -buffer_name sram_hold -net_name sram_hold
+                incr delayed
+            }
+        }
+        puts "$stage: round $round, $delayed SRAM inputs delayed for hold"
+        incr total $delayed
+        if {!$delayed} {
+            break
+        }
+    }
+    return $total
+}
+
 # Report slack per mode, corner and path group
 # A path group that a mode lacks draws a warning and gets no row.
 proc report_slack {file_name} {
