@@ -142,7 +142,8 @@ include eco/metal_trial/trial.mk
 # Each step runs even when an earlier one failed, and the closing line counts them.
 CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan check-outline-bad check-update check-update-bad \
     check-probes check-probes-bad check-draws check-draws-bad check-workload-bad check-reset-short check-reset-short-bad \
-    check-workload-same check-workload-same-bad
+    check-workload-same check-workload-same-bad check-spares check-spares-bad check-revision-ties check-revision-ties-bad \
+    check-revision-bad
 CI_OUT ?= build/signoff/function
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
