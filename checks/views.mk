@@ -26,7 +26,8 @@ VIEWS_CASE_FILES = $(sort $(wildcard tests/cases/views_*.tcl))
 # database itself, one mode and corner in each session.
 check-views:
 	@mkdir -p $(VIEWS_SECTIONS)
-	@rm -f $(VIEWS_SECTIONS)/place.rpt $(VIEWS_SECTIONS)/*.tsv $(VIEWS_REPORTS)/views.rpt
+	@rm -f $(VIEWS_SECTIONS)/place.rpt $(VIEWS_SECTIONS)/place_antennas.rpt $(VIEWS_SECTIONS)/ste_chip.def \
+	    $(VIEWS_SECTIONS)/antenna.rpt $(VIEWS_SECTIONS)/*.tsv $(VIEWS_REPORTS)/views.rpt
 	@views=$(VIEWS_CHECKED); \
 	if [ -n "$(VIEWS_CASE)" ]; then \
 	    views=$(VIEWS_SECTIONS)/spoiled; \
@@ -43,7 +44,11 @@ check-views:
 	done; \
 	log=$(VIEWS_SECTIONS)/place.log; \
 	VIEWS_FOLDER=$$views VIEWS_CHIP=$(VIEWS_CHIP) VIEWS_SECTION=$(VIEWS_SECTIONS)/place.rpt \
-	    $(CHECK_RUN) checks/views/place.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
+	    VIEWS_ROUTE_OPTIONS="$(CHECK_ROUTE_OPTIONS)" $(CHECK_RUN) checks/views/place.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
+	grep '^check-views:' $$log; \
+	log=$(VIEWS_SECTIONS)/antenna.log; \
+	CHECK_DB=$(BUILD)/$(VIEWS_PORTS_STAGE).odb VIEWS_FOLDER=$$views VIEWS_SECTION=$(VIEWS_SECTIONS)/antenna.rpt \
+	    $(CHECK_RUN) checks/views/antenna.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
 	grep '^check-views:' $$log; \
 	for mode in $(VIEWS_MODES); do \
 	    for corner in $(VIEWS_CORNERS); do \
@@ -107,3 +112,28 @@ check-views-bad:
 	done; \
 	if [ $$status = 0 ]; then echo "check-views-bad: PASS"; else echo "check-views-bad: FAIL"; fi; \
 	exit $$status
+
+# Chip GDS of the views check
+# The chip that check-views routed, with the block's GDS from the views merged in, so that the kit's decks can
+# run on the block as the chip sees it. KLayout finds the LEF files relative to the DEF's folder.
+VIEWS_CHIP_DEF = $(VIEWS_SECTIONS)/ste_chip.def
+VIEWS_CHIP_GDS = $(VIEWS_SECTIONS)/ste_chip.gds
+
+.PHONY: views-chip-gds
+views-chip-gds:
+	@test -f $(VIEWS_CHIP_DEF) || { echo "views-chip-gds: no $(VIEWS_CHIP_DEF), run make check-views first"; exit 1; }
+	@test -f $(VIEWS_CHECKED)/ste.gds || { echo "views-chip-gds: no $(VIEWS_CHECKED)/ste.gds"; exit 1; }
+	@echo "views-chip-gds: merging, log in $(VIEWS_SECTIONS)/chip_gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	    --output $(VIEWS_SECTIONS)/chip.lyt --lef-files $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(realpath $(VIEWS_CHECKED))/ste.lef \
+	    --reference-dir $(realpath $(VIEWS_SECTIONS)) --map-files $(PLATFORM)/sg13g2.map \
+	    > $(VIEWS_SECTIONS)/chip_gds.log 2>&1 || { tail -n 20 $(VIEWS_SECTIONS)/chip_gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=ste_chip -rd in_def=$(realpath $(VIEWS_CHIP_DEF)) \
+	    -rd in_files="$(realpath $(VIEWS_CHECKED))/ste.gds" -rd seal_file="" \
+	    -rd out_file=$(realpath $(VIEWS_SECTIONS))/ste_chip.tmp.gds -rd tech_file=$(VIEWS_SECTIONS)/chip.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    >> $(VIEWS_SECTIONS)/chip_gds.log 2>&1 || { tail -n 30 $(VIEWS_SECTIONS)/chip_gds.log; exit 1; }
+	@mv $(VIEWS_SECTIONS)/ste_chip.tmp.gds $(VIEWS_CHIP_GDS)
+	@ls -l $(VIEWS_CHIP_GDS)

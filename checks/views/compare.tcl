@@ -87,17 +87,19 @@ switch -- $layout {
 }
 report_line
 
-# Read the placement section
-# Its misses are counted again here.
-set place_section [file join $sections place.rpt]
-if {![file isfile $place_section]} {
-    report_miss "missing section: placement ($place_section)"
-} else {
-    set file [open $place_section]
+# Read the placement and antenna sections
+# Their misses are counted again here.
+foreach {name heading label} {place.rpt "## Placement" placement antenna.rpt "## Antenna areas" "antenna areas"} {
+    set path [file join $sections $name]
+    if {![file isfile $path]} {
+        report_miss "missing section: $label ($path)"
+        continue
+    }
+    set file [open $path]
     set lines [split [string trimright [read $file] "\n"] "\n"]
     close $file
-    if {[lindex $lines 0] ne "## Placement"} {
-        report_miss "placement section does not begin with its heading"
+    if {[lindex $lines 0] ne $heading} {
+        report_miss "$label section does not begin with its heading"
     }
     foreach line $lines {
         if {[string match "MISS: *" $line]} {

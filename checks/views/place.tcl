@@ -19,6 +19,12 @@ set strap_pitch 40.0
 set strap_pull_in 2.0
 set strap_end 2.10
 set margin 50.0
+
+# Long chip wire to one capture input
+# The wire runs 600 um on Metal3, about three times the length that breaks the kit's ratio behind one buffer
+# input without a diode. VIEWS_ANTENNA_PIN may name its input, which is otherwise chosen below.
+set antenna_run 600.0
+set antenna_layer Metal3
 set places [list \
     {^dn_} "dn_*" south 0.0 $capture_corner "west end of the south edge" \
     {^up_} "up_*" south [expr {[lindex $outline 0] - $capture_corner}] [lindex $outline 0] \
@@ -326,14 +332,96 @@ if {[llength $rows]} {
 # signal pin must be reached by the router without a violation.
 report_line "## Routing to the pins"
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/make_tracks.tcl
+
+# Choose the input of the long wire
+# It is the east-most downstream input on Metal2 whose gate area the abstract gives on Metal2 or Metal3, so
+# that the gate joins the chip's Metal3 run before Metal4 is made. East of it the south margin is free up to
+# the upstream pins.
+set run_layer [$tech findLayer $antenna_layer]
+set antenna_pin ""
+if {[info exists ::env(VIEWS_ANTENNA_PIN)] && $::env(VIEWS_ANTENNA_PIN) ne ""} {
+    set antenna_pin $::env(VIEWS_ANTENNA_PIN)
+} else {
+    set east -1.0
+    foreach mterm [$master getMTerms] {
+        if {![string match dn_* [$mterm getName]] || [$mterm getIoType] ne "INPUT"
+            || ![$mterm hasDefaultAntennaModel]} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        if {[[$box getTechLayer] getName] ne "Metal2"} {
+            continue
+        }
+        set joins 0
+        foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+            lassign $entry area layer
+            if {$layer ne "NULL" && [$layer getRoutingLevel] <= [$run_layer getRoutingLevel]} {
+                set joins 1
+            }
+        }
+        if {$joins && [um [$box xMin]] > $east} {
+            set east [um [$box xMin]]
+            set antenna_pin [$mterm getName]
+        }
+    }
+}
+if {$antenna_pin eq ""} {
+    error "cannot run: no downstream input on Metal2 has its gate area on Metal2 or $antenna_layer"
+}
+
+# Place the chip pin of the long wire
+# Its chip pin stands on the south edge east of the block's pin, and Metal4 and Metal5 are closed over the
+# margin between them, so that the router keeps to Metal2 and Metal3 there and cannot hop over the run. Metal4
+# stays open only on the tracks of the other downstream pins on Metal4, which their own wires fill.
+set antenna_mterm [$master findMTerm $antenna_pin]
+if {$antenna_mterm == "NULL"} {
+    error "cannot run: the abstract has no pin $antenna_pin"
+}
+lassign [box_um [[lindex [$antenna_mterm getMPins] 0] getBBox]] pin_x1 pin_y1 pin_x2 pin_y2
+if {$pin_y1 > 0.001} {
+    error "cannot run: $antenna_pin is not on the south edge"
+}
+set antenna_x [expr {$block_x1 + ($pin_x1 + $pin_x2) / 2}]
+set chip_pin_x [expr {$antenna_x + $antenna_run}]
+place_pin -pin_name $antenna_pin -layer Metal2 -location [list $chip_pin_x 0] -force_to_die_boundary
+
+# Close Metal4 and Metal5 over the way
+set corridor [list [expr {$antenna_x - 0.6}] [expr {$chip_pin_x + 10.0}]]
+set gaps {}
+foreach mterm [$master getMTerms] {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set x [expr {$block_x1 + ([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    if {[string match dn_* [$mterm getName]] && [[$box getTechLayer] getName] eq "Metal4"
+        && $x > [lindex $corridor 0] - 0.35 && $x < [lindex $corridor 1]} {
+        lappend gaps $x
+    }
+}
+odb::dbObstruction_create $block [$tech findLayer Metal5] [expr {round([lindex $corridor 0] * $dbu)}] 0 \
+    [expr {round([lindex $corridor 1] * $dbu)}] [expr {round($margin * $dbu)}]
+set west [lindex $corridor 0]
+foreach x [concat [lsort -real $gaps] [expr {[lindex $corridor 1] + 0.35}]] {
+    if {$x - 0.35 > $west} {
+        odb::dbObstruction_create $block [$tech findLayer Metal4] [expr {round($west * $dbu)}] 0 \
+            [expr {round(($x - 0.35) * $dbu)}] [expr {round($margin * $dbu)}]
+    }
+    set west [expr {$x + 0.35}]
+}
+
+# Route without antenna repair
+# The chip adds no diode and no metal hop of its own here, so that the antenna check below sees only what the
+# abstract's pins give. The router's own option for that comes from the tool settings.
 place_pins -hor_layers Metal3 -ver_layers $pin_layers
 set_routing_layers -signal Metal2-Metal5
+set_dont_use sg13g2_antennanp
+set route_options [expr {[info exists ::env(VIEWS_ROUTE_OPTIONS)] ? $::env(VIEWS_ROUTE_OPTIONS) : ""}]
+set chip_routed 0
 if {[catch {
     global_route
-    detailed_route -output_drc [check_setting VIEWS_SECTION].drc -verbose 0
+    detailed_route -output_drc [check_setting VIEWS_SECTION].drc -verbose 0 {*}$route_options
 } message]} {
     report_miss "the router stopped with [lindex [split $message \n] 0], see the placement log"
 } else {
+    set chip_routed 1
     set violations [detailed_route_num_drvs]
     set unrouted 0
     set routed 0
@@ -352,6 +440,134 @@ if {[catch {
     if {$violations} {
         report_miss "$violations router violations at the chip level"
     }
+}
+report_line
+
+# Check the antennas at the chip
+# The checker takes the gate and diffusion areas and the block's own metal from the abstract's pins. The long
+# wire must keep its run on Metal3 from the pin on, or it shows nothing.
+report_line "## Antennas at the chip"
+if {!$chip_routed} {
+    report_miss "antennas not checked, since the chip is not routed"
+} else {
+    set others {}
+    foreach chip_inst [$block getInsts] {
+        if {[$chip_inst getName] ne "u_ste"} {
+            lappend others [$chip_inst getName]
+        }
+    }
+    if {[llength $others]} {
+        report_miss "the router added [llength $others] cells at the chip: [join [lrange $others 0 9] { }]"
+    }
+    set gate 0.0
+    if {[$antenna_mterm hasDefaultAntennaModel]} {
+        foreach entry [[$antenna_mterm getDefaultAntennaModel] getGateArea] {
+            set gate [expr {$gate + [lindex $entry 0]}]
+        }
+    }
+    set diffusion 0.0
+    foreach entry [$antenna_mterm getDiffArea] {
+        set diffusion [expr {$diffusion + [lindex $entry 0]}]
+    }
+    if {$gate == 0.0} {
+        error "cannot run: the abstract gives $antenna_pin no gate area"
+    }
+    set rule [$run_layer getDefaultAntennaRule]
+    if {$rule == "NULL"} {
+        error "cannot run: $antenna_layer has no antenna rule in the technology LEF"
+    }
+    set ratio_limit [$rule getCAR]
+    set run_width [um [$run_layer getWidth]]
+    set breaking_length [expr {$ratio_limit * $gate / $run_width}]
+
+    # Measure the long wire by layer
+    set wire [[$block findNet $antenna_pin] getWire]
+    if {$wire == "NULL"} {
+        error "cannot run: the net of $antenna_pin has no wire"
+    }
+    set lengths {}
+    set longest 0.0
+    set above 0.0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        set length [um [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]]
+        set name [$layer getName]
+        if {![dict exists $lengths $name]} {
+            dict set lengths $name 0.0
+        }
+        dict set lengths $name [expr {[dict get $lengths $name] + $length}]
+        if {$layer == $run_layer} {
+            set longest [expr {max($longest, $length)}]
+        } elseif {[$layer getRoutingLevel] > [$run_layer getRoutingLevel]} {
+            set above [expr {$above + $length}]
+        }
+    }
+
+    # Run the checker on every net
+    set antenna_report [file rootname [check_setting VIEWS_SECTION]]_antennas.rpt
+    set count [check_antennas -verbose -report_file $antenna_report]
+    if {![string is integer -strict $count] || ![file isfile $antenna_report]} {
+        error "cannot run: the antenna check gave no count or no report"
+    }
+    set file [open $antenna_report]
+    set net ""
+    set layer ""
+    set ratio ""
+    set ratios {}
+    set violating {}
+    foreach line [split [read $file] "\n"] {
+        regexp {^Net:\s+(\S+)} $line -> net
+        regexp {^\s+Layer:\s+(\S+)} $line -> layer
+        regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> ratio
+        if {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)( \(VIOLATED\))?} $line -> required flag]} {
+            dict set ratios [list $net $layer] [list $ratio $required]
+            set over [expr {$required > 0.0 ? $ratio / $required : 0.0}]
+            if {$flag ne "" && (![dict exists $violating $net] || $over > [lindex [dict get $violating $net] 3])} {
+                dict set violating $net [list $layer $ratio $required $over]
+            }
+        }
+    }
+    close $file
+    set key [list $antenna_pin $antenna_layer]
+    if {![dict exists $ratios $key]} {
+        error "cannot run: the antenna report gives no cumulative ratio of $antenna_pin on $antenna_layer"
+    }
+    lassign [dict get $ratios $key] found_ratio allowed_ratio
+    set layer_lengths [lmap {name length} $lengths {format "%s %.1f" $name $length}]
+    report_table {pin "gate um2" "diffusion um2" "chip wire um" "longest run um" "breaks without a diode um" \
+        "ratio found" "ratio allowed"} [list [list $antenna_pin [fixed $gate 4] [fixed $diffusion 4] \
+        [join $layer_lengths ", "] "[fixed $longest 1] on $antenna_layer" [fixed $breaking_length 1] \
+        [fixed $found_ratio] [fixed $allowed_ratio]]]
+    if {$longest < $breaking_length} {
+        report_miss [format "the chip wire to %s runs %.1f um on %s, under the %.1f um that breaks the ratio without\
+            a diode" $antenna_pin $longest $antenna_layer $breaking_length]
+    }
+    if {$above > 0.0} {
+        report_miss [format "the chip wire to %s has %.1f um above %s, where a hop may cut its run" $antenna_pin \
+            $above $antenna_layer]
+    }
+    dict for {net entry} $violating {
+        lassign $entry layer ratio required over
+        if {$net eq $antenna_pin} {
+            report_miss "the long chip wire to $net breaks the antenna ratio, $ratio on $layer over the $required allowed"
+        } else {
+            report_miss "antenna ratio of net $net at the chip is $ratio on $layer, over the $required allowed"
+        }
+    }
+    report_line "[dict size $violating] nets over the antenna ratio at the chip, $count violations counted by the\
+        checker, report in $antenna_report"
+    if {[dict size $violating] != $count} {
+        report_miss "the checker counted $count violations and its report shows [dict size $violating] nets over"
+    }
+    puts "check-views: antennas at the chip, $count violations, $antenna_pin at [fixed $found_ratio] of\
+        [fixed $allowed_ratio] on $antenna_layer"
+    write_def [file join [file dirname [check_setting VIEWS_SECTION]] ste_chip.def]
 }
 report_line
 
