@@ -82,6 +82,89 @@ the edge from the west corner.
      - north, middle
      - 2845.8 to 2945.9
 
+Antenna data at the pins
+------------------------
+
+Every signal pin of ``ste.lef`` carries the antenna areas that its net
+reaches inside the block, in the form of the kit's cell LEF. ``make views``
+writes them from the routed layout, and ``make check-views`` holds each pin's
+gate and diffusion area to the kit's cell areas summed over the pin's net in
+the final database. ``build/ste/reports/views/antenna.tsv`` lists every pin
+with the cells on its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - content
+   * - ``ANTENNAGATEAREA``, under ``ANTENNAMODEL OXIDE1``
+     - gate area of the cell inputs on the pin's net
+   * - ``ANTENNADIFFAREA``
+     - diffusion on the net, the driver's for an output and the pin
+       diode's for an input
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
+       ``ANTENNAPARTIALCUTAREA``
+     - the block's own wire and vias on the net, by layer
+   * - ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``
+     - the cumulative ratio that the block's own wire reaches, by layer
+
+The gate and diffusion areas stand on the highest layer that the pin's net
+uses inside the block, not on the pin's own layer, because the gate or the
+diode joins the pin only once that layer is made. Your antenna check must
+count them from that layer up, as OpenROAD's ``check_antennas`` does. On the
+first release 1.4 layout (commit 1bb9b3e) the pins carry the following
+(``runs/14-pin-antennas.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - gate um2
+     - diffusion um2
+   * - every other input
+     - 0.2132 (``sg13g2_buf_2``)
+     - 2.0154
+   * - ``core_clk``, ``dn_fclk``, ``up_fclk``
+     - 0.2262 (``sg13g2_mux2_2``)
+     - 2.0154
+   * - ``core_rst_n``
+     - 0.7254 (``sg13g2_buf_8``)
+     - 2.0154
+   * - ``scan_en``
+     - 1.4508 (``sg13g2_buf_16``)
+     - 2.0154
+   * - ``scan_mode``
+     - 0.7254
+     - none
+   * - every output
+     - none
+     - 0.7068 (``sg13g2_buf_2``)
+
+The diffusion of 2.0154 um2 is one ``sg13g2_antennanp`` on each input net,
+named ``pin_diode_`` with the port's name. With it the kit allows a
+cumulative ratio of 40,308, so a chip wire of any length is discharged from
+the diode's layer up. For the 0.7068 um2 of an output's driver the kit
+allows 14,136.
+
+Your chip keeps its own wires within the kit's ratio of 200 on every metal
+layer below the layer that an input's diode joins, counting the block's own
+metal, which the pins give. A chip wire that joins an input's gate before its
+diode breaks that ratio at about 213 um on Metal2 to Metal4, and less where
+the block's own wire already takes part of it. The chip's drivers and diodes
+are the chip's own. ``make check-views`` routes a 600 um Metal3 wire from a
+chip pin to the east-most downstream input whose gate joins by Metal3, with
+no diode or layer change added by the router, and runs ``check_antennas`` on
+every chip net.
+
+On the first release 1.4 layout this check fails. The diodes of 107 of the
+222 input nets join above the gate's layer, among them the long wire's
+``dn_data[29]`` (gate by Metal3, diode by Metal5), which reaches 681 against
+200 on Metal3 and Metal4. ``dn_data[49]`` and ``up_data[47]`` reach 202.6
+and 201.2 on Metal4 with the check's 50 um wires alone. ``scan_mode`` has no
+diode on its net, since its diode lies behind a buffer that the repair
+inserted. Until the layout is mended, keep the chip's wires to these inputs
+short on the layers below the diode's, or give them a diode of the chip's.
+
 Placement and power
 -------------------
 
