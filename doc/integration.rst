@@ -160,7 +160,10 @@ On the first release 1.4 layout this check fails. The diodes of 107 of the
 222 input nets join above the gate's layer, among them the long wire's
 ``dn_data[29]`` (gate by Metal3, diode by Metal5), which reaches 681 against
 200 on Metal3 and Metal4. ``dn_data[49]`` and ``up_data[47]`` reach 202.6
-and 201.2 on Metal4 with the check's 50 um wires alone. ``scan_mode`` has no
+and 201.2 on Metal4 with the check's 50 um wires alone. A stricter copy of
+the kit's antenna deck, run on the check's chip with the block's GDS merged
+in (``make views-chip-gds`` writes it), marked these three gates at the same
+ratios and none inside the block. ``scan_mode`` has no
 diode on its net, since its diode lies behind a buffer that the repair
 inserted. Until the layout is mended, keep the chip's wires to these inputs
 short on the layers below the diode's, or give them a diode of the chip's.
