@@ -845,6 +845,7 @@ delay_sram_inputs $macros 0.1 cts
 repair_hold 0.05
 
 # Legalize the repairs
+attach_pin_diodes cts
 detailed_placement
 check_placement -verbose
 

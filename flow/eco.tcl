@@ -80,6 +80,7 @@ if {$missed} {
     set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
     delay_sram_inputs $macros $eco_hold_margin eco
     repair_hold 0.03
+    set strayed [attach_pin_diodes eco]
 
     # Legalize new and resized cells alone
     # Unchanged cells are locked for the legalizer and set free again after it.
@@ -87,7 +88,8 @@ if {$missed} {
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || $name in $strayed} {
             incr changed
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -336,45 +336,7 @@ foreach bit [lsort -integer [dict keys $revision_pairs]] {
 }
 
 # Give every input pin an antenna diode
-# The diode goes beside the cell nearest the pin on the port net, so that a chip wire of any length is
-# discharged inside the block before it reaches a gate. The diodes are kept from repairs.
-set pin_diodes 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
-        continue
-    }
-    set box [$bterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance [$iterm getInst]]
-        }
-    }
-    if {$nearest eq ""} {
-        error "place: input [$bterm getName] drives no cell"
-    }
-    set first [lindex $nearest 1]
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
-        pin_diode_[regsub -all {\W} [$bterm getName] _]]
-    lassign [$first getLocation] x y
-    $diode setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
-    $diode setPlacementStatus PLACED
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $kept
-    $diode setDoNotTouch 1
-    incr pin_diodes
-}
-puts "place: $pin_diodes input pins given an antenna diode"
+attach_pin_diodes place
 
 # Keep the spare flops from repairs until the clock trees
 set spare_flops [lmap inst [$block getInsts] {expr {[regexp {^spare_\w+_flop\d$} [$inst getName]] ? $inst : [continue]}}]
@@ -388,6 +350,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
 size_long_drivers $repair_drive_span
+attach_pin_diodes place
 detailed_placement
 improve_placement
 check_placement -verbose

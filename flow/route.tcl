@@ -88,6 +88,7 @@ repair_design
 repair_timing -setup -setup_margin 0.6
 size_long_drivers $repair_drive_span
 repair_hold 0.05
+attach_pin_diodes route
 detailed_placement
 global_route -end_incremental
 set overflow [congestion_map $congestion_file $reports/route_congestion_map.rpt]

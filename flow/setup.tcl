@@ -114,3 +114,79 @@ proc size_long_drivers {limit} {
     }
     puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $left without a stronger kind"
 }
+
+# Keep an antenna diode on every input pin's net
+# The diode stands beside the cell nearest the pin on the port net, in that cell's fence if it has one, so
+# that a chip wire of any length is discharged inside the block before it reaches a gate. Repair may buffer a
+# port net that has no port buffer, such as scan_mode, and leave the diode behind the new buffer, and the
+# placer may pull the cell away from its diode, so each stage after a repair puts a strayed diode back on its
+# port net and beside the cell. The diodes are kept from repairs.
+proc attach_pin_diodes {stage} {
+    set added 0
+    set moved {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        set name pin_diode_[regsub -all {\W} [$bterm getName] _]
+        set diode [$::block findInst $name]
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $name} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance [$iterm getInst]]
+            }
+        }
+        if {$nearest eq ""} {
+            error "$stage: input [$bterm getName] drives no cell"
+        }
+        set first [lindex $nearest 1]
+        if {$diode ne "NULL" && [[$diode findITerm A] getNet] eq $net} {
+            lassign [$diode getLocation] diode_x diode_y
+            lassign [$first getLocation] x y
+            if {abs($diode_x - $x) + abs($diode_y - $y) <= 10 * [$::tech getDbUnitsPerMicron]} {
+                continue
+            }
+            lappend moved $name
+            $diode setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+            $diode setPlacementStatus PLACED
+            continue
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        if {$diode eq "NULL"} {
+            set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+            incr added
+        } else {
+            set old [[$diode findITerm A] getNet]
+            set old_kept [$old isDoNotTouch]
+            $old setDoNotTouch 0
+            $diode setDoNotTouch 0
+            [$diode findITerm A] disconnect
+            $old setDoNotTouch $old_kept
+            lappend moved $name
+        }
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
+        lassign [$first getLocation] x y
+        $diode setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+        $diode setPlacementStatus PLACED
+        if {[$diode getGroup] ne "NULL"} {
+            [$diode getGroup] removeInst $diode
+        }
+        if {[$first getGroup] ne "NULL"} {
+            [$first getGroup] addInst $diode
+        }
+        $diode setDoNotTouch 1
+    }
+    puts "$stage: $added pin diodes added, [llength $moved] moved back to their port nets or cells"
+    return $moved
+}
