@@ -63,7 +63,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco final gds layout-picture views signoff ci-flow
+.PHONY: cts route eco final gds layout-picture spare-picture views signoff ci-flow
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
@@ -71,6 +71,7 @@ eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 layout-picture: doc/images/layout.png
+spare-picture: doc/images/spares.png
 
 # Layout stage with every file that it writes
 # As layout_stage, but the files that a script writes beside its database (netlist, parasitics) are kept
@@ -154,6 +155,19 @@ doc/images/layout.png: $(BUILD)/7_final.def flow/layout_picture.tcl
 	    openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/layout_picture.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+	@ls -l $@
+
+# Spare picture
+# The spare groups with the 150 um circle that each reaches, the pin diodes and the revision cells, over the SRAMs.
+SPARE_REACH = 150
+SPARE_PICTURE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+
+doc/images/spares.png: $(BUILD)/7_final.def flow/spare_picture.py
+	@mkdir -p $(dir $@) $(LOGS)
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/7_final.def $@ $(SPARE_REACH) \
+	    $(SPARE_PICTURE_LEFS) > $(LOGS)/spare_picture.log 2>&1 || { tail -n 30 $(LOGS)/spare_picture.log; exit 1; }
+	@cat $(LOGS)/spare_picture.log
 	@ls -l $@
 
 # Hand-off views
