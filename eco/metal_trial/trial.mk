@@ -6,6 +6,7 @@ TRIAL_BASE ?= $(BUILD)
 TRIAL_OUT ?= build/metal_trial
 TRIAL_SOURCE = $(TRIAL_OUT)/source
 TRIAL_PATCH = eco/metal_trial/trial.patch
+TRIAL_SIGNOFF ?= $(TRIAL_OUT)/signoff
 
 .PHONY: metal-trial metal-trial-source metal-trial-synth metal-trial-signoff
 
@@ -27,8 +28,10 @@ metal-trial-synth: metal-trial-source
 	@$(MAKE) --no-print-directory synth RTL_DIR=$(TRIAL_SOURCE)/rtl BUILD=$(TRIAL_OUT)/synth
 
 # Sign off the fixed layout against the release
+# SIGNOFF_FLAGS passes --record, which the trial's first run needs for its rows in runs/signoff.csv.
 metal-trial-signoff:
-	@echo "metal-trial-signoff: sign-off of $(TRIAL_OUT)/layout, log in $(TRIAL_OUT)/signoff.log"
-	@{ signoff run signoff/metal_trial.toml -j $(SIGNOFF_CORES) -D trial=$(TRIAL_OUT) -D release=$(TRIAL_BASE) \
-	    --out $(TRIAL_OUT)/signoff; echo $$? > $(TRIAL_OUT)/signoff.status; } 2>&1 | tee $(TRIAL_OUT)/signoff.log
-	@test "$$(cat $(TRIAL_OUT)/signoff.status)" = 0 || { echo "metal-trial-signoff: FAILED"; exit 1; }
+	@echo "metal-trial-signoff: sign-off of $(TRIAL_OUT)/layout, log in $(TRIAL_SIGNOFF).log"
+	@{ signoff run signoff/metal_trial.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D trial=$(TRIAL_OUT) \
+	    -D release=$(TRIAL_BASE) --out $(TRIAL_SIGNOFF); echo $$? > $(TRIAL_SIGNOFF).status; } 2>&1 \
+	    | tee $(TRIAL_SIGNOFF).log
+	@test "$$(cat $(TRIAL_SIGNOFF).status)" = 0 || { echo "metal-trial-signoff: FAILED"; exit 1; }
