@@ -632,6 +632,73 @@ diodes, and no region exceeds 64.7%. Both checks still fail there, because the
 channel groups are named ``spare_channel_NN`` instead of ``spare_ch<k>_NN`` and
 the revision pairs stand 5.91 to 16.82 um apart.
 
+Metal fixes
+-----------
+
+A metal fix changes Via1 and the metal and via layers above it (Metal2, Via2,
+Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2) and nothing else. Every cell keeps its place, and Metal1, the
+contacts and the device layers stay as released, so only the upper masks are
+made again. The fix joins the spare cells, their open diodes and the
+revision ties of the section above into the design.
+
+You write the fix as a change script on the release's final database, and
+its change to the RTL, the model and the bench as a patch that make applies
+to a copy of ``rtl/``, ``model/`` and ``tb/``. ``eco/metal_trial/`` holds a
+complete example. The script is Tcl with these commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``connect_pin INSTANCE PIN NET``
+     - moves the pin onto the net, off the net that it was on
+   * - ``disconnect_pin INSTANCE PIN``
+     - leaves the pin open
+   * - ``create_net NAME``
+     - makes a new net, such as the output of a spare gate
+   * - ``pin_net INSTANCE PIN``
+     - returns the net of a pin, for the commands above
+   * - ``move_revision_bit BIT high`` (or ``low``)
+     - moves the loads of the bit's net onto its tie-high (or tie-low)
+
+Then run::
+
+    make eco-metal ECO_BASE=build/ste ECO_CHANGE=eco/NAME/change.tcl ECO_OUT=build/NAME
+
+``flow/eco_metal.tcl`` reads ``7_final.odb`` of ``ECO_BASE`` and runs the
+script. Every net that gains or loses a pin loses its wires and is routed
+again, with its vias kept inside the Metal1 pins, while the wiring of every
+other net is held as fixed wiring, since the router otherwise moves
+neighbouring wires to make way. A routed net that breaks an antenna rule gets
+the nearest free spare diode and is routed again, for up to three rounds. The
+stage stops if a cell was moved, added or removed, if another net's wiring
+changed, if a routed net has a Metal1 wire or patch, or if a router
+violation, an antenna violation or an open is left. It writes the final
+database, DEF, netlist, the parasitics of each corner and the GDS into
+``ECO_OUT``, with its summary in ``reports/eco_metal.rpt``. ``make eco-metal``
+then runs ``make check-gds-base``, which compares the GDS with the release's
+on every layer below Via1, merged shapes and texts, and fails on any
+difference. Only the GDS shows a via whose Metal1 landing stands out of its
+pin, which the router may leave. ``make check-gds-base-bad`` shows the
+compare failing on a copy of the release with one cell moved a site and on
+one with one Via1 landing lengthened on Metal1.
+
+Sign the fix off with a configuration of its own (``signoff/metal_trial.toml``
+is the example). It includes the locked limits, takes the patched RTL's own
+synthesis as ``files.synth``, and holds the fix to the release DEF with a
+``[frozen]`` table that keeps ``base_layers``, ``pins`` and ``outline``. Leave
+``layers`` out, because the frozen check counts a moved Via1 as a change of
+Metal1.
+
+Take the spare group beside the logic that the fix joins. In the trial, a
+spare flop 2.25 mm from its load saw 0.46 pF at the slow corner, against the
+0.3 pF that its Liberty allows. On the release 1.4 layout only revision bits
+1, 2 and 6 can be moved, because other nets' Metal2 covers the pin of the
+unused tie-high of bits 0, 3, 4, 5 and 7, and the router finds no way into it
+(run record Metal fix trial on release 1.4).
+
 Sizing
 ------
 
