@@ -212,6 +212,27 @@ nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
 
+Metal fixes
+-----------
+
+A later release of the block may be a metal fix of this one. A fix changes
+Via1 and the metal and via layers above it, Metal2 to TopMetal2, and nothing
+else. Every cell, Metal1, the contacts and the device layers stay as released,
+and so do the pins, their places and the outline, which the fix's sign-off
+holds against the release. You then take the fix's GDS, netlist, parasitics
+and timing views and place the block as before, and status register 7 (bits
+15:8) tells which revision a chip carries.
+
+The team makes a fix with ``make eco-metal``: a change script moves pins of
+the release's final database onto the spare cells and revision ties, only the
+nets that it touches are routed again, and ``make check-gds-base`` compares
+the fixed GDS with the release's on every layer below Via1 and fails on any
+difference (the design plan, Metal fixes). One trial fix was made and signed
+off on the first release 1.4 layout, and it is not a release (run record
+Metal fix trial on release 1.4). On that layout only revision bits 1, 2 and 6
+can be moved by a fix, since other nets' wiring covers the unused tie cell of
+the other five.
+
 Clocks
 ------
 
