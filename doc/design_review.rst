@@ -445,3 +445,120 @@ RTL changed.
      - None in the design. The 48 ns minimum stays the interface's rule, and
        the integration notes ask for it.
      - not covered (no simulation with cell timing)
+
+Release 1.4 review
+------------------
+
+Release 1.3 was read as a chip integrator taking the block into a production
+top, from the README, the run records, the integration notes, the interface
+document, the views and flow scripts and the layout picture. The plan for
+release 1.4 was then reviewed once from the requirements, the plan, the
+released design, the kit's cell views and the sign-off command's notes,
+before work on it began (E1 to E5). Each case was accepted. The only RTL
+change is the revision wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The abstract gave no antenna area for any pin, and no input net had a
+       diode. The top's router and antenna check saw no gate behind an input
+       pin, so a long top wire to an input could break the antenna rule at
+       the block's gates with no check of the top showing it.
+     - high
+     - Every one of the 223 signal input bits, the clock inputs included,
+       has an ``sg13g2_antennanp`` beside the first cell that its pin
+       drives. Every signal pin of the abstract carries its gate and
+       diffusion areas from the routed layout, in the kit's cell LEF form.
+     - ``make check-views`` with a chip wire to an input pin that breaks the
+       ratio without the diode, and its bad case with the pin's diffusion
+       area removed; the kit's stricter antenna deck on the chip GDS
+   * - I2
+     - The base layers held no spare cell, so any functional fix after the
+       masks would need a new full mask set.
+     - high
+     - 69 spare groups, placed and fixed before the design, leave no logic
+       cell more than 150 um from a spare.
+     - ``make check-spares`` and its bad cases; the trial metal fix
+   * - I3
+     - The revision was a localparam folded into the status read mux, so
+       even a metal-only fix could not move it.
+     - medium
+     - ``ste_revision`` holds a tie-high and a tie-low for each bit, side by
+       side, and the bit's net reaches one through a Via1 and Metal2.
+       Release 1.4 reads 0x02.
+     - ``make check-revision-ties`` and its bad cases, every identity read
+       of the benches on the RTL and both netlists, ``make
+       check-revision-bad``; the trial metal fix
+   * - E1
+     - A fix needs a new core_clk register. A spare flop with clock, clear
+       and scan enable tied must be joined to a clock leaf, the reset tree
+       and the ``scan_en`` tree, each built to the kit's fanout of 8, and to
+       a scan chain, or it is left outside full scan.
+     - high
+     - The spare flops are live from the start: counted sinks of their
+       domain's clock leaf, scan enable on the ``scan_en`` tree, clear on
+       the domain's reset, stitched into the local chain, data tied low.
+     - ``make check-spares``, sign-off's fanout, clock and timing checks on
+       the release layout; the trial metal fix
+   * - E2
+     - A fix rewires a net 150 um to a spare NAND (0.24 um2 of gate). About
+       240 um of Metal2 breaks the ratio of 200 before the driver joins, and
+       a metal-only fix can place no diode.
+     - high
+     - Two open antenna diodes in each group, and the metal-only stage
+       checks antennas on the touched nets before it accepts the routing.
+     - the trial fix's antenna check and sign-off's antenna check on it
+   * - E3
+     - 60 to 130 groups of about 260 um2 add 0.6 to 1.2 points on the frozen
+       outline. The south band would go from 64.1% past its 65% limit, and
+       the floorplan check's allowance after freeze would be exceeded.
+     - high
+     - The group count is set by 150 um coverage. The floorplan check keeps
+       measuring the design's own cells against 58% and states the spares
+       and diodes beside it, and the region check counts them against 65%.
+     - ``make check-floorplan`` and ``make check-regions`` on the release
+       layout
+   * - E4
+     - A group's 17 inputs on one tie-high and one tie-low would break the
+       fanout of 8 at every group, and the flow's tie sharing would remove
+       the group ties and the revision pairs and make shared ties instead.
+     - medium
+     - Each group has three ties of its own, with 8, 6 and 2 loads. Spare and
+       revision ties are kept out of the tie sharing.
+     - sign-off's fanout check, ``make check-spares``, ``make
+       check-revision-ties``
+   * - E5
+     - Nothing showed that the base layers were ready for a fix before the
+       masks. Sign-off's frozen check compares cells and places, not Metal1
+       or contact shapes.
+     - medium
+     - One trial metal-only fix on a scratch copy of the release database,
+       signed off on its own configuration with the frozen check, and its
+       GDS compared with the release's below Via1.
+     - the trial's sign-off run and the GDS comparison with its bad cases
+       (``runs/16-metal-fix-trial.rst``)
+   * - E6
+     - The first release 1.4 layout set each revision bit's unused tie cell
+       beside the used one only for the legalizer, which then parted the
+       pairs by 5.9 to 16.8 um, one pair across two rows.
+     - medium
+     - Each pair is set on one row and held before legalizing.
+     - ``make check-revision-ties``, which failed on the first layout
+   * - E7
+     - Rebuilt with the spares, the layout's setup and hold at sign-off fell
+       to +0.698 and +0.053 ns, under release 1.3's +0.727 and +0.061 ns,
+       from a placement that differed only by the revision pairs. The worst
+       setup path ran through a ``nand4_1`` on 86 fF in the rule compare,
+       and the worst hold paths into the SRAM write data, which hold repair
+       leaves to the SRAM-pin step.
+     - medium
+     - The ECO stage repairs every end below 0.75 ns of setup and delays
+       the SRAM inputs below 0.07 ns of hold on the routed design.
+     - sign-off slack on the release layout

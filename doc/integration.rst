@@ -111,9 +111,8 @@ with the cells on its net.
 The gate and diffusion areas stand on the highest layer that the pin's net
 uses inside the block, not on the pin's own layer, because the gate or the
 diode joins the pin only once that layer is made. Your antenna check must
-count them from that layer up, as OpenROAD's ``check_antennas`` does. On the
-first release 1.4 layout (commit 1bb9b3e) the pins carry the following
-(``runs/14-pin-antennas.rst``):
+count them from that layer up, as OpenROAD's ``check_antennas`` does. The
+release layout's pins carry the following (run 52):
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +129,9 @@ first release 1.4 layout (commit 1bb9b3e) the pins carry the following
    * - ``core_rst_n``
      - 0.7254 (``sg13g2_buf_8``)
      - 2.0154
-   * - ``scan_en``
+   * - ``scan_en``, ``scan_mode``
      - 1.4508 (``sg13g2_buf_16``)
      - 2.0154
-   * - ``scan_mode``
-     - 0.7254
-     - none
    * - every output
      - none
      - 0.7068 (``sg13g2_buf_2``)
@@ -156,17 +152,18 @@ chip pin to the east-most downstream input whose gate joins by Metal3, with
 no diode or layer change added by the router, and runs ``check_antennas`` on
 every chip net.
 
-On the first release 1.4 layout this check fails. The diodes of 107 of the
-222 input nets join above the gate's layer, among them the long wire's
-``dn_data[29]`` (gate by Metal3, diode by Metal5), which reaches 681 against
-200 on Metal3 and Metal4. ``dn_data[49]`` and ``up_data[47]`` reach 202.6
-and 201.2 on Metal4 with the check's 50 um wires alone. A stricter copy of
-the kit's antenna deck, run on the check's chip with the block's GDS merged
-in (``make views-chip-gds`` writes it), marked these three gates at the same
-ratios and none inside the block. ``scan_mode`` has no
-diode on its net, since its diode lies behind a buffer that the repair
-inserted. Until the layout is mended, keep the chip's wires to these inputs
-short on the layers below the diode's, or give them a diode of the chip's.
+On the release layout the long wire goes to ``dn_data[32]`` and reaches a
+cumulative ratio of 659 against the 40,308 that its diode allows, and no chip
+net breaks the rule. Every input diode stands within 12 um of the cell that
+the pin drives, 2.4 um at the median. Without the inputs' diffusion in the
+abstract the same check fails, which its bad case shows. A stricter copy of
+the kit's antenna deck, which gives a gate no credit for a diode on a layer
+that the diode has not yet joined, ran on the check's chip with the block's
+GDS merged in (``make views-chip-gds`` writes it) and gave no marker in 24
+minutes. On the first release
+1.4 layout the diodes of 107 input nets had been pushed to the edge of the
+port fences and joined above the gate's layer, and that check failed with a
+ratio of 681 (``runs/14-pin-antennas.rst``).
 
 Placement and power
 -------------------
@@ -211,6 +208,44 @@ at that power, fed at every strap, is 0.069% of the supply (0.83 mV), so
 nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
+
+Spare cells and the revision
+----------------------------
+
+The base layers carry 69 spare groups, spread so that no logic cell lies more
+than 150 um from one, and a design revision that a via sets. A fix after the
+masks can therefore be made in Via1 and the layers above it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - south band, between the port corners
+     - 26
+   * - ``dn`` port corner, ``up`` port corner
+     - 4, 4
+   * - center region
+     - 12
+   * - SRAM channels and the rows under the shorter tracker SRAM
+     - 23
+
+Each group (``spare_<region>_<index>``) holds a ``sg13g2_nand2_1``,
+``nor2_1``, ``inv_2``, ``mux2_1``, ``xor2_1``, ``a21o_1`` and ``buf_2`` with
+their inputs tied and outputs open, two ``sg13g2_antennanp`` left open for a
+fix's own long wires, and two ``sg13g2_sdfrbp_1`` flops. The flops are live:
+each is a sink of its domain's clock tree, with its clear on that domain's
+reset, ``scan_en`` on the scan enable tree and a place in the local scan
+chain, and its data tied low. The spare flops count in the scan chains of the
+views (19,661 flops in 16 chains) and in the clock figures below. The spares
+take 17,026 um2 of cells, 1.46% of the placed cells, and are not counted in
+the synthesized cell figure.
+
+The identity register's revision (status register 7, bits 15:8) reads 0x02 in
+release 1.4. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
+(``u_command.u_revision.g_bit[N].u_high`` and ``u_low``) side by side, with
+2.5 um between their pins, and the bit's net reaches the used one by a Via1
+on its pin and Metal2. The interface document says when the revision moves.
 
 Metal fixes
 -----------

@@ -616,21 +616,82 @@ are swapped to scan flops after the floorplan and stitched by location after a
 first placement. No chain ends on the first stage of a synchronizer. Clock
 gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
 
-Spare cells and revision checks
--------------------------------
+Spare cells, pin diodes and the revision
+----------------------------------------
 
-``make check-spares`` requires every spare group of the final database to be
-complete and wired as a fix expects, and every logic cell to lie within 150 um
-of a spare cell, centre to centre. ``make check-revision-ties`` requires each
-revision bit's other tie cell in the same row with its pin within 5 um of the
-used pin, the used pin reached through a Via1 with Metal2 on it and no Metal1
-of the net at the cell, and the RTL's value. On the first release 1.4 layout
-(built from fc0476a) the 69 groups are complete, hold 0.91% of the placed cell
-area, and leave no logic cell more than 142.5 um from a spare. The design's
-own cells give 58.70% starting utilization, 59.43% with the spares and pin
-diodes, and no region exceeds 64.7%. Both checks still fail there, because the
-channel groups are named ``spare_channel_NN`` instead of ``spare_ch<k>_NN`` and
-the revision pairs stand 5.91 to 16.82 um apart.
+A fix after the base layers are made can only rewire metal, so the base
+layers carry spare cells, every input pin carries an antenna diode, and the
+design revision is set by a via.
+
+Each spare group is two rows of 14 cells, 38.40 by 7.56 um and 246.8 um2 of
+cells, placed and fixed before the design is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - connections
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbp_1``, the design's scan flop
+     - clock, clear, ``scan_en`` and scan chain of the domain around the
+       group; data tied low
+   * - ``nand2``, ``nor2``, ``inv``, ``mux2``, ``xor2``, ``a21o``, ``buf``
+     - ``sg13g2_nand2_1``, ``nor2_1``, ``inv_2``, ``mux2_1``, ``xor2_1``,
+       ``a21o_1``, ``buf_2``
+     - inputs tied, outputs open
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - open, for a fix's own long wires
+   * - ``tie_high``, ``tie_low0``, ``tie_low1``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 8, 6 and 2 loads (the flops' data on ``tie_low1``)
+
+Groups are named for their region (``spare_band_07``, ``spare_center_03``,
+``spare_channel_12``, ``spare_dn_01``, ``spare_up_04``) and their cells
+``<group>_<cell>``. The floorplan lays a lattice of group centres over the
+south band, the center region and each SRAM channel, with the fewest rows and
+columns that keep every point within 146 um of a centre. A group's cells
+reach 17 um either side of its centre, which widens the columns. The SRAM
+columns get none. That gives 69 groups: 34 in the band (4 of them in each port
+corner), 12 in the center and 23 in the channels and under the shorter tracker
+SRAM, with 966 cells and 17,026 um2, 1.45% of the 66,408 placed cells and
+0.91% of their area in the release layout, where the farthest logic cell
+lies 142.5 um from a spare.
+
+A spare flop's clock is the free-running output of its domain's clock mux,
+so the tree builder hangs it on a leaf like any register, and its clear is
+the one that most registers on that clock share (the core, ``dn`` write or
+``up`` write reset). Scan stitching puts it in the local chain. A fix then
+moves only the flop's data input and output. Gates and ties are kept from
+repair, resizing, buffer removal and tie sharing from the floorplan on. The
+flops are kept from the first repair on, and set free only while the clock
+trees reconnect their clock pins.
+
+Each of the 223 signal input bits, the clock inputs included, gets one
+``sg13g2_antennanp`` (``pin_diode_<port>``) beside the cell nearest the pin
+on the port net, once the port buffers and the ``scan_en`` and reset trees
+stand. The diodes are kept from repair.
+
+The identity register's revision comes from ``ste_revision``, which holds a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` for each bit, both kept through
+synthesis and layout. After the first placement each pair is set side by
+side on the row nearest the used cell and held there, so the bit's net
+reaches the used cell's pin by a Via1 and Metal2, and the other pin lies
+2.5 um away.
+
+The floorplan check keeps measuring the design's own cells against the 58%
+starting utilization and states the spares and diodes beside it, and the
+region check counts them against 65%. ``make check-spares`` requires every
+spare group of the final database to be complete and wired as a fix expects,
+and every logic cell to lie within 150 um of a spare cell, centre to centre.
+``make check-revision-ties`` requires each revision bit's other tie cell in
+the same row with its pin within 5 um of the used pin, the used pin reached
+through a Via1 with Metal2 on it and no Metal1 of the net at the cell, and
+the RTL's value. In the release layout the design's own cells give 58.70%
+starting utilization and 59.43% with the spares and the 223 diodes
+(1,214 um2), and the south band, the fullest region, reaches 64.8% with
+8,390 um2 of spares and 746 um2 of diodes in it.
 
 Metal fixes
 -----------

@@ -210,6 +210,23 @@ is marked again up to TopMetal2. Both tools found the same gates at the same
 ratios, and none inside the block. The two ratios just over 200 lie within
 the 220 that may stand, and the long wire's 681 does not.
 
+On the release layout
+---------------------
+
+Commit 92a168a keeps each pin diode on its port's net and beside the cell
+that the pin drives, in that cell's fence. On the layout that it builds, the
+release layout of run 52, every input net has its diode within 12 um of that
+cell (2.4 um at the median), ``scan_mode`` included. ``make check-views``
+passed there: the long wire went to ``dn_data[32]`` and reached a cumulative
+ratio of 659.42 against the 40,308 that the diode allows, no chip net broke
+the rule, and the antenna areas of all 305 pins agreed with the layout. The
+bad case without the inputs' diffusion failed as it must.
+
+The strict deck ran again, as above, on the chip GDS that
+``make views-chip-gds`` wrote from that check (the block's final DEF hashes
+to 0b34825edfeb5fd5). It took 1423 s at one thread, up to 3.4 GB, and gave
+no marker.
+
 Not checked
 -----------
 
@@ -218,7 +235,5 @@ Not checked
   diffusion is read and compared with the layout but no chip net checks it.
 * The side-area figures of the abstract are written and read, but the kit
   gives no side-area rule, so nothing judges them.
-* The strict deck ran on the release 1.4 chip alone. On release 1.3 only
+* The strict deck ran on the release 1.4 chips alone. On release 1.3 only
   ``check_antennas`` ran.
-* ``make signoff`` runs ``make check-views``, so it fails on the release 1.4
-  layout until the diodes are mended.
