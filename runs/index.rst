@@ -539,3 +539,63 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.830
      - :doc:`13-release-1-3`
+   * - 48
+     - fc0476a
+     - sign-off, bench and RTL checks stopped
+     - 72
+     - +0.959
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.861
+     - :doc:`15-release-1-4`
+   * - 49
+     - 1bb9b3e
+     - sign-off slack
+     - 72
+     - +0.698
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 
+     - :doc:`15-release-1-4`
+   * - 50
+     - 5f75746
+     - sign-off, all but the record passed
+     - 72
+     - +0.922
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1.860
+     - :doc:`15-release-1-4`
+   * - 51
+     - 92a168a
+     - sign-off slack, check-views
+     - 72
+     - +0.890
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - :doc:`15-release-1-4`
+   * - 52
+     - 92a168a
+     - make signoff --record, clean checkout
+     - 72
+     - +0.890
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1.863
+     - :doc:`15-release-1-4`
+
+Two records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
+antenna checks of the views and the kit's stricter antenna deck on the
+integrator's chip, and ``16-metal-fix-trial.rst`` the trial metal-only fix on
+a copy of the release 1.4 database.
