@@ -7,12 +7,12 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). Release 1.3
-keeps the layout of release 1.2, and its figures come from run 46, the
-recorded sign-off of that layout, whose clean checkout rebuilt a
-byte-identical final DEF. Every signal pin keeps the
-place that it had in release 1.0, and so does every supply strap but the
-east-most VDD strap (see Placement and power).
+figure below names the run that made it (see ``runs/index.rst``). Release 1.4
+adds spare cells, pin diodes and revision cells to the layout, and its figures
+come from run 52, the recorded sign-off of that layout from a clean checkout.
+The outline, the pins and the supply straps are those of release 1.3. Every
+signal pin keeps the place that it had in release 1.0, and so does every
+supply strap but the east-most VDD strap (see Placement and power).
 
 Views
 -----
@@ -199,12 +199,14 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 124.4 mW at the typical corner while both ports run at full
+The block takes 126.8 mW at the typical corner while both ports run at full
 rate and all three profiles count every record, averaged over the workload's
-traffic stretch from 8005 to 104029 ns (run 44, the layout of this release).
-Of that, the SRAMs take 50.9 mW, sequential cells 42.5 mW, the clock trees
-18.0 mW and other logic 13.1 mW, and leakage is 0.03 mW. Its own static drop
-at that power, fed at every strap, is 0.069% of the supply (0.83 mV), so
+traffic stretch from 8005 to 104029 ns (run 52, the layout of this release).
+Of that, the SRAMs take 50.9 mW, sequential cells 43.4 mW, the clock trees
+19.0 mW and other logic 13.6 mW, and leakage is 0.03 mW. The 138 spare flops
+take 0.76 mW of the sequential figure, all of it at their clock pins, because
+their data is tied low. The block's own static drop at that power, fed at
+every strap, is 0.086% of the supply on VDD (1.04 mV) and 0.037% on VSS, so
 nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
@@ -238,14 +240,15 @@ each is a sink of its domain's clock tree, with its clear on that domain's
 reset, ``scan_en`` on the scan enable tree and a place in the local scan
 chain, and its data tied low. The spare flops count in the scan chains of the
 views (19,661 flops in 16 chains) and in the clock figures below. The spares
-take 17,026 um2 of cells, 1.46% of the placed cells, and are not counted in
-the synthesized cell figure.
+are 966 of the 66,408 placed cells (1.45%) and take 17,026 um2, 0.91% of the
+placed cell area. They are not counted in the synthesized cell figure.
 
 The identity register's revision (status register 7, bits 15:8) reads 0x02 in
 release 1.4. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 (``u_command.u_revision.g_bit[N].u_high`` and ``u_low``) side by side, with
-2.5 um between their pins, and the bit's net reaches the used one by a Via1
-on its pin and Metal2. The interface document says when the revision moves.
+2.48 to 2.63 um between their pins, and the bit's net reaches the used one by
+a Via1 on its pin and Metal2. The interface document says when the revision
+moves.
 
 Metal fixes
 -----------
@@ -299,10 +302,10 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 46, ``core_clk`` reaches its registers 2.604 ns after its
-pin at the slow corner with 0.322 ns of skew, and the models give the
-host's and tester's reference latencies that ``constraints/integration/``
-reads.
+In run 52, ``core_clk`` reaches its registers 2.599 ns after its pin at the
+slow corner with 0.356 ns of skew (1.166 and 0.187 ns at the fast corner), and
+the models give the host's and tester's reference latencies that
+``constraints/integration/`` reads.
 
 Resets
 ------
@@ -340,9 +343,8 @@ meaning in functional operation. Your timer must be told to trace clear and
 preset arcs (in OpenSTA, ``sta_preset_clear_arcs_enabled``), or it leaves these
 paths out. The figures below are the earliest and latest arrival at the output
 after the reset pin falls, driven by ``sg13g2_buf_4`` into 10 fF with 5% OCV,
-from the views of the release 1.3 layout (run 46's final DEF, which is
-release 1.2's). The flat layout gives the same within 15 ps, which
-``make check-views`` holds to 50 ps.
+from the views of the release 1.4 layout (run 52). The flat layout gives the
+same within 9 ps, which ``make check-views`` holds to 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -353,28 +355,28 @@ release 1.2's). The flat layout gives the same within 15 ps, which
      - fast
    * - ``core_rst_n``
      - ``host_in_ready``
-     - 5.55 to 6.22 ns
-     - 2.28 to 2.57 ns
+     - 5.98 to 6.70 ns
+     - 2.46 to 2.77 ns
    * - ``core_rst_n``
      - ``host_out_valid``
-     - 5.67 to 6.35 ns
-     - 2.40 to 2.71 ns
+     - 6.45 to 7.22 ns
+     - 2.61 to 2.94 ns
    * - ``core_rst_n``
      - ``host_out_data[63:0]``
-     - 5.42 to 6.96 ns
-     - 2.25 to 2.86 ns
+     - 5.81 to 7.31 ns
+     - 2.50 to 3.07 ns
    * - ``core_rst_n``
      - ``scan_out[15:0]``
-     - 4.27 to 7.08 ns
-     - 1.70 to 2.97 ns
+     - 5.09 to 7.66 ns
+     - 1.92 to 3.20 ns
    * - ``dn_rst_n``
      - ``scan_out[14]``
-     - 4.57 to 5.11 ns
-     - 1.84 to 2.08 ns
+     - 5.01 to 5.60 ns
+     - 2.01 to 2.25 ns
    * - ``up_rst_n``
      - ``scan_out[15]``
-     - 5.15 to 5.76 ns
-     - 2.06 to 2.32 ns
+     - 3.40 to 3.79 ns
+     - 1.31 to 1.46 ns
 
 A port reset may be asserted in mid-traffic, also with its forwarded clock
 stopped: the records in flight at that moment are lost, and none is damaged
@@ -389,7 +391,7 @@ Scan
 Scan is full, muxed-D, with ``scan_mode`` = 1 selecting ``scan_clk`` for
 every register at the three clock muxes and holding every reset inactive, and
 ``scan_en`` = 1 shifting. There are 16 chains, each on one clock domain in
-functional operation:
+functional operation, with the spare flops in them (run 52):
 
 .. list-table::
    :header-rows: 1
@@ -399,13 +401,13 @@ functional operation:
      - flops in each
    * - 0 to 13
      - ``core_clk``
-     - 1,218 or 1,219
+     - 1,217 or 1,218
    * - 14
      - ``dn_fclk``
-     - 1,300
+     - 1,308
    * - 15
      - ``up_fclk``
-     - 1,300
+     - 1,308
 
 Shift at up to 25 MHz. ``scan_in`` and ``scan_out`` have a budget of 10 ns in
 and out against the tester's clock, and ``make check-scan`` shifts through
@@ -415,12 +417,12 @@ every chain of the final netlist.
 and every register is on ``scan_clk``, so the shift models time it, against
 ``scan_clk`` alone. The functional models have no arc on it, since it must
 be 0 in functional operation, and the shift models have no clear arcs, since
-``scan_mode`` holds every reset inactive. It reaches the SCE pins of 19,523 scan flops and 116
-clock gates. ``constraints/integration/shift.sdc`` leaves it free and gives
+``scan_mode`` holds every reset inactive. It reaches 19,777 pins, the SCE
+pins of 19,661 scan flops (19,523 and the 138 spare flops) and of 116 clock
+gates. ``constraints/integration/shift.sdc`` leaves it free and gives
 it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
 block's pin, with the uncertainties above, it must be stable over the window
-below (``make check-views`` on the release 1.3 layout, views and flat layout
-within 2 ps).
+below (``make check-views`` in run 52, views and flat layout within 2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -429,17 +431,17 @@ within 2 ps).
      - slow
      - fast
    * - stable before each rising edge of ``scan_clk``
-     - 1.02 ns
-     - 0.57 ns
+     - 1.38 ns
+     - 0.88 ns
    * - stable after it
-     - 1.91 ns
-     - 0.73 ns
+     - 1.93 ns
+     - 0.75 ns
    * - setup slack with the tester's budget
-     - 25.61 ns
-     - 28.04 ns
+     - 25.19 ns
+     - 27.72 ns
    * - hold slack with the tester's budget
-     - 1.14 ns
-     - 0.53 ns
+     - 1.17 ns
+     - 0.52 ns
 
 Port budgets
 ------------
@@ -478,7 +480,7 @@ Capture-port data sheet
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
 own next to the clock mux. The figures are from the release layout (run
-42) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
+52) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners, with 5% OCV and the port budget above.
 ``make check-ports`` gives the flat figures, and ``make check-views`` the
 integrator's own slack from the views.
@@ -499,40 +501,40 @@ integrator's own slack from the views.
      - 66
      -
    * - clock insertion delay to them
-     - 0.825 ns
-     - 0.809 ns
-     - 0.341 ns
-     - 0.335 ns
+     - 0.853 ns
+     - 0.845 ns
+     - 0.351 ns
+     - 0.350 ns
      - 1.0 ns
    * - skew among them
-     - 0.021 ns
-     - 0.010 ns
-     - 0.008 ns
-     - 0.004 ns
+     - 0.030 ns
+     - 0.046 ns
+     - 0.012 ns
+     - 0.020 ns
      - 0.3 ns
    * - worst setup slack, flat
-     - 3.706 ns
-     - 3.679 ns
-     - 3.981 ns
-     - 3.973 ns
+     - 3.024 ns
+     - 3.669 ns
+     - 3.703 ns
+     - 3.960 ns
      - positive
    * - worst hold slack, flat
-     - 1.409 ns
-     - 1.419 ns
-     - 1.384 ns
-     - 1.388 ns
+     - 1.925 ns
+     - 1.092 ns
+     - 1.610 ns
+     - 1.240 ns
      - positive
    * - worst setup slack, from the views
-     - 3.704 ns
-     - 3.679 ns
-     - 3.980 ns
-     - 3.973 ns
+     - 3.024 ns
+     - 3.669 ns
+     - 3.703 ns
+     - 3.960 ns
      - positive
    * - worst hold slack, from the views
-     - 1.409 ns
-     - 1.419 ns
-     - 1.384 ns
-     - 1.388 ns
+     - 1.925 ns
+     - 1.092 ns
+     - 1.610 ns
+     - 1.240 ns
      - positive
 
 Because the inputs are timed against the clock pin, the insertion delay
