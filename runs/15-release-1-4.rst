@@ -144,6 +144,11 @@ leakage. That is still 40.8% below release
 1.1's 214.3 mW in the same window. The drop's worst point moved to VDD at a
 cell in the band near x 778 um. Its cause was not traced.
 
+Run 53, ``make release`` from a clean checkout of d3254f7, which carries run
+52's figures, took 39 minutes. It rebuilt the same final DEF and gave
+``SIGNOFF PASS ste: 30 passed``, with the lock (2 of 2) and the record (19 of
+19) compared, and every own check, ``check-views`` and simulation passed.
+
 Not checked
 -----------
 

@@ -594,6 +594,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.863
      - :doc:`15-release-1-4`
+   * - 53
+     - d3254f7
+     - make release, clean checkout
+     - 72
+     - +0.890
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1.863
+     - :doc:`15-release-1-4`
 
 Two records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
