@@ -452,9 +452,9 @@ Registers 0 to 6 are 32-bit counts that wrap, returned in bits 31:0 with bits
 kept in the port's clock and reach the status register within 5 core cycles
 of the count's own clock edge.
 
-The revision counts every change that reaches the masks, whether a new set of
-base layers or a metal-only fix. Releases 1.0 to 1.3 read 0x01, and release
-1.4 reads 0x02. Each bit is set in metal, by the Via1 and Metal2 wire that
+The revision takes a new value with every change that reaches the masks,
+whether a new set of base layers or a metal-only fix. Releases 1.0 to 1.3
+read 0x01, and release 1.4 reads 0x02. Each bit is set in metal, by the Via1 and Metal2 wire that
 join its net to one of two tie cells placed side by side, so a metal-only fix
 moves the revision without new base layers.
 
