@@ -266,10 +266,10 @@ the release's final database onto the spare cells and revision ties, only the
 nets that it touches are routed again, and ``make check-gds-base`` compares
 the fixed GDS with the release's on every layer below Via1 and fails on any
 difference (the design plan, Metal fixes). One trial fix was made and signed
-off on the first release 1.4 layout, and it is not a release (run record
-Metal fix trial on release 1.4). On that layout only revision bits 1, 2 and 6
-can be moved by a fix, since other nets' wiring covers the unused tie cell of
-the other five.
+off on the first release 1.4 layout and repeated on the release layout, and
+it is not a release (run record Metal fix trial on release 1.4). On the
+release layout only revision bits 0, 2 and 6 can be moved by a fix, since
+other nets' wiring covers the unused tie cell of the other five.
 
 Clocks
 ------
