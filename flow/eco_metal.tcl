@@ -182,6 +182,18 @@ proc move_revision_bit {bit level} {
         edit_pin $iterm [$to getNet]
     }
     dict set ::touched_nets [[$from getNet] getName] 1
+
+    # Open the way into the new cell
+    # The release keeps Metal2 off the unused tie cell, for this move alone.
+    set box [[$to getInst] getBBox]
+    foreach obstruction [$::block getObstructions] {
+        set area [$obstruction getBBox]
+        if {[[$area getTechLayer] getName] eq "Metal2" && [$area xMin] == [$box xMin] && [$area yMin] == [$box yMin]
+            && [$area xMax] == [$box xMax] && [$area yMax] == [$box yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            puts "eco_metal: Metal2 keep-out over [[$to getInst] getName] taken away"
+        }
+    }
 }
 
 # Read the revision from its tie cells

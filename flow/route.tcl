@@ -66,6 +66,25 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Keep a way into each revision bit's unused tie cell
+# A metal fix moves a bit by a Via1 on the unused cell's pin, and other nets' Metal2 over that pin had left
+# five of the eight bits of one layout with no way in. Metal2 is obstructed over the unused cell, and the
+# metal fix stage takes the obstruction away for the bits that it moves.
+set revision_keepouts 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_revision\W+g_bit\W+\d+\W+u_(high|low)$} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+    if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [$tech findLayer Metal2] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr revision_keepouts
+}
+puts "route: Metal2 kept off $revision_keepouts unused revision tie cells"
+
 # Route globally
 # A route that ends with overflow stops the stage once its congestion map is written.
 set congestion_file $reports/route_congestion.rpt
