@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Targets
 # A bit is moved by its Via1 and Metal2 wire alone, so the other tie cell of the bit must stand within reach of
-# that wire in the same row, and the bit's net must have no Metal1 of its own at the used cell.
+# that wire in the same row with its pin free of other nets' Metal2, and the bit's net must have no Metal1 of
+# its own at the used cell.
 set bit_count 8
 set pin_reach 5.0
 set pair_margin 1.0
@@ -85,6 +86,74 @@ foreach inst [$block getInsts] {
     dict set cells $bit $side $inst
 }
 
+# Find the routed nets near the revision cells
+# Only nets whose wiring reaches into a revision cell's box are read shape by shape.
+set revision_boxes [lmap inst [concat {*}[lmap pair [dict values $cells] {dict values $pair}]] {box_um [$inst getBBox]}]
+set near_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+        continue
+    }
+    set wire_box [$wire getBBox]
+    if {$wire_box == "NULL" || $wire_box == ""} {
+        continue
+    }
+    set area [box_um $wire_box]
+    foreach box $revision_boxes {
+        if {[touches $area $box]} {
+            lappend near_nets $net
+            break
+        }
+    }
+}
+
+set special_nets [lmap net [$block getNets] {expr {[llength [$net getSWires]] ? $net : [continue]}}]
+
+# Count other nets' Metal2 over a pin, special wiring included
+proc metal2_over {pin_boxes skip_net} {
+    set count 0
+    foreach net $::special_nets {
+        if {$net == $skip_net} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] != "Metal2"} {
+                    continue
+                }
+                foreach pin_box $pin_boxes {
+                    if {[touches [box_um $box] $pin_box]} {
+                        incr count
+                        break
+                    }
+                }
+            }
+        }
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net $::near_nets {
+        if {$net == $skip_net} {
+            continue
+        }
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] != "Metal2"} {
+                continue
+            }
+            set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+            foreach pin_box $pin_boxes {
+                if {[touches $box $pin_box]} {
+                    incr count
+                    break
+                }
+            }
+        }
+    }
+    return $count
+}
+
 # Check each bit
 report_line "## Revision bits, expected value 0x[format %02X $expected]"
 set rows {}
@@ -107,7 +176,7 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
         dict set pins $side [$inst findITerm $pin]
     }
     if {[dict size $pins] != 2} {
-        lappend rows [list $bit - - - - - [bit_verdict [expr {$::check_misses - $before}]]]
+        lappend rows [list $bit - - - - - - [bit_verdict [expr {$::check_misses - $before}]]]
         continue
     }
 
@@ -116,7 +185,7 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
     set low_loads [load_count [[dict get $pins low] getNet]]
     if {($high_loads > 0) == ($low_loads > 0)} {
         report_miss "bit $bit has [expr {$high_loads ? "loads on both" : "no load on either"}] tie cell"
-        lappend rows [list $bit - "$high_loads $low_loads" - - - [bit_verdict [expr {$::check_misses - $before}]]]
+        lappend rows [list $bit - "$high_loads $low_loads" - - - - [bit_verdict [expr {$::check_misses - $before}]]]
         continue
     }
     set used [expr {$high_loads ? "high" : "low"}]
@@ -220,15 +289,21 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
         }
     }
 
-    # Check that the unused cell has no wire
+    # Check that the unused cell has no wire and a way in
+    # A fix lands a Via1 on the unused pin, so no other net's Metal2 may cover it.
     set unused_net [$unused_pin getNet]
     if {$unused_net != "NULL" && [$unused_net getWire] != "NULL"} {
         report_miss "bit $bit: the output of the unused u_$unused is routed"
     }
+    set covering [metal2_over [metal1_boxes $unused_pin] $net]
+    if {$covering} {
+        report_miss "bit $bit: $covering Metal2 shapes of other nets cover the pin of the unused u_$unused"
+    }
     lappend rows [list $bit u_$used "$high_loads $low_loads" [fixed $distance 2] [llength $pin_vias] $metal1_shapes \
-        [bit_verdict [expr {$::check_misses - $before}]]]
+        $covering [bit_verdict [expr {$::check_misses - $before}]]]
 }
-report_table {bit used "loads high low" "pin distance um" "Via1 on pin" "Metal1 shapes" verdict} $rows
+report_table {bit used "loads high low" "pin distance um" "Via1 on pin" "Metal1 shapes" "Metal2 over unused pin" verdict} \
+    $rows
 
 # Compare the value with the release
 if {$read_bits == $bit_count} {
