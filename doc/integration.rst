@@ -261,15 +261,14 @@ holds against the release. You then take the fix's GDS, netlist, parasitics
 and timing views and place the block as before, and status register 7 (bits
 15:8) tells which revision a chip carries.
 
-The team makes a fix with ``make eco-metal``: a change script moves pins of
+A fix is made with ``make eco-metal``: a change script moves pins of
 the release's final database onto the spare cells and revision ties, only the
 nets that it touches are routed again, and ``make check-gds-base`` compares
 the fixed GDS with the release's on every layer below Via1 and fails on any
-difference (the design plan, Metal fixes). One trial fix was made and signed
-off on the first release 1.4 layout and repeated on the release layout, and
-it is not a release (run record Metal fix trial on release 1.4). On the
-release layout only revision bits 0, 2 and 6 can be moved by a fix, since
-other nets' wiring covers the unused tie cell of the other five.
+difference (the design plan, Metal fixes). One trial fix was made on a copy
+of the release database and signed off, and it is not a release (run record
+Metal fix trial on release 1.4). Every revision bit can be moved, because
+routing keeps Metal2 off each bit's unused tie cell.
 
 Clocks
 ------

@@ -755,12 +755,15 @@ Metal1.
 
 Take the spare group beside the logic that the fix joins. In the trial, a
 spare flop 2.25 mm from its load saw 0.46 pF at the slow corner, against the
-0.3 pF that its Liberty allows. On the release 1.4 layout (run 52) only
-revision bits 0, 2 and 6 can be moved, because other nets' Metal2 covers the
-pin of the unused tie cell of bits 1, 3, 4, 5 and 7, and the router finds no
-way into it. On the first 1.4 layout it was bits 0, 3, 4, 5 and 7, so the
-blocked bits follow each build's routing (run record Metal fix trial on
-release 1.4).
+0.3 pF that its Liberty allows.
+
+Routing keeps Metal2 off each revision bit's unused tie cell with an
+obstruction, and the stage takes it away for a bit that it moves. Without it,
+other nets' Metal2 covered the unused pin of five of the eight bits on each
+of the first two release 1.4 layouts, and the router found no way in. With
+it, the stage moved all eight bits of a scratch copy in one change (0x02 to
+0xFD), and ``make check-revision-ties`` fails where another net's Metal2
+covers an unused pin.
 
 Sizing
 ------

@@ -1,8 +1,6 @@
 # Trial fix on release 1.4
 
 # Move revision bit 2 to its tie-high, for revision 0x06
-# Bit 2 moves on both release 1.4 layouts. Other nets' Metal2 covers the unused tie's pin of bits 0, 3, 4, 5 and
-# 7 on the first layout and of bits 1, 3, 4, 5 and 7 on the release layout, so those cannot move.
 move_revision_bit 2 high
 
 # Register bit 1 of the bad command count in Gray code
