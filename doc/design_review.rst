@@ -562,3 +562,15 @@ change is the revision wrapper.
      - The ECO stage repairs every end below 0.75 ns of setup and delays
        the SRAM inputs below 0.07 ns of hold on the routed design.
      - sign-off slack on the release layout
+   * - E8
+     - The trial fix found that five of the eight revision bits of the
+       recorded layout could not be moved: other nets' Metal2 covered the
+       unused tie cell's pin, and the router found no way in. The revision
+       check measured the pair's reach but not the way in.
+     - high
+     - Routing keeps Metal2 off each bit's unused tie cell, and the metal fix
+       stage takes the keep-out away for a bit that it moves. The revision
+       check fails where another net's Metal2 covers an unused pin.
+     - ``make check-revision-ties`` and its bad case
+       ``revision_ties_metal2_over_unused``; the stage moved all eight bits
+       of a scratch copy; the trial fix
