@@ -9,7 +9,7 @@ constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
 figure below names the run that made it (see ``runs/index.rst``). Release 1.4
 adds spare cells, pin diodes and revision cells to the layout, and its figures
-come from run 52, the recorded sign-off of that layout from a clean checkout.
+come from run 55, the recorded sign-off of that layout from a clean checkout.
 The outline, the pins and the supply straps are those of release 1.3. Every
 signal pin keeps the place that it had in release 1.0, and so does every
 supply strap but the east-most VDD strap (see Placement and power).
@@ -112,7 +112,7 @@ The gate and diffusion areas stand on the highest layer that the pin's net
 uses inside the block, not on the pin's own layer, because the gate or the
 diode joins the pin only once that layer is made. Your antenna check must
 count them from that layer up, as OpenROAD's ``check_antennas`` does. The
-release layout's pins carry the following (run 52):
+release layout's pins carry the following (run 55):
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +153,14 @@ no diode or layer change added by the router, and runs ``check_antennas`` on
 every chip net.
 
 On the release layout the long wire goes to ``dn_data[32]`` and reaches a
-cumulative ratio of 659 against the 40,308 that its diode allows, and no chip
-net breaks the rule. Every input diode stands within 12 um of the cell that
-the pin drives, 2.4 um at the median. Without the inputs' diffusion in the
-abstract the same check fails, which its bad case shows. A stricter copy of
-the kit's antenna deck, which gives a gate no credit for a diode on a layer
-that the diode has not yet joined, ran on the check's chip with the block's
-GDS merged in (``make views-chip-gds`` writes it) and gave no marker in 24
-minutes. On the first release
+cumulative ratio of 654 against the 40,308 that its diode allows, and no chip
+net breaks the rule. In run 52 every input diode stood within 12 um of the
+cell that the pin drives, 2.4 um at the median. Without the inputs' diffusion
+in the abstract the same check fails, which its bad case shows. A stricter
+copy of the kit's antenna deck, which gives a gate no credit for a diode on a
+layer that the diode has not yet joined, ran on the chip of run 52's check
+with the block's GDS merged in (``make views-chip-gds`` writes it) and gave no
+marker in 24 minutes. On the first release
 1.4 layout the diodes of 107 input nets had been pushed to the edge of the
 port fences and joined above the gate's layer, and that check failed with a
 ratio of 681 (``runs/14-pin-antennas.rst``).
@@ -199,14 +199,14 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 126.8 mW at the typical corner while both ports run at full
+The block takes 126.9 mW at the typical corner while both ports run at full
 rate and all three profiles count every record, averaged over the workload's
-traffic stretch from 8005 to 104029 ns (run 52, the layout of this release).
-Of that, the SRAMs take 50.9 mW, sequential cells 43.4 mW, the clock trees
-19.0 mW and other logic 13.6 mW, and leakage is 0.03 mW. The 138 spare flops
+traffic stretch from 8005 to 104029 ns (run 55, the layout of this release).
+Of that, the SRAMs take 50.9 mW, sequential cells 43.3 mW, the clock trees
+19.0 mW and other logic 13.7 mW, and leakage is 0.03 mW. The 138 spare flops
 take 0.76 mW of the sequential figure, all of it at their clock pins, because
 their data is tied low. The block's own static drop at that power, fed at
-every strap, is 0.086% of the supply on VDD (1.04 mV) and 0.037% on VSS, so
+every strap, is 0.086% of the supply on VDD (1.03 mV) and 0.038% on VSS, so
 nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
@@ -240,7 +240,7 @@ each is a sink of its domain's clock tree, with its clear on that domain's
 reset, ``scan_en`` on the scan enable tree and a place in the local scan
 chain, and its data tied low. The spare flops count in the scan chains of the
 views (19,661 flops in 16 chains) and in the clock figures below. The spares
-are 966 of the 66,408 placed cells (1.45%) and take 17,026 um2, 0.91% of the
+are 966 of the 66,491 placed cells (1.45%) and take 17,026 um2, 0.91% of the
 placed cell area. They are not counted in the synthesized cell figure.
 
 The identity register's revision (status register 7, bits 15:8) reads 0x02 in
@@ -301,8 +301,8 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 52, ``core_clk`` reaches its registers 2.599 ns after its pin at the
-slow corner with 0.356 ns of skew (1.166 and 0.187 ns at the fast corner), and
+In run 55, ``core_clk`` reaches its registers 2.596 ns after its pin at the
+slow corner with 0.361 ns of skew (1.164 and 0.187 ns at the fast corner), and
 the models give the host's and tester's reference latencies that
 ``constraints/integration/`` reads.
 
@@ -342,7 +342,7 @@ meaning in functional operation. Your timer must be told to trace clear and
 preset arcs (in OpenSTA, ``sta_preset_clear_arcs_enabled``), or it leaves these
 paths out. The figures below are the earliest and latest arrival at the output
 after the reset pin falls, driven by ``sg13g2_buf_4`` into 10 fF with 5% OCV,
-from the views of the release 1.4 layout (run 52). The flat layout gives the
+from the views of the release 1.4 layout (run 55). The flat layout gives the
 same within 9 ps, which ``make check-views`` holds to 50 ps.
 
 .. list-table::
@@ -354,24 +354,24 @@ same within 9 ps, which ``make check-views`` holds to 50 ps.
      - fast
    * - ``core_rst_n``
      - ``host_in_ready``
-     - 5.98 to 6.70 ns
-     - 2.46 to 2.77 ns
+     - 6.06 to 6.79 ns
+     - 2.49 to 2.80 ns
    * - ``core_rst_n``
      - ``host_out_valid``
-     - 6.45 to 7.22 ns
-     - 2.61 to 2.94 ns
+     - 6.34 to 7.09 ns
+     - 2.56 to 2.89 ns
    * - ``core_rst_n``
      - ``host_out_data[63:0]``
-     - 5.81 to 7.31 ns
-     - 2.50 to 3.07 ns
+     - 5.82 to 7.32 ns
+     - 2.46 to 3.00 ns
    * - ``core_rst_n``
      - ``scan_out[15:0]``
-     - 5.09 to 7.66 ns
-     - 1.92 to 3.20 ns
+     - 5.18 to 7.62 ns
+     - 1.96 to 3.16 ns
    * - ``dn_rst_n``
      - ``scan_out[14]``
-     - 5.01 to 5.60 ns
-     - 2.01 to 2.25 ns
+     - 4.63 to 5.18 ns
+     - 1.87 to 2.10 ns
    * - ``up_rst_n``
      - ``scan_out[15]``
      - 3.40 to 3.79 ns
@@ -390,7 +390,7 @@ Scan
 Scan is full, muxed-D, with ``scan_mode`` = 1 selecting ``scan_clk`` for
 every register at the three clock muxes and holding every reset inactive, and
 ``scan_en`` = 1 shifting. There are 16 chains, each on one clock domain in
-functional operation, with the spare flops in them (run 52):
+functional operation, with the spare flops in them (run 55):
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ pins of 19,661 scan flops (19,523 and the 138 spare flops) and of 116 clock
 gates. ``constraints/integration/shift.sdc`` leaves it free and gives
 it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
 block's pin, with the uncertainties above, it must be stable over the window
-below (``make check-views`` in run 52, views and flat layout within 2 ps).
+below (``make check-views`` in run 55, views and flat layout within 2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -430,17 +430,17 @@ below (``make check-views`` in run 52, views and flat layout within 2 ps).
      - slow
      - fast
    * - stable before each rising edge of ``scan_clk``
-     - 1.38 ns
-     - 0.88 ns
+     - 1.19 ns
+     - 0.73 ns
    * - stable after it
-     - 1.93 ns
-     - 0.75 ns
+     - 1.90 ns
+     - 0.73 ns
    * - setup slack with the tester's budget
-     - 25.19 ns
-     - 27.72 ns
+     - 25.39 ns
+     - 27.87 ns
    * - hold slack with the tester's budget
-     - 1.17 ns
-     - 0.52 ns
+     - 1.20 ns
+     - 0.54 ns
 
 Port budgets
 ------------
@@ -479,7 +479,7 @@ Capture-port data sheet
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
 own next to the clock mux. The figures are from the release layout (run
-52) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
+55) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners, with 5% OCV and the port budget above.
 ``make check-ports`` gives the flat figures, and ``make check-views`` the
 integrator's own slack from the views.
@@ -500,40 +500,40 @@ integrator's own slack from the views.
      - 66
      -
    * - clock insertion delay to them
-     - 0.853 ns
-     - 0.845 ns
+     - 0.854 ns
+     - 0.847 ns
      - 0.351 ns
-     - 0.350 ns
+     - 0.351 ns
      - 1.0 ns
    * - skew among them
      - 0.030 ns
      - 0.046 ns
      - 0.012 ns
-     - 0.020 ns
+     - 0.019 ns
      - 0.3 ns
    * - worst setup slack, flat
-     - 3.024 ns
-     - 3.669 ns
-     - 3.703 ns
-     - 3.960 ns
+     - 3.029 ns
+     - 3.134 ns
+     - 3.693 ns
+     - 3.739 ns
      - positive
    * - worst hold slack, flat
-     - 1.925 ns
-     - 1.092 ns
-     - 1.610 ns
-     - 1.240 ns
+     - 1.946 ns
+     - 1.287 ns
+     - 1.616 ns
+     - 1.309 ns
      - positive
    * - worst setup slack, from the views
-     - 3.024 ns
-     - 3.669 ns
-     - 3.703 ns
-     - 3.960 ns
+     - 3.029 ns
+     - 3.134 ns
+     - 3.693 ns
+     - 3.739 ns
      - positive
    * - worst hold slack, from the views
-     - 1.925 ns
-     - 1.092 ns
-     - 1.610 ns
-     - 1.240 ns
+     - 1.946 ns
+     - 1.288 ns
+     - 1.616 ns
+     - 1.309 ns
      - positive
 
 Because the inputs are timed against the clock pin, the insertion delay
