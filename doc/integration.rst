@@ -154,13 +154,13 @@ every chip net.
 
 On the release layout the long wire goes to ``dn_data[32]`` and reaches a
 cumulative ratio of 654 against the 40,308 that its diode allows, and no chip
-net breaks the rule. In run 52 every input diode stood within 12 um of the
-cell that the pin drives, 2.4 um at the median. Without the inputs' diffusion
+net breaks the rule. Every input diode stands within 13.3 um of the cell
+that the pin drives, 2.4 um at the median (run 55). Without the inputs' diffusion
 in the abstract the same check fails, which its bad case shows. A stricter
 copy of the kit's antenna deck, which gives a gate no credit for a diode on a
-layer that the diode has not yet joined, ran on the chip of run 52's check
+layer that the diode has not yet joined, ran on the chip of run 55's check
 with the block's GDS merged in (``make views-chip-gds`` writes it) and gave no
-marker in 24 minutes. On the first release
+marker in 26 minutes. On the first release
 1.4 layout the diodes of 107 input nets had been pushed to the edge of the
 port fences and joined above the gate's layer, and that check failed with a
 ratio of 681 (``runs/14-pin-antennas.rst``).

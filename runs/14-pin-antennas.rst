@@ -227,6 +227,13 @@ The strict deck ran again, as above, on the chip GDS that
 to 0b34825edfeb5fd5). It took 1423 s at one thread, up to 3.4 GB, and gave
 no marker.
 
+Commit a31faa7 routes the layout again with Metal2 kept off the unused
+revision ties, and its layout is the one released (run 55). Every input
+diode there stands within 13.3 um of its cell (2.4 um at the median).
+``make check-views`` passed with the long wire to ``dn_data[32]`` at 653.57
+of 40,308, and the strict deck on that check's chip GDS took 1568 s at one
+thread and gave no marker.
+
 Not checked
 -----------
 

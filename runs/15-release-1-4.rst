@@ -4,8 +4,10 @@ Release 1.4
 Release 1.4 adds antenna diodes at the input pins, 69 spare groups and a
 revision set in metal to the base layers, so the layout was rebuilt from the
 floorplan. The only RTL change is the revision wrapper (``ste_revision``,
-0x02). Runs 48 to 51 built the layout, and run 52 recorded it from a clean
-checkout.
+0x02). Runs 48 to 51 built the layout, runs 52 and 53 recorded and released
+it, and the trial metal fix then found five revision bits that no fix could
+move. Runs 55 and 56 recorded and released the layout routed with those
+bits freed.
 
 The first layouts
 -----------------
@@ -85,8 +87,8 @@ Every diode then stands within 12 um of its cell, and check-views passed
      - +0.890
      - +0.090
 
-The release layout
-------------------
+The layout of runs 52 and 53
+----------------------------
 
 Run 52, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 92a168a, took 47 minutes. It rebuilt the final DEF of run 51 byte for byte
@@ -104,36 +106,47 @@ and gave ``SIGNOFF PASS ste: 29 passed``, with every own check,
    * - figure
      - release 1.3, run 46
      - release 1.4, run 52
+     - release 1.4, run 55
    * - setup, slow
      - +0.727 ns
-     - +0.890 ns, the same rule compare path
+     - +0.890 ns, the rule compare
+     - +0.903 ns, ``host_out_data[54]``
    * - hold, fast
      - +0.061 ns
      - +0.090 ns, an SRAM write data input
+     - +0.086 ns, the ``up`` FIFO in shift
    * - placed cells, cell area
      - 1.830 mm2
      - 66,408 cells, 1.863 mm2
+     - 66,491 cells, 1.866 mm2
    * - starting utilization, own cells and with spares and diodes
      - 58.70%
      - 58.70%, 59.43%
+     - the same
    * - south band at placement
      - 64.1%
      - 64.8%
+     - the same
    * - core_clk skew and insertion, slow
      - 0.322 and 2.604 ns
      - 0.356 and 2.599 ns
+     - 0.361 and 2.596 ns
    * - capture skew, dn and up, slow
      - 0.021 and 0.010 ns
+     - 0.030 and 0.046 ns
      - 0.030 and 0.046 ns
    * - capture insertion, dn and up, slow
      - 0.825 and 0.809 ns
      - 0.853 and 0.845 ns
+     - 0.854 and 0.847 ns
    * - power in the traffic window
      - 124.4 mW
      - 126.8 mW
+     - 126.9 mW
    * - static drop, VDD
      - 0.069%
      - 0.086% (1.04 mV)
+     - 0.086% (1.03 mV)
 
 The power rose by 2.4 mW. Sequential cells take 0.85 mW more (43.4 mW), of
 which the 138 spare flops take 0.76 mW at their clock pins, the clock trees
@@ -148,6 +161,41 @@ Run 53, ``make release`` from a clean checkout of d3254f7, which carries run
 52's figures, took 39 minutes. It rebuilt the same final DEF and gave
 ``SIGNOFF PASS ste: 30 passed``, with the lock (2 of 2) and the record (19 of
 19) compared, and every own check, ``check-views`` and simulation passed.
+
+The revision bits
+-----------------
+
+The trial metal fix on run 52's layout (``runs/16-metal-fix-trial.rst``)
+could move only three of the eight revision bits. On bits 1, 3, 4, 5 and 7
+other nets' Metal2 covered the unused tie cell's pin, and the router found no
+way in, although ``make check-revision-ties`` had passed: it measured the
+pair's reach, not the way in. Routing now keeps Metal2 off each unused tie
+cell with an obstruction, which the metal fix stage takes away for a bit that
+it moves (83cef46), and the check fails where another net's Metal2 covers an
+unused pin (a31faa7). On run 52's layout the check then failed on exactly
+those five bits. On a scratch copy of the new layout the stage moved all
+eight bits in one change (0x02 to 0xFD) with no router or antenna violation.
+The placement is unchanged, so the spare, floorplan and region figures
+stand.
+
+Run 55, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+a31faa7, gave ``SIGNOFF PASS ste: 29 passed``, and every own check,
+``check-views`` and simulation passed. Setup moved to +0.903 ns, now at
+``host_out_data[54]`` against its port budget, with +0.962 ns at the
+registers (an SRAM read), and hold to +0.086 ns (the ``up`` FIFO's output
+register in shift). The power is 126.9 mW (sequential 43.3, clock 19.0,
+SRAMs 50.9, other logic 13.7 mW) and the drop 0.086% on VDD. Runs 52 and 53
+are superseded. Run 56, ``make release`` from a clean checkout of a29945f,
+which carries run 55's figures, took 41 minutes, rebuilt the same final DEF
+and gave ``SIGNOFF PASS ste: 30 passed`` with the lock (2 of 2) and the
+record (19 of 19) compared, and every own check, ``check-views`` and
+simulation passed. ``make ci`` from a fresh clone of a29945f, through
+``.ci/run`` with an empty home, gave ``ci: 22 passed, 0 failed`` in 2644 s.
+
+.. code-block:: text
+
+   figures: ... power_mw=126.89 period_ns=8 setup_slack_ns=0.90274 hold_slack_ns=0.085666 ...
+   SIGNOFF PASS ste: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Not checked
 -----------

@@ -2,12 +2,15 @@ Metal fix trial on release 1.4
 ==============================
 
 Before release 1.4 goes out, one metal-only fix was made on a scratch copy of
-its first layout (built from commit 1bb9b3e) to show that the base layers are
-ready for one. The fix moves one revision bit and joins one spare gate and
-one spare flop into a small change of the RTL. It was made with ``make
-metal-trial`` (commit 8f0539e for the stage, change script and patch) and
-signed off with ``signoff/metal_trial.toml``. It is neither released nor run
-in CI.
+its database to show that the base layers are ready for one. The fix moves
+one revision bit and joins one spare gate and one spare flop into a small
+change of the RTL. It was made with ``make metal-trial`` (commit 8f0539e for
+the stage, change script and patch) and signed off with
+``signoff/metal_trial.toml``. It was first made on the first layout (built
+from commit 1bb9b3e), where it found revision bits that no fix could move,
+and finally on the released layout of run 55 (commit a31faa7), which keeps
+Metal2 off every unused revision tie (see On the released layout). It is
+neither released nor run in CI.
 
 The change
 ----------
@@ -113,10 +116,10 @@ candidate (below). Five bits have no way in on each:
 
 Other nets' Metal2 covers the unused cell's pin, so those bits cannot move
 without moving other wiring, and which bits they are follows the routing of
-each build. This is the fault that review case E5 looks for, and it stays
-open for release 1.4: the flow must keep a way into each unused revision tie
-free before the masks. The trial moves bit 2 (0x06), which routes on both.
-Only bit 2 was taken on to the GDS compare and sign-off.
+each build. This is the fault that review case E5 looks for (E8 in the
+review table). Routing now keeps Metal2 off every unused revision tie, and
+the released layout is routed so (see On the released layout). The trial
+moves bit 2 (0x06), which routes on both earlier layouts. Only bit 2 was taken on to the GDS compare and sign-off.
 
 Timing and antennas
 -------------------
@@ -220,8 +223,87 @@ equal:
 must on both cases: one ``sg13g2_sdfrbpq_1`` moved a site east (8 layers
 differ) and one Via1 landing lengthened 0.3 um on Metal1 (8/0 alone differs).
 
-On the release candidate
-------------------------
+On the released layout
+----------------------
+
+Run 55's layout keeps Metal2 off each bit's unused tie cell with an
+obstruction, and the stage takes it away for the bit that a change moves
+(commit 83cef46). On a scratch copy of that layout, a change that moved all
+eight bits (0x02 to 0xFD) routed with no router or antenna violation. The
+trial, ``make metal-trial TRIAL_BASE=`` run 55's folder from a clean
+checkout of 323312d, then made the same change as before:
+
+.. code-block:: text
+
+   eco_metal: _27703_/A2 moved from _03958_ to _24727_
+   eco_metal: Metal2 keep-out over u_command.u_revision.g_bit\[2\].u_high taken away
+   eco_metal: spare_band_02_xor2/A moved from spare_band_02_high to _05407_
+   eco_metal: spare_band_02_xor2/B moved from spare_band_02_low0 to _05410_
+   eco_metal: spare_band_02_flop0/D moved from spare_band_02_low1 to bad_count_gray_next
+   eco_metal: _27863_/A1 moved from u_command.bad_commands\[31\] to scan_spare_band_02_flop0_Q
+   eco_metal: 10 nets touched, revision 0x06
+
+The stage took 37 s, 15 s of it for the edit and routing, held the wiring of
+the other 66,286 signal nets, needed no diode, and left no router or antenna
+violation. The whole of ``make metal-trial`` took 98 s, and
+``make check-gds-base`` found the 14 layers below Via1 equal (33 s).
+``make check-gds-base-bad`` on run 55's GDS failed the compare as it must on
+both cases (8 layers, and Metal1 alone).
+
+``make metal-trial-signoff SIGNOFF_FLAGS=--record`` then gave
+``SIGNOFF PASS metal_trial: 30 passed`` in 4190 s at four threads, with the
+frozen table (base layers, pins and outline: 0 changes), equivalence with the
+patched RTL and its synthesis, the patched bench, gate simulation, DRC, LVS
+and antennas (no net over the rule), and wrote the configuration's figures
+into ``runs/signoff.csv``. Worst slack in ns, run 55 against the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, release
+     - setup, fix
+     - hold, release
+     - hold, fix
+   * - func, slow
+     - 0.903
+     - 0.867
+     - 0.206
+     - 0.206
+   * - func, typical
+     - 2.227
+     - 2.227
+     - 0.139
+     - 0.139
+   * - func, fast
+     - 2.916
+     - 2.916
+     - 0.087
+     - 0.087
+   * - shift, slow
+     - 26.346
+     - 26.346
+     - 0.206
+     - 0.206
+   * - shift, typical
+     - 27.658
+     - 27.658
+     - 0.139
+     - 0.139
+   * - shift, fast
+     - 28.381
+     - 28.381
+     - 0.086
+     - 0.086
+
+The fix's worst setup path at slow is the status read into the response
+FIFO (``u_command.beat_data[45]`` to ``response_entry[4].word[10]``,
++0.867 ns), which passes the rewired status gate, against +0.903 ns at
+``host_out_data[54]`` in the release. The fix takes 126.89 mW in the
+workload.
+
+On the release candidate of run 52
+----------------------------------
 
 The release 1.4 layout was built again from commit 92a168a (run 52) while the
 trial ran. The same change script and patch were applied to a copy of it

@@ -605,6 +605,28 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.863
      - :doc:`15-release-1-4`
+   * - 55
+     - a31faa7
+     - make signoff --record, clean checkout
+     - 72
+     - +0.903
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`15-release-1-4`
+   * - 56
+     - a29945f
+     - make release, clean checkout
+     - 72
+     - +0.903
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`15-release-1-4`
 
 Two records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
