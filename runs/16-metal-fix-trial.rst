@@ -298,7 +298,8 @@ into ``runs/signoff.csv``. Worst slack in ns, run 55 against the fix:
 
 The fix's worst setup path at slow is the status read into the response
 FIFO (``u_command.beat_data[45]`` to ``response_entry[4].word[10]``,
-+0.867 ns), which passes the rewired status gate, against +0.903 ns at
++0.867 ns), which passes ``_27703_``, the status gate whose input the
+revision move rewired, against +0.903 ns at
 ``host_out_data[54]`` in the release. The fix takes 126.89 mW in the
 workload.
 
