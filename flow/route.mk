@@ -63,11 +63,12 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco final gds layout-picture spare-picture views signoff ci-flow
+.PHONY: cts route eco fill final gds layout-picture spare-picture views signoff ci-flow
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
+fill: $(BUILD)/6_fill.odb
 final: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 layout-picture: doc/images/layout.png
@@ -111,12 +112,19 @@ $(STAMPS)/6_eco: $(BUILD)/6_route.odb $(SDC_FILE) FORCE
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco
 	$(call route_stage,flow/eco.tcl,$(BUILD)/6_route.odb,$(BUILD)/6_eco)
 
+# Metal fill
+$(STAMPS)/6_fill: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/fill.tcl,$(PNR_RUN))
+
+$(BUILD)/6_fill.odb: $(STAMPS)/6_fill
+	$(call route_stage,flow/fill.tcl,$(BUILD)/6_eco.odb,$(BUILD)/6_fill)
+
 # Final database, netlist and parasitics
-$(STAMPS)/7_final: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
+$(STAMPS)/7_final: $(BUILD)/6_fill.odb $(SDC_FILE) FORCE
 	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/final.tcl,$(PNR_RUN))
 
 $(BUILD)/7_final.odb: $(STAMPS)/7_final
-	$(call route_stage,flow/final.tcl,$(BUILD)/6_eco.odb,$(BUILD)/7_final)
+	$(call route_stage,flow/final.tcl,$(BUILD)/6_fill.odb,$(BUILD)/7_final)
 
 # The final stage writes these beside its database. The recipe has make look at them again once the stage has
 # run, so that the GDS and picture that follow them are made in the same call.
@@ -201,6 +209,50 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/7_final.gds
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/7_final.odb
 	@mkdir -p $(VIEWS)
 	@cp $(BUILD)/7_final_$*.spef $@
+
+# Timing and power with the fill counted
+# Sign-off's extraction leaves fill out. Its timing, clock, electrical and power checks run again on a copy whose
+# fill is joined to VSS, and the port and clock checks read that run's parasitics at each corner. The figures are
+# set beside those of the last sign-off run of the same layout.
+FILL_GROUND = $(BUILD)/fill_ground
+FILL_TIMING_OUT ?= build/signoff/fill_timing
+FILL_TIMING_BASE ?= build/signoff/$(DESIGN)
+FILL_TIMING_CHECKS ?= slack,clocks,electrical,power
+FILL_TIMING_REPORTS = $(REPORTS)/fill_timing
+
+.PHONY: fill-timing
+$(FILL_GROUND)/7_final.def: $(BUILD)/7_final.odb flow/fill_ground.tcl
+	@mkdir -p $(FILL_GROUND) $(LOGS)
+	@echo "fill-timing: joining the fill to VSS, log in $(LOGS)/fill_ground.log"
+	@FLOW_INPUT=$< FLOW_OUTPUT=$(FILL_GROUND)/7_final.tmp $(PNR_RUN) flow/fill_ground.tcl > $(LOGS)/fill_ground.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/fill_ground.log; exit 1; }
+	@grep "fill_ground:" $(LOGS)/fill_ground.log
+	@ln -sf $(abspath $(BUILD))/1_synth.v $(FILL_GROUND)/1_synth.v
+	@ln -sf $(abspath $(BUILD))/7_final.gds $(FILL_GROUND)/7_final.gds
+	@mv $(FILL_GROUND)/7_final.tmp.def $@
+
+fill-timing: $(FILL_GROUND)/7_final.def
+	@hash=$$(sha256sum $(BUILD)/7_final.def | cut -d ' ' -f 1); \
+	grep -q "\"$$hash\"" $(FILL_TIMING_BASE)/report.json 2>/dev/null \
+	    || { echo "fill-timing: $(FILL_TIMING_BASE) is not a sign-off run of $(BUILD)/7_final.def"; exit 1; }
+	@mkdir -p $(dir $(FILL_TIMING_OUT)) $(FILL_TIMING_REPORTS)
+	@echo "fill-timing: sign-off of $(FILL_TIMING_CHECKS) on $(FILL_GROUND), log in $(FILL_TIMING_OUT).log"
+	@{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) -D stage=$(FILL_GROUND) --only $(FILL_TIMING_CHECKS) \
+	    --out $(FILL_TIMING_OUT); echo $$? > $(FILL_TIMING_OUT).status; } > $(FILL_TIMING_OUT).log 2>&1
+	@tail -n 1 $(FILL_TIMING_OUT).log
+	@test "$$(cat $(FILL_TIMING_OUT).status)" = 0 || { echo "fill-timing: FAILED, see $(FILL_TIMING_OUT)/report.json"; exit 1; }
+	@status=0; \
+	for corner in slow fast; do \
+	    spef=$$(ls $(FILL_TIMING_OUT)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	    test -n "$$spef" || { echo "fill-timing: no $$corner parasitics in $(FILL_TIMING_OUT)"; exit 1; }; \
+	    $(MAKE) --no-print-directory check-ports check-clocks CHECK_STAGE=7_final CHECK_CORNERS=$$corner \
+	        CHECK_SPEF=$$spef CHECK_REPORTS=$(FILL_TIMING_REPORTS) || status=1; \
+	done; \
+	$(PYTHON_EXE) checks/fill_timing.py --base $(FILL_TIMING_BASE)/report.json --fill $(FILL_TIMING_OUT)/report.json \
+	    --checks $(FILL_TIMING_CHECKS) > $(FILL_TIMING_REPORTS)/figures.md || status=1; \
+	cat $(FILL_TIMING_REPORTS)/figures.md; \
+	if [ $$status = 0 ]; then echo "fill-timing: pass"; else echo "fill-timing: FAIL"; fi; \
+	exit $$status
 
 # Sign-off
 # The sign-off command judges the level, and the project's own checks and simulations cover the targets that

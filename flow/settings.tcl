@@ -53,6 +53,31 @@ set channel_density 0.60
 set center_density 0.62
 set tree_max_span 2400.0
 
+# Metal fill
+# Values are the kit's fill rules: fill width 1 to 5 um, 0.42 um between fill shapes and 0.42 um from other metal
+# on Metal1 to Metal5 (MFil.a1, MFil.a2, MFil.b, MFil.c), and 5 to 10 um, 3 um and 3 um on TopMetal1 (TM1Fil.a,
+# TM1Fil.a1, TM1Fil.b, TM1Fil.c). Fill keeps the whole fill-to-other spacing from the outline too, because a chip
+# wire may come up to the outline from outside.
+set fill_rules {
+    Metal1 {gds 8 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal2 {gds 10 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal3 {gds 30 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal4 {gds 50 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal5 {gds 67 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    TopMetal1 {gds 126 lengths {10.0 5.0} widths {10.0 5.0} fill_space 3.0 rule_space 3.0 outline_space 3.0}
+}
+set fill_datatype 22
+
+# Fill stands further from clock wiring than from other wires, so that the clock trees keep their insertion delay
+# and skew. The spaces are chosen from the timing with fill counted.
+set fill_wire_space 0.42
+set fill_clock_space 1.0
+
+# A metal fix reaches a spare or an unused revision tie by a Via1 on its pin and Metal2 or Metal3 from there, so
+# those layers keep fill off such pins and this margin around them.
+set fill_pin_layers {Metal2 Metal3}
+set fill_pin_margin 0.5
+
 # Hand-off views
 # Every reset must stay asserted for six core cycles of 8 ns, so that each synchronizer and flag sees it at an
 # edge. The models give this as the minimum low pulse width of each reset pin.
