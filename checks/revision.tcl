@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Targets
 # A bit is moved by its Via1 and Metal2 wire alone, so the other tie cell of the bit must stand within reach of
-# that wire in the same row with its pin free of other nets' Metal2, and the bit's net must have no Metal1 of
-# its own at the used cell.
+# that wire in the same row with its pin free of other nets' Metal2 and of Metal2 fill, and the bit's net must
+# have no Metal1 of its own at the used cell.
 set bit_count 8
 set pin_reach 5.0
 set pair_margin 1.0
@@ -110,6 +110,38 @@ foreach net [$block getNets] {
 
 set special_nets [lmap net [$block getNets] {expr {[llength [$net getSWires]] ? $net : [continue]}}]
 
+# Find the Metal2 fill near the revision cells
+set near_fills {}
+set metal2_fills 0
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] != "Metal2"} {
+        continue
+    }
+    incr metal2_fills
+    set box [box_um [$fill getRect]]
+    foreach revision_box $revision_boxes {
+        if {[touches $box $revision_box]} {
+            lappend near_fills $box
+            break
+        }
+    }
+}
+report_line "Metal2 fill: $metal2_fills shapes in the layout, [llength $near_fills] of them over a revision cell"
+
+# Count the Metal2 fill shapes over a pin
+proc fill_over {pin_boxes} {
+    set count 0
+    foreach box $::near_fills {
+        foreach pin_box $pin_boxes {
+            if {[touches $box $pin_box]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 # Count other nets' Metal2 over a pin, special wiring included
 proc metal2_over {pin_boxes skip_net} {
     set count 0
@@ -176,7 +208,7 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
         dict set pins $side [$inst findITerm $pin]
     }
     if {[dict size $pins] != 2} {
-        lappend rows [list $bit - - - - - - [bit_verdict [expr {$::check_misses - $before}]]]
+        lappend rows [list $bit - - - - - - - [bit_verdict [expr {$::check_misses - $before}]]]
         continue
     }
 
@@ -185,7 +217,7 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
     set low_loads [load_count [[dict get $pins low] getNet]]
     if {($high_loads > 0) == ($low_loads > 0)} {
         report_miss "bit $bit has [expr {$high_loads ? "loads on both" : "no load on either"}] tie cell"
-        lappend rows [list $bit - "$high_loads $low_loads" - - - - [bit_verdict [expr {$::check_misses - $before}]]]
+        lappend rows [list $bit - "$high_loads $low_loads" - - - - - [bit_verdict [expr {$::check_misses - $before}]]]
         continue
     }
     set used [expr {$high_loads ? "high" : "low"}]
@@ -290,7 +322,7 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
     }
 
     # Check that the unused cell has no wire and a way in
-    # A fix lands a Via1 on the unused pin, so no other net's Metal2 may cover it.
+    # A fix lands a Via1 on the unused pin, so no other net's Metal2 and no Metal2 fill may cover it.
     set unused_net [$unused_pin getNet]
     if {$unused_net != "NULL" && [$unused_net getWire] != "NULL"} {
         report_miss "bit $bit: the output of the unused u_$unused is routed"
@@ -299,11 +331,15 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
     if {$covering} {
         report_miss "bit $bit: $covering Metal2 shapes of other nets cover the pin of the unused u_$unused"
     }
+    set covering_fill [fill_over [metal1_boxes $unused_pin]]
+    if {$covering_fill} {
+        report_miss "bit $bit: $covering_fill Metal2 fill shapes cover the pin of the unused u_$unused"
+    }
     lappend rows [list $bit u_$used "$high_loads $low_loads" [fixed $distance 2] [llength $pin_vias] $metal1_shapes \
-        $covering [bit_verdict [expr {$::check_misses - $before}]]]
+        $covering $covering_fill [bit_verdict [expr {$::check_misses - $before}]]]
 }
-report_table {bit used "loads high low" "pin distance um" "Via1 on pin" "Metal1 shapes" "Metal2 over unused pin" verdict} \
-    $rows
+report_table {bit used "loads high low" "pin distance um" "Via1 on pin" "Metal1 shapes" "Metal2 over unused pin" \
+    "Metal2 fill over unused pin" verdict} $rows
 
 # Compare the value with the release
 if {$read_bits == $bit_count} {
