@@ -516,6 +516,100 @@ report_table {group cells "centre um" "spread um" "flop clock" "tie loads" verdi
 report_line "[dict size $groups] groups, $group_misses incomplete, $misnamed named for no region, $unparsed spare names unparsed"
 report_line
 
+# Find the signal pins of the spare cells
+# A fix lands a Via1 on a spare pin and leaves it on Metal2 or Metal3, so no fill of those layers may cover one.
+# Pin shapes are binned by their centres, and each fill shape looks for pins within the reach of its edges.
+set fill_layers {Metal2 Metal3}
+set fill_reach 2.0
+set pin_bin 10.0
+set pin_count 0
+set pin_extent 0.0
+array unset pin_bins
+foreach inst [dict keys $spare_named] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        incr pin_count
+        foreach {layer rect} [join [$iterm getGeometries]] {
+            lassign [box_um $rect] x1 y1 x2 y2
+            set pin_extent [expr {max($pin_extent, $x2 - $x1, $y2 - $y1)}]
+            set column [expr {int(floor(($x1 + $x2) / 2 / $pin_bin))}]
+            set row [expr {int(floor(($y1 + $y2) / 2 / $pin_bin))}]
+            lappend pin_bins($column,$row) [list $x1 $y1 $x2 $y2 $name]
+        }
+    }
+}
+
+# Measure the fill around the spare pins
+set search [expr {$fill_reach + $pin_extent}]
+set layer_fills [dict create]
+set closest [dict create]
+set covered [dict create]
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    if {$layer ni $fill_layers} {
+        continue
+    }
+    dict incr layer_fills $layer
+    lassign [box_um [$fill getRect]] x1 y1 x2 y2
+    set first_column [expr {int(floor(($x1 - $search) / $pin_bin))}]
+    set last_column [expr {int(floor(($x2 + $search) / $pin_bin))}]
+    set first_row [expr {int(floor(($y1 - $search) / $pin_bin))}]
+    set last_row [expr {int(floor(($y2 + $search) / $pin_bin))}]
+    set hits [dict create]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+        for {set row $first_row} {$row <= $last_row} {incr row} {
+            if {![info exists pin_bins($column,$row)]} {
+                continue
+            }
+            foreach shape $pin_bins($column,$row) {
+                lassign $shape px1 py1 px2 py2 name
+                set gap [expr {hypot(max($px1 - $x2, $x1 - $px2, 0.0), max($py1 - $y2, $y1 - $py2, 0.0))}]
+                if {$gap > $fill_reach} {
+                    continue
+                }
+                if {![dict exists $closest $layer] || $gap < [lindex [dict get $closest $layer] 0]} {
+                    dict set closest $layer [list $gap $name]
+                }
+                if {$gap == 0.0} {
+                    dict set hits $name 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $hits] {
+        dict incr covered "$name $layer"
+    }
+}
+
+# Report the fill over the spare pins
+report_line "## Fill over the $pin_count signal pins of the spare cells"
+set rows {}
+foreach layer $fill_layers {
+    set pins [llength [lsearch -all -glob [dict keys $covered] "* $layer"]]
+    if {[dict exists $closest $layer]} {
+        lassign [dict get $closest $layer] gap name
+        set nearest [list [fixed $gap 2] $name]
+    } else {
+        set nearest [list "over $fill_reach" -]
+    }
+    lappend rows [concat [list $layer [value_or $layer_fills $layer 0] $pins] $nearest]
+}
+
+# List the covered pins, the first 20 by name
+set listed 0
+foreach key [lsort -dictionary [dict keys $covered]] {
+    lassign $key name layer
+    if {[incr listed] > 20} {
+        report_miss "[expr {[dict size $covered] - 20}] more spare pins under fill, counted once on each layer"
+        break
+    }
+    report_miss "$name: [dict get $covered $key] $layer fill shapes over the pin"
+}
+report_table {layer "fill shapes" "pins covered" "closest fill um" "closest pin"} $rows
+
 # Sum the placed cells
 set placed_count 0
 set placed_area 0.0
