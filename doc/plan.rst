@@ -684,7 +684,8 @@ The floorplan check keeps measuring the design's own cells against the 58%
 starting utilization and states the spares and diodes beside it, and the
 region check counts them against 65%. ``make check-spares`` requires every
 spare group of the final database to be complete and wired as a fix expects,
-and every logic cell to lie within 150 um of a spare cell, centre to centre.
+every logic cell to lie within 150 um of a spare cell, centre to centre, and
+no Metal2 or Metal3 fill over a signal pin of a spare cell.
 ``make check-revision-ties`` requires each revision bit's other tie cell in
 the same row with its pin within 5 um of the used pin, the used pin reached
 through a Via1 with Metal2 on it and no Metal1 of the net at the cell, and
@@ -762,8 +763,8 @@ obstruction, and the stage takes it away for a bit that it moves. Without it,
 other nets' Metal2 covered the unused pin of five of the eight bits on each
 of the first two release 1.4 layouts, and the router found no way in. With
 it, the stage moved all eight bits of a scratch copy in one change (0x02 to
-0xFD), and ``make check-revision-ties`` fails where another net's Metal2
-covers an unused pin.
+0xFD), and ``make check-revision-ties`` fails where another net's Metal2 or
+Metal2 fill covers an unused pin.
 
 Sizing
 ------
