@@ -1,21 +1,10 @@
 # Fill joined to ground
 
-# Join every fill shape to VSS
-# Sign-off's extraction leaves fill out, and the router's extraction counts it as floating. Extracted from this
-# copy, fill counts as grounded metal, the worst case for the wires beside it.
+source [file join [file dirname [info script]] steps.tcl]
+
+# Write a copy with grounded fill
+# Sign-off extracts this copy as it does the layout, and so times the fill as grounded metal.
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
-set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-set count 0
-foreach fill [$block getFills] {
-    set box [$fill getRect]
-    odb::dbSBox_create $wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-    odb::dbFill_destroy $fill
-    incr count
-}
-if {$count == 0} {
-    error "fill_ground: the design has no fill"
-}
-puts "fill_ground: $count fill shapes joined to VSS"
-
+ground_fill
 write_def $::env(FLOW_OUTPUT).def

@@ -27,6 +27,10 @@ write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_OUTPUT).v
 
+# Count the fill as grounded metal
+# The parasitics of this stage go into the hand-off views, so that they carry the fill's load.
+ground_fill
+
 # Add scan shift
 # Shift joins only for the reports, once its scenes have parasitics.
 add_shift_scenes

@@ -217,11 +217,11 @@ $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/7_final.odb
 FILL_GROUND = $(BUILD)/fill_ground
 FILL_TIMING_OUT ?= build/signoff/fill_timing
 FILL_TIMING_BASE ?= build/signoff/$(DESIGN)
-FILL_TIMING_CHECKS ?= slack,clocks,electrical,power
+FILL_TIMING_CHECKS ?= parasitics,slack,clocks,electrical,power
 FILL_TIMING_REPORTS = $(REPORTS)/fill_timing
 
 .PHONY: fill-timing
-$(FILL_GROUND)/7_final.def: $(BUILD)/7_final.odb flow/fill_ground.tcl
+$(FILL_GROUND)/7_final.def: $(BUILD)/7_final.odb flow/fill_ground.tcl flow/steps.tcl
 	@mkdir -p $(FILL_GROUND) $(LOGS)
 	@echo "fill-timing: joining the fill to VSS, log in $(LOGS)/fill_ground.log"
 	@FLOW_INPUT=$< FLOW_OUTPUT=$(FILL_GROUND)/7_final.tmp $(PNR_RUN) flow/fill_ground.tcl > $(LOGS)/fill_ground.log 2>&1 \

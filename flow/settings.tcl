@@ -59,11 +59,11 @@ set tree_max_span 2400.0
 # TM1Fil.a1, TM1Fil.b, TM1Fil.c). Fill keeps the whole fill-to-other spacing from the outline too, because a chip
 # wire may come up to the outline from outside.
 set fill_rules {
-    Metal1 {gds 8 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
-    Metal2 {gds 10 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
-    Metal3 {gds 30 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
-    Metal4 {gds 50 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
-    Metal5 {gds 67 lengths {5.0 2.5 1.0} widths {2.0 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal1 {gds 8 lengths {5.0 3.5 2.5 1.5 1.0} widths {3.0 2.0 1.5 1.2 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal2 {gds 10 lengths {5.0 3.5 2.5 1.5 1.0} widths {3.0 2.0 1.5 1.2 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal3 {gds 30 lengths {5.0 3.5 2.5 1.5 1.0} widths {3.0 2.0 1.5 1.2 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal4 {gds 50 lengths {5.0 3.5 2.5 1.5 1.0} widths {3.0 2.0 1.5 1.2 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
+    Metal5 {gds 67 lengths {5.0 3.5 2.5 1.5 1.0} widths {3.0 2.0 1.5 1.2 1.0} fill_space 0.42 rule_space 0.42 outline_space 0.42}
     TopMetal1 {gds 126 lengths {10.0 5.0} widths {10.0 5.0} fill_space 3.0 rule_space 3.0 outline_space 3.0}
 }
 set fill_datatype 22

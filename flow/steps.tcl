@@ -138,6 +138,24 @@ proc report_slack {file_name} {
     print_report $file_name
 }
 
+# Join every fill shape to VSS
+# The router's extraction counts fill as floating metal and sign-off's leaves it out. Joined to VSS, fill counts
+# as grounded metal, the worst case for the wires beside it. Call this after the database is written.
+proc ground_fill {} {
+    set wire [odb::dbSWire_create [$::block findNet VSS] ROUTED]
+    set count 0
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        odb::dbSBox_create $wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        odb::dbFill_destroy $fill
+        incr count
+    }
+    if {$count == 0} {
+        error "ground_fill: the design has no fill"
+    }
+    puts "ground_fill: $count fill shapes joined to VSS"
+}
+
 # Extract the parasitics of each corner
 # The kit's extraction rules are nominal. Capacitance is scaled up 12% for the slow corner and down 12% for
 # the fast one, the spread of the kit's other rule sets, as sign-off does. Each corner's SPEF is read into
