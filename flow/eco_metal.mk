@@ -38,12 +38,20 @@ $(ECO_OUT)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $$(realpath $(ECO_OUT)) --map-files $(PLATFORM)/sg13g2.map
 
-$(ECO_OUT)/7_final.gds: $(ECO_OUT)/7_final.def $(ECO_OUT)/klayout.lyt
+# The Activ and GatPoly fill and the no-fill markers are taken from the release GDS unchanged, not drawn again.
+$(ECO_OUT)/7_final.gds: $(ECO_OUT)/7_final.def $(ECO_OUT)/klayout.lyt flow/fill_gds.py
+	@test -f $(ECO_BASE)/7_final.gds || { echo "eco-metal: no released GDS $(ECO_BASE)/7_final.gds"; exit 1; }
 	@echo "eco-metal: merging 7_final.gds, log in $(ECO_OUT)/logs/7_final_gds.log"
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $<) \
-	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(realpath $(ECO_OUT))/7_final.tmp.gds \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(realpath $(ECO_OUT))/7_final_merged.tmp.gds \
 	    -rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(ECO_OUT)/logs/7_final_gds.log 2>&1 || { tail -n 30 $(ECO_OUT)/logs/7_final_gds.log; exit 1; }
+	@echo "eco-metal: taking the Activ and GatPoly fill and the markers of $(ECO_BASE)/7_final.gds, log in $(ECO_OUT)/logs/7_final_fill.log"
+	@$(PYTHON_EXE) flow/fill_gds.py --reference $(ECO_BASE)/7_final.gds $(ECO_OUT)/7_final_merged.tmp.gds $< \
+	    $(ECO_OUT)/7_final.tmp.gds > $(ECO_OUT)/logs/7_final_fill.log 2>&1 \
+	    || { rm -f $(ECO_OUT)/7_final.tmp.gds; tail -n 30 $(ECO_OUT)/logs/7_final_fill.log; exit 1; }
+	@grep -E '^fill_gds: (took|(Activ|GatPoly) fill [0-9]|no-fill|wrote)' $(ECO_OUT)/logs/7_final_fill.log
+	@rm $(ECO_OUT)/7_final_merged.tmp.gds
 	@mv $(ECO_OUT)/7_final.tmp.gds $@
 	@ls -l $@

@@ -144,15 +144,21 @@ $(BUILD)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $$(realpath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
 
-# GDS merge
-# The SRAM views hold a few empty cells of the bit cell kit, which the merge may leave empty.
-$(BUILD)/7_final.gds: $(BUILD)/7_final.def $(BUILD)/klayout.lyt
+# GDS merge, fill and no-fill markers
+# The SRAM views hold a few empty cells of the bit cell kit, which the merge may leave empty. Activ and GatPoly
+# are no layers of the technology LEF, so their fill and the no-fill markers are drawn on the merged file.
+$(BUILD)/7_final.gds: $(BUILD)/7_final.def $(BUILD)/klayout.lyt flow/fill_gds.py
 	@echo "7_final.gds: merging, log in $(LOGS)/7_final_gds.log"
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $<) \
-	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(realpath $(BUILD))/7_final.tmp.gds \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(realpath $(BUILD))/7_final_merged.tmp.gds \
 	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(LOGS)/7_final_gds.log 2>&1 || { tail -n 30 $(LOGS)/7_final_gds.log; exit 1; }
+	@echo "7_final.gds: drawing the Activ and GatPoly fill, log in $(LOGS)/7_final_fill.log"
+	@$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/7_final_merged.tmp.gds $< $(BUILD)/7_final.tmp.gds \
+	    > $(LOGS)/7_final_fill.log 2>&1 || { rm -f $(BUILD)/7_final.tmp.gds; tail -n 30 $(LOGS)/7_final_fill.log; exit 1; }
+	@grep -E '^fill_gds: ((Activ|GatPoly) fill [0-9]|no-fill|wrote)' $(LOGS)/7_final_fill.log
+	@rm $(BUILD)/7_final_merged.tmp.gds
 	@mv $(BUILD)/7_final.tmp.gds $@
 	@ls -l $@
 
