@@ -179,7 +179,8 @@ check-outline:
 # Run the outline check on small blocks with and without their faults
 # Each spoiled block must fail with exactly the misses that its case lists, and the same block without the
 # faults must pass, so that a check that always fails does not count either.
-CHECK_OUTLINE_CASES = tests/cases/outline_shape_outside.py tests/cases/outline_supply_margin.py
+CHECK_OUTLINE_CASES = tests/cases/outline_shape_outside.py tests/cases/outline_supply_margin.py \
+    tests/cases/outline_fill_margin.py
 
 check-outline-bad:
 	@mkdir -p $(REPORTS)/cases

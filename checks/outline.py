@@ -29,6 +29,14 @@ DECK_SPACING = {"NWell": "NW_b1", "Activ": "Act_b", "GatPoly": "Gat_b", "pSD": "
 # Layers that mark areas or carry names, with no spacing rule
 MARKER_LAYERS = ("prBoundary", "DigiBnd", "SRAM", "Recog", "TEXT")
 
+# Fill and no-fill datatypes
+# The no-fill datatype is a marker on any layer. Fill must keep the kit's whole fill-to-other spacing inside the
+# outline, not half a spacing, because the chip's shapes may come that close from outside.
+FILL_DATATYPE = 22
+NO_FILL_DATATYPE = 23
+FILL_SPACING = {"Activ": "AFil_c", "GatPoly": "GFil_d", "Metal1": "MFil_c", "Metal2": "MFil_c", "Metal3": "MFil_c",
+                "Metal4": "MFil_c", "Metal5": "MFil_c", "TopMetal1": "TM1Fil_c", "TopMetal2": "TM2Fil_c"}
+
 
 class CannotRun(Exception):
     pass
@@ -177,6 +185,24 @@ def layer_margins(layers):
         else:
             raise CannotRun(f"layer {name} holds shapes but has no spacing in {TECH_LEF} or {RULES}, and is no "
                             f"marker layer")
+    return margins
+
+
+def fill_margins(layers):
+    """Return {layer: (spacing, source)} of the fill on the named layers, from the kit's DRC rule values."""
+    try:
+        with open(RULES) as file:
+            deck = json.load(file)["drc_rules"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CannotRun(f"cannot read the rules of {RULES}: {error}")
+    margins = {}
+    for name in layers:
+        key = FILL_SPACING.get(name)
+        if key is None:
+            raise CannotRun(f"layer {name} holds fill, which has no fill-to-other spacing rule in this check")
+        if not isinstance(deck.get(key), (int, float)):
+            raise CannotRun(f"{RULES} has no value for {key}")
+        margins[name] = (float(deck[key]), key.replace("_", "."))
     return margins
 
 
@@ -672,14 +698,18 @@ def check(gds, def_file, lef_file, report, start):
     report.line("## Margin to the outline")
     report.line("Every shape but a signal pin must end at least half its layer's least spacing inside the outline, "
                 f"so that a neighbour may abut. The spacing is read from {TECH_LEF}, or from the rule values of "
-                f"{RULES} for layers that it leaves out. A signal pin of the abstract may end on the edge. Shapes "
-                "past the outline are counted above, and labels have no extent.")
+                f"{RULES} for layers that it leaves out. A signal pin of the abstract may end on the edge. Fill "
+                f"(datatype {FILL_DATATYPE}) must end its layer's whole fill-to-other spacing inside, from the same "
+                f"rule values, and the no-fill datatype ({NO_FILL_DATATYPE}) is a marker. Shapes past the outline are "
+                "counted above, and labels have no extent.")
     report.line()
     supply_rectangles = [(layer, owner, box) for layer, owner, box, _ in lef.rectangles
                          if owner.startswith("pin ") and lef.uses[owner[4:]] in ("POWER", "GROUND")]
     bases = {names[(layout.get_info(index).layer, layout.get_info(index).datatype)].split(".")[0]
-             for index in used}
+             for index in used if layout.get_info(index).datatype not in (FILL_DATATYPE, NO_FILL_DATATYPE)}
     margins = layer_margins(sorted(bases | {layer for layer, _, _ in supply_rectangles}))
+    fills = fill_margins(sorted({names[(layout.get_info(index).layer, FILL_DATATYPE)].split(".")[0]
+                                 for index in used if layout.get_info(index).datatype == FILL_DATATYPE}))
     pins = signal_pins(lef)
     rows = []
     misses = []
@@ -689,13 +719,20 @@ def check(gds, def_file, lef_file, report, start):
         full_name = names[(info.layer, info.datatype)]
         name = f"{full_name} ({info.layer}/{info.datatype})"
         base = full_name.split(".")[0]
-        if margins[base] is None:
+        if info.datatype == NO_FILL_DATATYPE or margins.get(base, 0) is None:
             rows.append((f"{info.layer}/{info.datatype}", full_name, "-", "marker, no spacing rule", "-", "-", "-",
                          "-", "-"))
             continue
-        spacing, source = margins[base]
-        margin = int(math.ceil(spacing / 2 / dbu - 1e-6))
-        pin_count, found = shapes_near_edges(layout, top, die, index, margin, pins.get(base))
+        if info.datatype == FILL_DATATYPE:
+            # Hold fill to its whole spacing, with no pin beside it to pass
+            spacing, source = fills[base]
+            source = f"{source}, whole spacing"
+            margin = int(math.ceil(spacing / dbu - 1e-6))
+            pin_count, found = shapes_near_edges(layout, top, die, index, margin, None)
+        else:
+            spacing, source = margins[base]
+            margin = int(math.ceil(spacing / 2 / dbu - 1e-6))
+            pin_count, found = shapes_near_edges(layout, top, die, index, margin, pins.get(base))
         nearest = min((distance for items in found.values() for distance, _ in items), default=None)
         rows.append((f"{info.layer}/{info.datatype}", full_name, f"{spacing:.3f}", source, f"{margin * dbu:.3f}",
                      pin_count, sum(len(items) for items in found.values()),
