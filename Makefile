@@ -143,7 +143,7 @@ include eco/metal_trial/trial.mk
 CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan check-outline-bad check-update check-update-bad \
     check-probes check-probes-bad check-draws check-draws-bad check-workload-bad check-reset-short check-reset-short-bad \
     check-workload-same check-workload-same-bad check-spares check-spares-bad check-revision-ties check-revision-ties-bad \
-    check-revision-bad
+    check-revision-bad fill-gds-bad
 CI_OUT ?= build/signoff/function
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 

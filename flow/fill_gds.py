@@ -264,12 +264,13 @@ def check_fill(layout, top, die, outlines, start):
             tests.append((f"closer than {um} um to {pair[0]}/{pair[1]} ({rule})", found))
         for text, count in tests:
             if count:
-                faults.append(f"{name} fill: {count} places {text}")
+                faults.append(f"{name} fill: {count} place{'s' if count > 1 else ''} {text}")
     if not fills[ACTIV].is_empty() and not fills[GATPOLY].is_empty():
         count = fills[ACTIV].separation_check(fills[GATPOLY], units(FILL_TO_FILL, dbu)).count() \
             + (fills[ACTIV] & fills[GATPOLY]).count()
         if count:
-            faults.append(f"GatPoly fill: {count} places closer than {FILL_TO_FILL} um to Activ fill")
+            faults.append(f"GatPoly fill: {count} place{'s' if count > 1 else ''} closer than {FILL_TO_FILL} um to "
+                          "Activ fill")
     progress("checked the fill", start)
     return faults
 

@@ -313,3 +313,45 @@ ci-flow: $(BUILD)/7_final.odb
 	done < $(CI_CHECKS_FILE); \
 	if [ $$status = 0 ]; then echo "ci-flow: pass"; else echo "ci-flow: FAIL"; fi; \
 	exit $$status
+
+# Fill step on a bad input
+# The case writes a small block and a release GDS whose fill breaks the fill rules. Taking that fill over must
+# fail with exactly the faults that the case lists, and drawing fill anew on the same block must pass, so that a
+# step that always fails does not count either.
+FILL_GDS_CASE ?= tests/cases/fill_gds_faults.py
+
+.PHONY: fill-gds-bad
+fill-gds-bad: $(FILL_GDS_CASE) flow/fill_gds.py
+	@folder=$(REPORTS)/cases/$$(basename $(FILL_GDS_CASE) .py); \
+	mkdir -p $$folder; \
+	$(PYTHON_EXE) $(FILL_GDS_CASE) $$folder || exit 1; \
+	log=$$folder/taken.log; \
+	echo "fill-gds-bad: taking the broken fill of $$folder/release.gds, log in $$log"; \
+	$(PYTHON_EXE) flow/fill_gds.py --reference $$folder/release.gds $$folder/merged.gds $$folder/ste.def \
+	    $$folder/taken.gds > $$log 2>&1; \
+	result=$$?; \
+	status=0; \
+	if [ $$result = 0 ]; then \
+	    echo "fill-gds-bad: the fill step passed on the broken fill"; status=1; \
+	elif ! grep -Eq '^fill_gds: FAIL, [0-9]+ faults' $$log; then \
+	    tail -n 5 $$log; echo "fill-gds-bad: the fill step could not run on the broken fill"; status=1; \
+	else \
+	    while read -r pattern; do \
+	        grep -E "$$pattern" $$log || { echo "fill-gds-bad: no line '$$pattern'"; status=1; }; \
+	    done < $$folder/expected_faults; \
+	    if [ $$(grep -c '^fill_gds: FAULT' $$log) != $$(grep -c . $$folder/expected_faults) ]; then \
+	        echo "fill-gds-bad: $$(grep -c '^fill_gds: FAULT' $$log) faults, where the case lists" \
+	            "$$(grep -c . $$folder/expected_faults)"; \
+	        status=1; \
+	    fi; \
+	fi; \
+	log=$$folder/drawn.log; \
+	echo "fill-gds-bad: drawing fill anew on the same block, log in $$log"; \
+	if $(PYTHON_EXE) flow/fill_gds.py $$folder/merged.gds $$folder/ste.def $$folder/drawn.gds > $$log 2>&1 \
+	    && grep -Eq '^fill_gds: Activ fill [1-9]' $$log && grep -Eq '^fill_gds: GatPoly fill [1-9]' $$log; then \
+	    grep -E '^fill_gds: ((Activ|GatPoly) fill [0-9]|no-fill)' $$log; \
+	else \
+	    tail -n 5 $$log; echo "fill-gds-bad: drawing fill on the same block failed or drew none"; status=1; \
+	fi; \
+	if [ $$status = 0 ]; then echo "fill-gds-bad: PASS"; else echo "fill-gds-bad: FAIL"; fi; \
+	exit $$status
