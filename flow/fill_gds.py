@@ -303,7 +303,8 @@ def main():
         for index in own_layers(reference, reference_top, {NO_FILL, (ACTIV, FILL), (GATPOLY, FILL)}):
             info = reference.get_info(index)
             top.shapes(index_of(layout, info.layer, info.datatype)).insert(reference_top.shapes(index))
-            progress(f"took {reference_top.shapes(index).size()} shapes on {info.to_s()} from the release", start)
+            count = reference_top.shapes(index).size()
+            progress(f"took {count} shape{'s' if count > 1 else ''} on {info.to_s()} from the release", start)
         outlines = instance_outlines(layout, top)
     else:
         # Draw the fill
