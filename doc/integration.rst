@@ -174,10 +174,13 @@ west and east edges, 1.68 um from the south and 2.10 um from the north, so
 every shape of the GDS but the signal pins ends at least half its layer's
 spacing inside every edge (0.82 um on TopMetal1, 0.90 um on NWell).
 ``make check-outline`` holds each layer to the half spacing that it reads
-from the kit's technology LEF and rule values. Only the signal pins reach the
-edge, as 0.2 by 0.72 um shapes that end flush with it. The LEF abstract
-covers the GDS on every routing layer and ends at the outline, so you may
-abut any edge with no keep-off distance.
+from the kit's technology LEF and rule values, and fill (datatype 22) to its
+whole fill-to-other spacing (0.42 um on Metal1 to Metal5, 3.0 um on
+TopMetal1, 1.1 um on Activ and GatPoly). Only the signal pins reach the edge,
+as 0.2 by 0.72 um shapes that end flush with it, and the no-fill markers
+(datatype 23), which cover the whole outline and which the check takes as
+markers. The LEF abstract covers the GDS on every routing layer and ends at
+the outline, so you may abut any edge with no keep-off distance.
 
 VDD and VSS are TopMetal1 straps of 4 um, running north to south at a 40 um
 pitch for each net. The east-most VDD strap is the one supply pin that has
