@@ -106,8 +106,7 @@ def index_of(layout, layer, datatype):
 
 
 def own_layers(layout, top, kinds):
-    """Return the layer indexes of the top cell's own shapes whose datatype is in kinds, or whose (layer, datatype)
-    is."""
+    """Return the layers of the top cell's own shapes on the datatypes or (layer, datatype) pairs in kinds."""
     found = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -300,7 +299,10 @@ def main():
         if reference_top.name != top.name or abs(reference.dbu - dbu) > 1e-12:
             raise StepError(f"{arguments.reference} has top cell {reference_top.name} at {reference.dbu} um, "
                             f"{arguments.merged} {top.name} at {dbu} um")
-        for index in own_layers(reference, reference_top, {NO_FILL, (ACTIV, FILL), (GATPOLY, FILL)}):
+        taken = own_layers(reference, reference_top, {NO_FILL, (ACTIV, FILL), (GATPOLY, FILL)})
+        if not taken:
+            progress(f"{arguments.reference} holds no Activ or GatPoly fill and no marker, so none is taken", start)
+        for index in taken:
             info = reference.get_info(index)
             top.shapes(index_of(layout, info.layer, info.datatype)).insert(reference_top.shapes(index))
             count = reference_top.shapes(index).size()
@@ -315,7 +317,7 @@ def main():
                 shapes.insert(box)
 
         # Draw the markers
-        for name, layer in NO_FILL_LAYERS.items():
+        for layer in NO_FILL_LAYERS.values():
             top.shapes(index_of(layout, layer, NO_FILL)).insert(die)
 
     # Check and report the fill
