@@ -72,6 +72,7 @@ module ste_tb;
   logic fclk_running [2] = '{1'b1, 1'b1};
   logic fclk_locked = 1'b0;
   logic settings_ready = 1'b0;
+  logic tracing = 1'b0;
   real lag_ns = 512.0;
   real spacing_ns = 48.0;
   real order_window_ns = 27.0;
@@ -82,6 +83,7 @@ module ste_tb;
   longint core_cycles = 0;
   ste_model model;
   ste_random random;
+  ste_random host_random;
   typedef class ste_bench;
   ste_bench bench;
 
@@ -186,6 +188,26 @@ module ste_tb;
       end
     end
   end
+
+  // trace the pins
+  always @(core_clk) if (tracing) $display("trace: %0.3f pin core_clk %b", $realtime, core_clk);
+  always @(core_rst_n) if (tracing) $display("trace: %0.3f pin core_rst_n %b", $realtime, core_rst_n);
+  always @(host_in_data) if (tracing) $display("trace: %0.3f pin host_in_data %h", $realtime, host_in_data);
+  always @(host_in_valid) if (tracing) $display("trace: %0.3f pin host_in_valid %b", $realtime, host_in_valid);
+  always @(host_in_ready) if (tracing) $display("trace: %0.3f pin host_in_ready %b", $realtime, host_in_ready);
+  always @(host_out_data) if (tracing) $display("trace: %0.3f pin host_out_data %h", $realtime, host_out_data);
+  always @(host_out_valid) if (tracing) $display("trace: %0.3f pin host_out_valid %b", $realtime, host_out_valid);
+  always @(host_out_ready) if (tracing) $display("trace: %0.3f pin host_out_ready %b", $realtime, host_out_ready);
+  always @(fclk[DN]) if (tracing) $display("trace: %0.3f pin dn_fclk %b", $realtime, fclk[DN]);
+  always @(fclk[UP]) if (tracing) $display("trace: %0.3f pin up_fclk %b", $realtime, fclk[UP]);
+  always @(port_rst_n[DN]) if (tracing) $display("trace: %0.3f pin dn_rst_n %b", $realtime, port_rst_n[DN]);
+  always @(port_rst_n[UP]) if (tracing) $display("trace: %0.3f pin up_rst_n %b", $realtime, port_rst_n[UP]);
+  always @(pin_data[DN]) if (tracing) $display("trace: %0.3f pin dn_data %h", $realtime, pin_data[DN]);
+  always @(pin_data[UP]) if (tracing) $display("trace: %0.3f pin up_data %h", $realtime, pin_data[UP]);
+  always @(pin_valid[DN]) if (tracing) $display("trace: %0.3f pin dn_valid %b", $realtime, pin_valid[DN]);
+  always @(pin_valid[UP]) if (tracing) $display("trace: %0.3f pin up_valid %b", $realtime, pin_valid[UP]);
+  always @(pin_last[DN]) if (tracing) $display("trace: %0.3f pin dn_last %b", $realtime, pin_last[DN]);
+  always @(pin_last[UP]) if (tracing) $display("trace: %0.3f pin up_last %b", $realtime, pin_last[UP]);
 
   // --------------------------------------------------------------------------
   // record bookkeeping
@@ -495,29 +517,67 @@ module ste_tb;
   // --------------------------------------------------------------------------
   // drive the capture pins 1.4 to 3.6 ns after each edge
 
-  for (genvar p = 0; p < 2; p++) begin : capture_driver
-    initial begin
-      slot_t next;
-      real edge_time;
-      real delay;
-      wait (settings_ready);
-      driven[p] = bench.idle_slot();
-      forever begin
-        @(posedge fclk[p]);
-        edge_time = $realtime;
+  // The two ports draw from one generator and share the tracker's records, so the edges of one time step
+  // are taken by one process, downstream first. It waits for the nonblocking update that the edges
+  // schedule, which comes after every process that they wake, the main run's included.
+  int edge_steps = 0;
+  real rise_time [2] = '{-1.0, -1.0};
+  int edges_taken [2] = '{0, 0};
+  slot_t drive_slot [2];
+  real drive_delay [2] = '{0.0, 0.0};
+  logic drive_last [2] = '{1'b0, 1'b0};
+  logic [63:0] drive_data [2] = '{64'd0, 64'd0};
+
+  always @(posedge fclk[DN]) rise_time[DN] = $realtime;
+  always @(posedge fclk[UP]) rise_time[UP] = $realtime;
+  always @(posedge fclk[DN] or posedge fclk[UP]) edge_steps <= edge_steps + 1;
+
+  // take the edges of one time step, downstream first
+  initial begin : capture_edges
+    slot_t next;
+    real edge_time;
+    wait (settings_ready);
+    driven[DN] = bench.idle_slot();
+    driven[UP] = bench.idle_slot();
+    forever begin
+      @(edge_steps);
+      edge_time = $realtime;
+      for (int p = 0; p < 2; p++) begin
+        if (rise_time[p] != edge_time)
+          continue;
         bench.beat_taken(p, driven[p], driven_pin[p], edge_time);
         next = bench.idle_slot();
         if (bench.slot_count(p) == 0)
           bench.fill_slots(p, edge_time);
         if (bench.slot_count(p) > 0 && edge_time >= ((p == DN) ? slots_dn[0].not_before : slots_up[0].not_before))
           next = bench.pop_slot(p);
-        delay = random.real_range(1.4, 3.6);
-        #(delay);
-        driven[p] = next;
-        driven_pin[p] = edge_time + delay;
-        pin_valid[p] = next.valid;
-        pin_last[p] = next.valid ? next.last : random.chance(50);
-        pin_data[p] = next.valid ? next.data : random.next64();
+        drive_delay[p] = random.real_range(1.4, 3.6);
+        drive_slot[p] = next;
+        drive_last[p] = next.last;
+        drive_data[p] = next.data;
+        if (!next.valid) begin
+          drive_last[p] = random.chance(50);
+          drive_data[p] = random.next64();
+        end
+        edges_taken[p]++;
+      end
+    end
+  end
+
+  // drive each port's pins after its delay
+  for (genvar p = 0; p < 2; p++) begin : capture_driver
+    initial begin
+      real edge_time;
+      wait (settings_ready);
+      forever begin
+        @(edges_taken[p]);
+        edge_time = $realtime;
+        #(drive_delay[p]);
+        driven[p] = drive_slot[p];
+        driven_pin[p] = edge_time + drive_delay[p];
+        pin_valid[p] = drive_slot[p].valid;
+        pin_last[p] = drive_last[p];
+        pin_data[p] = drive_data[p];
       end
     end
   end
@@ -564,17 +624,17 @@ module ste_tb;
       bench.host_edge($realtime, sample_epoch != reset_epoch);
       #(host_delay);
       if (!(host_in_valid && !host_taken)) begin
-        if (host_queue.size() > 0 && !(host_in_gaps && random.chance(host_gap_percent))) begin
+        if (host_queue.size() > 0 && !(host_in_gaps && host_random.chance(host_gap_percent))) begin
           host_in_valid = 1'b1;
           host_in_data = host_queue[0].beats[host_beat];
         end else begin
           host_in_valid = 1'b0;
-          host_in_data = random.next64();
+          host_in_data = host_random.next64();
         end
       end
       case (ready_mode)
         READY_ALWAYS: host_out_ready = 1'b1;
-        READY_RANDOM: host_out_ready = !random.chance(ready_low_percent);
+        READY_RANDOM: host_out_ready = !host_random.chance(ready_low_percent);
         default: host_out_ready = 1'b0;
       endcase
     end
@@ -1170,6 +1230,7 @@ module ste_tb;
     ste_model target;
     int done_cycles;
     real step;
+    real period;
     power_up(1'b0);
     target = bench.random_configuration(0);
     configure(target);
@@ -1183,15 +1244,18 @@ module ste_tb;
       done_cycles += 300;
 
       // sweep the upstream clock
+      // The new period is written after the edge's processes have run, so that a clock half that starts at
+      // this edge takes the old period in every simulator.
       if (sweep) begin
-        fclk_period[UP] = fclk_period[UP] + step;
-        if (fclk_period[UP] >= 8.04) begin
-          fclk_period[UP] = 8.04;
+        period = fclk_period[UP] + step;
+        if (period >= 8.04) begin
+          period = 8.04;
           step = -step;
-        end else if (fclk_period[UP] <= 8.0) begin
-          fclk_period[UP] = 8.0;
+        end else if (period <= 8.0) begin
+          period = 8.0;
           step = -step;
         end
+        fclk_period[UP] <= period;
       end
       if (done_cycles % 6000 < 300)
         bench.note($sformatf("offset: %0d and %0d records sent, %0d committed", records_generated[DN],
@@ -4495,6 +4559,15 @@ module ste_tb;
       name_hash = name_hash * 64'd31 + 64'(test_name[i]);
     seed = 64'(seed_value) ^ name_hash;
     random = new(seed);
+
+    // The host driver draws in every core cycle, and a draw of the main run at the same time would take the
+    // simulator's order, so the driver has a generator of its own.
+    host_random = new(random.next64(), "host");
+
+    // print every draw and every pin change with +trace
+    tracing = $test$plusargs("trace");
+    random.trace = tracing;
+    host_random.trace = tracing;
     bench = new();
 
     for (int i = 0; i < 8; i++)

@@ -6,8 +6,12 @@ package ste_tb_pkg;
   // A generator of its own makes runs repeat exactly in every simulator.
   class ste_random;
     logic [63:0] state;
+    string name;
+    logic trace = 1'b0;
+    longint draws = 0;
 
-    function new(logic [63:0] seed);
+    function new(logic [63:0] seed, string name = "main");
+      this.name = name;
       state = seed ^ 64'h9E37_79B9_7F4A_7C15;
       if (state == 64'd0)
         state = 64'd1;
@@ -18,6 +22,9 @@ package ste_tb_pkg;
       state = state ^ (state << 13);
       state = state ^ (state >> 7);
       state = state ^ (state << 17);
+      draws++;
+      if (trace)
+        $display("trace: %0.3f draw %s %0d %h", $realtime, name, draws, state[63:32]);
       return state[63:32];
     endfunction
 
