@@ -134,11 +134,16 @@ module ste_tb;
   );
 
   task automatic finish_run();
+    logic [63:0] port_total;
     bench.report_read_wait();
     bench.report_probes();
     bench.note($sformatf("identity register: %0d reads, revision checked against %02h", identity_reads, REVISION));
     if (identity_reads == 0)
       bench.fail("no identity read, so the revision went unchecked");
+    port_total = DIGEST_START;
+    for (int i = 0; i < 4; i++)
+      port_total = digest_add(port_total, port_digest[i]);
+    $display("ports: digest %016h", port_total);
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -527,10 +532,21 @@ module ste_tb;
   real drive_delay [2] = '{0.0, 0.0};
   logic drive_last [2] = '{1'b0, 1'b0};
   logic [63:0] drive_data [2] = '{64'd0, 64'd0};
+  logic [63:0] port_digest [4] = '{DIGEST_START, DIGEST_START, DIGEST_START, DIGEST_START};
 
   always @(posedge fclk[DN]) rise_time[DN] = $realtime;
   always @(posedge fclk[UP]) rise_time[UP] = $realtime;
   always @(posedge fclk[DN] or posedge fclk[UP]) edge_steps <= edge_steps + 1;
+
+  // Fold a pin event into one digest, with its time in picoseconds. The time is copied into a real first,
+  // because Verilator 5.046 truncates $realtime to whole nanoseconds where it is multiplied.
+  function automatic void fold_port(int index, logic [63:0] bits, logic [63:0] data);
+    real now;
+    now = $realtime;
+    port_digest[index] = digest_add(port_digest[index], 64'($rtoi(now * 1000.0 + 0.5)));
+    port_digest[index] = digest_add(port_digest[index], bits);
+    port_digest[index] = digest_add(port_digest[index], data);
+  endfunction
 
   // take the edges of one time step, downstream first
   initial begin : capture_edges
@@ -545,6 +561,7 @@ module ste_tb;
       for (int p = 0; p < 2; p++) begin
         if (rise_time[p] != edge_time)
           continue;
+        fold_port(p, 64'd1, 64'd0);
         bench.beat_taken(p, driven[p], driven_pin[p], edge_time);
         next = bench.idle_slot();
         if (bench.slot_count(p) == 0)
@@ -578,6 +595,7 @@ module ste_tb;
         pin_valid[p] = drive_slot[p].valid;
         pin_last[p] = drive_last[p];
         pin_data[p] = drive_data[p];
+        fold_port(p, {61'd2, drive_slot[p].valid, drive_last[p]}, drive_data[p]);
       end
     end
   end
@@ -620,6 +638,7 @@ module ste_tb;
       sample_out_valid = host_out_valid;
       sample_out_data = host_out_data;
       sample_epoch = reset_epoch;
+      fold_port(3, {62'd0, sample_in_ready, sample_out_valid}, sample_out_valid ? sample_out_data : 64'd0);
       @(posedge core_clk);
       bench.host_edge($realtime, sample_epoch != reset_epoch);
       #(host_delay);
@@ -637,6 +656,7 @@ module ste_tb;
         READY_RANDOM: host_out_ready = !host_random.chance(ready_low_percent);
         default: host_out_ready = 1'b0;
       endcase
+      fold_port(2, {62'd0, host_in_valid, host_out_ready}, host_in_data);
     end
   end
 
@@ -1223,6 +1243,32 @@ module ste_tb;
     $display("FIGURE records_per_cycle %0.4f", rate);
   endtask
 
+  // print a digest of the model's counters and each profile's count
+  task automatic print_counters(string test);
+    logic [127:0] word;
+    logic [63:0] counter_digest;
+    longint counted;
+    int bins_used;
+    counter_digest = DIGEST_START;
+    for (int p = 0; p < PROFILES; p++)
+      for (int b = 0; b < BINS; b++) begin
+        word = model.counter[p][b];
+        counter_digest = digest_add(counter_digest, word[127:64]);
+        counter_digest = digest_add(counter_digest, word[63:0]);
+      end
+    $display("%s: counter digest %016h", test, counter_digest);
+    for (int p = 0; p < PROFILES; p++) begin
+      counted = 0;
+      bins_used = 0;
+      for (int b = 0; b < BINS; b++) begin
+        counted += word_count(model.counter[p][b]);
+        if (word_count(model.counter[p][b]) != 0)
+          bins_used++;
+      end
+      $display("%s: profile %0d counted %0d records in %0d bins", test, p, counted, bins_used);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // clock offset runs
 
@@ -1234,6 +1280,7 @@ module ste_tb;
     power_up(1'b0);
     target = bench.random_configuration(0);
     configure(target);
+    $display("offset: configuration digest %016h", configuration_digest);
     bench.note($sformatf("offset: forwarded clocks %0.4f and %0.4f ns against %0.4f ns, %0d records per port at line rate",
                    fclk_period[DN], fclk_period[UP], core_period, per_port));
     start_traffic(MODE_LINE, STYLE_MIXED, per_port);
@@ -1266,6 +1313,7 @@ module ste_tb;
       end
     end
     quiesce();
+    print_counters("offset");
     readback(1);
   endtask
 
