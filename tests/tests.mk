@@ -166,14 +166,18 @@ $(PROBES_RUNS): check-probes-%:
 	    done
 	@sed 's/^/check-probes: $*: /' $(SIMS)/probes/$*.rpt
 
-# Workload from one seed on every simulator, netlist and start
-# Every run must print the same configuration and counter digests and the same profile counts. A case file
-# (SAME_CASE) gives a named run its own plusargs, one run a line.
+# Workload from one seed on every simulator, netlist and start, and the offset_mixed run on the RTL in each
+# simulator
+# The runs of one test must print the same configuration and counter digests, the same profile counts and the
+# same port digest, which folds every pin event with its time. A case file (SAME_CASE) gives a named run its own
+# plusargs, one run a line.
 
 SAME ?= $(SIMS)/same
 SAME_REPORT ?= $(REPORTS)/workload_same.md
 SAME_CASE ?=
 SAME_PLUSARGS = +test=workload +seed=1
+SAME_OFFSET_PLUSARGS = +test=offset_mixed +seed=1
+SAME_OFFSET_RUNS = offset-rtl-four-state offset-rtl-verilator offset-rtl-zeros
 SAME_TIMEOUT ?= 900
 SAME_BENCH_EDIT ?=
 SAME_TB = $(if $(SAME_BENCH_EDIT),$(SAME)/bench/ste_tb.sv,tb/ste_tb.sv)
@@ -181,12 +185,17 @@ SAME_BENCH = model/ste_model.sv tb/ste_tb_pkg.sv $(SAME_TB)
 SAME_NETLIST_STARTS = seed1 seed2 seed3 ones
 SAME_TWO_STATE_RUNS = $(addprefix final-,$(SAME_NETLIST_STARTS)) $(addprefix synth-,$(SAME_NETLIST_STARTS)) \
     $(addprefix rtl-,zeros $(SAME_NETLIST_STARTS))
-SAME_RUNS ?= rtl-four-state rtl-verilator $(SAME_TWO_STATE_RUNS)
-SAME_BUILT = $(sort $(foreach run,$(filter-out rtl-four-state rtl-verilator,$(SAME_RUNS)),$(firstword $(subst -, ,$(run)))))
+SAME_RUNS ?= rtl-four-state rtl-verilator $(SAME_TWO_STATE_RUNS) $(SAME_OFFSET_RUNS)
+SAME_VERILATOR_RUNS = rtl-verilator offset-rtl-verilator
+SAME_FOUR_STATE_RUNS = rtl-four-state offset-rtl-four-state
+SAME_BUILT = $(sort $(foreach run,$(filter-out $(SAME_FOUR_STATE_RUNS) $(SAME_VERILATOR_RUNS),$(SAME_RUNS:offset-%=%)), \
+    $(firstword $(subst -, ,$(run)))))
 SAME_BAD_CASE = tests/cases/workload_same_final_seed2.txt
 SAME_BAD = $(SIMS)/same-bad
 SAME_DRAWS_EDIT = tests/cases/workload_draws_in_one_call.sed
 SAME_BAD_DRAWS = $(SIMS)/same-bad-draws
+SAME_ORDER_EDIT = tests/cases/offset_delay_per_port.sed
+SAME_BAD_ORDER = $(SIMS)/same-bad-order
 
 .PHONY: check-workload-same check-workload-same-bad same-runs $(addprefix same-run-,$(SAME_RUNS))
 
@@ -194,7 +203,7 @@ SAME_BAD_DRAWS = $(SIMS)/same-bad-draws
 # $(1) run name, $(2) simulator command
 define same_run
 	@echo "check-workload-same: $(1) running, log in $(SAME)/runs/$(1).log"
-	@plusargs="$(SAME_PLUSARGS)"; \
+	@plusargs="$(if $(filter offset-%,$(1)),$(SAME_OFFSET_PLUSARGS),$(SAME_PLUSARGS))"; \
 	    if test -n "$(SAME_CASE)"; then \
 	    case_plusargs="$$(awk '$$1 == "$(1)" { $$1 = ""; print }' $(SAME_CASE))"; \
 	    if test -n "$$case_plusargs"; then plusargs="$$case_plusargs"; \
@@ -241,18 +250,22 @@ check-workload-same:
 	$(if $(filter rtl,$(SAME_BUILT)),$(call same_build,rtl,$(RTL_FILES)))
 	$(if $(filter synth,$(SAME_BUILT)),$(call same_build,synth,$(SYNTHESIZED_NETLIST)))
 	$(if $(filter final,$(SAME_BUILT)),$(call same_build,final,$(FINAL_NETLIST)))
-	$(if $(filter rtl-verilator,$(SAME_RUNS)),$(call same_verilator_build))
+	$(if $(filter $(SAME_VERILATOR_RUNS),$(SAME_RUNS)),$(call same_verilator_build))
 	@$(MAKE) --no-print-directory -j $$(($(THREADS) > 2 ? $(THREADS) - 1 : 1)) same-runs
 	@$(TEST_PYTHON) tests/workload_same.py --folder $(SAME)/runs --report $(SAME_REPORT) $(SAME_RUNS)
 
 # Longest runs first
-same-runs: $(addprefix same-run-,$(filter $(SAME_TWO_STATE_RUNS),$(SAME_RUNS)) $(filter rtl-four-state rtl-verilator,$(SAME_RUNS)))
+same-runs: $(addprefix same-run-,$(filter $(SAME_TWO_STATE_RUNS),$(SAME_RUNS)) \
+    $(filter $(SAME_FOUR_STATE_RUNS) $(SAME_VERILATOR_RUNS) offset-rtl-zeros,$(SAME_RUNS)))
 
-same-run-rtl-four-state:
-	$(call same_run,rtl-four-state,$(call SIM_BENCH_RUN,ste_tb) $(SAME_BENCH) $(RTL_FILES))
+same-run-rtl-four-state same-run-offset-rtl-four-state: same-run-%:
+	$(call same_run,$*,$(call SIM_BENCH_RUN,ste_tb) $(SAME_BENCH) $(RTL_FILES))
 
-same-run-rtl-verilator:
-	$(call same_run,rtl-verilator,$(SAME)/verilator/bench $(SIM_START_verilator))
+same-run-rtl-verilator same-run-offset-rtl-verilator: same-run-%:
+	$(call same_run,$*,$(SAME)/verilator/bench $(SIM_START_verilator))
+
+same-run-offset-rtl-zeros:
+	$(call same_run,offset-rtl-zeros,$(SAME)/rtl/bench $(SIM_START_zeros))
 
 $(addprefix same-run-,$(SAME_TWO_STATE_RUNS)): same-run-%:
 	$(call same_run,$*,$(SAME)/$(firstword $(subst -, ,$*))/bench $(SIM_START_$(lastword $(subst -, ,$*))))
@@ -318,6 +331,20 @@ check-workload-same-bad:
 	@grep -q '^check-workload-same: FAILED in 1 of 3 runs: rtl-verilator,' $(SAME_BAD_DRAWS).log \
 	    || { echo "check-workload-same-bad: the check failed without naming rtl-verilator alone"; exit 1; }
 	@echo "check-workload-same-bad: the check failed as it must, naming rtl-verilator, report $(SAME_BAD_DRAWS)/workload_same.md"
+	@rm -f $(SAME_BAD_ORDER).status
+	@echo "check-workload-same-bad: offset_mixed on the RTL with $(SAME_ORDER_EDIT), log in $(SAME_BAD_ORDER).log"
+	@{ $(MAKE) --no-print-directory check-workload-same SAME=$(SAME_BAD_ORDER) \
+	    SAME_REPORT=$(SAME_BAD_ORDER)/workload_same.md SAME_BENCH_EDIT=$(SAME_ORDER_EDIT) \
+	    SAME_RUNS="offset-rtl-four-state offset-rtl-verilator"; echo $$? > $(SAME_BAD_ORDER).status; } 2>&1 \
+	    | tee $(SAME_BAD_ORDER).log \
+	    | grep --line-buffered '^check-workload-same: \(building\|bench changed\|.* ended\|FAILED\|passed\|[a-z0-9-]*: \)'; true
+	@test "$$(cat $(SAME_BAD_ORDER).status)" != 0 \
+	    || { echo "check-workload-same-bad: the check PASSED, so it misses ports that draw in the simulator's order"; exit 1; }
+	@grep -q '^check-workload-same: FAILED in 1 of 2 runs: offset-rtl-verilator,' $(SAME_BAD_ORDER).log \
+	    || { echo "check-workload-same-bad: the check failed without naming offset-rtl-verilator alone"; exit 1; }
+	@grep -q '^check-workload-same: offset-rtl-verilator: differs in port digest' $(SAME_BAD_ORDER).log \
+	    || { echo "check-workload-same-bad: offset-rtl-verilator not seen to differ in its port digest"; exit 1; }
+	@echo "check-workload-same-bad: the check failed as it must, naming offset-rtl-verilator, report $(SAME_BAD_ORDER)/workload_same.md"
 
 # Run the update bench on a copy of the unit spoiled by one sed case
 # $(1) case, $(2) lines that the case changes, $(3) what the case does, $(4) text of the failure

@@ -6,15 +6,24 @@ import re
 import sys
 
 STAMP = r"(?:\[[0-9.]+ ns\] )?"
-COLUMNS = ["configuration digest", "counter digest", "profile 0", "profile 1", "profile 2"]
-LINES = [
-    ("configuration digest", re.compile(r"^%sworkload: configuration digest" % STAMP),
-     re.compile(r"^%sworkload: configuration digest ([0-9a-f]{16})$" % STAMP)),
-    ("counter digest", re.compile(r"^%sworkload: counter digest" % STAMP),
-     re.compile(r"^%sworkload: counter digest ([0-9a-f]{16})$" % STAMP)),
-    ("profile", re.compile(r"^%sworkload: profile [0-9]+ counted" % STAMP),
-     re.compile(r"^%sworkload: profile ([0-2]) counted ([0-9]+) records in ([0-9]+) bins$" % STAMP)),
-]
+COLUMNS = ["configuration digest", "counter digest", "profile 0", "profile 1", "profile 2", "port digest"]
+PREFIXES = {"workload": "workload", "offset_mixed": "offset"}
+PORT_LINE = (re.compile(r"^ports: digest"), re.compile(r"^ports: digest ([0-9a-f]{16})$"))
+
+
+# Lines of one test, as (kind, start, full match)
+def test_lines(prefix):
+    return [
+        ("configuration digest", re.compile(r"^%s%s: configuration digest" % (STAMP, prefix)),
+         re.compile(r"^%s%s: configuration digest ([0-9a-f]{16})$" % (STAMP, prefix))),
+        ("counter digest", re.compile(r"^%s%s: counter digest" % (STAMP, prefix)),
+         re.compile(r"^%s%s: counter digest ([0-9a-f]{16})$" % (STAMP, prefix))),
+        ("profile", re.compile(r"^%s%s: profile [0-9]+ counted" % (STAMP, prefix)),
+         re.compile(r"^%s%s: profile ([0-2]) counted ([0-9]+) records in ([0-9]+) bins$" % (STAMP, prefix))),
+        ("port digest",) + PORT_LINE,
+    ]
+
+
 DESIGNS = {"rtl": "RTL", "synth": "synthesized netlist", "final": "final netlist"}
 TIMEOUT_STATUS = 124
 
@@ -32,6 +41,8 @@ def read_text(path):
 
 # Describe a run from its name, such as final-seed2
 def describe(name):
+    if name.startswith("offset-"):
+        name = name[len("offset-"):]
     design, _, start = name.partition("-")
     if start == "four-state":
         return DESIGNS.get(design, design), "Poppy, four states", "unknown (X)"
@@ -45,7 +56,7 @@ def describe(name):
 
 
 # Read the workload lines of one log as {column: value} and list what is wrong with them
-def read_log(path):
+def read_log(path, lines):
     values = {}
     faults = []
     passed = False
@@ -59,7 +70,7 @@ def read_log(path):
             if line.startswith("BENCH FAIL"):
                 failed = True
                 continue
-            for kind, start, full in LINES:
+            for kind, start, full in lines:
                 if not start.match(line):
                     continue
                 match = full.match(line)
@@ -90,13 +101,20 @@ def main():
     parser.add_argument("runs", nargs="+")
     options = parser.parse_args()
 
-    # Read every run
+    # Read every run, with its test from its plusargs
     results = {}
+    tests = {}
     for name in options.runs:
         base = os.path.join(options.folder, name)
         status = read_text(base + ".status")
+        plusargs = read_text(base + ".args") or ""
+        match = re.search(r"\+test=(\S+)", plusargs)
+        test = match.group(1) if match else "workload"
+        tests[name] = test
         faults = []
         values = {}
+        if test not in PREFIXES:
+            faults.append("no lines known for test %s" % test)
         if status is None or not status.isdigit():
             faults.append("no exit status")
         elif int(status) == TIMEOUT_STATUS:
@@ -104,35 +122,37 @@ def main():
         elif int(status) != 0:
             faults.append("the simulator ended with %s" % status)
         if os.path.exists(base + ".log"):
-            values, log_faults = read_log(base + ".log")
+            values, log_faults = read_log(base + ".log", test_lines(PREFIXES.get(test, test)))
             faults.extend(log_faults)
         else:
             faults.append("no log")
         for column in COLUMNS:
             if column not in values:
                 faults.append("no %s line" % column)
-        results[name] = (values, faults, read_text(base + ".args") or "", read_text(base + ".seconds") or "")
+        results[name] = (values, faults, plusargs, read_text(base + ".seconds") or "")
 
-    # Take the value of most runs in each column, the first run's on a tie
-    first = options.runs[0]
-    agreed = {}
-    for column in COLUMNS:
-        counts = collections.Counter(results[name][0][column] for name in options.runs if column in results[name][0])
-        if counts:
-            agreed[column] = max(counts, key=lambda value: (counts[value], value == results[first][0].get(column)))
-    for name in options.runs:
-        values, faults = results[name][0], results[name][1]
+    # Take the value of most runs of a test in each column, the first run's on a tie
+    for test in sorted(set(tests.values())):
+        names = [name for name in options.runs if tests[name] == test]
+        first = names[0]
         for column in COLUMNS:
-            if column in values and column in agreed and values[column] != agreed[column]:
-                faults.append("differs in %s, %s against %s" % (column, values[column], agreed[column]))
+            counts = collections.Counter(results[name][0][column] for name in names if column in results[name][0])
+            if not counts:
+                continue
+            agreed = max(counts, key=lambda value: (counts[value], value == results[first][0].get(column)))
+            for name in names:
+                values, faults = results[name][0], results[name][1]
+                if column in values and values[column] != agreed:
+                    faults.append("differs in %s, %s against %s" % (column, values[column], agreed))
 
     # Write the table
     os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
     with open(options.report, "w") as handle:
-        handle.write("Workload from one seed on every simulator, netlist and start\n\n")
+        handle.write("Workload from one seed on every simulator, netlist and start, and offset_mixed in each "
+                     "simulator\n\n")
         handle.write("| run | design | simulator | start | plusargs | configuration digest | counter digest "
-                     "| profile 0 | profile 1 | profile 2 | seconds | result |\n")
-        handle.write("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n")
+                     "| profile 0 | profile 1 | profile 2 | port digest | seconds | result |\n")
+        handle.write("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n")
         for name in options.runs:
             values, faults, plusargs, seconds = results[name]
             design, simulator, start = describe(name)
