@@ -628,7 +628,9 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 1.866
      - :doc:`15-release-1-4`
 
-Two records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
+Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
-integrator's chip, and ``16-metal-fix-trial.rst`` the trial metal-only fix on
-a copy of the release 1.4 database.
+integrator's chip, ``16-metal-fix-trial.rst`` the trial metal-only fix on a
+copy of the release 1.4 database, and ``17-offset-mixed.rst`` the testbench's
+``offset_mixed`` run traced in both simulators, with the testbench fix and
+its check.
