@@ -38,10 +38,10 @@ CHECK_REVISION ?= $(shell sed -n "s/^ *\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/\1/p" $(
 
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
-    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline) \
+    $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline check-density) \
     $(if $(wildcard $(CHECK_FINAL)),check-spares check-revision-ties)
-CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-spares \
-    check-revision-ties
+CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-density \
+    check-spares check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
@@ -175,6 +175,23 @@ check-outline:
 	test -n "$$gds" || { echo "check-outline: FAIL, cannot run: no GDS in $(BUILD)"; exit 1; }; \
 	echo "check-outline: $$gds against $$def and $$lef"; \
 	$(PYTHON_EXE) checks/outline.py $$gds $$def $$lef $(CHECK_REPORTS)/check_outline.rpt
+
+# Density of every layer with its fill in the final GDS
+# A Python case writes a spoiled copy of the GDS and the lines that the check must report, one pattern a line,
+# beside it.
+DENSITY_THREADS ?= 2
+
+check-density:
+	@gds=$(CHECK_GDS); \
+	test -n "$$gds" || { echo "check-density: FAIL, cannot run: no GDS in $(BUILD)"; exit 1; }; \
+	if [ "$(suffix $(CHECK_CASE))" = .py ]; then \
+	    mkdir -p $(CHECK_REPORTS); \
+	    echo "check-density: spoiling $$gds with $(CHECK_CASE)"; \
+	    $(PYTHON_EXE) $(CHECK_CASE) $$gds $(CHECK_REPORTS)/$(CHECK_CASE_NAME).gds || exit 1; \
+	    gds=$(CHECK_REPORTS)/$(CHECK_CASE_NAME).gds; \
+	fi; \
+	echo "check-density: $$gds on $(DENSITY_THREADS) threads"; \
+	DENSITY_THREADS=$(DENSITY_THREADS) $(PYTHON_EXE) checks/density.py $$gds $(CHECK_REPORTS)/check_density.rpt
 
 # Run the outline check on small blocks with and without their faults
 # Each spoiled block must fail with exactly the misses that its case lists, and the same block without the
