@@ -44,7 +44,7 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
+.PHONY: checks check-cases check-outline-bad check-density-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -193,6 +193,45 @@ check-density:
 	echo "check-density: $$gds on $(DENSITY_THREADS) threads"; \
 	DENSITY_THREADS=$(DENSITY_THREADS) $(PYTHON_EXE) checks/density.py $$gds $(CHECK_REPORTS)/check_density.rpt
 
+# Run the density check on spoiled copies of the final GDS
+# A case passes only when the check ends with a FAIL verdict and its report holds every line that the case
+# expects, so that a check failing for another reason does not count. The spoiled copy is removed afterwards.
+CHECK_DENSITY_CASES = tests/cases/density_metal3_fill_removed.py tests/cases/density_no_fill.py
+
+check-density-bad:
+	@test -n "$(CHECK_GDS)" || { echo "check-density-bad: FAIL, no GDS in $(BUILD) to spoil"; exit 1; }
+	@mkdir -p $(REPORTS)/cases
+	@status=0; \
+	for case in $(CHECK_DENSITY_CASES); do \
+	    name=$$(basename $$case .py); \
+	    reports=$(REPORTS)/cases/$$name; \
+	    log=$$reports.log; \
+	    echo "check-density-bad: $$name, log in $$log"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-density CHECK_CASE=$$case \
+	        > $$log 2>&1; then \
+	        echo "check-density-bad: check-density passed on $$case"; status=1; \
+	    elif ! grep -Eq '^check-density: FAIL, [0-9]+ miss' $$log || [ ! -f $$reports/$$name.gds.expected ]; then \
+	        tail -n 5 $$log; echo "check-density-bad: check-density could not run on $$case, see $$log"; status=1; \
+	    else \
+	        missing=0; \
+	        while read -r pattern; do \
+	            if grep -Eq -- "$$pattern" $$reports/check_density.rpt; then \
+	                grep -E -m 1 -- "$$pattern" $$reports/check_density.rpt | sed 's/^/    /'; \
+	            else \
+	                echo "check-density-bad: no line '$$pattern' on $$case"; missing=1; \
+	            fi; \
+	        done < $$reports/$$name.gds.expected; \
+	        if [ $$missing = 0 ]; then \
+	            echo "check-density-bad: check-density failed on $$case with the lines it must report"; \
+	        else \
+	            status=1; \
+	        fi; \
+	    fi; \
+	    rm -f $$reports/$$name.gds; \
+	done; \
+	if [ $$status = 0 ]; then echo "check-density-bad: PASS"; else echo "check-density-bad: FAIL"; fi; \
+	exit $$status
+
 # Run the outline check on small blocks with and without their faults
 # Each spoiled block must fail with exactly the misses that its case lists, and the same block without the
 # faults must pass, so that a check that always fails does not count either.
@@ -258,7 +297,8 @@ checks:
 # Run each check on its bad inputs
 # A case passes only when its check ends with a FAIL verdict, so that a check that cannot run does not count.
 # The timing cases run on the clock-tree stage, whose parasitics are estimated from the placement, because a
-# SPEF of a later stage would not follow a moved cell. The outline case runs last, in check-outline-bad.
+# SPEF of a later stage would not follow a moved cell. The outline and density cases run last, in
+# check-outline-bad and check-density-bad.
 check-cases:
 	@mkdir -p $(REPORTS)/cases
 	@status=0; \
@@ -283,4 +323,5 @@ check-cases:
 	    fi; \
 	done; \
 	$(MAKE) --no-print-directory check-outline-bad || status=1; \
+	$(MAKE) --no-print-directory check-density-bad || status=1; \
 	exit $$status
