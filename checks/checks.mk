@@ -44,7 +44,7 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad check-density-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
+.PHONY: checks check-cases check-outline-bad check-density-bad density-deck $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -231,6 +231,26 @@ check-density-bad:
 	done; \
 	if [ $$status = 0 ]; then echo "check-density-bad: PASS"; else echo "check-density-bad: FAIL"; fi; \
 	exit $$status
+
+# Run the kit's own density deck on the final GDS
+# The deck steps its windows by 400 um from the south-west corner and adds a row and a column on the north and
+# east edges. The target fails when the deck cannot run, and when a rule of a layer that the block owns has a
+# marker. The global TopMetal2 rules are the chip's and are only listed.
+DENSITY_DECK_OUT ?= $(REPORTS)/density_deck
+DENSITY_DECK_RUNNER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density-deck:
+	@test -n "$(CHECK_GDS)" || { echo "density-deck: FAIL, cannot run: no GDS in $(BUILD)"; exit 1; }
+	@test -f $(DENSITY_DECK_RUNNER) || { echo "density-deck: FAIL, cannot run: no $(DENSITY_DECK_RUNNER)"; exit 1; }
+	@rm -rf $(DENSITY_DECK_OUT)
+	@mkdir -p $(DENSITY_DECK_OUT)
+	@echo "density-deck: $(CHECK_GDS) on $(DENSITY_THREADS) threads, log in $(DENSITY_DECK_OUT)/run.log"
+	@start=$$(date +%s); \
+	python3 $(DENSITY_DECK_RUNNER) --path=$(abspath $(CHECK_GDS)) --density_only --density_thr=$(DENSITY_THREADS) \
+	    --run_dir=$(abspath $(DENSITY_DECK_OUT)) > $(DENSITY_DECK_OUT)/run.log 2>&1; \
+	status=$$?; \
+	echo "density-deck: the deck ran for $$(( $$(date +%s) - start )) s and exited with status $$status"; \
+	$(PYTHON_EXE) checks/density_deck.py $(DENSITY_DECK_OUT) $$status $(DENSITY_DECK_OUT)/density_deck.rpt
 
 # Run the outline check on small blocks with and without their faults
 # Each spoiled block must fail with exactly the misses that its case lists, and the same block without the
