@@ -246,7 +246,7 @@ density-deck:
 	@mkdir -p $(DENSITY_DECK_OUT)
 	@echo "density-deck: $(CHECK_GDS) on $(DENSITY_THREADS) threads, log in $(DENSITY_DECK_OUT)/run.log"
 	@start=$$(date +%s); \
-	python3 $(DENSITY_DECK_RUNNER) --path=$(abspath $(CHECK_GDS)) --density_only --density_thr=$(DENSITY_THREADS) \
+	$(PYTHON_EXE) $(DENSITY_DECK_RUNNER) --path=$(abspath $(CHECK_GDS)) --density_only --density_thr=$(DENSITY_THREADS) \
 	    --run_dir=$(abspath $(DENSITY_DECK_OUT)) > $(DENSITY_DECK_OUT)/run.log 2>&1; \
 	status=$$?; \
 	echo "density-deck: the deck ran for $$(( $$(date +%s) - start )) s and exited with status $$status"; \

@@ -348,8 +348,8 @@ def check(gds, report, start):
                 "TopMetal1 have no window rule, and TopMetal2 is the chip's, so their windows are shown for "
                 "information only.")
     report.line()
-    report.table(("layer", "role", "GDS layers", "fill", "global %", "global limit %", "global rules", "lowest window %",
-                  "highest window %", "window limit %"), rows_table)
+    report.table(("layer", "role", "GDS layers", "fill", "global %", "global limit %", "global rules",
+                  "lowest window %", "highest window %", "window limit %"), rows_table)
 
     # List every window outside its limits
     # The report keeps them all, and the log only the worst few of each rule.
