@@ -766,6 +766,93 @@ it, the stage moved all eight bits of a scratch copy in one change (0x02 to
 0xFD), and ``make check-revision-ties`` fails where another net's Metal2 or
 Metal2 fill covers an unused pin.
 
+Metal fill
+----------
+
+The kit's density rules hold every 800 by 800 um window of each metal to 25%
+to 75% with its fill, and the whole layer to 35% to 60% on Metal1 to Metal5
+and 25% to 70% on TopMetal1. Without fill the block's Metal2 to Metal5 lay at
+23% to 28% and 14%, and TopMetal1 at 23.5%. The block therefore fills itself,
+and a chip run of the kit's filler leaves it alone.
+
+Fill is drawn in two steps, so that the final database, the GDS and the views
+all hold it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - step
+     - where
+   * - Metal1 to Metal5, TopMetal1
+     - ``flow/fill.tcl``, the stage after repair, on the routed database
+     - core, clear of all wiring, pins and the macros' obstructions
+   * - Activ, GatPoly, no-fill markers
+     - ``flow/fill_gds.py``, on the merged GDS
+     - outside every cell and macro
+
+Activ and GatPoly are not layers of the technology LEF, so the database can't
+hold their fill. Their density passes without fill (Activ 38%, GatPoly 19.5%),
+and their fill goes only where a cell leaves room, mainly the SRAM halos.
+
+Fill shapes are 1 to 3 um by 1 to 5 um on Metal1 to Metal5 and 5 to 10 um
+squares on TopMetal1, 0.42 um apart (3.0 um on TopMetal1), floating. They
+keep the kit's whole fill-to-other spacing from the outline, 0.42 um on
+Metal1 to Metal5 and 3.0 um on TopMetal1 (1.1 um on Activ and GatPoly),
+because a chip wire may come up to the outline. The SRAMs draw no Metal5 and
+no TopMetal1, and a window over the top row of macros is over 70% macro, so
+Metal5 and TopMetal1 are filled over the macros too, clear of the macro grid's
+straps and vias. Metal1 to Metal4 fill stays off the macros, whose
+obstructions cover those layers. Metal2 and Metal3 fill stay 0.5 um clear of
+every spare cell's signal pin and every unused revision tie, so that a fix can
+still land a Via1 there. TopMetal2 is the chip's and gets no fill.
+
+Fill stands 0.42 um from signal wiring, the kit's minimum, and 1.0 um from
+clock wiring. Metal2 sets the signal spacing: with fill at 1.0 um from every
+wire it reached only 34% of the block against the global 35%, and at 0.42 um
+it reaches 36%. The clock spacing keeps the trees' insertion delay and skew,
+and costs Metal2 0.8 points. Timed with the fill as grounded metal, which is
+the worst case for the wire beside it, every figure keeps its margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - limit
+     - without fill
+     - with fill
+   * - setup slack
+     - 0 ns
+     - +0.903 ns
+     - +0.643 ns
+   * - hold slack (fast corner)
+     - 0 ns
+     - +0.086 ns
+     - +0.086 ns
+   * - capture insertion delay, dn and up
+     - 1.0 ns
+     - 0.852 and 0.843 ns
+     - 0.874 and 0.864 ns
+   * - capture skew, dn and up
+     - 0.3 ns
+     - 0.031 and 0.046 ns
+     - 0.035 and 0.050 ns
+   * - core_clk insertion delay
+     - 3.0 ns
+     - 2.600 ns
+     - 2.635 ns
+   * - core_clk skew
+     - 0.6 ns
+     - 0.372 ns
+     - 0.380 ns
+
+The setup loss falls on the host outputs, whose paths run through hold delay
+cells driving long wires (``host_out_data[44]``: a ``dlygate4sd1`` into
+168 fF). The final stage extracts the layout with its fill joined to VSS, so
+that the flow's timing and the hand-off views count it. ``make fill-timing``
+gives the same figures from sign-off's own extraction (run records
+``runs/19-metal-fill.rst``).
+
 Sizing
 ------
 
