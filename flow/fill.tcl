@@ -68,25 +68,29 @@ foreach net [$block getNets] {
 }
 puts "fill: kept $fill_clock_space um from $clock_shapes clock wire shapes"
 
-# Write the fill rules
-set rules_file [file rootname $::env(FLOW_OUTPUT)]_rules.json
-set layers {}
+# Fill each layer
+# The fill command ends its shapes on the edge of the area that it is given, so each layer gets the core, cut
+# back where the core comes closer to the die than the layer's outline spacing.
+set die [$block getDieArea]
+set core [$block getCoreArea]
 dict for {layer rule} $fill_rules {
     set wire_space [expr {max([dict get $rule rule_space], $fill_wire_space)}]
     if {$layer eq "TopMetal1"} {
         set wire_space [dict get $rule rule_space]
     }
-    lappend layers [format {"%s": {"name": "%s", "layer": %d, "datatype": 0, "space_to_outline": %s,
-      "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
-        $layer $layer [dict get $rule gds] [dict get $rule outline_space] $fill_datatype \
-        [join [dict get $rule lengths] ", "] [join [dict get $rule widths] ", "] [dict get $rule fill_space] $wire_space]
-}
-set file [open $rules_file w]
-puts $file "{\"layers\": {\n    [join $layers ",\n    "]\n}}"
-close $file
+    set rules_file [file rootname $::env(FLOW_OUTPUT)]_rules_$layer.json
+    set file [open $rules_file w]
+    puts $file [format {{"layers": {"%s": {"name": "%s", "layer": %d, "datatype": 0, "space_to_outline": 0,
+  "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}}}} \
+        $layer $layer [dict get $rule gds] $fill_datatype [join [dict get $rule lengths] ", "] \
+        [join [dict get $rule widths] ", "] [dict get $rule fill_space] $wire_space]
+    close $file
 
-# Fill the core
-density_fill -rules $rules_file
+    set inset [expr {round([dict get $rule outline_space] * $dbu)}]
+    set area [list [expr {max([$core xMin], [$die xMin] + $inset)}] [expr {max([$core yMin], [$die yMin] + $inset)}] \
+        [expr {min([$core xMax], [$die xMax] - $inset)}] [expr {min([$core yMax], [$die yMax] - $inset)}]]
+    density_fill -rules $rules_file -area [lmap value $area {expr {$value / double($dbu)}}]
+}
 odb::dbNet_destroy $keepout_net
 
 # Count the fill of each layer
@@ -101,7 +105,6 @@ foreach fill [$block getFills] {
     }
     dict set areas $layer [expr {[dict get $areas $layer] + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
-set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
 set report [open $reports/fill_summary.rpt w]
 puts $report "| layer | fill shapes | fill area um2 | share of the die % |"
