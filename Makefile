@@ -139,25 +139,48 @@ include checks/gds_base.mk
 include eco/metal_trial/trial.mk
 
 # Continuous integration
-# Each step runs even when an earlier one failed, and the closing line counts them.
-CI_STEPS ?= ci-function ci-flow early equivalence-final check-floorplan check-outline-bad check-update check-update-bad \
-    check-probes check-probes-bad check-draws check-draws-bad check-workload-bad check-reset-short check-reset-short-bad \
-    check-workload-same check-workload-same-bad check-spares check-spares-bad check-revision-ties check-revision-ties-bad \
-    check-revision-bad fill-gds-bad
+# Each step is named with its group. Groups run side by side, and a group runs its steps one at a time in the
+# order listed, even when one fails, so steps that write the same files share a group. A group in CI_AFTER
+# starts once that step has passed.
+CI_STEPS ?= ci-function:function ci-flow:flow \
+    check-update:sources check-update-bad:sources check-probes:sources check-probes-bad:sources \
+    check-draws:sources check-draws-bad:sources check-workload-bad:sources check-reset-short:sources \
+    check-reset-short-bad:sources check-revision-bad:sources check-outline-bad:sources fill-gds-bad:sources \
+    early:layout equivalence-final:layout check-floorplan:layout check-spares:layout check-spares-bad:layout \
+    check-revision-ties:layout check-revision-ties-bad:layout \
+    check-density:fill check-density-bad:fill \
+    check-workload-same:workload check-workload-same-bad:workload-bad
+CI_AFTER ?= layout:ci-flow fill:ci-flow workload:ci-flow workload-bad:ci-flow
 CI_OUT ?= build/signoff/function
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_LOGS ?= build/ci
+CI_PYTHON ?= python3 -B
+
+# Cores of each group
+# The function sign-off and the flow share the cores, and the groups after the flow share the flow's. Their
+# Verilator builds spend most of their time on one core, so these groups take two or more threads each.
+CI_CORES ?= $(shell nproc)
+ci_at_least = $(shell echo $$(( $(1) > $(2) ? $(1) : $(2) )))
+CI_FLOW_CORES ?= $(call ci_at_least,$(CI_CORES) * 2 / 5,2)
+CI_FUNCTION_CORES ?= $(call ci_at_least,$(CI_CORES) - $(CI_FLOW_CORES),2)
+CI_SHARED_CORES ?= $(call ci_at_least,$(CI_FLOW_CORES) / 2,2)
+CI_SETTINGS = THREADS=$(CI_SHARED_CORES) SIGNOFF_CORES=$(CI_SHARED_CORES) CHECK_THREADS=2 SIM_THREADS=2
+CI_SETTINGS_function = SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+CI_SETTINGS_flow = THREADS=$(CI_FLOW_CORES)
+
+# The groups after the flow take its stages as built (make -o), so that none of them rebuilds or stamps a stage
+# while another reads it.
+CI_STAGES = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_eco.odb \
+    6_fill.odb 7_final.odb)
+CI_GROUPS = $(sort $(foreach step,$(CI_STEPS),$(lastword $(subst :, ,$(step)))))
+ci_settings = $(CI_SETTINGS) $(CI_SETTINGS_$(1)) \
+    $(if $(filter $(1):ci-flow,$(CI_AFTER)),$(addprefix -o ,$(CI_STAGES)))
 
 .PHONY: ci ci-function
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@echo "ci: $(CI_CORES) cores, function sign-off $(CI_FUNCTION_CORES), flow $(CI_FLOW_CORES), later groups $(CI_SHARED_CORES) each"
+	@$(CI_PYTHON) checks/ci_steps.py --make "$(MAKE)" --logs $(CI_LOGS) $(addprefix --after ,$(CI_AFTER)) \
+	    $(foreach group,$(CI_GROUPS),--settings '$(group):$(strip $(call ci_settings,$(group)))') $(CI_STEPS)
 
 ci-function:
 	@mkdir -p $(dir $(CI_OUT))
