@@ -41,12 +41,17 @@ class Runner:
         self.lock = threading.RLock()
         self.running = {}
         self.stopping = False
+        self.output_lost = False
 
+    # Print whole lines at once, and note a lost output, which fails the run
     def say(self, *lines):
         with self.lock:
-            for line in lines:
-                print(line)
-            sys.stdout.flush()
+            try:
+                for line in lines:
+                    print(line)
+                sys.stdout.flush()
+            except OSError:
+                self.output_lost = True
 
     def log_path(self, step):
         return os.path.join(self.logs, step.name + ".log")
@@ -99,16 +104,16 @@ class Runner:
         reason = f" ({step.reason})" if step.reason else ""
         lines.append(f"ci: {step.name} {step.result}{reason}, {clock(step.start)} to {clock(step.end)}, "
                      f"{seconds:.0f} s{usage}")
-        self.say(*lines)
         step.done.set()
+        self.say(*lines)
 
     # Mark a step that cannot run as failed
     def skip(self, step, reason):
         step.start = step.end = time.time()
         step.result = "FAILED"
         step.reason = reason
-        self.say(f"ci: {step.name} FAILED, not run, since {reason}, at {clock(step.end)}")
         step.done.set()
+        self.say(f"ci: {step.name} FAILED, not run, since {reason}, at {clock(step.end)}")
 
     # Run a group's steps one at a time, once the steps it waits for have passed
     def run_group(self, group):
@@ -172,7 +177,7 @@ class Runner:
             lines.append("ci: failed: " + " ".join(failed))
         lines.append(f"ci: {len(self.steps) - len(failed)} passed, {len(failed)} failed")
         self.say(*lines)
-        return 1 if failed or self.stopping else 0
+        return 1 if failed or self.stopping or self.output_lost else 0
 
 
 # Read the plan and refuse one that cannot run as written
@@ -199,10 +204,15 @@ def plan(arguments):
         if names[name] == group:
             raise ValueError(f"group {group} cannot wait for its own step {name}")
         after.setdefault(group, []).append(name)
+    # Keep the last value of each variable, as make would
     settings = {}
     for entry in arguments.settings:
         group, _, words = entry.partition(":")
         settings.setdefault(group, []).extend(words.split())
+    for group, words in settings.items():
+        last = {word.split("=")[0]: index for index, word in enumerate(words) if "=" in word}
+        settings[group] = [word for index, word in enumerate(words)
+                           if "=" not in word or last[word.split("=")[0]] == index]
 
     # Refuse groups that wait for each other
     def waits_on(group, seen):
