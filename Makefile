@@ -157,13 +157,14 @@ CI_LOGS ?= build/ci
 CI_PYTHON ?= python3 -B
 
 # Cores of each group
-# The function sign-off and the flow share the cores, and the groups after the flow share the flow's. Their
-# Verilator builds spend most of their time on one core, so these groups take two or more threads each.
+# The function sign-off is the longest step, so it takes two thirds of the cores and the flow the rest. The
+# groups after the flow share the flow's cores. Their Verilator builds spend most of their time in one compiler
+# process, so each of these groups takes two or more threads.
 CI_CORES ?= $(shell nproc)
 ci_at_least = $(shell echo $$(( $(1) > $(2) ? $(1) : $(2) )))
-CI_FLOW_CORES ?= $(call ci_at_least,$(CI_CORES) * 2 / 5,2)
+CI_FLOW_CORES ?= $(call ci_at_least,$(CI_CORES) / 3,1)
 CI_FUNCTION_CORES ?= $(call ci_at_least,$(CI_CORES) - $(CI_FLOW_CORES),2)
-CI_SHARED_CORES ?= $(call ci_at_least,$(CI_FLOW_CORES) / 2,2)
+CI_SHARED_CORES ?= $(call ci_at_least,($(CI_FLOW_CORES) + 1) / 2,2)
 CI_SETTINGS = THREADS=$(CI_SHARED_CORES) SIGNOFF_CORES=$(CI_SHARED_CORES) CHECK_THREADS=2 SIM_THREADS=2
 CI_SETTINGS_function = SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 CI_SETTINGS_flow = THREADS=$(CI_FLOW_CORES)
