@@ -7,10 +7,16 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
+# Take the fill out of the picture
+# At this size the fill of Metal1 to Metal4 would cover the wiring. The database read here is not written back.
+set block [ord::get_db_block]
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+
 # Write the picture at a width of 1000 pixels
 # Cells, macros and the signal wiring on Metal1 to Metal4 are drawn. Metal5 and the supply straps are left
 # out, since at this size they would cover the rest.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
 set options {}
