@@ -273,6 +273,142 @@ proc metal1_shapes {nets} {
     return $shapes
 }
 
+# Describe the fill by layer
+proc fill_state {} {
+    set fills [dict create]
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        dict set fills [list [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    return $fills
+}
+
+# Spacing that the fill stage keeps from a net's wires on one layer, in database units
+# The values follow the fill stage's settings, so that fill beside a new wire stands as the fill stage would
+# have left it. A layer without fill gives 0.
+proc fill_spacing {layer clock} {
+    if {![dict exists $::fill_rules $layer]} {
+        return 0
+    }
+    set rule [dict get $::fill_rules $layer]
+    set space [expr {max([dict get $rule rule_space], $::fill_wire_space)}]
+    if {$layer eq "TopMetal1"} {
+        set space [dict get $rule rule_space]
+    }
+    if {$clock} {
+        set space [expr {$space + $::fill_clock_space - $::fill_wire_space}]
+    }
+    return [expr {round($space * $::dbu)}]
+}
+
+# Metal boxes of the given nets' wires, each as {layer xMin yMin xMax yMax space}
+proc wire_boxes {nets} {
+    set boxes {}
+    set shape [odb::dbShape]
+    foreach name $nets {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set layer_name [$layer getName]
+                    lappend boxes [list $layer_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] [fill_spacing $layer_name $clock]]
+                }
+            } else {
+                set box [$shape getBox]
+                set layer_name [[$shape getTechLayer] getName]
+                lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [fill_spacing $layer_name $clock]]
+            }
+        }
+        odb::delete_dbWireShapeItr $shapes
+    }
+    return $boxes
+}
+
+# Bin the metal of the given nets' wires on a coarse grid
+# Each fill shape is then held only against the wires near it.
+proc wire_bins {nets} {
+    set bins [dict create]
+    foreach item [wire_boxes $nets] {
+        lassign $item layer x0 y0 x1 y1 space
+        if {$space == 0} {
+            continue
+        }
+        for {set i [expr {($x0 - $space) / $::fill_bin}]} {$i <= ($x1 + $space) / $::fill_bin} {incr i} {
+            for {set j [expr {($y0 - $space) / $::fill_bin}]} {$j <= ($y1 + $space) / $::fill_bin} {incr j} {
+                dict lappend bins "$layer $i $j" $item
+            }
+        }
+    }
+    return $bins
+}
+set fill_bin [expr {20 * $dbu}]
+
+# Tell whether a fill box stands closer to a binned wire than the fill stage allows
+# The distance is measured edge to edge and corner to corner, as the kit's spacing rules measure it.
+proc near_wires {bins layer x0 y0 x1 y1} {
+    for {set i [expr {$x0 / $::fill_bin}]} {$i <= $x1 / $::fill_bin} {incr i} {
+        for {set j [expr {$y0 / $::fill_bin}]} {$j <= $y1 / $::fill_bin} {incr j} {
+            if {![dict exists $bins "$layer $i $j"]} {
+                continue
+            }
+            foreach item [dict get $bins "$layer $i $j"] {
+                lassign $item - wire_x0 wire_y0 wire_x1 wire_y1 space
+                set dx [expr {max(0, $wire_x0 - $x1, $x0 - $wire_x1)}]
+                set dy [expr {max(0, $wire_y0 - $y1, $y0 - $wire_y1)}]
+                if {$dx * $dx + $dy * $dy < $space * $space} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Count the fill shapes that stand too close to the given nets' wires
+proc fill_near_wires {nets} {
+    set bins [wire_bins $nets]
+    set near 0
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        incr near [near_wires $bins [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $near
+}
+
+# Set the fill on Metal2 and above aside, as {layer xMin yMin xMax yMax opc mask} each
+# Metal1 fill belongs to the base layers and stays, so the router keeps clear of it.
+proc set_fill_aside {} {
+    set aside {}
+    foreach fill [$::block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        if {$layer eq "Metal1"} {
+            continue
+        }
+        set box [$fill getRect]
+        lappend aside [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$fill needsOPC] \
+            [$fill maskNumber]]
+        odb::dbFill_destroy $fill
+    }
+    return $aside
+}
+
 # Hold every other net's wiring
 # The router moves neighbouring wires to make way, dont_touch or not, so for the routing of the change the
 # wiring of every other net is copied into special wiring, which the router keeps as it is. The wires
@@ -319,6 +455,7 @@ proc release_nets {held} {
 # Take the state of the release
 set start_time [clock seconds]
 lassign [layout_state] release_cells release_wiring
+set release_fill [fill_state]
 puts "eco_metal: release layout has [dict size $release_cells] cells and [dict size $release_wiring] nets,\
     revision [revision_value]"
 
@@ -338,8 +475,37 @@ puts "eco_metal: [dict size $touched_nets] nets touched, revision [revision_valu
 global_route -end_incremental
 set held_nets [hold_nets]
 puts "eco_metal: wiring of [expr {[llength $held_nets] / 2}] other nets held"
+
+# Route the change around the fill
+# The router takes fill for fixed metal and keeps its own spacing from it.
 set route_options [list -verbose 1 -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1]
-detailed_route -output_drc $reports/eco_metal_route_drc.rpt {*}$route_options
+set route_drc $reports/eco_metal_route_drc.rpt
+detailed_route -output_drc $route_drc {*}$route_options
+
+# Route again with the fill set aside where it leaves no way
+# The fill is given back afterwards where it keeps its spacing from the new wires.
+set fill_aside {}
+set open_nets 0
+foreach name [dict keys $touched_nets] {
+    set net [find_net $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open_nets
+    }
+}
+if {[router_violations $route_drc] || $open_nets} {
+    puts "eco_metal: [router_violations $route_drc] router violations and $open_nets open nets around the fill,\
+        routing again with the fill on Metal2 and above set aside"
+    set fill_aside [set_fill_aside]
+    global_route -start_incremental
+    foreach name [dict keys $touched_nets] {
+        set wire [[find_net $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $route_drc {*}$route_options
+}
 
 # Give the nets that break an antenna rule a spare diode each
 set diodes {}
@@ -353,10 +519,36 @@ for {set round 1} {[llength [set faulty [diode_nets [dict keys $touched_nets]]]]
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_metal_route_drc.rpt {*}$route_options
+    detailed_route -output_drc $route_drc {*}$route_options
 }
 release_nets $held_nets
 set route_time [expr {[clock seconds] - $start_time}]
+
+# Take away the fill too close to the new wires
+# The fill stage keeps fill further from wires than the router does, so fill that the router kept clear of can
+# still stand too close. Fill that was set aside is given back where it keeps its spacing.
+set fill_start [clock milliseconds]
+set bins [wire_bins [dict keys $touched_nets]]
+set fill_taken [dict create]
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set box [$fill getRect]
+    if {$layer ne "Metal1" && [near_wires $bins $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        dict incr fill_taken $layer
+        odb::dbFill_destroy $fill
+    }
+}
+foreach item $fill_aside {
+    lassign $item layer x0 y0 x1 y1 opc mask
+    if {[near_wires $bins $layer $x0 $y0 $x1 $y1]} {
+        dict incr fill_taken $layer
+    } else {
+        odb::dbFill_create $block $opc $mask [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+}
+set fill_time [expr {round(([clock milliseconds] - $fill_start) / 1000.0)}]
+puts "eco_metal: fill taken away in the way of the new wires:\
+    [expr {[dict size $fill_taken] ? $fill_taken : "none"}] ($fill_time s)"
 
 # Hold the base layers and every other net
 lassign [layout_state] fix_cells fix_wiring
@@ -393,6 +585,32 @@ dict for {name wiring} $release_wiring {
 }
 incr faults [metal1_shapes [dict keys $touched_nets]]
 
+# Hold the fill but for what was taken away
+set fix_fill [fill_state]
+set fill_removed [dict create]
+foreach key [dict keys $release_fill] {
+    if {![dict exists $fix_fill $key]} {
+        dict incr fill_removed [lindex $key 0]
+    }
+}
+foreach key [dict keys $fix_fill] {
+    if {![dict exists $release_fill $key]} {
+        puts "eco_metal: fill $key added"
+        incr faults
+    }
+}
+dict for {layer count} $fill_removed {
+    set taken [expr {[dict exists $fill_taken $layer] ? [dict get $fill_taken $layer] : 0}]
+    if {$count != $taken} {
+        puts "eco_metal: $count fill shapes gone from $layer, $taken of them taken away in the way of the new wires"
+        incr faults
+    }
+}
+set fill_near [fill_near_wires [dict keys $touched_nets]]
+if {$fill_near} {
+    puts "eco_metal: $fill_near fill shapes closer to the touched nets than the fill stage allows"
+}
+
 # Count the router's violations, the antennas and the opens
 set drc_file $reports/eco_metal_drc.rpt
 file delete $drc_file
@@ -416,12 +634,19 @@ puts $report "| revision | [revision_value] |"
 puts $report "| nets touched | [dict size $touched_nets] |"
 puts $report "| spare diodes connected | [llength $diodes] |"
 puts $report "| nets held | $held |"
-puts $report "| cells or wires changed outside the change, Metal1 wire | $faults |"
+puts $report "| cells, wires or fill changed outside the change, Metal1 wire | $faults |"
+dict for {layer rule} $fill_rules {
+    set taken [expr {[dict exists $fill_taken $layer] ? [dict get $fill_taken $layer] : 0}]
+    puts $report "| fill taken away, $layer | $taken |"
+}
+puts $report "| fill set aside for routing | [expr {[llength $fill_aside] ? "yes" : "no"}] |"
+puts $report "| fill too close to the touched nets | $fill_near |"
 puts $report "| router violations | $violations |"
 puts $report "| antenna violations, touched nets | $touched_antennas |"
 puts $report "| antenna violations, all nets | $antennas |"
 puts $report "| unrouted nets | $unrouted |"
 puts $report "| edit and routing time s | $route_time |"
+puts $report "| fill time s | $fill_time |"
 puts $report ""
 foreach name [lsort [dict keys $touched_nets]] {
     set net [$block findNet $name]
@@ -433,7 +658,7 @@ foreach diode $diodes {
 }
 close $report
 print_report $reports/eco_metal.rpt
-if {$faults || $violations || $touched_antennas || $antennas || $unrouted} {
+if {$faults || $fill_near || $violations || $touched_antennas || $antennas || $unrouted} {
     error "eco_metal: the fix is not metal-only or not clean, see $reports/eco_metal.rpt"
 }
 
