@@ -3,7 +3,8 @@
 GDS_BASE_RELEASE ?= $(ECO_BASE)/7_final.gds
 GDS_BASE_FIX ?= $(ECO_OUT)/7_final.gds
 GDS_BASE_REPORTS ?= $(ECO_OUT)/reports
-GDS_BASE_CASES = tests/cases/gds_base_moved_cell.py tests/cases/gds_base_metal1_shape.py
+GDS_BASE_CASES = tests/cases/gds_base_moved_cell.py tests/cases/gds_base_metal1_shape.py \
+    tests/cases/gds_base_metal1_fill.py tests/cases/gds_base_activ_fill.py tests/cases/gds_base_metal3_marker.py
 
 .PHONY: check-gds-base check-gds-base-bad
 

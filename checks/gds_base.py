@@ -9,10 +9,14 @@ import klayout.db as kdb
 
 LAYER_MAP = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "sg13g2.map")
 
-# A metal-only fix may change these layers, with every datatype of their numbers
+# A metal-only fix may change these layers, with every datatype of their numbers but the no-fill marker
 FIX_LAYERS = ("Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
               "TopVia2", "TopMetal2")
 EXAMPLES = 5
+
+# The kit's no-fill marker is compared on every layer, since a fix takes the markers of the release unchanged
+NO_FILL = 23
+FILL = 22
 
 
 class CannotRun(Exception):
@@ -99,8 +103,12 @@ def cell_texts(layout, cell, index, trans=None):
 
 
 def compare_cells(base, fix, pairs, report_line):
-    """Compare the own shapes and texts of every cell but the top one, layer by layer."""
-    differences = 0
+    """Compare the own shapes and texts of every cell but the top one, layer by layer.
+
+    Returns the differing cells and layers as 'CELL on LAYER/DATATYPE'. The metal fill of the routed database
+    stands in a cell of its own, so a change of Metal1 fill is found here.
+    """
+    differences = []
     names = {cell.name for cell in base.each_cell()} & {cell.name for cell in fix.each_cell()}
     for name in sorted(names):
         base_cell = base.cell(name)
@@ -116,7 +124,7 @@ def compare_cells(base, fix, pairs, report_line):
             text_change = {(text.string, text.x, text.y) for text in kdb.Texts(base_shapes).each()} != \
                 {(text.string, text.x, text.y) for text in kdb.Texts(fix_shapes).each()}
             if shape_change or text_change:
-                differences += 1
+                differences.append(f"{name} on {layer}/{datatype}")
                 report_line(f"cell {name} differs on {layer}/{datatype}")
     return differences
 
@@ -139,23 +147,27 @@ def main():
         print(f"MISS: {text}", flush=True)
         lines.append(f"MISS: {text}")
 
-    # List the layers below Via1 in either file
+    # List the layers below Via1 and the markers in either file
     pairs = set()
     for layout in (base, fix):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
-            if info.layer not in fix_numbers:
+            if info.layer not in fix_numbers or info.datatype == NO_FILL:
                 pairs.add((info.layer, info.datatype))
     pairs = sorted(pairs)
     if (8, 0) not in pairs:
         raise CannotRun("neither file has Metal1 (8/0)")
-    progress(f"{len(pairs)} layers below Via1 to compare, {len(fix_numbers)} layer numbers left out: "
+    progress(f"{len(pairs)} layers below Via1 and markers to compare, {len(fix_numbers)} layer numbers left out: "
              + ", ".join(f"{name} {number}" for number, name in sorted(fix_numbers.items())), start)
+    for label, datatype in (("fill", FILL), ("no-fill markers", NO_FILL)):
+        found = [f"{layer}/{kind}" for layer, kind in pairs if kind == datatype]
+        progress(f"{label} compared on {' '.join(found) if found else 'no layer'}", start)
 
     # Compare the cells
     cell_differences = compare_cells(base, fix, pairs, report_line)
     only = sorted({cell.name for cell in base.each_cell()} ^ {cell.name for cell in fix.each_cell()})
-    progress(f"cells compared, {cell_differences} differ on a layer below Via1, {len(only)} in one file only", start)
+    progress(f"cells compared, {len(cell_differences)} differ on a layer below Via1, {len(only)} in one file only",
+             start)
 
     # Find the instances that only one file has
     base_placed = placements(base, base_top)
@@ -216,20 +228,22 @@ def main():
     # Write the report
     failed = [row for row in rows if row[2] or row[4]]
     with open(report_path, "w") as report:
-        report.write(f"Layers below Via1 of {fix_path} against {base_path}\n\n")
+        report.write(f"Layers below Via1 and no-fill markers of {fix_path} against {base_path}\n\n")
         report.write("| layer | places compared | shapes differing | area um2 | texts differing |\n"
                      "| --- | --- | --- | --- | --- |\n")
         for row in rows:
             report.write("| " + " | ".join(str(value) for value in row) + " |\n")
-        report.write(f"\n{cell_differences} cells differ on these layers.\n")
+        report.write(f"\n{len(cell_differences)} cells differ on these layers.\n")
         for line in lines:
             report.write(f"{line}\n")
     if failed or cell_differences:
         print(f"gds_base: FAIL, {len(failed)} of {len(rows)} layers below Via1 differ"
               + (": " + ", ".join(row[0] for row in failed) if failed else "")
-              + f", {cell_differences} cells differ")
+              + f", {len(cell_differences)} cells differ"
+              + (": " + ", ".join(cell_differences[:EXAMPLES]) if cell_differences else "")
+              + (f" and {len(cell_differences) - EXAMPLES} more" if len(cell_differences) > EXAMPLES else ""))
         return 1
-    print(f"gds_base: PASS, {len(rows)} layers below Via1 equal ({time.time() - start:.0f} s)")
+    print(f"gds_base: PASS, {len(rows)} layers below Via1 and markers equal ({time.time() - start:.0f} s)")
     return 0
 
 
