@@ -271,7 +271,10 @@ the fixed GDS with the release's on every layer below Via1 and fails on any
 difference (the design plan, Metal fixes). One trial fix was made on a copy
 of the release database and signed off, and it is not a release (run record
 Metal fix trial on release 1.4). Every revision bit can be moved, because
-routing keeps Metal2 off each bit's unused tie cell.
+routing keeps Metal2 off each bit's unused tie cell. On the filled layout a fix
+keeps the Activ, GatPoly and Metal1 fill and the no-fill markers as released,
+and takes Metal2 to Metal5 fill away only where it stands within the fill's
+spacing of a new wire (run record Metal fix trial on the filled layout).
 
 Clocks
 ------

@@ -744,8 +744,25 @@ then runs ``make check-gds-base``, which compares the GDS with the release's
 on every layer below Via1, merged shapes and texts, and fails on any
 difference. Only the GDS shows a via whose Metal1 landing stands out of its
 pin, which the router may leave. ``make check-gds-base-bad`` shows the
-compare failing on a copy of the release with one cell moved a site and on
-one with one Via1 landing lengthened on Metal1.
+compare failing on a copy of the release with one cell moved a site, one with
+one Via1 landing lengthened on Metal1, and on a filled release with one Metal1
+fill shape shortened, one Activ fill shape taken away and the Metal3 no-fill
+marker cut short.
+
+On a filled release the Activ, GatPoly and Metal1 fill stay as released, with
+the base layers. The router takes fill for fixed metal and keeps its own
+spacing from it, so the stage routes the change with the fill in place. It
+then takes away each fill shape on Metal2 and above that stands closer to a
+routed net's wires than the fill stage keeps fill from wires (the spacings of
+the fill settings, wider from clock nets), and never Metal1 fill. Where the
+fill leaves the router a violation or an open, the change is routed again with
+the fill on Metal2 and above set aside, and every shape that keeps its spacing
+from the new wires is given back. The stage stops if fill was added, if fill
+is gone that it did not take away, or if fill is left too close, and
+``reports/eco_metal.rpt`` gives the shapes taken away on each layer. The GDS
+step takes the Activ and GatPoly fill and the no-fill markers from the
+release's GDS unchanged, and ``make check-gds-base`` compares that fill, the
+Metal1 fill and the markers of every layer with the rest.
 
 Sign the fix off with a configuration of its own (``signoff/metal_trial.toml``
 is the example). It includes the locked limits, takes the patched RTL's own
