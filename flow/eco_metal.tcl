@@ -669,6 +669,13 @@ write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_OUTPUT).v
 
+# Count the fill as grounded metal
+# The fix's parasitics stand in for the release's in its views, which the final stage extracts with the fill
+# grounded. A release without fill has none to count.
+if {[llength [$block getFills]]} {
+    ground_fill
+}
+
 # Extract and time each corner in both modes
 add_shift_scenes
 extract_corners $::env(FLOW_OUTPUT)
