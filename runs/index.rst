@@ -627,6 +627,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.866
      - :doc:`15-release-1-4`
+   * - 57
+     - f65c0f9
+     - metal fix trial on the filled layout, sign-off ``metal_trial --record``
+     - 72
+     - +0.867
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`18-metal-fix-fill`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the

@@ -12,7 +12,7 @@ metal_trial,hold_slack_ns,0.085666
 metal_trial,max_delays_ns,14
 metal_trial,period_ns,8
 metal_trial,power_mw,126.889
-metal_trial,setup_slack_ns,0.867491
+metal_trial,setup_slack_ns,0.86747
 metal_trial,synth_cells,43442
 metal_trial,timed_endpoints,97840
 metal_trial,wire_length_um,6.59226e+06
