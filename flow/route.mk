@@ -232,7 +232,7 @@ $(FILL_GROUND)/7_final.def: $(BUILD)/7_final.odb flow/fill_ground.tcl flow/steps
 	@echo "fill-timing: joining the fill to VSS, log in $(LOGS)/fill_ground.log"
 	@FLOW_INPUT=$< FLOW_OUTPUT=$(FILL_GROUND)/7_final.tmp $(PNR_RUN) flow/fill_ground.tcl > $(LOGS)/fill_ground.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/fill_ground.log; exit 1; }
-	@grep "fill_ground:" $(LOGS)/fill_ground.log
+	@grep "ground_fill:" $(LOGS)/fill_ground.log
 	@ln -sf $(abspath $(BUILD))/1_synth.v $(FILL_GROUND)/1_synth.v
 	@ln -sf $(abspath $(BUILD))/7_final.gds $(FILL_GROUND)/7_final.gds
 	@mv $(FILL_GROUND)/7_final.tmp.def $@
