@@ -70,10 +70,14 @@ from = ["u_merge.hold"]
 reason = "the clearing walk's hold, a registered level that falls once after core reset, taken by the write sides' reset synchronizers"
 
 # Decks
-# The block has over 10,000 cells, where a release leaves the kit's extra rules out. On a routed layout of the
-# block they ran for 71 minutes, 23 minutes past the main rules, and added no marker.
+# The block has over 10,000 cells, where a release leaves the kit's extra rules out. They run once on the filled
+# release layout through signoff/extra_rules.toml.
+# The kit's density rules stay off. On the filled layout (signoff/density.toml) every rule of a layer that the
+# block draws passed, and only TM2.c failed, the global TopMetal2 minimum, since TopMetal2 is the chip's and the
+# block draws none. make check-density holds the block's own layers to the kit's window and global rules.
 [decks]
 extra_rules = false
+density = false
 
 # Mutants
 [[mutants.keep]]
