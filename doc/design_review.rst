@@ -574,3 +574,121 @@ change is the revision wrapper.
      - ``make check-revision-ties`` and its bad case
        ``revision_ties_metal2_over_unused``; the stage moved all eight bits
        of a scratch copy; the trial fix
+
+Release 1.5 review
+------------------
+
+Release 1.4 was read as a chip integrator taking the block into a production
+top, from the README, the run records, the integration notes, the review
+table, the metal fix stage, the spare and revision checks, the sign-off
+configuration and the pictures (H1 to H4). The plan for release 1.5 was then
+reviewed once from the requirements, the plan, the released design, the kit's
+density and fill decks, its SRAM views and the sign-off command's notes,
+before work on it began (F1 to F4). Work on the release found F5 to F7. Each
+case was accepted. No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The block had no fill and its documents said nothing of fill. Metal1
+       to Metal5 and TopMetal1 lay under the kit's global density minimum,
+       and a chip run of a filler would have put shapes beside the block's
+       wires, clock nets included, that its timing and views never saw.
+     - high
+     - The flow fills Metal1 to Metal5 and TopMetal1 after the repair stage
+       and Activ and GatPoly on the merged GDS, draws the no-fill markers,
+       and times the block with the fill counted as grounded metal.
+     - ``make check-density`` and its bad cases, sign-off's density check,
+       ``make fill-timing``, ``make check-views`` on the filled views
+   * - H2
+     - The kit's extra DRC rules had not run on the release 1.4 GDS, whose
+       base layers had changed.
+     - medium
+     - They run once on the filled release GDS through
+       ``signoff/extra_rules.toml``.
+     - the sign-off run of ``signoff/extra_rules.toml``
+   * - H3
+     - ``offset_mixed`` gave different logs in the two simulators after
+       about 105 us, with no cause found, so a race in the bench or the
+       design could hide there.
+     - medium
+     - The bench takes both ports' edges of one time step in one process,
+       downstream first, and the host driver has its own generator. No RTL
+       changed.
+     - ``make check-workload-same`` with ``offset_mixed`` and its bad case
+       ``offset_delay_per_port``
+   * - H4
+     - ``make ci`` took 44 minutes from a fresh clone, against its aim of
+       30, with its steps run one after another.
+     - low
+     - The CI steps run in groups side by side, with pinned thread counts,
+       and each step prints its time.
+     - ``make ci`` from a fresh clone
+   * - F1
+     - The SRAMs draw no Metal5 and no TopMetal1. With fill kept off the
+       macros, a window over the top row of macros could not reach the 25%
+       window rule on Metal5, and the no-fill marker would stop the chip
+       from mending it.
+     - high
+     - Metal5 and TopMetal1 are filled over the macros, clear of the macro
+       grid, and Activ, GatPoly and Metal1 to Metal4 fill stays off them.
+       The density windows are stepped 100 um.
+     - ``make check-density``; the kit's density deck on the filled release
+       GDS
+   * - F2
+     - A GatPoly no-fill marker over the outline breaks GFil.i (400 by
+       400 um at most), and the outline check read the no-fill datatype as
+       its base layer.
+     - high
+     - No GatPoly marker, and the outline check takes datatype 23 as a
+       marker.
+     - sign-off's drc on the filled layout; ``make check-outline`` and its
+       bad case ``outline_fill_margin``
+   * - F3
+     - Fill half a drawing spacing inside the outline lets a chip wire at its
+       legal distance come within the fill-to-other spacing of the fill.
+     - high
+     - Fill keeps its whole fill-to-other spacing inside the outline (0.42,
+       3.0 and 1.1 um).
+     - ``make check-outline`` and its bad case ``outline_fill_margin``
+   * - F4
+     - Activ and GatPoly fill can't be held in the database, so a metal
+       fix's GDS, built from its DEF, would lack them.
+     - medium
+     - The GDS step draws them and the markers after the merge, and takes
+       them over from the release GDS unchanged for a fix.
+     - ``make fill-gds-bad``; the trial fix's compare below Via1 on the
+       filled layout
+   * - F5
+     - The fill command ignores block obstructions. Its first fill put
+       Metal2 fill over three unused revision ties.
+     - high
+     - The fill stage covers spare pins and unused revision ties on Metal2
+       and Metal3 with a temporary net, which the command keeps its spacing
+       from. The spare and revision checks fail on fill over such a pin.
+     - ``make check-spares`` and ``make check-revision-ties`` with their bad
+       cases ``spares_fill_over_pin`` and
+       ``revision_ties_fill_over_unused``
+   * - F6
+     - The fill command reads no outline spacing and ends its shapes on its
+       area's edge. TopMetal1 fill stood 2.18 um inside the south edge,
+       against 3.0 um.
+     - medium
+     - Each layer is filled in an area of its own, cut back to its outline
+       spacing from the die.
+     - ``make check-outline``, which found it
+   * - F7
+     - Sign-off's extraction leaves fill out, and the router's counts it as
+       floating. Timing figures without fill would overstate the margins.
+     - medium
+     - The final extraction counts the fill as grounded metal, so the views
+       carry it, and ``make fill-timing`` runs sign-off's timing on a copy
+       with the fill grounded. Fill keeps 1.0 um from clock wiring.
+     - ``make fill-timing`` on the release layout

@@ -7,10 +7,15 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). Release 1.4
-adds spare cells, pin diodes and revision cells to the layout, and its figures
-come from run 55, the recorded sign-off of that layout from a clean checkout.
-The outline, the pins and the supply straps are those of release 1.3. Every
+figure below names the run that made it (see ``runs/index.rst``). Release 1.5
+fills the layout of release 1.4 (see Metal fill and density), and its figures
+come from run 63, the recorded sign-off of that layout from a clean checkout,
+and from run 64, its timing with the fill counted. Below the fill the layout
+is that of release 1.4, so the figures that name run 55 (pins, antennas,
+chains, and the reset and ``scan_en`` timing of the views) were taken without
+fill. The fill moves the views' timing by the amounts that the fill section
+gives, and ``make check-views`` in run 63 held the filled views to the flat
+layout. The outline, the pins and the supply straps are those of release 1.3. Every
 signal pin keeps the place that it had in release 1.0, and so does every
 supply strap but the east-most VDD strap (see Placement and power).
 
@@ -202,17 +207,123 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 126.9 mW at the typical corner while both ports run at full
+The block takes 128.0 mW at the typical corner while both ports run at full
 rate and all three profiles count every record, averaged over the workload's
-traffic stretch from 8005 to 104029 ns (run 55, the layout of this release).
-Of that, the SRAMs take 50.9 mW, sequential cells 43.3 mW, the clock trees
-19.0 mW and other logic 13.7 mW, and leakage is 0.03 mW. The 138 spare flops
-take 0.76 mW of the sequential figure, all of it at their clock pins, because
+traffic stretch from 7998 to 104022 ns, with the fill counted as grounded
+metal (run 64, 126.7 mW without the fill in run 63). Of that, the SRAMs take
+50.7 mW, sequential cells 43.5 mW, the clock trees 19.4 mW and other logic
+14.3 mW, and leakage is 0.03 mW. The 138 spare flops
+took 0.76 mW of the sequential figure in run 55, all of it at their clock pins, because
 their data is tied low. The block's own static drop at that power, fed at
 every strap, is 0.086% of the supply on VDD (1.03 mV) and 0.038% on VSS, so
 nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
+
+Metal fill and density
+----------------------
+
+The block is filled to the kit's density rules in its own flow, and its GDS
+carries the kit's no-fill marker (datatype 23) over the whole outline on each
+layer that it fills, so that a chip run of the kit's filler leaves the block
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - filled by
+     - no-fill marker over the block
+   * - Activ, GatPoly
+     - the block, outside its cells and macros (SRAM halos)
+     - Activ only (1/23); the kit's filler keeps GatPoly fill out of Activ's
+       no-fill area, and its GFil.i allows no larger GatPoly marker than
+       400 by 400 um
+   * - Metal1 to Metal5
+     - the block, Metal1 to Metal4 off the SRAMs
+     - 8/23, 10/23, 30/23, 50/23, 67/23
+   * - TopMetal1
+     - the block, over the SRAMs too
+     - 126/23
+   * - TopMetal2
+     - the chip
+     - none
+
+Fill shapes are floating and datatype 22. They stand at least their whole
+fill-to-other spacing inside the outline (0.42 um on Metal1 to Metal5,
+3.0 um on TopMetal1, 1.1 um on Activ and GatPoly), so your own shapes may come
+up to the outline at their drawing spacing. ``make check-outline`` holds them
+there. The abstract obstructs every routing layer from Metal1 to TopMetal1
+over the whole outline, fill included.
+
+With its fill the block gives these densities (``make check-density``,
+commit 0677caa), the windows 800 by 800 um, stepped 100 um from either
+corner, since your chip's windows can fall at any offset on the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the block
+     - lowest window
+     - highest window
+     - kit's rules, block and window
+   * - Activ
+     - 38.82%
+     - 37.82%
+     - 40.91%
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 20.17%
+     - 19.51%
+     - 20.68%
+     - 15% or more
+   * - Metal1
+     - 41.89%
+     - 40.45%
+     - 43.88%
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 35.75%
+     - 29.34%
+     - 40.16%
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 37.31%
+     - 27.63%
+     - 43.99%
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 41.35%
+     - 29.33%
+     - 45.44%
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 45.49%
+     - 31.09%
+     - 57.79%
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 34.64%
+     - 34.62%
+     - 34.88%
+     - 25 to 70%
+
+The lowest windows of Metal2 to Metal5 all lie between x 2200 and 3000 um. A
+chip window that takes in part of the block therefore
+gets a share within the window rules from it. TopMetal2 over the block is
+yours to fill and route, and the block adds nothing to its global density.
+
+The flow counts the fill in its timing as grounded metal, the worst case for
+the wire beside it, and the Liberty models and SPEF of ``make views`` carry
+that load. Sign-off's extraction leaves fill out, so ``make fill-timing``
+runs sign-off's timing and power checks again on a copy with the fill joined
+to VSS. Fill stands 0.42 um from signal wiring and 1.0 um from clock wiring.
+Against the same layout without fill, the fill takes 0.26 ns of setup slack at
+the slow corner from the host outputs, adds 0.022 ns to each capture clock's
+insertion delay and 0.035 ns to core_clk's, and leaves hold as it was
+(``runs/19-metal-fill.rst``). The figures of this document count the fill
+where the text says so.
 
 Spare cells and the revision
 ----------------------------
@@ -307,8 +418,9 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 55, ``core_clk`` reaches its registers 2.596 ns after its pin at the
-slow corner with 0.361 ns of skew (1.164 and 0.187 ns at the fast corner), and
+In run 63, with the fill counted, ``core_clk`` reaches its registers 2.636 ns
+after its pin at the slow corner with 0.373 ns of skew (1.176 and 0.190 ns at
+the fast corner), and
 the models give the host's and tester's reference latencies that
 ``constraints/integration/`` reads.
 

@@ -827,9 +827,10 @@ still land a Via1 there. TopMetal2 is the chip's and gets no fill.
 Fill stands 0.42 um from signal wiring, the kit's minimum, and 1.0 um from
 clock wiring. Metal2 sets the signal spacing: with fill at 1.0 um from every
 wire it reached only 34% of the block against the global 35%, and at 0.42 um
-it reaches 36%. The clock spacing keeps the trees' insertion delay and skew,
-and costs Metal2 0.8 points. Timed with the fill as grounded metal, which is
-the worst case for the wire beside it, every figure keeps its margin:
+it reaches 35.75%. The clock spacing keeps the trees' insertion delay and
+skew, and costs Metal2 about 0.8 points. Timed with the fill as grounded
+metal, which is the worst case for the wire beside it, every figure keeps its
+margin (runs 58 and 59, on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1

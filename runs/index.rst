@@ -638,10 +638,89 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.866
      - :doc:`18-metal-fix-fill`
+   * - 58
+     - a9b6831
+     - sign-off timing and power, the filled layout as built
+     - 72
+     - +0.903
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`19-metal-fill`
+   * - 59
+     - a9b6831
+     - the same on a copy with the fill grounded
+     - 72
+     - +0.643
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`19-metal-fill`
+   * - 60
+     - 0677caa
+     - sign-off ``extra_rules`` drc on the filled GDS
+     - 72
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
+   * - 61
+     - 0677caa
+     - sign-off ``density`` drc on the filled GDS
+     - 72
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
+   * - 62
+     - 0677caa
+     - the kit's density deck on the filled GDS
+     - 72
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
+   * - 63
+     - 0677caa
+     - make signoff --record, clean checkout
+     - 72
+     - +0.903
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
+   * - 64
+     - 0677caa
+     - make fill-timing on run 63's layout
+     - 72
+     - +0.643
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
 integrator's chip, ``16-metal-fix-trial.rst`` the trial metal-only fix on a
 copy of the release 1.4 database, and ``17-offset-mixed.rst`` the testbench's
 ``offset_mixed`` run traced in both simulators, with the testbench fix and
-its check.
+its check. ``18-metal-fix-fill.rst`` holds the trial fix made again on a
+filled layout, and ``19-metal-fill.rst`` the fill stage and the first timing
+with the fill counted.

@@ -16,10 +16,10 @@ metal_trial,setup_slack_ns,0.86747
 metal_trial,synth_cells,43442
 metal_trial,timed_endpoints,97840
 metal_trial,wire_length_um,6.59226e+06
-ste,bench_cycles,17865
+ste,bench_cycles,17864
 ste,bench_records_per_cycle,1
-ste,bench_traffic_end_ns,104029
-ste,bench_traffic_start_ns,8005
+ste,bench_traffic_end_ns,104022
+ste,bench_traffic_start_ns,7998
 ste,cell_area_um2,1.86552e+06
 ste,core_area_um2,4.72182e+06
 ste,die_area_um2,4.7422e+06
@@ -28,7 +28,7 @@ ste,exceptions,15
 ste,hold_slack_ns,0.085666
 ste,max_delays_ns,14
 ste,period_ns,8
-ste,power_mw,126.889
+ste,power_mw,126.729
 ste,setup_slack_ns,0.902743
 ste,synth_cells,43405
 ste,timed_endpoints,97838
