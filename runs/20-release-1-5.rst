@@ -133,7 +133,10 @@ TopMetal2. ``signoff/ste.toml`` therefore keeps density off, with that
 reason.
 
 Run 62 was ``make density-deck``, the kit's own density deck on the same GDS
-on two threads, in 1184 s. Of its 37 rules only TM2.c has a marker. Its
+on two threads, in 1184 s. It judged 37 rules: AFil.g, AFil.g1, AFil.g2,
+AFil.g3, GFil.g, M1.j to M5.j and M1.k to M5.k, M1Fil.h to M5Fil.h and
+M1Fil.k to M5Fil.k, TM1.c, TM1.d, TM2.c, TM2.d, LBE.i and Slt.i on Metal1 to
+TopMetal2. Only TM2.c has a marker, the whole block at 0.00%. Its
 global figures are Activ 38.86%, GatPoly 20.17%, Metal1 41.93%, Metal2
 35.75%, Metal3 37.31%, Metal4 41.35%, Metal5 45.49%, TopMetal1 34.64% and
 TopMetal2 0%. ``make check-density`` gave the same global figures within
