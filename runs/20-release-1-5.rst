@@ -146,8 +146,16 @@ that ``doc/integration.rst`` gives.
 The kit's extra rules
 ---------------------
 
-Run 60, ``signoff run signoff/extra_rules.toml --only drc`` on the filled GDS
-of 0677caa, had not ended at this commit.
+Run 60 was ``signoff run signoff/extra_rules.toml --only drc`` on the filled
+GDS of 0677caa, a configuration of its own with ``[decks] extra_rules = true``,
+with four sign-off cores. It ran the kit's main and extra rules, 862 KLayout
+rules against the 590 of the release run, and found no marker in 5588 s
+(93 minutes), most of it in one extra-rule deck on one core:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5588 s
+           note: density was not checked
 
 Release run
 -----------

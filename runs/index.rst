@@ -679,7 +679,7 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      -
      -
      - 0
-     - 0
+     - 1 (TM2.c)
      - 1.866
      - :doc:`20-release-1-5`
    * - 62
@@ -690,7 +690,7 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      -
      -
      - 0
-     - 0
+     - 1 (TM2.c)
      - 1.866
      - :doc:`20-release-1-5`
    * - 63
