@@ -160,7 +160,30 @@ rules against the 590 of the release run, and found no marker in 5588 s
 Release run
 -----------
 
-``make release`` and ``make ci`` had not run at this commit.
+``make release`` from a clean checkout of commit 3f13614 had not ended at this
+commit.
+
+``make ci`` from a fresh clone of commit ce2ebaf, through ``.ci/run`` with an
+empty home and every core (``CI_CORES`` 15: the function sign-off 10, the
+flow 5, each later group 3), ran 26 steps in seven groups:
+
+.. code-block:: text
+
+   ci: ci-function              function      21:11:43  21:33:14     1292   3934  passed
+   ci: ci-flow                  flow          21:11:43  21:16:36      293    847  passed
+   ci: check-workload-same-bad  workload-bad  21:16:36  21:41:53     1518   1832  passed
+   ci: check-workload-same      workload      21:16:36  21:27:22      646    850  passed
+   ci: check-density-bad        fill          21:19:46  21:26:29      403    745  passed
+   ci: 21:11:43 to 21:41:53, 1811 s
+   ci: 26 passed, 0 failed
+
+A ``make release`` and a trial sign-off ran on the machine beside it. The
+longest chain is the flow and the workload comparison's bad cases, whose two
+Verilator builds run one after the other in one recipe. The first
+fresh-clone run of the same tree had failed that step when the disk filled
+with build folders of earlier releases, and was repeated once they were
+removed. Without the bad cases' split the run cannot come much under 30
+minutes on this machine.
 
 What was not run
 ----------------
