@@ -234,6 +234,32 @@ in shift at fast, 126.9 mW and a static drop of 0.086% on VDD. The record
 rewrote the trial's rows of ``runs/signoff.csv``, where only the setup slack
 changed, from 0.867491 to 0.86747 ns.
 
+On the release layout
+---------------------
+
+The trial was made a third time on the released layout itself, run 63's
+database (commit 0677caa), with the stage of commit 3f13614 and
+``make metal-trial TRIAL_BASE=`` that layout. The whole target took 2 min
+15 s, its edit and routing 22 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - nets touched
+     - 10
+   * - fill taken away, Metal1 / Metal2 / Metal3 / Metal4 / above
+     - 0 / 2 / 2 / 1 / 0
+   * - fill set aside for routing
+     - no
+   * - router and antenna violations
+     - 0 and 0
+   * - ``make check-gds-base``
+     - PASS, 24 layers below Via1 and markers equal
+
+Its sign-off on the trial configuration was still running at this commit.
+
 Not checked
 -----------
 

@@ -160,8 +160,19 @@ rules against the 590 of the release run, and found no marker in 5588 s
 Release run
 -----------
 
-``make release`` from a clean checkout of commit 3f13614 had not ended at this
-commit.
+Run 65 was ``make release`` from a clean checkout of commit 3f13614, which
+carries run 63's figures. It applied the release bars, compared the lock and
+the record, and rebuilt the same final DEF (``99f9ad6c``) and GDS
+(``d74999ab``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: sign-off and the project's checks passed
+
+Every own check, ``check-views`` and simulation passed in the same run.
 
 ``make ci`` from a fresh clone of commit ce2ebaf, through ``.ci/run`` with an
 empty home and every core (``CI_CORES`` 15: the function sign-off 10, the

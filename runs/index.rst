@@ -715,6 +715,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.866
      - :doc:`20-release-1-5`
+   * - 65
+     - 3f13614
+     - make release, clean checkout
+     - 72
+     - +0.903
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`20-release-1-5`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
