@@ -45,14 +45,14 @@ def describe(name):
         name = name[len("offset-"):]
     design, _, start = name.partition("-")
     if start == "four-state":
-        return DESIGNS.get(design, design), "Poppy, four states", "unknown (X)"
+        return DESIGNS.get(design, design), "simulator, four states", "unknown (X)"
     if start == "verilator":
         return DESIGNS.get(design, design), "Verilator, as sign-off builds it", "zeros"
     if start.startswith("seed"):
         start_text = "random, seed %s" % start[4:]
     else:
         start_text = start
-    return DESIGNS.get(design, design), "Poppy, two-state build", start_text
+    return DESIGNS.get(design, design), "simulator, two-state build", start_text
 
 
 # Read the workload lines of one log as {column: value} and list what is wrong with them
