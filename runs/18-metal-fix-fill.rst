@@ -258,7 +258,19 @@ database (commit 0677caa), with the stage of commit 3f13614 and
    * - ``make check-gds-base``
      - PASS, 24 layers below Via1 and markers equal
 
-Its sign-off on the trial configuration was still running at this commit.
+Run 66 signed it off with ``make metal-trial-signoff`` on three cores, without
+``--record``, in 93 minutes. The frozen table found no change of the base
+layers, the pins or the outline, and the record check held the figures to the
+trial's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 3839 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS metal_trial: 31 passed; not applicable: rebuilt, levels, faults
+
+Its setup slack is +0.867 ns and its hold +0.086 ns, without the fill, as
+sign-off extracts it.
 
 Not checked
 -----------

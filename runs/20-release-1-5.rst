@@ -199,7 +199,7 @@ minutes on this machine.
 What was not run
 ----------------
 
-* The trial metal fix was not signed off again on this layout
-  (``runs/18-metal-fix-fill.rst``).
+* The trial metal fix on this layout (run 66, ``runs/18-metal-fix-fill.rst``)
+  ran beside run 65 and the CI run, and its own checks were not run.
 * No other fill spacing than 0.42 um from signal wiring and 1.0 um from
   clock wiring was timed.

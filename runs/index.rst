@@ -726,6 +726,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.866
      - :doc:`20-release-1-5`
+   * - 66
+     - 3f13614
+     - metal fix trial on run 63's layout, sign-off ``metal_trial``
+     - 72
+     - +0.867
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`18-metal-fix-fill`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
