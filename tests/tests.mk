@@ -429,23 +429,25 @@ check-reset-short-bad:
 	    $(SIMS)/bad/port_reset_sampled.v +test=reset_short,BENCH,ERROR status register 0: [0-9]* records)
 	@grep -m 1 'ERROR status register 0: ' $(SIMS)/bad/port_reset_sampled.log | sed 's/^/check-reset-short-bad: /'
 
-# Identity register of a copy of the RTL whose revision wrapper is set to release 1.3's value
+# Identity register of a copy of the RTL whose revision wrapper is set to release 1.5's value
 
-REVISION_BAD = revision_release_1_3
+REVISION_BAD = revision_release_1_5
+REVISION_EXPECTED = 03
+REVISION_OTHER = 02
 
 .PHONY: check-revision-bad
 
 check-revision-bad: REVISION_OTHER_RTL = $(filter-out $(RTL_DIR)/ste_command.v,$(RTL_FILES))
 check-revision-bad:
 	@mkdir -p $(SIMS)/bad
-	@echo "check-revision-bad: setting revision 0x01 in a copy of $(RTL_DIR)/ste_command.v"
+	@echo "check-revision-bad: setting revision 0x$(REVISION_OTHER) in a copy of $(RTL_DIR)/ste_command.v"
 	@sed -f tests/cases/$(REVISION_BAD).sed $(RTL_DIR)/ste_command.v > $(SIMS)/bad/$(REVISION_BAD).v
 	@test "$$(diff $(RTL_DIR)/ste_command.v $(SIMS)/bad/$(REVISION_BAD).v | grep -c '^>')" = 1 \
-	    || { echo "check-revision-bad: FAILED, the revision value 8'h02 was not found in $(RTL_DIR)/ste_command.v"; exit 1; }
+	    || { echo "check-revision-bad: FAILED, the revision value 8'h$(REVISION_EXPECTED) was not found in $(RTL_DIR)/ste_command.v"; exit 1; }
 	$(call sim_bad,revision,revision_top_host,$(SIM_RTL_RUN) $(SHORT_BENCH) $(REVISION_OTHER_RTL) \
-	    $(SIMS)/bad/$(REVISION_BAD).v +test=host,BENCH,revision 01. expected 02)
+	    $(SIMS)/bad/$(REVISION_BAD).v +test=host,BENCH,revision $(REVISION_OTHER). expected $(REVISION_EXPECTED))
 	@reads=$$(sed -n 's/^.* identity register: \([0-9]*\) reads, .*$$/\1/p' $(SIMS)/bad/revision_top_host.log); \
-	    failed=$$(grep -c 'ERROR identity register .*: revision 01, expected 02' $(SIMS)/bad/revision_top_host.log); \
+	    failed=$$(grep -c 'ERROR identity register .*: revision $(REVISION_OTHER), expected $(REVISION_EXPECTED)' $(SIMS)/bad/revision_top_host.log); \
 	    test -n "$$reads" && test "$$reads" -gt 0 && test "$$failed" = "$$reads" \
 	    || { echo "check-revision-bad: FAILED, $$failed of $${reads:-no} identity reads failed on the revision"; exit 1; }; \
 	    echo "check-revision-bad: the top-level bench failed each of its $$reads identity reads"
