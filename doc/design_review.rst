@@ -692,3 +692,34 @@ case was accepted. No RTL changed.
        carry it, and ``make fill-timing`` runs sign-off's timing on a copy
        with the fill grounded. Fill keeps 1.0 um from clock wiring.
      - ``make fill-timing`` on the release layout
+
+Release 1.6 review
+------------------
+
+The plan for release 1.6 was reviewed once from the requirements, the plan,
+the released design's records and scripts and the kit's cell views, before
+work on it began. Each case was accepted. The only RTL change is the value of
+the revision wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G3
+     - The interface gives the revision a new value with every change that
+       reaches the masks. Release 1.5's fill changed every mask layer and
+       kept 0x02, and release 1.6 moves cells, so parts of releases 1.4, 1.5
+       and 1.6 would all read 0x02. The value comes only from the revision
+       wrapper's parameter, and the plan allowed no RTL change.
+     - medium
+     - Release 1.6 reads 0x03, set by the wrapper's one parameter, and the
+       benches, the model and the revision checks follow it. The interface
+       document gives each release's value and states that release 1.5 kept
+       0x02.
+     - ``make check-revision-ties``, ``make check-revision-bad`` and the
+       identity read of the benches on the RTL and both netlists

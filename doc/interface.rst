@@ -444,7 +444,7 @@ Status registers
      - ``core_rst_n``
    * - 7
      - ``identity``
-     - [7:0] ``RULES``, [15:8] the design revision, 0x02 in release 1.4
+     - [7:0] ``RULES``, [15:8] the design revision
      - constant
 
 Registers 0 to 6 are 32-bit counts that wrap, returned in bits 31:0 with bits
@@ -453,10 +453,33 @@ kept in the port's clock and reach the status register within 5 core cycles
 of the count's own clock edge.
 
 The revision takes a new value with every change that reaches the masks,
-whether a new set of base layers or a metal-only fix. Releases 1.0 to 1.3
-read 0x01, and release 1.4 reads 0x02. Each bit is set in metal, by the Via1 and Metal2 wire that
-join its net to one of two tie cells placed side by side, so a metal-only fix
-moves the revision without new base layers.
+whether a new set of base layers or a metal-only fix. Each bit is set in
+metal, by the Via1 and Metal2 wire that join its net to one of two tie cells
+placed side by side, so a metal-only fix moves the revision without new base
+layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - revision
+     - note
+   * - 1.0 to 1.3
+     - 0x01
+     - a constant of the status read, before the tie cells
+   * - 1.4
+     - 0x02
+     - first release with the revision set in metal
+   * - 1.5
+     - 0x02
+     - kept, although the fill reached every mask layer
+   * - 1.6
+     - 0x03
+     - new base layers, with moved cells
+
+A part that reads 0x02 can therefore be of release 1.4 or 1.5. From release
+1.6 on, every release whose change reaches the masks reads a value of its
+own.
 
 Ordering and collisions
 -----------------------
