@@ -171,8 +171,8 @@ CI_SETTINGS_flow = THREADS=$(CI_FLOW_CORES)
 
 # The groups after the flow take its stages as built (make -o), so that none of them rebuilds or stamps a stage
 # while another reads it.
-CI_STAGES = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_eco.odb \
-    6_fill.odb 7_final.odb)
+CI_STAGES = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_fill.odb \
+    6_eco.odb 7_final.odb)
 CI_GROUPS = $(sort $(foreach step,$(CI_STEPS),$(lastword $(subst :, ,$(step)))))
 ci_settings = $(CI_SETTINGS) $(CI_SETTINGS_$(1)) \
     $(if $(filter $(1):ci-flow,$(CI_AFTER)),$(addprefix -o ,$(CI_STAGES)))

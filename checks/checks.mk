@@ -11,7 +11,7 @@ CHECK_MODES ?= func shift
 # final GDS unless CHECK_GDS names one.
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
-CHECK_TIMED_STAGES ?= 5_cts 6_route 6_eco 6_fill 7_final
+CHECK_TIMED_STAGES ?= 5_cts 6_route 6_fill 6_eco 7_final
 CHECK_STAGE ?= $(lastword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 CHECK_TIMED = $(if $(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb)
 CHECK_GDS ?= $(wildcard $(BUILD)/7_final.gds)

@@ -366,8 +366,9 @@ for {set index 0} {$index < [llength $regions] - 1} {incr index} {
 puts "cts: regions [join [lmap region $regions {format {%s %.0f-%.0f} {*}$region}] {, }]"
 
 # Sort the core clock pins into taps
-# The FIFO read sides are found as the units that a forwarded clock reaches too, and get taps of their own.
-# SRAM clock pins go to their channels, and every other pin to the region that holds it.
+# The FIFO read sides are found as the units that a forwarded clock reaches too, and get taps of their own,
+# as do the host output registers in their fence under the host pins. SRAM clock pins go to their channels,
+# and every other pin to the region that holds it.
 set core_root [[$core_mux findITerm X] getNet]
 set core_units {}
 foreach iterm [net_loads $core_root] {
@@ -386,6 +387,8 @@ foreach iterm [net_loads $core_root] {
     set unit [unit_of $inst]
     if {[[$inst getMaster] isBlock]} {
         dict lappend sram_pins $unit $iterm
+    } elseif {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "host_out"} {
+        dict lappend tap_pins host_out $iterm
     } elseif {$unit in $fifo_units} {
         dict lappend tap_pins $unit $iterm
     } else {
@@ -433,7 +436,8 @@ dict for {unit pins} $sram_pins {
 
 # Build the taps
 # Each region gets up to two taps in the band under the middle of its pins, one for the clock gates and one
-# for the registers that no gate drives, so that either side can be delayed to meet the other.
+# for the registers that no gate drives, so that either side can be delayed to meet the other. The host output
+# tap stands in its fence, since its branch runs up the center region to it.
 set taps {}
 set tap_gates {}
 dict for {name pins} $tap_pins {
@@ -446,7 +450,9 @@ dict for {name pins} $tap_pins {
     }
     dict for {kind members} $groups {
         lassign [centroid $members] x y
-        set y [expr {min($y, $spine_y)}]
+        if {$name ne "host_out"} {
+            set y [expr {min($y, $spine_y)}]
+        }
         dict set taps $name $kind [clock_buffer $tap_buffer core_tap_${name}_$kind $members [list $x $y]]
         puts [format "cts: tap %s %s at (%.0f, %.0f), %d clock pins" $name $kind $x $y [llength $members]]
     }
@@ -554,7 +560,9 @@ foreach gate [concat {*}[dict values $port_gates]] {
 # A gate whose registers spread along the band, such as a rule's value and mask registers, would drive the
 # tree builder's tree over that span from its weak output, and every tap would then be padded to that late
 # tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has,
-# and strong leaves, each over 150 um of half perimeter at most, since registers of such a group can lie far apart.
+# and leaves over 150 um of half perimeter at most, since registers of such a group can lie far apart. A leaf
+# drives 8 clock pins and at most that span of wire, which sg13g2_buf_8 does within the slew aim, so the leaves
+# take that size. With sg13g2_buf_16 leaves these trees held about 0.15 mm2.
 set wide_gate_span 400.0
 set wide_leaf_span 150.0
 set wide_gates {}
@@ -572,7 +580,7 @@ foreach inst [$block getInsts] {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $wide_gate_span} {
-        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_16 $wide_leaf_span]
+        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_8 $wide_leaf_span]
         clock_buffer sg13g2_buf_16 core_gate_drive $tops [center_of $inst]
         dict set wide_gates [$inst getName] 1
     }

@@ -15,10 +15,12 @@ set_propagated_clock [all_clocks]
 add_shift_scenes
 
 # Read the parasitics of each corner
-set routed [file rootname $::env(FLOW_INPUT)]
+# The fill stage extracted them with its fill counted as grounded metal, so the repair judges every path with
+# the load that it will have at sign-off.
+set filled [file rootname $::env(FLOW_INPUT)]
 foreach corner {slow fast} {
-    read_spef -corner $corner ${routed}_$corner.spef
-    read_spef -corner shift_$corner ${routed}_$corner.spef
+    read_spef -corner $corner ${filled}_$corner.spef
+    read_spef -corner shift_$corner ${filled}_$corner.spef
 }
 
 # Read the shift constraints
@@ -26,15 +28,35 @@ append sdc_messages [read_shift_constraints]
 
 # Count the ends below the repair margins in either mode at either corner
 # The margins hold the release's slack at sign-off, whose extraction reads 0.08 to 0.15 ns more setup slack and
-# about 0.02 ns more hold slack than the flow's on these layouts.
+# about 0.02 ns more hold slack than the flow's on these layouts. The ends are counted by where their worst
+# path starts, so that the log shows which group the repair works on.
 set eco_setup_margin 0.75
 set eco_hold_margin 0.07
+proc path_start {path} {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} {
+        return [regsub {\[\d+\]$} [get_full_name $pin] {[*]}]
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        return sram
+    }
+    return [lindex [split [get_full_name $cell] .] 0]
+}
 proc missed_ends {} {
     set count 0
     foreach scene {slow fast shift_slow shift_fast} {
         foreach side {max min} margin [list $::eco_setup_margin $::eco_hold_margin] {
-            incr count [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max $margin -corner $scene]]
+            set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin -corner $scene]
+            set starts [dict create]
+            foreach path $paths {
+                dict incr starts [path_start $path]
+            }
+            if {[llength $paths]} {
+                puts "eco: $scene $side, [llength $paths] ends below $margin ns, by start: $starts"
+            }
+            incr count [llength $paths]
         }
     }
     return $count
@@ -63,7 +85,13 @@ puts "eco: $missed ends below the setup margin of $eco_setup_margin ns or the ho
 if {$missed} {
 
     # Open the routes for edits
+    # The fill is taken out, so that the router finds room for some thousand changed nets as it did before the
+    # fill, and drawn again once they are routed. Fill then keeps its spacing from every wire, also from those
+    # that the router moved to make way.
     remove_fillers
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
+    }
     set before [net_shapes]
     set masters {}
     foreach inst [$block getInsts] {
@@ -126,6 +154,11 @@ if {$missed} {
     global_connect
 }
 
+# Fill Metal1, and the other layers again after a repair
+# The placement is final now, so Metal1 fill cannot come under a cell that a later stage adds.
+draw_fill [expr {$missed ? [dict keys $fill_rules] : "Metal1"}] $::env(FLOW_OUTPUT)
+report_fill $reports/eco_fill_summary.rpt [dict keys $fill_rules]
+
 # Count the router's violations and the antennas
 set drc_file $reports/eco_drc.rpt
 file delete $drc_file
@@ -139,8 +172,8 @@ set unrouted [llength [unrouted_nets]]
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 
-# Extract and time each corner
-extract_corners $::env(FLOW_OUTPUT)
+# Extract and time each corner with the fill grounded
+extract_counting_fill $::env(FLOW_OUTPUT)
 report_slack $reports/eco_slack.rpt
 
 # Write the flow checks

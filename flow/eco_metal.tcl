@@ -283,104 +283,6 @@ proc fill_state {} {
     return $fills
 }
 
-# Spacing that the fill stage keeps from a net's wires on one layer, in database units
-# The values follow the fill stage's settings, so that fill beside a new wire stands as the fill stage would
-# have left it. A layer without fill gives 0.
-proc fill_spacing {layer clock} {
-    if {![dict exists $::fill_rules $layer]} {
-        return 0
-    }
-    set rule [dict get $::fill_rules $layer]
-    set space [expr {max([dict get $rule rule_space], $::fill_wire_space)}]
-    if {$layer eq "TopMetal1"} {
-        set space [dict get $rule rule_space]
-    }
-    if {$clock} {
-        set space [expr {$space + $::fill_clock_space - $::fill_wire_space}]
-    }
-    return [expr {round($space * $::dbu)}]
-}
-
-# Metal boxes of the given nets' wires, each as {layer xMin yMin xMax yMax space}
-proc wire_boxes {nets} {
-    set boxes {}
-    set shape [odb::dbShape]
-    foreach name $nets {
-        set net [$::block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set clock [expr {[$net getSigType] eq "CLOCK"}]
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin [$net getWire]
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {[$layer getType] ne "ROUTING"} {
-                        continue
-                    }
-                    set layer_name [$layer getName]
-                    lappend boxes [list $layer_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] [fill_spacing $layer_name $clock]]
-                }
-            } else {
-                set box [$shape getBox]
-                set layer_name [[$shape getTechLayer] getName]
-                lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                    [fill_spacing $layer_name $clock]]
-            }
-        }
-        odb::delete_dbWireShapeItr $shapes
-    }
-    return $boxes
-}
-
-# Bin the metal of the given nets' wires on a coarse grid
-# Each fill shape is then held only against the wires near it.
-proc wire_bins {nets} {
-    set bins [dict create]
-    foreach item [wire_boxes $nets] {
-        lassign $item layer x0 y0 x1 y1 space
-        if {$space == 0} {
-            continue
-        }
-        for {set i [expr {($x0 - $space) / $::fill_bin}]} {$i <= ($x1 + $space) / $::fill_bin} {incr i} {
-            for {set j [expr {($y0 - $space) / $::fill_bin}]} {$j <= ($y1 + $space) / $::fill_bin} {incr j} {
-                dict lappend bins "$layer $i $j" $item
-            }
-        }
-    }
-    return $bins
-}
-set fill_bin [expr {20 * $dbu}]
-
-# Tell whether a fill box stands closer to a binned wire than the fill stage allows
-# The distance is measured edge to edge and corner to corner, as the kit's spacing rules measure it.
-proc near_wires {bins layer x0 y0 x1 y1} {
-    for {set i [expr {$x0 / $::fill_bin}]} {$i <= $x1 / $::fill_bin} {incr i} {
-        for {set j [expr {$y0 / $::fill_bin}]} {$j <= $y1 / $::fill_bin} {incr j} {
-            if {![dict exists $bins "$layer $i $j"]} {
-                continue
-            }
-            foreach item [dict get $bins "$layer $i $j"] {
-                lassign $item - wire_x0 wire_y0 wire_x1 wire_y1 space
-                set dx [expr {max(0, $wire_x0 - $x1, $x0 - $wire_x1)}]
-                set dy [expr {max(0, $wire_y0 - $y1, $y0 - $wire_y1)}]
-                if {$dx * $dx + $dy * $dy < $space * $space} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
 # Count the fill shapes that stand too close to the given nets' wires
 proc fill_near_wires {nets} {
     set bins [wire_bins $nets]
@@ -390,23 +292,6 @@ proc fill_near_wires {nets} {
         incr near [near_wires $bins [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     return $near
-}
-
-# Set the fill on Metal2 and above aside, as {layer xMin yMin xMax yMax opc mask} each
-# Metal1 fill belongs to the base layers and stays, so the router keeps clear of it.
-proc set_fill_aside {} {
-    set aside {}
-    foreach fill [$::block getFills] {
-        set layer [[$fill getTechLayer] getName]
-        if {$layer eq "Metal1"} {
-            continue
-        }
-        set box [$fill getRect]
-        lappend aside [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$fill needsOPC] \
-            [$fill maskNumber]]
-        odb::dbFill_destroy $fill
-    }
-    return $aside
 }
 
 # Hold every other net's wiring

@@ -601,6 +601,46 @@ dict for {unit boxes} $unit_boxes {
     }
 }
 
+# Fence the host output registers under their pins
+# The registers that drive host_out_data, host_out_valid and host_in_ready stand at the north end of the
+# center region, right under the host pins, so that the output padding and the port buffer drive short wires
+# and the response multiplexer's full-cycle path takes the distance instead. The fence is sized from the
+# registers' area at the port fences' density and centered under the pins that they drive.
+set host_out_registers {}
+set host_out_pins {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(host_out_data\[\d+\]|host_out_valid|host_in_ready)$} [$bterm getName]]} {
+        continue
+    }
+    set source [net_source [$bterm getNet]]
+    if {$source eq "NULL" || [$source findITerm CLK] eq "NULL"} {
+        error "floorplan: no register drives [$bterm getName]"
+    }
+    lappend host_out_registers $source
+    set box [$bterm getBBox]
+    lappend host_out_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set host_out_area 0.0
+foreach inst $host_out_registers {
+    set master [$inst getMaster]
+    set host_out_area [expr {$host_out_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set fence_area [expr {$host_out_area / $port_density}]
+set height [snap_up [expr {sqrt($fence_area)}] $row_height]
+set width [snap_up [expr {$fence_area / $height}] $track_pitch_x]
+set pins_x [expr {([tcl::mathfunc::min {*}$host_out_pins] + [tcl::mathfunc::max {*}$host_out_pins]) / 2}]
+set x1 [snap_down [expr {$pins_x - $width / 2}] $track_pitch_x]
+set host_out_box [list $x1 [expr {$core_y1 - $height}] [expr {$x1 + $width}] $core_y1]
+set region [odb::dbRegion_create $block host_out]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $host_out_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region host_out]
+foreach inst $host_out_registers {
+    $group addInst $inst
+}
+puts [format "floorplan: host output fence %.2f x %.2f um at x %.2f, %d registers, %.0f um2" \
+    $width $height $x1 [llength $host_out_registers] $host_out_area]
+
 # Place the spare groups
 # Groups go where they leave no logic cell more than the spare reach from one, found by a greedy cover of the
 # free rows on a grid, so they follow the standard-cell area and skip the SRAM columns. Each group is placed

@@ -198,9 +198,9 @@ set_dont_touch [get_nets $tie_groups]
 # Global placement treats a region as a fence that keeps every other cell out, which the rest of the design
 # cannot afford. The unit regions therefore guide the first placement only, and the incremental placement then
 # lets other cells fill the channels around the units. The port fences stay, since the forwarded-clock logic
-# must keep to its corner for the port trees.
+# must keep to its corner for the port trees, and so does the host output fence.
 foreach region [$block getRegions] {
-    if {[string match *_port [$region getName]]} {
+    if {[string match *_port [$region getName]] || [$region getName] eq "host_out"} {
         continue
     }
     foreach group [$region getGroups] {

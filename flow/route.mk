@@ -105,26 +105,26 @@ $(STAMPS)/6_route: $(BUILD)/5_cts.odb $(SDC_FILE) FORCE
 $(BUILD)/6_route.odb: $(STAMPS)/6_route
 	$(call route_stage,flow/route.tcl,$(BUILD)/5_cts.odb,$(BUILD)/6_route)
 
-# Repairs on the routed design
-$(STAMPS)/6_eco: $(BUILD)/6_route.odb $(SDC_FILE) FORCE
-	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/eco.tcl,$(PNR_RUN))
-
-$(BUILD)/6_eco.odb: $(STAMPS)/6_eco
-	$(call route_stage,flow/eco.tcl,$(BUILD)/6_route.odb,$(BUILD)/6_eco)
-
-# Metal fill
-$(STAMPS)/6_fill: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
+# Metal fill above Metal1
+$(STAMPS)/6_fill: $(BUILD)/6_route.odb $(SDC_FILE) FORCE
 	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/fill.tcl,$(PNR_RUN))
 
 $(BUILD)/6_fill.odb: $(STAMPS)/6_fill
-	$(call route_stage,flow/fill.tcl,$(BUILD)/6_eco.odb,$(BUILD)/6_fill)
+	$(call route_stage,flow/fill.tcl,$(BUILD)/6_route.odb,$(BUILD)/6_fill)
+
+# Repairs on the filled design, and Metal1 fill
+$(STAMPS)/6_eco: $(BUILD)/6_fill.odb $(SDC_FILE) FORCE
+	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/eco.tcl,$(PNR_RUN))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco
+	$(call route_stage,flow/eco.tcl,$(BUILD)/6_fill.odb,$(BUILD)/6_eco)
 
 # Final database, netlist and parasitics
-$(STAMPS)/7_final: $(BUILD)/6_fill.odb $(SDC_FILE) FORCE
+$(STAMPS)/7_final: $(BUILD)/6_eco.odb $(SDC_FILE) FORCE
 	$(call stamp,$< $(SDC_FILE) $(SHIFT_SDC) $(FLOW_SETUP) flow/steps.tcl flow/final.tcl,$(PNR_RUN))
 
 $(BUILD)/7_final.odb: $(STAMPS)/7_final
-	$(call route_stage,flow/final.tcl,$(BUILD)/6_fill.odb,$(BUILD)/7_final)
+	$(call route_stage,flow/final.tcl,$(BUILD)/6_eco.odb,$(BUILD)/7_final)
 
 # The final stage writes these beside its database. The recipe has make look at them again once the stage has
 # run, so that the GDS and picture that follow them are made in the same call.

@@ -44,13 +44,14 @@ set scan_snake_band 20.0
 
 # Repair
 set repair_barred_cells {sg13g2_buf_1 sg13g2_inv_1}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set repair_drive_span 200.0
 
 # Placement
 set place_density 0.65
 set place_timing_driven 1
 set channel_density 0.60
-set center_density 0.62
+set center_density 0.63
 set tree_max_span 2400.0
 
 # Metal fill

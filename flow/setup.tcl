@@ -62,17 +62,26 @@ if {[llength [$block getTrackGrids]] > 0} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set_dont_use $repair_barred_cells
 
+# Keep the delay cells for delay
+# Slew, load and setup repair took them as repeaters, one on 1,535 um of a shift path. They are freed only for
+# hold repair, and the SRAM input delays and the clock tree's padding name them directly.
+set_dont_use $delay_cells
+
 # Size up the weakest drivers of long nets
 # A cell of drive 1 whose net spans more than the limit, with half perimeter of its pins as the measure,
-# takes the drive-2 cell of its kind where the kit has one. Clock and supply nets and kept cells are left.
+# takes the drive-2 cell of its kind where the kit has one. Where it has none, as for nand3, nand4 and the
+# complex gates, a buffer beside the cell drives the net instead, because such a gate put 1.55 ns of slew on
+# 86 fF in the rule compare. Clock and supply nets, port nets, kept cells and delay cells are left.
 proc size_long_drivers {limit} {
     set db [ord::get_db]
     set dbu [[$db getTech] getDbUnitsPerMicron]
     set sized 0
+    set buffered 0
     set left 0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {![regexp {^(sg13g2_.*)_1$} [$master getName] -> kind] || [$inst isDoNotTouch]} {
+        if {![regexp {^(sg13g2_.*)_1$} [$master getName] -> kind] || [$inst isDoNotTouch]
+            || [$master getName] in $::delay_cells} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -105,14 +114,24 @@ proc size_long_drivers {limit} {
             set stronger [$db findMaster ${kind}_2]
             if {$stronger eq "NULL" || [llength [get_lib_cells -quiet */${kind}_2]] == 0
                 || [get_property [lindex [get_lib_cells */${kind}_2] 0] dont_use]} {
-                incr left
+                if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
+                    incr left
+                    continue
+                }
+                set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? [get_pins [$pin getName]] : [continue]}}]
+                lassign [$iterm getAvgXY] found x y
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name long_drive -net_name long_drive
+                incr buffered
             } else {
                 replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${kind}_2] 0]
                 incr sized
             }
         }
     }
-    puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $left without a stronger kind"
+    puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $buffered buffered,\
+        $left on port or kept nets left"
 }
 
 # Keep an antenna diode on every input pin's net

@@ -52,13 +52,71 @@ proc update_loop_nets {} {
 
 # Repair hold outside the update loop
 # The loop's nets are kept from the repair, so that no delay cell enters the one-cycle add and forward or the
-# SRAM read path.
+# SRAM read path. The delay cells are freed for this repair alone.
 proc repair_hold {margin} {
     set loop_nets [update_loop_nets]
     puts "[llength $loop_nets] nets of the update loop kept from hold repair"
     set_dont_touch $loop_nets
+    set before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    unset_dont_use $::delay_cells
     repair_timing -hold -hold_margin $margin
+    set_dont_use $::delay_cells
     unset_dont_touch $loop_nets
+    move_hold_cells $before
+}
+
+# Move new hold cells beside the pins that they delay
+# The repair spreads a chain of hold cells from the driver towards its loads, so the first cell of a chain can
+# drive most of the run. Each new cell of a chain goes to the middle of the chain's last loads instead, and the
+# driver's own wire takes the distance. The legalizer then sets them in rows.
+proc move_hold_cells {before} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        set queue [list $inst]
+        for {set hop 0} {$hop < 16 && [llength $queue]} {incr hop} {
+            set next {}
+            foreach cell $queue {
+                foreach iterm [$cell getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$iterm getNet] getITerms] {
+                        set other [$load getInst]
+                        if {![$load isInputSignal]} {
+                            continue
+                        }
+                        if {![dict exists $before [$other getName]] && [string match hold* [$other getName]]} {
+                            lappend next $other
+                        } else {
+                            lappend loads $load
+                        }
+                    }
+                }
+            }
+            set queue $next
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            set box [$load getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        incr moved
+    }
+    puts "move_hold_cells: $moved new hold cells moved beside their loads"
 }
 
 # Delay the SRAM inputs that miss hold
@@ -89,8 +147,10 @@ proc delay_sram_inputs {macros margin stage} {
                 set box [$iterm getBBox]
                 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                unset_dont_use $cell
                 insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location $location \
                     -buffer_name sram_hold -net_name sram_hold
+                set_dont_use $cell
                 incr delayed
             }
         }
@@ -138,6 +198,227 @@ proc report_slack {file_name} {
     print_report $file_name
 }
 
+# Fill some layers to the kit's fill rules
+# The fill command keeps its spacing from every wire but reads no block obstruction, so the pins that a metal
+# fix reaches are covered by wires of a net of its own for the time of the fill. The unused revision ties are
+# those that routing kept Metal2 off. Clock wiring gets a wider margin the same way.
+proc draw_fill {layers output} {
+    set block $::block
+    set tech $::tech
+    set dbu $::dbu
+    set keepout_net [odb::dbNet_create $block fill_keepout]
+    $keepout_net setSpecial
+    set keepout_wire [odb::dbSWire_create $keepout_net ROUTED]
+    set margin [expr {round($::fill_pin_margin * $dbu)}]
+    set keep_layers [lmap layer $::fill_pin_layers {expr {$layer in $layers ? $layer : [continue]}}]
+    set keepout_boxes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "Metal2"} {
+            lappend keepout_boxes $box
+        }
+    }
+    set revision_pins [llength $keepout_boxes]
+    set spare_pins 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend keepout_boxes [$iterm getBBox]
+                incr spare_pins
+            }
+        }
+    }
+    foreach box $keepout_boxes {
+        foreach layer $keep_layers {
+            odb::dbSBox_create $keepout_wire [$tech findLayer $layer] [expr {[$box xMin] - $margin}] \
+                [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] NONE
+        }
+    }
+    puts "draw_fill: $layers kept off $revision_pins unused revision ties and $spare_pins spare pins on\
+        [expr {[llength $keep_layers] ? $keep_layers : "no layer"}]"
+
+    # Keep fill further from clock wiring
+    set clock_margin [expr {round(($::fill_clock_space - $::fill_wire_space) * $dbu)}]
+    set clock_shapes 0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} {
+                continue
+            }
+            odb::dbSBox_create $keepout_wire [$shape getTechLayer] [expr {[$shape xMin] - $clock_margin}] \
+                [expr {[$shape yMin] - $clock_margin}] [expr {[$shape xMax] + $clock_margin}] \
+                [expr {[$shape yMax] + $clock_margin}] NONE
+            incr clock_shapes
+        }
+    }
+    odb::delete_dbWireShapeItr $shapes
+    puts "draw_fill: kept $::fill_clock_space um from $clock_shapes clock wire shapes"
+
+    # Fill each layer
+    # The fill command ends its shapes on the edge of the area that it is given, so each layer gets the core,
+    # cut back where the core comes closer to the die than the layer's outline spacing.
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    foreach layer $layers {
+        set rule [dict get $::fill_rules $layer]
+        set wire_space [expr {max([dict get $rule rule_space], $::fill_wire_space)}]
+        if {$layer eq "TopMetal1"} {
+            set wire_space [dict get $rule rule_space]
+        }
+        set rules_file [file rootname $output]_rules_$layer.json
+        set file [open $rules_file w]
+        puts $file [format {{"layers": {"%s": {"name": "%s", "layer": %d, "datatype": 0, "space_to_outline": 0,
+  "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}}}} \
+            $layer $layer [dict get $rule gds] $::fill_datatype [join [dict get $rule lengths] ", "] \
+            [join [dict get $rule widths] ", "] [dict get $rule fill_space] $wire_space]
+        close $file
+
+        set inset [expr {round([dict get $rule outline_space] * $dbu)}]
+        set area [list [expr {max([$core xMin], [$die xMin] + $inset)}] [expr {max([$core yMin], [$die yMin] + $inset)}] \
+            [expr {min([$core xMax], [$die xMax] - $inset)}] [expr {min([$core yMax], [$die yMax] - $inset)}]]
+        density_fill -rules $rules_file -area [lmap value $area {expr {$value / double($dbu)}}]
+    }
+    odb::dbNet_destroy $keepout_net
+}
+
+# Write the fill of each layer
+# Every layer that the given layers name must hold fill.
+proc report_fill {file_name layers} {
+    set dbu $::dbu
+    set counts {}
+    set areas {}
+    foreach fill [$::block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        set box [$fill getRect]
+        dict incr counts $layer
+        if {![dict exists $areas $layer]} {
+            dict set areas $layer 0.0
+        }
+        dict set areas $layer [expr {[dict get $areas $layer] + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+    }
+    set die [$::block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+    set report [open $file_name w]
+    puts $report "| layer | fill shapes | fill area um2 | share of the die % |"
+    puts $report "| --- | --- | --- | --- |"
+    foreach layer $layers {
+        if {![dict exists $counts $layer]} {
+            error "report_fill: no fill on $layer"
+        }
+        puts $report [format "| %s | %d | %.0f | %.2f |" $layer [dict get $counts $layer] [dict get $areas $layer] \
+            [expr {100.0 * [dict get $areas $layer] / $die_area}]]
+    }
+    close $report
+    print_report $file_name
+}
+
+# Spacing that the fill stage keeps from a net's wires on one layer, in database units
+# The values follow the fill stage's settings, so that fill beside a new wire stands as the fill stage would
+# have left it. A layer without fill gives 0.
+proc fill_spacing {layer clock} {
+    if {![dict exists $::fill_rules $layer]} {
+        return 0
+    }
+    set rule [dict get $::fill_rules $layer]
+    set space [expr {max([dict get $rule rule_space], $::fill_wire_space)}]
+    if {$layer eq "TopMetal1"} {
+        set space [dict get $rule rule_space]
+    }
+    if {$clock} {
+        set space [expr {$space + $::fill_clock_space - $::fill_wire_space}]
+    }
+    return [expr {round($space * $::dbu)}]
+}
+
+# Metal boxes of the given nets' wires, each as {layer xMin yMin xMax yMax space}
+proc wire_boxes {nets} {
+    set boxes {}
+    set shape [odb::dbShape]
+    foreach name $nets {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set layer_name [$layer getName]
+                    lappend boxes [list $layer_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] [fill_spacing $layer_name $clock]]
+                }
+            } else {
+                set box [$shape getBox]
+                set layer_name [[$shape getTechLayer] getName]
+                lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [fill_spacing $layer_name $clock]]
+            }
+        }
+        odb::delete_dbWireShapeItr $shapes
+    }
+    return $boxes
+}
+
+# Bin the metal of the given nets' wires on a coarse grid
+# Each fill shape is then held only against the wires near it.
+proc wire_bins {nets} {
+    set bins [dict create]
+    foreach item [wire_boxes $nets] {
+        lassign $item layer x0 y0 x1 y1 space
+        if {$space == 0} {
+            continue
+        }
+        for {set i [expr {($x0 - $space) / $::fill_bin}]} {$i <= ($x1 + $space) / $::fill_bin} {incr i} {
+            for {set j [expr {($y0 - $space) / $::fill_bin}]} {$j <= ($y1 + $space) / $::fill_bin} {incr j} {
+                dict lappend bins "$layer $i $j" $item
+            }
+        }
+    }
+    return $bins
+}
+set fill_bin [expr {20 * $dbu}]
+
+# Tell whether a fill box stands closer to a binned wire than the fill stage allows
+# The distance is measured edge to edge and corner to corner, as the kit's spacing rules measure it.
+proc near_wires {bins layer x0 y0 x1 y1} {
+    for {set i [expr {$x0 / $::fill_bin}]} {$i <= $x1 / $::fill_bin} {incr i} {
+        for {set j [expr {$y0 / $::fill_bin}]} {$j <= $y1 / $::fill_bin} {incr j} {
+            if {![dict exists $bins "$layer $i $j"]} {
+                continue
+            }
+            foreach item [dict get $bins "$layer $i $j"] {
+                lassign $item - wire_x0 wire_y0 wire_x1 wire_y1 space
+                set dx [expr {max(0, $wire_x0 - $x1, $x0 - $wire_x1)}]
+                set dy [expr {max(0, $wire_y0 - $y1, $y0 - $wire_y1)}]
+                if {$dx * $dx + $dy * $dy < $space * $space} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Join every fill shape to VSS
 # The router's extraction counts fill as floating metal and sign-off's leaves it out. Joined to VSS, fill counts
 # as grounded metal, the worst case for the wires beside it. Call this after the database is written.
@@ -154,6 +435,44 @@ proc ground_fill {} {
         error "ground_fill: the design has no fill"
     }
     puts "ground_fill: $count fill shapes joined to VSS"
+    return $wire
+}
+
+# Set the fill on Metal2 and above aside, as {layer xMin yMin xMax yMax opc mask} each
+# Metal1 fill belongs to the base layers and stays, so the router keeps clear of it.
+proc set_fill_aside {} {
+    set aside {}
+    foreach fill [$::block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        if {$layer eq "Metal1"} {
+            continue
+        }
+        set box [$fill getRect]
+        lappend aside [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$fill needsOPC] \
+            [$fill maskNumber]]
+        odb::dbFill_destroy $fill
+    }
+    return $aside
+}
+
+# Extract each corner with the fill counted as grounded metal
+# The fill is joined to VSS for the extraction alone and then drawn again as fill, so that a later change can
+# still take it away where it needs the room.
+proc extract_counting_fill {output} {
+    set fills {}
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        lappend fills [list [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$fill needsOPC] \
+            [$fill maskNumber]]
+    }
+    set wire [ground_fill]
+    extract_corners $output
+    odb::dbSWire_destroy $wire
+    foreach item $fills {
+        lassign $item layer x0 y0 x1 y1 opc mask
+        odb::dbFill_create $::block $opc $mask $layer $x0 $y0 $x1 $y1
+    }
+    puts "extract_counting_fill: [llength $fills] fill shapes counted as grounded and drawn again"
 }
 
 # Extract the parasitics of each corner
