@@ -607,6 +607,50 @@ leaves the rest as placed. After each setup repair every drive-1 cell whose
 net spans more than 200 um (half perimeter of its pins) takes the drive-2
 cell of its kind, where the kit has one.
 
+Delay cells
+~~~~~~~~~~~
+
+The delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` are placed only by hold repair, by the SRAM input
+delay step and by the clock trees' branch padding. Their output stage is that
+of ``sg13g2_buf_1``, whose output slew they match within 0.03 ns at input
+slews up to 0.64 ns and loads up to 108 fF, and none of them has a stronger
+twin that the drive span rule above could swap in. A delay cell may therefore
+drive no more wire than brings its rising output slew at the slow corner to
+0.25 ns, which is about what a drive-1 cell gives at the 200 um span.
+
+The limits come from the slow Liberty (1.08 V, 125 C) at the worst input slew
+up to 0.64 ns, with one load pin of 2.5 fF (a ``sg13g2_buf_2`` input) and
+0.183 fF/um of wire, the Metal3 figure of the platform's wire settings
+(Metal2 has 0.169 fF/um). The wire's resistance is left out, since 190 um of
+Metal3 has 0.3 kOhm against the cell's output resistance of about 4.7 kOhm.
+Release 1.5's slow extraction gives 0.164 fF/um on the 1012 um wire of the
+``host_out_data[44]`` path, so the figure errs towards a shorter wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - rise delay into 2.5 fF
+     - rise slew per fF
+     - load at 0.25 ns
+     - longest wire
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.26 ns
+     - 6.2 ps
+     - 37.8 fF
+     - 190 um
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.34 ns
+     - 6.2 ps
+     - 37.7 fF
+     - 190 um
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.63 ns
+     - 6.0 ps
+     - 35.5 fF
+     - 180 um
+
 Test
 ----
 

@@ -46,6 +46,9 @@ set scan_snake_band 20.0
 set repair_barred_cells {sg13g2_buf_1 sg13g2_inv_1}
 set repair_drive_span 200.0
 
+# Longest wire, in um, that each delay cell may drive, from its output slew in the plan's delay cell section
+set delay_cell_wire_limits {sg13g2_dlygate4sd1_1 190 sg13g2_dlygate4sd2_1 190 sg13g2_dlygate4sd3_1 180}
+
 # Placement
 set place_density 0.65
 set place_timing_driven 1
