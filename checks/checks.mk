@@ -39,9 +39,9 @@ CHECK_REVISION ?= $(shell sed -n "s/^ *\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/\1/p" $(
 # Checks whose inputs exist
 CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
     $(if $(CHECK_STAGE),check-ports check-clocks) $(if $(CHECK_GDS),check-topmetal check-outline check-density) \
-    $(if $(wildcard $(CHECK_FINAL)),check-spares check-revision-ties)
+    $(if $(wildcard $(CHECK_FINAL)),check-spares check-delay-cells check-revision-ties)
 CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-density \
-    check-spares check-revision-ties
+    check-spares check-delay-cells check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad check-density-bad density-deck $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
@@ -81,6 +81,12 @@ check-spares:
 	@echo "check-spares: $(CHECK_FINAL)"
 	@CHECK_DB=$(CHECK_FINAL) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CASE=$(CHECK_CASE_TCL) \
 	    CHECK_REPORT=$(CHECK_REPORTS)/check_spares.rpt $(CHECK_RUN) checks/spares.tcl
+
+# Delay cells of the final layout and the wires that they drive
+check-delay-cells:
+	@echo "check-delay-cells: $(CHECK_FINAL), limits from $(CHECK_SETTINGS)"
+	@CHECK_DB=$(CHECK_FINAL) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_CASE=$(CHECK_CASE_TCL) \
+	    CHECK_REPORT=$(CHECK_REPORTS)/check_delay_cells.rpt $(CHECK_RUN) checks/delay_cells.tcl
 
 # Revision tie cells of the final layout
 check-revision-ties:

@@ -651,6 +651,13 @@ Release 1.5's slow extraction gives 0.164 fF/um on the 1012 um wire of the
      - 35.5 fF
      - 180 um
 
+A hold cell that stands beside the pin it delays drives a few um of wire.
+``make check-delay-cells`` lists every delay cell of the final layout outside
+the clock trees with the net that it drives, the net's routed length and its
+farthest load, and fails on each cell whose wire is longer than its limit.
+Cells on clock nets and the tree stage's ``clock_pad_*`` cells belong to the
+trees and are not judged.
+
 Test
 ----
 
