@@ -30,7 +30,7 @@ CHECK_CASE_NAME = $(basename $(notdir $(CHECK_CASE)))
 CHECK_REPORTS = $(if $(CHECK_CASE),$(REPORTS)/cases/$(CHECK_CASE_NAME),$(REPORTS))
 CHECK_CASE_TCL = $(filter %.tcl,$(CHECK_CASE))
 CHECK_FUNC_SDC = $(or $(filter %.sdc,$(CHECK_CASE)),constraints/func.sdc)
-CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal spares revision_ties))))
+CHECK_CASE_FILES = $(sort $(wildcard $(addprefix tests/cases/,$(addsuffix _*,floorplan regions ports clocks topmetal spares revision_ties delay_cells))))
 CHECK_CASE_STAGE = $(firstword $(foreach stage,$(CHECK_TIMED_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 
 # Revision that the RTL gives the identity register
@@ -42,7 +42,7 @@ CHECK_READY = $(if $(wildcard $(CHECK_PLACED)),check-floorplan check-regions) \
     $(if $(wildcard $(CHECK_FINAL)),check-spares check-delay-cells check-revision-ties)
 CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmetal check-outline check-density \
     check-spares check-delay-cells check-revision-ties
-CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
+CHECK_LAYOUT_BAD = check-spares-bad check-delay-cells-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad check-density-bad density-deck $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
@@ -94,7 +94,7 @@ check-revision-ties:
 	@CHECK_DB=$(CHECK_FINAL) CHECK_REVISION="$(CHECK_REVISION)" CHECK_CASE=$(CHECK_CASE_TCL) \
 	    CHECK_REPORT=$(CHECK_REPORTS)/check_revision_ties.rpt $(CHECK_RUN) checks/revision.tcl
 
-# Run the spare and revision checks on their bad cases
+# Run the spare, delay cell and revision checks on their bad cases
 # Each case prints the misses that it must cause as "expected miss:" lines. A case passes only when the check
 # ends with a FAIL verdict and reports every one of them, so that a check failing for another reason does not
 # count.
@@ -331,7 +331,7 @@ check-cases:
 	for case in $(CHECK_CASE_FILES); do \
 	    name=$$(basename $$case); \
 	    target=check-$${name%%_*}; \
-	    case $$name in revision_ties_*) target=check-revision-ties;; esac; \
+	    case $$name in revision_ties_*) target=check-revision-ties;; delay_cells_*) target=check-delay-cells;; esac; \
 	    log=$(REPORTS)/cases/$${name%.*}.log; \
 	    if [ "$${name##*.}" != py ] && [ -z "$$(echo ' $(strip $(CHECK_READY)) ' | grep -- " $$target ")" ]; then \
 	        echo "check-cases: $$case not run, since $$target has no input"; \
