@@ -71,7 +71,8 @@ set_dont_use $delay_cells
 # A cell of drive 1 whose net spans more than the limit, with half perimeter of its pins as the measure,
 # takes the drive-2 cell of its kind where the kit has one. Where it has none, as for nand3, nand4 and the
 # complex gates, a buffer beside the cell drives the net instead, because such a gate put 1.55 ns of slew on
-# 86 fF in the rule compare. Clock and supply nets, port nets, kept cells and delay cells are left.
+# 86 fF in the rule compare. Clock and supply nets, nets into clock pins (behind a clock gate, before the
+# trees are built), port nets, kept cells and delay cells are left.
 proc size_long_drivers {limit} {
     set db [ord::get_db]
     set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -114,7 +115,8 @@ proc size_long_drivers {limit} {
             set stronger [$db findMaster ${kind}_2]
             if {$stronger eq "NULL" || [llength [get_lib_cells -quiet */${kind}_2]] == 0
                 || [get_property [lindex [get_lib_cells */${kind}_2] 0] dont_use]} {
-                if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
+                set clock_loads [lmap pin [$net getITerms] {expr {[[$pin getMTerm] getName] in {CLK A_CLK B_CLK} ? $pin : [continue]}}]
+                if {[llength [$net getBTerms]] || [$net isDoNotTouch] || [llength $clock_loads]} {
                     incr left
                     continue
                 }
@@ -131,7 +133,7 @@ proc size_long_drivers {limit} {
         }
     }
     puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $buffered buffered,\
-        $left on port or kept nets left"
+        $left on port, kept or clock nets left"
 }
 
 # Keep an antenna diode on every input pin's net

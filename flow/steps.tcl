@@ -66,6 +66,54 @@ proc repair_hold {margin} {
     set_dont_use $::delay_cells
     unset_dont_touch $loop_nets
     move_hold_cells $before
+    buffer_spread_holds $before
+}
+
+# Buffer the hold cells whose loads lie far apart
+# A hold cell that delays several pins, such as scan inputs of FIFO words, stands in the middle of them and
+# may still drive more wire than its limit. A buffer beside it then drives the net. The half perimeter is held
+# to three quarters of the limit, because routed wires came out up to a third longer.
+proc buffer_spread_holds {before} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffered 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before [$inst getName]] || ![dict exists $::delay_cell_wire_limits $master]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [$iterm getName]]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span <= 0.75 * [dict get $::delay_cell_wire_limits $master]} {
+            continue
+        }
+        lassign [$output getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_drive -net_name hold_drive
+        incr buffered
+    }
+    puts "buffer_spread_holds: $buffered hold cells with far loads buffered"
 }
 
 # Move new hold cells beside the pins that they delay
