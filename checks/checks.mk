@@ -44,7 +44,8 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad check-density-bad density-deck $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
+.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes $(CHECK_ALL) \
+    $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -301,6 +302,23 @@ check-outline-bad:
 	done; \
 	if [ $$status = 0 ]; then echo "check-outline-bad: PASS"; else echo "check-outline-bad: FAIL"; fi; \
 	exit $$status
+
+# Cells that the flow adds between synthesis and each stage, by class
+# The count reads each stage's DEF, which names every cell with its master, and takes the areas from the kit's
+# LEF views. CELLS_DEFS and CELLS_REPORT let it read a build that is not its own and report elsewhere.
+CELLS_STAGES ?= 7_final
+CELLS_NETLIST ?= $(BUILD)/1_synth.v
+CELLS_DEFS ?= $(BUILD)
+CELLS_REPORT ?= $(CHECK_REPORTS)/cell_classes.rpt
+CELLS_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+
+cell-classes:
+	@mkdir -p $(dir $(CELLS_REPORT))
+	@echo "cell-classes: $(CELLS_STAGES) of $(CELLS_DEFS) against $(CELLS_NETLIST)"
+	@$(PYTHON_EXE) checks/cell_classes.py --netlist $(CELLS_NETLIST) --settings $(CHECK_SETTINGS) \
+	    $(addprefix --lef ,$(CELLS_LEFS)) $(foreach stage,$(CELLS_STAGES),--stage $(stage)=$(CELLS_DEFS)/$(stage).def) \
+	    --report $(CELLS_REPORT)
 
 # Run every check whose inputs exist
 checks:
