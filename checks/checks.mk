@@ -44,7 +44,7 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes $(CHECK_ALL) \
+.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad $(CHECK_ALL) \
     $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
@@ -319,6 +319,38 @@ cell-classes:
 	@$(PYTHON_EXE) checks/cell_classes.py --netlist $(CELLS_NETLIST) --settings $(CHECK_SETTINGS) \
 	    $(addprefix --lef ,$(CELLS_LEFS)) $(foreach stage,$(CELLS_STAGES),--stage $(stage)=$(CELLS_DEFS)/$(stage).def) \
 	    --report $(CELLS_REPORT)
+
+# Run the cell count on a spoiled copy of the last stage's DEF
+# The case is a sed script on the copy's components. The target passes only when the count fails with the miss
+# that the case names on its expected miss line, so that a count that cannot run does not count. The copy is
+# removed afterwards.
+CELLS_CASE ?= tests/cases/cells_unknown_name.sed
+
+cell-classes-bad:
+	@stage=$(lastword $(CELLS_STAGES)); \
+	reports=$(REPORTS)/cases/$(basename $(notdir $(CELLS_CASE))); \
+	log=$$reports.log; \
+	expected=$$(sed -n 's/^# expected miss: //p' $(CELLS_CASE)); \
+	test -n "$$expected" || { echo "cell-classes-bad: FAIL, $(CELLS_CASE) names no expected miss"; exit 1; }; \
+	test -f $(CELLS_DEFS)/$$stage.def \
+	    || { echo "cell-classes-bad: FAIL, no $(CELLS_DEFS)/$$stage.def to spoil"; exit 1; }; \
+	mkdir -p $$reports; \
+	echo "cell-classes-bad: $$stage spoiled by $(CELLS_CASE), log in $$log"; \
+	sed -n '1,/^END COMPONENTS/p' $(CELLS_DEFS)/$$stage.def | sed -f $(CELLS_CASE) > $$reports/$$stage.def; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cell-classes CELLS_STAGES=$$stage \
+	    CELLS_DEFS=$$reports CELLS_REPORT=$$reports/cell_classes.rpt > $$log 2>&1; then \
+	    echo "cell-classes-bad: cell-classes passed on $(CELLS_CASE)"; status=1; \
+	elif ! grep -Eq '^cell-classes: FAIL, [0-9]+ miss' $$log; then \
+	    tail -n 5 $$log; echo "cell-classes-bad: cell-classes could not run on $(CELLS_CASE), see $$log"; status=1; \
+	elif ! grep '^MISS: ' $$log | grep -qF -- "$$expected"; then \
+	    echo "cell-classes-bad: no miss '$$expected' on $(CELLS_CASE)"; status=1; \
+	else \
+	    grep '^MISS: ' $$log | sed 's/^/    /'; \
+	    echo "cell-classes-bad: cell-classes failed on $(CELLS_CASE), as it must"; status=0; \
+	fi; \
+	rm -f $$reports/$$stage.def; \
+	if [ $$status = 0 ]; then echo "cell-classes-bad: PASS"; else echo "cell-classes-bad: FAIL"; fi; \
+	exit $$status
 
 # Run every check whose inputs exist
 checks:
