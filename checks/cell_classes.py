@@ -238,7 +238,8 @@ def main():
         for key in sorted(rows, key=lambda key: (ORDER.index(key[0]), -abs(rows[key][2]))):
             group, part, pattern = key
             row = rows[key]
-            lines.append(f"| {group} | {part} | {pattern or '-'} | {cells_text(row)} | {row[2]:.1f} | "
+            pattern = pattern.replace("|", "\\|") or "-"
+            lines.append(f"| {group} | {part} | {pattern} | {cells_text(row)} | {row[2]:.1f} | "
                          f"{share(row[2], added)} |")
         lines += [f"| added since synthesis | | | {total[0]} | {total[1]:.1f} | {share(added, added)} |",
                   f"| logic cells, fill and decap left out | | | {logic[0]} | {logic[1]:.1f} | "
