@@ -332,6 +332,13 @@ The base layers carry 69 spare groups, spread so that no logic cell lies more
 than 150 um from one, and a design revision that a via sets. A fix after the
 masks can therefore be made in Via1 and the layers above it alone.
 
+.. figure:: images/spares.png
+   :width: 640
+
+   The 69 spare groups (orange) with the 150 um circle that each reaches, the
+   pin diodes (green) and the revision cells (magenta) over the SRAMs (grey),
+   drawn by ``make spare-picture`` from the final DEF of run 63.
+
 .. list-table::
    :header-rows: 1
 

@@ -913,6 +913,13 @@ stamps and the response header fields one entry at a time, because the
 sign-off mutant run read the earlier form differently. A later RTL change
 needs a reason from a report, a review case or a failing test.
 
+Four changes have been made to the RTL since the freeze, each with its reason
+in the review table: the port reset fix of review case S10 (commit 09faa52),
+for release 1.2 the rule data hold (32335dc) and the split SRAM access of the
+update units (78489de), cases P1 to P6, and for release 1.4 the identity
+register's revision from the tie-cell wrapper ``ste_revision`` (836dfa8, case
+I3), with no other change of function. Releases 1.3 and 1.5 changed no RTL.
+
 The outline was frozen with the RTL at 4612.32 x 1028.16 um, the size that
 58% starting utilization gave, and the floorplan now takes it as a setting.
 The port reset fix of review case S10 added 564 synthesized cells (43,448 in

@@ -84,6 +84,118 @@ from clean checkouts, twice from 0677caa (run 63 and the build that runs 60 to
 the DEF's hash also for releases 1.2 and 1.3 (``6c4ea218cf55e3e5...``). For
 releases 1.0, 1.1 and 1.4 they state only that the DEFs were equal.
 
+Build targets
+-------------
+
+You need the sign-off command ``signoff``, the kit in ``$PDK_ROOT``, and the
+synthesis, layout, simulation and equivalence tools that ``tools/README.rst``
+names with their versions and steps. KLayout merges the GDS and draws its Activ
+and GatPoly fill, and OpenROAD draws the pictures. Verilator builds one run of
+``make check-workload-same`` as sign-off builds its testbench. ``build/`` may be
+a link to a scratch disk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make synth``
+     - netlist at the slow corner, ``build/ste/1_synth.v``
+   * - ``make place``
+     - floorplan, power grid, scan swap, placement and scan stitching
+   * - ``make final gds``
+     - clock trees, routing, repair, the metal fill (``make fill``), the
+       final database and the GDS, with the Activ and GatPoly fill and the
+       no-fill markers drawn on the merged file by ``flow/fill_gds.py``
+       (``make fill-gds-bad`` shows the step's own check failing)
+   * - ``make views``
+     - hand-off views in ``build/ste/views``: GDS, LEF, Liberty for each
+       corner and mode, netlist, SPEF and SDC
+   * - ``make check-views``
+     - the integrator's placement and timing from the views alone, compared
+       with the flat layout
+   * - ``make checks sims``
+     - the project's own layout, timing and simulation checks
+   * - ``make signoff``
+     - the whole level to GDS and its views, the sign-off run, and the own
+       checks, ``check-views`` and simulations (``make release`` applies the
+       release bars)
+   * - ``make timing-paths``
+     - excerpts of the critical paths of the final layout, with sign-off's
+       parasitics (``make timing-paths-bad`` shows the script stopping on a
+       section without paths)
+   * - ``make check-outline``
+     - every shape of the final GDS and every rectangle of the abstract
+       against the outline, every shape but the signal pins and the fill
+       held half its layer's spacing inside it, and the fill its whole
+       fill-to-other spacing, with the no-fill markers taken as markers
+       (part of ``make checks``, after ``make views``)
+   * - ``make check-density``
+     - each layer's density with its fill in the final GDS, over the whole
+       block and in every 800 um window stepped 100 um from either corner,
+       against the kit's density rules, with TopMetal2 shown for information
+       (part of ``make checks``, and ``make check-density-bad`` shows it
+       failing)
+   * - ``make density-deck``
+     - the kit's own density deck on the final GDS, with each rule's markers
+       and the run time (``build/ste/reports/density_deck``)
+   * - ``make check-spares``, ``make check-revision-ties``
+     - the spare groups' coverage and wiring and the revision cells on the
+       final layout (part of ``make checks``, and ``make check-spares-bad`` and
+       ``make check-revision-ties-bad`` show them failing)
+   * - ``make spare-picture``
+     - ``doc/images/spares.png``: the spare groups with the 150 um each
+       reaches, the pin diodes and the revision cells
+   * - ``make check-cases``
+     - every layout check on its bad inputs in ``tests/cases``, with
+       ``make check-outline-bad`` and ``make check-density-bad``
+   * - ``make fill-timing``
+     - sign-off's parasitics, slack, clock, electrical and power checks on a
+       copy of the final layout with its fill joined to VSS, then
+       ``check-ports`` and ``check-clocks`` on that run's parasitics at each
+       corner, and every timing and power figure set beside the last sign-off
+       run of the same layout (``build/ste/reports/fill_timing``)
+   * - ``make power``, ``make power-breakdown``
+     - sign-off's power and drop checks on the layout in ``build/ste``, and
+       their split by unit, cell class, clock gate and SRAM access
+   * - ``make check-probes``
+     - the testbench's host and workload runs with the SRAM access and rule
+       data probes bound in (part of ``make sims``, with
+       ``make check-probes-bad``)
+   * - ``make check-workload-same``
+     - the testbench's workload from one seed in four states on the RTL, in
+       Verilator on the RTL as sign-off builds it, and in two-state builds of
+       the RTL and both netlists from sign-off's start states, with the
+       digests and profile counts of every run in a table, and
+       ``offset_mixed`` on the RTL in four states, in Verilator and in the
+       two-state build, with the port digest of every run
+       (``make check-workload-same-bad`` shows it naming a run on another
+       seed, the Verilator run of a bench that draws twice in one call, and
+       the Verilator ``offset_mixed`` run of a bench whose ports draw in
+       their own clock processes)
+   * - ``make check-reset-short``
+     - the testbench's short port-reset run on the RTL
+       (``make check-reset-short-bad`` shows it failing on a synchronizer
+       whose first flop samples the pin)
+   * - ``make ci``
+     - the test command: testbench, coverage and mutants through sign-off, the
+       flow through routing and repair, the early sign-off, equivalence of the
+       final netlist, the floorplan check, the outline check on its bad cases,
+       the update bench and the probes with their bad cases, the check that
+       every random draw of the benches stands in a statement of its own
+       (``make check-draws``), the workload run on a copy of the RTL that
+       loses one record (``make check-workload-bad``), the short port-reset
+       run, ``make check-workload-same``, the spare and revision-tie checks
+       and the revision run on a copy of the RTL at 0x01
+       (``make check-revision-bad``), the fill step's bad case, and the
+       density check on the filled GDS, each with its bad cases. The steps
+       run in groups side by side: the function sign-off, the flow and the
+       checks that need only the sources start together, and the layout
+       checks, the density checks, the workload comparison and its bad cases
+       follow the flow in groups of their own. ``CI_CORES`` (every core by
+       default) sets each group's threads, each step prints its start, end
+       and time, and its log is in ``build/ci``
+
 Release 1.5
 -----------
 
@@ -148,7 +260,8 @@ grounded metal. Sign-off's extraction leaves fill out, so its own slack and
 power figures (run 63, in ``runs/signoff.csv``) are those of the layout
 without fill, and ``make fill-timing`` takes them again on a copy with the
 fill joined to VSS (run 64). On that copy's parasitics the capture-port and
-clock checks give figures within 6 ps of the flow's (``runs/20-release-1-5.rst``).
+clock checks give figures within 6 ps of the flow's
+(``runs/20-release-1-5.rst``).
 Against release 1.4, the fill adds 23 and 22 ps to the capture insertion
 delays and 40 ps to core_clk's, and takes 0.26 ns of setup at the host
 outputs, whose paths run through the hold delay cells of their budget into
@@ -226,10 +339,10 @@ An item names its case of the design review where it has one.
   net's Metal2 covers one.
 * A trial metal-only fix on a copy of the release database (E5), see
   ``runs/16-metal-fix-trial.rst``.
-* Power at full rate with every update unit busy, 40.8% below release 1.1 in
-  the same window, from the two changes of release 1.2 (review cases P1 to
-  P6), with the cause of release 1.2's idle profile 2 found in the bench and
-  fixed there (W1).
+* Power at full rate with every update unit busy, 40.3% below release 1.1 in
+  the same window with the fill counted (run 64, 40.8% in release 1.4), from
+  the two changes of release 1.2 (review cases P1 to P6), with the cause of
+  release 1.2's idle profile 2 found in the bench and fixed there (W1).
 * One seed gives the same configuration, counts and pin events on the RTL in
   both simulators and on both netlists from every start of sign-off's, for
   the workload and for ``offset_mixed`` (``make check-workload-same``, seen
@@ -324,10 +437,11 @@ Open, not checked, or known
   The interface's 48 ns minimum stands.
 * ``scan_en`` is held at 1 in sign-off's shift mode and at 0 in the
   functional mode, so its checks between shift and capture are timed only by
-  ``make check-views``. It needs 1.93 ns of hold after ``scan_clk`` at the
+  ``make check-views``. It needs 1.90 ns of hold after ``scan_clk`` at the
   block's pin at the slow corner, which the tester's budget covers with
-  1.17 ns to spare. ``make check-views`` compares the slow and fast views,
-  not the typical one.
+  1.20 ns to spare (run 55, as the integration notes give it). The first
+  release 1.4 layout (run 52) needed 1.93 ns, with 1.17 ns to spare.
+  ``make check-views`` compares the slow and fast views, not the typical one.
 * ``make check-draws`` finds a generator by its name (any name holding
   ``random``, and the ``$urandom`` calls), so a generator named otherwise
   would pass it unread. ``make check-workload-same`` compares the two
@@ -443,7 +557,7 @@ zero outside rule writes, and the split SRAM access of the update units
 latency and skips a read that forwarding replaces. The flow now extracts with
 the kit's via resistance (34780a6), and the east-most VDD strap moved
 1.68 um west, so that it ends 2.0 um inside the east edge, more than half of
-TopMetal1's spacing (e129b72). Its figures come from run 42, ``make signoff
+TopMetal1's spacing (9187600). Its figures come from run 42, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 91d267b, which
 rebuilt run 40's final DEF byte for byte and gave ``SIGNOFF PASS ste: 29
 passed``, with +0.727 ns of setup, +0.061 ns of hold and 107.5 mW against
