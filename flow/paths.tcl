@@ -173,10 +173,10 @@ proc largest_steps {steps count} {
     return [join $words "; "]
 }
 
-# Report the worst paths of one kind
+# Find the worst paths of one kind
 # Recovery and removal are left out, because they time the reset trees and not the data paths. Each
-# endpoint is listed once, with its worst path.
-proc report_paths {title count args} {
+# endpoint is kept once, with its worst path.
+proc find_paths {title args} {
     sta::redirect_string_begin
     set failed [catch {report_checks -format json {*}$args} message]
     set text [sta::redirect_string_end]
@@ -197,10 +197,15 @@ proc report_paths {title count args} {
             dict set found $endpoint $path
         }
     }
-    set paths [lrange [lsort -command compare_slack [dict values $found]] 0 $count-1]
-    if {![llength $paths]} {
+    if {![dict size $found]} {
         error "no path for $title"
     }
+    return [lsort -command compare_slack [dict values $found]]
+}
+
+# Report the worst paths of one kind
+proc report_paths {title count args} {
+    set paths [lrange [find_paths $title {*}$args] 0 $count-1]
     if {[llength $paths] < $count} {
         error "only [llength $paths] of $count paths for $title"
     }
@@ -280,6 +285,247 @@ if {$mode eq "func"} {
     report_paths "setup, worst" 1 -path_delay max -group_path_count 1
     report_paths "hold, worst" 1 -path_delay min -group_path_count 1
 }
+
+# Give one field of a path point
+proc field {point key} {
+    if {![dict exists $point $key]} {
+        error "cannot run: the timer gives no $key at [dict get $point pin]"
+    }
+    return [dict get $point $key]
+}
+
+proc ff {farads} {
+    return [format %.1f [expr {$farads * 1e15}]]
+}
+
+# Measure the net that a stage drives
+# The timer names no net at a port, so the next pin's net serves there. The length is the routed one
+# where the database holds the net's wires, and the half-perimeter of its pins otherwise.
+proc net_measures {point next min_max} {
+    if {[dict exists $point net]} {
+        set nets [get_nets -quiet [dict get $point net]]
+    } else {
+        set nets [get_nets -quiet [field $next net]]
+    }
+    if {[llength $nets] != 1} {
+        error "cannot run: no single net at [field $point pin]"
+    }
+    set net [lindex $nets 0]
+    set name [get_full_name $net]
+    set wire [$net wire_capacitance [sta::cmd_scene] $min_max]
+    set fanout 0
+    foreach pin [sta::net_connected_pins_sorted $net] {
+        if {[$pin is_load]} {
+            incr fanout
+        }
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} {
+        error "cannot run: net $name is not in the database"
+    }
+    if {[$db_net getWire] ne "NULL"} {
+        sta::redirect_string_begin
+        set failed [catch {report_wire_length -net $name -detailed_route} message]
+        set text [sta::redirect_string_end]
+        if {$failed || ![regexp {detailed route wire length: ([0-9.]+)um} $text -> length]} {
+            error "cannot run: no routed length of $name: [expr {$failed ? $message : $text}]"
+        }
+        set length [format %.0f $length]
+    } else {
+        set box [$db_net getTermBBox]
+        set microns [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        set length "[format %.0f $microns] (HPWL)"
+    }
+    return [list $wire $fanout $length]
+}
+
+# Tabulate each stage of a path
+# A stage is the launch arc, each cell arc after it, or an input port with its driving cell.
+proc stage_table {title path} {
+    set min_max [dict get $path path_type]
+    set points [dict get $path source_path]
+    set launch [clock_points $path source_clock_path]
+    set skew -
+    set capture [clock_points $path target_clock_path]
+    if {[llength $launch] && [llength $capture]} {
+        set skew [ns [expr {[field [lindex $capture end] arrival] - [field [lindex $launch end] arrival]}]]
+    }
+    set lines [list "### $title" "" \
+        "[ns [dict get $path slack]] ns from [dict get $path startpoint] to [dict get $path endpoint],\
+        arrival [ns [dict get $path data_arrival_time]], required [ns [dict get $path required_time]], skew $skew" "" \
+        "| | instance | cell | load fF | wire fF | slew ns | delay ns | fanout | span um | net um |" \
+        "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    set number 0
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+        set point [lindex $points $index]
+        set instance [dict get $point instance]
+        set cell [dict get $point cell]
+        if {$index == 0 && [llength $launch]} {
+            set delay [expr {[field $point arrival] - [field [lindex $launch end] arrival]}]
+        } elseif {$index == 0 && $instance eq ""} {
+            set delay [field $point arrival]
+            set instance [field $point pin]
+            set cell "input port"
+        } elseif {$index == 0} {
+            error "cannot run: $title starts at [field $point pin] with no clock path"
+        } elseif {$instance ne "" && $instance eq [dict get [lindex $points $index-1] instance]} {
+            set delay [expr {[field $point arrival] - [field [lindex $points $index-1] arrival]}]
+        } else {
+            continue
+        }
+        set next [lindex $points $index+1]
+        lassign [net_measures $point $next $min_max] wire fanout length
+        incr number
+        lappend lines "| $number | $instance | $cell | [ff [field $point capacitance]] | [ff $wire] |\
+            [ns [field $point slew]] | [ns $delay] | $fanout | [span $point $next] | $length |"
+    }
+    if {!$number} {
+        error "cannot run: no stage in $title"
+    }
+    return [concat $lines [list ""]]
+}
+
+# Name the group of a path from its startpoint and endpoint
+# A path that starts or ends at any other port (resets, scan) is no register path.
+proc group_of {start end} {
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    foreach pin [list $start $end] name [list $start_name $end_name] {
+        if {[$pin is_top_level_port]} {
+            return [expr {[dict exists $::port_groups $name] ? [dict get $::port_groups $name] : "port"}]
+        }
+    }
+    if {[dict exists $::sram_names [string range $start_name 0 [string last / $start_name]-1]]} {
+        return "SRAM read"
+    }
+    if {[dict exists $::sram_names [string range $end_name 0 [string last / $end_name]-1]]} {
+        return "SRAM write"
+    }
+    if {[dict exists $::pin_groups $end_name]} {
+        return [dict get $::pin_groups $end_name]
+    }
+    return "other register paths"
+}
+
+# Find the worst endpoint whose worst path lies in no group
+# The timer lists the worst endpoints of one clock group at a time, so each group is searched deeper
+# until it gives such an endpoint or runs out of endpoints.
+proc other_path {title min_max} {
+    set worst {}
+    foreach group [sta::path_group_names] {
+        if {$group in {asynchronous unconstrained}} {
+            continue
+        }
+        set count 250
+        while {1} {
+            set ends [find_timing_paths -path_delay $min_max -path_group [list $group] -group_path_count $count \
+                -sort_by_slack]
+            set found {}
+            foreach end $ends {
+                if {[$end check_role] in {recovery removal}} {
+                    continue
+                }
+                set start [[[$end path] start_path] pin]
+                if {[group_of $start [$end pin]] eq "other register paths"} {
+                    set found [list [$end slack] [$end pin] [get_full_name $start]]
+                    break
+                }
+            }
+            if {[llength $found] || [llength $ends] < $count} {
+                break
+            }
+            set count [expr {$count * 4}]
+        }
+        if {[llength $found] && (![llength $worst] || [lindex $found 0] < [lindex $worst 0])} {
+            set worst $found
+        }
+    }
+    if {![llength $worst]} {
+        error "no path for $title"
+    }
+    lassign $worst slack pin start
+    set path [lindex [find_paths $title -path_delay $min_max -to $pin] 0]
+    if {[dict get $path startpoint] ne $start} {
+        error "cannot run: $title: the timer gives [dict get $path startpoint] and not $start for [get_full_name $pin]"
+    }
+    return $path
+}
+
+# Sort the ports and pins that set the groups apart
+if {$mode eq "func"} {
+    set host_inputs [get_ports {host_in_data[*] host_in_valid host_out_ready}]
+    set host_outputs [get_ports {host_out_data[*] host_out_valid host_in_ready}]
+    set capture_inputs [get_ports {dn_data[*] dn_valid dn_last up_data[*] up_valid up_last}]
+    puts "paths: [llength $host_inputs] host inputs, [llength $host_outputs] host outputs,\
+        [llength $capture_inputs] capture inputs"
+    if {[llength $host_inputs] != 66 || [llength $host_outputs] != 66 || [llength $capture_inputs] != 132} {
+        error "cannot run: the layout lacks some host or capture ports"
+    }
+    set port_groups {}
+    foreach ports [list $host_inputs $host_outputs $capture_inputs] group {"host inputs" "host outputs" "capture ports"} {
+        foreach port $ports {
+            dict set port_groups [get_full_name $port] $group
+        }
+    }
+    set pin_groups {}
+    foreach pin [pins_named $hits D] {
+        dict set pin_groups [get_full_name $pin] "rule compare"
+    }
+    foreach pin [pins_named $results D] {
+        dict set pin_groups [get_full_name $pin] "add and forward"
+    }
+    set sram_names {}
+    foreach sram $srams {
+        dict set sram_names [get_full_name $sram] 1
+    }
+    set group_queries [list \
+        "host inputs" [list -from $host_inputs] \
+        "host outputs" [list -to $host_outputs] \
+        "capture ports" [list -from $capture_inputs] \
+        "rule compare" [list -to [pins_named $hits D]] \
+        "SRAM read" [list -from $sram_clocks -through $sram_outputs] \
+        "SRAM write" [list -to $sram_inputs] \
+        "add and forward" [list -to [pins_named $results D]]]
+} else {
+    set group_queries [list shift {}]
+}
+
+# Time each group
+set group_paths {}
+dict for {group query} $group_queries {
+    dict set group_paths $group [list \
+        [lindex [find_paths "$group, setup" -path_delay max {*}$query] 0] \
+        [lindex [find_paths "$group, hold" -path_delay min {*}$query] 0]]
+}
+if {$mode eq "func"} {
+    dict set group_paths "other register paths" [list \
+        [other_path "other register paths, setup" max] [other_path "other register paths, hold" min]]
+}
+set worst_hold [lindex [find_paths "hold, worst" -path_delay min] 0]
+
+# Report the groups
+lappend report_lines "## Path groups" "" "| group | setup slack | setup endpoint | hold slack | hold endpoint |" \
+    "| --- | --- | --- | --- | --- |"
+dict for {group paths} $group_paths {
+    lassign $paths setup hold
+    lappend report_lines "| $group | [ns [dict get $setup slack]] | [dict get $setup endpoint] |\
+        [ns [dict get $hold slack]] | [dict get $hold endpoint] |"
+    puts "paths: $group: worst setup [ns [dict get $setup slack] 4] ns at [dict get $setup endpoint],\
+        worst hold [ns [dict get $hold slack] 4] ns at [dict get $hold endpoint]"
+}
+lappend report_lines ""
+
+# Report the stages of the worst paths
+lappend report_lines "## Stages of the worst paths" "" \
+    "Loads are pin and wire capacitance in fF, and the wire column is the wire's part. Slews are at the stage's" \
+    "output. An input port's delay is its arrival, which counts the input delay from its clock's reference." \
+    "Spans run from the stage's output to the next pin of the path, and net lengths are routed unless marked" \
+    "as half-perimeters (HPWL)." ""
+dict for {group paths} $group_paths {
+    lappend report_lines {*}[stage_table "$group, worst setup" [lindex $paths 0]]
+}
+lappend report_lines {*}[stage_table "worst hold" $worst_hold]
+puts "paths: stages of [expr {[dict size $group_paths] + 1}] paths"
 
 # Write the report
 file mkdir [file dirname $report_file]
