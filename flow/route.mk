@@ -27,33 +27,39 @@ timing-paths: $(BUILD)/7_final.def flow/paths.tcl $(SDC_FILE) $(SHIFT_SDC)
 	    grep "worst" $(LOGS)/$$name.log; \
 	done
 
-# Critical path excerpts on a bad input
-# The case's constraints time no path in shift, so the script must stop at its first section. The target
-# passes only on that stop, so that a script that cannot run at all does not count.
-PATHS_CASE ?= tests/cases/paths_no_setup_path.sdc
-PATHS_CASE_MESSAGE ?= no path for setup, worst
+# Critical path excerpts on bad inputs
+# Each case's constraints leave one section of the report without a path: shift with scan_mode at 0 times
+# nothing, and func with the host outputs false has no path in the host output group. The script must stop
+# at that section, and the target passes only on those stops, so that a script that cannot run at all does
+# not count.
+PATHS_CASES ?= paths_no_setup_path paths_no_host_output_path
+PATHS_CASE_MODE_paths_no_setup_path = shift
+PATHS_CASE_MESSAGE_paths_no_setup_path = no path for setup, worst
+PATHS_CASE_MODE_paths_no_host_output_path = func
+PATHS_CASE_MESSAGE_paths_no_host_output_path = no path for host outputs, setup
 
 .PHONY: timing-paths-bad
-timing-paths-bad: $(BUILD)/7_final.def flow/paths.tcl $(PATHS_CASE)
+timing-paths-bad: $(BUILD)/7_final.def flow/paths.tcl $(PATHS_CASES:%=tests/cases/%.sdc)
 	@mkdir -p $(REPORTS)/cases
 	@hash=$$(sha256sum $(BUILD)/7_final.def | cut -d ' ' -f 1); \
 	grep -q "\"$$hash\"" $(PATHS_SIGNOFF)/report.json 2>/dev/null \
 	    || { echo "timing-paths-bad: $(PATHS_SIGNOFF) is not a sign-off run of $(BUILD)/7_final.def"; exit 1; }; \
 	spef=$$(ls $(PATHS_SIGNOFF)/parasitics/slow_*.spef 2>/dev/null | head -n 1); \
 	test -n "$$spef" || { echo "timing-paths-bad: no slow parasitics in $(PATHS_SIGNOFF)"; exit 1; }; \
-	name=$$(basename $(PATHS_CASE) .sdc); \
-	log=$(REPORTS)/cases/$$name.log; \
-	echo "timing-paths-bad: shift at slow with $(PATHS_CASE), log in $$log"; \
-	if PATHS_DEF=$(BUILD)/7_final.def PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_CASE) PATHS_CORNER=slow PATHS_MODE=shift \
-	    PATHS_REPORT=$(REPORTS)/cases/$$name.rpt openroad -no_init -no_splash -threads 1 -exit flow/paths.tcl \
-	    > $$log 2>&1; then \
-	    echo "timing-paths-bad: paths.tcl passed on $(PATHS_CASE)"; exit 1; \
+	$(foreach case,$(PATHS_CASES),\
+	log=$(REPORTS)/cases/$(case).log; \
+	echo "timing-paths-bad: $(PATHS_CASE_MODE_$(case)) at slow with tests/cases/$(case).sdc, log in $$log"; \
+	if PATHS_DEF=$(BUILD)/7_final.def PATHS_SPEF=$$spef PATHS_SDC=tests/cases/$(case).sdc PATHS_CORNER=slow \
+	    PATHS_MODE=$(PATHS_CASE_MODE_$(case)) PATHS_REPORT=$(REPORTS)/cases/$(case).rpt \
+	    openroad -no_init -no_splash -threads 1 -exit flow/paths.tcl > $$log 2>&1; then \
+	    echo "timing-paths-bad: paths.tcl passed on $(case).sdc"; exit 1; \
 	fi; \
-	if ! grep "$(PATHS_CASE_MESSAGE)" $$log; then \
+	if ! grep "$(PATHS_CASE_MESSAGE_$(case))" $$log; then \
 	    tail -n 20 $$log; \
-	    echo "timing-paths-bad: paths.tcl stopped on $(PATHS_CASE) without '$(PATHS_CASE_MESSAGE)'"; exit 1; \
+	    echo "timing-paths-bad: paths.tcl stopped on $(case).sdc without '$(PATHS_CASE_MESSAGE_$(case))'"; exit 1; \
 	fi; \
-	echo "timing-paths-bad: paths.tcl stopped on $(PATHS_CASE), as it must"
+	echo "timing-paths-bad: paths.tcl stopped on $(case).sdc, as it must";)
+
 PENDING ?= signoff/pending
 VIEWS := $(BUILD)/views
 VIEW_CORNERS = slow typ fast
