@@ -19,6 +19,7 @@ set delay_pattern sg13g2_dlygate*
 # used as a repeater shows its origin.
 set causes {
     {^sram_hold} "SRAM input delay"
+    {^scan_hold} "scan input delay"
     {^hold} "hold repair"
     {^(load_slew|max_cap|max_length|fanout)} "slew and load repair"
     {^(rebuffer|split|gain|clone)} "setup repair"

@@ -125,6 +125,18 @@ if {$missed} {
         }
     }
     detailed_placement
+
+    # Buffer the delay cells that legalizing set far from their loads
+    # The new buffers stand beside their delay cells, and a second legalizing sets them alone.
+    if {[buffer_far_delay_cells]} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -349,7 +349,16 @@ puts "place: [llength $spare_flops] spare flops kept from repairs"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
-size_long_drivers $repair_drive_span
+
+# Take out the hold buffers of the setup repair
+# The repair also pads hold, which with ideal clocks only guesses at what the trees decide. With the delay
+# cells barred it took some 150 buffers, a point of one SRAM channel. Hold is repaired after the trees.
+set hold_buffers [lmap inst [$block getInsts] {expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+}
+puts "place: [llength $hold_buffers] hold buffers of the setup repair taken out"
+size_long_drivers $repair_drive_span 0
 attach_pin_diodes place
 detailed_placement
 improve_placement

@@ -72,8 +72,10 @@ set_dont_use $delay_cells
 # takes the drive-2 cell of its kind where the kit has one. Where it has none, as for nand3, nand4 and the
 # complex gates, a buffer beside the cell drives the net instead, because such a gate put 1.55 ns of slew on
 # 86 fF in the rule compare. Clock and supply nets, nets into clock pins (behind a clock gate, before the
-# trees are built), port nets, kept cells and delay cells are left.
-proc size_long_drivers {limit} {
+# trees are built), port nets, kept cells and delay cells are left. Placement only sizes, since its region
+# limit holds the room that the trees and repairs take later, and some 300 such buffers put one SRAM channel
+# over it.
+proc size_long_drivers {limit {buffer 1}} {
     set db [ord::get_db]
     set dbu [[$db getTech] getDbUnitsPerMicron]
     set sized 0
@@ -116,7 +118,7 @@ proc size_long_drivers {limit} {
             if {$stronger eq "NULL" || [llength [get_lib_cells -quiet */${kind}_2]] == 0
                 || [get_property [lindex [get_lib_cells */${kind}_2] 0] dont_use]} {
                 set clock_loads [lmap pin [$net getITerms] {expr {[[$pin getMTerm] getName] in {CLK A_CLK B_CLK} ? $pin : [continue]}}]
-                if {[llength [$net getBTerms]] || [$net isDoNotTouch] || [llength $clock_loads]} {
+                if {!$buffer || [llength [$net getBTerms]] || [$net isDoNotTouch] || [llength $clock_loads]} {
                     incr left
                     continue
                 }
@@ -133,7 +135,7 @@ proc size_long_drivers {limit} {
         }
     }
     puts "size_long_drivers: $sized drive-1 cells on nets over $limit um sized up, $buffered buffered,\
-        $left on port, kept or clock nets left"
+        $left left"
 }
 
 # Keep an antenna diode on every input pin's net

@@ -52,43 +52,64 @@ proc update_loop_nets {} {
 
 # Repair hold outside the update loop
 # The loop's nets are kept from the repair, so that no delay cell enters the one-cycle add and forward or the
-# SRAM read path. The delay cells are freed for this repair alone.
+# SRAM read path. The delay cells are freed for this repair alone. The repair sets a chain's first cell at the
+# driver, so the chain is moved beside its loads, and a second round makes up the delay that the move took
+# from the wire.
 proc repair_hold {margin} {
     set loop_nets [update_loop_nets]
     puts "[llength $loop_nets] nets of the update loop kept from hold repair"
-    set_dont_touch $loop_nets
-    set before [dict create]
-    foreach inst [$::block getInsts] {
-        dict set before [$inst getName] 1
+
+    # Delay the scan inputs on the loop's nets
+    # A result or memory word register also drives the next register of its scan chain, and a clock gate's
+    # later tree made such scan inputs miss hold. The net is kept from the repair, so the scan input is delayed
+    # at its pin, as an SRAM input is.
+    set scan_inputs {}
+    foreach net $loop_nets {
+        foreach iterm [[$::block findNet [get_full_name $net]] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend scan_inputs $iterm
+            }
+        }
     }
-    unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $margin
-    set_dont_use $::delay_cells
-    unset_dont_touch $loop_nets
-    move_hold_cells $before
-    buffer_spread_holds $before
+    delay_pins $scan_inputs $margin repair_hold "scan inputs of the update loop" scan_hold
+    foreach round {1 2} {
+        set before [dict create]
+        foreach inst [$::block getInsts] {
+            dict set before [$inst getName] 1
+        }
+        set_dont_touch $loop_nets
+        unset_dont_use $::delay_cells
+        repair_timing -hold -hold_margin $margin
+        set_dont_use $::delay_cells
+        unset_dont_touch $loop_nets
+        move_hold_cells $before
+        buffer_far_delay_cells
+    }
 }
 
-# Buffer the hold cells whose loads lie far apart
+# Buffer the delay cells whose loads lie far apart
 # A hold cell that delays several pins, such as scan inputs of FIFO words, stands in the middle of them and
-# may still drive more wire than its limit. A buffer beside it then drives the net. The half perimeter is held
-# to three quarters of the limit, because routed wires came out up to a third longer.
-proc buffer_spread_holds {before} {
+# may still drive more wire than its limit, and hold repair may also turn a buffer on a long net into a delay
+# cell. A buffer beside such a cell then drives the net. The half perimeter is held to three quarters of the
+# limit, because routed wires came out up to a third longer. Clock nets, the trees' padding and nets into kept
+# cells, such as port buffers, are left.
+proc buffer_far_delay_cells {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffered 0
     foreach inst [$::block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[dict exists $before [$inst getName]] || ![dict exists $::delay_cell_wire_limits $master]} {
+        if {![dict exists $::delay_cell_wire_limits $master] || [string match clock_pad* [$inst getName]]} {
             continue
         }
         set output [$inst findITerm X]
         set net [$output getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
             continue
         }
         set xs {}
         set ys {}
         set loads {}
+        set kept 0
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
             if {$found} {
@@ -97,9 +118,12 @@ proc buffer_spread_holds {before} {
             }
             if {[$iterm isInputSignal]} {
                 lappend loads [get_pins [$iterm getName]]
+                if {[[$iterm getInst] isDoNotTouch]} {
+                    set kept 1
+                }
             }
         }
-        if {[llength $xs] < 2} {
+        if {[llength $xs] < 2 || $kept} {
             continue
         }
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
@@ -108,12 +132,13 @@ proc buffer_spread_holds {before} {
             continue
         }
         lassign [$output getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name hold_drive -net_name hold_drive
         incr buffered
     }
-    puts "buffer_spread_holds: $buffered hold cells with far loads buffered"
+    puts "buffer_far_delay_cells: $buffered delay cells with far loads buffered"
+    return $buffered
 }
 
 # Move new hold cells beside the pins that they delay
@@ -167,48 +192,57 @@ proc move_hold_cells {before} {
     puts "move_hold_cells: $moved new hold cells moved beside their loads"
 }
 
-# Delay the SRAM inputs that miss hold
-# A delay cell goes right at the SRAM pin, on the macro's side of the net, so that none stands in the update
-# pipeline's add-and-forward loop, whose result register also drives the write data. Cells are sized by
-# their delay at the fast corner, and later rounds take what the first left.
-proc delay_sram_inputs {macros margin stage} {
+# Delay some input pins that miss hold
+# A delay cell goes right at each pin, sized by its delay at the fast corner, and later rounds take what the
+# first left.
+proc delay_pins {iterms margin stage kind name} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set total 0
     for {set round 1} {$round <= 3} {incr round} {
         set delayed 0
-        foreach macro $macros {
-            foreach iterm [$macro getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-                    continue
-                }
-                set slack [get_property [get_pins [$iterm getName]] slack_min]
-                if {![string is double -strict $slack] || $slack >= $margin} {
-                    continue
-                }
-                set deficit [expr {$margin - $slack}]
-                set cell sg13g2_dlygate4sd1_1
-                foreach {candidate delay} {sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd3_1 0.27} {
-                    if {$deficit > 0.7 * $delay} {
-                        set cell $candidate
-                    }
-                }
-                set box [$iterm getBBox]
-                set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-                unset_dont_use $cell
-                insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location $location \
-                    -buffer_name sram_hold -net_name sram_hold
-                set_dont_use $cell
-                incr delayed
+        foreach iterm $iterms {
+            set slack [get_property [get_pins [$iterm getName]] slack_min]
+            if {![string is double -strict $slack] || $slack >= $margin} {
+                continue
             }
+            set deficit [expr {$margin - $slack}]
+            set cell sg13g2_dlygate4sd1_1
+            foreach {candidate delay} {sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd3_1 0.27} {
+                if {$deficit > 0.7 * $delay} {
+                    set cell $candidate
+                }
+            }
+            set box [$iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            unset_dont_use $cell
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location $location \
+                -buffer_name $name -net_name $name
+            set_dont_use $cell
+            incr delayed
         }
-        puts "$stage: round $round, $delayed SRAM inputs delayed for hold"
+        puts "$stage: round $round, $delayed $kind delayed for hold"
         incr total $delayed
         if {!$delayed} {
             break
         }
     }
     return $total
+}
+
+# Delay the SRAM inputs that miss hold
+# The delay goes on the macro's side of the net, so that no delay cell stands in the update pipeline's
+# add-and-forward loop, whose result register also drives the write data.
+proc delay_sram_inputs {macros margin stage} {
+    set iterms {}
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    return [delay_pins $iterms $margin $stage "SRAM inputs" sram_hold]
 }
 
 # Report slack per mode, corner and path group
