@@ -710,6 +710,29 @@ the revision wrapper.
      - severity
      - fix
      - covered by
+   * - G1
+     - Run 42 had the center region at 62.7%, and release 1.4's spares and
+       pin diodes took it to about 63.3%. Moving some 140 host registers with
+       their padding would take it to about 65.5%. The region check takes the
+       boundary from the lowest SRAM halo, and the placer's center cap of 0.62
+       would push other center logic back into the band.
+     - high
+     - Only the 66 output-side registers move, into a fence under the host
+       pins, and the center cap rises to 0.63. The region check keeps its
+       boundaries. The first ``host_in`` registers stay in the band.
+     - ``make check-regions`` on the release layout (center 64.5%, band
+       64.7%, every channel under 65%), run 71
+   * - G2
+     - With the fill kept as fill, the router's extraction counts it as
+       floating, about half of the grounded figure, so a repair on it sees
+       half of the fill's cost. Joining the fill to VSS first leaves nothing
+       to take away where a change needs room.
+     - medium
+     - The fill stage extracts with the fill joined to VSS for the extraction
+       alone and drawn again as fill. The repair stage reads those
+       parasitics, takes the fill out for its changes and draws it again.
+     - ``make fill-timing`` on the release layout against the flow's final
+       timing, run 72
    * - G3
      - The interface gives the revision a new value with every change that
        reaches the masks. Release 1.5's fill changed every mask layer and
@@ -723,3 +746,92 @@ the revision wrapper.
        0x02.
      - ``make check-revision-ties``, ``make check-revision-bad`` and the
        identity read of the benches on the RTL and both netlists
+   * - G4
+     - After the host outputs, the worst path was an SRAM read at +0.962 ns
+       without fill (run 55), and the fill adds 9% of wire capacitance, about
+       0.10 ns on a ``nand4_1`` stage at 86 fF. Cutting setup repair's
+       rebuffering as a flow-added class costs that margin directly.
+     - medium
+     - Each group's fill cost was measured on release 1.5 first (run 68).
+       Setup repair's margins were not cut. The class cut is the wide gated
+       trees' leaves, which no path group depends on for setup.
+     - the group table of release 1.5 (run 68) and of the release layout
+       (run 73)
+   * - G5
+     - A repair margin that covers the fill's cost (0.75 + 0.26 = 1.01 ns)
+       can't be reached at the SRAM reads, whose one stage is the macro's
+       6.92 ns clock-to-output, so the repair would never run out of ends.
+     - low
+     - The repair keeps its margin of 0.75 ns and judges on parasitics that
+       count the fill, so no margin covers the fill's cost. The SRAM reads
+       are set by the SRAM clock lead, and the repair stage's log names the
+       unit that each end below its margin starts from.
+     - the repair stage's log of ends below margin (no SRAM start in run 71)
+       and the critical-path record (run 73)
+
+The release 1.5 layout was also read from its worst paths, and each finding
+below was fixed at its cause in the floorplan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The worst setup path with the fill counted (+0.643 ns, run 64) ran from
+       a command unit register in the south band to ``host_out_data[44]`` at
+       mid-north, with a ``sg13g2_dlygate4sd1_1`` of the output padding
+       driving 168 fF of the wire to the pin.
+     - high
+     - The output registers stand in a fence under the host pins with a clock
+       tap of their own (G1).
+     - the group table of run 73 (host outputs no longer the worst group)
+   * - K2
+     - Repair barred only ``sg13g2_buf_1`` and ``sg13g2_inv_1``, so setup and
+       slew repair used delay cells as repeaters, one on 1,274 um to a scan
+       output and 46 on the host output paths (run 70).
+     - medium
+     - Delay cells are barred from every repair but hold. Hold cells are moved
+       beside their loads, and a delay cell with far loads gets a buffer.
+     - ``make check-delay-cells`` and its bad case, in ``make checks``
+   * - K3
+     - The rule compare had a ``nand4_1``, which the kit has in drive 1 only,
+       on 82 fF at 1.48 ns of slew after seven fanout stages (run 68).
+     - medium
+     - A drive-1 gate without a stronger kind on a net over 200 um gets a
+       buffer beside it from the clock-tree stage on.
+     - the stage table of the rule compare in run 73
+   * - K4
+     - The placed design had 66,491 cells against 43,405 synthesized, with no
+       breakdown by cause, and the south band stood at 64.8%.
+     - medium
+     - ``make cell-classes`` gives the table by class. The largest class that a
+       flow setting caused, the wide gated trees' ``sg13g2_buf_16`` leaves,
+       now takes ``sg13g2_buf_8``. Placement's hold buffers are taken out
+       before the trees.
+     - ``make cell-classes`` and ``make check-regions`` on the release
+       layout (runs 69 and 73)
+   * - K5
+     - The fill stage followed the repair stage, so the last timing repair
+       never saw the fill, which cost 0.26 ns at the host outputs.
+     - medium
+     - The fill stage comes before the repair stage, which judges with the
+       fill grounded (G2). Metal1 fill is drawn last.
+     - ``make fill-timing`` on the release layout (run 72)
+   * - K6
+     - The critical-path record dated from release 1.2.
+     - low
+     - ``make timing-paths`` gives a group table and a stage table for each
+       group, taken on the release layout with the fill counted.
+     - ``make timing-paths-bad``, run 73
+   * - K7
+     - The README was about 28,500 characters with two pictures.
+     - low
+     - The README is short, and the release history, closed items and long
+       explanations are in ``doc/releases.rst`` and the other documents.
+     - the README
+

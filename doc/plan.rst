@@ -514,6 +514,19 @@ multiplexer, whose inputs come from the storage) is fenced into its corner of
 the south band, 480 by 329 um at 60% density, downstream in the west and
 upstream in the east. The three clock muxes stand beside their clock pins.
 
+The 66 registers that drive ``host_out_data``, ``host_out_valid`` and
+``host_in_ready`` are fenced at the north end of the center region, right
+under the host pins, in a box of 80.6 by 86.9 um sized from their area at the
+port fences' density. The floorplan finds them as the registers on the output
+pins' nets. The output padding of 0.8 ns (``constraints/func.sdc``) then stands
+beside each register and the port buffer drives a wire of a few um, and the
+response multiplexer's full-cycle path from the command unit in the band takes
+the distance instead. ``host_out_ready``, the load enable of these registers,
+arrives over a short wire from its pin. The move takes about 5,000 um2 from
+the band into the center, which held 63.3% in release 1.5, so the center's
+density cap while placing rises from 0.62 to 0.63. The first ``host_in``
+registers stay in the band, since their paths keep more than 1.5 ns.
+
 For the first placement each update unit's registers are held in the channels
 of its two SRAM pairs. A register on the data pins of one channel's SRAMs
 (read data, result and first history word) is held in that channel alone,
@@ -597,6 +610,16 @@ The reset nets and ``scan_en`` get trees of their own, built by location with
 eight loads to a buffer and kept from timing repair (the core reset reaches
 14,703 pins through five levels).
 
+The host output registers have a tap of their own inside their fence, fed by a
+branch like every other tap and padded to the latest tap. The gated groups
+whose registers spread over more than 400 um, such as the rule value and mask
+registers, get trees built by location with leaves over 150 um of half
+perimeter at most. A leaf drives 8 clock pins and at most that span of wire,
+which ``sg13g2_buf_8`` does within the slew aim, so the leaves are
+``sg13g2_buf_8``. Release 1.5 had ``sg13g2_buf_16`` leaves there, 3,401
+cells and 0.154 mm2, the largest class of cells that a flow setting adds
+(``runs/22-added-cells.rst``).
+
 Timing repair
 -------------
 
@@ -605,14 +628,36 @@ Timing repair may not insert ``sg13g2_buf_1`` or ``sg13g2_inv_1``. In release
 paths, because it works only on paths below a margin of 0.1 ns or less and
 leaves the rest as placed. After each setup repair every drive-1 cell whose
 net spans more than 200 um (half perimeter of its pins) takes the drive-2
-cell of its kind, where the kit has one.
+cell of its kind, where the kit has one. Where the kit has none, as for
+``nand3``, ``nand4`` and the complex gates, an ``sg13g2_buf_4`` beside the
+cell drives the net from the clock-tree stage on. In release 1.5 such a
+``nand4_1`` in the rule compare drove 82 fF at 1.48 ns of slew
+(``runs/21-path-groups.rst``). Placement only sizes, because its region limit
+keeps the room that the trees and repairs take later.
+
+Hold repair sets the first cell of a chain at the driver, so in release 1.5 a
+hold cell of the host output padding drove the whole 1 mm wire to the pin.
+Each new hold cell is therefore moved to the middle of the loads at the end of
+its chain, and a second round of the repair makes up the delay that the move
+takes from the wire. A hold cell whose loads still lie apart, and a buffer that
+hold repair turned into a delay cell, gets an ``sg13g2_buf_4`` beside it when
+its net spans more than three quarters of the cell's wire limit below, since
+routed wires came out up to a third longer than the half perimeter. The repair
+stage runs the same pass after its legalizing. The update loop's nets are kept
+from hold repair, so a scan input on such a net that misses hold is delayed at
+the pin, as an SRAM input is. The placement's setup repair also pads hold with
+ideal clocks, which only guesses at the trees, so its hold buffers are taken
+out again before the trees.
 
 Delay cells
 ~~~~~~~~~~~
 
 The delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
-``sg13g2_dlygate4sd3_1`` are placed only by hold repair, by the SRAM input
-delay step and by the clock trees' branch padding. Their output stage is that
+``sg13g2_dlygate4sd3_1`` are placed only by hold repair, by the SRAM and scan
+input delay steps and by the clock trees' branch padding. They are barred
+from every other repair (``set_dont_use``) and freed only for hold repair,
+since in release 1.5 setup and slew repair had used them as repeaters, 46 of
+them on the host output paths. Their output stage is that
 of ``sg13g2_buf_1``, whose output slew they match within 0.03 ns at input
 slews up to 0.64 ns and loads up to 108 fF, and none of them has a stronger
 twin that the drive span rule above could swap in. A delay cell may therefore
@@ -843,8 +888,9 @@ and 25% to 70% on TopMetal1. Without fill the block's Metal2 to Metal5 lay at
 23% to 28% and 14%, and TopMetal1 at 23.5%. The block therefore fills itself,
 and a chip run of the kit's filler leaves it alone.
 
-Fill is drawn in two steps, so that the final database, the GDS and the views
-all hold it:
+Fill is drawn in three steps, so that the last timing repair judges its paths
+with the fill's load and the final database, the GDS and the views all hold
+it:
 
 .. list-table::
    :header-rows: 1
@@ -852,12 +898,29 @@ all hold it:
    * - layers
      - step
      - where
-   * - Metal1 to Metal5, TopMetal1
-     - ``flow/fill.tcl``, the stage after repair, on the routed database
+   * - Metal2 to Metal5, TopMetal1
+     - ``flow/fill.tcl``, the stage after routing
      - core, clear of all wiring, pins and the macros' obstructions
+   * - Metal1, and the other layers again after a repair
+     - ``flow/eco.tcl``, the repair stage, after its last placement change
+     - as above
    * - Activ, GatPoly, no-fill markers
      - ``flow/fill_gds.py``, on the merged GDS
      - outside every cell and macro
+
+The fill stage extracts the routed layout with its fill joined to VSS for the
+extraction alone and drawn again as fill afterwards, so the repair stage reads
+parasitics that count the fill as grounded metal, the worst case for the wire
+beside it, while the fill can still be taken away. The router's extraction
+counts floating fill at about half of the grounded figure and does not serve.
+Before its changes the repair stage takes every fill shape out, so that the
+router finds room for some thousand changed nets as it did before the fill,
+and once they are routed it draws the fill of every layer again, clear of all
+wiring. Metal1 fill always comes last, because a cell that a repair adds could
+land on it. The SRAM reads, whose one stage is the macro's 6.92 ns
+clock-to-output, are set by the SRAM clock lead of the clock trees, and they
+met the repair margin of 0.75 ns with the fill counted, so the repair left
+them alone.
 
 Activ and GatPoly are not layers of the technology LEF, so the database can't
 hold their fill. Their density passes without fill (Activ 38%, GatPoly 19.5%),
