@@ -207,15 +207,15 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 128.0 mW at the typical corner while both ports run at full
+The block takes 132.3 mW at the typical corner while both ports run at full
 rate and all three profiles count every record, averaged over the workload's
 traffic stretch from 7998 to 104022 ns, with the fill counted as grounded
-metal (run 64, 126.7 mW without the fill in run 63). Of that, the SRAMs take
-50.7 mW, sequential cells 43.5 mW, the clock trees 19.4 mW and other logic
-14.3 mW, and leakage is 0.03 mW. The 138 spare flops
+metal (run 72), and 131.0 mW without the fill (run 71). Of the latter, the
+SRAMs take 50.7 mW, sequential cells 43.3 mW, the clock trees 22.2 mW and other logic
+14.8 mW, and leakage is 0.03 mW. The 138 spare flops
 took 0.76 mW of the sequential figure in run 55, all of it at their clock pins, because
 their data is tied low. The block's own static drop at that power, fed at
-every strap, is 0.086% of the supply on VDD (1.03 mV) and 0.038% on VSS, so
+every strap, is 0.046% of the supply on VDD (0.55 mV) and 0.046% on VSS, so
 nearly all of the 2% limit is left for the chip's grid above it, and the two
 drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
 and is superseded.
@@ -257,7 +257,7 @@ there. The abstract obstructs every routing layer from Metal1 to TopMetal1
 over the whole outline, fill included.
 
 With its fill the block gives these densities (``make check-density``,
-commit 0677caa), the windows 800 by 800 um, stepped 100 um from either
+release 1.6, run 71), the windows 800 by 800 um, stepped 100 um from either
 corner, since your chip's windows can fall at any offset on the block:
 
 .. list-table::
@@ -269,39 +269,39 @@ corner, since your chip's windows can fall at any offset on the block:
      - highest window
      - kit's rules, block and window
    * - Activ
-     - 38.82%
-     - 37.82%
-     - 40.91%
+     - 38.60%
+     - 37.81%
+     - 40.00%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 20.17%
-     - 19.51%
-     - 20.68%
+     - 20.16%
+     - 19.56%
+     - 20.79%
      - 15% or more
    * - Metal1
      - 41.89%
-     - 40.45%
-     - 43.88%
+     - 40.43%
+     - 43.97%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 35.75%
-     - 29.34%
-     - 40.16%
+     - 35.61%
+     - 29.23%
+     - 40.45%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 37.31%
-     - 27.63%
-     - 43.99%
+     - 37.49%
+     - 29.05%
+     - 44.07%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 41.35%
-     - 29.33%
-     - 45.44%
+     - 41.24%
+     - 29.47%
+     - 46.17%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 45.49%
-     - 31.09%
-     - 57.79%
+     - 45.20%
+     - 30.50%
+     - 58.77%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 34.64%

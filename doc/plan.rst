@@ -941,10 +941,10 @@ still land a Via1 there. TopMetal2 is the chip's and gets no fill.
 Fill stands 0.42 um from signal wiring, the kit's minimum, and 1.0 um from
 clock wiring. Metal2 sets the signal spacing: with fill at 1.0 um from every
 wire it reached only 34% of the block against the global 35%, and at 0.42 um
-it reaches 35.75%. The clock spacing keeps the trees' insertion delay and
+it reaches 35.61% in release 1.6 (35.75% in release 1.5). The clock spacing keeps the trees' insertion delay and
 skew, and costs Metal2 about 0.8 points. Timed with the fill as grounded
 metal, which is the worst case for the wire beside it, every figure keeps its
-margin (runs 58 and 59, on sign-off's extraction):
+margin (release 1.6, runs 71 and 72, on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -955,35 +955,37 @@ margin (runs 58 and 59, on sign-off's extraction):
      - with fill
    * - setup slack
      - 0 ns
-     - +0.903 ns
-     - +0.643 ns
+     - +0.911 ns
+     - +0.874 ns
    * - hold slack (fast corner)
      - 0 ns
-     - +0.086 ns
-     - +0.086 ns
+     - +0.074 ns
+     - +0.092 ns
    * - capture insertion delay, dn and up
      - 1.0 ns
-     - 0.852 and 0.843 ns
-     - 0.874 and 0.864 ns
+     - not taken
+     - 0.880 and 0.850 ns
    * - capture skew, dn and up
      - 0.3 ns
-     - 0.031 and 0.046 ns
-     - 0.035 and 0.050 ns
+     - not taken
+     - 0.063 and 0.020 ns
    * - core_clk insertion delay
      - 3.0 ns
-     - 2.600 ns
-     - 2.635 ns
+     - not taken
+     - 2.798 ns
    * - core_clk skew
      - 0.6 ns
-     - 0.372 ns
-     - 0.380 ns
+     - not taken
+     - 0.514 ns
 
-The setup loss falls on the host outputs, whose paths run through hold delay
-cells driving long wires (``host_out_data[44]``: a ``dlygate4sd1`` into
-168 fF). The final stage extracts the layout with its fill joined to VSS, so
-that the flow's timing and the hand-off views count it. ``make fill-timing``
-gives the same figures from sign-off's own extraction (run records
-``runs/19-metal-fill.rst``).
+The clock figures come from the project's checks on run 72's parasitics, and
+the flow's own extraction, which counts the fill too, gives them within 6 ps.
+In release 1.5 the fill stage came after the last repair and took 0.26 ns of
+setup at the host outputs, whose hold delay cells drove long wires. With the
+repair on parasitics that count the fill it takes 0.04 ns. The final stage
+extracts the layout with its fill joined to VSS, so that the flow's timing and
+the hand-off views count it. ``make fill-timing`` gives the same figures from
+sign-off's own extraction (``runs/25-release-1-6.rst``).
 
 Sizing
 ------

@@ -16,6 +16,12 @@ with the commit of each record run in parentheses.
      - release run
      - ``make ci`` from a fresh clone
      - change
+   * - 1.6
+     - the release commit of run 74
+     - 71 (36e5920)
+     - 74
+     - run 76
+     - the worst paths closed at their causes, revision 0x03
    * - 1.5
      - 3f13614
      - 63 (0677caa)
@@ -196,81 +202,53 @@ a link to a scratch disk.
        default) sets each group's threads, each step prints its start, end
        and time, and its log is in ``build/ci``
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 fills the block to the kit's density rules in its own flow, times
-it with the fill counted, and tells the integrator what the chip may still
-fill. It changes no function and no RTL. Its figures come from run 63,
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-0677caa, which rebuilt the level from RTL to GDS and its views and gave
-``SIGNOFF PASS ste: 29 passed``. ``runs/signoff.csv`` holds its figures, and
-``signoff/pending`` is empty. The project's own checks, ``check-views`` and
-every simulation passed on the same layout in that run. Sign-off's extraction
-leaves fill out, so the timing and power figures with the fill counted come
-from ``make fill-timing`` on the same layout (run 64).
+Release 1.6 reads release 1.5's layout from its worst paths and fixes what the
+flow, not the design, set there. It changes no pin, outline, limit or function,
+and no RTL but the revision wrapper's value, 0x03. Its figures come from run
+71, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+36e5920, which rebuilt the level from RTL to GDS and its views and gave
+``SIGNOFF PASS ste: 29 passed``. The project's own checks, ``check-views`` and
+every simulation passed in the same run. ``make fill-timing`` on the same
+layout (run 72) gives the figures with the fill counted, and run 73 the group
+table, the critical-path record and the added cells of that layout
+(``runs/25-release-1-6.rst``).
 
-``make release`` from a clean checkout of commit 3f13614, which carries these
-figures, applied the release bars and gave ``SIGNOFF PASS ste: 30 passed``
-with the lock and the record compared (run 65). It rebuilt the same final DEF
-and GDS and passed every own check, ``check-views`` and simulation. ``make
-ci`` from a fresh clone of commit ce2ebaf, through ``.ci/run`` with an empty
-home, ended ``ci: 26 passed, 0 failed`` in 30 minutes (1811 s), with a
-``make release`` and a trial sign-off running beside it.
+Against release 1.5, release 1.6 changes the following
+(``runs/21-path-groups.rst`` to ``runs/25-release-1-6.rst``):
 
-Against release 1.4, release 1.5 changes the following
-(``runs/19-metal-fill.rst`` and ``runs/20-release-1-5.rst``):
-
-* A fill stage after the repair stage fills Metal1 to Metal5 and TopMetal1,
-  clear of every spare pin and unused revision tie, 0.42 um from signal
-  wiring and 1.0 um from clock wiring. A step on the merged GDS draws the
-  Activ and GatPoly fill outside every cell and macro, and the kit's no-fill
-  markers over the outline on Activ, Metal1 to Metal5 and TopMetal1. The same
-  commit gave the same GDS in two clean builds.
-* Every window and global density rule of a layer that the block draws
-  passes on the filled GDS (``make check-density``, at a window step of
-  100 um, and the kit's density deck). Sign-off's density check is off in
-  ``signoff/ste.toml``, because on the filled layout it failed only TM2.c,
-  the global TopMetal2 minimum of the chip, whose layer the block does not
-  draw.
-* The final extraction counts the fill as grounded metal, so the flow's
-  timing and the hand-off views carry it, and ``make fill-timing`` gives
-  sign-off's figures with the fill counted. The fill takes 0.26 ns of setup
-  at the slow corner and adds 1.2 mW.
-* The kit's extra DRC rules ran once on the filled release GDS through
-  ``signoff/extra_rules.toml`` and found no marker (run 60).
-* The testbench takes both capture ports' edges of one time step in one
-  process, so ``offset_mixed`` gives the same run in both simulators, and
-  ``make check-workload-same`` compares it (``runs/17-offset-mixed.rst``).
-  The host driver has its own generator, so the workload's traffic stretch
-  is now 7998 to 104022 ns.
-* ``make ci`` runs its steps in groups side by side, and came back to
-  30 minutes from 44 with four more steps (H4).
-* The metal fix stage takes away fill on Metal2 and above only where a fix's
-  new wires need room, and a fix's GDS takes the Activ and GatPoly fill and
-  the markers from the release (``runs/18-metal-fix-fill.rst``).
-
-The figures with the fill counted
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The capture-port and clock figures of the README's targets come from the
-project's own checks on the release layout with the flow's extracted
-parasitics, which carry the kit's via resistance and count the fill as
-grounded metal. Sign-off's extraction leaves fill out, so its own slack and
-power figures (run 63, in ``runs/signoff.csv``) are those of the layout
-without fill, and ``make fill-timing`` takes them again on a copy with the
-fill joined to VSS (run 64). On that copy's parasitics the capture-port and
-clock checks give figures within 6 ps of the flow's
-(``runs/20-release-1-5.rst``).
-Against release 1.4, the fill adds 23 and 22 ps to the capture insertion
-delays and 40 ps to core_clk's, and takes 0.26 ns of setup at the host
-outputs, whose paths run through the hold delay cells of their budget into
-long wires.
+* The 66 host output registers stand in a fence under the host pins, with a
+  core_clk tap of their own. The host outputs keep 1.450 ns of setup with the
+  fill counted, against 0.643 ns (G1, K1).
+* Delay cells are barred from every repair but hold, hold cells are moved
+  beside the loads that they delay, and a delay cell whose loads lie far
+  apart gets a buffer. ``make check-delay-cells`` holds each to a wire length
+  from its drive (K2).
+* A drive-1 gate that has no stronger kind, on a net over 200 um, gets a
+  buffer beside it from the clock-tree stage on. The rule compare's
+  ``nand4_1`` on 82 fF is gone from its worst path (K3).
+* The fill stage comes before the repair stage, which judges its paths on
+  parasitics with the fill grounded, draws the fill again after its changes
+  and adds Metal1 fill last. Setup with the fill counted is +0.874 ns against
+  +0.643 ns (G2, G4, G5, K5).
+* ``make cell-classes`` gives the cells that the flow adds by class. The wide
+  gated trees take ``sg13g2_buf_8`` leaves in place of ``sg13g2_buf_16``
+  (0.091 against 0.154 mm2), and placement's hold buffers are taken out
+  before the trees. The added area fell from 0.672 to 0.649 mm2, and the south
+  band from 64.8% to 64.7% (K4).
+* ``make timing-paths`` gives a table of path groups and each group's stages
+  (K6). The README is short, and this document holds the history (K7).
+* The revision reads 0x03 (G3).
 
 Closed
 ~~~~~~
 
 An item names its case of the design review where it has one.
+
+* The worst paths of release 1.5 closed at their causes (G1 to G5, K1 to K7),
+  with setup at +0.874 ns with the fill counted.
 
 * Metal fill to the kit's density rules (H1, F1, F3, F5, F6). The flow fills
   Metal1 to Metal5 and TopMetal1, and the GDS step draws the Activ and
@@ -382,15 +360,24 @@ An item names its case of the design review where it has one.
 Open, not checked, or known
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Setup at the slow corner is +0.643 ns with the fill counted as grounded
-  metal, at ``host_out_data[44]`` against its port budget, and +0.903 ns
-  without it. The fill's loss falls on the host outputs, whose paths run
-  through the hold delay cells of their budget into long wires (a
-  ``dlygate4sd1`` into 168 fF). Fill stands 0.42 um from signal wiring, the
-  kit's minimum, because Metal2 needs it for its global density. No other
-  spacing was timed. The figure still rests on the ECO stage's repair to
-  0.75 ns (``runs/15-release-1-4.rst``).
-* Metal2 reaches 35.75% of the block against the kit's global 35%, so any
+* Setup at the slow corner is +0.874 ns with the fill counted as grounded
+  metal and +0.911 ns without it. With the fill the downstream FIFO's read
+  select sets it (``u_dn_fifo.output_record[20]``), a path that carries two
+  hold cells of the read pointer's other loads (0.70 and 0.46 ns) and a
+  ``buf_2`` stage on 245 fF, and without it an SRAM read, whose one stage is
+  the macro's 6.91 ns clock-to-output. Fill stands 0.42 um from signal
+  wiring, the kit's minimum, because Metal2 needs it for its global density.
+  No other spacing was timed. The figure rests on the repair stage's margin
+  of 0.75 ns (``runs/15-release-1-4.rst``).
+* core_clk skew is 0.515 ns against the 0.6 ns target and insertion 2.797 ns
+  against 3.0 ns (0.373 and 2.636 ns in release 1.5), because the wide gated
+  trees' ``sg13g2_buf_8`` leaves spread more than the ``sg13g2_buf_16`` ones
+  did. Hold without the fill is +0.074 ns against +0.086 ns.
+* Hold cells beside their loads lose the delay that a long wire gave, so hold
+  repair adds 6,805 cells and 0.087 mm2 against 0.066 mm2 in release 1.5.
+  The placer's trial repairs and setup repair both name their buffers
+  ``rebuffer``, so the table of added cells cannot tell them apart.
+* Metal2 reaches 35.61% of the block against the kit's global 35%, so any
   change that takes Metal2 fill away (a larger keep-out, a wider clock
   spacing, a fix that takes much fill) can break Mn.j.
 * The Activ and GatPoly fill is not in the database, so no extraction sees
@@ -404,13 +391,12 @@ Open, not checked, or known
   workload before the testbench's host driver got its own generator, whose
   traffic stretch was 8005 to 104029 ns. Release 1.5's figure is on the new
   workload.
-* The static drop at full rate is 0.086% on VDD, against 0.069% for release
-  1.3 and 0.059% for release 1.1 in the same window, with its worst point at
-  a cell in the south band near x 778 um. The cause of the rise was not
-  traced.
-* The south band reaches 64.8% at placement against the 65% limit, with
-  8,390 um2 of spares and 746 um2 of pin diodes in it, so any netlist growth
-  that lands there breaks it.
+* The static drop at full rate is 0.046% on VDD and VSS, against 0.086% for
+  release 1.5, 0.069% for release 1.3 and 0.059% for release 1.1 in the same
+  window. Neither the rise of releases 1.4 and 1.5 nor this fall was traced.
+* The south band reaches 64.7% at placement against the 65% limit, with
+  8,390 um2 of spares and 746 um2 of pin diodes in it, and one SRAM channel of
+  profile 2 64.4%, so any netlist growth that lands there breaks them.
 * The spare gates are tied and open, so no simulation exercises them. The
   trial metal fix used one gate and one flop. The spare flops' data is tied
   low and their outputs go only to the next scan input.
@@ -465,6 +451,77 @@ Open, not checked, or known
   judged from the power record and left out (about 2 to 3 mW each). With
   every unit busy no larger optional cause shows. The count half's SRAMs
   (46.2 mW) serve every record, and the core_clk tree takes 16.0 mW.
+
+Release 1.5
+-----------
+
+Release 1.5 fills the block to the kit's density rules in its own flow, times
+it with the fill counted, and tells the integrator what the chip may still
+fill. It changes no function and no RTL. Its figures come from run 63,
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+0677caa, which rebuilt the level from RTL to GDS and its views and gave
+``SIGNOFF PASS ste: 29 passed``. ``runs/signoff.csv`` holds its figures, and
+``signoff/pending`` is empty. The project's own checks, ``check-views`` and
+every simulation passed on the same layout in that run. Sign-off's extraction
+leaves fill out, so the timing and power figures with the fill counted come
+from ``make fill-timing`` on the same layout (run 64).
+
+``make release`` from a clean checkout of commit 3f13614, which carries these
+figures, applied the release bars and gave ``SIGNOFF PASS ste: 30 passed``
+with the lock and the record compared (run 65). It rebuilt the same final DEF
+and GDS and passed every own check, ``check-views`` and simulation. ``make
+ci`` from a fresh clone of commit ce2ebaf, through ``.ci/run`` with an empty
+home, ended ``ci: 26 passed, 0 failed`` in 30 minutes (1811 s), with a
+``make release`` and a trial sign-off running beside it.
+
+Against release 1.4, release 1.5 changes the following
+(``runs/19-metal-fill.rst`` and ``runs/20-release-1-5.rst``):
+
+* A fill stage after the repair stage fills Metal1 to Metal5 and TopMetal1,
+  clear of every spare pin and unused revision tie, 0.42 um from signal
+  wiring and 1.0 um from clock wiring. A step on the merged GDS draws the
+  Activ and GatPoly fill outside every cell and macro, and the kit's no-fill
+  markers over the outline on Activ, Metal1 to Metal5 and TopMetal1. The same
+  commit gave the same GDS in two clean builds.
+* Every window and global density rule of a layer that the block draws
+  passes on the filled GDS (``make check-density``, at a window step of
+  100 um, and the kit's density deck). Sign-off's density check is off in
+  ``signoff/ste.toml``, because on the filled layout it failed only TM2.c,
+  the global TopMetal2 minimum of the chip, whose layer the block does not
+  draw.
+* The final extraction counts the fill as grounded metal, so the flow's
+  timing and the hand-off views carry it, and ``make fill-timing`` gives
+  sign-off's figures with the fill counted. The fill takes 0.26 ns of setup
+  at the slow corner and adds 1.2 mW.
+* The kit's extra DRC rules ran once on the filled release GDS through
+  ``signoff/extra_rules.toml`` and found no marker (run 60).
+* The testbench takes both capture ports' edges of one time step in one
+  process, so ``offset_mixed`` gives the same run in both simulators, and
+  ``make check-workload-same`` compares it (``runs/17-offset-mixed.rst``).
+  The host driver has its own generator, so the workload's traffic stretch
+  is now 7998 to 104022 ns.
+* ``make ci`` runs its steps in groups side by side, and came back to
+  30 minutes from 44 with four more steps (H4).
+* The metal fix stage takes away fill on Metal2 and above only where a fix's
+  new wires need room, and a fix's GDS takes the Activ and GatPoly fill and
+  the markers from the release (``runs/18-metal-fix-fill.rst``).
+
+The figures with the fill counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture-port and clock figures of the README's targets come from the
+project's own checks on the release layout with the flow's extracted
+parasitics, which carry the kit's via resistance and count the fill as
+grounded metal. Sign-off's extraction leaves fill out, so its own slack and
+power figures (run 63, in ``runs/signoff.csv``) are those of the layout
+without fill, and ``make fill-timing`` takes them again on a copy with the
+fill joined to VSS (run 64). On that copy's parasitics the capture-port and
+clock checks give figures within 6 ps of the flow's
+(``runs/20-release-1-5.rst``).
+Against release 1.4, the fill adds 23 and 22 ps to the capture insertion
+delays and 40 ps to core_clk's, and takes 0.26 ns of setup at the host
+outputs, whose paths run through the hold delay cells of their budget into
+long wires.
 
 Release 1.4
 -----------

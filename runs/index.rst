@@ -737,6 +737,83 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.866
      - :doc:`18-metal-fix-fill`
+   * - 67
+     - 2cc2db4
+     - sign-off parasitics and slack of release 1.5's layout with the fill grounded
+     - 72
+     - +0.643
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`21-path-groups`
+   * - 68
+     - 2cc2db4
+     - group and stage tables of release 1.5's layout, with and without fill
+     - 72
+     - +0.643
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 1.866
+     - :doc:`21-path-groups`
+   * - 69
+     - 86c3b07
+     - cells added by class on release 1.5's stages
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.866
+     - :doc:`22-added-cells`
+   * - 70
+     - be6ad63
+     - delay cell check on release 1.5's final database
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.866
+     - :doc:`23-delay-cells`
+   * - 71
+     - 36e5920
+     - make signoff --record, clean checkout
+     - 72
+     - +0.911
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1.841
+     - :doc:`25-release-1-6`
+   * - 72
+     - fdd924a
+     - make fill-timing on run 71's layout
+     - 72
+     - +0.874
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1.841
+     - :doc:`25-release-1-6`
+   * - 73
+     - fdd924a
+     - group and stage tables and cells by class on run 71's layout
+     - 72
+     - +0.874
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1.841
+     - :doc:`25-release-1-6`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
@@ -745,4 +822,6 @@ copy of the release 1.4 database, and ``17-offset-mixed.rst`` the testbench's
 ``offset_mixed`` run traced in both simulators, with the testbench fix and
 its check. ``18-metal-fix-fill.rst`` holds the trial fix made again on a
 filled layout, and ``19-metal-fill.rst`` the fill stage and the first timing
-with the fill counted.
+with the fill counted. ``21-path-groups.rst``, ``22-added-cells.rst`` and
+``23-delay-cells.rst`` measure release 1.5's layout by path group, by class of
+added cell and by delay cell wire, before the changes of release 1.6.
