@@ -567,6 +567,10 @@ below (``make check-views`` in run 55, views and flat layout within 2 ps).
      - 1.20 ns
      - 0.54 ns
 
+On release 1.6's layout (``make check-views`` in run 71) the slacks with the
+tester's budget are 24.99 and 27.68 ns for setup and 1.24 and 0.64 ns for
+hold at the slow and fast corners.
+
 Port budgets
 ------------
 

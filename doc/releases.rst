@@ -400,11 +400,14 @@ Open, not checked, or known
 * The spare gates are tied and open, so no simulation exercises them. The
   trial metal fix used one gate and one flop. The spare flops' data is tied
   low and their outputs go only to the next scan input.
-* The trial fix on the release layout was signed off without the fill, as
+* The trial fix was made again on release 1.6's layout (run 75,
+  ``runs/24-metal-fix-1-6.rst``) and signed off without the fill, as
   sign-off extracts, so its timing with fill was not measured, and the kit's
-  density rules were not run on its GDS. The stage's fallback that routes
-  with the fill set aside has run only on a forced scratch copy. The
-  project's own checks, simulations and views were not run on the fix.
+  density rules were not run on its GDS. Its sign-off found no locked files
+  beside its worktree, so the lock check did not apply there. The stage's
+  fallback that routes with the fill set aside has run only on a forced
+  scratch copy. The project's own checks, simulations and views were not run
+  on the fix.
 * Only one input carries a long chip wire in ``make check-views``. The
   outputs' driver diffusion is written and compared with the layout, but no
   chip net checks it. The abstract gives each pin's gate and diffusion area

@@ -295,7 +295,7 @@ Not checked
 The lock check was not applicable, because this checkout has no locked files
 beside it, so the locked limits were not compared in this run. The project's
 own checks, simulations and views (``make checks``, ``make sims``,
-``make check-views``), ``make eqcheck``, ``make check-spares`` and
+``make check-views``), the project's own equivalence check, ``make check-spares`` and
 ``make check-revision-ties`` were not run on the fix. ``make fill-timing``
 was not run on it, and sign-off's timing leaves the fill out. The kit's
 density and extra rules were not run on the fix's GDS, from which 41.1 um2

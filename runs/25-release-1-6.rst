@@ -267,6 +267,18 @@ longer gains delay from the wire, and the long drive-1 nets' buffers add
 (64.8% in release 1.5), the center at 64.5% (63.4%) with the host output
 fence, and the highest SRAM channel at 64.4%.
 
+CI (run 76)
+-----------
+
+``make ci`` from a fresh clone of commit 032ddad, through ``.ci/run`` with an
+empty home and all 15 cores, ended ``ci: 26 passed, 0 failed`` in 1849 s. The
+flow took 334 s at 5 threads, the function sign-off 1236 s, and the longest
+chain was again the flow and ``check-workload-same-bad`` (1510 s). A release
+run and the trial sign-off ran beside it. CI runs ``make checks``, and with
+it ``check-delay-cells``, but not the new bad cases
+(``check-delay-cells-bad``, ``cell-classes-bad``), which passed once by hand
+on the release layout.
+
 Not run or not checked
 ----------------------
 

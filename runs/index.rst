@@ -814,6 +814,28 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.841
      - :doc:`25-release-1-6`
+   * - 75
+     - f3d6264
+     - metal fix trial on run 71's layout, sign-off ``metal_trial``
+     - 72
+     - +0.911
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1.841
+     - :doc:`24-metal-fix-1-6`
+   * - 76
+     - 032ddad
+     - make ci, fresh clone
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`25-release-1-6`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
@@ -824,4 +846,5 @@ its check. ``18-metal-fix-fill.rst`` holds the trial fix made again on a
 filled layout, and ``19-metal-fill.rst`` the fill stage and the first timing
 with the fill counted. ``21-path-groups.rst``, ``22-added-cells.rst`` and
 ``23-delay-cells.rst`` measure release 1.5's layout by path group, by class of
-added cell and by delay cell wire, before the changes of release 1.6.
+added cell and by delay cell wire, before the changes of release 1.6, and
+``24-metal-fix-1-6.rst`` holds the trial fix made again on release 1.6.
