@@ -17,10 +17,10 @@ with the commit of each record run in parentheses.
      - ``make ci`` from a fresh clone
      - change
    * - 1.6
-     - the release commit of run 74
+     - 55a1dfa
      - 71 (36e5920)
      - 74
-     - run 76
+     - 032ddad, 26 passed in 1849 s
      - the worst paths closed at their causes, revision 0x03
    * - 1.5
      - 3f13614
@@ -80,7 +80,7 @@ installed, and the repository names no version of them.
 
 Each release was rebuilt in this way once, from a clean checkout of its own
 commit when it was made, and each of these release runs gave the final DEF of
-its record run again byte for byte (runs 19, 31, 43, 47, 56 and 65). No
+its record run again byte for byte (runs 19, 31, 43, 47, 56, 65 and 74). No
 release older than 1.5 has been rebuilt since, with one exception: the record
 run of release 1.3 (run 46) rebuilt the final DEF of release 1.2 byte for
 byte, because release 1.3 keeps that layout. Release 1.5 was built three times
@@ -215,6 +215,16 @@ every simulation passed in the same run. ``make fill-timing`` on the same
 layout (run 72) gives the figures with the fill counted, and run 73 the group
 table, the critical-path record and the added cells of that layout
 (``runs/25-release-1-6.rst``).
+
+``make release`` from a clean checkout of commit 55a1dfa, which carries these
+figures, applied the release bars and gave ``SIGNOFF PASS ste: 30 passed``
+with the lock and the record compared (run 74). It rebuilt the same final DEF
+(``ed35be66``) and GDS (``c6e3ca28``) and passed every own check,
+``check-views`` and simulation. ``make ci`` from a fresh clone of commit
+032ddad, through ``.ci/run`` with an empty home, ended ``ci: 26 passed, 0
+failed`` in 31 minutes (1849 s), with the release run and the trial sign-off
+beside it (run 76). The trial metal fix was made again on this layout and
+signed off (run 75, ``runs/24-metal-fix-1-6.rst``).
 
 Against release 1.5, release 1.6 changes the following
 (``runs/21-path-groups.rst`` to ``runs/25-release-1-6.rst``):

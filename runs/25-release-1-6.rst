@@ -267,6 +267,23 @@ longer gains delay from the wire, and the long drive-1 nets' buffers add
 (64.8% in release 1.5), the center at 64.5% (63.4%) with the host output
 fence, and the highest SRAM channel at 64.4%.
 
+Release run (run 74)
+--------------------
+
+``make release`` from a clean checkout of commit 55a1dfa, which carries run
+71's figures in ``runs/signoff.csv``, at 8 threads:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2015 s
+   PASS  lvs          11 of 11 items passed, 2511 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It rebuilt the final DEF (``ed35be66``) and the GDS (``c6e3ca28``) of run 71
+byte for byte, and every own check, ``check-views`` and simulation passed.
+
 CI (run 76)
 -----------
 

@@ -814,6 +814,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 0
      - 1.841
      - :doc:`25-release-1-6`
+   * - 74
+     - 55a1dfa
+     - make release, clean checkout
+     - 72
+     - +0.911
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1.841
+     - :doc:`25-release-1-6`
    * - 75
      - f3d6264
      - metal fix trial on run 71's layout, sign-off ``metal_trial``
