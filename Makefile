@@ -147,7 +147,8 @@ CI_STEPS ?= ci-function:function ci-flow:flow \
     check-draws:sources check-draws-bad:sources check-workload-bad:sources check-reset-short:sources \
     check-reset-short-bad:sources check-revision-bad:sources check-outline-bad:sources fill-gds-bad:sources \
     early:layout equivalence-final:layout check-floorplan:layout check-spares:layout check-spares-bad:layout \
-    check-revision-ties:layout check-revision-ties-bad:layout \
+    check-revision-ties:layout check-revision-ties-bad:layout check-delay-cells:layout \
+    check-delay-cells-bad:layout cell-classes:layout cell-classes-bad:layout \
     gds:fill check-density:fill check-density-bad:fill \
     check-workload-same:workload check-workload-same-bad:workload-bad
 CI_AFTER ?= layout:ci-flow fill:ci-flow workload:ci-flow workload-bad:ci-flow

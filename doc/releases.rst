@@ -191,8 +191,9 @@ a link to a scratch disk.
        every random draw of the benches stands in a statement of its own
        (``make check-draws``), the workload run on a copy of the RTL that
        loses one record (``make check-workload-bad``), the short port-reset
-       run, ``make check-workload-same``, the spare and revision-tie checks
-       and the revision run on a copy of the RTL at release 1.5's 0x02
+       run, ``make check-workload-same``, the spare, revision-tie and delay
+       cell checks, the count of added cells, and the revision run on a copy
+       of the RTL at release 1.5's 0x02
        (``make check-revision-bad``), the fill step's bad case, and the
        density check on the filled GDS, each with its bad cases. The steps
        run in groups side by side: the function sign-off, the flow and the
