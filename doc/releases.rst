@@ -20,7 +20,7 @@ with the commit of each record run in parentheses.
      - 55a1dfa
      - 71 (36e5920)
      - 74
-     - 032ddad, 26 passed in 1849 s
+     - 39c2cbd, 30 passed in 2068 s
      - the worst paths closed at their causes, revision 0x03
    * - 1.5
      - 3f13614
@@ -224,7 +224,11 @@ with the lock and the record compared (run 74). It rebuilt the same final DEF
 ``check-views`` and simulation. ``make ci`` from a fresh clone of commit
 032ddad, through ``.ci/run`` with an empty home, ended ``ci: 26 passed, 0
 failed`` in 31 minutes (1849 s), with the release run and the trial sign-off
-beside it (run 76). The trial metal fix was made again on this layout and
+beside it (run 76). With the delay cell check, the count of added cells and
+their bad cases among its steps, ``make ci`` from a fresh clone of 39c2cbd
+ended ``ci: 30 passed, 0 failed`` in 34 minutes (2068 s), with the kit's
+extra rules and density deck running beside it (run 79). The kit's density
+deck passed on the release GDS with only the chip's TM2.c marked (run 77). The trial metal fix was made again on this layout and
 signed off (run 75, ``runs/24-metal-fix-1-6.rst``).
 
 Against release 1.5, release 1.6 changes the following

@@ -481,10 +481,30 @@ CI (run 76)
 empty home and all 15 cores, ended ``ci: 26 passed, 0 failed`` in 1849 s. The
 flow took 334 s at 5 threads, the function sign-off 1236 s, and the longest
 chain was again the flow and ``check-workload-same-bad`` (1510 s). A release
-run and the trial sign-off ran beside it. CI runs ``make checks``, and with
-it ``check-delay-cells``, but not the new bad cases
-(``check-delay-cells-bad``, ``cell-classes-bad``), which passed once by hand
-on the release layout.
+run and the trial sign-off ran beside it. That CI ran ``make checks``, and
+with it ``check-delay-cells``, but not the new bad cases, which passed once by
+hand on the release layout.
+
+Commit 39c2cbd puts ``check-delay-cells``, ``check-delay-cells-bad``,
+``cell-classes`` and ``cell-classes-bad`` among the layout steps. ``make ci``
+from a fresh clone of it ended ``ci: 30 passed, 0 failed`` in 2068 s (run
+79), with the kit's extra rules and density deck running beside it. The
+longest chain was again the flow and ``check-workload-same-bad``.
+
+Density deck (run 77)
+---------------------
+
+``make density-deck`` on the release GDS (``c6e3ca28``) ran the kit's 37
+density rules on two threads. Only TM2.c, the chip's global TopMetal2 minimum,
+has a marker:
+
+.. code-block:: text
+
+   Metal2: 35.61% [Min = 35.00%,  Max = 60.00%]
+   Metal3: 37.49% [Min = 35.00%,  Max = 60.00%]
+   TopMetal1: 34.64% [Min = 25.00%,  Max = 70.00%]
+   chip's rules with markers, not counted: TM2.c (1)
+   density-deck: PASS, 37 rules ran, none of the block's layers has a marker
 
 Not run or not checked
 ----------------------

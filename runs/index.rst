@@ -847,6 +847,28 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 
      - :doc:`25-release-1-6`
+   * - 77
+     - 39c2cbd
+     - the kit's density deck on the release GDS
+     - 72
+     - 
+     - 
+     - 
+     - 0
+     - 1 (TM2.c)
+     - 1.841
+     - :doc:`25-release-1-6`
+   * - 79
+     - 39c2cbd
+     - make ci, fresh clone
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`25-release-1-6`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
