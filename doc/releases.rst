@@ -228,7 +228,8 @@ beside it (run 76). With the delay cell check, the count of added cells and
 their bad cases among its steps, ``make ci`` from a fresh clone of 39c2cbd
 ended ``ci: 30 passed, 0 failed`` in 34 minutes (2068 s), with the kit's
 extra rules and density deck running beside it (run 79). The kit's density
-deck passed on the release GDS with only the chip's TM2.c marked (run 77). The trial metal fix was made again on this layout and
+deck passed on the release GDS with only the chip's TM2.c marked (run 77), and
+its 862 main and extra DRC rules found no marker there (run 78). The trial metal fix was made again on this layout and
 signed off (run 75, ``runs/24-metal-fix-1-6.rst``).
 
 Against release 1.5, release 1.6 changes the following

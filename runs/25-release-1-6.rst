@@ -491,6 +491,18 @@ from a fresh clone of it ended ``ci: 30 passed, 0 failed`` in 2068 s (run
 79), with the kit's extra rules and density deck running beside it. The
 longest chain was again the flow and ``check-workload-same-bad``.
 
+The kit's extra rules (run 78)
+------------------------------
+
+``signoff run signoff/extra_rules.toml --only drc`` on the release GDS, with
+four sign-off cores, ran the kit's main and extra rules and found no marker in
+6047 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6047 s
+   deck pass ran 862 KLayout rules
+
 Density deck (run 77)
 ---------------------
 

@@ -858,6 +858,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 1 (TM2.c)
      - 1.841
      - :doc:`25-release-1-6`
+   * - 78
+     - 39c2cbd
+     - sign-off ``extra_rules`` drc on the release GDS
+     - 72
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.841
+     - :doc:`25-release-1-6`
    * - 79
      - 39c2cbd
      - make ci, fresh clone
