@@ -330,7 +330,7 @@ module ste_command #(
   wire [7:0] revision;
 
   ste_revision #(
-    .VALUE (8'h03)
+    .VALUE (8'h04)
   ) u_revision (
     .revision (revision)
   );
