@@ -18,7 +18,7 @@ package ste_model_pkg;
   localparam logic [7:0] OP_STATUS_READ = 8'h04;
   localparam logic [7:0] OP_COUNTER_DATA = 8'h83;
   localparam logic [7:0] OP_STATUS_DATA = 8'h84;
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h04;
 
   localparam int STATUS_DN_RECORDS = 0;
   localparam int STATUS_UP_RECORDS = 1;

@@ -10,7 +10,7 @@ module ste_latency_tb #(
   localparam real CORE_PERIOD = 2.0 * CORE_HALF;
   localparam integer RECOVERY_CYCLES = 540;
   localparam integer WRITE_TIMEOUT_CYCLES = 64;
-  localparam [7:0] REVISION = 8'h03;
+  localparam [7:0] REVISION = 8'h04;
 
   // Run settings
   integer phase_steps;

@@ -7,7 +7,7 @@ module ste_xprop_tb #(
 
   localparam integer RECOVERY_CYCLES = 540;
   localparam real MINIMUM_RESET = 48.0;
-  localparam [7:0] REVISION = 8'h03;
+  localparam [7:0] REVISION = 8'h04;
 
   string report_name;
   string netlist_name;

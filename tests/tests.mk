@@ -429,11 +429,11 @@ check-reset-short-bad:
 	    $(SIMS)/bad/port_reset_sampled.v +test=reset_short,BENCH,ERROR status register 0: [0-9]* records)
 	@grep -m 1 'ERROR status register 0: ' $(SIMS)/bad/port_reset_sampled.log | sed 's/^/check-reset-short-bad: /'
 
-# Identity register of a copy of the RTL whose revision wrapper is set to release 1.5's value
+# Identity register of a copy of the RTL whose revision wrapper is set to release 1.6's value
 
-REVISION_BAD = revision_release_1_5
-REVISION_EXPECTED = 03
-REVISION_OTHER = 02
+REVISION_BAD = revision_release_1_6
+REVISION_EXPECTED = 04
+REVISION_OTHER = 03
 
 .PHONY: check-revision-bad
 

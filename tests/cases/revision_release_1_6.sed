@@ -1,2 +1,2 @@
-# Revision wrapper set to release 1.5's 0x02
-s/\.VALUE (8'h03)/.VALUE (8'h02)/
+# Revision wrapper set to release 1.6's 0x03
+s/\.VALUE (8'h04)/.VALUE (8'h03)/
