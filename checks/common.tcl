@@ -67,6 +67,8 @@ proc check_finish {name} {
 }
 
 # Read the Liberty views of one corner
+# CHECK_CELL_LIBERTY names another folder for the standard cells' views, such as the flow platform's copy, which
+# is an older revision than the kit's and gives other delays.
 proc read_corner {corner} {
     set views {
         slow {slow_1p08V_125C slow_1p08V_125C}
@@ -76,7 +78,16 @@ proc read_corner {corner} {
         error "cannot run: no corner $corner, only [dict keys $views]"
     }
     lassign [dict get $views $corner] cell_view sram_view
-    read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    set cell_folder $::kit/sg13g2_stdcell/lib
+    if {[info exists ::env(CHECK_CELL_LIBERTY)] && $::env(CHECK_CELL_LIBERTY) != ""} {
+        set cell_folder $::env(CHECK_CELL_LIBERTY)
+    }
+    set cell_file $cell_folder/sg13g2_stdcell_$cell_view.lib
+    if {![file isfile $cell_file]} {
+        error "cannot run: no $cell_file"
+    }
+    read_liberty $cell_file
+    set ::cell_liberty $cell_file
     foreach master $::sram_masters {
         read_liberty $::kit/sg13g2_sram/lib/${master}_$sram_view.lib
     }
