@@ -44,8 +44,8 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-delay-cells check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-delay-cells-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad $(CHECK_ALL) \
-    $(CHECK_LAYOUT_BAD)
+.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad clock-levels \
+    $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -156,6 +156,37 @@ check-clocks:
 	            CHECK_CASE=$(CHECK_CASE_TCL) \
 	            CHECK_REPORT=$(CHECK_REPORTS)/check_clocks_$(CHECK_STAGE)_$${mode}_$$corner.rpt \
 	            $(CHECK_RUN) checks/clocks.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# Clock arrival at every level of the wide gated trees, one corner and mode in each session
+# The final layout is read with a SPEF of its own, from the route stage or sign-off, and never with parasitics
+# estimated or extracted in the session. CLOCK_LEVELS_PAIR names a launch pin and a capture pin whose hold
+# path is reported too. It is passed unexpanded, since the netlist's register names hold a dollar sign.
+# CHECK_CELL_LIBERTY can name another folder of standard cell views than the kit's.
+CLOCK_LEVELS_MODES ?= func shift
+CLOCK_LEVELS_PAIR ?=
+CHECK_CELL_LIBERTY ?=
+
+clock-levels: CHECK_STAGE = 7_final
+clock-levels:
+	@test -f $(CHECK_FINAL) || { echo "clock-levels: cannot run: no $(CHECK_FINAL)"; exit 1; }
+	@status=0; \
+	for mode in $(CLOCK_LEVELS_MODES); do \
+	    sdc=$(CHECK_FUNC_SDC); \
+	    if [ $$mode = shift ]; then sdc=$(CHECK_SHIFT_SDC); fi; \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(check_find_spef); \
+	        if [ -z "$$spef" ]; then \
+	            echo "clock-levels: cannot run: no SPEF of $(CHECK_FINAL) at $$corner"; status=1; continue; \
+	        fi; \
+	        echo "clock-levels: $(CHECK_FINAL) in $$mode at $$corner with $$spef"; \
+	        CHECK_DB=$(CHECK_FINAL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	            CHECK_CASE=$(CHECK_CASE_TCL) CHECK_CELL_LIBERTY=$(CHECK_CELL_LIBERTY) \
+	            CLOCK_LEVELS_PAIR='$(value CLOCK_LEVELS_PAIR)' \
+	            CHECK_REPORT=$(CHECK_REPORTS)/clock_levels_$${mode}_$$corner.rpt \
+	            $(CHECK_RUN) checks/clock_levels.tcl || status=1; \
 	    done; \
 	done; \
 	exit $$status
