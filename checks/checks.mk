@@ -45,7 +45,8 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
 CHECK_LAYOUT_BAD = check-spares-bad check-delay-cells-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad clock-levels \
-    $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
+    clock-levels-bad $(CHECK_ALL) \
+    $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -189,6 +190,34 @@ clock-levels:
 	            $(CHECK_RUN) checks/clock_levels.tcl || status=1; \
 	    done; \
 	done; \
+	exit $$status
+
+# Run the clock level table on its bad case
+# The case spoils the final layout in memory and prints the error that the script must stop with as an
+# "expected error:" line. The target passes only when the run fails with that error, so that a run failing for
+# another reason does not count. One mode and corner are enough, since the error comes before any timing.
+CLOCK_LEVELS_CASE ?= tests/cases/clock_levels_open_leaf.tcl
+
+clock-levels-bad:
+	@reports=$(REPORTS)/cases/$(basename $(notdir $(CLOCK_LEVELS_CASE))); \
+	log=$$reports.log; \
+	mkdir -p $(REPORTS)/cases; \
+	echo "clock-levels-bad: $(CLOCK_LEVELS_CASE) on $(CHECK_FINAL), log in $$log"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-levels CHECK_CASE=$(CLOCK_LEVELS_CASE) \
+	    CLOCK_LEVELS_MODES=func CHECK_CORNERS=$(firstword $(CHECK_CORNERS)) > $$log 2>&1; then \
+	    echo "clock-levels-bad: clock-levels passed on $(CLOCK_LEVELS_CASE)"; status=1; \
+	else \
+	    expected=$$(sed -n 's/^expected error: //p' $$log | head -n 1); \
+	    if [ -z "$$expected" ]; then \
+	        tail -n 5 $$log; echo "clock-levels-bad: the case did not run, see $$log"; status=1; \
+	    elif grep 'cannot run: ' $$log | grep -qF -- "$$expected"; then \
+	        grep 'cannot run: ' $$log | sed 's/^/    /'; \
+	        echo "clock-levels-bad: clock-levels stopped on $(CLOCK_LEVELS_CASE), as it must"; status=0; \
+	    else \
+	        tail -n 5 $$log; echo "clock-levels-bad: no error '$$expected' on $(CLOCK_LEVELS_CASE)"; status=1; \
+	    fi; \
+	fi; \
+	if [ $$status = 0 ]; then echo "clock-levels-bad: PASS"; else echo "clock-levels-bad: FAIL"; fi; \
 	exit $$status
 
 # TopMetal2 and the TopMetal1 straps of the final GDS
