@@ -556,16 +556,50 @@ foreach gate [concat {*}[dict values $port_gates]] {
     dict set port_gate_names [$gate getName] 1
 }
 
-# Build the trees of wide gated groups by location
+# Give the middle of the bounding box of some pins
+proc box_middle {iterms} {
+    set xs [lmap iterm $iterms {lindex [center_of $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [center_of $iterm] 1}]
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# Build a clock tree with a bounded span at each level
+# As a tree by location, but each level groups within its own span, from the first of the list up, and every
+# buffer stands at the middle of its group's bounding box, which keeps its farthest load nearest. A level that
+# could be the last widens its span until it is, since a tree one level deeper than the others comes about
+# 0.2 ns late at the slow corner and every tap would be padded to it. A level past the list has no bound.
+# Leaves are sg13g2_buf_8 and the levels above sg13g2_buf_16. The top level's inputs are returned.
+proc bounded_tree {iterms name spans} {
+    set level 0
+    while {[llength $iterms] > 8} {
+        set span [expr {$level < [llength $spans] ? [lindex $spans $level] : 1e9}]
+        set groups [location_groups $iterms 8 $span]
+        while {$level > 0 && [llength $iterms] <= 64 && [llength $groups] > 8} {
+            set span [expr {$span * 1.25}]
+            set groups [location_groups $iterms 8 $span]
+        }
+        set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        set iterms [lmap group $groups {
+            [clock_buffer $master ${name}_$level $group [box_middle $group]] findITerm A
+        }]
+        incr level
+    }
+    return $iterms
+}
+
+# Build the trees of wide gated groups
 # A gate whose registers spread along the band, such as a rule's value and mask registers, would drive the
 # tree builder's tree over that span from its weak output, and every tap would then be padded to that late
-# tree. Such a group gets a tree by location with a strong buffer right behind its gate, as a port gate has,
-# and leaves over 150 um of half perimeter at most, since registers of such a group can lie far apart. A leaf
-# drives 8 clock pins and at most that span of wire, which sg13g2_buf_8 does within the slew aim, so the leaves
-# take that size. With sg13g2_buf_16 leaves these trees held about 0.15 mm2.
+# tree. Such a group gets a tree balanced by construction, whose top buffer drives it from the middle of the
+# group and is fed by the gate alone. With trees by location whose levels above the leaves reached across the
+# whole group, registers of one gate 6 um apart were clocked 0.17 ns apart at the fast corner. Leaves keep
+# sg13g2_buf_8 over 150 um of half perimeter at most, and a sg13g2_buf_8 drives two halves up to 200 um away.
 set wide_gate_span 400.0
 set wide_leaf_span 150.0
+set wide_group_spans {600.0 1200.0}
 set wide_gates {}
+set wide_tops 0
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
     if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [dict exists $port_gate_names [$inst getName]]} {
@@ -580,12 +614,13 @@ foreach inst [$block getInsts] {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $wide_gate_span} {
-        set tops [location_tree $pins core_gated sg13g2_buf_16 0 sg13g2_buf_8 $wide_leaf_span]
+        set tops [bounded_tree $pins core_gated [list $wide_leaf_span {*}$wide_group_spans]]
         clock_buffer sg13g2_buf_16 core_gate_drive $tops [center_of $inst]
         dict set wide_gates [$inst getName] 1
+        incr wide_tops [llength $tops]
     }
 }
-puts "cts: [dict size $wide_gates] gated groups wider than $wide_gate_span um built by location"
+puts "cts: [dict size $wide_gates] gated groups wider than $wide_gate_span um built with bounded spans, $wide_tops tops"
 
 # Build the local trees
 # The tree builder takes the tap nets of the core clock and the nets behind its clock gates, in that order,
@@ -660,18 +695,50 @@ proc mean_arrival {iterms} {
 # Delay cells and buffers are chained, largest first, while the time at the slow corner is not yet made up.
 # Each cell counts with about the most that it gives in a tree, so the chain falls short rather than over,
 # and a later call adds to it. The chain stands beside the driver.
-proc add_delay {loads time name} {
+proc add_delay {loads time name {location ""}} {
     set added 0.0
     foreach {cell delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33
         sg13g2_buf_2 0.16 sg13g2_buf_8 0.1} {
         while {$time - $added >= $delay} {
             set net [[lindex $loads 0] getNet]
             set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-            clock_buffer $cell $name $loads [center_of $driver]
+            clock_buffer $cell $name $loads [expr {$location eq "" ? [center_of $driver] : $location}]
             set added [expr {$added + $delay}]
         }
     }
     return $added
+}
+
+# Pad the early parts of the wide gated trees
+# Each top of a wide gated tree, and then each leaf, whose registers are clocked earlier than the mean of
+# its group by more than the smallest delay gets delay up to that mean, beside its own buffer. Padding to the
+# mean rather than the latest leaf keeps the group's mean, which the taps are balanced to, where the tree
+# put it.
+proc pad_wide_trees {gates} {
+    set padded 0
+    foreach level {top leaf} {
+        estimate_parasitics -placement
+        foreach gate $gates {
+            set root [[[$::block findInst $gate] findITerm GCLK] getNet]
+            set mean [mean_arrival [register_pins $root]]
+            lassign [clock_network $root] nets leaves
+            foreach net $nets {
+                set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+                set name [$driver getName]
+                if {!($level eq "top" ? [string match core_gated_* $name] && [string match core_gate_drive* \
+                        [[lindex [lmap iterm [[[$driver findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0] getName]]
+                        : [string match core_gated_0* $name])} {
+                    continue
+                }
+                set early [expr {$mean - [mean_arrival [register_pins $net]]}]
+                if {$early >= 0.1} {
+                    add_delay [list [$driver findITerm A]] $early clock_pad_leaf [center_of $driver]
+                    incr padded
+                }
+            }
+        }
+    }
+    return $padded
 }
 
 # Balance the gated trees of a tap
@@ -695,11 +762,13 @@ proc balance_gates {gates} {
     return $padded
 }
 
+puts "cts: [pad_wide_trees [dict keys $wide_gates]] parts of wide gated trees delayed towards their means"
+
 # Balance the taps
 # The gated trees of each tap are balanced among themselves, and the branch heads of early taps are then
-# delayed to the latest tap, at the foot of the trunk. A second round takes up what the cells' real delays
+# delayed to the latest tap, at the foot of the trunk. Two more rounds take up what the cells' real delays
 # left over.
-foreach round {1 2} {
+foreach round {1 2 3} {
     estimate_parasitics -placement
     set padded 0
     dict for {name gates} $tap_gates {
@@ -869,6 +938,29 @@ estimate_parasitics -placement
 read_shift_constraints
 report_slack $reports/cts_slack.rpt
 
+# Time the shift crossings into the FIFO read sides
+# In shift the FIFO storage, clocked behind the port gates, launches into the read side's output registers on
+# the core tree. A tree that clocks the read side late puts hold cells at the end of those paths, which also
+# carry the FIFO read select, so the crossing's hold before repair is reported with the tree.
+set report [open $reports/cts_shift_crossings.rpt w]
+puts $report "| unit | scene | worst hold ns | start | end |"
+puts $report "| --- | --- | --- | --- | --- |"
+foreach unit {u_dn_fifo u_up_fifo} {
+    foreach scene {shift_slow shift_fast} {
+        set paths [find_timing_paths -path_delay min -scene $scene -from [get_cells $unit.storage_entry*] \
+            -to [get_cells $unit.output_record*]]
+        if {![llength $paths]} {
+            error "cts: no shift path from the $unit storage to its output records"
+        }
+        set path [lindex $paths 0]
+        set row [list $unit $scene [format %.3f [get_property $path slack]] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $report "| [join $row { | }] |"
+        puts "cts: shift crossing into the $unit read side at $scene, hold [lindex $row 2] ns"
+    }
+}
+close $report
+
 # Read the clock arrival and slew at one pin
 # The arrival is midway between the early and the late rise, as the port budgets count it.
 proc pin_clock {iterm corner} {
@@ -943,3 +1035,29 @@ dict for {figure values} $rows {
 }
 close $report
 print_report $reports/cts_clocks.rpt
+
+# Write the spread inside each wide gated group
+set report [open $reports/cts_wide_groups.rpt w]
+puts $report "| gate | registers | slow earliest ns | slow mean ns | slow latest ns | fast earliest ns | fast latest ns |"
+puts $report "| --- | --- | --- | --- | --- | --- | --- |"
+set spreads {slow {} fast {}}
+foreach gate [lsort [dict keys $wide_gates]] {
+    set pins [register_pins [[[$block findInst $gate] findITerm GCLK] getNet]]
+    set row [list $gate [llength $pins]]
+    foreach corner {slow fast} {
+        lassign [arrival_range $pins $corner] low mean high slew
+        dict lappend spreads $corner [expr {$high - $low}]
+        lappend row [format %.3f $low]
+        if {$corner eq "slow"} {
+            lappend row [format %.3f $mean]
+        }
+        lappend row [format %.3f $high]
+    }
+    puts $report "| [join $row { | }] |"
+}
+close $report
+foreach corner {slow fast} {
+    set sorted [lsort -real [dict get $spreads $corner]]
+    puts [format "cts: wide gated groups at %s, spread median %.3f ns, worst %.3f ns" $corner \
+        [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+}
