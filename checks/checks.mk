@@ -44,8 +44,8 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
     check-spares check-delay-cells check-revision-ties
 CHECK_LAYOUT_BAD = check-spares-bad check-delay-cells-bad check-revision-ties-bad
 
-.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad $(CHECK_ALL) \
-    $(CHECK_LAYOUT_BAD)
+.PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad hold-classes \
+    $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -357,6 +357,53 @@ cell-classes-bad:
 	rm -f $$reports/$$stage.def; \
 	if [ $$status = 0 ]; then echo "cell-classes-bad: PASS"; else echo "cell-classes-bad: FAIL"; fi; \
 	exit $$status
+
+# Hold cells of the checked stage by the path that they serve
+# Each mode and corner is timed in a session of its own, HOLD_JOBS of them side by side on CHECK_THREADS threads
+# each, and the merge joins them with the stage DEFs, the first of which to hold a cell names the step that added
+# it. HOLD_SPEF_DIR names a folder of SPEFs by corner, such as sign-off's, to be read in place of the stage's own.
+HOLD_SPEF_DIR ?=
+HOLD_JOBS ?= 4
+HOLD_REPORTS ?= $(CHECK_REPORTS)/hold_cells
+HOLD_STAGE_ORDER = 4_place 5_cts 6_route 6_eco 7_final
+hold_upto = $(if $(1),$(firstword $(1)) $(if $(filter $(2),$(firstword $(1))),,$(call hold_upto,$(wordlist 2,99,$(1)),$(2))))
+HOLD_STAGES = $(call hold_upto,$(HOLD_STAGE_ORDER),$(CHECK_STAGE))
+HOLD_SCENES = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+
+hold-classes:
+	@test -n "$(CHECK_STAGE)" || { echo "hold-classes: FAIL, cannot run: no stage after placement in $(BUILD)"; exit 1; }
+	@mkdir -p $(HOLD_REPORTS)
+	@rm -f $(foreach scene,$(HOLD_SCENES),$(HOLD_REPORTS)/$(scene).tsv) $(HOLD_REPORTS)/hold_cells.rpt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HOLD_JOBS) \
+	    $(addprefix hold-scene-,$(HOLD_SCENES)) || { echo "hold-classes: FAIL, a session did not pass"; exit 1; }
+	@$(PYTHON_EXE) checks/hold_cells.py --design $(CHECK_TIMED) --flow flow \
+	    $(foreach scene,$(HOLD_SCENES),--scene $(scene)=$(HOLD_REPORTS)/$(scene).tsv) \
+	    $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(BUILD)/$(stage).def) \
+	    --report $(HOLD_REPORTS)/hold_cells.rpt --cells $(HOLD_REPORTS)/hold_cells.tsv
+
+# Trace the hold paths of one mode and corner
+hold-scene-%:
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	sdc=$(CHECK_FUNC_SDC); \
+	if [ $$mode = shift ]; then sdc=$(CHECK_SHIFT_SDC); fi; \
+	if [ -n "$(HOLD_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(HOLD_SPEF_DIR)/$$corner*.spef 2> /dev/null); \
+	    if [ $$(echo $$spef | wc -w) != 1 ]; then \
+	        echo "hold-classes: FAIL, cannot run: no single $$corner*.spef in $(HOLD_SPEF_DIR)"; exit 1; \
+	    fi; \
+	else \
+	    $(check_find_spef); \
+	fi; \
+	log=$(HOLD_REPORTS)/$*.log; \
+	echo "hold-classes: $(CHECK_STAGE) in $$mode at $$corner with $${spef:-no SPEF}, log in $$log"; \
+	if CHECK_DB=$(CHECK_TIMED) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	    CHECK_CASE=$(CHECK_CASE_TCL) CHECK_REPORT=$(HOLD_REPORTS)/$*.rpt HOLD_TABLE=$(HOLD_REPORTS)/$*.tsv \
+	    $(CHECK_RUN) checks/hold_cells.tcl > $$log 2>&1; then \
+	    grep -E '^(case|traced):' $$log | sed "s/^/    $$mode at $$corner: /"; \
+	else \
+	    grep -E '^(MISS|Error|.*cannot run)' $$log | head -n 20; \
+	    echo "hold-classes: $$mode at $$corner failed, see $$log"; exit 1; \
+	fi
 
 # Run every check whose inputs exist
 checks:
