@@ -45,7 +45,7 @@ CHECK_ALL = check-floorplan check-regions check-ports check-clocks check-topmeta
 CHECK_LAYOUT_BAD = check-spares-bad check-delay-cells-bad check-revision-ties-bad
 
 .PHONY: checks check-cases check-outline-bad check-density-bad density-deck cell-classes cell-classes-bad hold-classes \
-    $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
+    hold-classes-bad $(CHECK_ALL) $(CHECK_LAYOUT_BAD)
 
 # Pick the SPEF of the checked stage at $$corner
 # A stage's own SPEF comes first. Sign-off's is taken only for the final stage and only when it is newer than
@@ -404,6 +404,34 @@ hold-scene-%:
 	    grep -E '^(MISS|Error|.*cannot run)' $$log | head -n 20; \
 	    echo "hold-classes: $$mode at $$corner failed, see $$log"; exit 1; \
 	fi
+
+# Run the hold cell classes on a renamed hold cell
+# The case renames a cell in each session's database, on the clock-tree stage with parasitics from the
+# placement, since the SPEF of a later stage would not follow the name. The target passes only when the merge
+# fails with the miss that the case names on its expected miss line, so that a run that cannot start does not
+# count.
+HOLD_CASE ?= tests/cases/hold_cells_renamed.tcl
+
+hold-classes-bad:
+	@reports=$(REPORTS)/cases/$(basename $(notdir $(HOLD_CASE))); \
+	log=$$reports.log; \
+	expected=$$(sed -n 's/^# expected miss: //p' $(HOLD_CASE)); \
+	test -n "$$expected" || { echo "hold-classes-bad: FAIL, $(HOLD_CASE) names no expected miss"; exit 1; }; \
+	mkdir -p $$reports; \
+	echo "hold-classes-bad: $(CHECK_CASE_STAGE) with $(HOLD_CASE), log in $$log"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-classes CHECK_CASE=$(HOLD_CASE) \
+	    CHECK_STAGE=$(CHECK_CASE_STAGE) HOLD_SPEF_DIR= HOLD_REPORTS=$$reports > $$log 2>&1; then \
+	    echo "hold-classes-bad: hold-classes passed on $(HOLD_CASE)"; status=1; \
+	elif ! grep -Eq '^hold-classes: FAIL, [0-9]+ miss' $$log; then \
+	    tail -n 5 $$log; echo "hold-classes-bad: hold-classes could not run on $(HOLD_CASE), see $$log"; status=1; \
+	elif ! grep '^MISS: ' $$log | grep -qF -- "$$expected"; then \
+	    echo "hold-classes-bad: no miss '$$expected' on $(HOLD_CASE)"; status=1; \
+	else \
+	    grep -E '^(    .*case:|MISS: )' $$log | sed 's/^ */    /'; \
+	    echo "hold-classes-bad: hold-classes failed on $(HOLD_CASE), as it must"; status=0; \
+	fi; \
+	if [ $$status = 0 ]; then echo "hold-classes-bad: PASS"; else echo "hold-classes-bad: FAIL"; fi; \
+	exit $$status
 
 # Run every check whose inputs exist
 checks:
