@@ -264,6 +264,15 @@ def report(records, scenes, stages, margins, design, sources):
     table(lines, ["class", "gates", "cells", "area um2", "skew share", "skew share where needed", "largest skew ns"],
           rows)
 
+    # Scan hops by the units of their ends
+    lines += ["## Scan hops by the units of their ends, ten largest", ""]
+    units = collections.defaultdict(list)
+    for record in by_class["scan_hop_group"] + by_class["scan_hop_between"]:
+        units[(record["start"].split(".")[0], record["end"].split(".")[0])].append(record)
+    largest = sorted(units.items(), key=lambda item: -sum(record["area_um2"] for record in item[1]))[:10]
+    rows = [[start, end, len(members), area_of(members), share(members)] for (start, end), members in largest]
+    table(lines, ["launch unit", "capture unit", "cells", "area um2", "skew share"], rows)
+
     # Other register paths by their trees
     lines += ["## Other register paths by the trees of their ends", ""]
     pairs = collections.defaultdict(list)
@@ -319,20 +328,24 @@ def report(records, scenes, stages, margins, design, sources):
                          < record["margin"] for row in record["scenes"].values()))])
     table(lines, ["constraint", "cells", "area um2", "class", "scenes", "also needed by another scene's path"], rows)
 
-    # Largest paths
-    lines += ["## Largest paths by the area of the cells that they need", ""]
+    # Largest paths, with and without the constraints' minimum delays
     paths = collections.defaultdict(list)
     for record in records:
         paths[(record["scene"], record["start"], record["end"])].append(record)
-    largest = sorted(paths.items(), key=lambda item: -sum(record["area_um2"] for record in item[1]))[:10]
-    rows = []
-    for (scene, start, end), members in largest:
-        first = members[0]
-        rows.append([start, end, CLASS_NAMES[first["class"]], scene, len(members),
-                     f"{sum(record['area_um2'] for record in members):.1f}", ns(first["hold_delay_ns"]),
-                     ns(first["slack_ns"]), ns(first["slack_without"]), ns(first["skew_ns"])])
-    table(lines, ["start", "end", "class", "scene", "cells", "area um2", "hold cell delay ns", "slack ns",
-                  "slack without them ns", "skew ns"], rows)
+    for title, test in (("Largest paths by the area of the cells that they need", lambda record: True),
+                        ("Largest paths outside the constraints' minimum delays",
+                         lambda record: record["constraint"] == "-")):
+        lines += [f"## {title}", ""]
+        chosen = [item for item in paths.items() if test(item[1][0])]
+        largest = sorted(chosen, key=lambda item: -sum(record["area_um2"] for record in item[1]))[:10]
+        rows = []
+        for (scene, start, end), members in largest:
+            first = members[0]
+            rows.append([start, end, CLASS_NAMES[first["class"]], scene, len(members), area_of(members),
+                         ns(first["hold_delay_ns"]), ns(first["slack_ns"]), ns(first["slack_without"]),
+                         ns(first["skew_ns"])])
+        table(lines, ["start", "end", "class", "scene", "cells", "area um2", "hold cell delay ns", "slack ns",
+                      "slack without them ns", "skew ns"], rows)
 
     # Other delay cells
     others = [record for record in records if record["kind"] == "other"]
