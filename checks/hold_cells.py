@@ -289,14 +289,15 @@ def report(records, scenes, stages, margins, design, sources):
     for (step, kind), margin in sorted(margins.items(), key=lambda item: (step_order.index(item[0][0]), item[0][1])):
         members = [record for record in records if record["margin_step"] == step and record["margin_kind"] == kind]
         judged = [record for record in members if record["constraint"] == "-"]
+        path_own = [record for record in judged if record["path_own"]]
         path_kept = [record for record in judged if record["path_kept"]]
         alone_kept = [record for record in judged if record["alone_kept"]]
         rows.append([step, kind.replace("_", " "), f"{margin:.2f}", len(members), area_of(members),
-                     len(members) - len(judged), sum(1 for record in judged if record["path_own"]),
-                     len(path_kept), area_of(path_kept), sum(1 for record in judged if record["alone_less"]),
-                     len(alone_kept), area_of(alone_kept)])
+                     len(members) - len(judged), len(path_own), area_of(path_own), len(path_kept),
+                     area_of(path_kept), sum(1 for record in judged if record["alone_less"]), len(alone_kept),
+                     area_of(alone_kept)])
     table(lines, ["step", "margin of", "margin ns", "cells", "area um2", "fixed by constraints",
-                  "path needs delay at own margin", "path needs delay at 0.02 ns", "area um2",
+                  "path needs delay at own margin", "area um2", "path needs delay at 0.02 ns", "area um2",
                   "needed alone at margin - 0.02", "needed alone at 0.02 ns", "area um2"], rows)
     placed = [record for record in records if record["step"] == "place"]
     if placed:
@@ -308,12 +309,13 @@ def report(records, scenes, stages, margins, design, sources):
     rows = []
     for key, title in CLASSES:
         judged = [record for record in by_class[key] if record["constraint"] == "-"]
+        path_own = [record for record in judged if record["path_own"]]
         path_kept = [record for record in judged if record["path_kept"]]
         alone_kept = [record for record in judged if record["alone_kept"]]
-        rows.append([title, len(judged), sum(1 for record in judged if record["path_own"]), len(path_kept),
+        rows.append([title, len(judged), area_of(judged), len(path_own), area_of(path_own), len(path_kept),
                      area_of(path_kept), len(alone_kept), area_of(alone_kept)])
-    table(lines, ["class", "cells judged", "path needs delay at own margin", "path needs delay at 0.02 ns",
-                  "area um2", "needed alone at 0.02 ns", "area um2"], rows)
+    table(lines, ["class", "cells judged", "area um2", "path needs delay at own margin", "area um2",
+                  "path needs delay at 0.02 ns", "area um2", "needed alone at 0.02 ns", "area um2"], rows)
 
     # Cells that the constraints fix
     lines += ["## Cells that the constraints' minimum delays need", ""]
