@@ -52,7 +52,7 @@ def read_margins(flow_dir):
         path = f"{flow_dir}/{script}"
         text = read_text(path)
         settings = dict(re.findall(r"^\s*set\s+(\w+)\s+([0-9.]+)\s*$", text, re.M))
-        for kind, pattern in (("repair_hold", r"^\s*repair_hold\s+(\S+)\s*$"),
+        for kind, pattern in (("repair_hold", r"^\s*repair_hold\s+(\S+)(?:\s+[01])?\s*$"),
                               ("sram_inputs", r"^\s*delay_sram_inputs\s+\S+\s+(\S+)\s+\w+\s*$")):
             found = re.findall(pattern, text, re.M)
             if len(found) > 1:

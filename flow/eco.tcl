@@ -100,14 +100,14 @@ if {$missed} {
     global_route -start_incremental
 
     # Repair
-    # Hold is repaired in both modes at once, the SRAM inputs first, as after the clock trees. Elsewhere the
-    # repair keeps its smaller margin, since at the ECO margin it strung some 2,600 hold buffers on the
-    # crossings' minimum-delay paths.
+    # Hold is repaired in both modes at once, the SRAM inputs first, as after the clock trees. Elsewhere too each
+    # end below the margin gets a delay cell at its pin, since the repair command strung 920 buffers on 74 ends
+    # below 0.03 ns here, 128 of them at the FIFO output records, which end the read select's setup paths.
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
     delay_sram_inputs $macros $eco_hold_margin eco
-    repair_hold 0.03
+    repair_hold $eco_hold_margin 0
     set strayed [attach_pin_diodes eco]
 
     # Legalize new and resized cells alone

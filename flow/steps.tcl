@@ -53,9 +53,11 @@ proc update_loop_nets {} {
 # Repair hold outside the update loop
 # The loop's nets are kept from the repair, so that no delay cell enters the one-cycle add and forward or the
 # SRAM read path. The delay cells are freed for this repair alone. The repair sets a chain's first cell at the
-# driver, so the chain is moved beside its loads, and a second round makes up the delay that the move took
-# from the wire.
-proc repair_hold {margin} {
+# driver, so the chain is moved beside its loads. What the move took from the wire, and every end that the
+# repair left, is then made up by a delay cell at the end's own pin. A second repair round in its place
+# inserted 1,368 buffers and resized 1,604 cells for 10 ends on the route stage, most of them on paths that
+# kept their margin without them. Without the repair round (global 0) only the pins are delayed.
+proc repair_hold {margin {global 1}} {
     set loop_nets [update_loop_nets]
     puts "[llength $loop_nets] nets of the update loop kept from hold repair"
 
@@ -64,7 +66,9 @@ proc repair_hold {margin} {
     # later tree made such scan inputs miss hold. The net is kept from the repair, so the scan input is delayed
     # at its pin, as an SRAM input is.
     set scan_inputs {}
+    set loop_names {}
     foreach net $loop_nets {
+        dict set loop_names [get_full_name $net] 1
         foreach iterm [[$::block findNet [get_full_name $net]] getITerms] {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend scan_inputs $iterm
@@ -72,7 +76,9 @@ proc repair_hold {margin} {
         }
     }
     delay_pins $scan_inputs $margin repair_hold "scan inputs of the update loop" scan_hold
-    foreach round {1 2} {
+
+    # Repair the ends below the margin
+    if {$global} {
         set before [dict create]
         foreach inst [$::block getInsts] {
             dict set before [$inst getName] 1
@@ -85,6 +91,47 @@ proc repair_hold {margin} {
         move_hold_cells $before
         buffer_far_delay_cells
     }
+
+    # Delay each end that is still below the margin at its pin
+    # An output port is delayed at the input of the buffer that drives it. Ends on the loop's nets other than
+    # scan inputs, and ports without such a buffer, are left to the repair and reported.
+    set ends {}
+    set left {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            set iterm [port_buffer_input [$::block findBTerm [get_full_name $pin]]]
+            if {$iterm eq "NULL"} {
+                lappend left [get_full_name $pin]
+            } else {
+                dict set ends [$iterm getName] $iterm
+            }
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[dict exists $loop_names [[$iterm getNet] getName]] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        dict set ends [$iterm getName] $iterm
+    }
+    if {[llength $left]} {
+        puts "repair_hold: [llength $left] ends below $margin ns left to the repair: [lrange $left 0 9]"
+    }
+    delay_pins [dict values $ends] $margin repair_hold "ends below the hold margin" hold
+}
+
+# Find the input of the buffer that drives an output port alone
+proc port_buffer_input {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+        return NULL
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    return [$inst findITerm A]
 }
 
 # Buffer the delay cells whose loads lie far apart
@@ -194,7 +241,7 @@ proc move_hold_cells {before} {
 
 # Delay some input pins that miss hold
 # A delay cell goes right at each pin, sized by its delay at the fast corner, and later rounds take what the
-# first left.
+# first left. A kept cell, such as a port buffer, is freed for the insertion alone.
 proc delay_pins {iterms margin stage kind name} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set total 0
@@ -215,10 +262,13 @@ proc delay_pins {iterms margin stage kind name} {
             set box [$iterm getBBox]
             set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            set kept [[$iterm getInst] isDoNotTouch]
+            [$iterm getInst] setDoNotTouch 0
             unset_dont_use $cell
             insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location $location \
                 -buffer_name $name -net_name $name
             set_dont_use $cell
+            [$iterm getInst] setDoNotTouch $kept
             incr delayed
         }
         puts "$stage: round $round, $delayed $kind delayed for hold"
