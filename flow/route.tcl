@@ -101,12 +101,14 @@ append sdc_messages [read_shift_constraints]
 # Repair timing on the global routes
 # Hold is repaired in both modes at once. In shift the crossings between the three trees are timed as one
 # clock, and the forwarded trees meet scan_clk later than the core tree does. Setup is repaired with 0.6 ns
-# to spare, which left the rule compare 0.08 ns more at sign-off than 0.3 ns did.
+# to spare, which left the rule compare 0.08 ns more at sign-off than 0.3 ns did. Hold keeps only 0.02 ns,
+# since the repair stage delays every end below its own margin at the pin, with the fill counted. At 0.05 ns
+# three quarters of this step's cells stood on paths that kept their margin without them on the final layout.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.6
 size_long_drivers $repair_drive_span
-repair_hold 0.05
+repair_hold 0.02
 attach_pin_diodes route
 detailed_placement
 global_route -end_incremental
