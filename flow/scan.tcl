@@ -37,7 +37,7 @@ proc scan_remove_dangling {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver == "NULL" || ![regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} {
+        if {$driver == "NULL" || ![regexp {^sg13g2_(buf|dlygate|tie)} [[$driver getMaster] getName]]} {
             return
         }
         set next "NULL"
@@ -511,4 +511,512 @@ proc scan_enable_tree {} {
     lassign $tree pins buffers depth
     puts "scan: scan_en tree of $buffers buffers over $pins pins, $depth deep"
     return $tree
+}
+
+# Find the cell that drives a net
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# List the clock drivers above a net, nearest first
+# The walk passes buffers, inverters and delay cells and stops after the first other driver, such as a clock
+# gate or a mux. Paths are kept by net, since a tree's nets are shared by many registers.
+proc scan_clock_drivers {net} {
+    set key [$net getName]
+    if {[dict exists $::scan_clock_paths $key]} {
+        return [dict get $::scan_clock_paths $key]
+    }
+    set driver [scan_net_driver $net]
+    set path {}
+    if {$driver ne "NULL"} {
+        set path [list $driver]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [[$driver findITerm A] getNet] ne "NULL"} {
+            lappend path {*}[scan_clock_drivers [[$driver findITerm A] getNet]]
+        }
+    }
+    dict set ::scan_clock_paths $key $path
+    return $path
+}
+
+# Give the centre of an instance in microns
+proc scan_inst_point {inst} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Find the scan inputs and scan outputs that a net reaches
+# Buffers, inverters and delay cells are passed, so repair buffers, inverter pairs and hold cells on a scan net
+# are followed.
+proc scan_net_reach {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend flops $inst
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
+                set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+# Trace every chain from its scan input
+# The result maps each chain number to its flops in order and the fault that stopped the trace, if any.
+proc scan_trace_chains {} {
+    set chains [dict create]
+    for {set chain 0} {[$::block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        set seen [dict create]
+        set fault ""
+        while {$fault eq ""} {
+            if {$net eq "NULL"} {
+                set fault "the chain stops after [llength $flops] flops, at an open scan output"
+                break
+            }
+            lassign [scan_net_reach $net] next ports
+            if {[llength $next] == 0 && $ports eq [list "scan_out\[$chain\]"]} {
+                break
+            }
+            set reached [concat [lmap inst $next {$inst getName}] $ports]
+            if {![llength $reached]} {
+                set fault "the chain stops after [llength $flops] flops, at [$net getName]"
+                break
+            }
+            if {[llength $reached] > 1 || [llength $ports]} {
+                set fault "the chain forks after [llength $flops] flops, to [join [lrange $reached 0 3] {, }]"
+                break
+            }
+            set inst [lindex $next 0]
+            if {[dict exists $seen $inst]} {
+                set fault "[$inst getName] is reached twice"
+                break
+            }
+            dict set seen $inst 1
+            lappend flops $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        dict set chains $chain [list $flops $fault]
+    }
+    if {![dict size $chains]} {
+        error "scan order: no port scan_in\[0\]"
+    }
+    return $chains
+}
+
+# Find the wide gated groups
+# A clock gate counts as wide when it takes one of the given clocks and the registers below it span more than
+# the limit in half perimeter. The result maps each register of such a group to its clock drivers, from its
+# leaf up to the gate.
+proc scan_wide_groups {span_limit clocks} {
+    set ::scan_clock_paths [dict create]
+    array unset ::scan_sources
+    set members [dict create]
+    set paths [dict create]
+    foreach inst [$::block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        set path [scan_clock_drivers [$clock getNet]]
+        set gate [lindex $path end]
+        if {$gate eq "" || [$gate findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        dict lappend members $gate $inst
+        dict set paths $inst $path
+    }
+    set wide [dict create]
+    dict for {gate insts} $members {
+        set points [lmap inst $insts {scan_inst_point $inst}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sources [lmap source [scan_clock_sources [[$gate findITerm CLK] getNet]] {lindex $source 0}]
+        if {$span > $span_limit && [llength [lmap clock $clocks {expr {$clock in $sources ? $clock : [continue]}}]]} {
+            foreach inst $insts {
+                dict set wide $inst [dict get $paths $inst]
+            }
+        }
+    }
+    return $wide
+}
+
+# Order the flops of one clock subtree
+# Items are {inst x y path}, each path running from the gate down to the leaf. The items are split by their
+# driver at one level, and each part is ordered at the level below, so the flops of one leaf come together and
+# the leaves of one parent too. The part that holds the run's first flop goes first and the part of its last
+# flop goes last, and the parts between are taken nearest first from where the run stands.
+proc scan_order_subtree {items level point first last} {
+    if {[llength $items] < 2} {
+        return $items
+    }
+    set parts [dict create]
+    set depth 0
+    foreach item $items {
+        set path [lindex $item 3]
+        dict lappend parts [lindex $path $level] $item
+        set depth [expr {max($depth, [llength $path])}]
+    }
+
+    # Walk one leaf's flops nearest first
+    if {$level >= $depth} {
+        set ordered {}
+        while {[llength $items]} {
+            set best 0
+            set best_distance 1e12
+            for {set index 0} {$index < [llength $items]} {incr index} {
+                lassign [lindex $items $index] inst x y
+                set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            set item [lindex $items $best]
+            lappend ordered $item
+            set point [lrange $item 1 2]
+            set items [lreplace $items $best $best]
+        }
+        return $ordered
+    }
+    if {[dict size $parts] == 1} {
+        return [scan_order_subtree $items [expr {$level + 1}] $point $first $last]
+    }
+
+    # Split a part that holds both the first and the last flop
+    # Its items below the last flop's driver at the next level go to the end of the run, and the others to
+    # the start, so the run leaves that part and comes back only once.
+    set head [lindex $first $level]
+    set tail [lindex $last $level]
+    if {$head eq "" || ![dict exists $parts $head]} {
+        set head ""
+    }
+    if {$tail eq "" || ![dict exists $parts $tail]} {
+        set tail ""
+    }
+    set tail_items {}
+    if {$head ne "" && $head eq $tail} {
+        set head_items {}
+        foreach item [dict get $parts $head] {
+            if {[lindex $item 3 $level+1] eq [lindex $last $level+1]} {
+                lappend tail_items $item
+            } else {
+                lappend head_items $item
+            }
+        }
+        dict set parts $head $head_items
+        if {![llength $head_items]} {
+            dict unset parts $head
+            set head ""
+        }
+    } elseif {$tail ne ""} {
+        set tail_items [dict get $parts $tail]
+        dict unset parts $tail
+    }
+
+    # Place the first and last parts, then the others by distance
+    set ordered {}
+    if {$head ne ""} {
+        lappend ordered {*}[scan_order_subtree [dict get $parts $head] [expr {$level + 1}] $point $first {}]
+        set point [lrange [lindex $ordered end] 1 2]
+        dict unset parts $head
+    }
+    set rest $parts
+    while {[dict size $rest]} {
+        set best ""
+        set best_distance 1e12
+        lassign $point point_x point_y
+        dict for {key part} $rest {
+            foreach item $part {
+                lassign $item inst x y
+                set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+                if {$distance < $best_distance} {
+                    set best $key
+                    set best_distance $distance
+                }
+            }
+        }
+        lappend ordered {*}[scan_order_subtree [dict get $rest $best] [expr {$level + 1}] $point {} {}]
+        set point [lrange [lindex $ordered end] 1 2]
+        dict unset rest $best
+    }
+    if {[llength $tail_items]} {
+        lappend ordered {*}[scan_order_subtree $tail_items [expr {$level + 1}] $point {} $last]
+    }
+    return $ordered
+}
+
+# Count a chain's hops across leaves and parents and its scan wire
+# The leaf of a flop is the driver of its clock net and the parent the driver of the leaf's input. The wire is
+# the half perimeter from each Q pin to the next SCD pin, in microns.
+proc scan_chain_hops {flops} {
+    set leaves 0
+    set parents 0
+    set wire 0.0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        set previous [lindex $flops $index-1]
+        set inst [lindex $flops $index]
+        set previous_path [scan_clock_drivers [[$previous findITerm CLK] getNet]]
+        set path [scan_clock_drivers [[$inst findITerm CLK] getNet]]
+        if {[lindex $previous_path 0] ne [lindex $path 0]} {
+            incr leaves
+        }
+        if {[lindex $previous_path 1] ne [lindex $path 1]} {
+            incr parents
+        }
+        lassign [pin_point [$previous findITerm Q]] x0 y0
+        lassign [pin_point [$inst findITerm SCD]] x1 y1
+        set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    list $leaves $parents $wire
+}
+
+# Connect a flop's scan input to the Q pin of its new predecessor
+# The Q pin's own net is taken, even where repair has buffered it, so no buffer lies between two neighbours.
+# A kept flop or net is freed for the move and kept again.
+proc scan_link {previous inst} {
+    set scan_data [$inst findITerm SCD]
+    set old [$scan_data getNet]
+    set new [scan_output_net [$previous findITerm Q]]
+    if {$old eq $new} {
+        return "NULL"
+    }
+    set kept [$inst isDoNotTouch]
+    set old_kept [expr {$old ne "NULL" && [$old isDoNotTouch]}]
+    set new_kept [$new isDoNotTouch]
+    $inst setDoNotTouch 0
+    $new setDoNotTouch 0
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        $scan_data disconnect
+        $old setDoNotTouch $old_kept
+    }
+    $scan_data connect $new
+    $new setDoNotTouch $new_kept
+    $inst setDoNotTouch $kept
+    return $old
+}
+
+# Check the chains against their trace before the order
+# Every chain must keep its length, its ends and its flops, and every scan flop must still have its scan input
+# on a chain. The faults are returned.
+proc scan_check_chains {before} {
+    set faults {}
+    set after [scan_trace_chains]
+    set chained 0
+    dict for {chain trace} $before {
+        lassign $trace flops fault
+        lassign [dict get $after $chain] new_flops new_fault
+        incr chained [llength $new_flops]
+        if {$new_fault ne ""} {
+            lappend faults "chain $chain: $new_fault"
+            continue
+        }
+        if {[llength $new_flops] != [llength $flops]} {
+            lappend faults "chain $chain: [llength $new_flops] flops, [llength $flops] before"
+        }
+        if {[lindex $new_flops 0] ne [lindex $flops 0] || [lindex $new_flops end] ne [lindex $flops end]} {
+            lappend faults "chain $chain: ends [[lindex $new_flops 0] getName] and [[lindex $new_flops end] getName],\
+                [[lindex $flops 0] getName] and [[lindex $flops end] getName] before"
+        }
+        if {[lsort $new_flops] ne [lsort $flops]} {
+            lappend faults "chain $chain: holds other flops than before"
+        }
+    }
+    set open 0
+    set scan_flops 0
+    foreach inst [$::block getInsts] {
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            incr scan_flops
+            if {[$scan_data getNet] eq "NULL"} {
+                incr open
+                set example [$inst getName]
+            }
+        }
+    }
+    if {$open} {
+        lappend faults "$open scan flops with the scan input open, such as $example"
+    }
+    if {$chained != $scan_flops} {
+        lappend faults "$chained of $scan_flops scan flops on the chains"
+    }
+    return $faults
+}
+
+# Order each chain's runs through wide gated groups by leaf
+# A run is a stretch of consecutive flops below one wide gated group. Its first and last flops stay, and the
+# flops between are ordered by their clock subtree, so neighbours share a leaf or a parent wherever the run
+# allows. The trees are built after the stitch, so without this two neighbours of one gate often hang from
+# different parents, and their skew then takes hold cells. Runs through a first synchronizer stage are left.
+# The forwarded clocks' gates are left out by default, because their trees are built apart in the port fences.
+proc scan_order_by_leaf {report_file {span_limit 400.0} {clocks core_clk}} {
+    set before [scan_trace_chains]
+    set wide [scan_wide_groups $span_limit $clocks]
+    set first_pattern [join $::scan_sync_first |]
+    set gates [dict create]
+    dict for {inst path} $wide {
+        dict set gates [lindex $path end] 1
+    }
+    puts "scan order: [dict size $gates] wide gated groups of [join $clocks {, }] with [dict size $wide] registers"
+
+    # Find the runs and order them
+    set rows {}
+    set totals [dict create]
+    set changed_nets {}
+    dict for {chain trace} $before {
+        lassign $trace flops fault
+        if {$fault ne ""} {
+            error "scan order: chain $chain: $fault"
+        }
+        lassign [scan_chain_hops $flops] leaves_before parents_before wire_before
+        set groups [lmap inst $flops {expr {[dict exists $wide $inst] ? [lindex [dict get $wide $inst] end] : ""}}]
+        set runs {}
+        set start 0
+        for {set index 1} {$index <= [llength $flops]} {incr index} {
+            set group [lindex $groups $start]
+            if {[lindex $groups $index] ne $group || $group eq ""} {
+                if {$group ne "" && $index - $start >= 2} {
+                    lappend runs [list $start [expr {$index - 1}]]
+                }
+                set start $index
+            }
+        }
+        set reordered 0
+        set run_hops 0
+        set run_flops {}
+        set new_flops $flops
+        foreach run $runs {
+            lassign $run start end
+            set members [lrange $flops $start $end]
+            lappend run_flops $members
+            incr run_hops [expr {$end - $start}]
+            if {[lsearch -regexp [lmap inst $members {$inst getName}] $first_pattern] >= 0} {
+                continue
+            }
+            set items [lmap inst [lrange $members 1 end-1] {
+                list $inst {*}[scan_inst_point $inst] [lreverse [dict get $wide $inst]]
+            }]
+            set first [lindex $members 0]
+            set last [lindex $members end]
+            set ordered [scan_order_subtree $items 0 [scan_inst_point $first] [lreverse [dict get $wide $first]] \
+                [lreverse [dict get $wide $last]]]
+            set order [concat [list $first] [lmap item $ordered {lindex $item 0}] [list $last]]
+            if {$order eq $members} {
+                continue
+            }
+            incr reordered
+            set new_flops [lreplace $new_flops $start $end {*}$order]
+        }
+        set run_leaves_before 0
+        set run_parents_before 0
+        foreach members $run_flops {
+            lassign [scan_chain_hops $members] leaves parents wire
+            incr run_leaves_before $leaves
+            incr run_parents_before $parents
+        }
+
+        # Connect the new order
+        for {set index 1} {$index < [llength $new_flops]} {incr index} {
+            set previous [lindex $new_flops $index-1]
+            set inst [lindex $new_flops $index]
+            if {$inst eq [lindex $flops $index] && $previous eq [lindex $flops $index-1]} {
+                continue
+            }
+            set old [scan_link $previous $inst]
+            if {$old ne "NULL"} {
+                lappend changed_nets [$old getName]
+            }
+        }
+
+        # Count the hops again
+        set run_leaves 0
+        set run_parents 0
+        foreach run $runs {
+            lassign $run start end
+            lassign [scan_chain_hops [lrange $new_flops $start $end]] leaves parents wire
+            incr run_leaves $leaves
+            incr run_parents $parents
+        }
+        lassign [scan_chain_hops $new_flops] leaves_after parents_after wire_after
+        set row [list $chain [llength $flops] [llength $runs] $reordered $run_hops $run_leaves_before $run_leaves \
+            $run_parents_before $run_parents $leaves_before $leaves_after $parents_before $parents_after \
+            $wire_before $wire_after]
+        lappend rows $row
+        foreach name {flops runs reordered run_hops run_leaves_before run_leaves run_parents_before run_parents \
+            leaves_before leaves_after parents_before parents_after wire_before wire_after} value [lrange $row 1 end] {
+            dict set totals $name [expr {([dict exists $totals $name] ? [dict get $totals $name] : 0) + $value}]
+        }
+        puts "scan order: chain $chain, [llength $runs] runs, $reordered reordered,\
+            hops across leaves in runs $run_leaves_before to $run_leaves"
+    }
+
+    # Take away buffers left driving nothing
+    set removed [llength [$::block getInsts]]
+    foreach name [lsort -unique $changed_nets] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL"} {
+            scan_remove_dangling $net
+        }
+    }
+    set removed [expr {$removed - [llength [$::block getInsts]]}]
+
+    # Write the report
+    set report [open $report_file w]
+    puts $report "| chain | flops | runs | reordered | run hops | across leaves in runs | across parents in runs\
+        | across leaves | across parents | scan wire um |"
+    puts $report "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"
+    foreach row [concat $rows [list [list all {*}[dict values $totals]]]] {
+        lassign $row chain flops runs reordered run_hops run_leaves_before run_leaves run_parents_before run_parents \
+            leaves_before leaves_after parents_before parents_after wire_before wire_after
+        puts $report [format "| %s | %d | %d | %d | %d | %d to %d | %d to %d | %d to %d | %d to %d | %.0f to %.0f |" \
+            $chain $flops $runs $reordered $run_hops $run_leaves_before $run_leaves $run_parents_before $run_parents \
+            $leaves_before $leaves_after $parents_before $parents_after $wire_before $wire_after]
+    }
+    puts $report ""
+    puts $report "Hops are counted before and after the order. A run holds 2 flops or more of one wide gated group."
+    puts $report "[dict size $gates] wide gated groups of [join $clocks {, }] over $span_limit um,\
+        [dict size $wide] registers"
+    puts $report "$removed buffers left driving nothing removed"
+
+    # Check the chains
+    set faults [scan_check_chains $before]
+    foreach fault $faults {
+        puts $report "fault: $fault"
+    }
+    puts $report "check: [expr {[llength $faults] ? "FAIL" : "PASS"}]"
+    close $report
+    set report [open $report_file]
+    puts [read $report]
+    close $report
+    if {[llength $faults]} {
+        error "scan order: [llength $faults] faults after the order, such as [lindex $faults 0]"
+    }
 }
