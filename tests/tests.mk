@@ -23,7 +23,7 @@ UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv 
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
 .PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
-.PHONY: check-reset-short check-reset-short-bad
+.PHONY: check-reset-short check-reset-short-bad check-scan-order
 .NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
@@ -139,6 +139,37 @@ check-scan-final:
 	$(call scan_run,final,$(FINAL_NETLIST),$(REPORTS)/scan_final.rpt)
 	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
 	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
+
+# Scan order by leaf on a clock tree stage
+# The stage's hold cells on scan inputs are taken out, the chains are ordered again as the tree stage orders
+# them, and the netlist is shifted through and traced against the placement's chain report. The database is
+# only read, so a released build can be named.
+SCAN_ORDER_DB ?= $(BUILD)/5_cts.odb
+SCAN_ORDER ?= $(SIMS)/scan_order
+SCAN_ORDER_CLOCKS ?= core_clk
+
+# Order the chains of SCAN_ORDER_DB in one session
+# $(1) folder, $(2) test case or nothing
+define scan_order_run
+	@mkdir -p $(1)
+	@rm -f $(1)/scan_order.rpt $(1)/ordered.v $(1)/order.status
+	@test -f $(SCAN_ORDER_DB) || { echo "check-scan-order: FAILED, no database $(SCAN_ORDER_DB)"; exit 1; }
+	@echo "check-scan-order: ordering the chains of $(SCAN_ORDER_DB)$(if $(2), with $(2)), log in $(1)/order.log"
+	@{ SCAN_ORDER_DB=$(SCAN_ORDER_DB) SCAN_ORDER_CLOCKS="$(SCAN_ORDER_CLOCKS)" SCAN_ORDER_CASE=$(2) \
+	    SCAN_ORDER_REPORT=$(1)/scan_order.rpt SCAN_ORDER_NETLIST=$(1)/ordered.v $(CHECK_RUN) tests/scan_order.tcl; \
+	    echo $$? > $(1)/order.status; } > $(1)/order.log 2>&1; true
+	@grep '^scan order: \|^expected fault: \|^Error' $(1)/order.log | grep -v '^scan order: chain [0-9]*, '; true
+endef
+
+check-scan-order:
+	$(call scan_order_run,$(SCAN_ORDER))
+	@test "$$(cat $(SCAN_ORDER)/order.status)" = 0 && grep -q '^check: PASS' $(SCAN_ORDER)/scan_order.rpt \
+	    || { echo "check-scan-order: FAILED in the order, log $(SCAN_ORDER)/order.log"; exit 1; }
+	@grep '^| all ' $(SCAN_ORDER)/scan_order.rpt
+	$(call scan_run,ordered,$(SCAN_ORDER)/ordered.v,$(SCAN_ORDER)/scan_ordered.rpt)
+	@grep -q '^result: PASS' $(SCAN_ORDER)/scan_ordered.rpt \
+	    || { echo "check-scan-order: shift FAILED, report $(SCAN_ORDER)/scan_ordered.rpt"; exit 1; }
+	@echo "check-scan-order: passed, reports $(SCAN_ORDER)/scan_order.rpt and $(SCAN_ORDER)/scan_ordered.rpt"
 
 # Counter update with saturation, forwarding and SRAM access by half
 
