@@ -23,7 +23,7 @@ UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv 
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
 .PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
-.PHONY: check-reset-short check-reset-short-bad check-scan-order
+.PHONY: check-reset-short check-reset-short-bad check-scan-order check-scan-order-bad
 .NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
@@ -147,6 +147,7 @@ check-scan-final:
 SCAN_ORDER_DB ?= $(BUILD)/5_cts.odb
 SCAN_ORDER ?= $(SIMS)/scan_order
 SCAN_ORDER_CLOCKS ?= core_clk
+SCAN_ORDER_BAD_CASE = tests/cases/scan_order_scan_input_open.tcl
 
 # Order the chains of SCAN_ORDER_DB in one session
 # $(1) folder, $(2) test case or nothing
@@ -170,6 +171,23 @@ check-scan-order:
 	@grep -q '^result: PASS' $(SCAN_ORDER)/scan_ordered.rpt \
 	    || { echo "check-scan-order: shift FAILED, report $(SCAN_ORDER)/scan_ordered.rpt"; exit 1; }
 	@echo "check-scan-order: passed, reports $(SCAN_ORDER)/scan_order.rpt and $(SCAN_ORDER)/scan_ordered.rpt"
+
+# Open one moved scan input after the order, which the order's check must name
+check-scan-order-bad:
+	$(call scan_order_run,$(SCAN_ORDER)-bad,$(SCAN_ORDER_BAD_CASE))
+	@test "$$(cat $(SCAN_ORDER)-bad/order.status)" != 0 \
+	    || { echo "check-scan-order-bad: the check PASSED on $(SCAN_ORDER_BAD_CASE)"; exit 1; }
+	@grep -q '^check: PASS' $(SCAN_ORDER)-bad/scan_order.rpt \
+	    || { echo "check-scan-order-bad: the order failed before the case, log $(SCAN_ORDER)-bad/order.log"; exit 1; }
+	@grep -q '^expected fault: ' $(SCAN_ORDER)-bad/order.log \
+	    || { echo "check-scan-order-bad: the case named no fault, log $(SCAN_ORDER)-bad/order.log"; exit 1; }
+	@status=0; sed -n 's/^expected fault: //p' $(SCAN_ORDER)-bad/order.log > $(SCAN_ORDER)-bad/expected.txt; \
+	while read -r expected; do \
+	    grep '^scan order: fault: ' $(SCAN_ORDER)-bad/order.log | grep -qF -- "$$expected" \
+	        || { echo "check-scan-order-bad: no fault '$$expected'"; status=1; }; \
+	done < $(SCAN_ORDER)-bad/expected.txt; \
+	test $$status = 0 || exit 1
+	@echo "check-scan-order-bad: the check failed on $(SCAN_ORDER_BAD_CASE) as it must"
 
 # Counter update with saturation, forwarding and SRAM access by half
 
