@@ -91,14 +91,18 @@ def read_netlist(path):
     return instances, aliases
 
 
+# Read each chain's length and end flops from the flow's chain report
 def read_flow_report(path):
     lengths = {}
+    ends = {}
     with open(path) as handle:
         for line in handle:
             fields = [field.strip() for field in line.strip().strip("|").split("|")]
             if len(fields) >= 3 and fields[0].isdigit():
                 lengths[int(fields[0])] = int(fields[2])
-    return lengths
+            if len(fields) >= 5 and fields[0].isdigit():
+                ends[int(fields[0])] = (fields[3], fields[4])
+    return lengths, ends
 
 
 # Follow each chain from scan_in to scan_out
@@ -234,9 +238,9 @@ def main():
 
     # Compare with the lengths that the flow reports
     if os.path.exists(options.flow_report):
-        flow_lengths = read_flow_report(options.flow_report)
+        flow_lengths, flow_ends = read_flow_report(options.flow_report)
     else:
-        flow_lengths = {}
+        flow_lengths, flow_ends = {}, {}
         faults.append("no chain report %s from the flow" % options.flow_report)
     for chain in range(CHAINS):
         if chain not in flow_lengths:
@@ -244,6 +248,10 @@ def main():
         elif chains[chain][3] is None and flow_lengths[chain] != chains[chain][0]:
             faults.append("chain %d: %d flops traced, %d in the flow's report" % (chain, chains[chain][0],
                                                                                 flow_lengths[chain]))
+        if chain in flow_ends and chains[chain][3] is None and chains[chain][2] \
+                and (chains[chain][2][0], chains[chain][2][-1]) != flow_ends[chain]:
+            faults.append("chain %d: ends %s and %s traced, %s and %s in the flow's report"
+                          % ((chain, chains[chain][2][0], chains[chain][2][-1]) + flow_ends[chain]))
 
     # Take the flow's lengths for the simulation, so that it judges them too
     expected = [flow_lengths.get(chain, chains[chain][0]) for chain in range(CHAINS)]

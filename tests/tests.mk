@@ -67,14 +67,14 @@ define probes_run
 endef
 
 # Trace the chains of a netlist, shift through them and write the scan report
-# $(1) run name, $(2) netlist, $(3) report
+# $(1) run name, $(2) netlist, $(3) report, $(4) chain report if not the flow's
 define scan_run
 	@mkdir -p $(SIMS)/scan/$(1) $(dir $(3))
 	@rm -f $(3) $(SIMS)/scan/$(1)/chains.svh $(SIMS)/scan/$(1)/trace.md $(SIMS)/scan/$(1)/shift.md \
 	    $(SIMS)/scan/$(1)/trace.status $(SIMS)/scan/$(1)/shift.status
 	@test -f $(2) || { echo "check-scan: $(1) FAILED, no netlist $(2)"; exit 1; }
 	@echo "check-scan: $(1), tracing the chains of $(2)"
-	@{ $(TEST_PYTHON) tests/scan_chains.py $(2) --flow-report $(SCAN_CHAIN_REPORT) --include $(SIMS)/scan/$(1)/chains.svh \
+	@{ $(TEST_PYTHON) tests/scan_chains.py $(2) --flow-report $(or $(4),$(SCAN_CHAIN_REPORT)) --include $(SIMS)/scan/$(1)/chains.svh \
 	    --table $(SIMS)/scan/$(1)/trace.md; echo $$? > $(SIMS)/scan/$(1)/trace.status; } 2>&1 \
 	    | tee $(SIMS)/scan/$(1)/trace.log | grep --line-buffered '^scan: .*\(fault\|trace \)'; true
 	@echo "check-scan: $(1), shifting, log in $(SIMS)/scan/$(1)/shift.log"
@@ -82,7 +82,7 @@ define scan_run
 	    +report=$(SIMS)/scan/$(1)/shift.md; echo $$? > $(SIMS)/scan/$(1)/shift.status; } 2>&1 \
 	    | tee $(SIMS)/scan/$(1)/shift.log | grep --line-buffered '^scan: '; true
 	@{ echo "Scan chains of $(2)"; echo; \
-	    echo "Chains traced in the netlist and compared with $(SCAN_CHAIN_REPORT):"; echo; \
+	    echo "Chains traced in the netlist and compared with $(or $(4),$(SCAN_CHAIN_REPORT)):"; echo; \
 	    cat $(SIMS)/scan/$(1)/trace.md; echo; \
 	    echo "Shift at 25 MHz with scan_mode = scan_en = 1 and core_rst_n, dn_rst_n and up_rst_n held low:"; echo; \
 	    cat $(SIMS)/scan/$(1)/shift.md; echo; } > $(3) 2>&1; true
@@ -352,6 +352,15 @@ check-scan-bad:
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
+	@echo "check-scan-bad: swapping the ends of chain 5 in a copy of $(SCAN_CHAIN_REPORT)"
+	@sed -f tests/cases/scan_chains_swapped_ends.sed $(SCAN_CHAIN_REPORT) > $(SIMS)/bad/scan_chains_swapped_ends.rpt
+	@! cmp -s $(SCAN_CHAIN_REPORT) $(SIMS)/bad/scan_chains_swapped_ends.rpt \
+	    || { echo "check-scan-bad: the case changed nothing in $(SCAN_CHAIN_REPORT)"; exit 1; }
+	$(call scan_run,swapped_ends,$(STITCHED_NETLIST),$(SIMS)/bad/scan_swapped_ends.rpt,$(SIMS)/bad/scan_chains_swapped_ends.rpt)
+	@grep -q '^result: FAIL' $(SIMS)/bad/scan_swapped_ends.rpt || { echo "check-scan-bad: the swapped ends PASSED"; exit 1; }
+	@grep -q '^trace fault: chain 5: ends ' $(SIMS)/bad/scan_swapped_ends.rpt \
+	    || { echo "check-scan-bad: chain 5 not reported with other ends"; exit 1; }
+	@echo "check-scan-bad: the swapped ends failed as they must, report $(SIMS)/bad/scan_swapped_ends.rpt"
 
 # Run the workload check with the final netlist from seed 2 on bench seed 2, which it must name
 check-workload-same-bad:
