@@ -712,6 +712,48 @@ are swapped to scan flops after the floorplan and stitched by location after a
 first placement. No chain ends on the first stage of a synchronizer. Clock
 gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
 
+The trees are built after the stitch, so two neighbours on a chain behind one
+wide gated group can hang from different leaves and parents, and the skew
+between them then takes hold cells. Once the trees are balanced and before
+repair, ``scan_order_by_leaf`` in ``flow/scan.tcl`` orders each chain's runs
+through the wide gated groups of ``core_clk``. A run is a stretch of
+consecutive flops below one gate. It keeps its first and last flop, and the
+flops between follow their clock subtree, so the flops of one leaf come
+together, then the leaves of one parent, with the nearest leaf or parent next.
+A moved scan input takes the net of its new predecessor's Q pin. Every chain
+keeps its length, its ends and its flops, so the placement's chain report
+still holds, and the step stops where a chain changed or a scan input is open.
+You order a tree stage again and shift through its netlist with ``make
+check-scan-order`` (``SCAN_ORDER_DB`` names the database), and ``make
+check-scan-order-bad`` opens one moved scan input and must fail.
+
+Measured with ``make check-scan-order`` on release 1.6's tree stage, with its
+1,567 hold cells on scan inputs alone taken out, the chains pass the 95 groups in 2,490 runs, and 1,733 of these are
+only two flops long, which the order cannot change. The worst hold hop of the
+release (``g_rule[16].zeros[25]`` to ``zeros[26]``) is such a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hops and wire, release 1.6 tree stage
+     - stitched order
+     - ordered by leaf
+   * - hops across leaves inside the runs
+     - 1,279
+     - 1,200
+   * - hops across parents inside the runs
+     - 245
+     - 227
+   * - hops across leaves, all chains
+     - 14,856
+     - 14,777
+   * - hops across parents, all chains
+     - 12,354
+     - 12,336
+   * - scan wire, half perimeter of each hop
+     - 471,488 um
+     - 475,246 um
+
 Spare cells, pin diodes and the revision
 ----------------------------------------
 
