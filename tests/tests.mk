@@ -23,7 +23,7 @@ UPDATE_BENCH = --top ste_update_tb +define+UPDATE_UNIT_BENCH model/ste_model.sv 
 .PHONY: check-latency-rtl check-latency-synth check-latency-final
 .PHONY: check-xprop-synth check-xprop-stitched check-xprop-final check-scan-stitched check-scan-final
 .PHONY: check-update check-update-bad check-probes check-probes-bad $(PROBES_RUNS)
-.PHONY: check-reset-short check-reset-short-bad
+.PHONY: check-reset-short check-reset-short-bad check-scan-order check-scan-order-bad
 .NOTPARALLEL: sims check-latency check-xprop check-scan check-latency-bad check-xprop-bad check-scan-bad check-probes
 
 # Run one bench and judge its exit, its pass line and its report
@@ -67,14 +67,14 @@ define probes_run
 endef
 
 # Trace the chains of a netlist, shift through them and write the scan report
-# $(1) run name, $(2) netlist, $(3) report
+# $(1) run name, $(2) netlist, $(3) report, $(4) chain report if not the flow's
 define scan_run
 	@mkdir -p $(SIMS)/scan/$(1) $(dir $(3))
 	@rm -f $(3) $(SIMS)/scan/$(1)/chains.svh $(SIMS)/scan/$(1)/trace.md $(SIMS)/scan/$(1)/shift.md \
 	    $(SIMS)/scan/$(1)/trace.status $(SIMS)/scan/$(1)/shift.status
 	@test -f $(2) || { echo "check-scan: $(1) FAILED, no netlist $(2)"; exit 1; }
 	@echo "check-scan: $(1), tracing the chains of $(2)"
-	@{ $(TEST_PYTHON) tests/scan_chains.py $(2) --flow-report $(SCAN_CHAIN_REPORT) --include $(SIMS)/scan/$(1)/chains.svh \
+	@{ $(TEST_PYTHON) tests/scan_chains.py $(2) --flow-report $(or $(4),$(SCAN_CHAIN_REPORT)) --include $(SIMS)/scan/$(1)/chains.svh \
 	    --table $(SIMS)/scan/$(1)/trace.md; echo $$? > $(SIMS)/scan/$(1)/trace.status; } 2>&1 \
 	    | tee $(SIMS)/scan/$(1)/trace.log | grep --line-buffered '^scan: .*\(fault\|trace \)'; true
 	@echo "check-scan: $(1), shifting, log in $(SIMS)/scan/$(1)/shift.log"
@@ -82,7 +82,7 @@ define scan_run
 	    +report=$(SIMS)/scan/$(1)/shift.md; echo $$? > $(SIMS)/scan/$(1)/shift.status; } 2>&1 \
 	    | tee $(SIMS)/scan/$(1)/shift.log | grep --line-buffered '^scan: '; true
 	@{ echo "Scan chains of $(2)"; echo; \
-	    echo "Chains traced in the netlist and compared with $(SCAN_CHAIN_REPORT):"; echo; \
+	    echo "Chains traced in the netlist and compared with $(or $(4),$(SCAN_CHAIN_REPORT)):"; echo; \
 	    cat $(SIMS)/scan/$(1)/trace.md; echo; \
 	    echo "Shift at 25 MHz with scan_mode = scan_en = 1 and core_rst_n, dn_rst_n and up_rst_n held low:"; echo; \
 	    cat $(SIMS)/scan/$(1)/shift.md; echo; } > $(3) 2>&1; true
@@ -139,6 +139,55 @@ check-scan-final:
 	$(call scan_run,final,$(FINAL_NETLIST),$(REPORTS)/scan_final.rpt)
 	@grep -q '^result: PASS' $(REPORTS)/scan_final.rpt || { echo "check-scan: final FAILED, report $(REPORTS)/scan_final.rpt"; exit 1; }
 	@echo "check-scan: final passed, report $(REPORTS)/scan_final.rpt"
+
+# Scan order by leaf on a clock tree stage
+# The stage's hold cells on scan inputs are taken out, the chains are ordered again as the tree stage orders
+# them, and the netlist is shifted through and traced against the placement's chain report. The database is
+# only read, so a released build can be named.
+SCAN_ORDER_DB ?= $(BUILD)/5_cts.odb
+SCAN_ORDER ?= $(SIMS)/scan_order
+SCAN_ORDER_CLOCKS ?= core_clk
+SCAN_ORDER_BAD_CASE = tests/cases/scan_order_scan_input_open.tcl
+
+# Order the chains of SCAN_ORDER_DB in one session
+# $(1) folder, $(2) test case or nothing
+define scan_order_run
+	@mkdir -p $(1)
+	@rm -f $(1)/scan_order.rpt $(1)/ordered.v $(1)/order.status
+	@test -f $(SCAN_ORDER_DB) || { echo "check-scan-order: FAILED, no database $(SCAN_ORDER_DB)"; exit 1; }
+	@echo "check-scan-order: ordering the chains of $(SCAN_ORDER_DB)$(if $(2), with $(2)), log in $(1)/order.log"
+	@{ SCAN_ORDER_DB=$(SCAN_ORDER_DB) SCAN_ORDER_CLOCKS="$(SCAN_ORDER_CLOCKS)" SCAN_ORDER_CASE=$(2) \
+	    SCAN_ORDER_REPORT=$(1)/scan_order.rpt SCAN_ORDER_NETLIST=$(1)/ordered.v $(CHECK_RUN) tests/scan_order.tcl; \
+	    echo $$? > $(1)/order.status; } > $(1)/order.log 2>&1; true
+	@grep '^scan order: \|^expected fault: \|^Error' $(1)/order.log | grep -v '^scan order: chain [0-9]*, '; true
+endef
+
+check-scan-order:
+	$(call scan_order_run,$(SCAN_ORDER))
+	@test "$$(cat $(SCAN_ORDER)/order.status)" = 0 && grep -q '^check: PASS' $(SCAN_ORDER)/scan_order.rpt \
+	    || { echo "check-scan-order: FAILED in the order, log $(SCAN_ORDER)/order.log"; exit 1; }
+	@grep '^| all ' $(SCAN_ORDER)/scan_order.rpt
+	$(call scan_run,ordered,$(SCAN_ORDER)/ordered.v,$(SCAN_ORDER)/scan_ordered.rpt)
+	@grep -q '^result: PASS' $(SCAN_ORDER)/scan_ordered.rpt \
+	    || { echo "check-scan-order: shift FAILED, report $(SCAN_ORDER)/scan_ordered.rpt"; exit 1; }
+	@echo "check-scan-order: passed, reports $(SCAN_ORDER)/scan_order.rpt and $(SCAN_ORDER)/scan_ordered.rpt"
+
+# Open one moved scan input after the order, which the order's check must name
+check-scan-order-bad:
+	$(call scan_order_run,$(SCAN_ORDER)-bad,$(SCAN_ORDER_BAD_CASE))
+	@test "$$(cat $(SCAN_ORDER)-bad/order.status)" != 0 \
+	    || { echo "check-scan-order-bad: the check PASSED on $(SCAN_ORDER_BAD_CASE)"; exit 1; }
+	@grep -q '^check: PASS' $(SCAN_ORDER)-bad/scan_order.rpt \
+	    || { echo "check-scan-order-bad: the order failed before the case, log $(SCAN_ORDER)-bad/order.log"; exit 1; }
+	@grep -q '^expected fault: ' $(SCAN_ORDER)-bad/order.log \
+	    || { echo "check-scan-order-bad: the case named no fault, log $(SCAN_ORDER)-bad/order.log"; exit 1; }
+	@status=0; sed -n 's/^expected fault: //p' $(SCAN_ORDER)-bad/order.log > $(SCAN_ORDER)-bad/expected.txt; \
+	while read -r expected; do \
+	    grep '^scan order: fault: ' $(SCAN_ORDER)-bad/order.log | grep -qF -- "$$expected" \
+	        || { echo "check-scan-order-bad: no fault '$$expected'"; status=1; }; \
+	done < $(SCAN_ORDER)-bad/expected.txt; \
+	test $$status = 0 || exit 1
+	@echo "check-scan-order-bad: the check failed on $(SCAN_ORDER_BAD_CASE) as it must"
 
 # Counter update with saturation, forwarding and SRAM access by half
 
@@ -303,6 +352,15 @@ check-scan-bad:
 	@grep -q '^result: FAIL' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: the reset in shift PASSED"; exit 1; }
 	@grep -q '^| 5 | .* FAIL |$$' $(SIMS)/bad/scan_reset_in_shift.rpt || { echo "check-scan-bad: chain 5 not reported failing"; exit 1; }
 	@echo "check-scan-bad: the reset in shift failed as it must, report $(SIMS)/bad/scan_reset_in_shift.rpt"
+	@echo "check-scan-bad: swapping the ends of chain 5 in a copy of $(SCAN_CHAIN_REPORT)"
+	@sed -f tests/cases/scan_chains_swapped_ends.sed $(SCAN_CHAIN_REPORT) > $(SIMS)/bad/scan_chains_swapped_ends.rpt
+	@! cmp -s $(SCAN_CHAIN_REPORT) $(SIMS)/bad/scan_chains_swapped_ends.rpt \
+	    || { echo "check-scan-bad: the case changed nothing in $(SCAN_CHAIN_REPORT)"; exit 1; }
+	$(call scan_run,swapped_ends,$(STITCHED_NETLIST),$(SIMS)/bad/scan_swapped_ends.rpt,$(SIMS)/bad/scan_chains_swapped_ends.rpt)
+	@grep -q '^result: FAIL' $(SIMS)/bad/scan_swapped_ends.rpt || { echo "check-scan-bad: the swapped ends PASSED"; exit 1; }
+	@grep -q '^trace fault: chain 5: ends ' $(SIMS)/bad/scan_swapped_ends.rpt \
+	    || { echo "check-scan-bad: chain 5 not reported with other ends"; exit 1; }
+	@echo "check-scan-bad: the swapped ends failed as they must, report $(SIMS)/bad/scan_swapped_ends.rpt"
 
 # Run the workload check with the final netlist from seed 2 on bench seed 2, which it must name
 check-workload-same-bad:
