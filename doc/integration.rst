@@ -364,8 +364,8 @@ views (19,661 flops in 16 chains) and in the clock figures below. The spares
 are 966 of the 66,491 placed cells (1.45%) and take 17,026 um2, 0.91% of the
 placed cell area. They are not counted in the synthesized cell figure.
 
-The identity register's revision (status register 7, bits 15:8) reads 0x03 in
-release 1.6. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
+The identity register's revision (status register 7, bits 15:8) reads 0x04 in
+release 1.7. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 (``u_command.u_revision.g_bit[N].u_high`` and ``u_low``) side by side, with
 2.48 to 2.63 um between their pins, and the bit's net reaches the used one by
 a Via1 on its pin and Metal2. The interface document gives the value of every

@@ -476,6 +476,9 @@ layers.
    * - 1.6
      - 0x03
      - new base layers, with moved cells
+   * - 1.7
+     - 0x04
+     - new base layers, with rebuilt clock trees and moved hold cells
 
 A part that reads 0x02 can therefore be of release 1.4 or 1.5. From release
 1.6 on, every release whose change reaches the masks reads a value of its
