@@ -139,7 +139,8 @@ proc port_buffer_input {bterm} {
 # may still drive more wire than its limit, and hold repair may also turn a buffer on a long net into a delay
 # cell. A buffer beside such a cell then drives the net. The half perimeter is held to three quarters of the
 # limit, because routed wires came out up to a third longer. Clock nets, the trees' padding and nets into kept
-# cells, such as port buffers, are left.
+# cells, such as port buffers, are left. A spare flop is kept too, but its scan input may lie far down its
+# chain, so it is freed for the buffer alone.
 proc buffer_far_delay_cells {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffered 0
@@ -156,7 +157,7 @@ proc buffer_far_delay_cells {} {
         set xs {}
         set ys {}
         set loads {}
-        set kept 0
+        set kept {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
             if {$found} {
@@ -166,11 +167,11 @@ proc buffer_far_delay_cells {} {
             if {[$iterm isInputSignal]} {
                 lappend loads [get_pins [$iterm getName]]
                 if {[[$iterm getInst] isDoNotTouch]} {
-                    set kept 1
+                    lappend kept [$iterm getInst]
                 }
             }
         }
-        if {[llength $xs] < 2 || $kept} {
+        if {[llength $xs] < 2 || ([llength $kept] && ![string match spare_* [[lindex $kept 0] getName]])} {
             continue
         }
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
@@ -179,9 +180,15 @@ proc buffer_far_delay_cells {} {
             continue
         }
         lassign [$output getAvgXY] found x y
+        foreach inst $kept {
+            $inst setDoNotTouch 0
+        }
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name hold_drive -net_name hold_drive
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
         incr buffered
     }
     puts "buffer_far_delay_cells: $buffered delay cells with far loads buffered"
