@@ -197,7 +197,7 @@ SAME_BAD_DRAWS = $(SIMS)/same-bad-draws
 SAME_ORDER_EDIT = tests/cases/offset_delay_per_port.sed
 SAME_BAD_ORDER = $(SIMS)/same-bad-order
 
-.PHONY: check-workload-same check-workload-same-bad same-runs $(addprefix same-run-,$(SAME_RUNS))
+.PHONY: check-workload-same check-workload-same-bad same-runs same-benches $(addprefix same-run-,$(SAME_RUNS))
 
 # Run one workload and keep its log, exit status, plusargs and time
 # $(1) run name, $(2) simulator command
@@ -224,13 +224,46 @@ define same_build
 	@test -x $(SAME)/$(1)/bench || { echo "check-workload-same: FAILED, no program $(SAME)/$(1)/bench"; exit 1; }
 endef
 
-# Build the bench on the RTL with Verilator, which sign-off's bench and netlist runs use
+# Take the bench on the RTL as built with Verilator, which sign-off's bench and netlist runs use
 define same_verilator_build
-	@echo "check-workload-same: building rtl with Verilator, log in $(SAME)/verilator.log"
-	@$(call SIM_VERILATOR_BUILD,$(SAME)/verilator,ste_tb) $(RTL_FILES) $(SAME_BENCH) > $(SAME)/verilator.log 2>&1 \
-	    || { tail -n 20 $(SAME)/verilator.log; echo "check-workload-same: FAILED, the Verilator build of rtl failed"; exit 1; }
-	@test -x $(SAME)/verilator/bench || { echo "check-workload-same: FAILED, no program $(SAME)/verilator/bench"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(SAME_VERILATOR_PROGRAM)
+	@test -x $(SAME_VERILATOR_PROGRAM) || { echo "check-workload-same: FAILED, no program $(SAME_VERILATOR_PROGRAM)"; exit 1; }
+	@echo "check-workload-same: rtl with Verilator runs $(SAME_VERILATOR_PROGRAM)"
 endef
+
+# Verilator builds of the bench as written and with each bench edit
+# A build takes most of the check's time and needs no netlist, so it is kept under $(SAME_BENCHES) for every run
+# of the check, and CI makes them all beside the flow (same-benches). A build is redone when its stamp changes, a
+# hash of the sources, the edit, the simulator settings and the Verilator version. The stamp goes through a file
+# named by the shell's process, because the check and its bad case may stamp one build at the same time.
+SAME_BENCHES = $(SIMS)/benches
+SAME_BENCH_EDITS = $(sort $(SAME_DRAWS_EDIT) $(SAME_ORDER_EDIT) $(SAME_BENCH_EDIT))
+same_bench_name = $(if $(1),$(basename $(notdir $(1))),ste_tb)
+same_bench_edit = $(firstword $(foreach edit,$(SAME_BENCH_EDITS),$(if $(filter $(1),$(call same_bench_name,$(edit))),$(edit))))
+SAME_BENCH_NAMES = ste_tb $(foreach edit,$(SAME_BENCH_EDITS),$(call same_bench_name,$(edit)))
+SAME_BENCH_PROGRAMS = $(SAME_BENCH_NAMES:%=$(SAME_BENCHES)/%/bench)
+SAME_VERILATOR_PROGRAM = $(SAME_BENCHES)/$(call same_bench_name,$(SAME_BENCH_EDIT))/bench
+
+$(SAME_BENCH_NAMES:%=$(SAME_BENCHES)/%.stamp): $(SAME_BENCHES)/%.stamp: FORCE
+	@mkdir -p $(SAME_BENCHES)
+	@{ sha256sum $(RTL_FILES) model/ste_model.sv tb/ste_tb_pkg.sv tb/ste_tb.sv $(call same_bench_edit,$*) tools/sim.mk; \
+	    echo "$(SIM_VERILATOR) $$($(SIM_VERILATOR) --version)"; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "check-workload-same: inputs of the $* build changed"; fi
+
+$(SAME_BENCH_PROGRAMS): $(SAME_BENCHES)/%/bench: $(SAME_BENCHES)/%.stamp
+	@rm -rf $(SAME_BENCHES)/$*
+	@mkdir -p $(SAME_BENCHES)/$*
+	$(if $(call same_bench_edit,$*),@sed -f $(call same_bench_edit,$*) tb/ste_tb.sv > $(SAME_BENCHES)/$*/ste_tb.sv)
+	@echo "check-workload-same: building rtl with Verilator on bench $*, log in $(SAME_BENCHES)/$*.log"
+	@$(call SIM_VERILATOR_BUILD,$(SAME_BENCHES)/$*,ste_tb) $(RTL_FILES) model/ste_model.sv tb/ste_tb_pkg.sv \
+	    $(if $(call same_bench_edit,$*),$(SAME_BENCHES)/$*/ste_tb.sv,tb/ste_tb.sv) > $(SAME_BENCHES)/$*.log 2>&1 \
+	    || { tail -n 20 $(SAME_BENCHES)/$*.log; echo "check-workload-same: FAILED, the Verilator build of $* failed"; exit 1; }
+	@test -x $@ || { echo "check-workload-same: FAILED, no program $@"; exit 1; }
+
+# Build every Verilator program of the check and its bad case side by side, one compile job each
+same-benches:
+	@$(MAKE) --no-print-directory -s -j $(THREADS) $(SAME_BENCH_PROGRAMS) THREADS=1
+	@echo "same-benches: $(words $(SAME_BENCH_PROGRAMS)) Verilator builds of the bench in $(SAME_BENCHES)"
 
 # The builds go one at a time. The runs then go one fewer than THREADS at a time, because the four-state run
 # takes two threads.
@@ -262,7 +295,7 @@ same-run-rtl-four-state same-run-offset-rtl-four-state: same-run-%:
 	$(call same_run,$*,$(call SIM_BENCH_RUN,ste_tb) $(SAME_BENCH) $(RTL_FILES))
 
 same-run-rtl-verilator same-run-offset-rtl-verilator: same-run-%:
-	$(call same_run,$*,$(SAME)/verilator/bench $(SIM_START_verilator))
+	$(call same_run,$*,$(SAME_VERILATOR_PROGRAM) $(SIM_START_verilator))
 
 same-run-offset-rtl-zeros:
 	$(call same_run,offset-rtl-zeros,$(SAME)/rtl/bench $(SIM_START_zeros))
