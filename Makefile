@@ -146,12 +146,14 @@ CI_STEPS ?= ci-function:function ci-flow:flow \
     check-update:sources check-update-bad:sources check-probes:sources check-probes-bad:sources \
     check-draws:sources check-draws-bad:sources check-workload-bad:sources check-reset-short:sources \
     check-reset-short-bad:sources check-revision-bad:sources check-outline-bad:sources fill-gds-bad:sources \
+    same-benches:benches \
     early:layout equivalence-final:layout check-floorplan:layout check-spares:layout check-spares-bad:layout \
     check-revision-ties:layout check-revision-ties-bad:layout check-delay-cells:layout \
     check-delay-cells-bad:layout cell-classes:layout cell-classes-bad:layout \
     gds:fill check-density:fill check-density-bad:fill \
     check-workload-same:workload check-workload-same-bad:workload-bad
-CI_AFTER ?= layout:ci-flow fill:ci-flow workload:ci-flow workload-bad:ci-flow
+CI_AFTER ?= layout:ci-flow fill:ci-flow workload:ci-flow workload:same-benches workload-bad:ci-flow \
+    workload-bad:same-benches
 CI_OUT ?= build/signoff/function
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LOGS ?= build/ci
@@ -159,8 +161,9 @@ CI_PYTHON ?= python3 -B
 
 # Cores of each group
 # The function sign-off is the longest step, so it takes two thirds of the cores and the flow the rest. The
-# groups after the flow share the flow's cores. Their Verilator builds spend most of their time in one compiler
-# process, so each of these groups takes two or more threads.
+# groups after the flow share the flow's cores. The Verilator builds of the workload bench need no netlist, so
+# they start with the flow in a group of their own. Each build spends most of its time in one compiler process,
+# so each group takes two or more threads.
 CI_CORES ?= $(shell nproc)
 ci_at_least = $(shell echo $$(( $(1) > $(2) ? $(1) : $(2) )))
 CI_FLOW_CORES ?= $(call ci_at_least,$(CI_CORES) / 3,1)
