@@ -196,10 +196,11 @@ a link to a scratch disk.
        of the RTL at release 1.5's 0x02
        (``make check-revision-bad``), the fill step's bad case, and the
        density check on the filled GDS, each with its bad cases. The steps
-       run in groups side by side: the function sign-off, the flow and the
-       checks that need only the sources start together, and the layout
-       checks, the density checks, the workload comparison and its bad cases
-       follow the flow in groups of their own. ``CI_CORES`` (every core by
+       run in groups side by side: the function sign-off, the flow, the
+       checks that need only the sources and the Verilator builds of the
+       workload bench start together, and the layout checks and the density
+       checks follow the flow in groups of their own, the workload comparison
+       and its bad cases the flow and the builds. ``CI_CORES`` (every core by
        default) sets each group's threads, each step prints its start, end
        and time, and its log is in ``build/ci``
 
