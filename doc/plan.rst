@@ -611,13 +611,32 @@ eight loads to a buffer and kept from timing repair (the core reset reaches
 14,703 pins through five levels).
 
 The host output registers have a tap of their own inside their fence, fed by a
-branch like every other tap and padded to the latest tap. The gated groups
-whose registers spread over more than 400 um, such as the rule value and mask
-registers, get trees built by location with leaves over 150 um of half
-perimeter at most. A leaf drives 8 clock pins and at most that span of wire,
-which ``sg13g2_buf_8`` does within the slew aim, so the leaves are
-``sg13g2_buf_8``. Release 1.5 had ``sg13g2_buf_16`` leaves there, 3,401
-cells and 0.154 mm2, the largest class of cells that a flow setting adds
+branch like every other tap and padded to the latest tap. The taps are
+balanced in three rounds, since the delay cells give less than they count
+with, and since the placement estimate reads the wide trees' long wires short.
+
+The gated groups whose registers spread over more than 400 um, such as the
+rule value and mask registers, get trees of their own with a bounded span at
+every level. A leaf drives 8 clock pins at most within 150 um of half
+perimeter, which ``sg13g2_buf_8`` does within the slew aim, so the leaves are
+``sg13g2_buf_8``. Level 1 groups 8 leaves at most within 600 um, and a level
+that could be the last widens its span until it is, since a group one level
+deeper than the others comes some 0.2 ns late at the slow corner and every tap
+would be padded to it. Every buffer stands at the middle of its group's
+bounding box, which keeps its farthest load nearest, and one
+``sg13g2_buf_16`` beside the gate drives the tops. Once the trees stand, each
+top and then each leaf whose registers are clocked at least 0.1 ns before the
+group's mean gets delay up to that mean, beside its own buffer, so the late
+leaves set the group's mean and the early ones are not padded to the latest.
+
+In release 1.6 only the leaves had a bound, and level 1 reached up to
+2,556 um. Its core_clk skew at the slow corner was 0.515 ns, of which the
+wide groups' own spread was up to 0.300 ns (``runs/26-clock-levels-1-6.rst``).
+With the bounded levels, level 1 reaches 1,281 um at most and the skew is
+0.324 ns (``runs/30-clock-balance.rst``). A tree that halves each group with
+every buffer midway between its halves is balanced by construction, but it
+needed six levels against three and came 0.43 ns later. Release 1.5 had
+``sg13g2_buf_16`` leaves in these trees, 3,401 cells and 0.154 mm2
 (``runs/22-added-cells.rst``).
 
 Timing repair
@@ -638,8 +657,17 @@ keeps the room that the trees and repairs take later.
 Hold repair sets the first cell of a chain at the driver, so in release 1.5 a
 hold cell of the host output padding drove the whole 1 mm wire to the pin.
 Each new hold cell is therefore moved to the middle of the loads at the end of
-its chain, and a second round of the repair makes up the delay that the move
-takes from the wire. A hold cell whose loads still lie apart, and a buffer that
+its chain. What the move takes from the wire, and every end that the repair
+leaves below its margin, then gets a delay cell at the end's own pin, sized by
+its deficit at the fast corner. An output port is delayed at the input of its
+buffer. The repair stage delays its ends at their pins alone, at its 0.07 ns
+margin with the fill counted. The repair command had inserted 1,368 buffers
+for 10 ends in a second round on the global routes, and 920 for 74 ends in the
+repair stage, most of them on paths that kept their margin without them
+(``runs/27-hold-cells-1-6.rst``, ``runs/30-clock-balance.rst``). The tree
+stage repairs hold with 0.05 ns to spare and the global routes with 0.02 ns.
+Lower margins at the tree stage moved the work to the global routes, whose
+repair placed more cells for it. A hold cell whose loads still lie apart, and a buffer that
 hold repair turned into a delay cell, gets an ``sg13g2_buf_4`` beside it when
 its net spans more than three quarters of the cell's wire limit below, since
 routed wires came out up to a third longer than the half perimeter. The repair
@@ -714,23 +742,25 @@ gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``.
 
 The trees are built after the stitch, so two neighbours on a chain behind one
 wide gated group can hang from different leaves and parents, and the skew
-between them then takes hold cells. Once the trees are balanced and before
-repair, ``scan_order_by_leaf`` in ``flow/scan.tcl`` orders each chain's runs
-through the wide gated groups of ``core_clk``. A run is a stretch of
-consecutive flops below one gate. It keeps its first and last flop, and the
-flops between follow their clock subtree, so the flops of one leaf come
-together, then the leaves of one parent, with the nearest leaf or parent next.
-A moved scan input takes the net of its new predecessor's Q pin. Every chain
-keeps its length, its ends and its flops, so the placement's chain report
-still holds, and the step stops where a chain changed or a scan input is open.
-You order a tree stage again and shift through its netlist with ``make
-check-scan-order`` (``SCAN_ORDER_DB`` names the database), and ``make
-check-scan-order-bad`` opens one moved scan input and must fail.
+between them then takes hold cells. ``scan_order_by_leaf`` in
+``flow/scan.tcl`` orders each chain's runs through the wide gated groups of
+``core_clk`` once the trees stand. A run is a stretch of consecutive flops
+below one gate. It keeps its first and last flop, and the flops between
+follow their clock subtree, so the flops of one leaf come together, then the
+leaves of one parent, with the nearest leaf or parent next. A moved scan
+input takes the net of its new predecessor's Q pin. Every chain keeps its
+length, its ends and its flops, so the placement's chain report still holds,
+and the step stops where a chain changed or a scan input is open. You order a
+tree stage again and shift through its netlist with ``make check-scan-order``
+(``SCAN_ORDER_DB`` names the database), and ``make check-scan-order-bad``
+opens one moved scan input and must fail.
 
-Measured with ``make check-scan-order`` on release 1.6's tree stage, with its
-1,567 hold cells on scan inputs alone taken out, the chains pass the 95 groups in 2,490 runs, and 1,733 of these are
-only two flops long, which the order cannot change. The worst hold hop of the
-release (``g_rule[16].zeros[25]`` to ``zeros[26]``) is such a run.
+The flow does not call it. On release 1.6's tree stage (run 82) the chains
+pass the 95 groups in 2,490 runs, and 1,733 of these are only two flops long,
+which no order with fixed ends can change. On the release 1.7 layout no hold
+cell serves a scan hop inside one gated group, and the scan hops between
+gates or taps hold 2,713 cells (32,674 um2), which an order inside a group
+does not reach (run 91).
 
 .. list-table::
    :header-rows: 1
