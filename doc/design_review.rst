@@ -835,3 +835,138 @@ below was fixed at its cause in the floorplan or the flow.
        explanations are in ``doc/releases.rst`` and the other documents.
      - the README
 
+
+Release 1.7 review
+------------------
+
+The plan for release 1.7 was reviewed twice from the requirements, the plan,
+the released design's records and scripts and the kit's Liberty tables,
+before work on it began. Each case was accepted. The only RTL change is the
+value of the revision wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The plan blamed the leaves' loads, yet a ``sg13g2_buf_8`` leaf gives
+       only about 0.035 ns at slow (0.016 ns at fast) between one pin and
+       eight on 150 um, while the worst hold hop, two rule registers of one
+       gate 6 um apart, saw 0.169 ns of skew at fast. Only the leaves had a
+       span bound, and the level above them and the drive buffer reached
+       across groups wider than 400 um.
+     - high
+     - The arrival at every level of the wide trees was measured first (run
+       80). The trees have a bounded span at every level and pad only what
+       remains.
+     - ``make clock-levels`` on release 1.6 (run 80) and on the release
+       layout (run 91), ``make check-clocks``
+   * - J2
+     - Padding each group's early leaves to its latest leaf raises the group
+       mean, and the gate and tap balancing then pad every other tree to it,
+       the FIFO read taps included, by an estimated 0.2 to 0.45 ns at slow.
+       In shift the FIFO storage to output record path is a timed hold path
+       at the end of the setup-limiting path.
+     - high
+     - Early tops and leaves are padded towards the group's mean. The tree
+       stage reports the shift crossings into the FIFO read sides. The taps'
+       means at slow are held against release 1.6's.
+     - the tap table of run 91 against run 80, the tree stage's
+       ``cts_shift_crossings.rpt``, the critical-path record
+   * - J3
+     - Sign-off's extraction leaves the fill out and read hold lower than the
+       grounded-fill copy on release 1.6 (+0.074 against +0.092 ns), so a
+       margin cut judged with the fill alone could fail at sign-off.
+     - medium
+     - A cut must keep hold positive in both extractions, in both modes and
+       at both corners, the lower figure deciding.
+     - the record run and ``make fill-timing`` on the release layout
+   * - J4
+     - The trees are built after the chains are stitched, so chain
+       neighbours behind one gate still land on different leaves and
+       parents.
+     - medium
+     - The chains' runs through each wide group can be ordered by leaf and
+       parent once the trees stand (``scan_order_by_leaf``). The measurement
+       decided against it, since no hold cell serves a hop inside one gated
+       group on the release layout.
+     - ``make hold-classes`` on release 1.6 (run 81) and the release layout
+       (run 91), ``make check-scan-order`` and its bad case (run 82)
+   * - J5
+     - The 0.8 ns host output padding and the 1.0 ns scan output minimum
+       delay are constraints, and their cells would count against the hold
+       area aim.
+     - low
+     - Both stay as they are. The hold cell count marks their cells apart.
+     - the constraint column of ``make hold-classes``
+   * - J6
+     - The trial metal fix moves revision bit 2 high, which 0x04 already
+       holds high, and its patch expects 0x03.
+     - low
+     - The trial moves bit 3 (0x04 to 0x0C), with the patch and change
+       script rewritten.
+     - the trial's SIGNOFF PASS metal_trial and ``check-gds-base`` (run 86)
+
+The release 1.6 layout was also read as a production block's clock trees
+are read before hand-off, and each finding below was fixed at its cause in
+the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - core_clk skew at slow rose from 0.373 to 0.515 ns and insertion from
+       2.636 to 2.797 ns, with the earliest and the latest register both
+       behind the wide gated trees.
+     - high
+     - Bounded spans at every level, buffers at the middle of their group's
+       box, padding towards the group's mean and a third round of tap
+       balancing.
+     - ``make check-clocks`` in the record run (run 87)
+   * - L2
+     - The wide trees were built by location with a span bound on the leaves
+       alone, and a group was balanced against its tap by its mean arrival
+       only.
+     - high
+     - As J1 and J2.
+     - ``make clock-levels`` (run 91)
+   * - L3
+     - The worst hold path was a scan hop between two rule registers of one
+       gate with 0.169 ns of skew at fast.
+     - medium
+     - As J1. Most of that figure was the derates' spread on the common
+       path, and 0.058 ns the trees' own skew (run 80).
+     - the hold hop table of ``make clock-levels``
+   * - L4
+     - Hold repair grew from 65,549 to 86,946 um2, and its cells had never
+       been split by the path, mode and corner that needed them.
+     - high
+     - ``make hold-classes`` classes every hold cell. The repair's second
+       round and the repair stage's repair command were replaced by delay
+       cells at the ends' own pins.
+     - ``make hold-classes`` and ``make cell-classes`` (runs 81 and 91)
+   * - L5
+     - The trial metal fix on release 1.6 was signed off without its timing
+       with the fill, the density rules on its GDS or the project's own
+       checks.
+     - medium
+     - All three run on the release 1.7 trial.
+     - run 86
+   * - L6
+     - ``make ci`` took 2068 s against CI's aim of 30 minutes, its longest
+       chain being the flow and three Verilator builds of the workload bench
+       in a row.
+     - medium
+     - The bench builds are kept and made once, side by side with the flow.
+     - ``make ci`` from a fresh clone (run 90), ``runs/28-ci-time.rst``
