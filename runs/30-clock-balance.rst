@@ -163,6 +163,19 @@ The worst hold path without the fill runs from
 shift. The repair stage judges hold with the fill grounded, which reads this
 path 0.055 ns better than sign-off's extraction.
 
+Scan order
+----------
+
+Run 82 ran ``make check-scan-order`` from commit d0d38ef on release 1.6's
+tree stage, with its 1,567 hold cells on scan inputs alone taken out. The
+chains pass the 95 wide groups in 2,490 runs, 1,733 of them two flops long,
+and ordering the runs by leaf and parent took the hops across parents inside
+them from 245 to 227 and the scan wire from 471,488 to 475,246 um. The
+reordered netlist traced and shifted clean in all 16 chains. The worst hold
+hop of release 1.6 lies in a two-flop run, so the order does not change it.
+On the release 1.7 layout no hold cell serves a hop inside one wide group,
+so the flow does not call the order (Design plan, section Test).
+
 Not run
 -------
 
