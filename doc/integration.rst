@@ -207,18 +207,17 @@ the chip's TopMetal2 grid with TopVia2 over their whole length, and move the
 vias onto the east-most VDD strap if your grid was made for release 1.0 or
 1.1. The block draws nothing on TopMetal2.
 
-The block takes 132.3 mW at the typical corner while both ports run at full
+The block takes 126.1 mW at the typical corner while both ports run at full
 rate and all three profiles count every record, averaged over the workload's
-traffic stretch from 7998 to 104022 ns, with the fill counted as grounded
-metal (run 72), and 131.0 mW without the fill (run 71). Of the latter, the
-SRAMs take 50.7 mW, sequential cells 43.3 mW, the clock trees 22.2 mW and other logic
-14.8 mW, and leakage is 0.03 mW. The 138 spare flops
-took 0.76 mW of the sequential figure in run 55, all of it at their clock pins, because
-their data is tied low. The block's own static drop at that power, fed at
-every strap, is 0.046% of the supply on VDD (0.55 mV) and 0.046% on VSS, so
-nearly all of the 2% limit is left for the chip's grid above it, and the two
-drops add. Release 1.2's figure of 107.5 mW was taken with update unit 2 idle
-and is superseded.
+traffic stretch from 7998 to 104022 ns, without the fill (run 87). Of this,
+the SRAMs take 50.7 mW, sequential cells 43.3 mW, the clock trees 18.5 mW and
+other logic 13.7 mW, and leakage is 0.03 mW. With the fill counted as grounded
+metal it takes 127.4 mW (run 89). The 138 spare flops took 0.76 mW of the
+sequential figure in run 55, all of it at their clock pins, because their data
+is tied low. The block's own static drop at that power, fed at every strap, is
+0.082% of the supply on VDD (0.99 mV) and 0.05% on VSS, so nearly all of the
+2% limit is left for the chip's grid above it, and the two drops add. Release
+1.2's figure of 107.5 mW was taken with update unit 2 idle and is superseded.
 
 Metal fill and density
 ----------------------
@@ -257,7 +256,7 @@ there. The abstract obstructs every routing layer from Metal1 to TopMetal1
 over the whole outline, fill included.
 
 With its fill the block gives these densities (``make check-density``,
-release 1.6, run 71), the windows 800 by 800 um, stepped 100 um from either
+release 1.7, run 87), the windows 800 by 800 um, stepped 100 um from either
 corner, since your chip's windows can fall at any offset on the block:
 
 .. list-table::
@@ -269,39 +268,39 @@ corner, since your chip's windows can fall at any offset on the block:
      - highest window
      - kit's rules, block and window
    * - Activ
-     - 38.60%
-     - 37.81%
-     - 40.00%
+     - 38.48%
+     - 37.70%
+     - 39.75%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 20.16%
-     - 19.56%
-     - 20.79%
+     - 20.30%
+     - 19.53%
+     - 21.02%
      - 15% or more
    * - Metal1
-     - 41.89%
-     - 40.43%
-     - 43.97%
+     - 42.02%
+     - 40.50%
+     - 44.16%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 35.61%
-     - 29.23%
-     - 40.45%
+     - 35.92%
+     - 29.64%
+     - 40.63%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 37.49%
-     - 29.05%
-     - 44.07%
+     - 37.70%
+     - 29.08%
+     - 44.20%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 41.24%
-     - 29.47%
-     - 46.17%
+     - 41.58%
+     - 29.49%
+     - 46.69%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 45.20%
-     - 30.50%
-     - 58.77%
+     - 45.73%
+     - 32.43%
+     - 57.97%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 34.64%
@@ -567,8 +566,8 @@ below (``make check-views`` in run 55, views and flat layout within 2 ps).
      - 1.20 ns
      - 0.54 ns
 
-On release 1.6's layout (``make check-views`` in run 71) the slacks with the
-tester's budget are 24.99 and 27.68 ns for setup and 1.24 and 0.64 ns for
+On release 1.7's layout (``make check-views`` in run 87) the slacks with the
+tester's budget are 24.49 and 27.69 ns for setup and 1.30 and 0.58 ns for
 hold at the slow and fast corners.
 
 Port budgets

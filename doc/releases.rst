@@ -16,6 +16,13 @@ with the commit of each record run in parentheses.
      - release run
      - ``make ci`` from a fresh clone
      - change
+   * - 1.7
+     - 9a70294
+     - 87 (6e1a5a3)
+     - 88
+     - -
+     - wide gated trees with bounded spans, hold cells at their ends' pins,
+       revision 0x04
    * - 1.6
      - 55a1dfa
      - 71 (36e5920)
@@ -203,6 +210,56 @@ a link to a scratch disk.
        and its bad cases the flow and the builds. ``CI_CORES`` (every core by
        default) sets each group's threads, each step prints its start, end
        and time, and its log is in ``build/ci``
+
+Release 1.7
+-----------
+
+Release 1.7 reads release 1.6's clock trees and hold cells as a production
+block's are read before hand-off, and fixes what the flow set there. It
+changes no pin, outline, limit, constraint or function, and no RTL but the
+revision wrapper's value, 0x04. Its figures come from run 87, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 6e1a5a3, which
+rebuilt the level from RTL to GDS and its views and gave ``SIGNOFF PASS ste:
+29 passed``. The project's own checks, ``check-views`` and every simulation
+passed in the same run. ``make fill-timing`` on the same layout (run 89)
+gives the figures with the fill counted, and run 91 the clock level table,
+the hold cell classes and the critical-path record of that layout
+(``runs/31-release-1-7.rst``).
+
+``make release`` from a clean checkout of commit 9a70294, which carries these
+figures, applied the release bars and gave ``SIGNOFF PASS ste: 30 passed``
+with the lock (2 of 2) and the record (19 of 19) compared, the same final DEF
+(``4aff6984``) and GDS (``eb44125a``) as run 87, and every own check,
+``check-views`` and simulation passing (run 88). The trial metal fix was made
+again on this layout, moving revision bit 3, and signed off with its timing
+with the fill, the density rules on its GDS and the project's layout checks
+(run 86, ``runs/29-metal-fix-1-7.rst``).
+
+Against release 1.6, release 1.7 changes the following
+(``runs/26-clock-levels-1-6.rst`` to ``runs/31-release-1-7.rst``):
+
+* ``make clock-levels`` gives the core_clk arrival at every level of the wide
+  gated trees, by gate and by tap, and ``make hold-classes`` classes every
+  hold cell by the path, mode, corner and step that needed it. Both were run
+  on release 1.6 before any change (runs 80 and 81).
+* The wide gated trees have a bounded span at every level, each buffer at the
+  middle of its group's box, and the last level widens only until it is the
+  last. Early tops and leaves are padded towards the group's mean, and the
+  taps are balanced in three rounds. core_clk skew at slow is 0.324 ns against
+  0.515 ns, and insertion 2.642 ns against 2.797 ns, with the trees' area at
+  130,718 um2 against 130,492 um2 (J1, J2, L1 to L3).
+* Hold repair makes up what it leaves with a delay cell at each end's own
+  pin, in place of a second repair round, and the repair stage delays its
+  ends at their pins alone, at its 0.07 ns margin. The global routes keep
+  0.02 ns. Hold repair is 54,187 um2 against 86,946 um2 (J3, J5, L4).
+* ``scan_order_by_leaf`` orders a chain's runs through a wide group by leaf
+  and parent (``make check-scan-order``). The flow does not call it, since no
+  hold cell serves a hop inside one gated group (J4).
+* The tree stage reports the shift crossings from the FIFO storage into the
+  read sides (J2).
+* ``make ci`` keeps the workload bench's Verilator builds and makes them once,
+  side by side with the flow (L6).
+* The revision reads 0x04, and the trial fix moves bit 3 (J6).
 
 Release 1.6
 -----------

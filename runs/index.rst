@@ -880,6 +880,116 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 
      - :doc:`25-release-1-6`
+   * - 80
+     - c5a9cd3
+     - clock level table on release 1.6
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.841
+     - :doc:`26-clock-levels-1-6`
+   * - 81
+     - bceef52
+     - hold cells by path on release 1.6
+     - 72
+     - 
+     - 
+     - +0.074
+     - 
+     - 
+     - 1.841
+     - :doc:`27-hold-cells-1-6`
+   * - 82
+     - d0d38ef
+     - scan order by leaf on release 1.6's tree stage
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`30-clock-balance`
+   * - 83
+     - 6e1a5a3
+     - final, rebuilt wide gated trees and hold repair (flow)
+     - 72
+     - +0.744 (flow)
+     - 0
+     - +0.070 (flow)
+     - 0
+     - 0
+     - 1.803
+     - :doc:`30-clock-balance`
+   * - 84
+     - ac52633
+     - sign-off slack, clocks, electrical and power, and make fill-timing
+     - 72
+     - +0.907
+     - 0
+     - +0.033
+     - 0
+     - 
+     - 
+     - :doc:`30-clock-balance`
+   * - 85
+     - 3b20ecb
+     - CI steps timed alone
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`28-ci-time`
+   * - 87
+     - 6e1a5a3
+     - make signoff --record, clean checkout
+     - 72
+     - +0.915
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.803
+     - :doc:`31-release-1-7`
+   * - 88
+     - 9a70294
+     - make release, clean checkout
+     - 72
+     - +0.915
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.803
+     - :doc:`31-release-1-7`
+   * - 89
+     - 9a70294
+     - make fill-timing on the release layout
+     - 72
+     - +0.853
+     - 0
+     - +0.088
+     - 0
+     - 
+     - 1.803
+     - :doc:`31-release-1-7`
+   * - 91
+     - 9a70294
+     - clock levels, hold cells and path groups on the release layout
+     - 72
+     - +0.853
+     - 0
+     - +0.088
+     - 
+     - 
+     - 1.803
+     - :doc:`31-release-1-7`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
@@ -892,3 +1002,7 @@ with the fill counted. ``21-path-groups.rst``, ``22-added-cells.rst`` and
 ``23-delay-cells.rst`` measure release 1.5's layout by path group, by class of
 added cell and by delay cell wire, before the changes of release 1.6, and
 ``24-metal-fix-1-6.rst`` holds the trial fix made again on release 1.6.
+``26-clock-levels-1-6.rst`` and ``27-hold-cells-1-6.rst`` measure release
+1.6's clock trees by level and its hold cells by path before the changes of
+release 1.7, ``28-ci-time.rst`` times CI's steps alone, and
+``29-metal-fix-1-7.rst`` holds the trial fix made again on release 1.7.
