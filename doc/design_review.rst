@@ -910,7 +910,7 @@ value of the revision wrapper.
      - low
      - The trial moves bit 3 (0x04 to 0x0C), with the patch and change
        script rewritten.
-     - the trial's SIGNOFF PASS metal_trial and ``check-gds-base`` (run 86)
+     - the trial's SIGNOFF PASS metal_trial and ``check-gds-base`` (run 85)
 
 The release 1.6 layout was also read as a production block's clock trees
 are read before hand-off, and each finding below was fixed at its cause in
@@ -962,7 +962,7 @@ the flow.
        checks.
      - medium
      - All three run on the release 1.7 trial.
-     - run 86
+     - run 85
    * - L6
      - ``make ci`` took 2068 s against CI's aim of 30 minutes, its longest
        chain being the flow and three Verilator builds of the workload bench

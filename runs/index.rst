@@ -935,7 +935,7 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 
      - :doc:`30-clock-balance`
-   * - 85
+   * - 86
      - 3b20ecb
      - CI steps timed alone
      - 72
