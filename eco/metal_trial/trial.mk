@@ -1,4 +1,4 @@
-# Trial metal fix on release 1.6
+# Trial metal fix on release 1.7
 
 # TRIAL_BASE is the folder of the release layout, never written. TRIAL_OUT gets the patched sources, their
 # synthesis, the fixed layout and the sign-off run.

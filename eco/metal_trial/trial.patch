@@ -1,4 +1,4 @@
-Trial metal fix on release 1.6: revision 0x07, and bit 31 of status register 6 reads bit 1 of the bad
+Trial metal fix on release 1.7: revision 0x0C, and bit 31 of status register 6 reads bit 1 of the bad
 command count in Gray code. Apply with patch -p1 to copies of rtl, model and tb.
 
 diff -ruN a/model/ste_model.sv b/model/ste_model.sv
@@ -8,8 +8,8 @@ diff -ruN a/model/ste_model.sv b/model/ste_model.sv
    localparam logic [7:0] OP_STATUS_READ = 8'h04;
    localparam logic [7:0] OP_COUNTER_DATA = 8'h83;
    localparam logic [7:0] OP_STATUS_DATA = 8'h84;
--  localparam logic [7:0] REVISION = 8'h03;
-+  localparam logic [7:0] REVISION = 8'h07;
+-  localparam logic [7:0] REVISION = 8'h04;
++  localparam logic [7:0] REVISION = 8'h0C;
  
    localparam int STATUS_DN_RECORDS = 0;
    localparam int STATUS_UP_RECORDS = 1;
@@ -56,8 +56,8 @@ diff -ruN a/rtl/ste_command.v b/rtl/ste_command.v
    wire [7:0] revision;
  
    ste_revision #(
--    .VALUE (8'h03)
-+    .VALUE (8'h07)
+-    .VALUE (8'h04)
++    .VALUE (8'h0C)
    ) u_revision (
      .revision (revision)
    );
