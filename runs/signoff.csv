@@ -3,19 +3,19 @@ metal_trial,bench_cycles,17864
 metal_trial,bench_records_per_cycle,1
 metal_trial,bench_traffic_end_ns,104022
 metal_trial,bench_traffic_start_ns,7998
-metal_trial,cell_area_um2,1.84141e+06
+metal_trial,cell_area_um2,1.80303e+06
 metal_trial,core_area_um2,4.72182e+06
 metal_trial,die_area_um2,4.7422e+06
 metal_trial,excepted_endpoints,866
 metal_trial,exceptions,15
-metal_trial,hold_slack_ns,0.074462
+metal_trial,hold_slack_ns,0.033379
 metal_trial,max_delays_ns,14
 metal_trial,period_ns,8
-metal_trial,power_mw,131.013
-metal_trial,setup_slack_ns,0.911043
-metal_trial,synth_cells,43378
+metal_trial,power_mw,126.124
+metal_trial,setup_slack_ns,0.914665
+metal_trial,synth_cells,43444
 metal_trial,timed_endpoints,97840
-metal_trial,wire_length_um,6.75317e+06
+metal_trial,wire_length_um,6.61963e+06
 ste,bench_cycles,17864
 ste,bench_records_per_cycle,1
 ste,bench_traffic_end_ns,104022
