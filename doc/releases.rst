@@ -232,8 +232,9 @@ with the lock (2 of 2) and the record (19 of 19) compared, the same final DEF
 (``4aff6984``) and GDS (``eb44125a``) as run 87, and every own check,
 ``check-views`` and simulation passing (run 88). The trial metal fix was made
 again on this layout, moving revision bit 3, and signed off with its timing
-with the fill, the density rules on its GDS and the project's layout checks
-(run 85, ``runs/29-metal-fix-1-7.rst``).
+with the fill, the density rules on its GDS and the project's layout checks,
+of which ``check-spares`` fails, as it must, on the spare pins that the fix
+uses (run 85, ``runs/29-metal-fix-1-7.rst``).
 
 Against release 1.6, release 1.7 changes the following
 (``runs/26-clock-levels-1-6.rst`` to ``runs/31-release-1-7.rst``):

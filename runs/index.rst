@@ -935,6 +935,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 
      - :doc:`30-clock-balance`
+   * - 85
+     - cd8f61d
+     - trial metal fix on release 1.7: sign-off, fill timing and own checks
+     - 72
+     - +0.915
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.803
+     - :doc:`29-metal-fix-1-7`
    * - 86
      - 3b20ecb
      - CI steps timed alone
