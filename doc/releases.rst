@@ -20,7 +20,7 @@ with the commit of each record run in parentheses.
      - 9a70294
      - 87 (6e1a5a3)
      - 88
-     - -
+     - abd2d07, 31 passed in 1042 s
      - wide gated trees with bounded spans, hold cells at their ends' pins,
        revision 0x04
    * - 1.6
@@ -230,7 +230,10 @@ the hold cell classes and the critical-path record of that layout
 figures, applied the release bars and gave ``SIGNOFF PASS ste: 30 passed``
 with the lock (2 of 2) and the record (19 of 19) compared, the same final DEF
 (``4aff6984``) and GDS (``eb44125a``) as run 87, and every own check,
-``check-views`` and simulation passing (run 88). The trial metal fix was made
+``check-views`` and simulation passing (run 88). ``make ci`` from a fresh
+clone of commit abd2d07, through ``.ci/run`` with an empty home, ended ``ci: 31
+passed, 0 failed`` in 17 minutes (1042 s), its longest chain the function
+sign-off (run 90). The trial metal fix was made
 again on this layout, moving revision bit 3, and signed off with its timing
 with the fill, the density rules on its GDS and the project's layout checks,
 of which ``check-spares`` fails, as it must, on the spare pins that the fix
@@ -261,6 +264,81 @@ Against release 1.6, release 1.7 changes the following
 * ``make ci`` keeps the workload bench's Verilator builds and makes them once,
   side by side with the flow (L6).
 * The revision reads 0x04, and the trial fix moves bit 3 (J6).
+
+Closed
+~~~~~~
+
+Figures are from runs 87 and 89 where an item names none. An item names its
+case of the design review where it has one.
+
+* Wide gated trees with a bounded span at every level and padding towards
+  the group's mean, the taps balanced in three rounds (J1, J2, L1 to L3),
+  hold cells classed by path and delayed at their ends' pins (J3, J5, L4),
+  the scan order by leaf measured and left out of the flow (J4), the trial
+  fix on 0x04 with its timing, density and own checks (J6, L5), CI's bench
+  builds kept (L6), and revision 0x04.
+* Host outputs at their pins, delay cells for delay only and the last repair
+  with the fill counted (G1 to G5, K1 to K7), fill to the kit's density
+  rules inside the outline (H1 to H3, F1 to F7, extra DRC rules and density
+  deck on release 1.6's GDS), metal-only fixes, pin diodes, spares and the
+  revision in metal (E1 to E8, I1 to I3).
+* Power 40.6% below release 1.1 (P1 to P6, W1), every bin checked (W2), port
+  resets (S10, S16, W5), the frozen outline, the views checked from the chip
+  (W3, W4), DRC, LVS, antennas and static drop.
+
+Open, not checked, or known
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold without the fill is +0.033 ns (+0.074 in release 1.6), on a capture
+  count into its synchronizer in shift, which the repair stage, judging with
+  the fill grounded, reads 0.055 ns better.
+* Against the plan's bar, the host output and tracker gate taps' mean
+  arrivals at slow rose 0.061 and 0.025 ns over release 1.6. Every other
+  tap, the FIFO read taps among them, came 0.03 to 0.15 ns earlier.
+* Of the global routes' 1,552 hold cells, 146 are needed on the final
+  layout, and scan hops between gates or taps take 2,708 (32,607 um2).
+* The wide trees' drive buffers span up to 2,621 um. Their median register
+  spread rose from 0.080 to 0.107 ns, the worst fell from 0.300 to 0.184 ns
+  (runs 80, 91).
+* Setup with the fill is +0.853 ns, under the aim of release 1.6's +0.874:
+  the upper rule compare into ``hits[3]``, driving 746 and 988 um from a
+  ``buf_2`` and a ``buf_4`` (run 91). It rests on the 0.75 ns repair margin,
+  and only the 0.42 um fill spacing was timed.
+* Metal2 reaches 35.92% against the kit's global 35%, so a change that takes
+  Metal2 fill away can break Mn.j.
+* No extraction sees the Activ and GatPoly fill, and sign-off's density
+  check is off, since it fails TM2.c, the chip's TopMetal2 minimum.
+* Release 1.1's power reference (214.3 mW, run 45) came from the older
+  workload.
+* The static drop rose to 0.082% from 0.046% (release 1.6), untraced.
+* The south band reaches 64.6% at placement and the center 64.4%, against
+  65%, so netlist growth there breaks them.
+* No simulation exercises the spare gates, which are tied and open.
+* The trial fix's simulations and views were not run, and its
+  ``check-spares`` fails, as it must, on the five spare pins that it uses
+  (run 85).
+* The critical-path record reads the flow platform's older Liberty, not the
+  kit's that the checks read (0.169 against 0.210 ns on one hop, run 80).
+* ``make check-views`` gives one input a long chip wire and checks no
+  output's driver diffusion.
+* Two redundant mutant survivors (``u_merge.hold``,
+  ``u_up_read_reset_sync.stage2``) have no test, and ``ste_clock_gate`` stays
+  out of the mutant draw, since its latch races.
+* ``reset_short`` runs without cell timing, so the flops' own minimum pulse
+  width is not checked (W6). The 48 ns minimum stands.
+* Only ``make check-views`` times ``scan_en`` between shift and capture, on
+  the slow and fast views, with 1.30 ns of hold to spare at the slow corner
+  against the tester's budget (run 87).
+* ``make check-draws`` finds a generator by its name, ``make
+  check-workload-same`` compares the simulators from seed 1 only, and
+  ``fclk_running`` and ``ready_mode`` are written while others read them.
+* Record latency is 15.84 to 16.81 cycles in simulation and 17.94 in the
+  computed worst case, against 18.
+* A record 144 ns ahead of a port reset is sure to be counted only while the
+  merge is idle.
+* The probe and update benches run on RTL only.
+* Clock gates on the latency fields and valid flags, a third SRAM half and
+  the trees' padding were left out (2 to 3 mW each, runs 32 to 45).
 
 Release 1.6
 -----------

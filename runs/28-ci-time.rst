@@ -121,3 +121,8 @@ function sign-off (1291 s) becomes the longest chain and ``make ci`` should
 take about 1300 s, or 22 minutes. While the flow runs, the builds take 3 more
 cores beside the function sign-off and the flow, on 15 cores. The whole
 ``make ci`` was not run for this record.
+
+Run 90, ``make ci`` from a fresh clone of release 1.7's abd2d07, then took
+1042 s with 31 steps: the bench builds 467 s, the workload groups ended 616 s
+after the start, and the function sign-off (1038 s) set the chain
+(``31-release-1-7.rst``).

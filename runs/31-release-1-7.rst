@@ -293,6 +293,27 @@ carries run 87's figures: ``SIGNOFF PASS ste: 30 passed`` with the lock (2 of
 GDS (``eb44125a``) as run 87, and every own check, ``check-views`` and
 simulation passing.
 
+CI
+--
+
+Run 90 was ``make ci`` from a fresh clone of commit abd2d07, through
+``.ci/run`` with an empty home, with nothing else running for most of it:
+
+.. code-block:: text
+
+   ci: same-benches             benches       09:55:53  10:03:40      467   1379  passed
+   ci: ci-flow                  flow          09:55:53  10:00:33      279    829  passed
+   ci: check-density-bad        fill          10:03:33  10:09:31      358    658  passed
+   ci: ci-function              function      09:55:53  10:13:11     1038   3681  passed
+   ci: 09:55:53 to 10:13:11, 1038 s
+   ci: 31 passed, 0 failed
+
+Every step of run 79 ran, and ``same-benches`` is the one new step. The
+workload comparison and its bad cases took 153 and 169 s against 677 and
+1769 s in run 79, since they share the kept bench builds, so the function
+sign-off (1038 s) now sets the longest chain, and the run took 1042 s against
+2068 s.
+
 Not run
 -------
 

@@ -990,6 +990,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 1.803
      - :doc:`31-release-1-7`
+   * - 90
+     - abd2d07
+     - make ci, fresh clone
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`31-release-1-7`
    * - 91
      - 9a70294
      - clock levels, hold cells and path groups on the release layout
