@@ -123,6 +123,6 @@ cores beside the function sign-off and the flow, on 15 cores. The whole
 ``make ci`` was not run for this record.
 
 Run 90, ``make ci`` from a fresh clone of release 1.7's abd2d07, then took
-1042 s with 31 steps: the bench builds 467 s, the workload groups ended 616 s
+1042 s with 31 steps: the bench builds 467 s, the workload groups ended 636 s
 after the start, and the function sign-off (1038 s) set the chain
 (``31-release-1-7.rst``).
