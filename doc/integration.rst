@@ -502,11 +502,15 @@ same within 9 ps, which ``make check-views`` holds to 50 ps.
      - 1.31 to 1.46 ns
 
 A port reset may be asserted in mid-traffic, also with its forwarded clock
-stopped: the records in flight at that moment are lost, and none is damaged
-or counted twice. The host link has no packet markers, so the host must
-restart its own packet state whenever it asserts ``core_rst_n``. The block
-discards any partial command or response at the reset and takes the first
-beat after it as a header.
+stopped: the records in flight at that moment are lost, and none is damaged or
+counted twice. Before the front end stops a forwarded clock, it must give two
+rising edges after the edge that takes a record's last beat: the first writes
+the record into the FIFO and the second moves an overflow or malformed count.
+Otherwise that record is counted only when the clock returns, and a port or
+core reset before then discards it. The host link has no packet markers, so
+the host must restart its own packet state whenever it asserts ``core_rst_n``.
+The block discards any partial command or response at the reset and takes the
+first beat after it as a header.
 
 Scan
 ----

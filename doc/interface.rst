@@ -149,7 +149,15 @@ Each port keeps a first-beat flag, cleared by reset.
 
 A complete record enters the port's FIFO, which holds 8 records. If the FIFO
 is full when the record completes, the record is dropped and counted as an
-overflow. Dropped records are never classified or counted in a bin.
+overflow. A record is dropped as overflow only when at least 7 earlier records
+of its port, counted from their last beats at the pins, have not yet been
+merged. Dropped records are never classified or counted in a bin.
+
+A complete record enters the FIFO at the next rising edge of the port's clock
+after the edge that takes its last beat, and an overflow or malformed count
+moves one edge after that. If the clock stops before then, the record or count
+waits in the port until the clock runs again, and a reset of the port or of
+the core discards it with the records in flight.
 
 Record fields
 ~~~~~~~~~~~~~
@@ -268,8 +276,8 @@ An entry holds the request's timestamp, its requester ID and a valid flag.
 A non-posted request is a memory read (``Fmt[1]`` = 0, Type 00000), a locked
 memory read (Type 00001), an I/O read or write (Type 00010), a configuration
 read or write (Type 00100, 00101) or an atomic operation (``Fmt[1]`` = 1, Type
-01100, 01101, 01110). For Types 00001 to 00101 ``Fmt[1]`` may take either
-value. A request from direction *d* writes
+01100, 01101, 01110). For Types 00001, 00010, 00100 and 00101 ``Fmt[1]`` may
+take either value. A request from direction *d* writes
 entry ``{d, tag}`` with its timestamp and requester ID and sets the valid flag.
 A request on a valid entry replaces it.
 
@@ -339,10 +347,11 @@ Host link
 
 Both directions are 64-bit valid/ready streams on ``core_clk``. A beat passes
 in a cycle in which valid and ready are both 1. The host may hold
-``host_in_valid`` with its beat while ``host_in_ready`` is 0, and the block
-holds ``host_out_valid`` with its beat while ``host_out_ready`` is 0. A command
-is one or more beats, the first being a header. Commands are executed in
-order, and responses return in command order.
+``host_in_valid`` with its beat while ``host_in_ready`` is 0. A beat that has
+not passed may be changed or withdrawn. The block holds ``host_out_valid``
+with its beat while ``host_out_ready`` is 0. A command is one or more beats,
+the first being a header. The beats of a command may have idle cycles between
+them. Commands are executed in order, and responses return in command order.
 
 Commands
 ~~~~~~~~
@@ -450,7 +459,8 @@ Status registers
 Registers 0 to 6 are 32-bit counts that wrap, returned in bits 31:0 with bits
 63:32 at 0. Registers 8 to 15 read as 0. Overflow and malformed counts are
 kept in the port's clock and reach the status register within 5 core cycles
-of the count's own clock edge.
+of the rising edge at which the count moves, the second after the edge that
+takes the beat.
 
 The revision takes a new value with every change that reaches the masks,
 whether a new set of base layers or a metal-only fix. Each bit is set in
@@ -519,7 +529,9 @@ merge, one slot a cycle. The merge order decides every outcome below.
      - records have priority. A command that has waited 32 cycles takes the
        next slot
    * - Status read
-     - returns the register's value at its turn in command order
+     - returns the register's value at its turn in command order.
+       ``dn_records`` and ``up_records`` are those of a point in the merge
+       order after every earlier command and before every later one
 
 Resets
 ------
@@ -556,17 +568,27 @@ again within the recovery time. A record whose first beat reaches its pins at
 the recovery time or later is accepted, and one that arrives earlier may be
 accepted or ignored. A last beat that is the first beat a port takes after its
 reset ends belongs to a record cut by the reset, so it is dropped without a
-malformed count. During the core reset and the clearing walk ``host_in_ready``
-is 0 and ``host_out_valid`` is 0. A port whose forwarded clock has stopped can still be reset, and
-its release then waits for the clock, while the rest of the block runs on.
+malformed count. During the core reset and the clearing walk
+``host_in_ready`` is 0 and ``host_out_valid`` is 0.
+
+A port whose forwarded clock has stopped can still be reset, and its release
+then waits for the clock, while the rest of the block runs on. Where a
+forwarded clock is stopped when a reset or the clearing walk ends, that port's
+recovery ends 64 ns after the clock's first rising edge back, and for
+``core_rst_n`` no earlier than 540 core cycles after the release.
+
 A record that the merge takes within two core cycles after a port reset pin
 falls may still be counted in its bins, but not in ``dn_records`` or
 ``up_records``. A record whose last beat reached the pins at least 18 core
 cycles (144 ns) before the pin fell, while the merge was not busy with the
-other port or with commands, has been merged and is counted in its bins. A port reset never lets a record be counted twice or with damaged
-fields, whatever its length, and at most the records in flight are lost. A
-pulse shorter than 48 ns is designed to reset the port as well and can at
-most add one record to the overflow count.
+other port or with commands, and the port's clock gave the next rising edge
+after the one that takes the last beat, has been merged and is counted in its
+bins. Under contention each slot that the merge gave to a command or to a
+record of the other port in between adds one core cycle to the 18. A port
+reset never lets a record be counted twice or with damaged fields, whatever
+its length, and at most the records in flight are lost. A pulse shorter than
+48 ns is designed to reset the port as well and can at most add one record to
+the overflow count.
 
 A core reset discards any partial command and any partial response. The first
 beat that the host link takes after it is a header, so the host must also
@@ -576,4 +598,8 @@ Latency through the block
 -------------------------
 
 A record's counter write comes at most 18 core cycles after its last beat
-reaches the pins, when the merge is not busy with the other port.
+reaches the pins, when the merge is not busy with the other port, and the
+port's clock gives the next rising edge after the one that takes the last
+beat. Under contention the counter write comes at most one core cycle later
+for each slot that the merge gives to a command or to a record of the other
+port between the record's last beat and its own slot.

@@ -321,7 +321,7 @@ In shift both are 1, and a clock mux in front of each functional tree passes
    * - downstream read side
      - ``core_clk``
      - at once by ``core_rst_n``, two core edges after ``dn_rst_n``
-     - two core edges after release
+     - three core edges after release
    * - upstream write and read sides
      -
      - ``core_rst_n``, ``up_rst_n``
@@ -396,7 +396,7 @@ The table takes ``dn_rst_n`` falling at t0, between core edges e0 and e1.
      - in reset
    * - e4 and later
      - held until two fclk edges after the release
-     - released two core edges after ``dn_rst_n`` rises
+     - released three core edges after ``dn_rst_n`` rises
      - held at zero during R
      - in reset until release
 
@@ -448,6 +448,12 @@ cycles) writes 4 records. The merge can hold a port back for one extra cycle
 when the other port and a command meet there. Eight entries cover the round
 trip with 3 to 4 entries to spare, and the merge queue adds 4 entries behind
 them.
+
+The write side drops a record as overflow when it sees 8 records written
+whose reads it has not yet seen. A read reaches it two fclk edges later, and a
+record read at one core edge is merged two core edges later, so at most one of
+those 8 can have been merged at the drop. The interface document therefore
+gives at least 7 earlier records of the port not yet merged at every overflow.
 
 Floorplan
 ---------
