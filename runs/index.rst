@@ -1012,6 +1012,39 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 1.803
      - :doc:`31-release-1-7`
+   * - 92
+     - 09e182e
+     - make signoff, clean checkout, check reports of the release layout
+     - 72
+     - +0.915
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.803
+     - :doc:`32-release-1-7-checks`
+   * - 93
+     - 09e182e
+     - make fill-timing on run 92's layout
+     - 72
+     - +0.853
+     - 0
+     - +0.088
+     - 0
+     - 
+     - 1.803
+     - :doc:`32-release-1-7-checks`
+   * - 94
+     - 09e182e
+     - the kit's stricter antenna deck on run 92's chip of the views
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`32-release-1-7-checks`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
@@ -1028,3 +1061,5 @@ added cell and by delay cell wire, before the changes of release 1.6, and
 1.6's clock trees by level and its hold cells by path before the changes of
 release 1.7, ``28-ci-time.rst`` times CI's steps alone, and
 ``29-metal-fix-1-7.rst`` holds the trial fix made again on release 1.7.
+``32-release-1-7-checks.rst`` holds the check reports of the release 1.7
+layout that the integration notes quote.
