@@ -7,17 +7,21 @@ interface to the north. You place it and time its ports from the views that
 ``make views`` writes into ``build/ste/views``, with the chip-level
 constraints in ``constraints/integration/``. ``make check-views`` does exactly
 that from the views alone and compares the result with the flat layout. Every
-figure below names the run that made it (see ``runs/index.rst``). Release 1.5
-fills the layout of release 1.4 (see Metal fill and density), and its figures
-come from run 63, the recorded sign-off of that layout from a clean checkout,
-and from run 64, its timing with the fill counted. Below the fill the layout
-is that of release 1.4, so the figures that name run 55 (pins, antennas,
-chains, and the reset and ``scan_en`` timing of the views) were taken without
-fill. The fill moves the views' timing by the amounts that the fill section
-gives, and ``make check-views`` in run 63 held the filled views to the flat
-layout. The outline, the pins and the supply straps are those of release 1.3. Every
-signal pin keeps the place that it had in release 1.0, and so does every
-supply strap but the east-most VDD strap (see Placement and power).
+figure below names the run that made it (see ``runs/index.rst``).
+
+Release 1.7 has new base layers, with rebuilt clock trees and hold repair,
+and its flow draws the fill (see Metal fill and density). Every figure is of
+the release 1.7 layout (final DEF ``4aff6984``, GDS ``eb44125a``). Run 87 is
+its recorded sign-off from a clean checkout, and run 89 its timing with the
+fill counted. Run 92, ``make signoff`` from a clean checkout of 09e182e,
+rebuilt the same DEF and GDS and wrote the check reports that the pins,
+antennas, clocks, resets, scan and data sheet below quote, from
+``make check-ports``, ``make check-clocks`` and ``make check-views``, at both
+corners, flat and from the views. The views and the flat timing count the
+fill as grounded metal. The outline, the pins and the supply straps are those
+of release 1.3. Every signal pin keeps the place that it had in release 1.0,
+and so does every supply strap but the east-most VDD strap (see Placement and
+power).
 
 Views
 -----
@@ -117,7 +121,7 @@ The gate and diffusion areas stand on the highest layer that the pin's net
 uses inside the block, not on the pin's own layer, because the gate or the
 diode joins the pin only once that layer is made. Your antenna check must
 count them from that layer up, as OpenROAD's ``check_antennas`` does. The
-release layout's pins carry the following (run 55):
+release layout's pins carry the following (run 92):
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +135,11 @@ release layout's pins carry the following (run 55):
    * - ``core_clk``, ``dn_fclk``, ``up_fclk``
      - 0.2262 (``sg13g2_mux2_2``)
      - 2.0154
-   * - ``core_rst_n``
-     - 0.7254 (``sg13g2_buf_8``)
-     - 2.0154
-   * - ``scan_en``, ``scan_mode``
+   * - ``core_rst_n``, ``scan_en``
      - 1.4508 (``sg13g2_buf_16``)
+     - 2.0154
+   * - ``scan_mode``
+     - 0.7254 (``sg13g2_buf_8``)
      - 2.0154
    * - every output
      - none
@@ -158,17 +162,17 @@ no diode or layer change added by the router, and runs ``check_antennas`` on
 every chip net.
 
 On the release layout the long wire goes to ``dn_data[32]`` and reaches a
-cumulative ratio of 654 against the 40,308 that its diode allows, and no chip
-net breaks the rule. Every input diode stands within 13.3 um of the cell
-that the pin drives, 2.4 um at the median (run 55). Without the inputs' diffusion
-in the abstract the same check fails, which its bad case shows. A stricter
-copy of the kit's antenna deck, which gives a gate no credit for a diode on a
-layer that the diode has not yet joined, ran on the chip of run 55's check
-with the block's GDS merged in (``make views-chip-gds`` writes it) and gave no
-marker in 26 minutes. On the first release
-1.4 layout the diodes of 107 input nets had been pushed to the edge of the
-port fences and joined above the gate's layer, and that check failed with a
-ratio of 681 (``runs/14-pin-antennas.rst``).
+cumulative ratio of 582 against the 40,308 that its diode allows, and no chip
+net breaks the rule (run 92). Every input diode stands within 19.9 um of the
+cell nearest the pin on its net, 2.4 um at the median (run 92, cell origins).
+Without the inputs' diffusion in the abstract the same check fails, which its
+bad case shows. A stricter copy of the kit's antenna deck, which gives a gate
+no credit for a diode on a layer that the diode has not yet joined, ran on the
+chip of run 92's check with the block's GDS merged in (``make views-chip-gds``
+writes it) and gave no marker (run 94). On the first release 1.4 layout
+the diodes of 107 input nets had been pushed to the edge of the port fences
+and joined above the gate's layer, and that check failed with a ratio of 681
+(``runs/14-pin-antennas.rst``).
 
 Placement and power
 -------------------
@@ -212,12 +216,13 @@ rate and all three profiles count every record, averaged over the workload's
 traffic stretch from 7998 to 104022 ns, without the fill (run 87). Of this,
 the SRAMs take 50.7 mW, sequential cells 43.3 mW, the clock trees 18.5 mW and
 other logic 13.7 mW, and leakage is 0.03 mW. With the fill counted as grounded
-metal it takes 127.4 mW (run 89). The 138 spare flops took 0.76 mW of the
-sequential figure in run 55, all of it at their clock pins, because their data
-is tied low. The block's own static drop at that power, fed at every strap, is
-0.082% of the supply on VDD (0.99 mV) and 0.05% on VSS, so nearly all of the
-2% limit is left for the chip's grid above it, and the two drops add. Release
-1.2's figure of 107.5 mW was taken with update unit 2 idle and is superseded.
+metal it takes 127.4 mW (run 89). The 138 spare flops take 0.76 mW of the
+sequential figure (``make power-breakdown`` on run 92's sign-off), all of it
+internal power at their clock pins, because their data is tied low. The
+block's own static drop at that power, fed at every strap, is 0.082% of the
+supply on VDD (0.99 mV) and 0.05% on VSS, so nearly all of the 2% limit is
+left for the chip's grid above it, and the two drops add. Release 1.2's figure
+of 107.5 mW was taken with update unit 2 idle and is superseded.
 
 Metal fill and density
 ----------------------
@@ -315,14 +320,16 @@ yours to fill and route, and the block adds nothing to its global density.
 
 The flow counts the fill in its timing as grounded metal, the worst case for
 the wire beside it, and the Liberty models and SPEF of ``make views`` carry
-that load. Sign-off's extraction leaves fill out, so ``make fill-timing``
-runs sign-off's timing and power checks again on a copy with the fill joined
-to VSS. Fill stands 0.42 um from signal wiring and 1.0 um from clock wiring.
-Against the same layout without fill, the fill takes 0.26 ns of setup slack at
-the slow corner from the host outputs, adds 0.022 ns to each capture clock's
-insertion delay and 0.035 ns to core_clk's, and leaves hold as it was
-(``runs/19-metal-fill.rst``). The figures of this document count the fill
-where the text says so.
+that load. Sign-off's extraction leaves fill out, so ``make fill-timing`` runs
+sign-off's timing and power checks again on a copy with the fill joined to
+VSS. Fill stands 0.42 um from signal wiring and 1.0 um from clock wiring.
+Against the same layout without fill, both extracted by sign-off (runs 92 and
+93), the fill takes 0.062 ns from the worst setup slack at the slow corner
+(+0.915 to +0.853 ns, where the upper rule compare takes over from an SRAM
+read), adds 0.018 to 0.021 ns to each capture clock's insertion delay and
+0.043 ns to core_clk's at the slow corner, and raises the worst hold slack at
+the fast corner from +0.033 to +0.088 ns. The figures of this document count
+the fill where the text says so.
 
 Spare cells and the revision
 ----------------------------
@@ -336,7 +343,7 @@ masks can therefore be made in Via1 and the layers above it alone.
 
    The 69 spare groups (orange) with the 150 um circle that each reaches, the
    pin diodes (green) and the revision cells (magenta) over the SRAMs (grey),
-   drawn by ``make spare-picture`` from the final DEF of run 63.
+   drawn by ``make spare-picture`` from the final DEF of run 92.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +367,9 @@ each is a sink of its domain's clock tree, with its clear on that domain's
 reset, ``scan_en`` on the scan enable tree and a place in the local scan
 chain, and its data tied low. The spare flops count in the scan chains of the
 views (19,661 flops in 16 chains) and in the clock figures below. The spares
-are 966 of the 66,491 placed cells (1.45%) and take 17,026 um2, 0.91% of the
-placed cell area. They are not counted in the synthesized cell figure.
+are 966 of the 65,642 placed cells (1.47%) and take 17,026 um2, 0.94% of the
+placed cell area (``make check-spares``, run 92). They are not counted in the
+synthesized cell figure.
 
 The identity register's revision (status register 7, bits 15:8) reads 0x04 in
 release 1.7. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
@@ -387,11 +395,11 @@ nets that it touches are routed again, and ``make check-gds-base`` compares
 the fixed GDS with the release's on every layer below Via1 and fails on any
 difference (the design plan, Metal fixes). One trial fix was made on a copy
 of the release database and signed off, and it is not a release (run record
-Metal fix trial on release 1.4). Every revision bit can be moved, because
-routing keeps Metal2 off each bit's unused tie cell. On the filled layout a fix
-keeps the Activ, GatPoly and Metal1 fill and the no-fill markers as released,
-and takes Metal2 to Metal5 fill away only where it stands within the fill's
-spacing of a new wire (run record Metal fix trial on the filled layout).
+Metal fix trial on release 1.7, run 85). Every revision bit can be moved,
+because routing keeps Metal2 off each bit's unused tie cell. A fix keeps the
+Activ, GatPoly and Metal1 fill and the no-fill markers as released, and takes
+Metal2 to Metal5 fill away only where it stands within the fill's spacing of
+a new wire (3 shapes in run 85).
 
 Clocks
 ------
@@ -424,11 +432,11 @@ that are open while the clock is low, so keep each clock's low phase at 45%
 of its period or more. Tie ``scan_mode``, ``scan_en`` and ``scan_in`` low in
 functional operation.
 
-In run 63, with the fill counted, ``core_clk`` reaches its registers 2.636 ns
-after its pin at the slow corner with 0.373 ns of skew (1.176 and 0.190 ns at
-the fast corner), and
-the models give the host's and tester's reference latencies that
-``constraints/integration/`` reads.
+With the fill counted, ``core_clk`` reaches its registers at most 2.642 ns
+after its pin at the slow corner with 0.324 ns of skew, and 1.210 and
+0.186 ns at the fast corner (``make check-clocks``, run 92). The models give
+the host's and tester's reference latencies that ``constraints/integration/``
+reads.
 
 Resets
 ------
@@ -466,8 +474,8 @@ meaning in functional operation. Your timer must be told to trace clear and
 preset arcs (in OpenSTA, ``sta_preset_clear_arcs_enabled``), or it leaves these
 paths out. The figures below are the earliest and latest arrival at the output
 after the reset pin falls, driven by ``sg13g2_buf_4`` into 10 fF with 5% OCV,
-from the views of the release 1.4 layout (run 55). The flat layout gives the
-same within 9 ps, which ``make check-views`` holds to 50 ps.
+from the views (``make check-views``, run 92). The flat layout gives the same
+within 19 ps, which ``make check-views`` holds to 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -478,28 +486,28 @@ same within 9 ps, which ``make check-views`` holds to 50 ps.
      - fast
    * - ``core_rst_n``
      - ``host_in_ready``
-     - 6.06 to 6.79 ns
-     - 2.49 to 2.80 ns
+     - 7.42 to 8.32 ns
+     - 3.14 to 3.55 ns
    * - ``core_rst_n``
      - ``host_out_valid``
-     - 6.34 to 7.09 ns
-     - 2.56 to 2.89 ns
+     - 7.27 to 8.15 ns
+     - 3.09 to 3.49 ns
    * - ``core_rst_n``
      - ``host_out_data[63:0]``
-     - 5.82 to 7.32 ns
-     - 2.46 to 3.00 ns
+     - 7.10 to 8.27 ns
+     - 2.99 to 3.53 ns
    * - ``core_rst_n``
      - ``scan_out[15:0]``
-     - 5.18 to 7.62 ns
-     - 1.96 to 3.16 ns
+     - 5.62 to 9.32 ns
+     - 2.19 to 3.97 ns
    * - ``dn_rst_n``
      - ``scan_out[14]``
-     - 4.63 to 5.18 ns
-     - 1.87 to 2.10 ns
+     - 4.49 to 5.04 ns
+     - 1.85 to 2.09 ns
    * - ``up_rst_n``
      - ``scan_out[15]``
-     - 3.40 to 3.79 ns
-     - 1.31 to 1.46 ns
+     - 5.48 to 6.13 ns
+     - 2.11 to 2.37 ns
 
 A port reset may be asserted in mid-traffic, also with its forwarded clock
 stopped: the records in flight at that moment are lost, and none is damaged or
@@ -518,7 +526,8 @@ Scan
 Scan is full, muxed-D, with ``scan_mode`` = 1 selecting ``scan_clk`` for
 every register at the three clock muxes and holding every reset inactive, and
 ``scan_en`` = 1 shifting. There are 16 chains, each on one clock domain in
-functional operation, with the spare flops in them (run 55):
+functional operation, with the spare flops in them (``scan_chains.rpt`` of the
+placement stage, run 92):
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +558,7 @@ pins of 19,661 scan flops (19,523 and the 138 spare flops) and of 116 clock
 gates. ``constraints/integration/shift.sdc`` leaves it free and gives
 it the budget of ``scan_in``. Measured from the ``scan_clk`` edge at the
 block's pin, with the uncertainties above, it must be stable over the window
-below (``make check-views`` in run 55, views and flat layout within 2 ps).
+below (``make check-views``, run 92, views and flat layout within 1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -558,21 +567,17 @@ below (``make check-views`` in run 55, views and flat layout within 2 ps).
      - slow
      - fast
    * - stable before each rising edge of ``scan_clk``
-     - 1.19 ns
-     - 0.73 ns
+     - 1.68 ns
+     - 0.84 ns
    * - stable after it
-     - 1.90 ns
-     - 0.73 ns
+     - 2.17 ns
+     - 0.75 ns
    * - setup slack with the tester's budget
-     - 25.39 ns
-     - 27.87 ns
+     - 24.49 ns
+     - 27.69 ns
    * - hold slack with the tester's budget
-     - 1.20 ns
-     - 0.54 ns
-
-On release 1.7's layout (``make check-views`` in run 87) the slacks with the
-tester's budget are 24.49 and 27.69 ns for setup and 1.30 and 0.58 ns for
-hold at the slow and fast corners.
+     - 1.30 ns
+     - 0.58 ns
 
 Port budgets
 ------------
@@ -610,11 +615,11 @@ Capture-port data sheet
 
 Each capture port is timed against its forwarded clock at the block's pin. The
 capture registers sit behind one input buffer each and share a subtree of their
-own next to the clock mux. The figures are from the release layout (run
-55) with its own extracted parasitics, at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, with 5% OCV and the port budget above.
-``make check-ports`` gives the flat figures, and ``make check-views`` the
-integrator's own slack from the views.
+own next to the clock mux. The figures are from the release 1.7 layout (run
+92) with its own extracted parasitics, the fill counted as grounded metal, at
+the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5% OCV and
+the port budget above. ``make check-ports`` gives the flat figures, and
+``make check-views`` the integrator's own slack from the views.
 
 .. list-table::
    :header-rows: 1
@@ -632,43 +637,45 @@ integrator's own slack from the views.
      - 66
      -
    * - clock insertion delay to them
-     - 0.854 ns
-     - 0.847 ns
-     - 0.351 ns
-     - 0.351 ns
+     - 0.870 ns
+     - 0.860 ns
+     - 0.353 ns
+     - 0.354 ns
      - 1.0 ns
    * - skew among them
-     - 0.030 ns
-     - 0.046 ns
-     - 0.012 ns
-     - 0.019 ns
+     - 0.029 ns
+     - 0.018 ns
+     - 0.009 ns
+     - 0.008 ns
      - 0.3 ns
    * - worst setup slack, flat
-     - 3.029 ns
-     - 3.134 ns
-     - 3.693 ns
-     - 3.739 ns
+     - 3.420 ns
+     - 4.181 ns
+     - 3.855 ns
+     - 4.181 ns
      - positive
    * - worst hold slack, flat
-     - 1.946 ns
-     - 1.287 ns
-     - 1.616 ns
-     - 1.309 ns
+     - 1.606 ns
+     - 0.828 ns
+     - 1.463 ns
+     - 1.138 ns
      - positive
    * - worst setup slack, from the views
-     - 3.029 ns
-     - 3.134 ns
-     - 3.693 ns
-     - 3.739 ns
+     - 3.415 ns
+     - 4.178 ns
+     - 3.852 ns
+     - 4.180 ns
      - positive
    * - worst hold slack, from the views
-     - 1.946 ns
-     - 1.288 ns
-     - 1.616 ns
-     - 1.309 ns
+     - 1.608 ns
+     - 0.828 ns
+     - 1.464 ns
+     - 1.138 ns
      - positive
 
-Because the inputs are timed against the clock pin, the insertion delay
-inside the block already counts in these slacks. Keep your own skew between
-each forwarded clock and its data at the block's pins within the 1.4 to 3.6 ns
-window.
+Because the inputs are timed against the clock pin, the insertion delay inside
+the block already counts in these slacks. The upstream port's hold slack of
+0.828 ns at the slow corner is the least room of either port: data that
+changes earlier than 1.4 ns after the edge at the pin takes from it. Keep your
+own skew between each forwarded clock and its data at the block's pins within
+the 1.4 to 3.6 ns window.

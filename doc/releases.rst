@@ -239,6 +239,18 @@ with the fill, the density rules on its GDS and the project's layout checks,
 of which ``check-spares`` fails, as it must, on the spare pins that the fix
 uses (run 85, ``runs/29-metal-fix-1-7.rst``).
 
+The documents were corrected after the release, with no change to the RTL,
+constraints, flow or layout. The interface states the forwarded-clock edges
+that a record and a drop count need, the host link's open rules, the overflow
+floor of 7 records, the status read's place among records and the merge's
+allowance under contention, and the design plan releases a port's read side
+three core edges after its reset. The integration notes quote run 92,
+``make signoff`` from a clean checkout of 09e182e, which rebuilt the same DEF
+and GDS and gave ``SIGNOFF PASS ste: 30 passed`` with every own check,
+``check-views`` and simulation passing, with its fill timing (run 93) and the
+kit's stricter antenna deck on its chip (run 94,
+``runs/32-release-1-7-checks.rst``).
+
 Against release 1.6, release 1.7 changes the following
 (``runs/26-clock-levels-1-6.rst`` to ``runs/31-release-1-7.rst``):
 
@@ -320,7 +332,8 @@ Open, not checked, or known
 * The critical-path record reads the flow platform's older Liberty, not the
   kit's that the checks read (0.169 against 0.210 ns on one hop, run 80).
 * ``make check-views`` gives one input a long chip wire and checks no
-  output's driver diffusion.
+  output's driver diffusion. Pin diodes stand up to 19.9 um from their cells
+  (run 92), though each stage puts back those over 10 um, untraced.
 * Two redundant mutant survivors (``u_merge.hold``,
   ``u_up_read_reset_sync.stage2``) have no test, and ``ste_clock_gate`` stays
   out of the mutant draw, since its latch races.
@@ -335,7 +348,8 @@ Open, not checked, or known
 * Record latency is 15.84 to 16.81 cycles in simulation and 17.94 in the
   computed worst case, against 18.
 * A record 144 ns ahead of a port reset is sure to be counted only while the
-  merge is idle.
+  merge is idle. The interface's one core cycle more for each slot given to a
+  command or the other port is derived from the merge, not simulated.
 * The probe and update benches run on RTL only.
 * Clock gates on the latency fields and valid flags, a third SRAM half and
   the trees' padding were left out (2 to 3 mW each, runs 32 to 45).
