@@ -374,8 +374,8 @@ synthesized cell figure.
 The identity register's revision (status register 7, bits 15:8) reads 0x04 in
 release 1.7. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 (``u_command.u_revision.g_bit[N].u_high`` and ``u_low``) side by side, with
-2.48 to 2.63 um between their pins, and the bit's net reaches the used one by
-a Via1 on its pin and Metal2. The interface document gives the value of every
+2.48 to 2.63 um between their pins (``make check-revision-ties``, run 92), and
+the bit's net reaches the used one by a Via1 on its pin and Metal2. The interface document gives the value of every
 release and says when the revision moves.
 
 Metal fixes
