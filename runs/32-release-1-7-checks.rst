@@ -242,3 +242,21 @@ thread:
 
 It took 2019 s and up to 3.7 GB, and its report holds 32 rule categories and
 no marker, as in run 55.
+
+CI (run 95)
+-----------
+
+Run 95 was ``make ci`` from a fresh clone of commit e51e5cb, which carries
+the corrected documents, through ``.ci/run`` with an empty home:
+
+.. code-block:: text
+
+   ci: ci-function              function      20:13:09  20:39:11     1562   5053  passed
+   ci: ci-flow                  flow          20:13:09  20:20:14      425   1191  passed
+   ci: check-density-bad        fill          20:25:57  20:38:05      728   1352  passed
+   ci: 20:13:09 to 20:39:11, 1562 s
+   ci: 31 passed, 0 failed
+
+The function sign-off set the longest chain, at 1562 s against 1038 s in run
+90. The flow took 425 s against 279 s. The cause of the slower run was not
+traced.

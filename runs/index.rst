@@ -1045,6 +1045,17 @@ marked (flow) is the flow's own estimate, where sign-off did not run.
      - 
      - 
      - :doc:`32-release-1-7-checks`
+   * - 95
+     - e51e5cb
+     - make ci, fresh clone
+     - 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`32-release-1-7-checks`
 
 Three records hold runs that are not flow runs: ``14-pin-antennas.rst`` the
 antenna checks of the views and the kit's stricter antenna deck on the
