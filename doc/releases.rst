@@ -248,8 +248,9 @@ three core edges after its reset. The integration notes quote run 92,
 ``make signoff`` from a clean checkout of 09e182e, which rebuilt the same DEF
 and GDS and gave ``SIGNOFF PASS ste: 30 passed`` with every own check,
 ``check-views`` and simulation passing, with its fill timing (run 93) and the
-kit's stricter antenna deck on its chip (run 94,
-``runs/32-release-1-7-checks.rst``).
+kit's stricter antenna deck on its chip (run 94). ``make ci`` from a fresh
+clone of e51e5cb, which carries the corrected documents, ended ``ci: 31
+passed, 0 failed`` in 1562 s (run 95, ``runs/32-release-1-7-checks.rst``).
 
 Against release 1.6, release 1.7 changes the following
 (``runs/26-clock-levels-1-6.rst`` to ``runs/31-release-1-7.rst``):
