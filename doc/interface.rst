@@ -601,5 +601,5 @@ A record's counter write comes at most 18 core cycles after its last beat
 reaches the pins, when the merge is not busy with the other port, and the
 port's clock gives the next rising edge after the one that takes the last
 beat. Under contention the counter write comes at most one core cycle later
-for each slot that the merge gives to a command or to a record of the other
-port between the record's last beat and its own slot.
+for each slot that the merge gives to a command or to another record of
+either port between the record's last beat and its own slot.

@@ -350,7 +350,8 @@ Open, not checked, or known
   computed worst case, against 18.
 * A record 144 ns ahead of a port reset is sure to be counted only while the
   merge is idle. The interface's one core cycle more for each slot given to a
-  command or the other port is derived from the merge, not simulated.
+  command or to another record of either port is derived from the merge, not
+  simulated.
 * The probe and update benches run on RTL only.
 * Clock gates on the latency fields and valid flags, a third SRAM half and
   the trees' padding were left out (2 to 3 mW each, runs 32 to 45).
